@@ -49,7 +49,8 @@ Port                       Dir    Width   Function
 =========================  =====  ======  =========================================================
 ``clk``                    in     1       gated clock from the top
 ``rst_n``                  in     1       synchronized reset from the top, asynchronous at the flops
-``task_valid``             in     1       slot start, one cycle
+``task_start``             in     1       slot start, one cycle, to every engine
+``task_valid``             in     1       a slot task for this engine, with task_start
 ``task_subband``           in     4       band
 ``task_bank``              in     2       bank of the band (band mod 4)
 ``task_slot``              in     2       slot 0 to 2
@@ -60,7 +61,8 @@ Port                       Dir    Width   Function
 ``task_step``              in     16      step size mu
 ``task_reg``               in     16      regularization
 ``task_freeze``            in     1       no solve and no first column
-``task_busy``              out    1       write-backs not yet retired
+``task_quiet``             in     1       residual only: no update, no write-back
+``task_busy``              out    1       write-back words held, not yet written
 ``bank_req_valid``         out    1       request valid
 ``bank_req_write``         out    1       1 for a coefficient write-back
 ``bank_req_bank``          out    2       bank
@@ -123,9 +125,9 @@ Addr     Name         Access  Reset       Fields
 =======  ===========  ======  ==========  =====================================================
 
 Writing 1 to a STATUS bit clears it at once. Every other written value is
-taken at the first update frame whose first RX sample follows the packet
-(see the scheduler section of the specification). A read returns the
-values last written, whether or not they have been taken yet.
+taken at the packet's frame F and applies from frame F+1 (see the
+scheduler section of the specification). A read returns the values last
+written, whether or not they have been taken yet.
 
 Requests that meet
 ------------------
@@ -139,7 +141,8 @@ History port A and port B in one cycle                  different addresses by t
 A configuration packet and samples                      packets and samples are in one ordered stream
 A status reply and residual samples                     the reply goes out between two output blocks,
                                                         never inside a block
-A plan change or squelch against a frame in flight      taken at the next update frame after the drain
+A plan change or squelch against a frame in flight      taken at the packet's frame F, a quiet frame;
+                                                        the new values apply from F+1
 Output back-pressure                                    the pipeline holds, then ``rx_ready`` and
                                                         ``ref_ready`` fall; no sample is lost
 ======================================================  ====================================================

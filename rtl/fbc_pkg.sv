@@ -38,4 +38,8 @@ package fbc_pkg;
   // memory clear after reset
   localparam int CLEAR_CYCLES = 256;
 
+  // squelch release and filterbank delay
+  localparam int REFILL_FRAMES = 24;
+  localparam int FB_DELAY = 56;
+
 endpackage

@@ -1,0 +1,262 @@
+Design review of feldspar-fbc
+=============================
+
+Before design work, the architecture plan and the Specification of
+feldspar-fbc were reviewed independently of their writing, from the
+requirements and the plan alone, by working concrete cases through them.
+Rows R1 to R11 hold the faults of that review, and rows S1 to S7 come from
+a second reading of the plan in which nothing was run. Sections named in
+the fix column are sections of the specification unless another document
+is named, and runs named in the last column are runs of the top-level
+testbench (``tb/fbc_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The engine reset was an ordinary registered input, and an engine's
+       root gate opened only for frames with a slot. No frame runs during
+       reset and the 256-cycle memory clear, so no engine flop sees an edge
+       in reset. In a four-state run ``bank_req_valid`` stays unknown
+       through the clear, and a stale write request can land in a cleared
+       memory.
+     - high
+     - Every root gate is open during the reset and the clear, and the
+       synchronized reset drives the asynchronous reset of all engine
+       flops through the engine's ``rst_n`` port ("Reset and memory clear",
+       "Clocking and scan").
+     - Run ``reset`` (reset during an engine write-back). The four-state
+       reset simulation does not exist yet.
+   * - R2
+     - Count 12 and first 0, then count 9 (or squelch on) at the next
+       frame. Engine 3 writes back band 11 of slot 2 in a frame where it
+       has no slot, so its gate closes and the update is lost. When the
+       gate opens again, the held request meets another engine's write on
+       bank 3 and sets ``bank_conflict``.
+     - high
+     - Changes act at frame boundaries. An engine keeps ``task_busy`` high
+       until its write-backs have retired, and its gate stays open while
+       ``task_busy`` is high ("Scheduler" under Changes, "Clocking and
+       scan").
+     - Runs ``plan_change`` and ``squelch_freeze`` against the model, with
+       the crossbar's no-conflict assertion.
+   * - R3
+     - At 6 taps an update frame doing the residual (6), both columns
+       (12), the solve (at least 4) and the Gram update (4) needs 26
+       cycles of the multiply-accumulate unit in a slot of 19. Three such
+       bands take 78 cycles of a 69.4-cycle frame.
+     - high
+     - The two columns are split over the two frames of the pair, only r00
+       and r01 slide because r11(n) = r00(n-1), and a divider beside the
+       unit forms the gain ("Engine algorithm", "Schedule of the engine").
+       The unit-cycle count fits T = 2·TAPS + 7. The cycle-by-cycle
+       schedule that the specification refers to is not written yet (see
+       S6).
+     - Run ``workload`` (``rx_msps`` of at least 15.36) and the
+       slot-overrun assertion of the engine.
+   * - R4
+     - With a 930 um spine, the strips beside the 784 um memories were
+       73 um wide, about 600 north-south tracks on Metal2 and Metal4. The
+       bank buses past the inner north memories needed 434 of them, and
+       the south side needed 572 with a stacked delay line, 95% of the
+       tracks before clock, scan and power.
+     - high
+     - The filterbanks and their delay lines move to north and south
+       strips along the streams. The die grows to about 2,560 x 1,600 um,
+       and the 1,190 um spine gives about 1,690 north-south tracks, kept
+       free of cells by soft blockages. This is the floorplan of the
+       architecture plan ("Floorplan"). The specification has no floorplan
+       section yet.
+     - The top's trial global route, with its overflow and congestion map
+       recorded under ``runs/``.
+   * - R5
+     - 998 um of stacked memory and five pin channels of 40 um left 202 um
+       of a 1,400 um spine, room for about 7,600 cells, where the crossbar,
+       scheduler and three filterbanks need about 13,000.
+     - medium
+     - With the filterbanks in the strips, the spine stack is 805 um of
+       memory, four channels of 60 um and a 150 um centre band, about
+       1,230 um of the 1,320 um spine. The trial global route sizes the
+       channels, and the die grows at 1.6:1 if they need more (architecture
+       plan, "Floorplan").
+     - The same trial global route, and the floorplan check
+       (``scripts/check_floorplan*``) on channel widths, keep-outs and the
+       utilization of each region.
+   * - R6
+     - Count 3 and first 0, then first 2. Band 2 moves from slot 2 to slot 0
+       of the next frame on the same engine and is read before the
+       write-back of its last update lands. With count 12 and first moving
+       from 0 to 5, band 11 moves from engine 3 to engine 2.
+     - medium
+     - The first frame of a new plan, or of a squelch change, starts only
+       when all engines have ``task_busy`` low ("Scheduler" under Frame
+       start and Changes).
+     - Run ``plan_change``, which moves first by 2, 5 and 11 (wrapping
+       modulo 16), against the model.
+   * - R7
+     - With reads on even cycles only, the TAPS + 1 reads of a residual
+       ended at slot cycle 13 or 14, so the last residual came at about
+       2·T + 21 instead of 2·T + 17. With the streams on independent
+       cadences the reference could complete a frame up to 8 cycles after
+       RX, and at 7 taps the total reached 665 to 667 cycles against
+       666.7.
+     - medium
+     - Each slot opens with a read window of TAPS + 3 cycles, and
+       write-backs take the other cycles ("Banks and memories" under Bank
+       port discipline). The reference sample that completes a frame must
+       arrive no later than the RX sample that completes it, and a later
+       one adds its delay ("Latency").
+     - Runs ``workload`` and ``paced`` (``rx_to_residual_ns``), and run
+       ``late_ref`` with the reference one sample late.
+   * - R8
+     - First 2 and count 12, then count 8 for six frames, then 12 again.
+       Bands 10 to 13 kept no sliding sums while out of the plan, so on
+       their return the slide removed products that were never added. With
+       a power burst in the gap, r00 went negative, the regularized
+       determinant crossed zero and the divider saturated, and the offset
+       did not decay.
+     - medium
+     - The first processed frame of a band after it joins the plan, after
+       squelch and after the memory clear is fresh, and its Gram terms are
+       rebuilt from the history. Coefficients start at zero on joining and
+       are kept after squelch. Freeze stops only the solve and the first
+       column, and the determinant is held at 1 or more ("Scheduler" under
+       Fresh slots, "Engine algorithm").
+     - Run ``burst`` (bands dropped and restored with a burst in the gap)
+       against the model.
+   * - R9
+     - Count 6 for 20 frames, then 12. Engines 2 and 3 counted frames
+       themselves, so with their clocks stopped they resumed 20 frames
+       behind and read history 10.4 us old from then on.
+     - medium
+     - The slot task carries the history index of the frame ("Scheduler"
+       under Slot task).
+     - Run ``narrow`` (a long narrow plan before the return to 12 bands)
+       against the model.
+   * - R10
+     - The Yosys clock-gate mapping picks sg13g2_lgcp_1, which has no test
+       enable, or ties the SCE pin of sg13g2_slgcp_1 low. In shift mode a
+       gate whose enable comes from shifting flops closes, and the flops
+       behind it miss shift edges.
+     - medium
+     - Inferred gates are mapped only to sg13g2_slgcp_1, with the test
+       enable on ``test_mode`` ("Clocking and scan").
+     - The floorplan check fails on any sg13g2_lgcp_1 or tied SCE pin. The
+       scan shift simulation through all chains does not exist yet.
+   * - R11
+     - History writes of 32 words through four ports take at least 8 cycles
+       if they follow the FFT, slot 0 can start on either cycle parity, and
+       the margin stated for 7 taps did not follow from the budget.
+     - low
+     - The FFT bins are streamed into the history memories as they are
+       produced, and the budget counts the parity cycle. The totals became
+       653 cycles (4.90 us) at 6 taps and 658 (4.93 us) at 7, since raised
+       by S1. "Latency" gives the 547 cycles of filterbank delay and the
+       119 cycles left for processing, but not the stage budget.
+     - Runs ``workload`` and ``paced`` (``rx_to_residual_ns``), and the
+       bank-latency test for all 16 pairs (``tests/bank_latency``).
+   * - S1
+     - The residual of the frame after an update was formed with only the
+       first column applied. With r00 = r11 = 1, r01 = 0.9, a lag-2
+       correlation of 0.7, mu = 1, e(n) = 0.1 and e(n-1) = 0, the solve
+       gives eps0 = 0.526 and eps1 = -0.474. The next frame's output error
+       is then -0.33, and its eps1 is 3.7 times larger, so adaptation
+       diverges.
+     - high
+     - The next frame applies the second column before its residual
+       ("Engine algorithm" under Second column). The last residual of a
+       frame moves to 2·T + 2·TAPS + 9, and the budget grows by TAPS
+       cycles to 659 cycles (4.94 us) at 6 taps and 665 (4.99 us) at 7,
+       against 666.7.
+     - Run ``workload`` against the model, and run ``paced``
+       (``rx_to_residual_ns``).
+   * - S2
+     - Freeze or squelch taken between the two frames of a pair keeps half
+       an update. In the case of S1 the error goes from 0.1 to -0.426 and
+       stays there.
+     - medium
+     - Register changes are taken only at phase-0 frames, so an update pair
+       is either complete or not started ("Scheduler" under Changes).
+     - Run ``squelch_freeze``, with changes written in both phases, against
+       the model.
+   * - S3
+     - The drain wait at a plan change delays the first frame of the new
+       plan. A wait of a whole slot gives 653 + 19 = 672 cycles at 6 taps
+       (678 after S1) against 666.7. At 15.36 Msps a frame leaves 12.4 idle
+       cycles after its three slots, and the wait lasts only until the
+       write-backs of the last slot (TAPS + 2 words and the pipeline) have
+       retired.
+     - medium
+     - None yet. After S1 the margin is 7.7 cycles at 6 taps and 1.7 at 7,
+       and the wait also depends on when the write-backs are ready (S6).
+       The row stays open until the run reports.
+     - Run ``plan_change`` at 15.36 Msps, which reports the worst latency.
+   * - S4
+     - After squelch the filters ran on samples from before it and damaged
+       the kept coefficients, and the synthesis could emit stale samples
+       after the release.
+     - medium
+     - Squelch holds the filterbanks, their delay lines, the history and the
+       engines. From the release at frame G the output stays zero for 24
+       frames while the delay lines, history and synthesis memory refill
+       and the engines run frozen. Frame G+24 is fresh for all active
+       bands, with the Gram terms rebuilt and the coefficients kept
+       ("Scheduler" under Squelch).
+     - Run ``squelch_freeze`` against the model.
+   * - S5
+     - A stalled output did not hold back the engines, so residuals were
+       lost.
+     - high
+     - A frame starts only when the synthesis and egress have room for its
+       block, and the stall backs up to ``rx_ready`` and ``ref_ready``
+       ("Scheduler" under Frame start and Flow control).
+     - Run ``backpressure`` against the model.
+   * - S6
+     - At 6 taps (T = 19) the first read data reach the engine at slot
+       cycle 6. The determinant needs this frame's r00(n) and r01(n), the
+       divider takes 16 cycles after it, and eps0 and the column follow.
+       Even with no register stage, g is ready at cycle 25 at the earliest.
+       With the registered multipliers and split adders that 7.5 ns needs,
+       the last coefficient is ready at about cycle 42, while the write
+       cycles of the following slot end at cycle 37. Write-backs of update
+       frames therefore spill, and engines whose bands differ in kind (update
+       or fresh) fall out of step. For example, PLAN goes from first 2, count 10 to first
+       0, count 12. Band 9 (engine 3, slot 0, update) spills into the write
+       cycles of slot 2, where band 1 (engine 0, slot 1, fresh because it joins) is written.
+       Both are in bank 1, so ``bank_conflict`` is set and a write is
+       dropped.
+     - high
+     - Open, because the specification needs a change. The proposed fix
+       places each write-back word at a fixed position in the write cycles
+       of the slot after next (across the frame boundary, or after the
+       frame when none follows), the same for all engines and all kinds
+       of frame, so the writers stay one to one. The engine then holds two
+       slots of write data. "Schedule of the engine" must also give the
+       cycle-by-cycle schedule, and drop the claim that the divider runs
+       during the residual.
+     - The engine's read-window assertion and the crossbar's no-conflict
+       assertion in run ``plan_change``, with a change that adds bands next
+       to kept ones.
+   * - S7
+     - After reset, PLAN is written in one packet and CONTROL in a second
+       one right behind it. The second header is held at the RX port until
+       the first packet has been taken, at the first phase-0 frame whose
+       first RX sample is accepted after it. That sample waits behind the
+       held header, so the RX port stalls for good. Any second write packet
+       (STATUS included) that comes before that sample does the same.
+     - high
+     - Open, because the specification needs a change. The proposed fix
+       drops the hold. A write packet updates a pending copy of the
+       registers, and the pending values are taken together at the first
+       phase-0 frame whose first RX sample follows the last of them. Until
+       then, the integration notes (Integration of feldspar-fbc,
+       "Configuration") ask for 16 RX samples after a write packet before
+       the next one.
+     - Run ``packets``, with two write packets back to back after reset and
+       in traffic.
