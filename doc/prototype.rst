@@ -4,10 +4,22 @@ Filterbank prototype
 Both analysis filterbanks and the synthesis filterbank use one symmetric
 64-tap lowpass prototype h[p] with 16-bit coefficients. It is designed by
 ``model/prototype.py``, which writes ``rtl/fbc_prototype_pkg.sv`` with the
-table ``PROTOTYPE`` and the shifts ``ANALYSIS_SHIFT``, ``SYNTHESIS_SHIFT``
-and ``OUTPUT_SHIFT``. You regenerate the package by running the script, and
-``python3 model/prototype.py --check`` fails if the committed package is no
-longer what the script produces.
+shifts ``ANALYSIS_SHIFT``, ``SYNTHESIS_SHIFT`` and ``OUTPUT_SHIFT`` and the
+function ``prototype_tap``. You regenerate the package by running the
+script, and ``python3 model/prototype.py --check`` fails if the committed
+package is no longer what the script produces.
+
+The taps are read through a function rather than an array parameter,
+because Icarus Verilog rejects array parameters. The package compiles in
+Icarus Verilog (``-g2012``), Verilator and Yosys (``read_slang``). You
+import ``fbc_prototype_pkg`` and call this function::
+
+   function automatic logic signed [15:0] prototype_tap(input logic [5:0] index);
+
+which returns h[index] from a case statement over all 64 indices. With a
+constant index the call folds to a constant. With a variable index it is a
+64-entry lookup table, so you register its output as you would a table
+read.
 
 Reconstruction condition
 ------------------------

@@ -239,22 +239,23 @@ def package_text(coefficients):
         "  localparam int SYNTHESIS_SHIFT = %d;" % SYNTHESIS_SHIFT,
         "  localparam int OUTPUT_SHIFT = %d;" % OUTPUT_SHIFT,
         "",
-        "  localparam logic signed [15:0] PROTOTYPE [64] = '{",
+        "  function automatic logic signed [15:0] prototype_tap(input logic [5:0] index);",
+        "    logic signed [15:0] tap;",
+        "    case (index)",
     ]
-    items = []
-    for value in coefficients:
+    for index, value in enumerate(coefficients):
         if value < 0:
-            items.append("-16'sd%d" % -value)
+            literal = "-16'sd%d" % -value
         else:
-            items.append("16'sd%d" % value)
-    for row in range(0, LENGTH, 8):
-        text = ", ".join(items[row:row + 8])
-        if row + 8 < LENGTH:
-            text += ","
-        lines.append("    " + text)
-    lines.append("  };")
-    lines.append("")
-    lines.append("endpackage")
+            literal = "16'sd%d" % value
+        lines.append("      6'd%d: tap = %s;" % (index, literal))
+    lines += [
+        "    endcase",
+        "    return tap;",
+        "  endfunction",
+        "",
+        "endpackage",
+    ]
     return "\n".join(lines) + "\n"
 
 

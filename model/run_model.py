@@ -22,9 +22,12 @@ def describe(record):
             mark += "z"
         if task.freeze:
             mark += "h"
+        if task.quiet:
+            mark += "q"
         flags.append("%d/e%ds%d%s" % (task.subband, engine, task.slot, mark))
-    return "frame %4d phase %d %-7s plan %2d+%-2d step 0x%04x reg 0x%04x  %s" % (
-        record.frame, record.frame % 2, record.mode, settings.first, settings.count, settings.step,
+    mode = record.mode + (" quiet" if record.quiet else "")
+    return "frame %4d phase %d %-13s plan %2d+%-2d step 0x%04x reg 0x%04x  %s" % (
+        record.frame, record.frame % 2, mode, settings.first, settings.count, settings.step,
         settings.regularization, " ".join(flags))
 
 
@@ -32,12 +35,12 @@ def write_tasks(path, model):
     """One line per slot task, in frame, slot and engine order."""
     with open(path, "w") as handle:
         handle.write("# frame engine subband slot hist_index phase fresh zero step reg freeze"
-                     " | coefficient words | history words | residual | write-backs address:word\n")
+                     " quiet | coefficient words | history words | residual | write-backs address:word\n")
         for record in model.records:
             for engine, task, reads, error, written in record.traffic:
-                fields = "%d %d %d %d %d %d %d %d %04x %04x %d" % (
+                fields = "%d %d %d %d %d %d %d %d %04x %04x %d %d" % (
                     record.frame, engine, task.subband, task.slot, task.hist_index, task.phase, int(task.fresh),
-                    int(task.zero), task.step, task.reg, int(task.freeze))
+                    int(task.zero), task.step, task.reg, int(task.freeze), int(task.quiet))
                 coefficient = " ".join("%016x" % word for word in reads[0])
                 history = " ".join("%08x" % word for word in reads[1])
                 writes = " ".join("%02x:%016x" % item for item in written)

@@ -151,6 +151,33 @@ def test_slot_map():
     check("slot map is one to one on banks", good)
 
 
+def test_write_back():
+    taps = constants.taps()
+    generator = random.Random(23)
+    history = [generator.getrandbits(32) for _ in range(taps + 3)]
+    words = [0] * (taps + 2)
+    state = engine.EngineState()
+    base = 16 * (9 >> 2)
+
+    # run two frames so the band holds coefficients
+    for n in range(2):
+        task = engine.Task(subband=9, slot=2, hist_index=n, phase=n, fresh=n == 0, zero=n == 0, step=0x6000)
+        error, state, written = engine.engine_slot(state, task, words, history, taps)
+        words = [word for _, word in written]
+    addresses = [address for address, _ in written]
+    check("write-backs in the order w[0..TAPS-1], r00, r01", addresses == [base + i for i in range(taps + 2)])
+
+    # check that a quiet task writes nothing and keeps the coefficients
+    task = engine.Task(subband=9, slot=2, hist_index=2, phase=0, step=0x6000)
+    expected, _, _ = engine.engine_slot(state, task, words, history, taps)
+    task.quiet = True
+    error, quiet_state, written = engine.engine_slot(state, task, words, history, taps)
+    decoded = engine.decode_band(words, taps)
+    same = error == engine.residual(decoded.weights, [unpack(word) for word in history[1:]], unpack(history[0]))
+    check("quiet task returns no written words", written == [] and quiet_state.pending[2] is None)
+    check("quiet task uses the stored coefficients", same, "(full task %s, quiet %s)" % (expected, error))
+
+
 def test_registers():
     registers = Registers()
     reply, _ = registers.packet([header(2, CONTROL, 6)])
@@ -165,6 +192,7 @@ def main():
     test_gram()
     test_engine_against_float()
     test_slot_map()
+    test_write_back()
     test_registers()
     if failures:
         print("FAIL: %d checks failed" % len(failures))

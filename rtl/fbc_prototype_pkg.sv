@@ -7,15 +7,75 @@ package fbc_prototype_pkg;
   localparam int SYNTHESIS_SHIFT = 2;
   localparam int OUTPUT_SHIFT = 14;
 
-  localparam logic signed [15:0] PROTOTYPE [64] = '{
-    16'sd15, -16'sd2, -16'sd45, -16'sd114, 16'sd213, 16'sd122, 16'sd9, -16'sd107,
-    -16'sd221, -16'sd350, -16'sd495, -16'sd622, -16'sd1163, -16'sd1347, -16'sd1493, -16'sd1535,
-    -16'sd1415, -16'sd1101, -16'sd536, 16'sd318, 16'sd1543, 16'sd3079, 16'sd4873, 16'sd6876,
-    16'sd9021, 16'sd11225, 16'sd13391, 16'sd15417, 16'sd17173, 16'sd18593, 16'sd19585, 16'sd20095,
-    16'sd20095, 16'sd19585, 16'sd18593, 16'sd17173, 16'sd15417, 16'sd13391, 16'sd11225, 16'sd9021,
-    16'sd6876, 16'sd4873, 16'sd3079, 16'sd1543, 16'sd318, -16'sd536, -16'sd1101, -16'sd1415,
-    -16'sd1535, -16'sd1493, -16'sd1347, -16'sd1163, -16'sd622, -16'sd495, -16'sd350, -16'sd221,
-    -16'sd107, 16'sd9, 16'sd122, 16'sd213, -16'sd114, -16'sd45, -16'sd2, 16'sd15
-  };
+  function automatic logic signed [15:0] prototype_tap(input logic [5:0] index);
+    logic signed [15:0] tap;
+    case (index)
+      6'd0: tap = 16'sd15;
+      6'd1: tap = -16'sd2;
+      6'd2: tap = -16'sd45;
+      6'd3: tap = -16'sd114;
+      6'd4: tap = 16'sd213;
+      6'd5: tap = 16'sd122;
+      6'd6: tap = 16'sd9;
+      6'd7: tap = -16'sd107;
+      6'd8: tap = -16'sd221;
+      6'd9: tap = -16'sd350;
+      6'd10: tap = -16'sd495;
+      6'd11: tap = -16'sd622;
+      6'd12: tap = -16'sd1163;
+      6'd13: tap = -16'sd1347;
+      6'd14: tap = -16'sd1493;
+      6'd15: tap = -16'sd1535;
+      6'd16: tap = -16'sd1415;
+      6'd17: tap = -16'sd1101;
+      6'd18: tap = -16'sd536;
+      6'd19: tap = 16'sd318;
+      6'd20: tap = 16'sd1543;
+      6'd21: tap = 16'sd3079;
+      6'd22: tap = 16'sd4873;
+      6'd23: tap = 16'sd6876;
+      6'd24: tap = 16'sd9021;
+      6'd25: tap = 16'sd11225;
+      6'd26: tap = 16'sd13391;
+      6'd27: tap = 16'sd15417;
+      6'd28: tap = 16'sd17173;
+      6'd29: tap = 16'sd18593;
+      6'd30: tap = 16'sd19585;
+      6'd31: tap = 16'sd20095;
+      6'd32: tap = 16'sd20095;
+      6'd33: tap = 16'sd19585;
+      6'd34: tap = 16'sd18593;
+      6'd35: tap = 16'sd17173;
+      6'd36: tap = 16'sd15417;
+      6'd37: tap = 16'sd13391;
+      6'd38: tap = 16'sd11225;
+      6'd39: tap = 16'sd9021;
+      6'd40: tap = 16'sd6876;
+      6'd41: tap = 16'sd4873;
+      6'd42: tap = 16'sd3079;
+      6'd43: tap = 16'sd1543;
+      6'd44: tap = 16'sd318;
+      6'd45: tap = -16'sd536;
+      6'd46: tap = -16'sd1101;
+      6'd47: tap = -16'sd1415;
+      6'd48: tap = -16'sd1535;
+      6'd49: tap = -16'sd1493;
+      6'd50: tap = -16'sd1347;
+      6'd51: tap = -16'sd1163;
+      6'd52: tap = -16'sd622;
+      6'd53: tap = -16'sd495;
+      6'd54: tap = -16'sd350;
+      6'd55: tap = -16'sd221;
+      6'd56: tap = -16'sd107;
+      6'd57: tap = 16'sd9;
+      6'd58: tap = 16'sd122;
+      6'd59: tap = 16'sd213;
+      6'd60: tap = -16'sd114;
+      6'd61: tap = -16'sd45;
+      6'd62: tap = -16'sd2;
+      6'd63: tap = 16'sd15;
+    endcase
+    return tap;
+  endfunction
 
 endpackage

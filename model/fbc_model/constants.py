@@ -37,18 +37,13 @@ def package():
 def _prototype_package():
     if "prototype" not in _cache:
         text, values = _read_int_params(PROTOTYPE_PACKAGE)
-        match = re.search(r"PROTOTYPE\s*\[\s*64\s*\]\s*=\s*'\{([^}]*)\}", text)
-        if match is None:
-            raise RuntimeError("no PROTOTYPE table in " + PROTOTYPE_PACKAGE)
-        coefficients = []
-        for item in match.group(1).split(","):
-            item = item.strip()
-            negative = item.startswith("-")
-            digits = item.lstrip("-").split("'sd")[-1]
-            value = int(digits)
-            coefficients.append(-value if negative else value)
-        if len(coefficients) != 64:
-            raise RuntimeError("PROTOTYPE must have 64 entries")
+        coefficients = {}
+        for match in re.finditer(r"6'd(\d+)\s*:\s*tap\s*=\s*(-?)16'sd(\d+)\s*;", text):
+            value = int(match.group(3))
+            coefficients[int(match.group(1))] = -value if match.group(2) else value
+        if sorted(coefficients) != list(range(64)):
+            raise RuntimeError("prototype_tap in %s must cover indices 0 to 63" % PROTOTYPE_PACKAGE)
+        coefficients = [coefficients[index] for index in range(64)]
         _cache["prototype"] = (tuple(coefficients), _evaluate(values))
     return _cache["prototype"]
 

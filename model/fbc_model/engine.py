@@ -18,6 +18,7 @@ class Task:
     step: int = 0x1000
     reg: int = 0x0100
     freeze: bool = False
+    quiet: bool = False
 
     @property
     def bank(self):
@@ -207,7 +208,8 @@ def engine_slot(state, task, coefficient_words, history_words, taps=None):
     base .. base + TAPS + 1 and history_words the TAPS + 3 words d(n),
     x(n), x(n - 1) .. x(n - TAPS - 1). Returns (residual, new_state,
     written_words), the residual as (I, Q) and written_words as a list of
-    (coefficient address, 64-bit word).
+    (coefficient address, 64-bit word) in the order w[0] .. w[TAPS - 1],
+    the r00 word, the r01 word. A quiet task writes nothing.
     """
     if taps is None:
         taps = constants.taps()
@@ -217,6 +219,13 @@ def engine_slot(state, task, coefficient_words, history_words, taps=None):
     new_state = state.copy()
     owed = state.pending[task.slot]
     new_state.pending[task.slot] = None
+
+    # form the residual alone in a quiet task
+    if task.quiet:
+        weights = band.weights
+        if task.zero:
+            weights = [(0, 0)] * taps
+        return residual(weights, x, d), new_state, []
 
     # slide or rebuild the Gram terms
     if task.fresh:

@@ -9,8 +9,6 @@ from .engine import EngineState, Task, history_address, read_addresses
 from . import constants
 from . import filterbank
 
-REFILL_FRAMES = 24
-
 
 @dataclass
 class RxWord:
@@ -32,6 +30,7 @@ class FrameRecord:
     frame: int
     settings: Settings
     mode: str
+    quiet: bool = False
     tasks: list = field(default_factory=list)
     residuals: dict = field(default_factory=dict)
     block: list = field(default_factory=list)
@@ -66,7 +65,10 @@ class FbcTop:
         self.packet = None
         self.output = []
         self.records = []
-        self.left_plan = [True] * 16
+        self.last_active = set()
+        self.before_squelch = set()
+        self.zero_owed = [True] * 16
+        self.fresh_next = True
         self.previous_squelch = False
         self.refill_end = None
 
@@ -111,44 +113,67 @@ class FbcTop:
             self._frame()
 
     def _take_changes(self):
+        """Merge the packets whose frame F is this frame, in stream order."""
+        taken = {}
         remaining = []
-        for frame, taken in self.changes:
-            if frame <= self.frame:
-                self.settings.values.update(taken)
+        for frame, values in self.changes:
+            if frame == self.frame:
+                taken.update(values)
             else:
-                remaining.append((frame, taken))
+                remaining.append((frame, values))
         self.changes = remaining
+        return taken
 
     def _frame(self):
         f = self.frame
-        self._take_changes()
+        taken = self._take_changes()
         settings = self.settings.copy()
         start = 8 * f
         rx_chunk = self.rx_samples[start:start + 8]
         ref_chunk = self.ref_samples[start:start + 8]
         active = slot_map(settings.first, settings.count)
 
-        # A band that is out of the plan in any frame, squelched or not,
-        # starts from zero in its next processed frame.
-        members = set(band for band, _, _ in active)
-        for band in range(16):
-            if band not in members:
-                self.left_plan[band] = True
+        # Apply the packet values from the next frame on. This frame runs
+        # with the old values and is quiet unless squelched.
+        self.settings.values.update(taken)
 
         # emit zeros while squelched
         if settings.squelch:
             record = FrameRecord(f, settings, "squelch")
             record.block = [(0, 0)] * 8
             self._emit(record)
+            # A squelch inside a refill keeps the bands that missed the
+            # first squelch marked, because refill frames never restart them.
+            if not self.previous_squelch:
+                if self.refill_end is not None and f <= self.refill_end:
+                    self.before_squelch &= self.last_active
+                else:
+                    self.before_squelch = set(self.last_active)
             self.previous_squelch = True
+            self.fresh_next = False
             return
 
         # count the refill after squelch
         if self.previous_squelch:
-            self.refill_end = f + REFILL_FRAMES
+            self.refill_end = f + constants.package()["REFILL_FRAMES"]
         self.previous_squelch = False
         refill = self.refill_end is not None and f < self.refill_end
-        all_fresh = self.refill_end is not None and f == self.refill_end
+        quiet = bool(taken)
+
+        # mark the fresh bands and those that restart from zero
+        members = [band for band, _, _ in active]
+        fresh = False
+        if self.fresh_next:
+            fresh = True
+            for band in members:
+                if band not in self.last_active:
+                    self.zero_owed[band] = True
+        if self.refill_end is not None and f == self.refill_end:
+            fresh = True
+            for band in members:
+                if band not in self.before_squelch:
+                    self.zero_owed[band] = True
+        self.fresh_next = quiet
 
         # analyse both streams and write the history
         d_bins, self.rx_analysis = filterbank.analysis_frame(self.rx_analysis, rx_chunk)
@@ -160,17 +185,17 @@ class FbcTop:
             bank.history[history_address(index, band, 1)] = pack(x_bins[band])
 
         # run the slot tasks
-        record = FrameRecord(f, settings, "refill" if refill else "normal")
+        record = FrameRecord(f, settings, "refill" if refill else "normal", quiet)
         for slot in range(3):
             for band, engine, band_slot in active:
                 if band_slot != slot:
                     continue
-                joins = self.left_plan[band]
-                self.left_plan[band] = False
                 task = Task(subband=band, slot=slot, hist_index=index, phase=f % 2,
-                            fresh=joins or all_fresh, zero=joins,
+                            fresh=fresh, zero=fresh and self.zero_owed[band],
                             step=settings.step, reg=settings.regularization,
-                            freeze=settings.freeze or refill)
+                            freeze=settings.freeze or refill, quiet=quiet)
+                if fresh and not quiet:
+                    self.zero_owed[band] = False
                 bank = self.banks[band % 4]
                 coefficient_addresses, history_addresses = read_addresses(task, self.taps)
                 reads = ([bank.coefficient[address] for address in coefficient_addresses],
@@ -182,6 +207,7 @@ class FbcTop:
                 if solved is not None:
                     record.determinants.append(solved.determinant)
                 record.residuals[band] = error
+        self.last_active = set(members)
 
         # rebuild the output block
         bins = [record.residuals.get(band, d_bins[band]) for band in range(16)]
