@@ -1,0 +1,131 @@
+# Implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := place
+
+BLOCK ?= fbc_engine
+THREADS ?= 4
+ABSTRACT_SOURCE ?= 4_place
+
+BUILD_DIR := build/$(BLOCK)
+SYNTH_DIR := build/synth
+STAMP_DIR := $(BUILD_DIR)/stamps
+LOG_DIR := $(BUILD_DIR)/logs
+
+export FLOW_BLOCK := $(BLOCK)
+export FLOW_THREADS := $(THREADS)
+export FLOW_BUILD_DIR := $(BUILD_DIR)
+export FLOW_SYNTH_DIR := $(SYNTH_DIR)
+export FLOW_ABSTRACT_SOURCE := $(ABSTRACT_SOURCE)
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys -q
+
+# Keep the whole tool output in the stage log and print the flow's own progress lines.
+PROGRESS := awk '/^[a-z_]+: |ERROR|^Error/ { print; fflush() }'
+run_openroad = $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log | $(PROGRESS)
+
+# sources of each stage
+SETUP_QUERY = $(shell printf 'source flow/$(BLOCK)/setup.tcl\nputs [join $$$(1) " "]\n' | tclsh)
+RTL_FILES := $(call SETUP_QUERY,rtl_files)
+SDC_FILES := $(call SETUP_QUERY,sdc_func) $(call SETUP_QUERY,sdc_shift)
+LIB_FILES := $(sort $(wildcard flow/lib/*.tcl))
+SETUP_FILES := flow/$(BLOCK)/setup.tcl $(LIB_FILES)
+
+SYNTH_INPUTS := $(RTL_FILES) flow/stages/synth.tcl flow/stages/abc.script $(SETUP_FILES)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(SDC_FILES) $(SETUP_FILES)
+PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/stages/pdn.tcl $(SETUP_FILES)
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES)
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
+ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
+FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES)
+ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
+
+.PHONY: synth floorplan pdn place cts route finish abstract clean-block FORCE
+synth: $(SYNTH_DIR)/$(BLOCK).v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+finish: $(BUILD_DIR)/7_final.odb
+abstract: $(BUILD_DIR)/abstract/$(BLOCK).lef
+
+$(STAMP_DIR) $(LOG_DIR):
+	mkdir -p $@
+
+# Rewrite a stage's checksum file only when the content of its inputs changes, so that
+# make restarts from the first stage whose inputs really differ.
+define stage_stamp
+$(STAMP_DIR)/$(1).sha256: $(2) FORCE | $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+endef
+
+$(eval $(call stage_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_stamp,pdn,$(PDN_INPUTS)))
+$(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
+$(eval $(call stage_stamp,abstract,$(ABSTRACT_INPUTS)))
+
+$(SYNTH_DIR)/$(BLOCK).v: $(STAMP_DIR)/synth.sha256 | $(LOG_DIR)
+	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/stages/synth.tcl
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/floorplan.tcl,2_floorplan)
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/pdn.tcl,3_pdn)
+
+$(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/place.tcl,4_place)
+
+$(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/cts.tcl,5_cts)
+
+$(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/route.tcl,6_route)
+
+$(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/finish.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/finish.tcl,7_finish)
+
+# Write each timing view in a session of its own, because with several corners loaded
+# the fast view takes the slow clock-to-output.
+$(BUILD_DIR)/abstract/$(BLOCK).lef: $(STAMP_DIR)/abstract.sha256 | $(LOG_DIR)
+	for corner in slow typ fast; do \
+	  FLOW_CORNER=$$corner $(call run_openroad,flow/stages/abstract.tcl,abstract_$$corner); \
+	done
+
+# flow checks through placement
+.PHONY: ci-flow ci-early check-floorplan image engine-taps
+ci-flow: $(BUILD_DIR)/4_place.odb
+	for mode in func shift; do \
+	  FLOW_CHECK_SOURCE=4_place FLOW_CHECK_MODE=$$mode $(call run_openroad,flow/stages/check.tcl,check_$$mode); \
+	done
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-early: $(BUILD_DIR)/4_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/4_place.odb
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	$(call run_openroad,scripts/check_floorplan.tcl,check_floorplan)
+
+# placed layout picture
+image: runs/$(BLOCK)_place.png
+runs/$(BLOCK)_place.png: $(BUILD_DIR)/4_place.odb
+	IMAGE_DEF=$(BUILD_DIR)/4_place.def IMAGE_PNG=$@ python3 flow/stages/image.py
+
+# engine size at each tap count
+engine-taps:
+	flow/fbc_engine/count_taps.sh
+
+clean-block:
+	rm -rf $(BUILD_DIR)
+
+-include flow/fbc_top/top.mk

@@ -1,0 +1,14 @@
+# Engine clock tree
+
+# Keep leaf clusters at 8 sinks, because the Liberty fanout limit of 8 binds the
+# clock nets too, and repeat the root every 100 um.
+set cts_args {
+  -sink_clustering_enable
+  -sink_clustering_size 8
+  -sink_clustering_max_diameter 50
+  -distance_between_buffers 100
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -root_buf sg13g2_buf_16
+  -apply_ndr none
+}
+set hold_margin 0.03

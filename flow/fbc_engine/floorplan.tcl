@@ -1,0 +1,47 @@
+# Engine die and pins
+
+# Size a square core for the starting utilization from the area after scan.
+set cell_area [dict get [cell_summary] area]
+set core_side [expr {3.78 * ceil(sqrt($cell_area / $core_utilization) / 3.78)}]
+set die_side [expr {0.48 * ceil(($core_side + 2 * $core_margin) / 0.48)}]
+puts "floorplan: cell area [format %.0f $cell_area] um2 at [format %.0f [expr {100 * $core_utilization}]]% gives a core side of [format %.1f $core_side] um and a die side of $die_side um"
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]
+make_site_tracks
+
+# Pack the pins on the east edge from the south corner upwards, one interface after
+# another, with the bank buses nearest the corner that faces the crossbar.
+set pin_order {
+  bank_rsp_valid bank_rsp_data
+  bank_req_valid bank_req_write bank_req_bank bank_req_coef_addr bank_req_hist_addr bank_req_wdata
+  clk rst_n
+  task_valid task_subband task_bank task_slot task_hist_index task_phase task_fresh task_zero
+  task_step task_reg task_freeze task_busy
+  res_valid res_subband res_data
+  scan_en test_mode scan_in scan_out
+}
+set ports {}
+foreach base $pin_order {
+  set bits {}
+  foreach port [get_ports -quiet $base] {
+    lappend bits [get_name $port]
+  }
+  set bits [lsort -dictionary -unique $bits]
+  if {[llength $bits] == 0} {
+    error "floorplan: port $base is missing from $design"
+  }
+  lappend ports {*}$bits
+}
+set all_ports [llength [get_ports *]]
+if {[llength $ports] != $all_ports} {
+  error "floorplan: the pin order names [llength $ports] of $all_ports ports"
+}
+
+set pitch [expr {0.42 * floor($pin_span / [llength $ports] / 0.42)}]
+set y [expr {$core_margin + 2.1}]
+foreach port $ports {
+  place_pin -pin_name $port -layer $pin_layer -location [list $die_side $y] -pin_size {0.6 0.2} -force_to_die_boundary
+  set y [expr {$y + $pitch}]
+}
+puts "floorplan: [llength $ports] pins on $pin_layer at the east edge, pitch $pitch um, from [format %.1f [expr {$core_margin + 2.1}]] to [format %.1f [expr {$y - $pitch}]] um"

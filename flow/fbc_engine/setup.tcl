@@ -1,0 +1,48 @@
+# Engine partition settings
+
+set design fbc_engine
+
+# sources
+set rtl_files [concat \
+  rtl/fbc_pkg.sv \
+  [lsort [glob -nocomplain rtl/fbc_prototype_pkg.sv]] \
+  [lsort [glob -nocomplain rtl/fbc_engine*.sv rtl/fbc_cmac.sv rtl/fbc_divider.sv]] \
+  rtl/fbc_clock_gate.sv]
+set hard_blocks {}
+set sram_macros {}
+
+# constraints
+set sdc_func constraints/fbc_engine.func.sdc
+set sdc_shift constraints/fbc_engine.shift.sdc
+
+# synthesis
+set clock_period_ps 7500
+set clock_gate_min_flops 8
+
+# floorplan
+set core_utilization 0.58
+set core_margin 4.2
+set pin_layer Metal3
+set pin_edge east
+set pin_span 250.0
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal4
+set grt_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# power grid: rails, straps {layer width pitch offset}, supply pin layers
+set pdn_rail_width 0.44
+set pdn_straps {{Metal4 1.6 60.0 20.0} {Metal5 2.2 40.0 10.0}}
+set pdn_pin_layers {Metal5}
+
+# scan
+set scan_chains 2
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_bits {0 1}
+
+# placement
+set place_density 0.68
+set max_placed_utilization 0.70

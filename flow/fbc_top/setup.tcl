@@ -1,0 +1,84 @@
+# Top level settings
+
+set design fbc_top
+
+# sources: the engine's files are read too, so the black box elaborates
+set rtl_files [list rtl/fbc_pkg.sv]
+foreach file [lsort [glob -nocomplain rtl/fbc_*pkg.sv]] {
+  if {$file ni $rtl_files} {
+    lappend rtl_files $file
+  }
+}
+foreach file [lsort [glob rtl/fbc_*.sv]] {
+  if {$file ni $rtl_files} {
+    lappend rtl_files $file
+  }
+}
+set hard_blocks {fbc_engine}
+set sram_macros {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# constraints
+set sdc_func constraints/fbc_top.func.sdc
+set sdc_shift constraints/fbc_top.shift.sdc
+
+# synthesis
+set clock_period_ps 7500
+set clock_gate_min_flops 8
+
+# Read the placeholder engine views until the placed engine's abstract exists.
+# The placeholder has the engine's outline, pins and supply straps, and rough port timing.
+if {[info commands kit_block_view] ne "" && ![file exists build/fbc_engine/abstract/fbc_engine.lef]} {
+  proc kit_block_view {block kind {corner ""}} {
+    if {$kind eq "lef"} {
+      return build/fbc_top/placeholder/$block.lef
+    }
+    return build/fbc_top/placeholder/${block}_$corner.lib
+  }
+  puts "setup: placeholder views for the engine"
+}
+
+# floorplan: heights south to north, widths west to east, in um
+set die_aspect 1.6
+set die_margin 20.0
+set north_strip_height 180.0
+set south_strip_height 360.0
+set strip_gap 10.0
+set engine_channel 30.0
+set engine_gap 20.0
+set bank_channel 60.0
+set bank_gap 10.0
+set spine_end_gap 10.0
+set centre_band_height 240.0
+set delay_line_gap 20.0
+set macro_halo 5.0
+set routing_strip_width 200.0
+set core_margin $die_margin
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_min_distance 1.0
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power grid: rails, straps {layer width pitch offset}, supply pin layers
+set pdn_rail_width 0.44
+set pdn_straps {{TopMetal1 2.2 75.6 13.6} {TopMetal2 2.2 75.6 13.6}}
+set pdn_sram_straps {Metal5 1.2 10.0 2.0}
+set pdn_pin_layers {TopMetal2}
+
+# scan: the top's four chains run on bits 11 to 8, behind the engines' eight bits
+set scan_chains 4
+set scan_top_bits {8 9 10 11}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_avoid_at_end {u_reset_sync.stages?0?*}
+
+# placement
+set place_density 0.55
+set place_repair_tns 2
+set place_repair_passes 2

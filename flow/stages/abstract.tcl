@@ -1,0 +1,48 @@
+# Block views for the level above
+
+source flow/lib/stage.tcl
+stage_begin abstract
+set corner $::env(FLOW_CORNER)
+set source $::env(FLOW_ABSTRACT_SOURCE)
+set view_dir $build_dir/abstract
+file mkdir $view_dir
+
+read_kit [list $corner]
+read_db $build_dir/$source.odb
+read_kit_rc
+
+# Leave the clock port undriven while reading the constraints, because
+# write_timing_model would add the port's driver to every arc of the view.
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {
+  set data_names [lmap port [all_inputs -no_clocks] {get_name $port}]
+  set data_ports {}
+  foreach port [lindex $args end] {
+    if {[get_name $port] in $data_names} {
+      lappend data_ports $port
+    }
+  }
+  flow_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
+}
+read_constraints $sdc_func
+rename set_driving_cell {}
+rename flow_set_driving_cell set_driving_cell
+
+# parasitics and clocks of the source stage
+set stage_number [lindex [split $source _] 0]
+if {$stage_number >= 6} {
+  extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+if {$stage_number >= 5} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+puts "abstract: wrote $view_dir/${design}_$corner.lib from $source"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  puts "abstract: wrote $view_dir/$design.lef"
+}
