@@ -1,0 +1,246 @@
+// Configuration registers
+
+module fbc_config
+  import fbc_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // packets from the RX ingress
+  input  logic [7:0]    packet_frame,
+  output logic          write_room,
+  output logic          reply_busy,
+  input  logic          write_valid,
+  input  logic [4:0]    write_mask,
+  input  logic [1:0]    write_control,
+  input  logic [3:0]    write_first,
+  input  logic [3:0]    write_count,
+  input  logic [15:0]   write_step,
+  input  logic [15:0]   write_regularization,
+  input  logic [1:0]    write_status,
+  input  logic          read_valid,
+  input  logic [2:0]    read_address,
+  input  logic [3:0]    read_count,
+  input  logic          packet_error,
+
+  // status events
+  input  logic          bank_conflict,
+
+  // values for the next frame of the scheduler
+  input  logic [7:0]    frame_number,
+  input  logic          frame_take,
+  output logic          frame_quiet,
+  output logic          frame_squelch,
+  output logic          frame_freeze,
+  output logic [3:0]    frame_first,
+  output logic [3:0]    frame_count,
+  output logic [15:0]   frame_step,
+  output logic [15:0]   frame_regularization,
+
+  // status reply to the egress
+  output logic          status_valid,
+  input  logic          status_ready,
+  output logic [31:0]   status_data,
+  output logic          status_last
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h46424301;
+  localparam logic [1:0] RESET_CONTROL = 2'b00;
+  localparam logic [3:0] RESET_FIRST = 4'd0;
+  localparam logic [3:0] RESET_COUNT = 4'd12;
+  localparam logic [15:0] RESET_STEP = 16'h1000;
+  localparam logic [15:0] RESET_REGULARIZATION = 16'h0100;
+
+  typedef struct packed {
+    logic          freeze;
+    logic          squelch;
+    logic [3:0]    first;
+    logic [3:0]    count;
+    logic [15:0]   step;
+    logic [15:0]   regularization;
+  } values_t;
+
+  localparam values_t RESET_VALUES = '{
+    freeze: RESET_CONTROL[1],
+    squelch: RESET_CONTROL[0],
+    first: RESET_FIRST,
+    count: RESET_COUNT,
+    step: RESET_STEP,
+    regularization: RESET_REGULARIZATION
+  };
+
+  // written values, returned by reads
+  values_t   written;
+  values_t   written_next;
+  logic [1:0]                sticky;
+
+  // values in use and the change queue
+  values_t   active;
+  logic [1:0]                queue_valid;
+  logic [1:0][7:0]           queue_frame;
+  values_t [1:0] queue_values;
+  logic [1:0]                popped_valid;
+  logic [1:0][7:0]           popped_frame;
+  values_t [1:0] popped_values;
+  logic                      push;
+
+  // head entry at the next frame
+  logic                      frame_match;
+  logic                      take_pending;
+
+  // reply state
+  logic [2:0]                reply_address;
+  logic [3:0]                reply_count;
+  logic [3:0]                reply_index;
+  logic [2:0]                reply_register;
+  logic [31:0]               reply_value;
+
+  // merge a write packet into the written values
+  always_comb begin
+    written_next = written;
+    if (write_mask[0]) begin
+      written_next.freeze = write_control[1];
+      written_next.squelch = write_control[0];
+    end
+    if (write_mask[1]) begin
+      written_next.first = write_first;
+      written_next.count = write_count;
+    end
+    if (write_mask[2]) begin
+      written_next.step = write_step;
+    end
+    if (write_mask[3]) begin
+      written_next.regularization = write_regularization;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= RESET_VALUES;
+    end else if (write_valid) begin
+      written <= written_next;
+    end
+  end
+
+  // sticky status, set wins over clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky <= '0;
+    end else begin
+      if (write_valid && write_mask[4]) begin
+        sticky <= sticky & ~write_status;
+      end
+      if (bank_conflict) begin
+        sticky[0] <= 1'b1;
+      end
+      if (packet_error) begin
+        sticky[1] <= 1'b1;
+      end
+    end
+  end
+
+  // Each queue entry holds the full written set and the frame that takes it.
+  // A packet that ends before the same frame as the newest entry merges into it.
+  assign push = write_valid & (write_mask[3:0] != '0);
+
+  always_comb begin
+    popped_valid = queue_valid;
+    popped_frame = queue_frame;
+    popped_values = queue_values;
+    if (take_pending && frame_match) begin
+      popped_valid = {1'b0, queue_valid[1]};
+      popped_frame[0] = queue_frame[1];
+      popped_values[0] = queue_values[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_frame <= '0;
+      queue_values <= '0;
+    end else begin
+      queue_valid <= popped_valid;
+      queue_frame <= popped_frame;
+      queue_values <= popped_values;
+      if (push) begin
+        if (!popped_valid[0] || popped_frame[0] == packet_frame) begin
+          queue_valid[0] <= 1'b1;
+          queue_frame[0] <= packet_frame;
+          queue_values[0] <= written_next;
+        end else begin
+          queue_valid[1] <= 1'b1;
+          queue_frame[1] <= packet_frame;
+          queue_values[1] <= written_next;
+        end
+      end
+    end
+  end
+
+  assign write_room = ~queue_valid[0] | ~queue_valid[1] | (queue_frame[1] == packet_frame);
+
+  // Frame F of the head entry is quiet and still runs with the old values.
+  // The entry becomes active when F is commanded and applies from F+1. The
+  // take is registered to keep the command path short, and the scheduler
+  // leaves two cycles before the next command, so the values are in place.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_pending <= 1'b0;
+      frame_match <= 1'b0;
+      active <= RESET_VALUES;
+    end else begin
+      take_pending <= frame_take;
+      frame_match <= queue_valid[0] & (queue_frame[0] == frame_number);
+      if (take_pending && frame_match) begin
+        active <= queue_values[0];
+      end
+    end
+  end
+
+  assign frame_quiet = frame_match;
+  assign frame_squelch = active.squelch;
+  assign frame_freeze = active.freeze;
+  assign frame_first = active.first;
+  assign frame_count = active.count;
+  assign frame_step = active.step;
+  assign frame_regularization = active.regularization;
+
+  // status reply
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_busy <= 1'b0;
+      reply_address <= '0;
+      reply_count <= '0;
+      reply_index <= '0;
+    end else if (read_valid) begin
+      reply_busy <= 1'b1;
+      reply_address <= read_address;
+      reply_count <= read_count;
+      reply_index <= '0;
+    end else if (reply_busy && status_ready) begin
+      reply_index <= reply_index + 1'b1;
+      if (reply_index == reply_count) begin
+        reply_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign reply_register = reply_address + reply_index[2:0] - 3'd1;
+
+  always_comb begin
+    case (reply_register)
+      3'd0: reply_value = {30'd0, written.freeze, written.squelch};
+      3'd1: reply_value = {20'd0, written.count, 4'd0, written.first};
+      3'd2: reply_value = {16'd0, written.step};
+      3'd3: reply_value = {16'd0, written.regularization};
+      3'd4: reply_value = {30'd0, sticky};
+      3'd5: reply_value = IDENTIFICATION;
+      default: reply_value = '0;
+    endcase
+  end
+
+  assign status_valid = reply_busy;
+  assign status_last = reply_index == reply_count;
+  assign status_data = (reply_index == 4'd0) ? {4'd2, 4'd0, 5'd0, reply_address, 8'd0, 4'd0, reply_count} : reply_value;
+
+endmodule
