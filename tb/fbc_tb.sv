@@ -1,0 +1,726 @@
+// Top-level testbench
+
+`timescale 1ns / 1ps
+
+module fbc_tb;
+
+  localparam int FB_DELAY = 56;
+  localparam int BLOCK = 8;
+  localparam int DEPTH = 65536;
+  localparam int CLEAR_EDGES = 2 + fbc_pkg::CLEAR_CYCLES;
+  localparam int POWER_ON_RESET_CYCLES = 8;
+  localparam int MIN_RESET_CYCLES = 4;
+  localparam int IDLE_LIMIT = 4000;
+  localparam int LONG_STALL_CYCLES = 1200;
+  localparam int REPORT_EVERY = 800;
+  localparam int MAX_ERROR_LINES = 50;
+  localparam real SPEC_MSPS = 15.36;
+  localparam real LATENCY_LIMIT_NS = 5000.0;
+  localparam logic [31:0] STATUS_READ = 32'h2004_0001;
+
+  // design ports
+  logic        clk;
+  logic        rst_n;
+  logic        rx_valid;
+  logic        rx_ready;
+  logic [31:0] rx_data;
+  logic        rx_tag;
+  logic        rx_last;
+  logic        ref_valid;
+  logic        ref_ready;
+  logic [31:0] ref_data;
+  logic        out_valid;
+  logic        out_ready;
+  logic [31:0] out_data;
+  logic        out_tag;
+  logic        out_last;
+  logic        scan_en;
+  logic        test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+
+  fbc_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rx_valid  (rx_valid),
+    .rx_ready  (rx_ready),
+    .rx_data   (rx_data),
+    .rx_tag    (rx_tag),
+    .rx_last   (rx_last),
+    .ref_valid (ref_valid),
+    .ref_ready (ref_ready),
+    .ref_data  (ref_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .out_tag   (out_tag),
+    .out_last  (out_last),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // run options
+  string case_name;
+  string second_case;
+  string cases_dir;
+  string pace;
+  bit    late_ref;
+  bit    stall;
+  bit    mid_reset;
+  int    seed;
+  int    reset_offset;
+  bit    reset_offset_given;
+  real   period_ns;
+  real   samples_per_cycle;
+
+  // vectors of the current case
+  logic [35:0] rx_words [DEPTH];
+  logic [31:0] ref_words [DEPTH];
+  logic [35:0] out_words [DEPTH];
+  logic [31:0] counts [3];
+  logic [33:0] expected_samples [DEPTH];
+  logic [33:0] expected_status [DEPTH];
+  int rx_total;
+  int ref_total;
+  int sample_total;
+  int status_total;
+
+  // stimulus state
+  int  rx_index;
+  int  ref_index;
+  bit  rx_offer;
+  bit  ref_offer;
+  bit  traffic_on;
+  bit  pacing_on;
+  real rx_allowance;
+  real ref_allowance;
+  int  stall_left;
+  bit  long_stall_done;
+  bit  stall_reached_input;
+
+  // response state
+  int  rx_samples_in;
+  int  ref_samples_in;
+  int  samples_out;
+  int  status_out;
+  bit  in_status_packet;
+  bit  status_read_sent;
+  int  reply_words;
+  int  rx_accept_cycle [DEPTH];
+  int  ref_accept_cycle [DEPTH];
+  int  block_out_cycle [DEPTH / BLOCK];
+
+  // values sampled just before each edge
+  logic        seen_rx_valid;
+  logic        seen_rx_ready;
+  logic        seen_rx_tag;
+  logic        seen_ref_valid;
+  logic        seen_ref_ready;
+  logic        seen_out_valid;
+  logic        seen_out_ready;
+  logic [33:0] seen_out_word;
+
+  // protocol and bookkeeping
+  int          cycle;
+  int          errors;
+  int          last_progress;
+  int          cycle_budget;
+  bit          checks_on;
+  bit          in_reset;
+  int          quiet_until;
+  bit          held;
+  logic [33:0] held_word;
+  int          worst_latency_cycles;
+  bit          latency_seen;
+
+  // report an error and count it
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_ERROR_LINES) begin
+      $error("cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // load one case from its folder
+  task automatic load_case(input string name);
+    string folder;
+    folder = {cases_dir, "/", name};
+    $display("loading case %s from %s", name, folder);
+    counts[0] = 0;
+    counts[1] = 0;
+    counts[2] = 0;
+    $readmemh({folder, "/counts.hex"}, counts);
+    rx_total = int'(counts[0]);
+    ref_total = int'(counts[1]);
+    if (rx_total < 1 || rx_total > DEPTH - 2 || ref_total > DEPTH || counts[2] > DEPTH) begin
+      $error("case %s: counts %0d %0d %0d are missing or out of range", name, counts[0], counts[1], counts[2]);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({folder, "/rx.hex"}, rx_words, 0, rx_total - 1);
+    if (ref_total > 0) begin
+      $readmemh({folder, "/ref.hex"}, ref_words, 0, ref_total - 1);
+    end
+    sample_total = 0;
+    status_total = 0;
+    if (counts[2] > 0) begin
+      $readmemh({folder, "/out.hex"}, out_words, 0, int'(counts[2]) - 1);
+    end
+
+    // split expected words into residual samples and status words
+    for (int i = 0; i < int'(counts[2]); i++) begin
+      if (out_words[i][33]) begin
+        expected_status[status_total] = out_words[i][33:0];
+        status_total++;
+      end else begin
+        expected_samples[sample_total] = out_words[i][33:0];
+        sample_total++;
+      end
+    end
+    $display("case %s: %0d rx words, %0d reference samples, %0d residual samples and %0d status words expected",
+             name, rx_total, ref_total, sample_total, status_total);
+  endtask
+
+  // clear the per-case stimulus and response state
+  task automatic restart_case();
+    rx_index = 0;
+    ref_index = 0;
+    rx_offer = 0;
+    ref_offer = 0;
+    traffic_on = 0;
+    pacing_on = 0;
+    rx_allowance = 1.0;
+    ref_allowance = late_ref ? 0.0 : 1.0;
+    stall_left = 0;
+    long_stall_done = 0;
+    stall_reached_input = 0;
+    rx_samples_in = 0;
+    ref_samples_in = 0;
+    samples_out = 0;
+    status_out = 0;
+    in_status_packet = 0;
+    status_read_sent = 0;
+    reply_words = 0;
+    held = 0;
+    held_word = '0;
+    worst_latency_cycles = 0;
+    latency_seen = 0;
+    last_progress = cycle;
+    cycle_budget = cycle + 40 * rx_total + 30000;
+  endtask
+
+  // check one residual sample against the model
+  task automatic take_sample(input logic [33:0] word);
+    int source;
+    int latency;
+    if (in_status_packet) begin
+      fail($sformatf("residual sample %0d inside a status packet", samples_out));
+    end
+    if (samples_out >= sample_total) begin
+      fail($sformatf("unexpected residual sample %0d (%08h), the case has %0d", samples_out, word[31:0], sample_total));
+    end else if (word !== expected_samples[samples_out]) begin
+      fail($sformatf("residual sample %0d: got %09h, expected %09h", samples_out, word, expected_samples[samples_out]));
+    end
+    if (samples_out % BLOCK == 0 && samples_out / BLOCK < DEPTH / BLOCK) begin
+      block_out_cycle[samples_out / BLOCK] = cycle;
+    end
+
+    // end-to-end latency from the RX accept of sample k - FB_DELAY
+    source = samples_out - FB_DELAY;
+    if (source >= 0 && source < rx_samples_in) begin
+      latency = cycle - rx_accept_cycle[source];
+      if (!latency_seen || latency > worst_latency_cycles) begin
+        worst_latency_cycles = latency;
+      end
+      latency_seen = 1;
+    end
+    samples_out++;
+    if (samples_out % REPORT_EVERY == 0) begin
+      $display("cycle %0d: %0d of %0d residual samples checked, %0d rx samples in", cycle, samples_out, sample_total, rx_samples_in);
+    end
+  endtask
+
+  // check one status word against the model or the closing STATUS read
+  task automatic take_status(input logic [33:0] word);
+    if (samples_out % BLOCK != 0) begin
+      fail($sformatf("status word %08h inside output block %0d", word[31:0], samples_out / BLOCK));
+    end
+    if (status_out < status_total) begin
+      if (word !== expected_status[status_out]) begin
+        fail($sformatf("status word %0d: got %09h, expected %09h", status_out, word, expected_status[status_out]));
+      end
+      status_out++;
+    end else if (status_read_sent && reply_words == 0) begin
+      if (word !== {1'b1, 1'b0, STATUS_READ}) begin
+        fail($sformatf("STATUS reply header: got %09h, expected %09h", word, {1'b1, 1'b0, STATUS_READ}));
+      end
+      reply_words++;
+    end else if (status_read_sent && reply_words == 1) begin
+      if (word[33:32] !== 2'b11) begin
+        fail($sformatf("STATUS reply value %09h does not end the packet", word));
+      end
+      if (word[0] !== 1'b0) begin
+        fail("bank_conflict is set in STATUS");
+      end
+      $display("STATUS reads %08h, bank_conflict %0d, packet_error %0d", word[31:0], word[0], word[1]);
+      reply_words++;
+    end else begin
+      fail($sformatf("unexpected status word %09h", word));
+    end
+    in_status_packet = !word[32];
+  endtask
+
+  // sample what the next edge will see
+  task automatic sample_ports();
+    seen_rx_valid = rx_valid;
+    seen_rx_ready = rx_ready;
+    seen_rx_tag = rx_tag;
+    seen_ref_valid = ref_valid;
+    seen_ref_ready = ref_ready;
+    seen_out_valid = out_valid;
+    seen_out_ready = out_ready;
+    seen_out_word = {out_tag, out_last, out_data};
+  endtask
+
+  // check the outputs seen at this edge
+  task automatic check_outputs();
+    if (checks_on) begin
+      if ($isunknown(seen_out_valid) || $isunknown(seen_rx_ready) || $isunknown(seen_ref_ready)) begin
+        fail($sformatf("unknown handshake: out_valid %b rx_ready %b ref_ready %b", seen_out_valid, seen_rx_ready, seen_ref_ready));
+      end
+      if (seen_out_valid === 1'b1 && $isunknown(seen_out_word)) begin
+        fail($sformatf("unknown output word %b", seen_out_word));
+      end
+    end
+
+    // hold rule of the output stream
+    if (held && !in_reset) begin
+      if (seen_out_valid !== 1'b1) begin
+        fail("out_valid fell before the word was taken");
+      end else if (seen_out_word !== held_word) begin
+        fail($sformatf("held output word changed from %09h to %09h", held_word, seen_out_word));
+      end
+    end
+    held = seen_out_valid === 1'b1 && seen_out_ready !== 1'b1 && !in_reset;
+    held_word = seen_out_word;
+
+    // quiet during reset and memory clear
+    if (checks_on && (in_reset || cycle <= quiet_until)) begin
+      if (seen_rx_ready !== 1'b0 || seen_ref_ready !== 1'b0 || seen_out_valid !== 1'b0) begin
+        fail($sformatf("during reset or clear: rx_ready %b ref_ready %b out_valid %b", seen_rx_ready, seen_ref_ready, seen_out_valid));
+      end
+    end
+
+    // output transfer
+    if (seen_out_valid === 1'b1 && seen_out_ready === 1'b1 && !in_reset) begin
+      last_progress = cycle;
+      if (seen_out_word[33]) begin
+        take_status(seen_out_word);
+      end else begin
+        take_sample(seen_out_word);
+      end
+    end
+  endtask
+
+  // record the input transfers of this edge
+  task automatic account_inputs();
+    if (seen_rx_valid === 1'b1 && seen_rx_ready === 1'b1) begin
+      last_progress = cycle;
+      if (!seen_rx_tag) begin
+        rx_accept_cycle[rx_samples_in] = cycle;
+        rx_samples_in++;
+        pacing_on = 1;
+      end
+      rx_index++;
+      rx_offer = 0;
+    end
+    if (seen_ref_valid === 1'b1 && seen_ref_ready === 1'b1) begin
+      last_progress = cycle;
+      ref_accept_cycle[ref_samples_in] = cycle;
+      ref_samples_in++;
+      ref_index++;
+      ref_offer = 0;
+    end
+  endtask
+
+  // decide whether the next word may be offered
+  function automatic bit may_offer(input bit is_sample, input real allowance);
+    if (pace == "sat") begin
+      return 1;
+    end else if (pace == "random") begin
+      return $urandom_range(99) < 12;
+    end else begin
+      return !is_sample || allowance >= 1.0;
+    end
+  endfunction
+
+  // drive the inputs for the next cycle
+  task automatic drive_inputs();
+    logic [35:0] word;
+    if (pacing_on) begin
+      rx_allowance += samples_per_cycle;
+      ref_allowance += samples_per_cycle;
+    end
+    if (!rx_offer && traffic_on && rx_index < rx_total) begin
+      word = rx_words[rx_index];
+      if (may_offer(!word[33], rx_allowance)) begin
+        rx_offer = 1;
+        if (!word[33]) begin
+          rx_allowance -= 1.0;
+        end
+        rx_data = word[31:0];
+        rx_tag = word[33];
+        rx_last = word[32];
+      end
+    end
+    if (!ref_offer && traffic_on && ref_index < ref_total) begin
+      if (may_offer(1, ref_allowance)) begin
+        ref_offer = 1;
+        ref_allowance -= 1.0;
+        ref_data = ref_words[ref_index];
+      end
+    end
+    rx_valid = rx_offer;
+    ref_valid = ref_offer;
+  endtask
+
+  // drive out_ready, with random stalls and one long stall in the stall run
+  task automatic drive_out_ready();
+    if (!stall) begin
+      out_ready = 1'b1;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      if (rx_ready === 1'b0 && rx_index < rx_total) begin
+        stall_reached_input = 1;
+      end
+      out_ready = 1'b0;
+    end else if (!long_stall_done && samples_out >= sample_total / 3) begin
+      long_stall_done = 1;
+      stall_left = LONG_STALL_CYCLES;
+      $display("cycle %0d: out_ready held low for %0d cycles", cycle, LONG_STALL_CYCLES);
+      out_ready = 1'b0;
+    end else begin
+      out_ready = $urandom_range(99) < 65;
+    end
+  endtask
+
+  // one clock cycle of the bench
+  // Inputs change a quarter period after the edge and are sampled a quarter period before the next one, so
+  // the bench never races the design at an edge.
+  task automatic tick();
+    @(posedge clk);
+    cycle++;
+    check_outputs();
+    if (!in_reset) begin
+      account_inputs();
+    end
+    #(period_ns / 4.0);
+    if (!in_reset) begin
+      drive_inputs();
+      drive_out_ready();
+    end
+    #(period_ns / 2.0);
+    sample_ports();
+    if (cycle - last_progress > IDLE_LIMIT) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles", IDLE_LIMIT));
+      finish_run();
+    end
+    if (cycle > cycle_budget) begin
+      fail($sformatf("watchdog: cycle budget of %0d exhausted", cycle_budget));
+      finish_run();
+    end
+  endtask
+
+  // print the verdict and stop
+  task automatic finish_run();
+    $display("cycle %0d: %0d of %0d residual samples, %0d of %0d status words, %0d rx and %0d reference samples accepted",
+             cycle, samples_out, sample_total, status_out, status_total, rx_samples_in, ref_samples_in);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // assert the reset between edges for a whole number of cycles
+  task automatic pulse_reset(input int length);
+    rst_n = 1'b0;
+    in_reset = 1;
+    rx_valid = 1'b0;
+    ref_valid = 1'b0;
+    rx_offer = 0;
+    ref_offer = 0;
+    held = 0;
+    #(period_ns / 8.0);
+    sample_ports();
+    repeat (length) begin
+      tick();
+    end
+    release_reset();
+  endtask
+
+  // release the reset between edges and start the clear window
+  task automatic release_reset();
+    rst_n = 1'b1;
+    in_reset = 0;
+    quiet_until = cycle + CLEAR_EDGES;
+  endtask
+
+  // wait for the end of the memory clear
+  task automatic wait_for_ready();
+    int start;
+    start = cycle;
+    while (cycle <= quiet_until) begin
+      tick();
+    end
+    while (rx_ready !== 1'b1 || ref_ready !== 1'b1) begin
+      if (cycle - start > CLEAR_EDGES + 1000) begin
+        fail("rx_ready and ref_ready did not rise after the memory clear");
+        finish_run();
+      end
+      tick();
+    end
+    $display("cycle %0d: inputs ready %0d cycles after the reset", cycle, cycle - start);
+  endtask
+
+  // all expected words are out and all stimulus is in
+  function automatic bit case_done();
+    return rx_index >= rx_total && ref_index >= ref_total && samples_out >= sample_total && status_out >= status_total;
+  endfunction
+
+  // read STATUS at the end and check bank_conflict
+  task automatic read_status();
+    repeat (100) begin
+      tick();
+    end
+    $display("cycle %0d: reading STATUS", cycle);
+    rx_words[rx_total] = {2'b00, 1'b1, 1'b1, STATUS_READ};
+    rx_total++;
+    status_read_sent = 1;
+    while (reply_words < 2) begin
+      tick();
+    end
+  endtask
+
+  // print the rate over the middle half of the accepted samples
+  task automatic report_rate();
+    int first;
+    int last;
+    real msps;
+    first = rx_samples_in / 4;
+    last = (3 * rx_samples_in) / 4;
+    if (last - first < 64) begin
+      fail($sformatf("only %0d rx samples accepted, too few for a rate", rx_samples_in));
+      return;
+    end
+    msps = real'(last - first) * 1000.0 / (real'(rx_accept_cycle[last] - rx_accept_cycle[first]) * period_ns);
+    $display("rate: rx samples %0d to %0d accepted in cycles %0d to %0d", first, last, rx_accept_cycle[first], rx_accept_cycle[last]);
+    $display("FIGURE rx_msps %0.3f", msps);
+    if (msps < SPEC_MSPS) begin
+      fail($sformatf("saturated rx rate %0.3f Msps is below %0.2f Msps", msps, SPEC_MSPS));
+    end
+  endtask
+
+  // print the worst end-to-end latency and check the limit in paced runs
+  task automatic report_latency();
+    real latency_ns;
+    real limit_ns;
+    if (!latency_seen) begin
+      fail("no output sample at or beyond FB_DELAY, so no latency");
+      return;
+    end
+    latency_ns = real'(worst_latency_cycles) * period_ns;
+    $display("latency: worst %0d cycles from rx accept to residual", worst_latency_cycles);
+    $display("FIGURE rx_to_residual_ns %0.1f", latency_ns);
+    if (pace == "spec") begin
+      limit_ns = LATENCY_LIMIT_NS;
+
+      // A late reference adds its own delay to the limit.
+      if (late_ref) begin
+        limit_ns += 1000.0 / SPEC_MSPS;
+      end
+      if (latency_ns > limit_ns) begin
+        fail($sformatf("rx to residual latency %0.1f ns is above %0.1f ns", latency_ns, limit_ns));
+      end
+    end
+  endtask
+
+  // run the current case from the ready inputs to its last expected word
+  task automatic run_case();
+    traffic_on = 1;
+    while (!case_done()) begin
+      tick();
+    end
+    $display("cycle %0d: all %0d residual samples and %0d status words checked", cycle, samples_out, status_out);
+  endtask
+
+  // run reset_a up to an engine write-back, reset for the minimum length, then run the second case
+  task automatic run_reset_case();
+    int probe_frame;
+    int reset_frame;
+    int processing;
+    int complete;
+    int reset_cycle;
+    probe_frame = sample_total / BLOCK / 2 - 3;
+    reset_frame = probe_frame + 3;
+    if (probe_frame < 1) begin
+      fail($sformatf("case %s is too short for the reset run", case_name));
+      finish_run();
+    end
+    traffic_on = 1;
+
+    // measure the processing latency of an earlier frame
+    while (samples_out <= probe_frame * BLOCK || rx_samples_in <= reset_frame * BLOCK + 7 || ref_samples_in <= reset_frame * BLOCK + 7) begin
+      tick();
+    end
+    complete = rx_accept_cycle[probe_frame * BLOCK + 7];
+    if (ref_accept_cycle[probe_frame * BLOCK + 7] > complete) begin
+      complete = ref_accept_cycle[probe_frame * BLOCK + 7];
+    end
+    processing = block_out_cycle[probe_frame] - complete;
+
+    // Aim for the write-backs after the third slot, which the latency budget puts about 18 cycles ahead of the first output.
+    complete = rx_accept_cycle[reset_frame * BLOCK + 7];
+    if (ref_accept_cycle[reset_frame * BLOCK + 7] > complete) begin
+      complete = ref_accept_cycle[reset_frame * BLOCK + 7];
+    end
+    reset_cycle = complete + (reset_offset_given ? reset_offset : processing - 18);
+    $display("cycle %0d: frame %0d took %0d cycles to its first output, reset planned at cycle %0d, frame %0d completed at %0d",
+             cycle, probe_frame, processing, reset_cycle, reset_frame, complete);
+    while (cycle < reset_cycle) begin
+      tick();
+    end
+    $display("cycle %0d: reset for %0d cycles after %0d residual samples of %s", cycle, MIN_RESET_CYCLES, samples_out, case_name);
+    pulse_reset(MIN_RESET_CYCLES);
+
+    // offer the second case in the first cycle after the reset
+    load_case(second_case);
+    restart_case();
+    traffic_on = 1;
+    rx_offer = 1;
+    ref_offer = ref_total > 0;
+    rx_data = rx_words[0][31:0];
+    rx_tag = rx_words[0][33];
+    rx_last = rx_words[0][32];
+    rx_valid = 1'b1;
+    ref_data = ref_words[0];
+    ref_valid = ref_offer;
+    if (!rx_words[0][33]) begin
+      rx_allowance -= 1.0;
+    end
+    if (ref_offer) begin
+      ref_allowance -= 1.0;
+    end
+    #(period_ns / 8.0);
+    sample_ports();
+    wait_for_ready();
+    cycle_budget = cycle + 40 * rx_total + 30000;
+    run_case();
+  endtask
+
+  // main sequence
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    held = 0;
+    held_word = '0;
+    rx_valid = 1'b0;
+    rx_data = '0;
+    rx_tag = 1'b0;
+    rx_last = 1'b0;
+    ref_valid = 1'b0;
+    ref_data = '0;
+    out_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    errors = 0;
+    checks_on = 0;
+    in_reset = 1;
+    quiet_until = 0;
+    rx_total = 0;
+    for (int i = 0; i < DEPTH / BLOCK; i++) begin
+      block_out_cycle[i] = 0;
+    end
+
+    // read the run options
+    if (!$value$plusargs("case=%s", case_name)) begin
+      $error("no +case=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases";
+    end
+    if (!$value$plusargs("pace=%s", pace)) begin
+      pace = "spec";
+    end
+    if (pace != "spec" && pace != "sat" && pace != "random") begin
+      $error("unknown +pace=%s", pace);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.5;
+      $display("no +period_ns given, using %0.2f ns", period_ns);
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    late_ref = $test$plusargs("late_ref");
+    stall = $test$plusargs("stall");
+    mid_reset = $value$plusargs("reset_into=%s", second_case);
+    reset_offset_given = $value$plusargs("reset_offset=%d", reset_offset);
+    samples_per_cycle = SPEC_MSPS * period_ns / 1000.0;
+    void'($urandom(seed));
+    $display("run: case %s, pace %s, period %0.3f ns, %0.5f samples a cycle%s%s%s", case_name, pace, period_ns, samples_per_cycle,
+             late_ref ? ", reference one sample late" : "", stall ? ", output stalls" : "", mid_reset ? {", reset into ", second_case} : "");
+
+    // start the clock
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+    join_none
+
+    load_case(case_name);
+    restart_case();
+
+    // power-on reset, then the memory clear
+    repeat (POWER_ON_RESET_CYCLES) begin
+      tick();
+      checks_on = 1;
+    end
+    release_reset();
+    wait_for_ready();
+    restart_case();
+
+    if (mid_reset) begin
+      run_reset_case();
+    end else begin
+      run_case();
+      if (pace == "sat") begin
+        report_rate();
+      end
+      if (!stall) begin
+        report_latency();
+      end else begin
+        $display("output stall reached the inputs: %s", stall_reached_input ? "yes" : "no");
+      end
+      read_status();
+    end
+
+    // watch for stray words after the end
+    repeat (200) begin
+      tick();
+    end
+    finish_run();
+  end
+
+endmodule
