@@ -340,7 +340,7 @@ module fbc_scheduler
     end
   end
 
-  // fields shared by every engine for the whole frame
+  // fields common to every engine for the whole frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       task_hist_index <= '0;
