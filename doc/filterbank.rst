@@ -59,9 +59,15 @@ The transform then runs on the same multipliers, one complex product a
 cycle. It takes the 16 steps (b1, k2) in the order b1 = 0 to 3 and, inside
 each group, k2 = 3, 2, 1, 0. Columns 1 and 0 carry the newest samples,
 so the transform starts one cycle after the frame's last word has
-entered the multipliers. A group of four steps gives the four bins
-b1 + 4·b2, which are rounded and saturated into a four-entry hold register
-and leave from there. The bins therefore come in this fixed order:
+entered the multipliers. The multipliers are 16 x 16, so a branch sum
+enters them without its four low bits. Those bits are multiplied by the
+twiddle as four rows of shifted factors beside the multipliers, and the
+result is added to the twiddle product with its weight. The four twiddle
+products t[k2][b1] of a group are kept, and with the last of them the
+group moves into the hold register. One adder pair then sums the four bins
+b1 + 4·b2 from the held products, one bin at a time, and rounds and
+saturates each into the output register when the bin before it is taken.
+The bins therefore come in this fixed order:
 
 =========  ======================================
 Position   Band
@@ -163,7 +169,7 @@ Port                Dir    Width   Function
 ``e_valid``         in     1       write E[``e_band``] of the next frame
 ``e_band``          in     4       band b
 ``e_data``          in     32      E[b], I in 31:16 and Q in 15:0
-``e_free``          out    1       the buffer may be written, high except during the clear
+``e_free``          out    1       the buffer may be written (low during the clear and while a block reads it)
 ``start_valid``     in     1       start of one block
 ``start_ready``     out    1       start taken when valid and ready are high
 ``start_mode``      in     2       0 normal, 1 mute, 2 squelch
@@ -178,9 +184,12 @@ Operation
 
 E is written into a 16-entry register buffer, and a later write of a band
 replaces the earlier one. A band that is not written for a frame keeps its
-last value. A normal or mute start copies the buffer into a working copy
-in the cycle it is taken, so you may write the next frame's values at
-once. A write in the same cycle as the start belongs to the next frame.
+last value. The transform reads the buffer itself, so ``e_free`` falls in
+the cycle after a normal or mute start is taken and rises again 18 cycles
+later, when step 17 of the schedule has read it for the last time. You
+must write E only while ``e_free`` is high. A write in the cycle of the
+start is still part of the block being started. A squelch start leaves
+``e_free`` high.
 
 ``start_ready`` is high once the overlap-add sums of the next block are
 prepared and every sample of the previous block has left. The modes are:
@@ -266,18 +275,24 @@ Every sum is exact. Each rounding shift rs(a, s) is done by starting its sum
 from 2\ :sup:`s-1`, which gives the same result as adding the constant at
 the end.
 
-=================================  =======  =================================
+=================================  =======  ==============================================
 Value                              Bits     Bound
-=================================  =======  =================================
-polyphase sum                      34       4 · 2\ :sup:`30` plus the constant
+=================================  =======  ==============================================
+polyphase sum                      31       2\ :sup:`15` · 23060 plus the constant
 branch sum a                       20       4 · 2\ :sup:`17`
-analysis twiddle product t         37       2\ :sup:`19` · 23170
-analysis bin sum A                 38       4 · t
+analysis twiddle product t         35       2\ :sup:`19` · 23170, below 2\ :sup:`34`
+analysis bin sum A                 37       4 · t
 synthesis first stage s1           18       4 · 2\ :sup:`15`
-synthesis twiddle product s2       35       2\ :sup:`17` · 23170
-synthesis second stage s3          37       4 · s2
-overlap-add sum                    35       8 · 2\ :sup:`30`
-=================================  =======  =================================
+synthesis twiddle product s2       33       2\ :sup:`17` · 23170, below 2\ :sup:`32`
+synthesis second stage s3          35       4 · s2
+overlap-add sum                    32       2\ :sup:`15` · 39285 plus the constant
+=================================  =======  ==============================================
+
+Each width holds its bound with a sign bit. The polyphase bound uses the
+largest sum of tap magnitudes over the four taps of one branch (23060),
+and the overlap-add bound the largest sum over the eight taps of one output
+sample (39285), both from the generated prototype. A new prototype needs
+these two sums checked again.
 
 Memory clear
 ------------
@@ -329,14 +344,16 @@ uncertainty.
 ====================  ==========  ==========
 Figure                Analysis    Synthesis
 ====================  ==========  ==========
-cells                 25,708      21,594
-flops                 2,776       2,872
-inferred clock gates  32          30
-cell area (um2)       398,948     373,411
-worst flop to flop    4.42 ns     4.53 ns
+cells                 21,893      20,646
+flops                 2,764       2,289
+inferred clock gates  35          29
+cell area (um2)       365,820     335,062
+worst flop to flop    4.70 ns     4.64 ns
 ====================  ==========  ==========
 
 The macro's read data into the wrapper's capture register is the longest path
 (5.15 ns). Scan insertion is not part of these figures. Each unit has four
-real multipliers (20 x 16 in the analysis,
-18 x 16 in the synthesis), which make up about a fifth of its cells.
+real multipliers (16 x 16 in the analysis, 18 x 16 in the synthesis). With
+their product registers they take about 7,000 and 8,700 cells, a third and
+two fifths of the unit, and no other group of registers with its input
+logic comes near that.

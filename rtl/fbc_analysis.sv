@@ -31,13 +31,16 @@ module fbc_analysis
   localparam int BUFFER_SAMPLES = 2 * DECIMATION;
   localparam int POLY_SHIFT = 15;
   localparam int BIN_SHIFT = 14 + ANALYSIS_SHIFT;
-  localparam int ACC_WIDTH = 34;
+  // widths of the exact sums
+  localparam int ACC_WIDTH = 31;
   localparam int POLY_WIDTH = 18;
   localparam int BRANCH_WIDTH = 20;
   localparam int FACTOR_WIDTH = 16;
-  localparam int PRODUCT_WIDTH = BRANCH_WIDTH + FACTOR_WIDTH;
-  localparam int TERM_WIDTH = PRODUCT_WIDTH + 1;
-  localparam int BIN_ACC_WIDTH = TERM_WIDTH + 1;
+  localparam int PRODUCT_WIDTH = 31;
+  localparam int LOW_BITS = 4;
+  localparam int LOW_PRODUCT_WIDTH = LOW_BITS + 1 + FACTOR_WIDTH;
+  localparam int TERM_WIDTH = 35;
+  localparam int BIN_ACC_WIDTH = 37;
   localparam int WIDE_WIDTH = 40;
 
   // Both accumulators start from the rounding constant, so rs() at the end is a plain shift.
@@ -147,9 +150,17 @@ module fbc_analysis
   logic                               mac_init;
 
   // shared multiplier
-  logic signed [BRANCH_WIDTH-1:0]     multiplier_x [4];
+  logic signed [SAMPLE_WIDTH-1:0]     multiplier_x [4];
   logic signed [FACTOR_WIDTH-1:0]     multiplier_y [4];
   logic signed [PRODUCT_WIDTH-1:0]    product [4];
+  logic [LOW_BITS-1:0]                low_operand_re;
+  logic [LOW_BITS-1:0]                low_operand_im;
+  logic signed [LOW_PRODUCT_WIDTH-1:0] low_product_re;
+  logic signed [LOW_PRODUCT_WIDTH-1:0] low_product_im;
+  logic signed [LOW_PRODUCT_WIDTH-1:0] low_row_re [2*LOW_BITS];
+  logic signed [LOW_PRODUCT_WIDTH-1:0] low_row_im [2*LOW_BITS];
+  logic signed [LOW_PRODUCT_WIDTH-1:0] low_sum_re;
+  logic signed [LOW_PRODUCT_WIDTH-1:0] low_sum_im;
 
   // polyphase accumulators
   logic signed [ACC_WIDTH-1:0]        poly_acc_re [BANDS];
@@ -180,25 +191,30 @@ module fbc_analysis
   logic signed [FACTOR_WIDTH-1:0]     factor_im;
   logic signed [TERM_WIDTH-1:0]       term_re;
   logic signed [TERM_WIDTH-1:0]       term_im;
-  logic [1:0]                         group_turn [4];
-  logic                               group_negate_re [4];
-  logic                               group_negate_im [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_operand_re [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_operand_im [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_base_re [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_base_im [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_sum_re [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_sum_im [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_acc_re [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    group_acc_im [4];
+  logic signed [TERM_WIDTH-1:0]       store_re [3:1];
+  logic signed [TERM_WIDTH-1:0]       store_im [3:1];
   logic                               group_load;
+  logic                               group_enter;
+  logic                               group_source;
 
   // output hold register
-  logic [COMPLEX_WIDTH-1:0]           hold_bin [4];
+  logic signed [TERM_WIDTH-1:0]       hold_term_re [4];
+  logic signed [TERM_WIDTH-1:0]       hold_term_im [4];
+  logic [COMPLEX_WIDTH-1:0]           hold_bin;
   logic [2:0]                         hold_count;
   logic [1:0]                         hold_b1;
   logic                               hold_free;
   logic                               bin_take;
+  logic [1:0]                         next_b2;
+  logic signed [TERM_WIDTH-1:0]       bin_source_re [4];
+  logic signed [TERM_WIDTH-1:0]       bin_source_im [4];
+  logic [1:0]                         bin_turn [4];
+  logic [3:0]                         bin_negate_re;
+  logic [3:0]                         bin_negate_im;
+  logic signed [BIN_ACC_WIDTH-1:0]    bin_operand_re [4];
+  logic signed [BIN_ACC_WIDTH-1:0]    bin_operand_im [4];
+  logic signed [BIN_ACC_WIDTH-1:0]    bin_sum_re;
+  logic signed [BIN_ACC_WIDTH-1:0]    bin_sum_im;
 
   // accept samples
   assign in_ready = ~clear & (held != 5'(BUFFER_SAMPLES));
@@ -493,19 +509,21 @@ module fbc_analysis
   // load the multiplier operands
   always_ff @(posedge clk) begin
     if (mac_enter) begin
-      multiplier_x[0] <= BRANCH_WIDTH'($signed(mac_word[63:48]));
-      multiplier_x[1] <= BRANCH_WIDTH'($signed(mac_word[47:32]));
-      multiplier_x[2] <= BRANCH_WIDTH'($signed(mac_word[31:16]));
-      multiplier_x[3] <= BRANCH_WIDTH'($signed(mac_word[15:0]));
+      multiplier_x[0] <= mac_word[63:48];
+      multiplier_x[1] <= mac_word[47:32];
+      multiplier_x[2] <= mac_word[31:16];
+      multiplier_x[3] <= mac_word[15:0];
       multiplier_y[0] <= prototype_tap({mac_tap, mac_group, 1'b1});
       multiplier_y[1] <= prototype_tap({mac_tap, mac_group, 1'b1});
       multiplier_y[2] <= prototype_tap({mac_tap, mac_group, 1'b0});
       multiplier_y[3] <= prototype_tap({mac_tap, mac_group, 1'b0});
     end else if (flow) begin
-      multiplier_x[0] <= branch_re;
-      multiplier_x[1] <= branch_im;
-      multiplier_x[2] <= branch_re;
-      multiplier_x[3] <= branch_im;
+      multiplier_x[0] <= branch_re[BRANCH_WIDTH-1:LOW_BITS];
+      multiplier_x[1] <= branch_im[BRANCH_WIDTH-1:LOW_BITS];
+      multiplier_x[2] <= branch_re[BRANCH_WIDTH-1:LOW_BITS];
+      multiplier_x[3] <= branch_im[BRANCH_WIDTH-1:LOW_BITS];
+      low_operand_re <= branch_re[LOW_BITS-1:0];
+      low_operand_im <= branch_im[LOW_BITS-1:0];
       multiplier_y[0] <= factor_re;
       multiplier_y[1] <= factor_im;
       multiplier_y[2] <= factor_im;
@@ -513,12 +531,35 @@ module fbc_analysis
     end
   end
 
+  // The multipliers take a branch sum without its four low bits, so they stay 16 x 16 for
+  // both uses. The low bits get their own small products, which the term adds back. They
+  // are written as rows of shifted factors, so that the rows share one adder.
+  always_comb begin
+    for (int bit_index = 0; bit_index < LOW_BITS; bit_index++) begin
+      low_row_re[bit_index] = low_operand_re[bit_index]
+                            ? LOW_PRODUCT_WIDTH'(multiplier_y[0]) <<< bit_index : '0;
+      low_row_re[LOW_BITS+bit_index] = low_operand_im[bit_index]
+                                     ? LOW_PRODUCT_WIDTH'(multiplier_y[1]) <<< bit_index : '0;
+      low_row_im[bit_index] = low_operand_re[bit_index]
+                            ? LOW_PRODUCT_WIDTH'(multiplier_y[1]) <<< bit_index : '0;
+      low_row_im[LOW_BITS+bit_index] = low_operand_im[bit_index]
+                                     ? LOW_PRODUCT_WIDTH'(multiplier_y[0]) <<< bit_index : '0;
+    end
+  end
+
+  assign low_sum_re = low_row_re[0] + low_row_re[1] + low_row_re[2] + low_row_re[3]
+                    - low_row_re[4] - low_row_re[5] - low_row_re[6] - low_row_re[7];
+  assign low_sum_im = low_row_im[0] + low_row_im[1] + low_row_im[2] + low_row_im[3]
+                    + low_row_im[4] + low_row_im[5] + low_row_im[6] + low_row_im[7];
+
   // multiply
   always_ff @(posedge clk) begin
     if (mac_valid[1] | flow) begin
       for (int lane = 0; lane < 4; lane++) begin
         product[lane] <= multiplier_x[lane] * multiplier_y[lane];
       end
+      low_product_re <= low_sum_re;
+      low_product_im <= low_sum_im;
     end
   end
 
@@ -610,49 +651,69 @@ module fbc_analysis
   // complete the twiddle product
   always_ff @(posedge clk) begin
     if (flow) begin
-      term_re <= TERM_WIDTH'(product[0]) - TERM_WIDTH'(product[1]);
-      term_im <= TERM_WIDTH'(product[2]) + TERM_WIDTH'(product[3]);
+      term_re <= ((TERM_WIDTH'(product[0]) - TERM_WIDTH'(product[1])) <<< LOW_BITS)
+               + TERM_WIDTH'(low_product_re);
+      term_im <= ((TERM_WIDTH'(product[2]) + TERM_WIDTH'(product[3])) <<< LOW_BITS)
+               + TERM_WIDTH'(low_product_im);
     end
   end
 
-  // accumulate the four bins of a group
+  // keep the first three terms of a group
+  always_ff @(posedge clk) begin
+    if (flow & transform_valid[3] & ~group_load) begin
+      store_re[stage_k2[3]] <= term_re;
+      store_im[stage_k2[3]] <= term_im;
+    end
+  end
+
+  // A group enters the hold register with its last term, and its bins are then summed one
+  // at a time from the held terms, so one adder pair serves all four bins. The adder input
+  // is chosen without bin_ready, which only enables the load, to keep the port path short.
+  assign group_enter = group_load & hold_free;
+  assign group_source = group_load & (hold_count <= 3'd1);
+  assign next_b2 = 2'(3'd5 - hold_count);
+
   always_comb begin
-    for (int b2 = 0; b2 < 4; b2++) begin
-      group_turn[b2] = 2'(2'(b2) * stage_k2[3]);
-      group_base_re[b2] = (stage_k2[3] == 2'd3) ? BIN_BIAS : group_acc_re[b2];
-      group_base_im[b2] = (stage_k2[3] == 2'd3) ? BIN_BIAS : group_acc_im[b2];
-      group_negate_re[b2] = group_turn[b2][0] ^ group_turn[b2][1];
-      group_negate_im[b2] = group_turn[b2][1];
-      group_operand_re[b2] = BIN_ACC_WIDTH'(group_turn[b2][0] ? term_im : term_re) ^ {BIN_ACC_WIDTH{group_negate_re[b2]}};
-      group_operand_im[b2] = BIN_ACC_WIDTH'(group_turn[b2][0] ? term_re : term_im) ^ {BIN_ACC_WIDTH{group_negate_im[b2]}};
-      group_sum_re[b2] = group_base_re[b2] + group_operand_re[b2] + BIN_ACC_WIDTH'(group_negate_re[b2]);
-      group_sum_im[b2] = group_base_im[b2] + group_operand_im[b2] + BIN_ACC_WIDTH'(group_negate_im[b2]);
+    for (int k2 = 0; k2 < 4; k2++) begin
+      if (group_source) begin
+        bin_source_re[k2] = (k2 == 0) ? term_re : store_re[k2];
+        bin_source_im[k2] = (k2 == 0) ? term_im : store_im[k2];
+        bin_turn[k2] = 2'd0;
+      end else begin
+        bin_source_re[k2] = hold_term_re[k2];
+        bin_source_im[k2] = hold_term_im[k2];
+        bin_turn[k2] = 2'(next_b2 * 2'(k2));
+      end
+      bin_negate_re[k2] = bin_turn[k2][0] ^ bin_turn[k2][1];
+      bin_negate_im[k2] = bin_turn[k2][1];
+      bin_operand_re[k2] = BIN_ACC_WIDTH'(bin_turn[k2][0] ? bin_source_im[k2] : bin_source_re[k2])
+                         ^ {BIN_ACC_WIDTH{bin_negate_re[k2]}};
+      bin_operand_im[k2] = BIN_ACC_WIDTH'(bin_turn[k2][0] ? bin_source_re[k2] : bin_source_im[k2])
+                         ^ {BIN_ACC_WIDTH{bin_negate_im[k2]}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flow & transform_valid[3]) begin
-      for (int index = 0; index < 4; index++) begin
-        group_acc_re[index] <= group_sum_re[index];
-      end
-      for (int index = 0; index < 4; index++) begin
-        group_acc_im[index] <= group_sum_im[index];
-      end
-    end
-  end
+  assign bin_sum_re = BIN_BIAS + bin_operand_re[0] + bin_operand_re[1] + bin_operand_re[2] + bin_operand_re[3]
+                    + BIN_ACC_WIDTH'(bin_negate_re[1]) + BIN_ACC_WIDTH'(bin_negate_re[2])
+                    + BIN_ACC_WIDTH'(bin_negate_re[3]);
+  assign bin_sum_im = BIN_BIAS + bin_operand_im[0] + bin_operand_im[1] + bin_operand_im[2] + bin_operand_im[3]
+                    + BIN_ACC_WIDTH'(bin_negate_im[1]) + BIN_ACC_WIDTH'(bin_negate_im[2])
+                    + BIN_ACC_WIDTH'(bin_negate_im[3]);
 
-  // round a finished group into the hold register and shift it out
+  // hold the group and round its bins one by one
   always_ff @(posedge clk) begin
-    if (flow & group_load) begin
-      for (int b2 = 0; b2 < 4; b2++) begin
-        hold_bin[b2] <= {saturate_16(WIDE_WIDTH'(group_sum_re[b2] >>> BIN_SHIFT)),
-                         saturate_16(WIDE_WIDTH'(group_sum_im[b2] >>> BIN_SHIFT))};
+    if (group_enter) begin
+      hold_term_re[0] <= term_re;
+      hold_term_im[0] <= term_im;
+      for (int k2 = 1; k2 < 4; k2++) begin
+        hold_term_re[k2] <= store_re[k2];
+        hold_term_im[k2] <= store_im[k2];
       end
       hold_b1 <= stage_b1[3];
-    end else if (bin_take) begin
-      for (int b2 = 0; b2 < 3; b2++) begin
-        hold_bin[b2] <= hold_bin[b2+1];
-      end
+    end
+    if (group_enter | bin_take) begin
+      hold_bin <= {saturate_16(WIDE_WIDTH'(bin_sum_re >>> BIN_SHIFT)),
+                   saturate_16(WIDE_WIDTH'(bin_sum_im >>> BIN_SHIFT))};
     end
   end
 
@@ -662,7 +723,7 @@ module fbc_analysis
       hold_count <= '0;
     end else if (clear | (discard_flush & ~output_open)) begin
       hold_count <= '0;
-    end else if (flow & group_load) begin
+    end else if (group_enter) begin
       hold_count <= 3'd4;
     end else if (bin_take) begin
       hold_count <= hold_count - 1'b1;
@@ -672,7 +733,7 @@ module fbc_analysis
   // present the bin at the head of the hold register
   assign bin_valid = (hold_count != 3'd0) & stream_open;
   assign bin_band = {2'(3'd4 - hold_count), hold_b1};
-  assign bin_data = hold_bin[0];
+  assign bin_data = hold_bin;
   assign bin_last = (hold_b1 == 2'd3) & (hold_count == 3'd1);
 
   // report work in progress or held

@@ -30,10 +30,11 @@ module fbc_synthesis
   localparam int VECTOR_SHIFT = 14 + SYNTHESIS_SHIFT;
   localparam int BRANCH_WIDTH = 18;
   localparam int FACTOR_WIDTH = 16;
-  localparam int PRODUCT_WIDTH = BRANCH_WIDTH + FACTOR_WIDTH;
-  localparam int TERM_WIDTH = PRODUCT_WIDTH + 1;
-  localparam int VECTOR_ACC_WIDTH = TERM_WIDTH + 2;
-  localparam int OUTPUT_ACC_WIDTH = 35;
+  // widths of the exact sums
+  localparam int PRODUCT_WIDTH = 33;
+  localparam int TERM_WIDTH = 33;
+  localparam int VECTOR_ACC_WIDTH = 35;
+  localparam int OUTPUT_ACC_WIDTH = 32;
   localparam int WIDE_WIDTH = 40;
 
   localparam logic [1:0] MODE_NORMAL = 2'd0;
@@ -78,9 +79,9 @@ module fbc_synthesis
     endcase
   endfunction
 
-  // subband buffer and working copy
+  // subband buffer
   logic [COMPLEX_WIDTH-1:0]           e_buffer [BANDS];
-  logic [COMPLEX_WIDTH-1:0]           e_work [BANDS];
+  logic                               e_locked;
 
   // block control
   logic                               start_accept;
@@ -182,7 +183,7 @@ module fbc_synthesis
   logic [2*COMPLEX_WIDTH-1:0]         memory_rdata;
 
   // collect E
-  assign e_free = ~clear;
+  assign e_free = ~clear & ~e_locked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,11 +200,16 @@ module fbc_synthesis
   assign start_accept = start_valid & start_ready;
   assign start_runs = start_accept & ((start_mode == MODE_NORMAL) | (start_mode == MODE_MUTE));
 
-  always_ff @(posedge clk) begin
-    if (start_runs) begin
-      for (int band = 0; band < BANDS; band++) begin
-        e_work[band] <= e_buffer[band];
-      end
+  // The first stage reads the buffer itself, so it stays locked until the last step has read it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_locked <= 1'b0;
+    end else if (clear) begin
+      e_locked <= 1'b0;
+    end else if (start_runs) begin
+      e_locked <= 1'b1;
+    end else if (twiddle_issue & (item_count == 4'd15)) begin
+      e_locked <= 1'b0;
     end
   end
 
@@ -286,11 +292,11 @@ module fbc_synthesis
       value_turn[b2] = 2'(2'(b2) * ~item_count[3:2]);
       value_negate_re[b2] = value_turn[b2][1];
       value_negate_im[b2] = value_turn[b2][0] ^ value_turn[b2][1];
-      value_operand_re[b2] = BRANCH_WIDTH'($signed(value_turn[b2][0] ? e_work[{2'(b2), item_count[1:0]}][15:0]
-                                                                    : e_work[{2'(b2), item_count[1:0]}][31:16]))
+      value_operand_re[b2] = BRANCH_WIDTH'($signed(value_turn[b2][0] ? e_buffer[{2'(b2), item_count[1:0]}][15:0]
+                                                                    : e_buffer[{2'(b2), item_count[1:0]}][31:16]))
                            ^ {BRANCH_WIDTH{value_negate_re[b2]}};
-      value_operand_im[b2] = BRANCH_WIDTH'($signed(value_turn[b2][0] ? e_work[{2'(b2), item_count[1:0]}][31:16]
-                                                                    : e_work[{2'(b2), item_count[1:0]}][15:0]))
+      value_operand_im[b2] = BRANCH_WIDTH'($signed(value_turn[b2][0] ? e_buffer[{2'(b2), item_count[1:0]}][31:16]
+                                                                    : e_buffer[{2'(b2), item_count[1:0]}][15:0]))
                            ^ {BRANCH_WIDTH{value_negate_im[b2]}};
     end
   end
