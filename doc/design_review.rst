@@ -40,10 +40,10 @@ testbench (``tb/fbc_tb.sv``).
        gate opens again, the held request meets another engine's write on
        bank 3 and sets ``bank_conflict``.
      - high
-     - Changes act at frame boundaries. An engine keeps ``task_busy`` high
-       until its write-backs have retired, and its gate stays open while
-       ``task_busy`` is high ("Scheduler" under Changes, "Clocking and
-       scan").
+     - A change acts through a quiet frame that writes nothing back, and
+       an engine keeps ``task_busy`` high while it holds write-back words,
+       with its gate open meanwhile ("Scheduler" under Changes, "Bank port
+       discipline", "Clocking and scan").
      - Runs ``plan_change`` and ``squelch_freeze`` against the model, with
        the crossbar's no-conflict assertion.
    * - R3
@@ -94,9 +94,10 @@ testbench (``tb/fbc_tb.sv``).
        write-back of its last update lands. With count 12 and first moving
        from 0 to 5, band 11 moves from engine 3 to engine 2.
      - medium
-     - The first frame of a new plan, or of a squelch change, starts only
-       when all engines have ``task_busy`` low ("Scheduler" under Frame
-       start and Changes).
+     - The frame at which a change is taken is quiet, so no write-back is
+       pending when the new plan starts, and every band is fresh in the
+       first frame of the new plan ("Scheduler" under Changes, "Bank port
+       discipline").
      - Run ``plan_change``, which moves first by 2, 5 and 11 (wrapping
        modulo 16), against the model.
    * - R7
@@ -193,9 +194,10 @@ testbench (``tb/fbc_tb.sv``).
        write-backs of the last slot (TAPS + 2 words and the pipeline) have
        retired.
      - medium
-     - None yet. After S1 the margin is 7.7 cycles at 6 taps and 1.7 at 7,
-       and the wait also depends on when the write-backs are ready (S6).
-       The row stays open until the run reports.
+     - The drain wait is gone. The frame at which a change is taken is a
+       quiet frame that writes nothing back, so the new plan starts on time
+       ("Scheduler" under Frame start and Changes). The latency is that of
+       every other frame.
      - Run ``plan_change`` at 15.36 Msps, which reports the worst latency.
    * - S4
      - After squelch the filters ran on samples from before it and damaged
@@ -232,14 +234,11 @@ testbench (``tb/fbc_tb.sv``).
        Both are in bank 1, so ``bank_conflict`` is set and a write is
        dropped.
      - high
-     - Open, because the specification needs a change. The proposed fix
-       places each write-back word at a fixed position in the write cycles
-       of the slot after next (across the frame boundary, or after the
-       frame when none follows), the same for all engines and all kinds
-       of frame, so the writers stay one to one. The engine then holds two
-       slots of write data. "Schedule of the engine" must also give the
-       cycle-by-cycle schedule, and drop the claim that the divider runs
-       during the residual.
+     - Each write-back word is written at a fixed cycle of the second slot
+       started after its own, counted by ``task_start`` pulses, the same for
+       all engines and every kind of frame, so the writers stay one to one.
+       The engine holds up to two slots of words ("Bank port discipline").
+       The cycle-by-cycle schedule is in the engine's implementation notes.
      - The engine's read-window assertion and the crossbar's no-conflict
        assertion in run ``plan_change``, with a change that adds bands next
        to kept ones.
@@ -251,12 +250,10 @@ testbench (``tb/fbc_tb.sv``).
        held header, so the RX port stalls for good. Any second write packet
        (STATUS included) that comes before that sample does the same.
      - high
-     - Open, because the specification needs a change. The proposed fix
-       drops the hold. A write packet updates a pending copy of the
-       registers, and the pending values are taken together at the first
-       phase-0 frame whose first RX sample follows the last of them. Until
-       then, the integration notes (Integration of feldspar-fbc,
-       "Configuration") ask for 16 RX samples after a write packet before
-       the next one.
+     - Each packet is taken at its own frame F. The configuration unit
+       keeps two pending entries and merges packets of one F, so a packet
+       waits at the RX port only when a third F arrives, and then the
+       samples of the oldest entry's frame have all been accepted, so the
+       wait ends ("Scheduler" under Changes).
      - Run ``packets``, with two write packets back to back after reset and
        in traffic.

@@ -132,14 +132,15 @@ REGULARIZE      0x00000100       regularization 256
 
 To set your own values, send one write packet for registers 0 to 3 ahead of
 the first RX sample. Its header is 0x10000004, followed by the four data
-words. Written values are taken at the first update frame whose first RX
-sample follows the last word of the packet.
+words. Written values are taken at the first frame of phase 0 whose first
+RX sample follows the last word of the packet. That frame is a quiet frame
+(no adaptation), and the values apply from the next frame, in which every
+active band restarts its Gram terms.
 
-Send one write packet at a time, and let at least 16 RX samples follow it
-before the next write packet. A second write packet is held at the RX port
-until the first has been taken, and a second packet sent right behind the
-first stalls the port. A read packet is not held. Its reply is a status
-packet with ``out_tag`` high on every word and ``out_last`` on the last.
+Write packets can follow each other closely. Packets taken at the same
+frame are merged, and a packet waits at the RX port only when two earlier
+packets wait for two different frames. A read packet is not held. Its
+reply is a status packet with ``out_tag`` high on every word and ``out_last`` on the last.
 
 Read STATUS after start-up. ``packet_error`` reports a malformed or
 truncated packet, which changed no register. ``bank_conflict`` must stay
