@@ -535,14 +535,16 @@ module fbc_tb;
     end
     latency_ns = real'(worst_latency_cycles) * period_ns;
     $display("latency: worst %0d cycles from rx accept to residual", worst_latency_cycles);
-    $display("FIGURE rx_to_residual_ns %0.1f", latency_ns);
-    if (pace == "spec") begin
-      limit_ns = LATENCY_LIMIT_NS;
+    limit_ns = LATENCY_LIMIT_NS;
 
-      // A late reference adds its own delay to the limit.
-      if (late_ref) begin
-        limit_ns += 1000.0 / SPEC_MSPS;
-      end
+    // A late reference adds its own delay to the latency, so it has a figure and limit of its own.
+    if (late_ref) begin
+      $display("FIGURE late_ref_rx_to_residual_ns %0.1f", latency_ns);
+      limit_ns += 1000.0 / SPEC_MSPS;
+    end else begin
+      $display("FIGURE rx_to_residual_ns %0.1f", latency_ns);
+    end
+    if (pace == "spec" || pace == "sat") begin
       if (latency_ns > limit_ns) begin
         fail($sformatf("rx to residual latency %0.1f ns is above %0.1f ns", latency_ns, limit_ns));
       end
