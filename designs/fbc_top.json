@@ -63,7 +63,8 @@
   "model": "model/fbc_model",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "fbc_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
