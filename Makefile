@@ -51,7 +51,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
-finish: $(BUILD_DIR)/7_final.odb
+finish: $(BUILD_DIR)/6_final.odb
 abstract: $(BUILD_DIR)/abstract/$(BLOCK).lef
 
 $(STAMP_DIR) $(LOG_DIR):
@@ -76,6 +76,7 @@ $(eval $(call stage_stamp,abstract,$(ABSTRACT_INPUTS)))
 
 $(SYNTH_DIR)/$(BLOCK).v: $(STAMP_DIR)/synth.sha256 | $(LOG_DIR)
 	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/stages/synth.tcl
+	cp $@ $(BUILD_DIR)/1_synth.v
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/floorplan.tcl,2_floorplan)
@@ -92,8 +93,8 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256 | $(LOG_DIR)
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/route.tcl,6_route)
 
-$(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/finish.sha256 | $(LOG_DIR)
-	$(call run_openroad,flow/stages/finish.tcl,7_finish)
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/finish.tcl,6_final)
 
 # Write each timing view in a session of its own, because with several corners loaded
 # the fast view takes the slow clock-to-output.

@@ -37,7 +37,7 @@ placements of the engine.
 The top gets 55% of the period (4.125 ns) outside the engine, and the engine
 keeps the other 3.375 ns. The engine side of a path is a register, a port
 buffer and the wire between the register and its pin. Inside a die side of
-1,078 um the longest such wire runs from the far corner to the pin edge,
+1,075 um the longest such wire runs from the far corner to the pin edge,
 about 1.3 mm with repeaters, which takes about 1.5 ns at the slow corner.
 The engine share must also carry the three nets with the largest fanout
 (``rst_n``, ``scan_en`` and ``test_mode``). Their buffer trees reach every
@@ -84,10 +84,10 @@ give the die side.
 =====================================  =============
 Figure                                 Value
 =====================================  =============
-Cell area after scan                   662,780 um2
-Core side at 58%                       1,069.0 um
-Die side                               1,077.6 um
-Utilization at the floorplan           58.4%
+Cell area after scan                   654,779 um2
+Core side at 58%                       1,066.0 um
+Die side                               1,074.72 um
+Utilization at the floorplan           57.8%
 =====================================  =============
 
 You get the figures of the latest run from the floorplan log, which prints

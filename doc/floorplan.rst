@@ -211,3 +211,78 @@ The top has four chains through its own flops, on ``scan_in[11:8]`` and
 placement like the engine's. The engine chains pass straight through
 ``scan_in[7:0]`` and ``scan_out[7:0]`` to the engine ports (bits 2e+1 and
 2e for engine e).
+
+Running the top
+---------------
+
+The top's stages run from the repository root through the main Makefile:
+
+=========================  ==================================================================
+Target                     Result
+=========================  ==================================================================
+``make top-synth``         ``build/synth/fbc_top.v``, the engines as black boxes
+``make top-floorplan``     ``build/fbc_top/2_floorplan.odb``: die, macros, blockages, pins
+``make top-pdn``           ``build/fbc_top/3_pdn.odb``: core grid and macro grids
+``make top-place``         ``build/fbc_top/4_place.odb``: scan chains, placement, repair
+``make top-global-route``  ``build/fbc_top/4_groute.odb`` and the congestion dump
+``make top-check``         the floorplan check on the placed top
+``make top-pictures``      ``runs/fbc_top_placed.png`` and ``runs/fbc_top_congestion.png``
+``make top-early``         ``signoff run --early`` on the placed top
+=========================  ==================================================================
+
+The top needs the placed engine's abstract (``build/fbc_engine/abstract``).
+Until it exists, ``flow/fbc_top/setup.tcl`` reads a placeholder view of the
+same outline from ``build/fbc_top/placeholder``, which is made by hand and
+never committed. Figures taken on the placeholder are estimates.
+
+The placement stage stitches the top's four chains itself, because the
+engine chains take bits 7 to 0, and it repairs only the worst 2% of the
+setup endpoints in two passes. The global route runs in an offscreen GUI
+session, because the congestion map is read from the router in the same
+session, and it stops its overflow repair after 12 iterations.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan_top.tcl`` reads the placed database and the
+settings, prints one line for each rule and ends with the counts of passed
+and failed rules. It exits with 1 when a rule fails.
+
+=====================================  ==================================================
+Rule                                   Limit
+=====================================  ==================================================
+die aspect                             1.6 within 0.01
+engine quadrant and orientation        u_engine0 NW R0, u_engine1 NE MY, u_engine2 SW MX,
+                                       u_engine3 SE R180
+engine pins                            on the spine edge, within 260 um of the channel
+channel between engine pairs           at most 30 um, and closed to cells
+bank memories                          coefficient R0 above history MX, pin channel of at
+                                       least 60 um, order 0 to 3 from north, in the spine
+delay lines                            RX R0 in the north strip, reference and synthesis
+                                       MX in the south strip
+centre band                            at least 150 um tall
+keep-outs                              no cell in a hard blockage or a macro halo
+routing strips                         at most 10% of their area under cells
+utilization of each region             at most 70% of the area left by macros, halos
+                                       and hard blockages
+ports                                  side, span and layer of the table above
+routing layers                         signals up to Metal5, supply straps on Metal1,
+                                       Metal5, TopMetal1 and TopMetal2
+macro supply pins                      every one on a net
+=====================================  ==================================================
+
+Status
+------
+
+The floorplan was placed and routed globally once, on a placeholder of the
+engine with the placed engine's outline and the first netlist of the top
+(record "Top placement and trial global route"). The floorplan check passed,
+and the setup slack at the slow corner after placement was -1.221 ns with
+ideal clocks. The global route left a total overflow of 4,052 after 12
+repair iterations, all of it in the centre band and at the ends of the
+bank 1 and bank 2 pin channels, so the centre band and those channels need
+to grow before the next route. The strips held less than a quarter of their
+area, because the placer moved the filterbanks towards the spine, and they
+can shrink towards the 110 um of the delay lines. Neither change has been
+run. The clock tree, the IR-drop analysis and detailed routing have not
+been run at the top.

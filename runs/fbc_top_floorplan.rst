@@ -72,7 +72,7 @@ die area, mm2               4.13                  12.49
 north and south strip, um   110 and 110           180 and 360
 spine, um                   1,199.84 x 1,320.24   2,234.24 x 2,185.02
 centre band, um             234.92                240
-free core for cells, um2    about 1,550,000       about 6,300,000
+free core for cells, um2    about 1,550,000       about 6,600,000
 ==========================  ====================  ====================
 
 Not checked here: the engine abstract itself (the placeholder has the

@@ -172,7 +172,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set history_box [box_of $history]
   set channel [expr {[lindex $coef_box 1] - [lindex $history_box 3]}]
   verdict [expr {[$coef getOrient] eq "R0" && [$history getOrient] eq "MX"}] "bank $bank orientation" \
-    "coefficient [$coef getOrient] (pins south), history [$history getOrient] (pins north)"
+    "coefficient [$coef getOrient] and history [$history getOrient], expected R0 (pins south) and MX (pins north)"
   verdict [expr {$channel >= $bank_channel - 0.5}] "bank $bank pin channel" [format "%.2f um, at least %.1f" $channel $bank_channel]
   set inside [expr {[lindex $coef_box 0] >= $spine_x0 && [lindex $coef_box 2] <= $spine_x1 \
     && [lindex $history_box 0] >= $spine_x0 && [lindex $history_box 2] <= $spine_x1}]

@@ -11,31 +11,33 @@ initialize_floorplan -site CoreSite \
 make_site_tracks
 
 # Pack the pins on the east edge from the south corner upwards, one interface after
-# another, with the bank buses nearest the corner that faces the crossbar.
-set pin_order {
-  bank_rsp_valid bank_rsp_data
-  bank_req_valid bank_req_write bank_req_bank bank_req_coef_addr bank_req_hist_addr bank_req_wdata
-  clk rst_n
-  task_valid task_subband task_bank task_slot task_hist_index task_phase task_fresh task_zero
-  task_step task_reg task_freeze task_busy
-  res_valid res_subband res_data
-  scan_en test_mode scan_in scan_out
+# another, with the bank buses nearest the corner that faces the crossbar. A port that
+# the list does not name goes to the end of its interface.
+set pin_groups {
+  {bank_rsp_valid bank_rsp_data bank_rsp_*}
+  {bank_req_valid bank_req_write bank_req_bank bank_req_coef_addr bank_req_hist_addr bank_req_wdata bank_req_*}
+  {clk rst_n}
+  {task_valid task_subband task_bank task_slot task_hist_index task_phase task_fresh task_zero
+   task_step task_reg task_freeze task_busy task_*}
+  {res_valid res_subband res_data res_*}
+  {scan_en test_mode scan_in scan_out}
 }
 set ports {}
-foreach base $pin_order {
-  set bits {}
-  foreach port [get_ports -quiet $base] {
-    lappend bits [get_name $port]
+foreach group $pin_groups {
+  foreach pattern $group {
+    set bits {}
+    foreach port [get_ports -quiet $pattern] {
+      set name [get_name $port]
+      if {$name ni $ports} {
+        lappend bits $name
+      }
+    }
+    lappend ports {*}[lsort -dictionary -unique $bits]
   }
-  set bits [lsort -dictionary -unique $bits]
-  if {[llength $bits] == 0} {
-    error "floorplan: port $base is missing from $design"
-  }
-  lappend ports {*}$bits
 }
 set all_ports [llength [get_ports *]]
 if {[llength $ports] != $all_ports} {
-  error "floorplan: the pin order names [llength $ports] of $all_ports ports"
+  error "floorplan: the pin groups hold [llength $ports] of $all_ports ports"
 }
 
 set pitch [expr {0.42 * floor($pin_span / [llength $ports] / 0.42)}]

@@ -12,8 +12,10 @@ foreach {layer adjustment} $grt_adjustments {
 }
 
 # Allow congestion, so that an overflow is measured and mapped instead of stopping the run.
+# The repair iterations are bounded because each takes about a minute at this size.
 set congestion_report $::build_dir/reports/4_groute_congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $congestion_report
+global_route -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations \
+  -congestion_report_file $congestion_report
 
 # time on global-route parasitics
 estimate_parasitics -global_routing

@@ -63,6 +63,7 @@ set pin_min_distance 1.0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_congestion_iterations 12
 
 # power grid: rails, straps {layer width pitch offset}, supply pin layers
 set pdn_rail_width 0.44

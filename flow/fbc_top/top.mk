@@ -72,7 +72,7 @@ pictures: $(BUILD_DIR)/4_groute.odb
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-	  $(shell printf 'proc kit_block_view {b k {c ""}} {return build/$$b/abstract/$$b.lef}\nsource flow/fbc_top/setup.tcl\nputs [kit_block_view fbc_engine lef]\n' | tclsh)
+	  $(shell printf 'proc kit_block_view {b k {c ""}} {return build/$$b/abstract/$$b.lef}\nsource flow/fbc_top/setup.tcl\nputs [kit_block_view fbc_engine lef]\n' | tclsh | tail -1)
 
 early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/fbc_top.toml --early $(BUILD_DIR)/4_place.odb

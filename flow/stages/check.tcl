@@ -21,13 +21,13 @@ if {[catch {read_constraints $sdc} message]} {
 }
 estimate_parasitics -placement
 
-# unconstrained endpoints
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
-set setup_report [sta::redirect_string_end]
-if {[string trim $setup_report] ne ""} {
-  puts $setup_report
-  check_fail "check_setup reports the problems above"
+# Look for unconstrained endpoints and ports without delays. check_setup returns
+# 1 when it finds none, and prints a warning for each kind that it finds.
+set clean [check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+  -no_clock -multiple_clock -loops -generated_clocks]
+if {!$clean} {
+  report_checks -unconstrained -format end -group_path_count 20
+  check_fail "check_setup finds unconstrained endpoints, ports without delays or loops"
 } else {
   puts "check: check_setup is clean"
 }

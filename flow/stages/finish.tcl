@@ -7,11 +7,11 @@ set ::clock_tree_built 1
 load_stage 6_route
 
 # write the layout before extraction, which drops the router's patches
-save_stage 7_final
-write_def $build_dir/7_final.def
-write_verilog $build_dir/7_final.v
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
 
 # extracted timing
 extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-write_spef $build_dir/7_final.spef
-report_stage 7_final
+write_spef $build_dir/6_final.spef
+report_stage 6_final

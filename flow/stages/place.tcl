@@ -20,10 +20,9 @@ puts "place: [dict get [cell_summary] cells] cells with port buffers"
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $place_density
-estimate_parasitics -placement
 
-# Buffer by gain, so that the reset and scan enable nets get trees and not long strings.
-repair_design -buffer_gain 4.0
+# repair and legalize
+repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
