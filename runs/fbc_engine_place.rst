@@ -70,17 +70,27 @@ goes back to plain ``repair_design`` and keeps the chain removal.
 Results
 -------
 
-=====================================  ============  ============
-Figure                                 Run 1         Run 2
-=====================================  ============  ============
-Setup WNS, ns                          -3.018        -2.709
-Setup TNS, ns                          -1,923        -2,549
-Recovery WNS (``rst_n``), ns           -0.92         -0.40
-Hold WNS at the fast corner, ns        0.089         0.087
-Cells                                  52,723        56,081
-Cell area, um2                         764,962       846,572
-Placed utilization                     67.4%         74.8%
-=====================================  ============  ============
+Run 1 had no chain removal. Run 2 added it with ``-buffer_gain``, and run 3
+keeps it with plain ``repair_design``. Runs 2 and 3 placed the same
+netlist, and run 1 an RTL a few edits older.
+
+=====================================  ==========  ==========  ==========
+Figure                                 Run 1       Run 2       Run 3
+=====================================  ==========  ==========  ==========
+Setup WNS, ns                          -3.018      -2.709      -2.646
+Setup TNS, ns                          -1,923      -2,549      -2,601
+Recovery WNS (``rst_n``), ns           -0.92       -0.40       -1.22
+Hold WNS at the fast corner, ns        0.089       0.087       0.087
+Cells                                  52,723      56,081      52,430
+Cell area, um2                         764,962     846,572     764,236
+Placed utilization                     67.4%       74.8%       67.5%
+=====================================  ==========  ==========  ==========
+
+Run 3 passes the flow checks of ``make ci-flow`` in both modes (no
+unconstrained endpoint, every name in the constraints found, every supply
+pin on its net) and every item of ``scripts/check_floorplan.tcl``. Its
+layout is ``runs/fbc_engine_place.png``, and its abstract
+(``make abstract``, one session a corner) is 1,074.72 um square.
 
 What limits timing
 ------------------

@@ -13,3 +13,21 @@ sdc = ["constraints/fbc_engine.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fbc_engine.shift.sdc"]
+
+# Engine port budgets: the top takes 55% of the period outside every port,
+# derived in the constraints document.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.125]
+output_ns = [0.0, 4.125]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15

@@ -46,7 +46,8 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
-# Put the routing tracks on the cells' own grid, because the platform's pitches miss it.
+# Make the tracks on the cells' own grid before the macros go in, because place_macro snaps
+# macro pins to them and the platform's pitches miss that grid.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
@@ -60,7 +61,6 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set middle_x [expr {$die_width / 2.0}]
-set middle_y [expr {$die_height / 2.0}]
 set south_engine_y [expr {$core_bottom + $south_strip_height + $strip_gap}]
 set north_engine_y [expr {$south_engine_y + $engine_height + $engine_channel}]
 set spine_left [expr {$core_left + $engine_width + $engine_gap}]
@@ -135,14 +135,21 @@ for {set bank 0} {$bank < 4} {incr bank} {
     -location [list $history_x [expr {$top - $bank_height}]] -orientation MX
 }
 
-# put the RX delay line against the north edge, pins facing south
+# find the delay lines of the filterbanks
 set rx_line [instances_of u_rx_analysis RM_IHPSG13_1P_64x64_c2_bm_bist]
+set ref_line [instances_of u_ref_analysis RM_IHPSG13_1P_64x64_c2_bm_bist]
+set synthesis_line [instances_of u_synthesis RM_IHPSG13_1P_64x64_c2_bm_bist]
+foreach {unit line} [list u_rx_analysis $rx_line u_ref_analysis $ref_line u_synthesis $synthesis_line] {
+  if {[llength $line] != 1} {
+    error "floorplan: $unit has [llength $line] delay line memories"
+  }
+}
+
+# put the RX delay line against the north edge, pins facing south
 place_macro -macro_name [[lindex $rx_line 0] getName] \
   -location [list $coef_x [expr {$core_top - $coef_height}]] -orientation R0
 
 # put the reference and synthesis delay lines against the south edge, pins facing north
-set ref_line [instances_of u_ref_analysis RM_IHPSG13_1P_64x64_c2_bm_bist]
-set synthesis_line [instances_of u_synthesis RM_IHPSG13_1P_64x64_c2_bm_bist]
 place_macro -macro_name [[lindex $ref_line 0] getName] \
   -location [list [expr {$middle_x - $delay_line_gap / 2.0 - $coef_width}] $core_bottom] -orientation MX
 place_macro -macro_name [[lindex $synthesis_line 0] getName] \
