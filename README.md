@@ -1,0 +1,63 @@
+# feldspar-fbc
+
+feldspar-fbc is the subband feedback canceller of an on-frequency cellular
+repeater, in the IHP SG13G2 process at 133.33 MHz. Two polyphase analysis
+filterbanks split the received stream and the delayed transmit reference
+into 16 complex subbands at 1.92 Msps. Four engines run a second-order
+affine-projection filter on up to 12 active subbands and return the
+residual, and a synthesis filterbank rebuilds it into the output stream.
+The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
+memory banks and 11 SRAMs; the engine partition, `fbc_engine`, is
+hardened once and placed four times.
+
+![Placed top](runs/fbc_top_placed.png)
+
+The design is **not signed off**. Both levels are placed; the clock tree,
+routing and sign-off runs are the next work. The table gives each target
+against its latest measurement and the run that made it.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock, slow corner setup after placement, engine | WNS >= -0.375 ns | see runs/runs.csv | engine placement |
+| Clock, slow corner setup after placement, top | WNS >= -0.375 ns | see runs/runs.csv | top placement |
+| Saturated RX rate | >= 15.36 Msps | open | bench run workload |
+| RX sample to residual | <= 5000 ns | open | bench runs |
+| Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
+| Idle power ratio | <= 15% | not measured yet | |
+| Engine cells | about 15,000 | 42,278 (synthesis, TAPS 6) | runs/runs.csv |
+| Top cells | about 16,000 | 96,764 (synthesis) | runs/fbc_top_trial_route.rst |
+
+Test command: `scripts/ci.sh`
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | self-checking top-level testbench |
+| model/ | bit-exact reference model and the test-case generator |
+| tests/ | generated cases, unit tests, bank-latency test |
+| constraints/ | SDC by level and mode |
+| flow/ | Tcl flow library, stage scripts, per-block setup, floorplan, clock and ECO files |
+| scripts/ | own checks and the CI driver |
+| signoff/ | sign-off configurations, locked limits, pending misses |
+| designs/ | design descriptions for sign-off |
+| doc/ | specification, interface, design review, integration notes |
+| runs/ | table of runs, run records and pictures |
+
+## Tools
+
+The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, GNU make and Tcl, the IHP
+SG13G2 kit in `$PDK_ROOT` and the flow platform in `$FLOW_HOME`. Sign-off is
+the installed `signoff` command; only its SIGNOFF PASS counts as signed off.
+`.ci/run` installs the Debian packages it can and stops if a tool is
+missing.
+
+## Building
+
+`make synth`, `make floorplan`, `make place` (and `cts`, `route`,
+`finish`, `abstract`) build the engine in build/fbc_engine; `make top`
+builds the top through a trial global route. A stage is rebuilt when the
+content of its inputs changes. `scripts/ci.sh` runs the checks of every
+landing.
