@@ -22,6 +22,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "fbc_engine"
-lef = "build/fbc_engine/views/fbc_engine.lef"
+lef = "build/fbc_engine/abstract/fbc_engine.lef"
 gds = "build/fbc_engine/6_final.gds"
-lib = { slow = "build/fbc_engine/views/fbc_engine_slow.lib", typical = "build/fbc_engine/views/fbc_engine_typ.lib", fast = "build/fbc_engine/views/fbc_engine_fast.lib" }
+lib = { slow = "build/fbc_engine/abstract/fbc_engine_slow.lib", typical = "build/fbc_engine/abstract/fbc_engine_typ.lib", fast = "build/fbc_engine/abstract/fbc_engine_fast.lib" }

@@ -90,6 +90,20 @@ foreach cell [tee -q -s result.string select -list t:sg13g2_slgcp_1] {
 }
 puts "synth: joined SCE of $inferred_gates inferred clock gates to test_mode"
 
+# drop the parameters that a hardened block's localparams leave on its instances,
+# because the block's views have none and the netlist reader rejects them
+foreach name $hard_blocks {
+  set listing $out_dir/$design.$name.cells.il
+  tee -q -o $listing dump t:$name
+  set handle [open $listing]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s+parameter (?:signed |real )?\\(\S+) } $line -> parameter]} {
+      setparam -unset $parameter t:$name
+    }
+  }
+  close $handle
+}
+
 # check and write
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v
