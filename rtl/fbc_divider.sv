@@ -13,16 +13,39 @@ module fbc_divider (
 
   logic [15:0] remainder;
   logic [15:0] divisor_q;
+  logic [17:0] divisor_3x;
   logic [15:0] dividend_bits;
-  logic [4:0]  count;
-  logic [16:0] trial;
-  logic        fits;
+  logic [3:0]  count;
+  logic [17:0] trial;
+  logic [18:0] minus_1x;
+  logic [18:0] minus_2x;
+  logic [18:0] minus_3x;
+  logic [1:0]  digit;
+  logic [17:0] remainder_next;
 
-  // restoring step on the next dividend bit
-  assign trial = {remainder, dividend_bits[15]};
-  assign fits  = trial >= {1'b0, divisor_q};
+  // radix-4 step: compare the next two dividend bits against 1, 2 and 3 divisors
+  assign trial    = {remainder, dividend_bits[15:14]};
+  assign minus_1x = {1'b0, trial} - {3'b000, divisor_q};
+  assign minus_2x = {1'b0, trial} - {2'b00, divisor_q, 1'b0};
+  assign minus_3x = {1'b0, trial} - {1'b0, divisor_3x};
 
-  // one quotient bit a cycle, dividend step * 2^15
+  always_comb begin
+    if (!minus_3x[18]) begin
+      digit = 2'd3;
+      remainder_next = minus_3x[17:0];
+    end else if (!minus_2x[18]) begin
+      digit = 2'd2;
+      remainder_next = minus_2x[17:0];
+    end else if (!minus_1x[18]) begin
+      digit = 2'd1;
+      remainder_next = minus_1x[17:0];
+    end else begin
+      digit = 2'd0;
+      remainder_next = trial;
+    end
+  end
+
+  // two quotient bits a cycle, dividend step * 2^15
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy          <= 1'b0;
@@ -30,26 +53,24 @@ module fbc_divider (
       count         <= '0;
       remainder     <= '0;
       divisor_q     <= '0;
+      divisor_3x    <= '0;
       dividend_bits <= '0;
       quotient      <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy          <= 1'b1;
-        count         <= 5'd16;
+        count         <= 4'd8;
         remainder     <= {1'b0, step[15:1]};
         divisor_q     <= divisor;
+        divisor_3x    <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
         dividend_bits <= {step[0], 15'd0};
       end else if (busy) begin
-        if (fits) begin
-          remainder <= trial[15:0] - divisor_q;
-        end else begin
-          remainder <= trial[15:0];
-        end
-        quotient      <= {quotient[14:0], fits};
-        dividend_bits <= {dividend_bits[14:0], 1'b0};
-        count         <= count - 5'd1;
-        if (count == 5'd1) begin
+        remainder     <= remainder_next[15:0];
+        quotient      <= {quotient[13:0], digit};
+        dividend_bits <= {dividend_bits[13:0], 2'b00};
+        count         <= count - 4'd1;
+        if (count == 4'd1) begin
           busy <= 1'b0;
           done <= 1'b1;
         end

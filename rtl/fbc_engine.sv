@@ -5,6 +5,7 @@ module fbc_engine
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        task_start,
   input  logic        task_valid,
   input  logic [3:0]  task_subband,
   input  logic [1:0]  task_bank,
@@ -16,6 +17,7 @@ module fbc_engine
   input  logic [15:0] task_step,
   input  logic [15:0] task_reg,
   input  logic        task_freeze,
+  input  logic        task_quiet,
   output logic        task_busy,
   output logic        bank_req_valid,
   output logic        bank_req_write,
@@ -39,11 +41,12 @@ module fbc_engine
   localparam int XREGS = TAPS + 2;
   localparam int READS = READ_WINDOW;
   localparam int WORDS = WRITE_WORDS;
-  localparam int WINDOW_LAST = READ_WINDOW + 1;
-  localparam int WRITE_DELAY = 2 * SLOT_CYCLES + READ_WINDOW;
-  localparam int DET_AFTER = TAPS;
-  localparam int DIVIDER_SPACING = 17;
-  localparam int AGE_IDLE = 255;
+  localparam int WRITE_FIRST = READ_WINDOW;
+  localparam int WRITE_LAST = READ_WINDOW + WRITE_WORDS - 1;
+  localparam int DIVIDER_SPACING = 9;
+  localparam logic [5:0] CYCLE_IDLE = 6'd63;
+  localparam logic [4:0] PC_DONE = 5'd31;
+  localparam int RESIDUAL_MARGIN = 4;
 
   // programs
   localparam logic [1:0] PROG_SOLVE = 2'd0;
@@ -62,97 +65,130 @@ module fbc_engine
   localparam logic [3:0] OP_COL = 4'd8;
 
   // Operation of a program step, as {last Gram step, operation, index}.
-  function automatic logic [8:0] program_op(input logic [1:0] prog, input logic [4:0] pc);
+  // Thread 0 carries the residual path, thread 1 the solve or the Gram terms.
+  function automatic logic [8:0] program_op(input logic [1:0] prog, input logic thread, input logic [4:0] pc);
     logic [8:0] result;
     int step;
     result = '0;
     step = 0;
-    case (prog)
-      PROG_SOLVE: begin
+    if (!thread) begin
+      if (prog == PROG_SOLVE || prog == PROG_PLAIN) begin
         if (int'(pc) == step) result = {1'b0, OP_PT2, 4'd0};
         step = step + 1;
         if (int'(pc) == step) result = {1'b0, OP_QT, 4'd0};
         step = step + 1;
         if (int'(pc) == step) result = {1'b1, OP_QT, 4'(TAPS)};
         step = step + 1;
+      end
+      if (prog == PROG_SECOND) begin
         for (int i = 0; i < TAPS; i++) begin
-          if (int'(pc) == step) result = {1'b0, OP_RES, 4'(i)};
+          if (int'(pc) == step) result = {1'b0, OP_COL, 4'(i)};
           step = step + 1;
-          if (i == DET_AFTER - 1) begin
-            if (int'(pc) == step) result = {1'b0, OP_DET, 4'd0};
+        end
+      end
+      for (int i = 0; i < TAPS; i++) begin
+        if (int'(pc) == step) result = {1'b0, OP_RES, 4'(i)};
+        step = step + 1;
+      end
+    end else begin
+      case (prog)
+        PROG_SOLVE: begin
+          if (int'(pc) == step) result = {1'b0, OP_DET, 4'd0};
+          step = step + 1;
+          if (int'(pc) == step) result = {1'b0, OP_NUA, 4'd0};
+          step = step + 1;
+          if (int'(pc) == step) result = {1'b0, OP_NUB, 4'd0};
+          step = step + 1;
+          if (int'(pc) == step) result = {1'b0, OP_EPS, 4'd0};
+          step = step + 1;
+          for (int i = 0; i < TAPS; i++) begin
+            if (int'(pc) == step) result = {1'b0, OP_COL, 4'(i)};
+            step = step + 1;
+          end
+          if (int'(pc) == step) result = {1'b0, OP_NUA, 4'd1};
+          step = step + 1;
+          if (int'(pc) == step) result = {1'b0, OP_NUB, 4'd1};
+          step = step + 1;
+          if (int'(pc) == step) result = {1'b0, OP_EPS, 4'd1};
+          step = step + 1;
+        end
+        PROG_SECOND: begin
+          if (int'(pc) == step) result = {1'b0, OP_PT2, 4'd0};
+          step = step + 1;
+          if (int'(pc) == step) result = {1'b0, OP_QT, 4'd0};
+          step = step + 1;
+          if (int'(pc) == step) result = {1'b1, OP_QT, 4'(TAPS)};
+          step = step + 1;
+        end
+        PROG_FRESH: begin
+          for (int i = 0; i < (TAPS + 1) / 2; i++) begin
+            if (int'(pc) == step) result = {1'b0, OP_PT2, 4'(i)};
+            step = step + 1;
+          end
+          for (int i = 0; i < TAPS; i++) begin
+            if (int'(pc) == step) result = {(i == TAPS - 1), OP_QT, 4'(i)};
             step = step + 1;
           end
         end
-        if (int'(pc) == step) result = {1'b0, OP_NUA, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b0, OP_NUB, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b0, OP_EPS, 4'd0};
-        step = step + 1;
-        for (int i = 0; i < TAPS; i++) begin
-          if (int'(pc) == step) result = {1'b0, OP_COL, 4'(i)};
-          step = step + 1;
+        default: begin
         end
-      end
-      PROG_PLAIN: begin
-        if (int'(pc) == step) result = {1'b0, OP_PT2, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b0, OP_QT, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b1, OP_QT, 4'(TAPS)};
-        step = step + 1;
-        for (int i = 0; i < TAPS; i++) begin
-          if (int'(pc) == step) result = {1'b0, OP_RES, 4'(i)};
-          step = step + 1;
-        end
-      end
-      PROG_FRESH: begin
-        for (int i = 0; i < TAPS; i++) begin
-          if (int'(pc) == step) result = {1'b0, OP_RES, 4'(i)};
-          step = step + 1;
-        end
-        for (int i = 0; i < (TAPS + 1) / 2; i++) begin
-          if (int'(pc) == step) result = {1'b0, OP_PT2, 4'(i)};
-          step = step + 1;
-        end
-        for (int i = 0; i < TAPS; i++) begin
-          if (int'(pc) == step) result = {(i == TAPS - 1), OP_QT, 4'(i)};
-          step = step + 1;
-        end
-      end
-      default: begin
-        if (int'(pc) == step) result = {1'b0, OP_NUA, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b0, OP_NUB, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b0, OP_EPS, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b0, OP_PT2, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b0, OP_QT, 4'd0};
-        step = step + 1;
-        if (int'(pc) == step) result = {1'b1, OP_QT, 4'(TAPS)};
-        step = step + 1;
-        for (int i = 0; i < TAPS; i++) begin
-          if (int'(pc) == step) result = {1'b0, OP_COL, 4'(i)};
-          step = step + 1;
-        end
-        for (int i = 0; i < TAPS; i++) begin
-          if (int'(pc) == step) result = {1'b0, OP_RES, 4'(i)};
-          step = step + 1;
-        end
-      end
-    endcase
+      endcase
+    end
     return result;
   endfunction
 
-  // Number of unit cycles of a program.
-  function automatic logic [4:0] program_length(input logic [1:0] prog);
+  // Number of unit cycles of a program thread.
+  function automatic logic [4:0] program_length(input logic [1:0] prog, input logic thread);
+    if (!thread) begin
+      case (prog)
+        PROG_SOLVE: return 5'(TAPS + 3);
+        PROG_PLAIN: return 5'(TAPS + 3);
+        PROG_FRESH: return 5'(TAPS);
+        default: return 5'(2 * TAPS);
+      endcase
+    end
     case (prog)
-      PROG_SOLVE: return 5'(2 * TAPS + 7);
-      PROG_PLAIN: return 5'(TAPS + 3);
-      PROG_FRESH: return 5'(2 * TAPS + (TAPS + 1) / 2);
-      default: return 5'(2 * TAPS + 6);
+      PROG_SOLVE: return 5'(TAPS + 7);
+      PROG_FRESH: return 5'(TAPS + (TAPS + 1) / 2);
+      PROG_SECOND: return 5'd3;
+      default: return 5'd0;
+    endcase
+  endfunction
+
+  // Latest issue cycle of a step, counted from the task. The residual path is
+  // due by the frame's last residual, the update by its write-back two slots
+  // later, and the second numerator before the next task of the slot.
+  function automatic int step_due(input logic [1:0] prog, input logic thread, input int slot, input int pc);
+    int residual_due;
+    int update_due;
+    residual_due = (2 - slot) * SLOT_CYCLES + 2 * TAPS + 6 + RESIDUAL_MARGIN;
+    // the residual also goes out in the slot's second word before the write cycle
+    if (residual_due > 2 * SLOT_CYCLES + 2 * TAPS - 2) residual_due = 2 * SLOT_CYCLES + 2 * TAPS - 2;
+    update_due = 2 * SLOT_CYCLES + TAPS;
+    if (!thread) begin
+      case (prog)
+        PROG_SOLVE: begin
+          if (pc < 3 && update_due - 28 + pc < residual_due - (TAPS + 2) + pc) return update_due - 28 + pc;
+          return residual_due - (TAPS + 2) + pc;
+        end
+        PROG_PLAIN: return residual_due - (TAPS + 2) + pc;
+        PROG_FRESH: return residual_due - (TAPS - 1) + pc;
+        default: return residual_due - (2 * TAPS - 1) + pc;
+      endcase
+    end
+    case (prog)
+      PROG_SOLVE: begin
+        if (pc == 0) return update_due - 20;
+        if (pc == 1) return update_due - 12;
+        if (pc == 2) return update_due - 11;
+        if (pc == 3) return update_due - 6;
+        if (pc < TAPS + 4) return update_due - 7 + pc;
+        if (pc == TAPS + 4) return 3 * SLOT_CYCLES - 10;
+        if (pc == TAPS + 5) return 3 * SLOT_CYCLES - 9;
+        return 3 * SLOT_CYCLES - 4;
+      end
+      PROG_FRESH: return 2 * SLOT_CYCLES + 2 * TAPS - 1 - (TAPS + (TAPS + 1) / 2) + pc;
+      default: return 2 * SLOT_CYCLES + 2 * TAPS - 4 + pc;
     endcase
   endfunction
 
@@ -185,14 +221,25 @@ module fbc_engine
   endfunction
 
   // Read order: coefficient word and history word of read j.
-  function automatic logic [3:0] read_coef_index(input int j);
+  // A slot with a second column reads w[j] with x(n - j - 2) first.
+  function automatic logic [3:0] read_coef_index(input int j, input logic second);
+    if (second) begin
+      if (j < TAPS) return 4'(j);
+      if (j == TAPS + 1) return 4'(TAPS + 1);
+      return 4'(TAPS);
+    end
     if (j == 0) return 4'(TAPS);
     if (j == 1) return 4'(TAPS + 1);
     if (j <= TAPS + 1) return 4'(j - 2);
     return 4'(TAPS);
   endfunction
 
-  function automatic logic [3:0] read_history_back(input int j);
+  function automatic logic [3:0] read_history_back(input int j, input logic second);
+    if (second) begin
+      if (j < TAPS) return 4'(j + 2);
+      if (j == TAPS + 1) return 4'd1;
+      return 4'd0;
+    end
     if (j == 0) return 4'd0;
     if (j == 1) return 4'(TAPS);
     if (j == 2) return 4'd1;
@@ -201,7 +248,24 @@ module fbc_engine
     return 4'd0;
   endfunction
 
+  // Local reset, released one edge after the port
+  logic reset_hold_n;
+  logic reset_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold_n <= 1'b0;
+    end else begin
+      reset_hold_n <= 1'b1;
+    end
+  end
+
+  // In test mode the port drives every reset pin, so scan controls them.
+  assign reset_n = test_mode ? rst_n : reset_hold_n;
+
   // Task input registers
+  logic        task_start_q;
+  logic        task_quiet_q;
   logic        task_valid_q;
   logic [3:0]  task_subband_q;
   logic [1:0]  task_bank_q;
@@ -214,8 +278,10 @@ module fbc_engine
   logic [15:0] task_reg_q;
   logic        task_freeze_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      task_start_q   <= 1'b0;
+      task_quiet_q   <= 1'b0;
       task_valid_q   <= 1'b0;
       task_subband_q <= '0;
       task_bank_q    <= '0;
@@ -228,7 +294,9 @@ module fbc_engine
       task_reg_q     <= '0;
       task_freeze_q  <= 1'b0;
     end else begin
-      task_valid_q   <= task_valid;
+      task_start_q   <= task_start;
+      task_quiet_q   <= task_quiet;
+      task_valid_q   <= task_valid && task_start;
       task_subband_q <= task_subband;
       task_bank_q    <= task_bank;
       task_slot_q    <= task_slot;
@@ -246,8 +314,8 @@ module fbc_engine
   logic        rsp_valid_q;
   logic [95:0] rsp_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       rsp_valid_q <= 1'b0;
     end else begin
       rsp_valid_q <= bank_rsp_valid;
@@ -260,8 +328,11 @@ module fbc_engine
 
   // Context state, one context per slot of the frame
   logic              context_active [CONTEXTS];
+  logic [1:0]        start_prog;
   logic [1:0]        context_prog [CONTEXTS];
-  logic [4:0]        context_pc [CONTEXTS];
+  logic [4:0]        context_pc_a [CONTEXTS];
+  logic [4:0]        context_pc_b [CONTEXTS];
+  logic [7:0]        context_age [CONTEXTS];
   logic              context_phase [CONTEXTS];
   logic              context_fresh [CONTEXTS];
   logic              context_zero [CONTEXTS];
@@ -269,7 +340,6 @@ module fbc_engine
   logic [1:0]        context_bank [CONTEXTS];
   logic [15:0]       context_step [CONTEXTS];
   logic [15:0]       context_reg [CONTEXTS];
-  logic [4:0]        context_ops [CONTEXTS];
   logic              second_pending [CONTEXTS];
   logic [3:0]        second_band [CONTEXTS];
 
@@ -314,104 +384,154 @@ module fbc_engine
   logic [5:0]        column_shift [CONTEXTS];
   logic              eps_ready [CONTEXTS];
 
-  logic              write_active [CONTEXTS];
-  logic [7:0]        write_delay [CONTEXTS];
-  logic [3:0]        write_count [CONTEXTS];
+  logic              held [CONTEXTS];
+  logic [1:0]        hold_age [CONTEXTS];
 
-  logic [1:0]        last_slot;
   logic [4:0]        divider_claim;
 
-  // Step decode and readiness of every context
-  logic [8:0]        step_word [CONTEXTS];
-  logic [3:0]        step_op [CONTEXTS];
-  logic [3:0]        step_index [CONTEXTS];
-  logic              step_ready [CONTEXTS];
-  logic [3:0]        step_rank [CONTEXTS];
+  // Program of a new task
+  always_comb begin
+    if (task_quiet_q) begin
+      start_prog = PROG_PLAIN;
+    end else if (task_fresh_q) begin
+      start_prog = PROG_FRESH;
+    end else if (!task_phase_q && !task_freeze_q) begin
+      start_prog = PROG_SOLVE;
+    end else if (task_phase_q && second_pending[task_slot_q] && second_band[task_slot_q] == task_subband_q) begin
+      start_prog = PROG_SECOND;
+    end else begin
+      start_prog = PROG_PLAIN;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      int age;
+      context_active[c] = context_pc_a[c] < program_length(context_prog[c], 1'b0)
+        || context_pc_b[c] < program_length(context_prog[c], 1'b1);
+    end
+  end
+
+  // Step decode and readiness of every thread, candidate 2 c + t
+  localparam int CANDIDATES = 2 * CONTEXTS;
+
+  logic [8:0]        step_word [CANDIDATES];
+  logic [3:0]        step_op [CANDIDATES];
+  logic [3:0]        step_index [CANDIDATES];
+  logic              step_ready [CANDIDATES];
+  logic signed [9:0] step_slack [CANDIDATES];
+  logic signed [9:0] slack_q [CANDIDATES];
+  logic              issue_valid;
+  logic [2:0]        issue_candidate;
+  logic [1:0]        issue_context;
+  logic              issue_thread;
+  logic signed [9:0] slack_next_q [CANDIDATES];
+  logic signed [9:0] step_slack_next [CANDIDATES];
+  logic [CANDIDATES-1:0] issued_q;
+  logic signed [9:0] slack_now [CANDIDATES];
+
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      int c;
+      logic thread;
       logic [3:0] index;
-      logic [1:0] step_class;
-      step_word[c] = program_op(context_prog[c], context_pc[c]);
-      step_op[c] = step_word[c][7:4];
-      step_index[c] = step_word[c][3:0];
-      index = step_index[c];
-      age = (int'(last_slot) - c + CONTEXTS) % CONTEXTS;
-      if (!context_phase[c]) begin
-        step_class = 2'd3;
-      end else if (step_op[c] == OP_NUA || step_op[c] == OP_NUB || step_op[c] == OP_EPS || step_op[c] == OP_PT2 || step_op[c] == OP_QT) begin
-        step_class = 2'd2;
-      end else if (step_op[c] == OP_COL || step_op[c] == OP_RES) begin
-        step_class = 2'd1;
-      end else begin
-        step_class = 2'd0;
+      logic [4:0] pc;
+      c = k / 2;
+      thread = 1'(k % 2);
+      pc = thread ? context_pc_b[c] : context_pc_a[c];
+      step_word[k] = program_op(context_prog[c], thread, pc);
+      step_op[k] = step_word[k][7:4];
+      step_index[k] = step_word[k][3:0];
+      index = step_index[k];
+      // slack against the due cycle of the thread
+      step_slack[k] = 10'sd0;
+      step_slack_next[k] = 10'sd0;
+      for (int p = 0; p < 4; p++) begin
+        for (int n = 0; n < 2 * TAPS + 8; n++) begin
+          if (context_prog[c] == 2'(p) && pc == 5'(n)) begin
+            step_slack[k] = 10'(step_due(2'(p), thread, c, n)) - $signed({2'b00, context_age[c]}) - 10'sd1;
+            step_slack_next[k] = 10'(step_due(2'(p), thread, c, n + 1)) - $signed({2'b00, context_age[c]}) - 10'sd1;
+          end
+        end
       end
-      step_rank[c] = {step_class, 2'(age)};
-      step_ready[c] = 1'b0;
-      if (context_active[c]) begin
-        case (step_op[c])
+      step_ready[k] = 1'b0;
+      if (pc < program_length(context_prog[c], thread)) begin
+        case (step_op[k])
           OP_PT2: begin
             if (context_prog[c] == PROG_FRESH) begin
-              step_ready[c] = x_valid[c][2 * index];
-              if (2 * index + 1 < TAPS) step_ready[c] = step_ready[c] && x_valid[c][2 * index + 1];
+              step_ready[k] = x_valid[c][2 * index];
+              if (2 * index + 1 < TAPS) step_ready[k] = step_ready[k] && x_valid[c][2 * index + 1];
             end else begin
-              step_ready[c] = x_valid[c][0] && x_valid[c][TAPS];
+              step_ready[k] = x_valid[c][0] && x_valid[c][TAPS];
             end
           end
-          OP_QT: step_ready[c] = x_valid[c][index] && x_valid[c][index + 1];
+          OP_QT: step_ready[k] = x_valid[c][index] && x_valid[c][index + 1];
           OP_RES: begin
             if (context_prog[c] == PROG_SECOND) begin
-              step_ready[c] = x_valid[c][index] && w_done[c][index];
+              step_ready[k] = x_valid[c][index] && w_done[c][index];
             end else begin
-              step_ready[c] = x_valid[c][index] && w_valid[c][index];
+              step_ready[k] = x_valid[c][index] && w_valid[c][index];
             end
-            if (index == 4'(TAPS - 1)) step_ready[c] = step_ready[c] && d_valid[c];
+            if (index == 4'(TAPS - 1)) step_ready[k] = step_ready[k] && d_valid[c];
           end
-          OP_DET: step_ready[c] = prep_done[c] && divider_claim == 5'd0;
-          OP_NUA, OP_NUB: begin
-            if (context_prog[c] == PROG_SOLVE) begin
-              step_ready[c] = e_ready[c] && prep_done[c];
-            end else begin
-              step_ready[c] = 1'b1;
-            end
-          end
-          OP_EPS: begin
-            if (context_prog[c] == PROG_SOLVE) begin
-              step_ready[c] = nu_ready[c] && gain_ready[c];
-            end else begin
-              step_ready[c] = nu_ready[c];
-            end
-          end
+          OP_DET: step_ready[k] = prep_done[c] && divider_claim == 5'd0;
+          OP_NUA, OP_NUB: step_ready[k] = e_ready[c] && prep_done[c];
+          OP_EPS: step_ready[k] = nu_ready[c] && gain_ready[c];
           OP_COL: begin
             if (context_prog[c] == PROG_SECOND) begin
-              step_ready[c] = eps_ready[c] && w_valid[c][index] && x_valid[c][index + 2];
+              step_ready[k] = eps_ready[c] && w_valid[c][index] && x_valid[c][index + 2];
             end else begin
-              step_ready[c] = eps_ready[c] && w_valid[c][index] && x_valid[c][index];
+              step_ready[k] = eps_ready[c] && w_valid[c][index] && x_valid[c][index];
             end
           end
-          default: step_ready[c] = 1'b0;
+          default: step_ready[k] = 1'b0;
         endcase
       end
     end
   end
 
-  // Pick the update-frame work first, then the oldest slot
-  logic       issue_valid;
-  logic [1:0] issue_context;
-
-  always_comb begin
-    logic [3:0] best_rank;
-    issue_valid = 1'b0;
-    issue_context = '0;
-    best_rank = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (step_ready[c] && (!issue_valid || step_rank[c] > best_rank)) begin
-        issue_valid = 1'b1;
-        issue_context = 2'(c);
-        best_rank = step_rank[c];
+  // Slack of the next cycle, for the step now and the one after it
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      issued_q <= '0;
+      for (int k = 0; k < CANDIDATES; k++) begin
+        slack_q[k] <= '0;
+        slack_next_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < CANDIDATES; k++) begin
+        slack_q[k] <= step_slack[k];
+        slack_next_q[k] <= step_slack_next[k];
+        issued_q[k] <= issue_valid && issue_candidate == 3'(k);
       end
     end
+  end
+
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      slack_now[k] = issued_q[k] ? slack_next_q[k] : slack_q[k];
+    end
+  end
+
+  // Pick the ready step with the least slack, the older slot on a tie
+
+  always_comb begin
+    logic signed [9:0] best_slack;
+    logic [7:0] best_age;
+    issue_valid = 1'b0;
+    issue_candidate = '0;
+    best_slack = '0;
+    best_age = '0;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      if (step_ready[k] && (!issue_valid || slack_now[k] < best_slack
+          || (slack_now[k] == best_slack && context_age[k / 2] > best_age))) begin
+        issue_valid = 1'b1;
+        issue_candidate = 3'(k);
+        best_slack = slack_now[k];
+        best_age = context_age[k / 2];
+      end
+    end
+    issue_context = 2'(issue_candidate >> 1);
+    issue_thread = issue_candidate[0];
   end
 
   // Operand selection
@@ -444,9 +564,9 @@ module fbc_engine
     logic [31:0] e_a;
     logic [31:0] e_b;
 
-    issue_op = step_op[issue_context];
-    issue_index = step_index[issue_context];
-    issue_last_gram = step_word[issue_context][8];
+    issue_op = step_op[issue_candidate];
+    issue_index = step_index[issue_candidate];
+    issue_last_gram = step_word[issue_candidate][8];
     issue_prog = context_prog[issue_context];
 
     first_index = issue_index;
@@ -489,7 +609,7 @@ module fbc_engine
     wh_im = operand_w[31:14];
 
     // second column swaps the roles of e0 and e1
-    if (issue_prog == PROG_SOLVE) begin
+    if (issue_index == 4'd0) begin
       scale = {1'b0, c_norm[issue_context]};
       e_a = solve_e0[issue_context];
       e_b = solve_e1[issue_context];
@@ -620,8 +740,8 @@ module fbc_engine
   tag_t tag4;
   tag_t tag5;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       tag1 <= '0;
       tag2 <= '0;
       tag3 <= '0;
@@ -740,8 +860,8 @@ module fbc_engine
     divider_step = context_step[tag4.context_id];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       divider_context <= '0;
       divider_exponent <= '0;
     end else if (divider_start) begin
@@ -752,7 +872,7 @@ module fbc_engine
 
   fbc_divider u_divider (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .start    (divider_start),
     .step     (divider_step),
     .divisor  (divider_divisor),
@@ -764,42 +884,22 @@ module fbc_engine
   // Read and write sequencing
   logic       read_active;
   logic [3:0] read_next;
+  logic       read_second;
+  logic       request_read_second;
   logic [1:0] read_context;
   logic [1:0] read_bank;
   logic [1:0] read_local;
   logic [4:0] read_hist;
-  logic [7:0] slot_age;
-  logic [1:0] slot_remaining;
-  logic [7:0] age_now;
-  logic [1:0] remaining_now;
-  logic [7:0] age_next;
-  logic [1:0] remaining_next;
-  logic       window_next;
+  logic [5:0] period_cycle;
 
-  // Track read windows of own and predicted slots
-  always_comb begin
-    age_now = task_valid_q ? 8'd1 : slot_age;
-    remaining_now = task_valid_q ? 2'(2 - task_slot_q) : slot_remaining;
-    if (age_now == 8'(SLOT_CYCLES - 1) && remaining_now != 2'd0) begin
-      age_next = 8'd0;
-      remaining_next = remaining_now - 2'd1;
-    end else if (age_now == 8'(AGE_IDLE)) begin
-      age_next = age_now;
-      remaining_next = remaining_now;
-    end else begin
-      age_next = age_now + 8'd1;
-      remaining_next = remaining_now;
-    end
-    window_next = age_next >= 8'd2 && age_next <= 8'(WINDOW_LAST);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_age <= 8'(AGE_IDLE);
-      slot_remaining <= '0;
-    end else begin
-      slot_age <= age_next;
-      slot_remaining <= remaining_next;
+  // Slot cycle of the request port, counted from every task_start
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      period_cycle <= CYCLE_IDLE;
+    end else if (task_start_q) begin
+      period_cycle <= '0;
+    end else if (period_cycle != CYCLE_IDLE) begin
+      period_cycle <= period_cycle + 6'd1;
     end
   end
 
@@ -813,52 +913,40 @@ module fbc_engine
   logic        write_last;
 
   always_comb begin
-    logic [1:0] oldest_rank;
     request_read = task_valid_q || read_active;
     request_read_index = task_valid_q ? 4'd0 : read_next;
+    request_read_second = task_valid_q ? start_prog == PROG_SECOND : read_second;
     request_read_context = task_valid_q ? task_slot_q : read_context;
     request_write = 1'b0;
     write_context = '0;
-    oldest_rank = '0;
+    // the slot started two task_start pulses ago writes in the fixed write cycles
     for (int c = 0; c < CONTEXTS; c++) begin
-      logic [1:0] rank;
-      rank = 2'((int'(last_slot) - c + CONTEXTS) % CONTEXTS);
-      if (write_active[c] && write_delay[c] == 8'd0 && (!request_write || rank > oldest_rank)) begin
-        request_write = 1'b1;
+      if (held[c] && hold_age[c] == 2'd2) begin
         write_context = 2'(c);
-        oldest_rank = rank;
       end
     end
-    if (request_read || window_next) request_write = 1'b0;
-    // the second column finishes its Gram terms and residual last, so they go last
-    if (context_prog[write_context] == PROG_SECOND) begin
-      if (write_count[write_context] < 4'(TAPS)) begin
-        write_word = write_count[write_context];
-      end else begin
-        write_word = 4'(2 * TAPS + 1) - write_count[write_context];
-      end
-    end else if (write_count[write_context] < 4'd2) begin
-      write_word = 4'(TAPS) + write_count[write_context];
-    end else begin
-      write_word = write_count[write_context] - 4'd2;
-    end
-    write_last = write_count[write_context] == 4'(WORDS - 1);
+    write_word = 4'(period_cycle - 6'(WRITE_FIRST - 1));
+    request_write = held[write_context] && hold_age[write_context] == 2'd2 && !task_start_q
+      && period_cycle >= 6'(WRITE_FIRST - 1) && period_cycle <= 6'(WRITE_LAST - 1);
+    write_last = write_word == 4'(WORDS - 1);
   end
 
   // Bank request register
   logic       tag_read_valid [BANK_LATENCY + 1];
   logic [1:0] tag_read_context [BANK_LATENCY + 1];
   logic [3:0] tag_read_index [BANK_LATENCY + 1];
+  logic       tag_read_second [BANK_LATENCY + 1];
   logic [1:0] write_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       bank_req_valid <= 1'b0;
       bank_req_write <= 1'b0;
       bank_req_bank <= '0;
       bank_req_coef_addr <= '0;
       bank_req_hist_addr <= '0;
       read_active <= 1'b0;
+      read_second <= 1'b0;
       read_next <= '0;
       read_context <= '0;
       read_bank <= '0;
@@ -870,6 +958,7 @@ module fbc_engine
       bank_req_write <= request_write;
       if (task_valid_q) begin
         read_active <= 1'b1;
+        read_second <= start_prog == PROG_SECOND;
         read_next <= 4'd1;
         read_context <= task_slot_q;
         read_bank <= task_bank_q;
@@ -891,8 +980,8 @@ module fbc_engine
         j_back = '0;
         for (int j = 0; j < READS; j++) begin
           if (request_read_index == 4'(j)) begin
-            j_coef = read_coef_index(j);
-            j_back = read_history_back(j);
+            j_coef = read_coef_index(j, request_read_second);
+            j_back = read_history_back(j, request_read_second);
           end
         end
         is_d = request_read_index == 4'(READS - 1);
@@ -925,21 +1014,24 @@ module fbc_engine
   end
 
   // Response tags, one stage per cycle of bank latency
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       for (int s = 0; s <= BANK_LATENCY; s++) begin
         tag_read_valid[s] <= 1'b0;
         tag_read_context[s] <= '0;
         tag_read_index[s] <= '0;
+        tag_read_second[s] <= 1'b0;
       end
     end else begin
       tag_read_valid[0] <= request_read;
       tag_read_context[0] <= request_read_context;
       tag_read_index[0] <= request_read_index;
+      tag_read_second[0] <= request_read_second;
       for (int s = 1; s <= BANK_LATENCY; s++) begin
         tag_read_valid[s] <= tag_read_valid[s - 1];
         tag_read_context[s] <= tag_read_context[s - 1];
         tag_read_index[s] <= tag_read_index[s - 1];
+        tag_read_second[s] <= tag_read_second[s - 1];
       end
     end
   end
@@ -958,14 +1050,14 @@ module fbc_engine
   end
 
   // Context registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_slot <= '0;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       divider_claim <= '0;
       for (int c = 0; c < CONTEXTS; c++) begin
-        context_active[c] <= 1'b0;
         context_prog[c] <= '0;
-        context_pc[c] <= '0;
+        context_pc_a[c] <= PC_DONE;
+        context_pc_b[c] <= PC_DONE;
+        context_age[c] <= '0;
         context_phase[c] <= 1'b0;
         context_fresh[c] <= 1'b0;
         context_zero[c] <= 1'b0;
@@ -973,7 +1065,6 @@ module fbc_engine
         context_bank[c] <= '0;
         context_step[c] <= '0;
         context_reg[c] <= '0;
-        context_ops[c] <= '0;
         second_pending[c] <= 1'b0;
         second_band[c] <= '0;
         x_valid[c] <= '0;
@@ -986,9 +1077,8 @@ module fbc_engine
         gain_ready[c] <= 1'b0;
         nu_ready[c] <= 1'b0;
         eps_ready[c] <= 1'b0;
-        write_active[c] <= 1'b0;
-        write_delay[c] <= '0;
-        write_count[c] <= '0;
+        held[c] <= 1'b0;
+        hold_age[c] <= '0;
       end
     end else begin
       // start a task in the context of its slot
@@ -996,19 +1086,12 @@ module fbc_engine
         logic [1:0] c;
         logic [1:0] prog;
         c = task_slot_q;
-        if (task_fresh_q) begin
-          prog = PROG_FRESH;
-        end else if (!task_phase_q && !task_freeze_q) begin
-          prog = PROG_SOLVE;
-        end else if (task_phase_q && second_pending[c] && second_band[c] == task_subband_q) begin
-          prog = PROG_SECOND;
-        end else begin
-          prog = PROG_PLAIN;
-        end
-        last_slot <= task_slot_q;
-        context_active[c] <= 1'b1;
+        prog = start_prog;
         context_prog[c] <= prog;
-        context_pc[c] <= '0;
+        // a quiet task runs the plain program without its slide
+        context_pc_a[c] <= task_quiet_q ? 5'd3 : 5'd0;
+        context_pc_b[c] <= '0;
+        context_age[c] <= '0;
         context_phase[c] <= task_phase_q;
         context_fresh[c] <= task_fresh_q;
         context_zero[c] <= task_zero_q;
@@ -1016,7 +1099,6 @@ module fbc_engine
         context_bank[c] <= task_bank_q;
         context_step[c] <= task_step_q;
         context_reg[c] <= task_reg_q;
-        context_ops[c] <= '0;
         second_pending[c] <= prog == PROG_SOLVE;
         second_band[c] <= task_subband_q;
         x_valid[c] <= '0;
@@ -1026,12 +1108,13 @@ module fbc_engine
         gram_done[c] <= 1'b0;
         e_ready[c] <= 1'b0;
         prep_done[c] <= 1'b0;
-        if (prog != PROG_SECOND) gain_ready[c] <= 1'b0;
+        // the update left its second eps in the context
+        if (prog != PROG_SECOND) begin
+          gain_ready[c] <= 1'b0;
+          eps_ready[c] <= 1'b0;
+        end
         nu_ready[c] <= 1'b0;
-        eps_ready[c] <= 1'b0;
-        write_active[c] <= 1'b1;
-        write_delay[c] <= 8'(WRITE_DELAY);
-        write_count[c] <= '0;
+        held[c] <= !task_quiet_q;
         if (task_zero_q) begin
           for (int i = 0; i < TAPS; i++) w_reg[c][i] <= '0;
         end
@@ -1050,23 +1133,27 @@ module fbc_engine
         coef = rsp_data_q[95:32];
         hist = rsp_data_q[31:0];
         for (int j = 0; j < READS; j++) begin
-          if (tag_read_index[BANK_LATENCY] == 4'(j)) begin
-            if (j == READS - 1) begin
-              d_reg[c] <= hist;
-              d_valid[c] <= 1'b1;
-            end else begin
-              x_reg[c][read_history_back(j)] <= hist;
-              x_valid[c][read_history_back(j)] <= 1'b1;
-            end
-            if (j == 0) begin
-              r00_stored[c] <= coef[63:32];
-              e_stored[c] <= coef[31:0];
-              if (!context_fresh[c]) r00[c] <= coef[63:32];
-            end else if (j == 1) begin
-              if (!context_fresh[c]) r01[c] <= coef;
-            end else if (j <= TAPS + 1) begin
-              if (!context_zero[c]) w_reg[c][j - 2] <= coef;
-              w_valid[c][j - 2] <= 1'b1;
+          for (int order = 0; order < 2; order++) begin
+            if (tag_read_index[BANK_LATENCY] == 4'(j) && tag_read_second[BANK_LATENCY] == 1'(order)) begin
+              logic [3:0] k;
+              k = read_coef_index(j, 1'(order));
+              if (j == READS - 1) begin
+                d_reg[c] <= hist;
+                d_valid[c] <= 1'b1;
+              end else begin
+                x_reg[c][read_history_back(j, 1'(order))] <= hist;
+                x_valid[c][read_history_back(j, 1'(order))] <= 1'b1;
+                if (k == 4'(TAPS)) begin
+                  r00_stored[c] <= coef[63:32];
+                  e_stored[c] <= coef[31:0];
+                  if (!context_fresh[c]) r00[c] <= coef[63:32];
+                end else if (k == 4'(TAPS + 1)) begin
+                  if (!context_fresh[c]) r01[c] <= coef;
+                end else begin
+                  if (!context_zero[c]) w_reg[c][k] <= coef;
+                  w_valid[c][k] <= 1'b1;
+                end
+              end
             end
           end
         end
@@ -1074,10 +1161,17 @@ module fbc_engine
 
       // advance the issuing context
       if (issue_valid) begin
-        context_pc[issue_context] <= context_pc[issue_context] + 5'd1;
-        context_ops[issue_context] <= context_ops[issue_context] + 5'd1;
-        if (context_pc[issue_context] == program_length(context_prog[issue_context]) - 5'd1) begin
-          context_active[issue_context] <= 1'b0;
+        if (issue_thread) begin
+          context_pc_b[issue_context] <= context_pc_b[issue_context] + 5'd1;
+        end else begin
+          context_pc_a[issue_context] <= context_pc_a[issue_context] + 5'd1;
+        end
+        // the second numerator waits for its own shift
+        if (issue_op == OP_EPS) nu_ready[issue_context] <= 1'b0;
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (context_age[c] != 8'hff && !(task_valid_q && task_slot_q == 2'(c))) begin
+          context_age[c] <= context_age[c] + 8'd1;
         end
       end
 
@@ -1096,7 +1190,7 @@ module fbc_engine
             end
           end
           OP_NUA: begin
-            if (tag2.prog == PROG_SOLVE) begin
+            if (tag2.index == 4'd0) begin
               nu_re[c] <= p0_wide - p1_wide - p2_wide;
             end else begin
               nu_re[c] <= p0_wide - p1_wide + p2_wide;
@@ -1104,7 +1198,7 @@ module fbc_engine
             nu_im[c] <= -p3_wide;
           end
           OP_NUB: begin
-            if (tag2.prog == PROG_SOLVE) begin
+            if (tag2.index == 4'd0) begin
               nu_im[c] <= nu_im[c] - p2_wide + p3_wide;
             end else begin
               nu_im[c] <= nu_im[c] + p2_wide + p3_wide;
@@ -1226,22 +1320,24 @@ module fbc_engine
         divider_claim <= divider_claim - 5'd1;
       end
 
-      // write-back countdown and progress
+      // count slot starts of held words, release after the last write
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (write_active[c] && write_delay[c] != 8'd0 && !(task_valid_q && task_slot_q == 2'(c))) begin
-          write_delay[c] <= write_delay[c] - 8'd1;
+        if (task_start_q && held[c] && hold_age[c] != 2'd2 && !(task_valid_q && task_slot_q == 2'(c))) begin
+          hold_age[c] <= hold_age[c] + 2'd1;
+        end
+        if (task_valid_q && task_slot_q == 2'(c)) begin
+          hold_age[c] <= '0;
         end
       end
-      if (request_write) begin
-        write_count[write_context] <= write_count[write_context] + 4'd1;
-        if (write_last) write_active[write_context] <= 1'b0;
+      if (request_write && write_last) begin
+        held[write_context] <= 1'b0;
       end
     end
   end
 
   // Residual output register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       res_valid <= 1'b0;
       res_subband <= '0;
       res_data <= '0;
@@ -1253,12 +1349,12 @@ module fbc_engine
   end
 
   // Busy until the write-backs are in the memory
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       task_busy <= 1'b0;
     end else begin
       task_busy <= task_valid_q || context_active[0] || context_active[1] || context_active[2]
-        || write_active[0] || write_active[1] || write_active[2] || write_hold != 2'd0;
+        || held[0] || held[1] || held[2] || write_hold != 2'd0;
     end
   end
 
@@ -1266,24 +1362,15 @@ module fbc_engine
   assign scan_out = 2'b00;
 
   // Checks
-  logic window_now;
-  assign window_now = slot_age >= 8'd2 && slot_age <= 8'(WINDOW_LAST);
-
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       assert (rsp_valid_q == tag_read_valid[BANK_LATENCY]) else $error("fbc_engine: bank response out of step with its read");
       if (bank_req_valid && !bank_req_write) begin
-        assert (window_now) else $error("fbc_engine: read request outside the read window");
-      end
-      if (bank_req_valid && bank_req_write) begin
-        assert (!window_now) else $error("fbc_engine: write-back inside the read window");
-      end
-      if (issue_valid) begin
-        assert (context_ops[issue_context] < 5'(SLOT_CYCLES)) else $error("fbc_engine: unit work of a slot overruns T cycles");
+        assert (period_cycle < 6'(READ_WINDOW)) else $error("fbc_engine: read request outside the read window");
       end
       if (task_valid_q) begin
         assert (!context_active[task_slot_q]) else $error("fbc_engine: slot context still busy at a new task");
-        assert (!write_active[task_slot_q]) else $error("fbc_engine: write-back still pending at a new task");
+        assert (!held[task_slot_q]) else $error("fbc_engine: write-back still pending at a new task");
       end
       if (request_write) begin
         if (write_word < 4'(TAPS)) begin

@@ -61,7 +61,7 @@ step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THR
 step engine_early make --no-print-directory ci-early BLOCK=fbc_engine THREADS=$THREADS
 
 # top synthesis and early sign-off on its netlist
-step top_early make --no-print-directory top-early THREADS=$THREADS
+step top_early make --no-print-directory top-early-netlist THREADS=$THREADS
 
 echo "ci: $missed listed misses"
 echo "$passed passed, $failed failed"

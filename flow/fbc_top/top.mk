@@ -3,7 +3,7 @@
 TOP_MAKE := $(MAKE) --no-print-directory BLOCK=fbc_top
 TOP_DIR := build/fbc_top
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-global-route top-check top-pictures top-early top
+.PHONY: top-synth top-floorplan top-pdn top-place top-global-route top-check top-pictures top-early top-early-netlist top
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -28,6 +28,11 @@ top-pictures:
 
 top-early:
 	$(TOP_MAKE) early
+
+# CI does not place the top, so it holds the synthesized netlist to the constraints
+top-early-netlist:
+	$(TOP_MAKE) synth
+	signoff run signoff/fbc_top.toml --early build/synth/fbc_top.v
 
 top: top-global-route top-check top-pictures
 

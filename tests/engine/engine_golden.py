@@ -74,8 +74,25 @@ def epsilon(g, nu):
     return (rs(g * short[0], 16), rs(g * short[1], 16)), t
 
 
-def run_task(band, x_of, d, phase, fresh, zero, freeze, step, regularization):
+def quiet_residual(band, x_of, d, zero):
+    """Residual of a quiet task: stored or zero coefficients, nothing kept."""
+    taps = band.taps
+    w = [(0, 0)] * taps if zero else band.w
+    acc_re = 0
+    acc_im = 0
+    for i in range(taps):
+        wh = (w[i][0] >> 14, w[i][1] >> 14)
+        x = x_of(i)
+        acc_re += wh[0] * x[0] + wh[1] * x[1]
+        acc_im += wh[0] * x[1] - wh[1] * x[0]
+    band.pending = None
+    return (sat(d[0] - rs(acc_re, 16), 16), sat(d[1] - rs(acc_im, 16), 16))
+
+
+def run_task(band, x_of, d, phase, fresh, zero, freeze, step, regularization, quiet=False):
     """Process one slot task; x_of(k) is x(n - k). Returns the residual (I, Q)."""
+    if quiet:
+        return quiet_residual(band, x_of, d, zero)
     taps = band.taps
     if zero:
         band.w = [(0, 0)] * taps

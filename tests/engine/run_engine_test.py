@@ -2,6 +2,7 @@
 """Engine unit test: scenarios against the golden arithmetic."""
 
 import argparse
+import glob
 import os
 import random
 import re
@@ -25,7 +26,8 @@ def package_value(name, package):
 
 
 def build(build_dir, package, threads):
-    sources = [package, "rtl/fbc_cmac.sv", "rtl/fbc_divider.sv", "rtl/fbc_engine.sv", "tests/engine/tb_fbc_engine.sv"]
+    engine_sources = sorted(glob.glob(os.path.join(ROOT, "rtl", "fbc_engine_*.sv")))
+    sources = [package, "rtl/fbc_cmac.sv", "rtl/fbc_divider.sv"] + engine_sources + ["rtl/fbc_engine.sv", "tests/engine/tb_fbc_engine.sv"]
     command = [
         "verilator", "--binary", "--timing", "--assert", "-j", str(threads),
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
@@ -42,7 +44,7 @@ def build(build_dir, package, threads):
 
 class Scenario:
     def __init__(self, name, engine, first, count, frames, gaps, seed, freeze_pairs=(), fresh_frames=(),
-                 step=0x1000, regularization=0x100, amplitude=6000):
+                 step=0x1000, regularization=0x100, amplitude=6000, quiet_frames=()):
         self.name = name
         self.engine = engine
         self.first = first
@@ -52,6 +54,7 @@ class Scenario:
         self.seed = seed
         self.freeze_pairs = set(freeze_pairs)
         self.fresh_frames = set(fresh_frames)
+        self.quiet_frames = set(quiet_frames)
         self.step = step
         self.regularization = regularization
         self.amplitude = amplitude
@@ -82,6 +85,10 @@ def make_history(scenario, bands):
     return x, d
 
 
+# cycles from task_start on the port to slot cycle 0 at the request port
+REQUEST_LAG = 2
+
+
 def run(scenario, binary, work, taps):
     period = 2 * taps + 7
     slots = [s for s in range(3) if 3 * scenario.engine + s < scenario.count]
@@ -91,16 +98,26 @@ def run(scenario, binary, work, taps):
     state = {band: engine_golden.Band(taps) for band in bands.values()}
     seen = set()
     expected_residuals = {band: [] for band in bands.values()}
-    expected_writes = {}
+    expected_writes = []
     events = []
-    tasks = []
+    frame_starts = []
+    slot_starts = []
     memory = {band: [0] * (taps + 2) for band in bands.values()}
     model_state = model_engine.EngineState()
     model_mismatches = []
+    pending_writes = []
     start = 20
-    for f in range(scenario.frames):
+    after_quiet = False
+    for f in range(scenario.frames + 1):
         if f > 0:
             start += 3 * period + scenario.gaps[f % len(scenario.gaps)]
+        frame_starts.append(start)
+        # the extra frame only pulses task_start so that the last words are written
+        if f == scenario.frames:
+            for s in range(3):
+                events.append((start + s * period, "S %d" % (start + s * period)))
+                slot_starts.append(start + s * period)
+            break
         index = f % 32
         for band in bands.values():
             local = band >> 2
@@ -108,15 +125,20 @@ def run(scenario, binary, work, taps):
             events.append((start - 3, "H %d %d %d %08x" % (start - 3, band % 4, 8 * index + 2 * local, engine_golden.pack16(d[band][f]))))
         phase = f & 1
         freeze = (f >> 1) in scenario.freeze_pairs
-        for s in slots:
+        quiet = f in scenario.quiet_frames
+        for s in range(3):
+            when = start + s * period
+            slot_starts.append(when)
+            if s not in slots:
+                events.append((when, "S %d" % when))
+                continue
             band = bands[s]
-            fresh = band not in seen or f in scenario.fresh_frames
+            fresh = band not in seen or f in scenario.fresh_frames or after_quiet
             zero = band not in seen
             seen.add(band)
-            when = start + s * period
-            events.append((when, "T %d %d %d %d %d %d %d %d %d %d %d" % (
-                when, band, band % 4, s, index, phase, int(fresh), int(zero), scenario.step, scenario.regularization, int(freeze))))
-            tasks.append((when, band, f, phase))
+            events.append((when, "T %d %d %d %d %d %d %d %d %d %d %d %d" % (
+                when, band, band % 4, s, index, phase, int(fresh), int(zero), scenario.step, scenario.regularization,
+                int(freeze), int(quiet))))
 
             def x_of(k, band=band, f=f):
                 return x[band][f - k] if f - k >= 0 else (0, 0)
@@ -125,18 +147,24 @@ def run(scenario, binary, work, taps):
             words_before = memory[band]
             history_words = [engine_golden.pack16(d[band][f])] + [engine_golden.pack16(x_of(k)) for k in range(taps + 2)]
             task = model_engine.Task(subband=band, slot=s, hist_index=index, phase=phase, fresh=fresh, zero=zero,
-                                     step=scenario.step, reg=scenario.regularization, freeze=freeze)
+                                     step=scenario.step, reg=scenario.regularization, freeze=freeze, quiet=quiet)
             e, model_state, written = model_engine.engine_slot(model_state, task, words_before, history_words, taps)
-            memory[band] = [word for _, word in written]
+            if written:
+                memory[band] = [word for _, word in written]
             golden_e = engine_golden.run_task(state[band], x_of, d[band][f], phase, fresh, zero, freeze,
-                                              scenario.step, scenario.regularization)
+                                              scenario.step, scenario.regularization, quiet)
             if golden_e != tuple(e) or state[band].words() != memory[band]:
                 model_mismatches.append("frame %d band %d: model and local golden differ" % (f, band))
             expected_residuals[band].append(tuple(e))
-            base = 16 * (band >> 2)
-            for address, word in written:
-                expected_writes.setdefault((band % 4, address), []).append(word)
-    end = start + 6 * period + 40
+            # words of this slot go out in the second slot started after it
+            target = len(slot_starts) + 1
+            for i, (address, word) in enumerate(written):
+                pending_writes.append((target, i, band % 4, address, word))
+        after_quiet = quiet
+    for target, i, bank, address, word in pending_writes:
+        cycle = slot_starts[target] + REQUEST_LAG + taps + 3 + i
+        expected_writes.append((cycle, bank, address, word))
+    end = start + 3 * period + 40
     events.sort(key=lambda item: item[0])
     stimulus = os.path.join(work, scenario.name + ".stim")
     log = os.path.join(work, scenario.name + ".log")
@@ -149,16 +177,19 @@ def run(scenario, binary, work, taps):
 
     got_residuals = {band: [] for band in bands.values()}
     residual_times = []
-    got_writes = {}
+    got_writes = []
+    busy_at_end = None
     with open(log) as handle:
         for line in handle:
             parts = line.split()
             if parts[0] == "R":
                 band = int(parts[2])
                 got_residuals[band].append(engine_golden.unpack16(int(parts[3], 16)))
-                residual_times.append((int(parts[1]), band))
+                residual_times.append(int(parts[1]))
             elif parts[0] == "W":
-                got_writes.setdefault((int(parts[2]), int(parts[3])), []).append(int(parts[4], 16))
+                got_writes.append((int(parts[1]), int(parts[2]), int(parts[3]), int(parts[4], 16)))
+            elif parts[0] == "E":
+                busy_at_end = int(parts[2])
 
     failures = list(errors[:5]) + model_mismatches[:3]
     for band in bands.values():
@@ -169,26 +200,31 @@ def run(scenario, binary, work, taps):
                     break
             if len(got_residuals[band]) != len(expected_residuals[band]):
                 failures.append("band %d: %d residuals, expected %d" % (band, len(got_residuals[band]), len(expected_residuals[band])))
-    for key, words in expected_writes.items():
-        if got_writes.get(key) != words:
-            got = got_writes.get(key, [])
-            for i, (g, e) in enumerate(zip(got, words)):
-                if g != e:
-                    failures.append("bank %d address %d write %d: got %016x expected %016x" % (key[0], key[1], i, g, e))
-                    break
-            if len(got) != len(words):
-                failures.append("bank %d address %d: %d writes, expected %d" % (key[0], key[1], len(got), len(words)))
+    expected_set = sorted(expected_writes)
+    got_set = sorted(got_writes)
+    if expected_set != got_set:
+        missing = [w for w in expected_set if w not in got_set]
+        extra = [w for w in got_set if w not in expected_set]
+        for w in missing[:3]:
+            failures.append("missing write cycle %d bank %d address %d word %016x" % w)
+        for w in extra[:3]:
+            failures.append("unexpected write cycle %d bank %d address %d word %016x" % w)
+        failures.append("%d writes missing or wrong, %d unexpected" % (len(missing), len(extra)))
+    if busy_at_end != 0:
+        failures.append("task_busy still high at the end")
 
-    # latency of each residual from its task
-    latency = {0: 0, 1: 0}
-    pending = list(tasks)
-    for when, band in residual_times:
-        for i, task in enumerate(pending):
-            if task[1] == band:
-                latency[task[3]] = max(latency[task[3]], when - task[0])
-                del pending[i]
-                break
-    return failures, latency
+    # last residual of each frame against its slot 0 start
+    bound = 2 * period + 2 * taps + 12
+    worst = 0
+    per_frame = len(slots)
+    times = sorted(residual_times)
+    for f in range(scenario.frames):
+        chunk = times[f * per_frame:(f + 1) * per_frame]
+        if len(chunk) == per_frame:
+            worst = max(worst, chunk[-1] - frame_starts[f])
+    if worst > bound:
+        failures.append("last residual of a frame %d cycles after its slot 0, bound %d" % (worst, bound))
+    return failures, worst, bound
 
 
 def main():
@@ -213,6 +249,8 @@ def main():
         Scenario("wrap_history", 1, 14, 8, 80, [1, 0, 7], 6),
         Scenario("loud_inputs", 0, 0, 12, 30, [0, 2], 7, step=0xffff, regularization=0, amplitude=32767),
         Scenario("small_step", 2, 9, 7, 30, [4], 8, step=0x0010, regularization=0xffff),
+        Scenario("quiet_frames", 0, 2, 12, 40, [0, 3, 0, 9], 9, quiet_frames=(10, 24, 26)),
+        Scenario("gap_sweep", 0, 0, 12, 64, list(range(0, 32)), 10, step=0xffff, regularization=0, amplitude=32767),
     ]
     passed = 0
     failed = 0
@@ -220,9 +258,8 @@ def main():
         if args.only and args.only != scenario.name:
             continue
         print("running", scenario.name, flush=True)
-        failures, latency = run(scenario, binary, build_dir, taps)
-        print("  residual latency from task: update frames %d, next frames %d cycles (bound %d)" % (
-            latency[0], latency[1], 2 * taps + 12))
+        failures, worst, bound = run(scenario, binary, build_dir, taps)
+        print("  last residual of a frame: %d cycles after slot 0 (bound %d)" % (worst, bound), flush=True)
         if failures:
             failed += 1
             for line in failures[:8]:

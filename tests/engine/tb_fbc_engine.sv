@@ -5,6 +5,7 @@ module tb_fbc_engine;
 
   logic        clk;
   logic        rst_n;
+  logic        task_start;
   logic        task_valid;
   logic [3:0]  task_subband;
   logic [1:0]  task_bank;
@@ -16,6 +17,7 @@ module tb_fbc_engine;
   logic [15:0] task_step;
   logic [15:0] task_reg;
   logic        task_freeze;
+  logic        task_quiet;
   logic        task_busy;
   logic        bank_req_valid;
   logic        bank_req_write;
@@ -33,6 +35,7 @@ module tb_fbc_engine;
   fbc_engine u_engine (
     .clk                (clk),
     .rst_n              (rst_n),
+    .task_start         (task_start),
     .task_valid         (task_valid),
     .task_subband       (task_subband),
     .task_bank          (task_bank),
@@ -44,6 +47,7 @@ module tb_fbc_engine;
     .task_step          (task_step),
     .task_reg           (task_reg),
     .task_freeze        (task_freeze),
+    .task_quiet         (task_quiet),
     .task_busy          (task_busy),
     .bank_req_valid     (bank_req_valid),
     .bank_req_write     (bank_req_write),
@@ -80,7 +84,7 @@ module tb_fbc_engine;
   integer next_cycle;
   integer end_cycle;
   string  kind;
-  integer field [10];
+  integer field [11];
   integer code;
   logic   have_event;
   integer busy_cycles;
@@ -112,7 +116,9 @@ module tb_fbc_engine;
     end
     code = $fscanf(stimulus, "%s %d", kind, end_cycle);
     rst_n = 1'b0;
+    task_start = 1'b0;
     task_valid = 1'b0;
+    task_quiet = 1'b0;
     task_subband = '0;
     task_bank = '0;
     task_slot = '0;
@@ -130,13 +136,17 @@ module tb_fbc_engine;
     for (cycle = 0; cycle < end_cycle; cycle++) begin
       @(posedge clk);
       #1;
+      task_start = 1'b0;
       task_valid = 1'b0;
       while (have_event && next_cycle == cycle) begin
         if (kind == "H") begin
           code = $fscanf(stimulus, "%d %d %h", field[0], field[1], field[2]);
           hist_memory[field[0]][field[1]] = field[2];
+        end else if (kind == "S") begin
+          task_start = 1'b1;
         end else if (kind == "T") begin
-          code = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d", field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8], field[9]);
+          code = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d", field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8], field[9], field[10]);
+          task_start = 1'b1;
           task_valid = 1'b1;
           task_subband = field[0];
           task_bank = field[1];
@@ -148,6 +158,7 @@ module tb_fbc_engine;
           task_step = field[7];
           task_reg = field[8];
           task_freeze = field[9];
+          task_quiet = field[10];
         end
         fetch_event();
       end
@@ -157,7 +168,7 @@ module tb_fbc_engine;
         $fdisplay(log_file, "W %0d %0d %0d %016h", cycle, bank_req_bank, bank_req_coef_addr, bank_req_wdata);
       end
     end
-    $fdisplay(log_file, "E %0d", busy_cycles);
+    $fdisplay(log_file, "E %0d %0d", busy_cycles, task_busy);
     $fclose(log_file);
     $finish;
   end
