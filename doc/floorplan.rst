@@ -140,6 +140,8 @@ Keep-outs
 Keep-out                                Purpose
 ======================================  ======================================================
 halo of 5 um around every macro         rows are cut there, so no cell touches a macro edge
+rows shorter than 20 um                 cut, because the legalizer cannot fit port buffers
+                                        in the slivers between macros
 hard blockage over each engine channel  the 29.82 um channels carry top wires only
 soft blockage beside the bank memories  north-south routing strips of 200 um, from the centre
                                         band to the end of the stack, on both sides
@@ -284,5 +286,7 @@ bank 1 and bank 2 pin channels, so the centre band and those channels need
 to grow before the next route. The strips held less than a quarter of their
 area, because the placer moved the filterbanks towards the spine, and they
 can shrink towards the 110 um of the delay lines. Neither change has been
-run. The clock tree, the IR-drop analysis and detailed routing have not
+run. A second placement on a newer netlist failed to legalize two port
+buffers in a row sliver, which the floorplan now cuts, and has not been
+run again. The clock tree, the IR-drop analysis and detailed routing have not
 been run at the top.

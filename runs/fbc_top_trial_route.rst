@@ -118,4 +118,18 @@ Failed or unchecked
 - The netlist predates the revised engine ports (``task_start``,
   ``task_quiet``), so the top's synthesis target did not build at the time
   of this run.
+- A second placement on a newer netlist (84,521 cells, 1,419,893 um2 after
+  scan replacement, engine parameters stripped from the black boxes by
+  hand) failed in the final legalization:
+
+  .. code-block:: text
+
+      [INFO DPL-0035]  input12571
+      [INFO DPL-0035]  input12572
+      [ERROR DPL-0036] Detailed placement failed.
+
+  The two port buffers were left in row pieces of about 10 um, such as the
+  one between the two south delay lines. The floorplan now also cuts rows
+  shorter than 20 um. That change was checked on the floorplan alone, and
+  the placement was not run again.
 - No clock tree, no IR drop analysis, no detailed route.

@@ -162,8 +162,9 @@ foreach inst [$db_block getInsts] {
   }
 }
 
-# remove rows under the macros and their halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Remove rows under the macros and their halos, and the slivers left between macros,
+# where the legalizer cannot fit a port buffer.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Keep cells out of the channels between engine pairs, which carry only top wires.
 foreach {north south} {u_engine0 u_engine2 u_engine1 u_engine3} {

@@ -51,6 +51,7 @@ set spine_end_gap 10.0
 set centre_band_height 240.0
 set delay_line_gap 20.0
 set macro_halo 5.0
+set row_min_width 20.0
 set routing_strip_width 200.0
 set core_margin $die_margin
 
