@@ -79,11 +79,19 @@ engine with a band in the slot. The history index, phase, step size,
 regularization, freeze and quiet flags stay the same for the whole frame.
 
 A residual goes into the E buffer in the cycle after ``res_valid``. When
-several engines deliver in the same cycle, the lowest engine goes first and
-the others wait in one holding register each. Inactive bands take d from
-the copy, in the cycles that no residual uses. The synthesis starts in the
-cycle after the last E write, with mode 0 for a normal frame, 1 in the
-refill after squelch and 2 in a squelched frame.
+several engines deliver in the same cycle, the engines take turns, and the
+others wait in a queue of three entries per engine. Inactive bands take d
+from the copy, in the cycles that no residual uses. The synthesis start is
+raised together with the last E write, which the synthesis counts towards
+the block it starts, with mode 0 for a normal frame, 1 in the refill after
+squelch and 2 in a squelched frame.
+
+The synthesis reads its E buffer for 18 cycles after a normal or mute
+start and holds ``e_free`` low meanwhile. The feed picks a word only while
+``e_free`` is high, and the write follows in the next cycle. A start never
+shares a cycle with a pick, so the write always lands while ``e_free`` is
+still high. Residuals that arrive in the locked cycles wait in their
+queues.
 
 Frame start
 -----------
@@ -96,14 +104,16 @@ Frame f starts its slots when all of the following hold:
 * the synthesis feed has room.
 
 The feed holds one frame whose E words it writes and one frame behind it.
-A frame is handed over when no frame waits behind the current one, and
-either the current frame has started the synthesis or ``start_ready`` is
-high. With ``start_ready`` high, the synthesis is idle and takes the start
-of the current frame as soon as its last residual is written, which is
-before the residuals of the next frame can fill the holding registers.
-This lets the slots of consecutive frames follow each other every 3·T
-cycles. When the output stalls, ``start_ready`` stays low and each frame
-waits for the start of the one before.
+A frame is handed over whenever no frame waits behind the current one.
+Each engine queue holds three residuals, a whole frame of that engine, so
+the frame behind can run all of its slots while the current frame waits for
+its synthesis start. A per-engine count of the residuals still owed to the
+current frame keeps a queued residual of the next frame from being taken
+early. The engines take turns when several queues hold words, so a backlog
+drains evenly and no queue overruns when the next frame's first residuals
+arrive. Slots of consecutive frames therefore follow each other every 3·T
+cycles. When the output stalls, the synthesis keeps its start, and a third
+frame waits until the current one has started.
 
 Changes and packets
 -------------------
@@ -137,6 +147,49 @@ band has the zero flag when it was not active in the last processed frame
 outside the refill. The refill frames do not change that reference, so
 after squelch the zero flag compares with the plan before the squelch.
 
+Input bound
+-----------
+
+Each ingress unit counts the samples it accepts at its port and takes a
+sample of frame f only once the scheduler has commanded frame f-1 (the
+frame number of the scheduler is at least f). The port therefore holds at
+most one frame beyond the last command, and ``rx_ready`` or ``ref_ready``
+falls on the first sample of the frame after it. Configuration words wait
+with the samples, because ``rx_ready`` cannot depend on ``rx_tag``. The
+wait always ends, since all samples of the frame before have been accepted
+and that frame will be commanded.
+
+At 15.36 Msps a frame is commanded two cycles after its last sample, well
+before the next sample arrives, so the rule never lowers the ready signals
+at the specified rate. When the input is offered back to back, the rule
+limits how long a sample waits before the engines take its frame. Without
+it the analysis buffers and the ingress registers let the input run up to
+three frames ahead of the slots.
+
+The figures below come from the testbench runs of ``tests/top/run_bench.sh``
+with an engine stand-in that delivers every residual at the latest time
+the engine allows (2·TAPS + 12 cycles after its ``task_start``), so a frame's
+last residual comes 2·T + 2·TAPS + 12 cycles after its slot 0.
+
+=======================================  ==============  ==============
+Run                                      Rate (Msps)     Worst latency
+=======================================  ==============  ==============
+workload, input back to back             18.71           602 cycles (4515 ns)
+workload, 15.36 Msps                     15.36           659 cycles (4943 ns)
+packets, 15.36 Msps                      15.36           661 cycles (4958 ns)
+late_ref, 15.36 Msps                     15.36           665 cycles (4988 ns)
+=======================================  ==============  ==============
+
+With the engine RTL in place of the stand-in (``ENGINE=real``), every run
+passes against the model, and the back-to-back run gives 18.71 Msps and
+611 cycles, the paced runs at most 662 cycles (665 with the late
+reference). Those residuals come up to 66 cycles after slot 0, a few cycles
+later than the bound above, which the paced figures show.
+
+The saturated rate is the slot rate, 8 samples per 3·T cycles. Without the
+input bound, and with the feed waiting for ``start_ready``, the same
+back-to-back run gave 17.20 Msps and 718 cycles.
+
 Flow control
 ------------
 
@@ -147,9 +200,8 @@ An output stall travels back to the input ports in this order:
 2. The synthesis lowers ``start_ready``, and the feed keeps the frame.
 3. The next frame cannot start its slots, so the scheduler issues no
    further command.
-4. Both analyses fill up with samples and lower ``in_ready``.
-5. Both ingress units fill their registers and lower ``rx_ready`` and
-   ``ref_ready``.
+4. Both ingress units reach the input bound, or the analyses fill up,
+   and ``rx_ready`` and ``ref_ready`` fall.
 
 No stage drops a word, so no sample is lost.
 
@@ -191,6 +243,74 @@ engine keeps its clock until it has delivered the residual of every task
 it received. The engine drops ``res_valid`` on the next edge, and its gate
 stays open for that edge too.
 
+Crossbar
+--------
+
+The request register of the crossbar holds the request of each engine as
+it came, together with the grants of each bank, which are decoded from
+the engines' bank fields before the register. The bank ports are an
+AND-OR of the engine entries under the registered grants, so the
+bank input register sees a short path. Each field group (control and
+coefficient address, history address, low and high half of the write
+data) has its own copy of the grants, and the return register has one
+copy of its bank selects for each 32-bit third of the response. No select
+flop then drives more than about 32 multiplexer inputs. The copies carry
+the ``keep`` attribute, because synthesis would otherwise merge them.
+The path still has BANK_LATENCY = 6 cycles for every engine and bank, as
+``tests/bank_latency/run_bank_latency.py`` shows.
+
+The scheduler prepares the task fields of the next slot a cycle ahead, from
+the running frame or from the commanded frame after the last slot. The
+slot start then only loads the prepared fields, and the long path from the
+history writer's completion through the frame start no longer runs
+through the band decode.
+
+Timing
+------
+
+Each top unit synthesized alone with Yosys (clock gates inferred as in the
+flow, slow corner at 1.08 V and 125 C, no buffering, ideal clock, 2.0 ns
+input and output delays, 225 ps uncertainty) meets 7.5 ns in OpenSTA.
+
+=====================  ============  ==================  ====================
+Unit                   Cells         Worst slack (ns)    Flop to flop (ns)
+=====================  ============  ==================  ====================
+``fbc_crossbar``       3,750         4.24                6.06
+``fbc_scheduler``      5,203         0.41                0.75
+``fbc_config``         543           1.76                1.76
+``fbc_rx_ingress``     517           2.65                3.92
+``fbc_ref_ingress``    222           2.67                5.30
+``fbc_bank``           1,034         1.82                1.82
+``fbc_egress``         195           2.15                4.35
+=====================  ============  ==================  ====================
+
+The slack columns give the worst setup slack over all paths and over the
+paths between flops of the unit. Before the changes above, the crossbar
+and the scheduler missed by 3.95 ns and 3.81 ns on nets of fanout 75 to 90.
+The whole top has not been timed after placement with these units.
+
+Tests
+-----
+
+You run the checks of the top from the repository root:
+
+==================================  =========================================================
+Script                              Content
+==================================  =========================================================
+``tests/top/run_smoke.sh``          top smoke test, frozen coefficients, output compared with
+                                    the RX stream delayed by FB_DELAY
+``tests/top/run_bench.sh``          the runs of the top testbench, with the figures
+``tests/top/run_compile.sh``        each unit and the top in Icarus Verilog, Verilator and
+                                    Yosys read_slang
+==================================  =========================================================
+
+Both simulations use the engine stand-in ``tests/top/stand_in/fbc_engine.sv``
+unless ``ENGINE=real`` is set, and run with assertions on. The stand-in
+returns e = d, so in ``run_bench.sh`` the residual values differ from the
+model and every run reports BENCH FAIL. The script counts the remaining
+errors separately, and only those, the figures and the assertions are
+meaningful there.
+
 Checks in the RTL
 -----------------
 
@@ -199,7 +319,8 @@ The RTL contains immediate assertions for the following cases:
 * two engines on one bank in one cycle,
 * two port A writes to one bank in one cycle,
 * an E write while ``e_free`` is low,
-* a residual that overruns its holding register, or that belongs to no
+* a residual that overruns its engine queue, or that belongs to no
   active band of the frame,
+* an E write picked in the cycle of a synthesis start,
 * a copy of d overwritten before it went to the E buffer,
 * a task to an engine whose gate enable is low.

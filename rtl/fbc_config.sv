@@ -60,14 +60,7 @@ module fbc_config
     logic [15:0]   regularization;
   } values_t;
 
-  localparam values_t RESET_VALUES = '{
-    freeze: RESET_CONTROL[1],
-    squelch: RESET_CONTROL[0],
-    first: RESET_FIRST,
-    count: RESET_COUNT,
-    step: RESET_STEP,
-    regularization: RESET_REGULARIZATION
-  };
+  localparam values_t RESET_VALUES = {RESET_CONTROL[1], RESET_CONTROL[0], RESET_FIRST, RESET_COUNT, RESET_STEP, RESET_REGULARIZATION};
 
   // written values, returned by reads
   values_t   written;

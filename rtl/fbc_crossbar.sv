@@ -28,113 +28,236 @@ module fbc_crossbar
   output logic                                      conflict
 );
 
-  // Read tags travel with the request through the bank input register, the
-  // SRAM cycle and the capture register, so they are three stages behind the
-  // request register when the data reaches the return register.
+  // Read tags travel beside the bank input register, the SRAM cycle and the
+  // capture register, so they are three stages behind the request register
+  // when the data reaches the return register.
   localparam int TAG_STAGES = 3;
+  localparam int HALF_WORD = COEF_WORD_WIDTH / 2;
 
-  logic [BANKS-1:0][ENGINES-1:0]        claim;
-  logic [BANKS-1:0]                     bank_hit;
-  logic [BANKS-1:0][1:0]                winner;
-  logic [BANKS-1:0]                     bank_conflict;
+  // claims of this cycle, one engine bit per bank
+  logic [ENGINES-1:0]            claim [BANKS];
+  logic [ENGINES-1:0]            grant [BANKS];
+  logic [BANKS-1:0]              bank_conflict;
 
-  logic [BANKS-1:0]                     read_tag_valid [TAG_STAGES+1];
-  logic [BANKS-1:0][1:0]                read_tag_engine [TAG_STAGES+1];
+  // request register, one entry per engine
+  logic [ENGINES-1:0]            request_write;
+  logic [COEF_ADDR_WIDTH-1:0]    request_coef_addr [ENGINES];
+  logic [HIST_ADDR_WIDTH-1:0]    request_hist_addr [ENGINES];
+  logic [HALF_WORD-1:0]          request_wdata_low [ENGINES];
+  logic [HALF_WORD-1:0]          request_wdata_high [ENGINES];
 
-  logic [ENGINES-1:0]                   return_hit;
-  logic [ENGINES-1:0][1:0]              return_bank;
+  // Each field group of the bank ports has its own copy of the grants, so no
+  // grant flop drives more than about 32 multiplexer inputs. The keep
+  // attribute stops synthesis from merging the copies again. Bit
+  // ENGINES b + e is the grant of bank b to engine e.
+  logic [BANKS*ENGINES-1:0]      grant_all;
+  (* keep *) logic [BANKS*ENGINES-1:0] grant_control;
+  (* keep *) logic [BANKS*ENGINES-1:0] grant_hist;
+  (* keep *) logic [BANKS*ENGINES-1:0] grant_low;
+  (* keep *) logic [BANKS*ENGINES-1:0] grant_high;
 
-  // decode claims per bank
+  // bank port fields
+  logic [COEF_ADDR_WIDTH-1:0]    route_coef_addr [BANKS];
+  logic [HIST_ADDR_WIDTH-1:0]    route_hist_addr [BANKS];
+  logic [HALF_WORD-1:0]          route_wdata_low [BANKS];
+  logic [HALF_WORD-1:0]          route_wdata_high [BANKS];
+
+  // read tags, one engine bit per bank
+  logic [ENGINES-1:0]            read_tag [TAG_STAGES][BANKS];
+
+  // return selects per field group, bit BANKS e + b from bank b to engine e
+  logic [ENGINES*BANKS-1:0]      route_all;
+  (* keep *) logic [ENGINES*BANKS-1:0] route_coef_high;
+  (* keep *) logic [ENGINES*BANKS-1:0] route_coef_low;
+  (* keep *) logic [ENGINES*BANKS-1:0] route_hist;
+
+  // decode the claims and grant the lowest engine
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < ENGINES; e++) begin
         claim[b][e] = engine_req_valid[e] & (engine_req_bank[e] == 2'(b));
       end
-    end
-  end
-
-  // pick the lowest engine
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_hit[b] = |claim[b];
-      winner[b] = 2'd0;
-      for (int e = ENGINES - 1; e >= 0; e--) begin
-        if (claim[b][e]) begin
-          winner[b] = 2'(e);
-        end
+      grant[b] = claim[b] & ~(claim[b] - 1'b1);
+      bank_conflict[b] = claim[b] != grant[b];
+      for (int e = 0; e < ENGINES; e++) begin
+        grant_all[b * ENGINES + e] = grant[b][e];
       end
-      bank_conflict[b] = (claim[b] & (claim[b] - 1'b1)) != '0;
     end
   end
 
   // request register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_req_valid <= '0;
-      bank_req_write <= '0;
-      read_tag_valid[0] <= '0;
-      read_tag_engine[0] <= '0;
       conflict <= 1'b0;
-    end else begin
-      conflict <= |bank_conflict;
       for (int b = 0; b < BANKS; b++) begin
-        bank_req_valid[b] <= bank_hit[b];
-        bank_req_write[b] <= engine_req_write[winner[b]];
-        read_tag_valid[0][b] <= bank_hit[b] & ~engine_req_write[winner[b]];
-        read_tag_engine[0][b] <= winner[b];
+        read_tag[0][b] <= '0;
       end
+    end else begin
+      conflict <= bank_conflict != '0;
+      for (int b = 0; b < BANKS; b++) begin
+        read_tag[0][b] <= grant[b] & ~engine_req_write;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_control <= '0;
+    end else begin
+      grant_control <= grant_all;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_hist <= '0;
+    end else begin
+      grant_hist <= grant_all;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_low <= '0;
+    end else begin
+      grant_low <= grant_all;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_high <= '0;
+    end else begin
+      grant_high <= grant_all;
     end
   end
 
   always_ff @(posedge clk) begin
+    request_write <= engine_req_write;
+    for (int e = 0; e < ENGINES; e++) begin
+      request_coef_addr[e] <= engine_req_coef_addr[e];
+      request_hist_addr[e] <= engine_req_hist_addr[e];
+      {request_wdata_high[e], request_wdata_low[e]} <= engine_req_wdata[e];
+    end
+  end
+
+  // route the granted request to each bank
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_req_coef_addr[b] <= engine_req_coef_addr[winner[b]];
-      bank_req_hist_addr[b] <= engine_req_hist_addr[winner[b]];
-      bank_req_wdata[b] <= engine_req_wdata[winner[b]];
-    end
-  end
-
-  // tag pipeline beside the bank
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 1; s <= TAG_STAGES; s++) begin
-        read_tag_valid[s] <= '0;
-        read_tag_engine[s] <= '0;
-      end
-    end else begin
-      for (int s = 1; s <= TAG_STAGES; s++) begin
-        read_tag_valid[s] <= read_tag_valid[s-1];
-        read_tag_engine[s] <= read_tag_engine[s-1];
+      route_coef_addr[b] = '0;
+      route_hist_addr[b] = '0;
+      route_wdata_low[b] = '0;
+      route_wdata_high[b] = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        route_coef_addr[b] = route_coef_addr[b] | ({COEF_ADDR_WIDTH{grant_control[b * ENGINES + e]}} & request_coef_addr[e]);
+        route_hist_addr[b] = route_hist_addr[b] | ({HIST_ADDR_WIDTH{grant_hist[b * ENGINES + e]}} & request_hist_addr[e]);
+        route_wdata_low[b] = route_wdata_low[b] | ({HALF_WORD{grant_low[b * ENGINES + e]}} & request_wdata_low[e]);
+        route_wdata_high[b] = route_wdata_high[b] | ({HALF_WORD{grant_high[b * ENGINES + e]}} & request_wdata_high[e]);
       end
     end
   end
 
-  // route returns by tag
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_port
+    assign bank_req_valid[b] = grant_control[b*ENGINES +: ENGINES] != '0;
+    assign bank_req_write[b] = (grant_control[b*ENGINES +: ENGINES] & request_write) != '0;
+    assign bank_req_coef_addr[b] = route_coef_addr[b];
+    assign bank_req_hist_addr[b] = route_hist_addr[b];
+    assign bank_req_wdata[b] = {route_wdata_high[b], route_wdata_low[b]};
+  end
+
+  // tag pipeline beside the bank, turned per engine at its end
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      return_hit[e] = 1'b0;
-      return_bank[e] = 2'd0;
       for (int b = 0; b < BANKS; b++) begin
-        if (read_tag_valid[TAG_STAGES][b] && read_tag_engine[TAG_STAGES][b] == 2'(e)) begin
-          return_hit[e] = 1'b1;
-          return_bank[e] = 2'(b);
+        logic [ENGINES-1:0] tag;
+        tag = read_tag[TAG_STAGES-1][b];
+        route_all[e * BANKS + b] = tag[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 1; s < TAG_STAGES; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          read_tag[s][b] <= '0;
+        end
+      end
+    end else begin
+      for (int s = 1; s < TAG_STAGES; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          read_tag[s][b] <= read_tag[s-1][b];
         end
       end
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_coef_high <= '0;
+    end else begin
+      route_coef_high <= route_all;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_coef_low <= '0;
+    end else begin
+      route_coef_low <= route_all;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_hist <= '0;
+    end else begin
+      route_hist <= route_all;
+    end
+  end
+
   // return register
+  logic [HALF_WORD-1:0]          return_coef_high [ENGINES];
+  logic [HALF_WORD-1:0]          return_coef_low [ENGINES];
+  logic [HIST_WORD_WIDTH-1:0]    return_hist [ENGINES];
+  logic [ENGINES-1:0]            return_valid;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      return_coef_high[e] = '0;
+      return_coef_low[e] = '0;
+      return_hist[e] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        logic [HALF_WORD-1:0] coef_high;
+        logic [HALF_WORD-1:0] coef_low;
+        logic [HIST_WORD_WIDTH-1:0] hist;
+        {coef_high, coef_low, hist} = bank_rsp_data[b];
+        return_coef_high[e] = return_coef_high[e] | ({HALF_WORD{route_coef_high[e * BANKS + b]}} & coef_high);
+        return_coef_low[e] = return_coef_low[e] | ({HALF_WORD{route_coef_low[e * BANKS + b]}} & coef_low);
+        return_hist[e] = return_hist[e] | ({HIST_WORD_WIDTH{route_hist[e * BANKS + b]}} & hist);
+      end
+      return_valid[e] = route_hist[e*BANKS +: BANKS] != '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_rsp_valid <= '0;
     end else begin
-      engine_rsp_valid <= return_hit;
+      engine_rsp_valid <= return_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      engine_rsp_data[e] <= bank_rsp_data[return_bank[e]];
+  for (genvar e = 0; e < ENGINES; e++) begin : g_return
+    always_ff @(posedge clk) begin
+      engine_rsp_data[e] <= {return_coef_high[e], return_coef_low[e], return_hist[e]};
     end
   end
 

@@ -12,6 +12,9 @@ module fbc_ref_ingress
   output logic                        ref_ready,
   input  logic [COMPLEX_WIDTH-1:0]    ref_data,
 
+  // frames commanded so far, modulo 256
+  input  logic [7:0]                  frame_number,
+
   // samples to the reference analysis
   output logic                        sample_valid,
   input  logic                        sample_ready,
@@ -22,10 +25,19 @@ module fbc_ref_ingress
   logic [COMPLEX_WIDTH-1:0]    spare_data;
   logic                        accept;
   logic                        head_pop;
+  logic [10:0]                 port_count;
 
-  // accept from the port while the skid entry is free
-  assign ref_ready = ~spare_valid & ~clear;
+  // take samples of frame f only once frame f-1 has been commanded
+  assign ref_ready = ~spare_valid & ~clear & (port_count[10:3] == frame_number);
   assign accept = ref_valid & ref_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_count <= '0;
+    end else if (accept) begin
+      port_count <= port_count + 1'b1;
+    end
+  end
   assign head_pop = sample_valid & sample_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

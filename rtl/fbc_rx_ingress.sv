@@ -14,6 +14,9 @@ module fbc_rx_ingress
   input  logic                        rx_tag,
   input  logic                        rx_last,
 
+  // frames commanded so far, modulo 256
+  input  logic [7:0]                  frame_number,
+
   // samples to the RX analysis
   output logic                        sample_valid,
   input  logic                        sample_ready,
@@ -61,6 +64,8 @@ module fbc_rx_ingress
   logic [COMPLEX_WIDTH-1:0]    spare_data;
   logic                        accept;
   logic                        head_pop;
+  logic [10:0]                 port_count;
+  logic                        port_open;
 
   // parser state
   logic                        in_packet;
@@ -94,9 +99,23 @@ module fbc_rx_ingress
   logic                        is_body;
   logic                        truncate;
 
+  // The port takes words of frame f only once frame f-1 has been commanded,
+  // so at most one frame waits beyond the analysis. This bounds the latency
+  // when the input runs faster than the engines.
+  assign port_open = port_count[10:3] == frame_number;
+
   // accept from the port while the skid entry is free
-  assign rx_ready = ~spare_valid & ~clear;
+  assign rx_ready = ~spare_valid & ~clear & port_open;
   assign accept = rx_valid & rx_ready;
+
+  // count samples at the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_count <= '0;
+    end else if (accept && !rx_tag) begin
+      port_count <= port_count + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -137,13 +137,20 @@ module fbc_scheduler
 
   // task source for the next slot
   logic                        task_load;
+  logic                        source_running;
+  logic [1:0]                  upcoming_slot;
+  logic [ENGINES-1:0]          upcoming_valid;
+  logic [ENGINES-1:0][3:0]     upcoming_subband;
+  logic [ENGINES-1:0][1:0]     upcoming_bank;
+  logic [ENGINES-1:0]          upcoming_fresh;
+  logic [ENGINES-1:0]          upcoming_zero;
   logic [1:0]                  source_slot;
   logic [3:0]                  source_first;
   logic [3:0]                  source_count;
   logic [BANDS-1:0]            source_fresh;
   logic [BANDS-1:0]            source_zero;
-  logic [ENGINES-1:0][3:0]     source_index;
-  logic [ENGINES-1:0][3:0]     source_band;
+  logic [3:0]                  source_index [ENGINES];
+  logic [3:0]                  source_band [ENGINES];
 
   // d copy between the history writer and the synthesis feed
   logic [BANDS-1:0]            d_free;
@@ -300,18 +307,42 @@ module fbc_scheduler
     end
   end
 
-  // Active band i runs on engine i / 3 in slot i mod 3.
+  // Active band i runs on engine i / 3 in slot i mod 3. The tasks of the
+  // next slot are prepared a cycle ahead, from the running frame inside it
+  // and from the pending frame after its last slot, so that slot 0 of a
+  // frame starts in the cycle that its history is complete.
   assign task_load = (start_go & ~pending_squelch) | (slots_running & slot_end & (slot_number != 2'(SLOTS - 1)));
-  assign source_slot = start_go ? 2'd0 : slot_number + 1'b1;
-  assign source_first = start_go ? pending_first : running_first;
-  assign source_count = start_go ? pending_count : running_count;
-  assign source_fresh = start_go ? pending_fresh : running_fresh;
-  assign source_zero = start_go ? pending_zero : running_zero;
+  assign source_running = slots_running & (slot_number != 2'(SLOTS - 1));
+  assign source_slot = source_running ? slot_number + 1'b1 : 2'd0;
+  assign source_first = source_running ? running_first : pending_first;
+  assign source_count = source_running ? running_count : pending_count;
+  assign source_fresh = source_running ? running_fresh : pending_fresh;
+  assign source_zero = source_running ? running_zero : pending_zero;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       source_index[e] = 4'(SLOTS * e) + {2'd0, source_slot};
       source_band[e] = source_first + source_index[e];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upcoming_slot <= '0;
+      upcoming_valid <= '0;
+      upcoming_subband <= '0;
+      upcoming_bank <= '0;
+      upcoming_fresh <= '0;
+      upcoming_zero <= '0;
+    end else begin
+      upcoming_slot <= source_slot;
+      for (int e = 0; e < ENGINES; e++) begin
+        upcoming_valid[e] <= source_index[e] < source_count;
+        upcoming_subband[e] <= source_band[e];
+        upcoming_bank[e] <= source_band[e][1:0];
+        upcoming_fresh[e] <= source_fresh[source_band[e]];
+        upcoming_zero[e] <= source_zero[source_band[e]];
+      end
     end
   end
 
@@ -328,14 +359,12 @@ module fbc_scheduler
       task_start <= task_load;
       task_valid <= '0;
       if (task_load) begin
-        task_slot <= source_slot;
-        for (int e = 0; e < ENGINES; e++) begin
-          task_valid[e] <= source_index[e] < source_count;
-          task_subband[e] <= source_band[e];
-          task_bank[e] <= source_band[e][1:0];
-          task_fresh[e] <= source_fresh[source_band[e]];
-          task_zero[e] <= source_zero[source_band[e]];
-        end
+        task_slot <= upcoming_slot;
+        task_valid <= upcoming_valid;
+        task_subband <= upcoming_subband;
+        task_fresh <= upcoming_fresh;
+        task_zero <= upcoming_zero;
+        task_bank <= upcoming_bank;
       end
     end
   end

@@ -35,6 +35,8 @@ module fbc_synthesis_feed
   input  logic                                      start_ready
 );
 
+  localparam int HOLD_DEPTH = SLOTS;
+
   logic [COMPLEX_WIDTH-1:0]                  d_buffer [BANDS];
   logic [BANDS-1:0]                          d_full;
 
@@ -43,11 +45,16 @@ module fbc_synthesis_feed
   logic                                      current_squelch;
   logic [BANDS-1:0]                          current_active;
   logic [3:0]                                residuals_left;
+  logic [1:0]                                engine_left [ENGINES];
   logic [4:0]                                copy_index;
   logic                                      copy_done;
   logic                                      copy_active;
+  logic                                      copy_finished;
   logic                                      start_guard;
   logic                                      current_free;
+  logic                                      current_load;
+  logic                                      work_over;
+  logic                                      release_active;
 
   // frame in its slots behind it
   logic                                      next_valid;
@@ -61,17 +68,24 @@ module fbc_synthesis_feed
   logic [BANDS-1:0]                          load_active;
   logic [3:0]                                load_count;
 
-  logic [ENGINES-1:0]                        held;
-  logic [ENGINES-1:0][3:0]                   held_band;
-  logic [ENGINES-1:0][COMPLEX_WIDTH-1:0]     held_data;
-  logic [ENGINES-1:0]                        waiting;
+  // residual holding queues, one per engine
+  logic [1:0]                                held_count [ENGINES];
+  logic [HOLD_DEPTH-1:0]                     write_slot [ENGINES];
+  logic [HOLD_DEPTH-1:0]                     read_slot [ENGINES];
+  logic [3:0]                                held_band [ENGINES][HOLD_DEPTH];
+  logic [COMPLEX_WIDTH-1:0]                  held_data [ENGINES][HOLD_DEPTH];
+  logic [3:0]                                head_band [ENGINES];
+  logic [COMPLEX_WIDTH-1:0]                  head_data [ENGINES];
+  logic [ENGINES-1:0]                        held_any;
+  logic [ENGINES-1:0]                        eligible;
+  logic [1:0]                                turn;
+  logic [1:0]                                residual_engine;
+  logic                                      residual_pick;
+  logic [ENGINES-1:0]                        pick_one_hot;
   logic [3:0]                                pick_band;
   logic [COMPLEX_WIDTH-1:0]                  pick_data;
-  logic                                      pick_held;
-  logic                                      pick_live;
-  logic                                      residual_waiting;
-  logic                                      residual_pick;
-  logic [1:0]                                residual_engine;
+  logic [BANDS-1:0]                          copy_select;
+  logic [COMPLEX_WIDTH-1:0]                  copy_data;
   logic                                      copy_write;
   logic                                      copy_step;
 
@@ -82,15 +96,15 @@ module fbc_synthesis_feed
     end
   end
 
-  // A frame may start its slots while the previous one still collects its
-  // residuals, as long as the synthesis is idle. The previous start then goes
-  // through as soon as its last residual is written, before the new frame's
-  // residuals can fill the holding registers.
-  assign run_ready = ~next_valid & (~current_valid | start_ready);
+  // A frame may start its slots while the one before still waits for its
+  // synthesis start, because each engine queue holds a whole frame of its
+  // residuals. A third frame waits until the first has started.
+  assign run_ready = ~next_valid;
 
   // take a frame now or after the current one
   assign current_free = ~current_valid & ~start_guard;
   assign promote = current_free & next_valid;
+  assign current_load = (run_begin | promote) & current_free;
   assign load_squelch = promote ? next_squelch : run_squelch;
   assign load_mode = promote ? next_mode : run_mode;
   assign load_active = promote ? next_active : run_active;
@@ -114,36 +128,115 @@ module fbc_synthesis_feed
     end
   end
 
-  // The residuals of a frame all arrive before those of the next frame, so
-  // residuals wait in their holding registers once the current frame has all of its own.
-  // A residual goes to the E buffer straight from the engine port when its
-  // holding register is empty, to save a cycle of latency.
-  assign waiting = held | res_valid;
+  // Each engine delivers its residuals in frame order, and engine_left
+  // counts those of the current frame, so a queued residual of the next
+  // frame is never taken early. The engines take turns, so no queue can
+  // fill while a backlog drains.
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      held_any[e] = held_count[e] != '0;
+      eligible[e] = (held_any[e] | res_valid[e]) & (engine_left[e] != '0);
+    end
+  end
 
   always_comb begin
-    residual_waiting = 1'b0;
-    residual_engine = 2'd0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (waiting[e]) begin
-        residual_waiting = 1'b1;
-        residual_engine = 2'(e);
+    residual_engine = turn;
+    for (int offset = ENGINES - 1; offset >= 0; offset--) begin
+      if (eligible[2'(turn + 2'(offset))]) begin
+        residual_engine = 2'(turn + 2'(offset));
       end
     end
   end
 
-  assign pick_band = held[residual_engine] ? held_band[residual_engine] : res_subband[residual_engine];
-  assign pick_data = held[residual_engine] ? held_data[residual_engine] : res_data[residual_engine];
-  assign pick_held = residual_pick & held[residual_engine];
-  assign pick_live = residual_pick & ~held[residual_engine];
+  // An E write goes out in the cycle after the pick, and e_free can fall
+  // only after a start, which never shares a cycle with a pick.
+  assign residual_pick = current_valid & e_free & (eligible != '0);
+  assign pick_one_hot = residual_pick ? (ENGINES'(1) << residual_engine) : '0;
 
-  assign residual_pick = residual_waiting & current_valid & (residuals_left != '0) & e_free;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (residual_pick) begin
+      turn <= residual_engine + 1'b1;
+    end
+  end
+
+  // Every residual is written into its queue, also one that is picked
+  // straight from the port, so the data path waits on no pick decision.
+  // A pick from an empty queue moves both pointers past that entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        held_count[e] <= '0;
+        write_slot[e] <= HOLD_DEPTH'(1);
+        read_slot[e] <= HOLD_DEPTH'(1);
+      end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        held_count[e] <= held_count[e] + 2'(res_valid[e]) - 2'(pick_one_hot[e]);
+        if (res_valid[e]) begin
+          write_slot[e] <= {write_slot[e][HOLD_DEPTH-2:0], write_slot[e][HOLD_DEPTH-1]};
+        end
+        if (pick_one_hot[e]) begin
+          read_slot[e] <= {read_slot[e][HOLD_DEPTH-2:0], read_slot[e][HOLD_DEPTH-1]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < HOLD_DEPTH; i++) begin
+        if (res_valid[e] && write_slot[e][i]) begin
+          held_band[e][i] <= res_subband[e];
+          held_data[e][i] <= res_data[e];
+        end
+      end
+    end
+  end
+
+  // queue heads, or the port when the queue is empty
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      head_band[e] = '0;
+      head_data[e] = '0;
+      for (int i = 0; i < HOLD_DEPTH; i++) begin
+        head_band[e] = head_band[e] | ({4{read_slot[e][i]}} & held_band[e][i]);
+        head_data[e] = head_data[e] | ({COMPLEX_WIDTH{read_slot[e][i]}} & held_data[e][i]);
+      end
+      if (!held_any[e]) begin
+        head_band[e] = res_subband[e];
+        head_data[e] = res_data[e];
+      end
+    end
+  end
+
+  always_comb begin
+    pick_band = '0;
+    pick_data = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      pick_band = pick_band | ({4{pick_one_hot[e]}} & head_band[e]);
+      pick_data = pick_data | ({COMPLEX_WIDTH{pick_one_hot[e]}} & head_data[e]);
+    end
+  end
 
   // Inactive bands take d from the buffer. Active bands are skipped, because
-  // their residual is the only write of that band in the frame.
+  // their residual is the only write of that band in the frame, and their
+  // d words are released in the cycle after the frame is loaded, so the history writer
+  // can go on with the next frame while E is still locked.
   assign copy_done = copy_index[4];
   assign copy_active = current_active[copy_index[3:0]];
-  assign copy_step = current_valid & e_free & ~copy_done & (copy_active | ~residual_pick);
+  assign copy_step = current_valid & ~copy_done & (copy_active | (e_free & ~residual_pick));
   assign copy_write = copy_step & ~copy_active;
+  assign copy_finished = copy_done | (copy_step & (copy_index[3:0] == 4'd15));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_active <= 1'b0;
+    end else begin
+      release_active <= current_load & ~load_squelch;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +245,7 @@ module fbc_synthesis_feed
       for (int b = 0; b < BANDS; b++) begin
         if (d_write && d_band == 4'(b)) begin
           d_full[b] <= 1'b1;
-        end else if (copy_step && copy_index[3:0] == 4'(b)) begin
+        end else if ((copy_write && copy_select[b]) || (release_active && current_active[b])) begin
           d_full[b] <= 1'b0;
         end
       end
@@ -160,31 +253,6 @@ module fbc_synthesis_feed
   end
 
   assign d_free = ~d_full;
-
-  // residual holding registers, one per engine
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held <= '0;
-      held_band <= '0;
-    end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (res_valid[e] && !(pick_live && residual_engine == 2'(e))) begin
-          held[e] <= 1'b1;
-          held_band[e] <= res_subband[e];
-        end else if (pick_held && residual_engine == 2'(e)) begin
-          held[e] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (res_valid[e]) begin
-        held_data[e] <= res_data[e];
-      end
-    end
-  end
 
   // E buffer writes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,13 +269,24 @@ module fbc_synthesis_feed
     end
   end
 
+  always_comb begin
+    copy_data = '0;
+    for (int b = 0; b < BANDS; b++) begin
+      copy_data = copy_data | ({COMPLEX_WIDTH{copy_select[b]}} & d_buffer[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (residual_pick) begin
       e_data <= pick_data;
     end else begin
-      e_data <= d_buffer[copy_index[3:0]];
+      e_data <= copy_data;
     end
   end
+
+  // Raise the start with the last E write, which the synthesis counts
+  // towards the block it starts.
+  assign work_over = (residuals_left == 4'(residual_pick)) & copy_finished;
 
   // current frame and synthesis start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -216,31 +295,47 @@ module fbc_synthesis_feed
       current_squelch <= 1'b0;
       current_active <= '0;
       residuals_left <= '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        engine_left[e] <= '0;
+      end
       copy_index <= '0;
+      copy_select <= '0;
       start_valid <= 1'b0;
       start_mode <= '0;
       start_guard <= 1'b0;
     end else begin
       start_guard <= 1'b0;
-      if ((run_begin || promote) && current_free) begin
+      if (current_load) begin
         current_valid <= 1'b1;
         current_squelch <= load_squelch;
         current_active <= load_active;
         residuals_left <= load_squelch ? 4'd0 : load_count;
+        for (int e = 0; e < ENGINES; e++) begin
+          if (load_squelch || load_count <= 4'(SLOTS * e)) begin
+            engine_left[e] <= '0;
+          end else if (load_count >= 4'(SLOTS * e + SLOTS)) begin
+            engine_left[e] <= 2'(SLOTS);
+          end else begin
+            engine_left[e] <= 2'(load_count - 4'(SLOTS * e));
+          end
+        end
         copy_index <= load_squelch ? 5'd16 : 5'd0;
+        copy_select <= load_squelch ? '0 : BANDS'(1);
         start_mode <= load_mode;
       end else if (current_valid) begin
         if (residual_pick) begin
           residuals_left <= residuals_left - 1'b1;
+          engine_left[residual_engine] <= engine_left[residual_engine] - 1'b1;
         end
         if (copy_step) begin
           copy_index <= copy_index + 1'b1;
+          copy_select <= {copy_select[BANDS-2:0], 1'b0};
         end
         if (start_valid && start_ready) begin
           start_valid <= 1'b0;
           current_valid <= 1'b0;
           start_guard <= 1'b1;
-        end else if (residuals_left == 4'd0 && copy_done && !residual_pick && !copy_write) begin
+        end else if (work_over) begin
           start_valid <= 1'b1;
         end
       end
@@ -252,8 +347,12 @@ module fbc_synthesis_feed
     if (rst_n) begin
       assert (!(e_valid && !e_free))
         else $error("E buffer written while not free");
-      assert ((res_valid & held & ~({ENGINES{pick_held}} & (ENGINES'(1) << residual_engine))) == '0)
-        else $error("residual holding register overrun");
+      assert (!(residual_pick && start_valid && start_ready))
+        else $error("E write picked in the cycle of a start");
+      for (int e = 0; e < ENGINES; e++) begin
+        assert (!(res_valid[e] && !pick_one_hot[e] && held_count[e] == 2'(HOLD_DEPTH)))
+          else $error("residual queue of engine %0d overrun", e);
+      end
       assert (!(d_write && d_full[d_band]))
         else $error("d buffer overwritten before its copy");
       assert (!(residual_pick && !current_active[pick_band]))

@@ -178,6 +178,7 @@ module fbc_top
     .rx_data             (rx_data),
     .rx_tag              (rx_tag),
     .rx_last             (rx_last),
+    .frame_number        (frame_number),
     .sample_valid        (rx_sample_valid),
     .sample_ready        (rx_sample_ready),
     .sample_data         (rx_sample_data),
@@ -205,6 +206,7 @@ module fbc_top
     .ref_valid   (ref_valid),
     .ref_ready   (ref_ready),
     .ref_data    (ref_data),
+    .frame_number(frame_number),
     .sample_valid(ref_sample_valid),
     .sample_ready(ref_sample_ready),
     .sample_data (ref_sample_data)

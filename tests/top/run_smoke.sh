@@ -1,12 +1,16 @@
 #!/bin/sh
 # Build and run the top smoke test with Verilator.
-# EXTRA_RTL lists files that replace the rtl/ file of the same name.
+# EXTRA_RTL lists files that replace the rtl/ file of the same name. The
+# engine stand-in of tests/top/stand_in replaces the engine unless ENGINE=real.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=$ROOT/build/top/smoke
+BUILD=${BUILD:-$ROOT/build/top2/smoke}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 EXTRA_RTL=${EXTRA_RTL:-}
+if [ "${ENGINE:-stand_in}" != real ]; then
+  EXTRA_RTL="$EXTRA_RTL tests/top/stand_in/fbc_engine.sv"
+fi
 mkdir -p "$BUILD"
 cd "$ROOT"
 
@@ -34,7 +38,7 @@ for file in rtl/fbc_*.sv; do
 done
 
 echo "smoke: building"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module fbc_top_smoke -Mdir "$BUILD" \
   $SOURCES $EXTRA_RTL tests/top/fbc_top_smoke.sv \
   $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
