@@ -1,4 +1,10 @@
-run,block,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,record
-engine_place_1,fbc_engine,4_place,-3.018,-1922.58,0.089,,,764962,fbc_engine_place.rst
-engine_place_2,fbc_engine,4_place,-2.709,-2548.94,0.087,,,846572,fbc_engine_place.rst
-engine_place_3,fbc_engine,4_place,-2.646,-2600.74,0.087,,,764236,fbc_engine_place.rst
+run,block,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,die_um,record,note
+engine_place_1,fbc_engine,4_place,-3.018,-1922.58,0.089,,,764962,,fbc_engine_place.rst,
+engine_place_2,fbc_engine,4_place,-2.709,-2548.94,0.087,,,846572,,fbc_engine_place.rst,
+engine_place_3,fbc_engine,4_place,-2.646,-2600.74,0.087,,,764236,,fbc_engine_place.rst,
+top_fp1,fbc_top,floorplan,,,,,,,2570.40x1606.50,fbc_top_floorplan.rst,macros only on a 645 um placeholder engine; channel check failed at 30.24 um
+top_fp2,fbc_top,floorplan,,,,,,1543964,2570.40x1606.50,fbc_top_floorplan.rst,first netlist; effective utilization 0.999 so the die was grown
+top_place1,fbc_top,place,-1.221,-31.52,-0.291,,,1652788,4469.76x2793.42,fbc_top_trial_route.rst,1077.6 um placeholder engine; ideal clocks; hold before the tree
+top_groute1,fbc_top,global route,-3.084,-715.79,-0.290,4052,,1652788,4469.76x2793.42,fbc_top_trial_route.rst,12 overflow iterations; overflow in the centre band and bank 1 and 2 channel ends
+top_early1,fbc_top,early signoff,,,,,,1652788,4469.76x2793.42,fbc_top_trial_route.rst,SIGNOFF PARTIAL: lock sdc constrained exceptions passed
+top_place2,fbc_top,place (failed),,,,,,1419893,4469.76x2793.42,fbc_top_trial_route.rst,newer netlist (84521 cells); DPL-0036 on two port buffers; rows under 20 um now cut
