@@ -12,20 +12,32 @@ hardened once and placed four times.
 
 ![Placed top](runs/fbc_top_placed.png)
 
-The design is **not signed off**. Both levels are placed; the clock tree,
-routing and sign-off runs are the next work. The table gives each target
-against its latest measurement and the run that made it.
+The design is **not signed off**. The RTL passes every run of its
+testbench against the bit-exact model, and both levels have been placed
+(the top on an earlier netlist and a placeholder engine view). Timing after
+placement, the cell counts and the top's global route miss their targets;
+the clock tree, routing and sign-off runs are the next work. The table
+gives each target against its latest measurement and the run that made
+it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner setup after placement, engine | WNS >= -0.375 ns | see runs/runs.csv | engine placement |
-| Clock, slow corner setup after placement, top | WNS >= -0.375 ns | see runs/runs.csv | top placement |
-| Saturated RX rate | >= 15.36 Msps | open | bench run workload |
-| RX sample to residual | <= 5000 ns | open | bench runs |
+| Saturated RX rate | >= 15.36 Msps | 18.71 Msps | bench run workload (runs/rtl_bench_and_size.rst) |
+| RX sample to residual | <= 5000 ns | 4965 ns worst, 4582.5 ns at saturation | bench runs (runs/rtl_bench_and_size.rst) |
+| Reference one sample late | 5000 ns + its delay | 4987.5 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | -2.646 ns (first engine version); the current engine is not placed yet | runs/fbc_engine_place.rst |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | -1.221 ns (placeholder engine, older netlist) | runs/fbc_top_trial_route.rst |
+| Top trial global route | no overflow | 4052 overflow (12 iterations) | runs/fbc_top_trial_route.rst |
+| Engine cells | about 15,000 | 52,851 without buffers (TAPS 6) | runs/rtl_bench_and_size.rst |
+| Top cells | about 16,000 | about 73,000 without the engines | runs/rtl_bench_and_size.rst |
+| Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
 | Idle power ratio | <= 15% | not measured yet | |
-| Engine cells | about 15,000 | 42,278 (synthesis, TAPS 6) | runs/runs.csv |
-| Top cells | about 16,000 | 96,764 (synthesis) | runs/fbc_top_trial_route.rst |
+| Flat timing, clock tree, routing, IR drop, DRC, LVS | sign-off | not run yet | |
+
+The figures rest on the kit's SRAM Liberty and on placement without a clock
+tree or extracted parasitics, so the timing figures are estimates. Misses
+that the checks of every landing see stand in `signoff/pending`.
 
 Test command: `scripts/ci.sh`
 
