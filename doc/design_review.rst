@@ -199,6 +199,8 @@ testbench (``tb/fbc_tb.sv``).
        ("Scheduler" under Frame start and Changes). The latency is that of
        every other frame.
      - Run ``plan_change`` at 15.36 Msps, which reports the worst latency.
+       It passes; the worst latency over all runs is 4,965 ns
+       (runs/rtl_bench_and_size.rst).
    * - S4
      - After squelch the filters ran on samples from before it and damaged
        the kept coefficients, and the synthesis could emit stale samples
