@@ -6,6 +6,14 @@ synth = "build/fbc_engine/1_synth.v"
 odb = "build/fbc_engine/6_final.odb"
 gds = "build/fbc_engine/6_final.gds"
 
+# The engine is tested where it stands in the top, so the bench needs the
+# top's memories.
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fbc_engine.func.sdc"]
