@@ -60,7 +60,8 @@ step signoff_engine_function signoff run signoff/fbc_engine.toml --only lock,des
 step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THREADS
 step engine_early make --no-print-directory ci-early BLOCK=fbc_engine THREADS=$THREADS
 
-# top synthesis and early sign-off on its netlist
+# engine views for the top, then the top's synthesis and early sign-off on its netlist
+step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine THREADS=$THREADS
 step top_early make --no-print-directory top-early-netlist THREADS=$THREADS
 
 echo "ci: $missed listed misses"
