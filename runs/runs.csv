@@ -8,3 +8,4 @@ top_place1,fbc_top,place,-1.221,-31.52,-0.291,,,1652788,4469.76x2793.42,fbc_top_
 top_groute1,fbc_top,global route,-3.084,-715.79,-0.290,4052,,1652788,4469.76x2793.42,fbc_top_trial_route.rst,12 overflow iterations; overflow in the centre band and bank 1 and 2 channel ends
 top_early1,fbc_top,early signoff,,,,,,1652788,4469.76x2793.42,fbc_top_trial_route.rst,SIGNOFF PARTIAL: lock sdc constrained exceptions passed
 top_place2,fbc_top,place (failed),,,,,,1419893,4469.76x2793.42,fbc_top_trial_route.rst,newer netlist (84521 cells); DPL-0036 on two port buffers; rows under 20 um now cut
+top_place3,fbc_top,place,-0.420,-13.05,-0.289,,,1517470,4457.76x2785.86,fbc_top_place_current.rst,"bench-passing netlist, placed engine abstract, ideal clocks"

@@ -27,7 +27,7 @@ it.
 | Reference one sample late | 5000 ns + its delay | 4987.5 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | -2.646 ns (first engine version); the current engine is not placed yet | runs/fbc_engine_place.rst |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | -1.221 ns (placeholder engine, older netlist) | runs/fbc_top_trial_route.rst |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.420 ns (ideal clocks) | runs/fbc_top_place_current.rst |
 | Top trial global route | no overflow | 4052 overflow (12 iterations) | runs/fbc_top_trial_route.rst |
 | Engine cells | about 15,000 | 52,851 without buffers (TAPS 6) | runs/rtl_bench_and_size.rst |
 | Top cells | about 16,000 | about 73,000 without the engines | runs/rtl_bench_and_size.rst |
