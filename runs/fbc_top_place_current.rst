@@ -36,6 +36,7 @@ first. Hold is from ideal clocks, before the clock tree, and does not count
 yet. The asynchronous group meets recovery with 0.40 ns to spare.
 
 Compared with the first placement (``top_place1``, a placeholder engine and
-the 17:02 netlist, -1.221 ns), the ingress crossing that limited that run
-is gone, because the input ports are now registered at the spine side of the
-bounded queue.
+an earlier netlist, -1.221 ns), the RX ingress path that limited that run
+is no longer among the failing endpoints. The ingress units were rewritten
+for the bounded input queue in between, and the cause was not traced
+further.

@@ -30,7 +30,7 @@ it.
 | Top setup after placement, slow corner | WNS >= -0.375 ns | -0.420 ns (ideal clocks) | runs/fbc_top_place_current.rst |
 | Top trial global route | no overflow | 4052 overflow (12 iterations) | runs/fbc_top_trial_route.rst |
 | Engine cells | about 15,000 | 52,851 without buffers (TAPS 6) | runs/rtl_bench_and_size.rst |
-| Top cells | about 16,000 | about 73,000 without the engines | runs/rtl_bench_and_size.rst |
+| Top cells | about 16,000 | 83,699 without buffers (71,147 logic cells), engines excluded | runs/fbc_top_place_current.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
 | Idle power ratio | <= 15% | not measured yet | |
 | Flat timing, clock tree, routing, IR drop, DRC, LVS | sign-off | not run yet | |
