@@ -103,16 +103,26 @@ $(BUILD_DIR)/abstract/$(BLOCK).lef: $(STAMP_DIR)/abstract.sha256 | $(LOG_DIR)
 	  FLOW_CORNER=$$corner $(call run_openroad,flow/stages/abstract.tcl,abstract_$$corner); \
 	done
 
-# flow checks through placement
-.PHONY: ci-flow ci-early check-floorplan image engine-taps
-ci-flow: $(BUILD_DIR)/4_place.odb
-	for mode in func shift; do \
-	  FLOW_CHECK_SOURCE=4_place FLOW_CHECK_MODE=$$mode $(call run_openroad,flow/stages/check.tcl,check_$$mode); \
-	done
-	$(MAKE) --no-print-directory check-floorplan
+# Global placement alone, for CI: the checks below need a placed netlist, not a
+# repaired one, and timing repair on an unfinished block can run for hours.
+GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/global_place.tcl $(SDC_FILES) $(SETUP_FILES)
+$(eval $(call stage_stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
 
-ci-early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/3_global_place.odb: $(STAMP_DIR)/global_place.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/global_place.tcl,3_global_place)
+
+# flow checks through global placement
+.PHONY: ci-flow ci-early check-floorplan image engine-taps global-place
+global-place: $(BUILD_DIR)/3_global_place.odb
+
+ci-flow: $(BUILD_DIR)/3_global_place.odb
+	for mode in func shift; do \
+	  FLOW_CHECK_SOURCE=3_global_place FLOW_CHECK_MODE=$$mode $(call run_openroad,flow/stages/check.tcl,check_$$mode); \
+	done
+	CHECK_SOURCE=$(BUILD_DIR)/3_global_place.odb $(call run_openroad,scripts/check_floorplan.tcl,check_floorplan_global_place)
+
+ci-early: $(BUILD_DIR)/3_global_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/3_global_place.odb
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(call run_openroad,scripts/check_floorplan.tcl,check_floorplan)

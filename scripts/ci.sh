@@ -61,7 +61,7 @@ step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THR
 step engine_early make --no-print-directory ci-early BLOCK=fbc_engine THREADS=$THREADS
 
 # engine views for the top, then the top's synthesis and early sign-off on its netlist
-step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine THREADS=$THREADS
+step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine ABSTRACT_SOURCE=3_global_place THREADS=$THREADS
 step top_early make --no-print-directory top-early-netlist THREADS=$THREADS
 
 echo "ci: $missed listed misses"
