@@ -28,3 +28,24 @@ connected) and ``signoff run --early`` reads that database. The RTL needs a
 register between the step choice and the operand selection; an attempt
 that kept the result bit-exact made some write-back words late, so it was
 not kept. This is the main open item of the engine.
+
+The CI stage then ran on its own with 12 threads in 13 minutes, and
+legalized:
+
+.. code-block:: text
+
+    global_place: setup_wns_ns -9.728
+    global_place: setup_tns_ns -8392.55
+    global_place: cells 71762
+    global_place: buffers 18913
+    global_place: utilization 0.711
+    check: 3_global_place passes in mode func
+    check: 3_global_place passes in mode shift
+    check_floorplan: FAIL placed utilization 0.711, at most 0.70
+
+The first try of the stage stopped on PSM-0069 in the grid check, because
+globally placed cells sit off their rows; the stage now legalizes before it
+joins the supplies. The utilization miss is listed in ``signoff/pending``:
+the die is sized from the cell area without the synthesis buffers, and
+18,913 buffers remain after placement. ``signoff run --early`` on this
+database passes lock, sdc, constrained and exceptions.

@@ -20,8 +20,11 @@ buffer_ports -inputs -outputs
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Join the supply pins of the added cells. The grid check waits for legal
-# placement, because cells off their rows touch no rail.
+# legalize, so that every cell sits on a row and touches its rails
+detailed_placement
+check_placement
+
+# supplies of the added cells
 global_connect
 
 estimate_parasitics -placement

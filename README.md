@@ -26,7 +26,7 @@ it.
 | RX sample to residual | <= 5000 ns | 4965 ns worst, 4582.5 ns at saturation | bench runs (runs/rtl_bench_and_size.rst) |
 | Reference one sample late | 5000 ns + its delay | 4987.5 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | -9.926 ns after global placement (current RTL); -2.646 ns placed (first engine version) | runs/fbc_engine_current_repair.rst, runs/fbc_engine_place.rst |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | -9.728 ns after global placement (current RTL); -2.646 ns placed (first engine version) | runs/fbc_engine_current_repair.rst, runs/fbc_engine_place.rst |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | -0.420 ns (ideal clocks) | runs/fbc_top_place_current.rst |
 | Top trial global route | no overflow | 4052 overflow (12 iterations) | runs/fbc_top_trial_route.rst |
 | Engine cells | about 15,000 | 52,851 without buffers (TAPS 6) | runs/rtl_bench_and_size.rst |
