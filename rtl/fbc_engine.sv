@@ -748,7 +748,12 @@ module fbc_engine
       tag4 <= '0;
       tag5 <= '0;
     end else begin
-      tag1 <= '{valid: issue_valid, context_id: issue_context, op: issue_op, index: issue_index, last_gram: issue_last_gram, prog: issue_prog};
+      tag1.valid <= issue_valid;
+      tag1.context_id <= issue_context;
+      tag1.op <= issue_op;
+      tag1.index <= issue_index;
+      tag1.last_gram <= issue_last_gram;
+      tag1.prog <= issue_prog;
       tag2 <= tag1;
       tag3 <= tag2;
       tag4 <= tag3;
