@@ -35,16 +35,17 @@ SDC_FILES := $(call SETUP_QUERY,sdc_func) $(call SETUP_QUERY,sdc_shift)
 LIB_FILES := $(sort $(wildcard flow/lib/*.tcl))
 SETUP_FILES := flow/$(BLOCK)/setup.tcl $(LIB_FILES)
 
-SYNTH_INPUTS := $(RTL_FILES) flow/stages/synth.tcl flow/stages/abc.script $(SETUP_FILES)
+# synthesis reads only the block settings and the kit procedures of the library
+SYNTH_INPUTS := $(RTL_FILES) flow/stages/synth.tcl flow/stages/abc.script flow/$(BLOCK)/setup.tcl flow/lib/kit.tcl
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(SDC_FILES) $(SETUP_FILES)
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/stages/pdn.tcl $(SETUP_FILES)
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
-ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
+ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/route.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
 FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
 
-.PHONY: synth floorplan pdn place cts route finish abstract clean-block FORCE
+.PHONY: synth floorplan pdn place cts route finish gds abstract clean-block FORCE
 synth: $(SYNTH_DIR)/$(BLOCK).v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -52,6 +53,7 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/abstract/$(BLOCK).lef
 
 $(STAMP_DIR) $(LOG_DIR):
@@ -95,6 +97,12 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/finish.tcl,6_final)
+
+GDS_INPUTS := $(BUILD_DIR)/6_final.odb flow/stages/gds.sh $(SETUP_FILES)
+$(eval $(call stage_stamp,gds,$(GDS_INPUTS)))
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256 | $(LOG_DIR)
+	flow/stages/gds.sh 2>&1 | tee $(LOG_DIR)/6_gds.log | $(PROGRESS)
 
 # Write each timing view in a session of its own, because with several corners loaded
 # the fast view takes the slow clock-to-output.
@@ -140,3 +148,34 @@ clean-block:
 	rm -rf $(BUILD_DIR)
 
 -include flow/fbc_top/top.mk
+-include mk/*.mk
+
+# Hand-off views of a block, copied together with the constraints they were made with
+.PHONY: handoff signoff signoff-engine signoff-top own-checks
+HANDOFF_DIR := build/handoff/$(BLOCK)
+handoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(BLOCK).lef
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
+	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(BLOCK).v
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(BLOCK).spef
+	cp $(BUILD_DIR)/abstract/$(BLOCK).lef $(BUILD_DIR)/abstract/$(BLOCK)_*.lib $(HANDOFF_DIR)/
+	cp $(SDC_FILES) $(HANDOFF_DIR)/
+	@echo "handoff: $(BLOCK) views in $(HANDOFF_DIR)"
+
+# Both levels from a clean checkout to GDS, then the sign-off command and the own checks.
+signoff-engine:
+	$(MAKE) --no-print-directory BLOCK=fbc_engine ABSTRACT_SOURCE=6_final handoff
+	signoff run signoff/fbc_engine.toml --record --out build/signoff/fbc_engine
+
+signoff-top: signoff-engine
+	$(MAKE) --no-print-directory BLOCK=fbc_top ABSTRACT_SOURCE=6_final handoff
+	signoff run signoff/fbc_top.toml --record --out build/signoff/fbc_top
+
+own-checks:
+	python3 tests/bank_latency/run_bank_latency.py
+	$(MAKE) --no-print-directory BLOCK=fbc_engine check-floorplan
+	$(MAKE) --no-print-directory BLOCK=fbc_top floorplan_check
+	$(MAKE) --no-print-directory reset-x scan-shift flat-timing clock-skew idle-power
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory own-checks

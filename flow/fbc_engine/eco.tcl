@@ -27,5 +27,5 @@ puts "eco: [llength $chained] rebuffer cells in chains"
 if {[llength $chained] > 0} {
   remove_buffers {*}[get_cells $chained]
   estimate_parasitics -placement
-  repair_timing -setup -sequence sizeup,swap
+  repair_setup -sequence sizeup,swap
 }

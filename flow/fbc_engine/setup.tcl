@@ -43,6 +43,10 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_bits {0 1}
 
+# timing repair, bounded while the RTL misses by nanoseconds
+set setup_repair_tns 2
+set setup_repair_passes 2
+
 # placement
 set place_density 0.68
 set max_placed_utilization 0.70

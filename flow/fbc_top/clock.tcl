@@ -1,7 +1,16 @@
 # Top level clock tree
 
-# The top's tree is not built yet. When it is, the root buffer goes in the centre
-# band, and the crossbar registers are delayed by about a root gate plus an engine's
-# own insertion delay (from the engine's Liberty view), so the engine port budgets
-# hold in all four placements.
-puts "clock: fbc_top has no clock tree settings yet"
+# Keep leaf clusters at 8 sinks for the Liberty fanout limit, and repeat the root every
+# 100 um across the 4.5 mm die. The tree builder takes each engine's insertion delay
+# from its timing view, so the engine registers line up with the crossbar registers.
+set cts_args {
+  -sink_clustering_enable
+  -sink_clustering_size 8
+  -sink_clustering_max_diameter 50
+  -macro_clustering_size 4
+  -distance_between_buffers 100
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -root_buf sg13g2_buf_16
+  -apply_ndr none
+}
+set hold_margin 0.03

@@ -83,4 +83,5 @@ estimate_parasitics -placement
 report_stage 4_place
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $build_dir/reports/4_place.endpoints.txt
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
 save_stage 4_place

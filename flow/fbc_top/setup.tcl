@@ -45,10 +45,10 @@ set south_strip_height 360.0
 set strip_gap 10.0
 set engine_channel 30.0
 set engine_gap 20.0
-set bank_channel 60.0
+set bank_channel 80.0
 set bank_gap 10.0
 set spine_end_gap 10.0
-set centre_band_height 240.0
+set centre_band_height 360.0
 set delay_line_gap 20.0
 set macro_halo 5.0
 set row_min_width 20.0
@@ -82,5 +82,5 @@ set scan_avoid_at_end {u_reset_sync.stages?0?*}
 
 # placement
 set place_density 0.55
-set place_repair_tns 2
-set place_repair_passes 2
+set place_repair_tns 5
+set place_repair_passes 6

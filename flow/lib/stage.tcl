@@ -64,3 +64,24 @@ proc make_site_tracks {} {
   make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
+
+# Repair setup in full, or only the worst paths where the block bounds it, because
+# paths that miss by nanoseconds need RTL changes and a full repair of them runs
+# for hours.
+proc repair_setup {args} {
+  if {[info exists ::setup_repair_passes]} {
+    repair_timing -setup {*}$args -repair_tns $::setup_repair_tns -max_passes $::setup_repair_passes
+  } else {
+    repair_timing -setup {*}$args
+  }
+}
+
+# Let hold repair spend setup slack on a block that misses setup anyway, since a hold
+# miss is a silicon failure at any clock rate.
+proc repair_hold {margin} {
+  if {[info exists ::setup_repair_passes]} {
+    repair_timing -hold -hold_margin $margin -allow_setup_violations
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}

@@ -22,8 +22,8 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 
 # repair against the tree
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -25,7 +25,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+report_wns -digits 3
+report_tns -digits 3
+
+repair_setup
 source flow/$block/eco.tcl
 detailed_placement
 optimize_mirroring
@@ -40,3 +43,4 @@ estimate_parasitics -placement
 report_stage 4_place
 save_stage 4_place
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
