@@ -11,3 +11,5 @@ top_place2,fbc_top,place (failed),,,,,,1419893,4469.76x2793.42,fbc_top_trial_rou
 top_place3,fbc_top,place,-0.420,-13.05,-0.289,,,1517470,4457.76x2785.86,fbc_top_place_current.rst,"bench-passing netlist, placed engine abstract, ideal clocks"
 engine_place_4,fbc_engine,place (repair stopped),-9.926,-1989.2,,,,761975,1157.76x1157.76,fbc_engine_current_repair.rst,reworked engine RTL; WNS at the start of repair after global placement
 engine_gpl_1,fbc_engine,global place (CI stage),-9.728,-8392.55,0.089,,,936236,1157.76x1157.76,fbc_engine_current_repair.rst,"reworked engine RTL; utilization 0.711 fails the 0.70 check; early sign-off passes lock, sdc, constrained, exceptions"
+engine_route_1,fbc_engine,global route (failed),-11.135,-9513.57,0.024,7472 congested cells,,1044350,1157.76x1157.76,fbc_engine_first_route.rst,"values after the tree; bounded repair; utilization 0.793 at 58% start"
+top_place4,fbc_top,place (failed),,,,,,,4723.68x2952.18,fbc_top_place_pins.rst,DPL-0036 on the rst_n and one more port buffer between the south delay lines

@@ -20,7 +20,7 @@ set clock_period_ps 7500
 set clock_gate_min_flops 8
 
 # floorplan
-set core_utilization 0.58
+set core_utilization 0.48
 set core_margin 4.2
 set pin_layer Metal3
 set pin_edge east
@@ -29,7 +29,7 @@ set pin_span 250.0
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal4
-set grt_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set grt_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15}
 
 # power grid: rails, straps {layer width pitch offset}, supply pin layers
 set pdn_rail_width 0.44

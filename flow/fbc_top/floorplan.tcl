@@ -209,9 +209,14 @@ set_io_pin_constraint -pin_names [port_names {rx_*}] \
   -region left:$north_strip_bottom-$core_top
 set_io_pin_constraint -pin_names [port_names {ref_* out_*}] \
   -region right:$core_bottom-$south_strip_top
+# Keep the clock and test pins off the edge under the south delay lines, where no row is
+# left for their port buffers.
+set delay_lines_left [expr {$middle_x - $delay_line_gap / 2.0 - $coef_width - $macro_halo}]
+set delay_lines_right [expr {$middle_x + $delay_line_gap / 2.0 + $coef_width + $macro_halo}]
 set_io_pin_constraint -pin_names [port_names {rst_n scan_* test_mode}] \
-  -region bottom:$spine_left-$spine_right
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle_x 0] \
+  -region bottom:$spine_left-[expr {$delay_lines_left - 20.0}]
+set clock_x [expr {0.48 * round(($delay_lines_right + 20.0) / 0.48)}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] \
   -pin_size {0.2 2.0}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_min_distance -corner_avoidance $margin_y
