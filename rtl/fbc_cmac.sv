@@ -17,35 +17,96 @@ module fbc_cmac (
   output logic signed [35:0] p3
 );
 
-  logic signed [17:0] a0_q;
-  logic signed [17:0] b0_q;
-  logic signed [17:0] a1_q;
-  logic signed [17:0] b1_q;
-  logic signed [17:0] a2_q;
-  logic signed [17:0] b2_q;
-  logic signed [17:0] a3_q;
-  logic signed [17:0] b3_q;
+  // Radix-4 Booth rows of an 18 x 18 product. The rows are formed in the
+  // operand cycle and registered, so the product cycle only sums them.
+  localparam int ROWS = 9;
 
-  // operand registers
+  // Row j of a times b, the multiple -2a to 2a of digit j, inverted when negative.
+  function automatic logic [18:0] booth_row(input logic signed [17:0] a, input logic [2:0] digit);
+    logic        one;
+    logic        two;
+    logic [18:0] multiple;
+    one = digit[1] ^ digit[0];
+    two = (digit[2] && !digit[1] && !digit[0]) || (!digit[2] && digit[1] && digit[0]);
+    if (one) begin
+      multiple = 19'(a);
+    end else if (two) begin
+      multiple = {a, 1'b0};
+    end else begin
+      multiple = '0;
+    end
+    return digit[2] ? ~multiple : multiple;
+  endfunction
+
+  // Carry-save sum of three vectors
+  function automatic logic [71:0] add3(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
+    return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
+  endfunction
+
+  logic signed [17:0] a [4];
+  logic signed [17:0] b [4];
+  logic [18:0]        row [4][ROWS];
+  logic [35:0]        negate [4];
+  logic [35:0]        product [4];
+
+  assign a[0] = a0;
+  assign a[1] = a1;
+  assign a[2] = a2;
+  assign a[3] = a3;
+  assign b[0] = b0;
+  assign b[1] = b1;
+  assign b[2] = b2;
+  assign b[3] = b3;
+
+  // row registers, with the carry of each inverted row at its weight
   always_ff @(posedge clk) begin
     if (load) begin
-      a0_q <= a0;
-      b0_q <= b0;
-      a1_q <= a1;
-      b1_q <= b1;
-      a2_q <= a2;
-      b2_q <= b2;
-      a3_q <= a3;
-      b3_q <= b3;
+      for (int k = 0; k < 4; k++) begin
+        logic [18:0] digits;
+        digits = {b[k], 1'b0};
+        negate[k] <= '0;
+        for (int j = 0; j < ROWS; j++) begin
+          row[k][j] <= booth_row(a[k], digits[2 * j +: 3]);
+          negate[k][2 * j] <= digits[2 * j + 2];
+        end
+      end
     end
   end
 
-  // product registers, a full period each
+  // Sum the rows in a tree of carry-save adders and one carry-propagate adder
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [35:0] term [ROWS + 1];
+      logic [71:0] level_a;
+      logic [71:0] level_b;
+      logic [71:0] level_c;
+      logic [71:0] level_d;
+      logic [71:0] level_e;
+      logic [71:0] level_f;
+      logic [71:0] level_g;
+      logic [71:0] level_h;
+      for (int j = 0; j < ROWS; j++) begin
+        term[j] = 36'($signed(row[k][j])) << (2 * j);
+      end
+      term[ROWS] = negate[k];
+      level_a = add3(term[0], term[1], term[2]);
+      level_b = add3(term[3], term[4], term[5]);
+      level_c = add3(term[6], term[7], term[8]);
+      level_d = add3(level_a[71:36], level_a[35:0], level_b[71:36]);
+      level_e = add3(level_b[35:0], level_c[71:36], level_c[35:0]);
+      level_f = add3(level_d[71:36], level_d[35:0], level_e[71:36]);
+      level_g = add3(level_f[71:36], level_f[35:0], level_e[35:0]);
+      level_h = add3(level_g[71:36], level_g[35:0], term[ROWS]);
+      product[k] = level_h[71:36] + level_h[35:0];
+    end
+  end
+
+  // product registers
   always_ff @(posedge clk) begin
-    p0 <= a0_q * b0_q;
-    p1 <= a1_q * b1_q;
-    p2 <= a2_q * b2_q;
-    p3 <= a3_q * b3_q;
+    p0 <= product[0];
+    p1 <= product[1];
+    p2 <= product[2];
+    p3 <= product[3];
   end
 
 endmodule

@@ -7,6 +7,7 @@ module fbc_divider (
   input  logic [15:0] step,
   input  logic [15:0] divisor,
   output logic        busy,
+  output logic        finishing,
   output logic        done,
   output logic [15:0] quotient
 );
@@ -44,6 +45,9 @@ module fbc_divider (
       remainder_next = trial;
     end
   end
+
+  // last quotient digit in this cycle, done in the next
+  assign finishing = busy && !start && count == 4'd1;
 
   // two quotient bits a cycle, dividend step * 2^15
   always_ff @(posedge clk or negedge rst_n) begin

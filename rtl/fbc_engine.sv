@@ -155,6 +155,97 @@ module fbc_engine
     endcase
   endfunction
 
+  // Head step of a thread with the operands it reads and the flags it waits for
+  typedef struct packed {
+    logic [3:0]       op;
+    logic [3:0]       index;
+    logic             last_gram;
+    logic [XREGS-1:0] first_hot;
+    logic [XREGS-1:0] second_hot;
+    logic [TAPS-1:0]  w_hot;
+    logic [XREGS-1:0] x_mask;
+    logic [TAPS-1:0]  w_mask;
+    logic [TAPS-1:0]  final_mask;
+    logic             need_d;
+    logic             need_e;
+    logic             need_prep;
+    logic             need_divider;
+    logic             need_nu;
+    logic             need_eps;
+  } head_t;
+
+  function automatic head_t head_of(input logic [1:0] prog, input logic thread, input logic [4:0] pc);
+    head_t head;
+    logic [8:0] word;
+    int index;
+    int first;
+    int second;
+    logic second_used;
+    logic [XREGS-1:0] first_hot;
+    logic [XREGS-1:0] second_hot;
+    logic [TAPS-1:0] w_hot;
+    word = program_op(prog, thread, pc);
+    head = '0;
+    head.op = word[7:4];
+    head.index = word[3:0];
+    head.last_gram = word[8];
+    index = int'(word[3:0]);
+    first = index;
+    second = index + 1;
+    second_used = 1'b1;
+    if (head.op == OP_PT2) begin
+      if (prog == PROG_FRESH) begin
+        first = 2 * index;
+        second = 2 * index + 1;
+        second_used = second < TAPS;
+      end else begin
+        first = 0;
+        second = TAPS;
+      end
+    end
+    if (head.op == OP_COL && prog == PROG_SECOND) first = index + 2;
+    for (int m = 0; m < XREGS; m++) begin
+      first_hot[m] = first == m;
+      second_hot[m] = second == m && second_used;
+    end
+    for (int i = 0; i < TAPS; i++) begin
+      w_hot[i] = index == i;
+    end
+    head.first_hot = first_hot;
+    head.second_hot = second_hot;
+    head.w_hot = w_hot;
+    case (head.op)
+      OP_PT2, OP_QT: head.x_mask = head.first_hot | head.second_hot;
+      OP_RES: begin
+        head.x_mask = head.first_hot;
+        if (prog == PROG_SECOND) begin
+          head.final_mask = head.w_hot;
+        end else begin
+          head.w_mask = head.w_hot;
+        end
+        head.need_d = index == TAPS - 1;
+      end
+      OP_DET: begin
+        head.need_prep = 1'b1;
+        head.need_divider = 1'b1;
+      end
+      OP_NUA, OP_NUB: begin
+        head.need_e = 1'b1;
+        head.need_prep = 1'b1;
+      end
+      OP_EPS: head.need_nu = 1'b1;
+      OP_COL: begin
+        head.x_mask = head.first_hot;
+        head.w_mask = head.w_hot;
+        head.need_eps = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    return head;
+  endfunction
+
+
   // Latest issue cycle of a step, counted from the task. The residual path is
   // due by the frame's last residual, the update by its write-back two slots
   // later, and the second numerator before the next task of the slot.
@@ -194,12 +285,24 @@ module fbc_engine
 
   // Number of bits of a non-negative value.
   function automatic logic [5:0] bit_length(input logic [37:0] value);
-    logic [5:0] length;
-    length = '0;
-    for (int i = 0; i < 38; i++) begin
-      if (value[i]) length = 6'(i + 1);
+    logic       found [7][64];
+    logic [5:0] position [7][64];
+    // merge halves upwards, the upper half wins when it has a one
+    for (int n = 0; n < 64; n++) begin
+      found[0][n] = n < 38 ? value[n] : 1'b0;
+      position[0][n] = '0;
     end
-    return length;
+    for (int level = 1; level <= 6; level++) begin
+      for (int n = 0; n < (64 >> level); n++) begin
+        found[level][n] = found[level - 1][2 * n + 1] || found[level - 1][2 * n];
+        if (found[level - 1][2 * n + 1]) begin
+          position[level][n] = position[level - 1][2 * n + 1] | 6'(1 << (level - 1));
+        end else begin
+          position[level][n] = position[level - 1][2 * n];
+        end
+      end
+    end
+    return found[6][0] ? position[6][0] + 6'd1 : 6'd0;
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [22:0] value);
@@ -344,20 +447,14 @@ module fbc_engine
   logic [3:0]        second_band [CONTEXTS];
 
   logic [31:0]       x_reg [CONTEXTS][XREGS];
-  logic [XREGS-1:0]  x_valid [CONTEXTS];
   logic [31:0]       d_reg [CONTEXTS];
-  logic              d_valid [CONTEXTS];
   logic [63:0]       w_reg [CONTEXTS][TAPS];
-  logic [TAPS-1:0]   w_valid [CONTEXTS];
-  logic [TAPS-1:0]   w_done [CONTEXTS];
 
   logic [31:0]       r00 [CONTEXTS];
   logic [31:0]       r00_stored [CONTEXTS];
   logic [63:0]       r01 [CONTEXTS];
   logic [31:0]       e_stored [CONTEXTS];
   logic [31:0]       e_now [CONTEXTS];
-  logic              gram_done [CONTEXTS];
-  logic              e_ready [CONTEXTS];
   logic signed [37:0] acc_re [CONTEXTS];
   logic signed [37:0] acc_im [CONTEXTS];
 
@@ -366,10 +463,8 @@ module fbc_engine
   logic [17:0]       b_norm_re [CONTEXTS];
   logic [17:0]       b_norm_im [CONTEXTS];
   logic [4:0]        gram_shift [CONTEXTS];
-  logic              prep_done [CONTEXTS];
   logic [15:0]       gain [CONTEXTS];
   logic [5:0]        gain_exponent [CONTEXTS];
-  logic              gain_ready [CONTEXTS];
   logic [31:0]       solve_e0 [CONTEXTS];
   logic [31:0]       solve_e1 [CONTEXTS];
 
@@ -378,16 +473,34 @@ module fbc_engine
   logic [17:0]       nu_short_re [CONTEXTS];
   logic [17:0]       nu_short_im [CONTEXTS];
   logic [5:0]        nu_shift [CONTEXTS];
-  logic              nu_ready [CONTEXTS];
   logic [17:0]       eps_re [CONTEXTS];
   logic [17:0]       eps_im [CONTEXTS];
   logic [5:0]        column_shift [CONTEXTS];
-  logic              eps_ready [CONTEXTS];
 
   logic              held [CONTEXTS];
   logic [1:0]        hold_age [CONTEXTS];
 
+  // Operand availability. Each flag tells that the value is in its register in
+  // the next cycle, which is the operand cycle of an operation picked now.
+  logic [XREGS-1:0]  x_avail [CONTEXTS];
+  logic              d_avail [CONTEXTS];
+  logic [TAPS-1:0]   w_avail [CONTEXTS];
+  logic [TAPS-1:0]   w_final [CONTEXTS];
+  logic              e_avail [CONTEXTS];
+  logic              prep_avail [CONTEXTS];
+  logic              gain_avail [CONTEXTS];
+  logic              nu_avail [CONTEXTS];
+  logic              eps_avail [CONTEXTS];
+
+  // Completion flags for the write-back checks
+  logic [TAPS-1:0]   w_valid [CONTEXTS];
+  logic [TAPS-1:0]   w_done [CONTEXTS];
+  logic              gram_done [CONTEXTS];
+  logic              e_ready [CONTEXTS];
+
   logic [4:0]        divider_claim;
+  logic [4:0]        claim_next;
+  logic              pick_det;
 
   // Program of a new task
   always_comb begin
@@ -411,144 +524,221 @@ module fbc_engine
     end
   end
 
-  // Step decode and readiness of every thread, candidate 2 c + t
+  // Pick stage. Thread t of context c is candidate 2 c + t. Its head step,
+  // its slack and its readiness come from registers, so the pick is a flat
+  // compare and the operands are selected in the next cycle.
   localparam int CANDIDATES = 2 * CONTEXTS;
 
-  logic [8:0]        step_word [CANDIDATES];
-  logic [3:0]        step_op [CANDIDATES];
-  logic [3:0]        step_index [CANDIDATES];
-  logic              step_ready [CANDIDATES];
-  logic signed [9:0] step_slack [CANDIDATES];
+  head_t             head [CANDIDATES];
   logic signed [9:0] slack_q [CANDIDATES];
-  logic              issue_valid;
-  logic [2:0]        issue_candidate;
-  logic [1:0]        issue_context;
-  logic              issue_thread;
-  logic signed [9:0] slack_next_q [CANDIDATES];
-  logic signed [9:0] step_slack_next [CANDIDATES];
-  logic [CANDIDATES-1:0] issued_q;
-  logic signed [9:0] slack_now [CANDIDATES];
+  logic [CANDIDATES-1:0] ready;
+  logic [CANDIDATES-1:0] pick;
+  logic              divider_free;
+  logic              task_here [CONTEXTS];
+  logic [7:0]        age_next [CONTEXTS];
 
+  // Unit operand stage registers
+  logic               unit_valid;
+  logic [1:0]         unit_context;
+  logic [CONTEXTS-1:0] unit_context_hot;
+  logic [3:0]         unit_op;
+  logic [3:0]         unit_index;
+  logic               unit_last_gram;
+  logic [1:0]         unit_prog;
+  logic [XREGS-1:0]   unit_first_hot [CONTEXTS];
+  logic [XREGS-1:0]   unit_second_hot [CONTEXTS];
+  logic [TAPS-1:0]    unit_w_hot [CONTEXTS];
+
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      task_here[c] = task_valid_q && task_slot_q == 2'(c);
+      if (task_here[c]) begin
+        age_next[c] = '0;
+      end else if (context_age[c] != 8'hff) begin
+        age_next[c] = context_age[c] + 8'd1;
+      end else begin
+        age_next[c] = context_age[c];
+      end
+    end
+  end
+
+  // Readiness of each head step for the operand cycle
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
       int c;
-      logic thread;
-      logic [3:0] index;
-      logic [4:0] pc;
+      head_t step;
       c = k / 2;
-      thread = 1'(k % 2);
-      pc = thread ? context_pc_b[c] : context_pc_a[c];
-      step_word[k] = program_op(context_prog[c], thread, pc);
-      step_op[k] = step_word[k][7:4];
-      step_index[k] = step_word[k][3:0];
-      index = step_index[k];
-      // slack against the due cycle of the thread
-      step_slack[k] = 10'sd0;
-      step_slack_next[k] = 10'sd0;
-      for (int p = 0; p < 4; p++) begin
-        for (int n = 0; n < 2 * TAPS + 8; n++) begin
-          if (context_prog[c] == 2'(p) && pc == 5'(n)) begin
-            step_slack[k] = 10'(step_due(2'(p), thread, c, n)) - $signed({2'b00, context_age[c]}) - 10'sd1;
-            step_slack_next[k] = 10'(step_due(2'(p), thread, c, n + 1)) - $signed({2'b00, context_age[c]}) - 10'sd1;
-          end
-        end
-      end
-      step_ready[k] = 1'b0;
-      if (pc < program_length(context_prog[c], thread)) begin
-        case (step_op[k])
-          OP_PT2: begin
-            if (context_prog[c] == PROG_FRESH) begin
-              step_ready[k] = x_valid[c][2 * index];
-              if (2 * index + 1 < TAPS) step_ready[k] = step_ready[k] && x_valid[c][2 * index + 1];
-            end else begin
-              step_ready[k] = x_valid[c][0] && x_valid[c][TAPS];
-            end
-          end
-          OP_QT: step_ready[k] = x_valid[c][index] && x_valid[c][index + 1];
-          OP_RES: begin
-            if (context_prog[c] == PROG_SECOND) begin
-              step_ready[k] = x_valid[c][index] && w_done[c][index];
-            end else begin
-              step_ready[k] = x_valid[c][index] && w_valid[c][index];
-            end
-            if (index == 4'(TAPS - 1)) step_ready[k] = step_ready[k] && d_valid[c];
-          end
-          OP_DET: step_ready[k] = prep_done[c] && divider_claim == 5'd0;
-          OP_NUA, OP_NUB: step_ready[k] = e_ready[c] && prep_done[c];
-          OP_EPS: step_ready[k] = nu_ready[c] && gain_ready[c];
-          OP_COL: begin
-            if (context_prog[c] == PROG_SECOND) begin
-              step_ready[k] = eps_ready[c] && w_valid[c][index] && x_valid[c][index + 2];
-            end else begin
-              step_ready[k] = eps_ready[c] && w_valid[c][index] && x_valid[c][index];
-            end
-          end
-          default: step_ready[k] = 1'b0;
-        endcase
+      step = head[k];
+      ready[k] = step.op != 4'd0
+        && (step.x_mask & ~x_avail[c]) == '0
+        && (step.w_mask & ~w_avail[c]) == '0
+        && (step.final_mask & ~w_final[c]) == '0
+        && (!step.need_d || d_avail[c])
+        && (!step.need_e || e_avail[c])
+        && (!step.need_prep || prep_avail[c])
+        && (!step.need_divider || divider_free)
+        && (!step.need_nu || (nu_avail[c] && gain_avail[c]))
+        && (!step.need_eps || eps_avail[c]);
+    end
+  end
+
+  // Pick the ready step with the least slack, the older slot on a tie, the
+  // lower candidate on a full tie
+  always_comb begin
+    logic [17:0] key [CANDIDATES];
+    for (int k = 0; k < CANDIDATES; k++) begin
+      key[k] = {~slack_q[k][9], slack_q[k][8:0], ~context_age[k / 2]};
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      pick[i] = ready[i];
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (j < i && ready[j] && key[j] <= key[i]) pick[i] = 1'b0;
+        if (j > i && ready[j] && key[j] < key[i]) pick[i] = 1'b0;
       end
     end
   end
 
-  // Slack of the next cycle, for the step now and the one after it
+  // Divider claim of the next cycle
+  always_comb begin
+    if (unit_valid && unit_op == OP_DET) begin
+      claim_next = 5'(DIVIDER_SPACING - 1);
+    end else if (divider_claim != 5'd0) begin
+      claim_next = divider_claim - 5'd1;
+    end else begin
+      claim_next = divider_claim;
+    end
+  end
+
+  // A determinant picked now claims the divider
+  always_comb begin
+    pick_det = 1'b0;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      head_t step;
+      step = head[k];
+      if (pick[k] && step.op == OP_DET) pick_det = 1'b1;
+    end
+  end
+
+  // Head steps and slack of the next cycle. The due cycles of the head step
+  // and of the step after it are kept, so the table look-up is off the pick.
+  logic signed [9:0] due_now_q [CANDIDATES];
+  logic signed [9:0] due_next_q [CANDIDATES];
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      issued_q <= '0;
       for (int k = 0; k < CANDIDATES; k++) begin
+        head[k] <= '0;
         slack_q[k] <= '0;
-        slack_next_q[k] <= '0;
+        due_now_q[k] <= '0;
+        due_next_q[k] <= '0;
       end
     end else begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        slack_q[k] <= step_slack[k];
-        slack_next_q[k] <= step_slack_next[k];
-        issued_q[k] <= issue_valid && issue_candidate == 3'(k);
+        int c;
+        logic thread;
+        logic [4:0] pc;
+        logic [4:0] start_pc;
+        logic signed [9:0] due_later;
+        logic signed [9:0] due_start;
+        logic signed [9:0] due_start_next;
+        c = k / 2;
+        thread = 1'(k % 2);
+        pc = thread ? context_pc_b[c] : context_pc_a[c];
+        // a quiet task runs the plain program without its slide
+        start_pc = (!thread && task_quiet_q) ? 5'd3 : 5'd0;
+        due_later = '0;
+        due_start = '0;
+        due_start_next = '0;
+        for (int p = 0; p < 4; p++) begin
+          for (int n = 0; n < 2 * TAPS + 8; n++) begin
+            if (context_prog[c] == 2'(p) && pc == 5'(n)) begin
+              due_later = 10'(step_due(2'(p), thread, c, n + 2));
+            end
+          end
+          if (start_prog == 2'(p)) begin
+            if (!thread && task_quiet_q) begin
+              due_start = 10'(step_due(2'(p), thread, c, 3));
+              due_start_next = 10'(step_due(2'(p), thread, c, 4));
+            end else begin
+              due_start = 10'(step_due(2'(p), thread, c, 0));
+              due_start_next = 10'(step_due(2'(p), thread, c, 1));
+            end
+          end
+        end
+        // no step of a new task is ready in its first cycle, so its slack
+        // register may take one cycle to follow
+        if (task_here[c]) begin
+          head[k] <= head_of(start_prog, thread, start_pc);
+          slack_q[k] <= due_now_q[k] - $signed({2'b00, age_next[c]}) - 10'sd1;
+          due_now_q[k] <= due_start;
+          due_next_q[k] <= due_start_next;
+        end else if (pick[k]) begin
+          head[k] <= head_of(context_prog[c], thread, pc + 5'd1);
+          slack_q[k] <= due_next_q[k] - $signed({2'b00, age_next[c]}) - 10'sd1;
+          due_now_q[k] <= due_next_q[k];
+          due_next_q[k] <= due_later;
+        end else begin
+          slack_q[k] <= due_now_q[k] - $signed({2'b00, age_next[c]}) - 10'sd1;
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < CANDIDATES; k++) begin
-      slack_now[k] = issued_q[k] ? slack_next_q[k] : slack_q[k];
-    end
-  end
-
-  // Pick the ready step with the least slack, the older slot on a tie
-
-  always_comb begin
-    logic signed [9:0] best_slack;
-    logic [7:0] best_age;
-    issue_valid = 1'b0;
-    issue_candidate = '0;
-    best_slack = '0;
-    best_age = '0;
-    for (int k = 0; k < CANDIDATES; k++) begin
-      if (step_ready[k] && (!issue_valid || slack_now[k] < best_slack
-          || (slack_now[k] == best_slack && context_age[k / 2] > best_age))) begin
-        issue_valid = 1'b1;
-        issue_candidate = 3'(k);
-        best_slack = slack_now[k];
-        best_age = context_age[k / 2];
+  // Operand stage: register the pick as one-hot selects
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      unit_valid <= 1'b0;
+      unit_context <= '0;
+      unit_context_hot <= '0;
+      unit_op <= '0;
+      unit_index <= '0;
+      unit_last_gram <= 1'b0;
+      unit_prog <= '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        unit_first_hot[c] <= '0;
+        unit_second_hot[c] <= '0;
+        unit_w_hot[c] <= '0;
+      end
+    end else begin
+      unit_valid <= |pick;
+      unit_context <= '0;
+      unit_op <= '0;
+      unit_index <= '0;
+      unit_last_gram <= 1'b0;
+      unit_prog <= '0;
+      for (int k = 0; k < CANDIDATES; k++) begin
+        head_t step;
+        step = head[k];
+        if (pick[k]) begin
+          unit_context <= 2'(k / 2);
+          unit_op <= step.op;
+          unit_index <= step.index;
+          unit_last_gram <= step.last_gram;
+          unit_prog <= context_prog[k / 2];
+        end
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        head_t step_a;
+        head_t step_b;
+        step_a = head[2 * c];
+        step_b = head[2 * c + 1];
+        unit_context_hot[c] <= pick[2 * c] || pick[2 * c + 1];
+        unit_first_hot[c] <= pick[2 * c] ? step_a.first_hot : (pick[2 * c + 1] ? step_b.first_hot : '0);
+        unit_second_hot[c] <= pick[2 * c] ? step_a.second_hot : (pick[2 * c + 1] ? step_b.second_hot : '0);
+        unit_w_hot[c] <= pick[2 * c] ? step_a.w_hot : (pick[2 * c + 1] ? step_b.w_hot : '0);
       end
     end
-    issue_context = 2'(issue_candidate >> 1);
-    issue_thread = issue_candidate[0];
   end
 
   // Operand selection
-  logic [3:0]         issue_op;
-  logic [3:0]         issue_index;
-  logic               issue_last_gram;
-  logic [1:0]         issue_prog;
-  logic [31:0]        operand_x_a;
-  logic [31:0]        operand_x_b;
-  logic [63:0]        operand_w;
   logic signed [17:0] mul_a [4];
   logic signed [17:0] mul_b [4];
 
   always_comb begin
-    logic [3:0]  first_index;
-    logic [3:0]  second_index;
-    logic        second_used;
+    logic [31:0] operand_x_a;
+    logic [31:0] operand_x_b;
+    logic [63:0] operand_w;
     logic signed [17:0] x_a_re;
     logic signed [17:0] x_a_im;
     logic signed [17:0] x_b_re;
@@ -563,42 +753,53 @@ module fbc_engine
     logic signed [17:0] gain_operand;
     logic [31:0] e_a;
     logic [31:0] e_b;
-
-    issue_op = step_op[issue_candidate];
-    issue_index = step_index[issue_candidate];
-    issue_last_gram = step_word[issue_candidate][8];
-    issue_prog = context_prog[issue_context];
-
-    first_index = issue_index;
-    second_index = issue_index + 4'd1;
-    second_used = 1'b1;
-    case (issue_op)
-      OP_PT2: begin
-        if (issue_prog == PROG_FRESH) begin
-          first_index = 4'(2 * issue_index);
-          second_index = 4'(2 * issue_index + 1);
-          second_used = (2 * issue_index + 1) < TAPS;
-        end else begin
-          first_index = 4'd0;
-          second_index = 4'(TAPS);
-        end
-      end
-      OP_COL: begin
-        if (issue_prog == PROG_SECOND) first_index = issue_index + 4'd2;
-      end
-      default: begin
-      end
-    endcase
+    logic [16:0] a_sel;
+    logic [16:0] c_sel;
+    logic [17:0] b_re_sel;
+    logic [17:0] b_im_sel;
+    logic [31:0] e0_sel;
+    logic [31:0] e1_sel;
+    logic [15:0] gain_sel;
+    logic [17:0] eps_re_sel;
+    logic [17:0] eps_im_sel;
+    logic [17:0] nu_re_sel;
+    logic [17:0] nu_im_sel;
 
     operand_x_a = '0;
     operand_x_b = '0;
     operand_w = '0;
-    for (int m = 0; m < XREGS; m++) begin
-      if (first_index == 4'(m)) operand_x_a = x_reg[issue_context][m];
-      if (second_index == 4'(m) && second_used) operand_x_b = x_reg[issue_context][m];
-    end
-    for (int i = 0; i < TAPS; i++) begin
-      if (issue_index == 4'(i)) operand_w = w_reg[issue_context][i];
+    a_sel = '0;
+    c_sel = '0;
+    b_re_sel = '0;
+    b_im_sel = '0;
+    e0_sel = '0;
+    e1_sel = '0;
+    gain_sel = '0;
+    eps_re_sel = '0;
+    eps_im_sel = '0;
+    nu_re_sel = '0;
+    nu_im_sel = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int m = 0; m < XREGS; m++) begin
+        if (unit_first_hot[c][m]) operand_x_a = operand_x_a | x_reg[c][m];
+        if (unit_second_hot[c][m]) operand_x_b = operand_x_b | x_reg[c][m];
+      end
+      for (int i = 0; i < TAPS; i++) begin
+        if (unit_w_hot[c][i]) operand_w = operand_w | w_reg[c][i];
+      end
+      if (unit_context_hot[c]) begin
+        a_sel = a_sel | a_norm[c];
+        c_sel = c_sel | c_norm[c];
+        b_re_sel = b_re_sel | b_norm_re[c];
+        b_im_sel = b_im_sel | b_norm_im[c];
+        e0_sel = e0_sel | solve_e0[c];
+        e1_sel = e1_sel | solve_e1[c];
+        gain_sel = gain_sel | gain[c];
+        eps_re_sel = eps_re_sel | eps_re[c];
+        eps_im_sel = eps_im_sel | eps_im[c];
+        nu_re_sel = nu_re_sel | nu_short_re[c];
+        nu_im_sel = nu_im_sel | nu_short_im[c];
+      end
     end
 
     x_a_re = 18'($signed(operand_x_a[31:16]));
@@ -609,26 +810,26 @@ module fbc_engine
     wh_im = operand_w[31:14];
 
     // second column swaps the roles of e0 and e1
-    if (issue_index == 4'd0) begin
-      scale = {1'b0, c_norm[issue_context]};
-      e_a = solve_e0[issue_context];
-      e_b = solve_e1[issue_context];
+    if (unit_index == 4'd0) begin
+      scale = {1'b0, c_sel};
+      e_a = e0_sel;
+      e_b = e1_sel;
     end else begin
-      scale = {1'b0, a_norm[issue_context]};
-      e_a = solve_e1[issue_context];
-      e_b = solve_e0[issue_context];
+      scale = {1'b0, a_sel};
+      e_a = e1_sel;
+      e_b = e0_sel;
     end
     e_a_re = 18'($signed(e_a[31:16]));
     e_a_im = 18'($signed(e_a[15:0]));
     e_b_re = 18'($signed(e_b[31:16]));
     e_b_im = 18'($signed(e_b[15:0]));
-    gain_operand = {2'b00, gain[issue_context]};
+    gain_operand = {2'b00, gain_sel};
 
     for (int k = 0; k < 4; k++) begin
       mul_a[k] = '0;
       mul_b[k] = '0;
     end
-    case (issue_op)
+    case (unit_op)
       OP_PT2: begin
         mul_a[0] = x_a_re;
         mul_b[0] = x_a_re;
@@ -660,44 +861,44 @@ module fbc_engine
         mul_b[3] = x_a_re;
       end
       OP_COL: begin
-        mul_a[0] = eps_re[issue_context];
+        mul_a[0] = eps_re_sel;
         mul_b[0] = x_a_re;
-        mul_a[1] = eps_im[issue_context];
+        mul_a[1] = eps_im_sel;
         mul_b[1] = x_a_im;
-        mul_a[2] = eps_re[issue_context];
+        mul_a[2] = eps_re_sel;
         mul_b[2] = x_a_im;
-        mul_a[3] = eps_im[issue_context];
+        mul_a[3] = eps_im_sel;
         mul_b[3] = x_a_re;
       end
       OP_DET: begin
-        mul_a[0] = {1'b0, a_norm[issue_context]};
-        mul_b[0] = {1'b0, c_norm[issue_context]};
-        mul_a[1] = b_norm_re[issue_context];
-        mul_b[1] = b_norm_re[issue_context];
-        mul_a[2] = b_norm_im[issue_context];
-        mul_b[2] = b_norm_im[issue_context];
+        mul_a[0] = {1'b0, a_sel};
+        mul_b[0] = {1'b0, c_sel};
+        mul_a[1] = b_re_sel;
+        mul_b[1] = b_re_sel;
+        mul_a[2] = b_im_sel;
+        mul_b[2] = b_im_sel;
       end
       OP_NUA: begin
         mul_a[0] = scale;
         mul_b[0] = e_a_re;
-        mul_a[1] = b_norm_re[issue_context];
+        mul_a[1] = b_re_sel;
         mul_b[1] = e_b_re;
-        mul_a[2] = b_norm_im[issue_context];
+        mul_a[2] = b_im_sel;
         mul_b[2] = e_b_im;
         mul_a[3] = scale;
         mul_b[3] = e_a_im;
       end
       OP_NUB: begin
-        mul_a[2] = b_norm_im[issue_context];
+        mul_a[2] = b_im_sel;
         mul_b[2] = e_b_re;
-        mul_a[3] = b_norm_re[issue_context];
+        mul_a[3] = b_re_sel;
         mul_b[3] = e_b_im;
       end
       OP_EPS: begin
         mul_a[0] = gain_operand;
-        mul_b[0] = nu_short_re[issue_context];
+        mul_b[0] = nu_re_sel;
         mul_a[3] = gain_operand;
-        mul_b[3] = nu_short_im[issue_context];
+        mul_b[3] = nu_im_sel;
       end
       default: begin
       end
@@ -709,7 +910,7 @@ module fbc_engine
 
   fbc_cmac u_cmac (
     .clk  (clk),
-    .load (issue_valid),
+    .load (unit_valid),
     .a0   (mul_a[0]),
     .b0   (mul_b[0]),
     .a1   (mul_a[1]),
@@ -726,12 +927,13 @@ module fbc_engine
 
   // Operation tags along the unit pipeline
   typedef struct packed {
-    logic       valid;
-    logic [1:0] context_id;
-    logic [3:0] op;
-    logic [3:0] index;
-    logic       last_gram;
-    logic [1:0] prog;
+    logic                valid;
+    logic [1:0]          context_id;
+    logic [CONTEXTS-1:0] context_hot;
+    logic [3:0]          op;
+    logic [3:0]          index;
+    logic                last_gram;
+    logic [1:0]          prog;
   } tag_t;
 
   tag_t tag1;
@@ -739,6 +941,17 @@ module fbc_engine
   tag_t tag3;
   tag_t tag4;
   tag_t tag5;
+  logic [CONTEXTS-1:0] context_hot_1;
+  logic [CONTEXTS-1:0] context_hot_2;
+  logic [CONTEXTS-1:0] context_hot_3;
+  logic [CONTEXTS-1:0] context_hot_4;
+  logic [CONTEXTS-1:0] context_hot_5;
+
+  assign context_hot_1 = tag1.context_hot;
+  assign context_hot_2 = tag2.context_hot;
+  assign context_hot_3 = tag3.context_hot;
+  assign context_hot_4 = tag4.context_hot;
+  assign context_hot_5 = tag5.context_hot;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -748,12 +961,13 @@ module fbc_engine
       tag4 <= '0;
       tag5 <= '0;
     end else begin
-      tag1.valid <= issue_valid;
-      tag1.context_id <= issue_context;
-      tag1.op <= issue_op;
-      tag1.index <= issue_index;
-      tag1.last_gram <= issue_last_gram;
-      tag1.prog <= issue_prog;
+      tag1.valid <= unit_valid;
+      tag1.context_id <= unit_context;
+      tag1.context_hot <= unit_context_hot;
+      tag1.op <= unit_op;
+      tag1.index <= unit_index;
+      tag1.last_gram <= unit_last_gram;
+      tag1.prog <= unit_prog;
       tag2 <= tag1;
       tag3 <= tag2;
       tag4 <= tag3;
@@ -766,36 +980,235 @@ module fbc_engine
   logic signed [37:0] p1_wide;
   logic signed [37:0] p2_wide;
   logic signed [37:0] p3_wide;
-  logic signed [37:0] sum_re;
-  logic signed [37:0] sum_im;
 
   assign p0_wide = 38'(product[0]);
   assign p1_wide = 38'(product[1]);
   assign p2_wide = 38'(product[2]);
   assign p3_wide = 38'(product[3]);
 
+  // Stage selects. Each is the one-hot context of one kind of operation, so
+  // no single flop drives the context multiplexers of a whole stage.
+  logic [CONTEXTS-1:0] acc_hot_2;
+  logic [CONTEXTS-1:0] nu_hot_2;
+  logic [CONTEXTS-1:0] eps_hot_2;
+  logic [CONTEXTS-1:0] residual_hot_2;
+  logic [CONTEXTS-1:0] solve_hot_2;
+  logic [CONTEXTS-1:0] det_hot_2;
+  logic [CONTEXTS-1:0] column_hot_2;
+  logic [TAPS-1:0]     w_hot_2 [CONTEXTS];
+  logic [CONTEXTS-1:0] residual_hot_3;
+  logic [CONTEXTS-1:0] pt2_hot_3;
+  logic [CONTEXTS-1:0] qt_hot_3;
+  logic [CONTEXTS-1:0] nub_hot_3;
+  logic [CONTEXTS-1:0] solve_hot_3;
+  logic [TAPS-1:0]     w_hot_3 [CONTEXTS];
+  logic [CONTEXTS-1:0] nub_hot_4;
+  logic [CONTEXTS-1:0] solve_hot_4;
+  logic [TAPS-1:0]     column_write [CONTEXTS];
+  logic [CONTEXTS-1:0] solve_hot_5;
+  logic                acc_first_2;
+  logic                nu_first_2;
+  logic [CONTEXTS-1:0] acc_sum_hot_2;
+  logic                nua_2;
+  logic                gram_plus_2;
+  logic                gram_drop_a_2;
+  logic                gram_drop_b_2;
+  logic                gram_drop_3;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      acc_hot_2 <= '0;
+      nu_hot_2 <= '0;
+      eps_hot_2 <= '0;
+      residual_hot_2 <= '0;
+      solve_hot_2 <= '0;
+      det_hot_2 <= '0;
+      column_hot_2 <= '0;
+      residual_hot_3 <= '0;
+      pt2_hot_3 <= '0;
+      qt_hot_3 <= '0;
+      nub_hot_3 <= '0;
+      solve_hot_3 <= '0;
+      nub_hot_4 <= '0;
+      solve_hot_4 <= '0;
+      solve_hot_5 <= '0;
+      acc_first_2 <= 1'b0;
+      nu_first_2 <= 1'b0;
+      acc_sum_hot_2 <= '0;
+      nua_2 <= 1'b0;
+      gram_plus_2 <= 1'b0;
+      gram_drop_a_2 <= 1'b0;
+      gram_drop_b_2 <= 1'b0;
+      gram_drop_3 <= 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        w_hot_2[c] <= '0;
+        w_hot_3[c] <= '0;
+        column_write[c] <= '0;
+      end
+    end else begin
+      acc_first_2 <= tag1.valid && tag1.op == OP_RES && tag1.index == 4'd0;
+      nu_first_2 <= tag1.index == 4'd0 && (tag1.op == OP_NUA || tag1.op == OP_NUB);
+      nua_2 <= tag1.op == OP_NUA;
+      gram_plus_2 <= tag1.op == OP_PT2;
+      // The sliding update removes the oldest term. The terms leave the
+      // combine stage inverted, the carry of the negation comes later.
+      gram_drop_a_2 <= tag1.op == OP_QT && tag1.prog != PROG_FRESH && tag1.index == 4'(TAPS);
+      if (tag1.op == OP_PT2) begin
+        gram_drop_b_2 <= tag1.prog != PROG_FRESH;
+      end else begin
+        gram_drop_b_2 <= tag1.prog != PROG_FRESH && tag1.index == 4'(TAPS);
+      end
+      gram_drop_3 <= gram_drop_b_2;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        logic here_1;
+        logic here_2;
+        here_1 = tag1.valid && context_hot_1[c];
+        here_2 = tag2.valid && context_hot_2[c];
+        acc_hot_2[c] <= here_1 && tag1.op == OP_RES;
+        acc_sum_hot_2[c] <= here_1 && tag1.op == OP_RES && tag1.index != 4'd0;
+        nu_hot_2[c] <= here_1 && (tag1.op == OP_NUA || tag1.op == OP_NUB);
+        eps_hot_2[c] <= here_1 && tag1.op == OP_EPS;
+        residual_hot_2[c] <= here_1 && tag1.op == OP_RES && tag1.index == 4'(TAPS - 1);
+        solve_hot_2[c] <= here_1 && tag1.last_gram && tag1.prog == PROG_SOLVE;
+        det_hot_2[c] <= here_1 && tag1.op == OP_DET;
+        column_hot_2[c] <= here_1 && tag1.op == OP_COL;
+        for (int i = 0; i < TAPS; i++) begin
+          w_hot_2[c][i] <= here_1 && tag1.op == OP_COL && tag1.index == 4'(i);
+        end
+        residual_hot_3[c] <= residual_hot_2[c];
+        pt2_hot_3[c] <= here_2 && tag2.op == OP_PT2;
+        qt_hot_3[c] <= here_2 && tag2.op == OP_QT;
+        nub_hot_3[c] <= here_2 && tag2.op == OP_NUB;
+        solve_hot_3[c] <= solve_hot_2[c];
+        w_hot_3[c] <= w_hot_2[c];
+        nub_hot_4[c] <= nub_hot_3[c];
+        solve_hot_4[c] <= solve_hot_3[c];
+        column_write[c] <= w_hot_3[c];
+        solve_hot_5[c] <= solve_hot_4[c];
+      end
+    end
+  end
+
+  // Context values of the combine stage
+  logic signed [37:0] acc_re_2;
+  logic signed [37:0] acc_im_2;
+  logic signed [37:0] nu_re_2;
+  logic signed [37:0] nu_im_2;
+  logic [5:0]         gain_exponent_2;
+  logic [5:0]         nu_shift_2;
+  logic [31:0]        d_2;
+  logic [31:0]        e_stored_2;
+  logic [3:0]         band_2;
+  logic [31:0]        r00_2;
+  logic [31:0]        r00_stored_2;
+  logic [15:0]        reg_2;
+  logic [15:0]        step_2;
+  logic [4:0]         gram_shift_2;
+  logic [5:0]         column_shift_2;
+  logic [63:0]        w_2;
+
   always_comb begin
-    sum_re = '0;
-    sum_im = '0;
-    case (tag2.op)
-      OP_PT2: begin
-        sum_re = p0_wide + p1_wide;
-        sum_im = p2_wide + p3_wide;
+    acc_re_2 = '0;
+    acc_im_2 = '0;
+    nu_re_2 = '0;
+    nu_im_2 = '0;
+    gain_exponent_2 = '0;
+    nu_shift_2 = '0;
+    d_2 = '0;
+    e_stored_2 = '0;
+    band_2 = '0;
+    r00_2 = '0;
+    r00_stored_2 = '0;
+    reg_2 = '0;
+    step_2 = '0;
+    gram_shift_2 = '0;
+    column_shift_2 = '0;
+    w_2 = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (acc_sum_hot_2[c]) begin
+        acc_re_2 = acc_re_2 | acc_re[c];
+        acc_im_2 = acc_im_2 | acc_im[c];
       end
-      OP_QT: begin
-        sum_re = p0_wide + p1_wide;
-        sum_im = p2_wide - p3_wide;
+      if (nu_hot_2[c]) begin
+        nu_re_2 = nu_re_2 | nu_re[c];
+        nu_im_2 = nu_im_2 | nu_im[c];
       end
-      OP_COL: begin
-        sum_re = p0_wide - p1_wide;
-        sum_im = p2_wide + p3_wide;
+      if (eps_hot_2[c]) begin
+        gain_exponent_2 = gain_exponent_2 | gain_exponent[c];
+        nu_shift_2 = nu_shift_2 | nu_shift[c];
       end
-      OP_DET: begin
-        sum_re = p0_wide - p1_wide - p2_wide;
+      if (residual_hot_2[c]) begin
+        d_2 = d_2 | d_reg[c];
+        e_stored_2 = e_stored_2 | e_stored[c];
+        band_2 = band_2 | context_band[c];
       end
-      default: begin
+      if (solve_hot_2[c]) begin
+        r00_2 = r00_2 | r00[c];
+        r00_stored_2 = r00_stored_2 | r00_stored[c];
+        reg_2 = reg_2 | context_reg[c];
       end
-    endcase
+      if (det_hot_2[c]) begin
+        step_2 = step_2 | context_step[c];
+        gram_shift_2 = gram_shift_2 | gram_shift[c];
+      end
+      if (column_hot_2[c]) begin
+        column_shift_2 = column_shift_2 | column_shift[c];
+      end
+      for (int i = 0; i < TAPS; i++) begin
+        if (w_hot_2[c][i]) w_2 = w_2 | w_reg[c][i];
+      end
+    end
+  end
+
+  // Combine stage sums
+  logic signed [37:0] acc_re_next;
+  logic signed [37:0] acc_im_next;
+  logic signed [37:0] nu_re_next;
+  logic signed [37:0] nu_im_next;
+  logic [17:0]        eps_re_next;
+  logic [17:0]        eps_im_next;
+  logic [5:0]         column_shift_next;
+
+  // Subtractions are written as inverted terms with a carry, so that no
+  // operand is negated ahead of its adder.
+  always_comb begin
+    logic signed [37:0] acc_re_base;
+    logic signed [37:0] acc_im_base;
+    logic signed [37:0] nu_re_term;
+    logic signed [37:0] nu_im_base;
+    logic signed [37:0] nu_im_term_a;
+    logic signed [37:0] nu_im_term_b;
+    logic               nu_im_carry;
+    logic signed [7:0]  shift_value;
+    // the first step starts from the rounding constant of rs(acc, 16)
+    acc_re_base = acc_re_2 | {22'd0, acc_first_2, 15'd0};
+    acc_im_base = acc_im_2 | {22'd0, acc_first_2, 15'd0};
+    acc_re_next = acc_re_base + p0_wide + p1_wide;
+    acc_im_next = acc_im_base + p2_wide + ~p3_wide + 38'sd1;
+    nu_re_term = nu_first_2 ? ~p2_wide : p2_wide;
+    nu_re_next = p0_wide + ~p1_wide + nu_re_term + (nu_first_2 ? 38'sd2 : 38'sd1);
+    if (nua_2) begin
+      nu_im_base = '0;
+      nu_im_term_a = '0;
+      nu_im_term_b = ~p3_wide;
+      nu_im_carry = 1'b1;
+    end else begin
+      nu_im_base = nu_im_2;
+      nu_im_term_a = nu_first_2 ? ~p2_wide : p2_wide;
+      nu_im_term_b = p3_wide;
+      nu_im_carry = nu_first_2;
+    end
+    nu_im_next = nu_im_base + nu_im_term_a + nu_im_term_b + 38'(nu_im_carry);
+    eps_re_next = 18'((p0_wide + 38'sd32768) >>> 16);
+    eps_im_next = 18'((p3_wide + 38'sd32768) >>> 16);
+    shift_value = $signed({2'b00, gain_exponent_2}) - $signed({2'b00, nu_shift_2}) - 8'sd27;
+    if (shift_value < 0) begin
+      column_shift_next = 6'd0;
+    end else if (shift_value > 8'sd47) begin
+      column_shift_next = 6'd47;
+    end else begin
+      column_shift_next = 6'(shift_value);
+    end
   end
 
   // Post stages
@@ -804,66 +1217,160 @@ module fbc_engine
   logic signed [37:0] column_re_q;
   logic signed [37:0] column_im_q;
   logic signed [37:0] det_q;
+  logic signed [37:0] acc_re_3;
+  logic signed [37:0] acc_im_3;
+  logic signed [37:0] nu_re_3;
+  logic signed [37:0] nu_im_3;
+  logic [31:0]        d_3;
+  logic [31:0]        e_stored_3;
+  logic [3:0]         band_3;
+  logic [31:0]        r00_3;
+  logic [31:0]        r00_stored_3;
+  logic [15:0]        reg_3;
+  logic [15:0]        step_3;
+  logic [4:0]         gram_shift_3;
+  logic               column_whole_3;
+  logic [5:0]         column_shift_less_3;
+  logic [63:0]        w_3;
   logic signed [38:0] column_u_re_q;
   logic signed [38:0] column_u_im_q;
-  logic [37:0]        det_clamped_q;
+  logic [15:0]        divisor_norm_q;
   logic [5:0]         det_bits_q;
   logic [37:0]        nu_abs_re_q;
   logic [37:0]        nu_abs_im_q;
+  logic signed [37:0] nu_re_4;
+  logic signed [37:0] nu_im_4;
+  logic [63:0]        w_old_q;
+  logic signed [32:0] prep_a_4;
+  logic signed [32:0] prep_c_4;
+  logic [4:0]         norm_shift_5;
+  logic [15:0]        step_4;
+  logic [4:0]         gram_shift_4;
+  logic [63:0]        r01_5;
   logic signed [32:0] prep_a_q;
   logic signed [32:0] prep_c_q;
 
   always_ff @(posedge clk) begin
     if (tag2.valid) begin
-      gram_a_q <= 32'(sum_re >>> 4);
-      gram_b_q <= 32'(sum_im >>> 4);
-      column_re_q <= sum_re;
-      column_im_q <= sum_im;
-      det_q <= sum_re;
+      gram_a_q <= 32'((p0_wide + p1_wide) >>> 4) ^ {32{gram_drop_a_2}};
+      gram_b_q <= 32'((p2_wide + (gram_plus_2 ? p3_wide : ~p3_wide) + 38'(!gram_plus_2)) >>> 4) ^ {32{gram_drop_b_2}};
+      column_re_q <= p0_wide - p1_wide;
+      column_im_q <= p2_wide + p3_wide;
+      det_q <= p0_wide - p1_wide - p2_wide;
+      acc_re_3 <= acc_re_next;
+      acc_im_3 <= acc_im_next;
+      nu_re_3 <= nu_re_2;
+      nu_im_3 <= nu_im_next;
+      d_3 <= d_2;
+      e_stored_3 <= e_stored_2;
+      band_3 <= band_2;
+      r00_3 <= r00_2;
+      r00_stored_3 <= r00_stored_2;
+      reg_3 <= reg_2;
+      step_3 <= step_2;
+      gram_shift_3 <= gram_shift_2;
+      column_whole_3 <= column_shift_2 == 6'd0;
+      column_shift_less_3 <= column_shift_2 - 6'd1;
+      w_3 <= w_2;
     end
     if (tag3.valid) begin
-      if (column_shift[tag3.context_id] == 6'd0) begin
+      logic [37:0] det_clamped;
+      logic [5:0]  det_bits;
+      logic [37:0] det_left;
+      if (column_whole_3) begin
         column_u_re_q <= {column_re_q, 1'b0};
         column_u_im_q <= {column_im_q, 1'b0};
       end else begin
-        column_u_re_q <= 39'(column_re_q) >>> (column_shift[tag3.context_id] - 6'd1);
-        column_u_im_q <= 39'(column_im_q) >>> (column_shift[tag3.context_id] - 6'd1);
+        column_u_re_q <= 39'(column_re_q) >>> column_shift_less_3;
+        column_u_im_q <= 39'(column_im_q) >>> column_shift_less_3;
       end
+      // normalize the determinant to 16 bits below its leading one
       if (det_q < 38'sd1) begin
-        det_clamped_q <= 38'd1;
-        det_bits_q <= 6'd1;
+        det_clamped = 38'd1;
+        det_bits = 6'd1;
       end else begin
-        det_clamped_q <= det_q;
-        det_bits_q <= bit_length(det_q);
+        det_clamped = det_q;
+        det_bits = bit_length(det_q);
       end
-      nu_abs_re_q <= (nu_re[tag3.context_id] < 0) ? 38'(-nu_re[tag3.context_id]) : 38'(nu_re[tag3.context_id]);
-      nu_abs_im_q <= (nu_im[tag3.context_id] < 0) ? 38'(-nu_im[tag3.context_id]) : 38'(nu_im[tag3.context_id]);
+      det_left = det_clamped << (6'd38 - det_bits);
+      divisor_norm_q <= det_left[37:22];
+      det_bits_q <= det_bits;
+      nu_abs_re_q <= (nu_re_3 < 0) ? 38'(-nu_re_3) : 38'(nu_re_3);
+      nu_abs_im_q <= (nu_im_3 < 0) ? 38'(-nu_im_3) : 38'(nu_im_3);
+      nu_re_4 <= nu_re_3;
+      nu_im_4 <= nu_im_3;
+      w_old_q <= w_3;
+      prep_a_4 <= $signed({r00_3[31], r00_3}) + 33'($signed({1'b0, reg_3, 8'd0}));
+      prep_c_4 <= $signed({r00_stored_3[31], r00_stored_3}) + 33'($signed({1'b0, reg_3, 8'd0}));
+      step_4 <= step_3;
+      gram_shift_4 <= gram_shift_3;
     end
     if (tag4.valid) begin
-      prep_a_q <= $signed({r00[tag4.context_id][31], r00[tag4.context_id]}) + 33'($signed({1'b0, context_reg[tag4.context_id], 8'd0}));
-      prep_c_q <= $signed({r00_stored[tag4.context_id][31], r00_stored[tag4.context_id]}) + 33'($signed({1'b0, context_reg[tag4.context_id], 8'd0}));
+      logic [5:0] bits;
+      prep_a_q <= prep_a_4;
+      prep_c_q <= prep_c_4;
+      bits = bit_length(38'(prep_a_4[31:0] | prep_c_4[31:0]));
+      norm_shift_5 <= (bits > 6'd17) ? 5'(bits - 6'd17) : 5'd0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (solve_hot_4[c]) r01_5 <= r01[c];
+      end
     end
   end
 
-  // Normalize the determinant into the divider
+  // Updated coefficient of a column step
+  logic [63:0] column_word;
+
+  // The rounding bit of the column enters as the carry of a widened adder.
+  always_comb begin
+    logic signed [40:0] twice_re;
+    logic signed [40:0] twice_im;
+    twice_re = {40'($signed(w_old_q[63:32])), 1'b1} + {40'(column_u_re_q >>> 1), column_u_re_q[0]};
+    twice_im = {40'($signed(w_old_q[31:0])), 1'b1} + {40'(column_u_im_q >>> 1), column_u_im_q[0]};
+    column_word = {saturate32(twice_re[40:1]), saturate32(twice_im[40:1])};
+  end
+
+  // Short numerator
+  logic [4:0]  nu_bits_shift;
+  logic [17:0] nu_short_re_next;
+  logic [17:0] nu_short_im_next;
+
+  always_comb begin
+    logic [5:0] bits;
+    bits = bit_length(nu_abs_re_q | nu_abs_im_q);
+    nu_bits_shift = (bits > 6'd17) ? 5'(bits - 6'd17) : 5'd0;
+    nu_short_re_next = 18'(nu_re_4 >>> nu_bits_shift);
+    nu_short_im_next = 18'(nu_im_4 >>> nu_bits_shift);
+  end
+
+  // Normalized Gram terms
+  logic [4:0]  norm_shift;
+  logic [16:0] a_norm_next;
+  logic [16:0] c_norm_next;
+  logic [17:0] b_norm_re_next;
+  logic [17:0] b_norm_im_next;
+
+  always_comb begin
+    logic signed [31:0] b_re;
+    logic signed [31:0] b_im;
+    norm_shift = norm_shift_5;
+    a_norm_next = 17'(prep_a_q[31:0] >> norm_shift);
+    c_norm_next = 17'(prep_c_q[31:0] >> norm_shift);
+    b_re = $signed(r01_5[63:32]) >>> norm_shift;
+    b_im = $signed(r01_5[31:0]) >>> norm_shift;
+    b_norm_re_next = saturate18(b_re);
+    b_norm_im_next = saturate18(b_im);
+  end
+
+  // Determinant into the divider
   logic        divider_start;
-  logic [15:0] divider_divisor;
-  logic [15:0] divider_step;
   logic        divider_busy;
   logic        divider_done;
+  logic        divider_finishing;
   logic [15:0] divider_quotient;
   logic [1:0]  divider_context;
   logic [5:0]  divider_exponent;
 
-  always_comb begin
-    divider_start = tag4.valid && tag4.op == OP_DET;
-    if (det_bits_q >= 6'd16) begin
-      divider_divisor = 16'(det_clamped_q >> (det_bits_q - 6'd16));
-    end else begin
-      divider_divisor = 16'(det_clamped_q << (6'd16 - det_bits_q));
-    end
-    divider_step = context_step[tag4.context_id];
-  end
+  assign divider_start = tag4.valid && tag4.op == OP_DET;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -871,19 +1378,20 @@ module fbc_engine
       divider_exponent <= '0;
     end else if (divider_start) begin
       divider_context <= tag4.context_id;
-      divider_exponent <= det_bits_q + 6'(gram_shift[tag4.context_id]);
+      divider_exponent <= det_bits_q + 6'(gram_shift_4);
     end
   end
 
   fbc_divider u_divider (
-    .clk      (clk),
-    .rst_n    (reset_n),
-    .start    (divider_start),
-    .step     (divider_step),
-    .divisor  (divider_divisor),
-    .busy     (divider_busy),
-    .done     (divider_done),
-    .quotient (divider_quotient)
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .start     (divider_start),
+    .step      (step_4),
+    .divisor   (divisor_norm_q),
+    .busy      (divider_busy),
+    .finishing (divider_finishing),
+    .done      (divider_done),
+    .quotient  (divider_quotient)
   );
 
   // Read and write sequencing
@@ -898,13 +1406,23 @@ module fbc_engine
   logic [5:0] period_cycle;
 
   // Slot cycle of the request port, counted from every task_start
+  logic [5:0] period_next;
+
+  always_comb begin
+    if (task_start_q) begin
+      period_next = '0;
+    end else if (period_cycle != CYCLE_IDLE) begin
+      period_next = period_cycle + 6'd1;
+    end else begin
+      period_next = period_cycle;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       period_cycle <= CYCLE_IDLE;
-    end else if (task_start_q) begin
-      period_cycle <= '0;
-    end else if (period_cycle != CYCLE_IDLE) begin
-      period_cycle <= period_cycle + 6'd1;
+    end else begin
+      period_cycle <= period_next;
     end
   end
 
@@ -916,24 +1434,67 @@ module fbc_engine
   logic [1:0]  write_context;
   logic [3:0]  write_word;
   logic        write_last;
+  logic [WORDS-1:0] write_pick [CONTEXTS];
+  logic        held_next [CONTEXTS];
+  logic [1:0]  hold_age_next [CONTEXTS];
 
   always_comb begin
     request_read = task_valid_q || read_active;
     request_read_index = task_valid_q ? 4'd0 : read_next;
     request_read_second = task_valid_q ? start_prog == PROG_SECOND : read_second;
     request_read_context = task_valid_q ? task_slot_q : read_context;
-    request_write = 1'b0;
     write_context = '0;
-    // the slot started two task_start pulses ago writes in the fixed write cycles
+    request_write = 1'b0;
+    write_last = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (held[c] && hold_age[c] == 2'd2) begin
-        write_context = 2'(c);
-      end
+      if (write_pick[c] != '0) write_context = 2'(c);
+      if (write_pick[c] != '0 && !task_start_q) request_write = 1'b1;
+      if (write_pick[c][WORDS - 1]) write_last = 1'b1;
     end
     write_word = 4'(period_cycle - 6'(WRITE_FIRST - 1));
-    request_write = held[write_context] && hold_age[write_context] == 2'd2 && !task_start_q
-      && period_cycle >= 6'(WRITE_FIRST - 1) && period_cycle <= 6'(WRITE_LAST - 1);
-    write_last = write_word == 4'(WORDS - 1);
+  end
+
+  // Count slot starts of held words, release after the last write
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      hold_age_next[c] = hold_age[c];
+      held_next[c] = held[c];
+      if (task_start_q && held[c] && hold_age[c] != 2'd2 && !task_here[c]) begin
+        hold_age_next[c] = hold_age[c] + 2'd1;
+      end
+      if (task_here[c]) begin
+        hold_age_next[c] = '0;
+        held_next[c] = !task_quiet_q;
+      end
+      if (request_write && write_last && write_context == 2'(c)) begin
+        held_next[c] = 1'b0;
+      end
+    end
+  end
+
+  // The slot started two task_start pulses ago writes in the fixed write
+  // cycles. The context and word of the next cycle are registered one-hot,
+  // because they select the write data among all coefficient registers.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < CONTEXTS; c++) write_pick[c] <= '0;
+    end else begin
+      logic [1:0] writer;
+      logic       writing;
+      writer = '0;
+      writing = 1'b0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (held_next[c] && hold_age_next[c] == 2'd2) begin
+          writer = 2'(c);
+          writing = 1'b1;
+        end
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          write_pick[c][w] <= writing && writer == 2'(c) && period_next == 6'(WRITE_FIRST - 1 + w);
+        end
+      end
+    end
   end
 
   // Bank request register
@@ -1009,12 +1570,16 @@ module fbc_engine
   // Write data
   always_ff @(posedge clk) begin
     if (request_write) begin
-      bank_req_wdata <= '0;
-      for (int i = 0; i < TAPS; i++) begin
-        if (write_word == 4'(i)) bank_req_wdata <= w_reg[write_context][i];
+      logic [63:0] word;
+      word = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int i = 0; i < TAPS; i++) begin
+          if (write_pick[c][i]) word = word | w_reg[c][i];
+        end
+        if (write_pick[c][TAPS]) word = word | {r00[c], e_now[c]};
+        if (write_pick[c][TAPS + 1]) word = word | r01[c];
       end
-      if (write_word == 4'(TAPS)) bank_req_wdata <= {r00[write_context], e_now[write_context]};
-      if (write_word == 4'(TAPS + 1)) bank_req_wdata <= r01[write_context];
+      bank_req_wdata <= word;
     end
   end
 
@@ -1041,23 +1606,23 @@ module fbc_engine
     end
   end
 
+
   // Residual of a finished sum
   logic [31:0] residual_word;
-  logic [1:0]  residual_context;
 
   always_comb begin
     logic signed [22:0] diff_re;
     logic signed [22:0] diff_im;
-    residual_context = tag3.context_id;
-    diff_re = 23'($signed(d_reg[residual_context][31:16])) - 23'($signed(acc_re[residual_context][37:16]));
-    diff_im = 23'($signed(d_reg[residual_context][15:0])) - 23'($signed(acc_im[residual_context][37:16]));
+    diff_re = 23'($signed(d_3[31:16])) - 23'($signed(acc_re_3[37:16]));
+    diff_im = 23'($signed(d_3[15:0])) - 23'($signed(acc_im_3[37:16]));
     residual_word = {saturate16(diff_re), saturate16(diff_im)};
   end
 
-  // Context registers
+  // Context control registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       divider_claim <= '0;
+      divider_free <= 1'b1;
       for (int c = 0; c < CONTEXTS; c++) begin
         context_prog[c] <= '0;
         context_pc_a[c] <= PC_DONE;
@@ -1072,16 +1637,19 @@ module fbc_engine
         context_reg[c] <= '0;
         second_pending[c] <= 1'b0;
         second_band[c] <= '0;
-        x_valid[c] <= '0;
-        d_valid[c] <= 1'b0;
+        x_avail[c] <= '0;
+        d_avail[c] <= 1'b0;
+        w_avail[c] <= '0;
+        w_final[c] <= '0;
+        e_avail[c] <= 1'b0;
+        prep_avail[c] <= 1'b0;
+        gain_avail[c] <= 1'b0;
+        nu_avail[c] <= 1'b0;
+        eps_avail[c] <= 1'b0;
         w_valid[c] <= '0;
         w_done[c] <= '0;
         gram_done[c] <= 1'b0;
         e_ready[c] <= 1'b0;
-        prep_done[c] <= 1'b0;
-        gain_ready[c] <= 1'b0;
-        nu_ready[c] <= 1'b0;
-        eps_ready[c] <= 1'b0;
         held[c] <= 1'b0;
         hold_age[c] <= '0;
       end
@@ -1096,7 +1664,6 @@ module fbc_engine
         // a quiet task runs the plain program without its slide
         context_pc_a[c] <= task_quiet_q ? 5'd3 : 5'd0;
         context_pc_b[c] <= '0;
-        context_age[c] <= '0;
         context_phase[c] <= task_phase_q;
         context_fresh[c] <= task_fresh_q;
         context_zero[c] <= task_zero_q;
@@ -1106,237 +1673,212 @@ module fbc_engine
         context_reg[c] <= task_reg_q;
         second_pending[c] <= prog == PROG_SOLVE;
         second_band[c] <= task_subband_q;
-        x_valid[c] <= '0;
-        d_valid[c] <= 1'b0;
+        x_avail[c] <= '0;
+        d_avail[c] <= 1'b0;
+        w_avail[c] <= task_zero_q ? '1 : '0;
+        w_final[c] <= '0;
+        e_avail[c] <= 1'b0;
+        prep_avail[c] <= 1'b0;
+        nu_avail[c] <= 1'b0;
         w_valid[c] <= task_zero_q ? '1 : '0;
         w_done[c] <= '0;
         gram_done[c] <= 1'b0;
         e_ready[c] <= 1'b0;
-        prep_done[c] <= 1'b0;
         // the update left its second eps in the context
         if (prog != PROG_SECOND) begin
-          gain_ready[c] <= 1'b0;
-          eps_ready[c] <= 1'b0;
-        end
-        nu_ready[c] <= 1'b0;
-        held[c] <= !task_quiet_q;
-        if (task_zero_q) begin
-          for (int i = 0; i < TAPS; i++) w_reg[c][i] <= '0;
-        end
-        if (task_fresh_q) begin
-          r00[c] <= '0;
-          r01[c] <= '0;
+          gain_avail[c] <= 1'b0;
+          eps_avail[c] <= 1'b0;
         end
       end
 
-      // store read data
-      if (tag_read_valid[BANK_LATENCY]) begin
+      // mark read data one cycle before it is stored
+      if (tag_read_valid[BANK_LATENCY - 1]) begin
         logic [1:0] c;
-        logic [63:0] coef;
-        logic [31:0] hist;
-        c = tag_read_context[BANK_LATENCY];
-        coef = rsp_data_q[95:32];
-        hist = rsp_data_q[31:0];
+        c = tag_read_context[BANK_LATENCY - 1];
         for (int j = 0; j < READS; j++) begin
+          for (int order = 0; order < 2; order++) begin
+            if (tag_read_index[BANK_LATENCY - 1] == 4'(j) && tag_read_second[BANK_LATENCY - 1] == 1'(order)) begin
+              logic [3:0] k;
+              k = read_coef_index(j, 1'(order));
+              if (j == READS - 1) begin
+                d_avail[c] <= 1'b1;
+              end else begin
+                x_avail[c][read_history_back(j, 1'(order))] <= 1'b1;
+                if (k < 4'(TAPS)) w_avail[c][k] <= 1'b1;
+              end
+            end
+          end
+        end
+      end
+
+      // note stored coefficients for the write-back check
+      if (tag_read_valid[BANK_LATENCY]) begin
+        for (int j = 0; j < READS - 1; j++) begin
           for (int order = 0; order < 2; order++) begin
             if (tag_read_index[BANK_LATENCY] == 4'(j) && tag_read_second[BANK_LATENCY] == 1'(order)) begin
               logic [3:0] k;
               k = read_coef_index(j, 1'(order));
-              if (j == READS - 1) begin
-                d_reg[c] <= hist;
-                d_valid[c] <= 1'b1;
-              end else begin
-                x_reg[c][read_history_back(j, 1'(order))] <= hist;
-                x_valid[c][read_history_back(j, 1'(order))] <= 1'b1;
-                if (k == 4'(TAPS)) begin
-                  r00_stored[c] <= coef[63:32];
-                  e_stored[c] <= coef[31:0];
-                  if (!context_fresh[c]) r00[c] <= coef[63:32];
-                end else if (k == 4'(TAPS + 1)) begin
-                  if (!context_fresh[c]) r01[c] <= coef;
-                end else begin
-                  if (!context_zero[c]) w_reg[c][k] <= coef;
-                  w_valid[c][k] <= 1'b1;
-                end
-              end
+              if (k < 4'(TAPS)) w_valid[tag_read_context[BANK_LATENCY]][k] <= 1'b1;
             end
           end
         end
       end
 
-      // advance the issuing context
-      if (issue_valid) begin
-        if (issue_thread) begin
-          context_pc_b[issue_context] <= context_pc_b[issue_context] + 5'd1;
-        end else begin
-          context_pc_a[issue_context] <= context_pc_a[issue_context] + 5'd1;
+      // advance the picked thread
+      for (int k = 0; k < CANDIDATES; k++) begin
+        head_t step;
+        step = head[k];
+        if (pick[k]) begin
+          if (k % 2 == 1) begin
+            context_pc_b[k / 2] <= context_pc_b[k / 2] + 5'd1;
+          end else begin
+            context_pc_a[k / 2] <= context_pc_a[k / 2] + 5'd1;
+          end
+          // the second numerator waits for its own shift
+          if (step.op == OP_EPS) nu_avail[k / 2] <= 1'b0;
         end
-        // the second numerator waits for its own shift
-        if (issue_op == OP_EPS) nu_ready[issue_context] <= 1'b0;
       end
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (context_age[c] != 8'hff && !(task_valid_q && task_slot_q == 2'(c))) begin
-          context_age[c] <= context_age[c] + 8'd1;
+        context_age[c] <= age_next[c];
+      end
+
+      // results that the next cycle can use
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (tag1.valid && context_hot_1[c] && tag1.op == OP_EPS) eps_avail[c] <= 1'b1;
+        if (residual_hot_2[c]) e_avail[c] <= 1'b1;
+        if (nub_hot_3[c]) nu_avail[c] <= 1'b1;
+        if (solve_hot_4[c]) prep_avail[c] <= 1'b1;
+        if (divider_finishing && divider_context == 2'(c)) gain_avail[c] <= 1'b1;
+        w_final[c] <= w_final[c] | w_hot_3[c];
+      end
+
+      // completion of the residual, the Gram terms and the column
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (residual_hot_3[c]) e_ready[c] <= 1'b1;
+        if (qt_hot_3[c] && tag3.last_gram) gram_done[c] <= 1'b1;
+        for (int i = 0; i < TAPS; i++) begin
+          if (column_write[c][i]) w_done[c][i] <= 1'b1;
         end
-      end
-
-      // combine stage results
-      if (tag2.valid) begin
-        logic [1:0] c;
-        c = tag2.context_id;
-        case (tag2.op)
-          OP_RES: begin
-            if (tag2.index == 4'd0) begin
-              acc_re[c] <= 38'sd32768 + p0_wide + p1_wide;
-              acc_im[c] <= 38'sd32768 + p2_wide - p3_wide;
-            end else begin
-              acc_re[c] <= acc_re[c] + p0_wide + p1_wide;
-              acc_im[c] <= acc_im[c] + p2_wide - p3_wide;
-            end
-          end
-          OP_NUA: begin
-            if (tag2.index == 4'd0) begin
-              nu_re[c] <= p0_wide - p1_wide - p2_wide;
-            end else begin
-              nu_re[c] <= p0_wide - p1_wide + p2_wide;
-            end
-            nu_im[c] <= -p3_wide;
-          end
-          OP_NUB: begin
-            if (tag2.index == 4'd0) begin
-              nu_im[c] <= nu_im[c] - p2_wide + p3_wide;
-            end else begin
-              nu_im[c] <= nu_im[c] + p2_wide + p3_wide;
-            end
-          end
-          OP_EPS: begin
-            logic signed [7:0] shift_value;
-            eps_re[c] <= 18'((p0_wide + 38'sd32768) >>> 16);
-            eps_im[c] <= 18'((p3_wide + 38'sd32768) >>> 16);
-            eps_ready[c] <= 1'b1;
-            shift_value = $signed({2'b00, gain_exponent[c]}) - $signed({2'b00, nu_shift[c]}) - 8'sd27;
-            if (shift_value < 0) begin
-              column_shift[c] <= 6'd0;
-            end else if (shift_value > 8'sd47) begin
-              column_shift[c] <= 6'd47;
-            end else begin
-              column_shift[c] <= 6'(shift_value);
-            end
-          end
-          default: begin
-          end
-        endcase
-      end
-
-      // first post stage
-      if (tag3.valid) begin
-        logic [1:0] c;
-        c = tag3.context_id;
-        case (tag3.op)
-          OP_RES: begin
-            if (tag3.index == 4'(TAPS - 1)) begin
-              e_now[c] <= residual_word;
-              e_ready[c] <= 1'b1;
-              if (tag3.prog == PROG_SOLVE) begin
-                solve_e0[c] <= residual_word;
-                solve_e1[c] <= e_stored[c];
-              end
-            end
-          end
-          OP_PT2: begin
-            if (tag3.prog == PROG_FRESH) begin
-              r00[c] <= r00[c] + gram_a_q + gram_b_q;
-            end else begin
-              r00[c] <= r00[c] + gram_a_q - gram_b_q;
-            end
-          end
-          OP_QT: begin
-            if (tag3.prog != PROG_FRESH && tag3.index == 4'(TAPS)) begin
-              r01[c] <= {r01[c][63:32] - gram_a_q, r01[c][31:0] - gram_b_q};
-            end else begin
-              r01[c] <= {r01[c][63:32] + gram_a_q, r01[c][31:0] + gram_b_q};
-            end
-            if (tag3.last_gram) gram_done[c] <= 1'b1;
-          end
-          default: begin
-          end
-        endcase
-      end
-
-      // second post stage
-      if (tag4.valid) begin
-        logic [1:0] c;
-        c = tag4.context_id;
-        case (tag4.op)
-          OP_COL: begin
-            logic signed [39:0] sum_re_w;
-            logic signed [39:0] sum_im_w;
-            sum_re_w = 40'($signed(w_reg[c][tag4.index][63:32])) + 40'(column_u_re_q >>> 1) + 40'(column_u_re_q[0]);
-            sum_im_w = 40'($signed(w_reg[c][tag4.index][31:0])) + 40'(column_u_im_q >>> 1) + 40'(column_u_im_q[0]);
-            w_reg[c][tag4.index] <= {saturate32(sum_re_w), saturate32(sum_im_w)};
-            w_done[c][tag4.index] <= 1'b1;
-          end
-          OP_NUB: begin
-            logic [5:0] bits;
-            logic [5:0] shift;
-            bits = bit_length(nu_abs_re_q | nu_abs_im_q);
-            shift = (bits > 6'd17) ? bits - 6'd17 : 6'd0;
-            nu_shift[c] <= shift;
-            nu_short_re[c] <= 18'(nu_re[c] >>> shift);
-            nu_short_im[c] <= 18'(nu_im[c] >>> shift);
-            nu_ready[c] <= 1'b1;
-          end
-          default: begin
-          end
-        endcase
-      end
-
-      // normalized Gram terms for the solve
-      if (tag5.valid && tag5.last_gram && tag5.prog == PROG_SOLVE) begin
-        logic [1:0] c;
-        logic [5:0] bits;
-        logic [4:0] shift;
-        logic signed [31:0] b_re;
-        logic signed [31:0] b_im;
-        c = tag5.context_id;
-        bits = bit_length(38'(prep_a_q[31:0] | prep_c_q[31:0]));
-        shift = (bits > 6'd17) ? 5'(bits - 6'd17) : 5'd0;
-        a_norm[c] <= 17'(prep_a_q[31:0] >> shift);
-        c_norm[c] <= 17'(prep_c_q[31:0] >> shift);
-        b_re = $signed(r01[c][63:32]) >>> shift;
-        b_im = $signed(r01[c][31:0]) >>> shift;
-        b_norm_re[c] <= saturate18(b_re);
-        b_norm_im[c] <= saturate18(b_im);
-        gram_shift[c] <= shift;
-        prep_done[c] <= 1'b1;
-      end
-
-      // step gain from the divider
-      if (divider_done) begin
-        gain[divider_context] <= divider_quotient;
-        gain_exponent[divider_context] <= divider_exponent;
-        gain_ready[divider_context] <= 1'b1;
       end
 
       // one division at a time, the next may start as the last quotient bit lands
-      if (issue_valid && issue_op == OP_DET) begin
-        divider_claim <= 5'(DIVIDER_SPACING - 1);
-      end else if (divider_claim != 5'd0) begin
-        divider_claim <= divider_claim - 5'd1;
-      end
+      divider_claim <= claim_next;
+      divider_free <= !pick_det && claim_next <= 5'd1;
 
-      // count slot starts of held words, release after the last write
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (task_start_q && held[c] && hold_age[c] != 2'd2 && !(task_valid_q && task_slot_q == 2'(c))) begin
-          hold_age[c] <= hold_age[c] + 2'd1;
-        end
-        if (task_valid_q && task_slot_q == 2'(c)) begin
-          hold_age[c] <= '0;
+        held[c] <= held_next[c];
+        hold_age[c] <= hold_age_next[c];
+      end
+    end
+  end
+
+  // Context data registers
+  always_ff @(posedge clk) begin
+    // clear the words of a new task
+    if (task_valid_q) begin
+      if (task_zero_q) begin
+        for (int i = 0; i < TAPS; i++) w_reg[task_slot_q][i] <= '0;
+      end
+      if (task_fresh_q) begin
+        r00[task_slot_q] <= '0;
+        r01[task_slot_q] <= '0;
+      end
+    end
+
+    // store read data
+    if (tag_read_valid[BANK_LATENCY]) begin
+      logic [1:0] c;
+      logic [63:0] coef;
+      logic [31:0] hist;
+      c = tag_read_context[BANK_LATENCY];
+      coef = rsp_data_q[95:32];
+      hist = rsp_data_q[31:0];
+      for (int j = 0; j < READS; j++) begin
+        for (int order = 0; order < 2; order++) begin
+          if (tag_read_index[BANK_LATENCY] == 4'(j) && tag_read_second[BANK_LATENCY] == 1'(order)) begin
+            logic [3:0] k;
+            k = read_coef_index(j, 1'(order));
+            if (j == READS - 1) begin
+              d_reg[c] <= hist;
+            end else begin
+              x_reg[c][read_history_back(j, 1'(order))] <= hist;
+              if (k == 4'(TAPS)) begin
+                r00_stored[c] <= coef[63:32];
+                e_stored[c] <= coef[31:0];
+                if (!context_fresh[c]) r00[c] <= coef[63:32];
+              end else if (k == 4'(TAPS + 1)) begin
+                if (!context_fresh[c]) r01[c] <= coef;
+              end else begin
+                if (!context_zero[c]) w_reg[c][k] <= coef;
+              end
+            end
+          end
         end
       end
-      if (request_write && write_last) begin
-        held[write_context] <= 1'b0;
+    end
+
+    // combine stage results
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (acc_hot_2[c]) begin
+        acc_re[c] <= acc_re_next;
+        acc_im[c] <= acc_im_next;
       end
+      if (nu_hot_2[c]) begin
+        if (tag2.op == OP_NUA) nu_re[c] <= nu_re_next;
+        nu_im[c] <= nu_im_next;
+      end
+      if (eps_hot_2[c]) begin
+        eps_re[c] <= eps_re_next;
+        eps_im[c] <= eps_im_next;
+        column_shift[c] <= column_shift_next;
+      end
+    end
+
+    // first post stage
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (residual_hot_3[c]) begin
+        e_now[c] <= residual_word;
+        if (tag3.prog == PROG_SOLVE) begin
+          solve_e0[c] <= residual_word;
+          solve_e1[c] <= e_stored_3;
+        end
+      end
+      if (pt2_hot_3[c]) begin
+        r00[c] <= r00[c] + gram_a_q + gram_b_q + 32'(gram_drop_3);
+      end
+      if (qt_hot_3[c]) begin
+        r01[c] <= {r01[c][63:32] + gram_a_q + 32'(gram_drop_3),
+                   r01[c][31:0] + gram_b_q + 32'(gram_drop_3)};
+      end
+    end
+
+    // second post stage
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int i = 0; i < TAPS; i++) begin
+        if (column_write[c][i]) w_reg[c][i] <= column_word;
+      end
+      if (nub_hot_4[c]) begin
+        nu_shift[c] <= 6'(nu_bits_shift);
+        nu_short_re[c] <= nu_short_re_next;
+        nu_short_im[c] <= nu_short_im_next;
+      end
+    end
+
+    // normalized Gram terms for the solve
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (solve_hot_5[c]) begin
+        a_norm[c] <= a_norm_next;
+        c_norm[c] <= c_norm_next;
+        b_norm_re[c] <= b_norm_re_next;
+        b_norm_im[c] <= b_norm_im_next;
+        gram_shift[c] <= norm_shift;
+      end
+    end
+
+    // step gain from the divider
+    if (divider_done) begin
+      gain[divider_context] <= divider_quotient;
+      gain_exponent[divider_context] <= divider_exponent;
     end
   end
 
@@ -1347,8 +1889,8 @@ module fbc_engine
       res_subband <= '0;
       res_data <= '0;
     end else begin
-      res_valid <= tag3.valid && tag3.op == OP_RES && tag3.index == 4'(TAPS - 1);
-      res_subband <= context_band[tag3.context_id];
+      res_valid <= |residual_hot_3;
+      res_subband <= band_3;
       res_data <= residual_word;
     end
   end
@@ -1358,7 +1900,7 @@ module fbc_engine
     if (!reset_n) begin
       task_busy <= 1'b0;
     end else begin
-      task_busy <= task_valid_q || context_active[0] || context_active[1] || context_active[2]
+      task_busy <= task_valid_q || unit_valid || context_active[0] || context_active[1] || context_active[2]
         || held[0] || held[1] || held[2] || write_hold != 2'd0;
     end
   end
@@ -1390,6 +1932,9 @@ module fbc_engine
       end
       if (divider_start) begin
         assert (!divider_busy) else $error("fbc_engine: divider busy at a determinant");
+      end
+      if (unit_valid) begin
+        assert (unit_context_hot == CONTEXTS'(1) << unit_context) else $error("fbc_engine: operand select not one-hot");
       end
     end
   end
