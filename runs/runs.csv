@@ -13,3 +13,4 @@ engine_place_4,fbc_engine,place (repair stopped),-9.926,-1989.2,,,,761975,1157.7
 engine_gpl_1,fbc_engine,global place (CI stage),-9.728,-8392.55,0.089,,,936236,1157.76x1157.76,fbc_engine_current_repair.rst,"reworked engine RTL; utilization 0.711 fails the 0.70 check; early sign-off passes lock, sdc, constrained, exceptions"
 engine_route_1,fbc_engine,global route (failed),-11.135,-9513.57,0.024,7472 congested cells,,1044350,1157.76x1157.76,fbc_engine_first_route.rst,"values after the tree; bounded repair; utilization 0.793 at 58% start"
 top_place4,fbc_top,place (failed),,,,,,,4723.68x2952.18,fbc_top_place_pins.rst,DPL-0036 on the rst_n and one more port buffer between the south delay lines
+engine_place_5,fbc_engine,4_place,0.017,0.00,0.088,,,899690,1343.04x1343.04,fbc_engine_place_registered_pick.rst,"registered pick RTL; 48% start; ideal clocks"
