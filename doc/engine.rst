@@ -3,13 +3,14 @@ Engine
 
 ``fbc_engine`` runs the order-2 affine-projection update of the specification
 for the subbands that the scheduler gives it, one slot task at a time. It
-contains one complex multiply unit (``fbc_cmac``, four 18 x 18 multipliers
-with registered operands and registered products), the step divider
-(``fbc_divider``, two quotient bits a cycle), three slot contexts, a read
-sequencer, a write-back sequencer and the residual output register. The
-ports are those of the table "Engine ports" of the interface document. Every
-output comes from a flop and every input, the task fields included, is
-registered before use.
+contains one complex multiply unit (``fbc_cmac``, four 18 x 18 products
+whose Booth rows are summed over two cycles, each product negated on
+request), the step divider
+(``fbc_divider``, two quotient bits a cycle), three slot contexts, the pick
+stage that chooses the next unit operation, a read sequencer, a write-back
+sequencer and the residual output register. The ports are those of the
+table "Engine ports" of the interface document. Every output comes from a
+flop and every input, the task fields included, is registered before use.
 
 Reset
 -----
@@ -19,6 +20,13 @@ output drives the asynchronous reset of every other engine flop, so the port
 reaches exactly one flop and the reset tree of the partition is timed from
 inside. In test mode the port drives the reset pins directly, as in
 ``fbc_reset_sync``, so that scan controls them.
+
+The control state has the reset: programs, step counters, availability
+flags, held words, the pick and the unit tags. The data registers (history
+words, coefficients, Gram terms, sums, products and the intermediate
+values of the post stages) have none. Their contents are used only under a
+flag that the reset clears, and a reset on them would put the reset net into
+their load enables.
 
 Slot cycles
 -----------
@@ -85,18 +93,34 @@ TAPS+2  base + TAPS (ignored)    d(n)
 Unit pipeline
 -------------
 
-An operation picked in cycle c goes through the following stages.
+An operation is picked one cycle before its operand cycle c and then goes
+through the following stages.
 
 =========  ===========================================================
 Cycle      Stage
 =========  ===========================================================
-c          operand selection from the slot context, operand registers
-c + 1      four products, product registers
+c - 1      pick among the six threads, one-hot operand selects
+c          operand selection from the slot context, Booth rows of the
+           four products and their first carry-save level, registers
+c + 1      four products (four carry-save levels and one adder),
+           product registers
 c + 2      combine (sums, accumulation of the residual, nu, eps)
-c + 3      Gram update, rounding shift of a column, residual e(n)
-c + 4      coefficient update with saturation, nu shift, divider start
+c + 3      Gram update, rounding shift of a column, residual e(n),
+           normalized determinant, Gram sums plus regularization
+c + 4      coefficient update with saturation, nu shift, divider start,
+           normalizing shift of the Gram terms
 c + 5      normalized Gram terms A', C', B' for the solve
 =========  ===========================================================
+
+Each post stage reads the values of its slot context through a one-hot
+select that is registered for that kind of operation alone, and the values
+that a later stage needs are carried in stage registers. No stage indexes
+the contexts by a binary number, so no single flop drives the context
+multiplexers of a stage. The Gram terms r00 and r01 have one adder per
+context. A product that an operation subtracts is negated in the unit by
+the signs of its Booth digits, so the combine stage only adds. The Gram
+terms that the sliding update removes leave the combine stage inverted, and
+their carry enters the Gram adder as the carry of a one-bit wider adder.
 
 The residual accumulator starts at 2\ :sup:`15`, so rs(acc, 16) is simply
 bits 37:16 of the sum. The divider is a radix-4 restoring divider with the
@@ -134,10 +158,11 @@ otherwise. The update thus takes 2 TAPS + 10 unit cycles and the next frame
 Arbitration
 -----------
 
-Each cycle the unit takes, among the ready first operations of the six
-threads, the one with the least slack, and the older slot on a tie. The
-slack of an operation is its latest issue cycle less the cycles since its
-task. The latest issue cycles are derived from three limits:
+Each cycle the pick stage takes, among the ready first operations of the
+six threads, the one with the least slack, the older slot on a tie and the
+lower thread on a full tie. The slack of an operation is its latest issue
+cycle less the cycles since its task. The latest issue cycles are derived
+from three limits:
 
 * the frame's last residual, due in slot cycle 2 T + 2 TAPS + 6 of slot 0,
   taken RESIDUAL_MARGIN = 4 cycles later in the ranking,
@@ -148,14 +173,38 @@ task. The latest issue cycles are derived from three limits:
   second eps.
 
 The margin gives the write-backs precedence over the residual bound when the
-two meet. An operation is ready when its inputs are marked valid in its
+two meet. An operation is ready when its inputs are marked available in its
 context (read data, Gram terms, residual, quotient, nu, eps or the updated
 coefficient).
+
+Every input of the pick is a register, so the pick is a flat comparison:
+
+=====================  ===================================================
+Register               Contents, per thread
+=====================  ===================================================
+head step              operation, index, one-hot history and coefficient
+                       masks of its operands, the flags it waits for
+due cycles             latest issue cycles of the head step and the next
+slack                  slack of the head step in this cycle
+=====================  ===================================================
+
+The head step and the due cycles change only when the thread is picked or
+a task starts. Each pair of ready threads is compared on slack and age in
+parallel, and the result is registered as one-hot selects of the history
+word, the coefficient and the context for the operand cycle.
+
+An availability flag is set one cycle before its value is in the context
+register (from the read tag one cycle before the response register, and
+from the unit tag one stage before the result), so a ready step can be
+picked one cycle ahead of its operand cycle. The operand cycles are
+therefore those of a pick in the operand cycle itself, and the divider
+claim is kept for the operand cycle in the same way.
 
 Measured schedule
 -----------------
 
-At TAPS = 6, in port cycles from ``task_start`` of the slot:
+At TAPS = 6, in port cycles from ``task_start`` of the slot (the operand
+cycles of the unit are those of the table, the pick is one cycle earlier):
 
 ===========================================  ==========  ==============
 Step                                         Alone       Back to back
@@ -179,7 +228,14 @@ checks every residual, every write-back word together with its cycle, that
 no other write happens and that ``task_busy`` is low at the end. It also
 reports the last residual of each frame against the bound of the timing
 contract, 2 T + 2 TAPS + 12 port cycles after the frame's slot 0 starts,
-and fails the scenario if the bound is exceeded.
+and fails the scenario if the bound is exceeded. The testbench log of each
+scenario (``R`` and ``W`` lines with their port cycles and the busy count)
+is written to the build folder, so two versions of the RTL can be compared
+cycle by cycle with ``cmp``.
+
+The engine is also tested where it stands in the top, with
+``signoff run signoff/fbc_engine.toml --only lock,design,bench`` and
+``signoff run signoff/fbc_top.toml --only lock,design,bench``.
 
 Limits
 ------
@@ -205,6 +261,19 @@ either a faster solve path (a bypass of the response register into the
 operands and a four-bit divider) or the second numerator moved out of the
 update frame.
 
+The write-back of an update has no spare cycle. In the scenarios, 333 of
+the 3,426 coefficient words of update slots are written into their register
+in the cycle just before their write request, so the least-slack ranking
+meets these limits exactly. A unit with one more pipeline stage (a product
+stage of two cycles) leaves w[0] of slot 1 late in ``back_to_back``,
+``random_gaps``, ``wrap_history`` and ``gap_sweep``. The unit latency must
+therefore not grow unless the due cycles are tuned again, and that would
+move the residuals further past their bound. The ranking margin does not
+buy the bound either: with RESIDUAL_MARGIN = 2 the worst frame still ends
+68 cycles after its slot 0, and with RESIDUAL_MARGIN = 0 w[0] of slot 1
+misses its write-back in ``back_to_back``, ``random_gaps`` and
+``wrap_history``.
+
 The scenarios were run at TAPS = 6 only. At TAPS = 7 the same ranking
 leaves w[0] of an update slot late in the back-to-back scenarios, so the due
 cycles of the update thread must be tuned again before TAPS is changed.
@@ -212,25 +281,36 @@ cycles of the update thread must be tuned again before TAPS is changed.
 Size and timing
 ---------------
 
-The flow synthesis (``make synth BLOCK=fbc_engine``) at TAPS = 6 gives the
-following, before placement:
+The flow synthesis at TAPS = 6, run as
+``FLOW_BLOCK=fbc_engine FLOW_SYNTH_DIR=<folder> FLOW_THREADS=3 yosys -q -c
+flow/stages/synth.tcl``, gives the following before placement:
 
 =============================  ============
 Quantity                       Value
 =============================  ============
-cells, with buffers            103,780
-cells, without buffers         52,851
-flops                          5,297
-inferred clock gates           93
+cells, with buffers            60,212
+cells, without buffers         48,687
+flops                          6,975
+inferred clock gates           97
+cell area                      815,830 um2
 =============================  ============
 
-A plain mapping (``synth -flatten``, ``dfflibmap`` and ``abc`` with the slow
-liberty) gives 44,846 cells. OpenSTA on the synthesized netlist at the slow
-corner, with 0.425 ns of setup uncertainty, a late derate of 1.05 and
-``test_mode`` and ``scan_en`` held at 0, reports a worst register path of
--15.9 ns. It starts at the program of a slot context and runs through the
-step decode, the readiness, the six-way pick and the operand selection into
-the operand registers of the unit, all in one cycle. The reset tree from the
-retiming flop is not buffered before placement, so its recovery paths are
-not meaningful at this stage.
+OpenSTA on that netlist with the slow Liberty
+(``sg13g2_stdcell_slow_1p08V_125C.lib``), ``constraints/fbc_engine.func.sdc``
+and ``set_case_analysis 0`` on ``test_mode`` and ``scan_en`` reports a worst
+setup slack of +2.15 ns over the 7,159 register and port endpoints, none of
+them failing. The worst endpoints are the product registers (+2.15 to
++2.51 ns, from the carry-save registers of the unit) and the coefficient
+registers (+2.26 ns, from the column term). The pick stage has +3.4 ns and
+the operand cycle +3.2 ns. The reset tree from the retiming flop is not
+buffered before placement, so its recovery paths are not meaningful at this
+stage.
 
+The timing at this stage depends on the depth of the deepest logic cone as
+much as on each path. ``flow/stages/abc.script`` maps without a delay
+target (the ``-D`` of the synthesis script does not change the netlist), and
+ABC then maps the adders as slowly as the deepest cone allows and buffers
+most nets. When the whole carry-save tree of the products is in the product
+cycle, the synthesis gives 47,342 buffers and a worst slack of +0.04 ns.
+With its first level in the operand cycle, the deepest cone is 26 cells
+(the coefficient update and r00) and ABC adds 11,525 buffers.

@@ -305,6 +305,18 @@ module fbc_engine
     return found[6][0] ? position[6][0] + 6'd1 : 6'd0;
   endfunction
 
+  // Carry-save sum of three vectors, as {sum, carry shifted to its weight}
+  function automatic logic [75:0] add3(input logic [37:0] x, input logic [37:0] y, input logic [37:0] z);
+    return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
+  endfunction
+
+  // Sum of two vectors and a carry into bit 0, as one adder twice as wide by one bit
+  function automatic logic [37:0] add2c(input logic [37:0] x, input logic [37:0] y, input logic carry);
+    logic [38:0] twice;
+    twice = {x, carry} + {y, carry};
+    return twice[38:1];
+  endfunction
+
   function automatic logic [15:0] saturate16(input logic signed [22:0] value);
     if (value > 23'sd32767) return 16'h7fff;
     if (value < -23'sd32768) return 16'h8000;
@@ -549,7 +561,7 @@ module fbc_engine
   logic [XREGS-1:0]   unit_second_hot [CONTEXTS];
   logic [TAPS-1:0]    unit_w_hot [CONTEXTS];
 
-
+  // Task start and age of each context in the next cycle
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       task_here[c] = task_valid_q && task_slot_q == 2'(c);
@@ -905,24 +917,46 @@ module fbc_engine
     endcase
   end
 
+  // Product signs. Subtracted products are negated in the unit, so the
+  // combine stage only adds.
+  logic [3:0] negate_product;
+
+  always_comb begin
+    negate_product = '0;
+    case (unit_op)
+      OP_QT, OP_RES: negate_product[3] = 1'b1;
+      OP_COL: negate_product[1] = 1'b1;
+      OP_DET: negate_product[2:1] = 2'b11;
+      OP_NUA: begin
+        negate_product[1] = 1'b1;
+        negate_product[2] = unit_index == 4'd0;
+        negate_product[3] = 1'b1;
+      end
+      OP_NUB: negate_product[2] = unit_index == 4'd0;
+      default: begin
+      end
+    endcase
+  end
+
   // Multiply unit
   logic signed [35:0] product [4];
 
   fbc_cmac u_cmac (
-    .clk  (clk),
-    .load (unit_valid),
-    .a0   (mul_a[0]),
-    .b0   (mul_b[0]),
-    .a1   (mul_a[1]),
-    .b1   (mul_b[1]),
-    .a2   (mul_a[2]),
-    .b2   (mul_b[2]),
-    .a3   (mul_a[3]),
-    .b3   (mul_b[3]),
-    .p0   (product[0]),
-    .p1   (product[1]),
-    .p2   (product[2]),
-    .p3   (product[3])
+    .clk            (clk),
+    .load           (unit_valid),
+    .negate_product (negate_product),
+    .a0             (mul_a[0]),
+    .b0             (mul_b[0]),
+    .a1             (mul_a[1]),
+    .b1             (mul_b[1]),
+    .a2             (mul_a[2]),
+    .b2             (mul_b[2]),
+    .a3             (mul_a[3]),
+    .b3             (mul_b[3]),
+    .p0             (product[0]),
+    .p1             (product[1]),
+    .p2             (product[2]),
+    .p3             (product[3])
   );
 
   // Operation tags along the unit pipeline
@@ -943,15 +977,9 @@ module fbc_engine
   tag_t tag5;
   logic [CONTEXTS-1:0] context_hot_1;
   logic [CONTEXTS-1:0] context_hot_2;
-  logic [CONTEXTS-1:0] context_hot_3;
-  logic [CONTEXTS-1:0] context_hot_4;
-  logic [CONTEXTS-1:0] context_hot_5;
 
   assign context_hot_1 = tag1.context_hot;
   assign context_hot_2 = tag2.context_hot;
-  assign context_hot_3 = tag3.context_hot;
-  assign context_hot_4 = tag4.context_hot;
-  assign context_hot_5 = tag5.context_hot;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -1007,10 +1035,8 @@ module fbc_engine
   logic [TAPS-1:0]     column_write [CONTEXTS];
   logic [CONTEXTS-1:0] solve_hot_5;
   logic                acc_first_2;
-  logic                nu_first_2;
   logic [CONTEXTS-1:0] acc_sum_hot_2;
   logic                nua_2;
-  logic                gram_plus_2;
   logic                gram_drop_a_2;
   logic                gram_drop_b_2;
   logic                gram_drop_3;
@@ -1033,10 +1059,8 @@ module fbc_engine
       solve_hot_4 <= '0;
       solve_hot_5 <= '0;
       acc_first_2 <= 1'b0;
-      nu_first_2 <= 1'b0;
       acc_sum_hot_2 <= '0;
       nua_2 <= 1'b0;
-      gram_plus_2 <= 1'b0;
       gram_drop_a_2 <= 1'b0;
       gram_drop_b_2 <= 1'b0;
       gram_drop_3 <= 1'b0;
@@ -1047,9 +1071,7 @@ module fbc_engine
       end
     end else begin
       acc_first_2 <= tag1.valid && tag1.op == OP_RES && tag1.index == 4'd0;
-      nu_first_2 <= tag1.index == 4'd0 && (tag1.op == OP_NUA || tag1.op == OP_NUB);
       nua_2 <= tag1.op == OP_NUA;
-      gram_plus_2 <= tag1.op == OP_PT2;
       // The sliding update removes the oldest term. The terms leave the
       // combine stage inverted, the carry of the negation comes later.
       gram_drop_a_2 <= tag1.op == OP_QT && tag1.prog != PROG_FRESH && tag1.index == 4'(TAPS);
@@ -1161,6 +1183,7 @@ module fbc_engine
   end
 
   // Combine stage sums
+  logic signed [37:0] triple_sum;
   logic signed [37:0] acc_re_next;
   logic signed [37:0] acc_im_next;
   logic signed [37:0] nu_re_next;
@@ -1169,36 +1192,23 @@ module fbc_engine
   logic [17:0]        eps_im_next;
   logic [5:0]         column_shift_next;
 
-  // Subtractions are written as inverted terms with a carry, so that no
-  // operand is negated ahead of its adder.
   always_comb begin
     logic signed [37:0] acc_re_base;
     logic signed [37:0] acc_im_base;
-    logic signed [37:0] nu_re_term;
-    logic signed [37:0] nu_im_base;
-    logic signed [37:0] nu_im_term_a;
-    logic signed [37:0] nu_im_term_b;
-    logic               nu_im_carry;
+    logic [75:0]        acc_re_sum;
+    logic [75:0]        acc_im_sum;
+    logic [75:0]        nu_im_sum;
     logic signed [7:0]  shift_value;
     // the first step starts from the rounding constant of rs(acc, 16)
     acc_re_base = acc_re_2 | {22'd0, acc_first_2, 15'd0};
     acc_im_base = acc_im_2 | {22'd0, acc_first_2, 15'd0};
-    acc_re_next = acc_re_base + p0_wide + p1_wide;
-    acc_im_next = acc_im_base + p2_wide + ~p3_wide + 38'sd1;
-    nu_re_term = nu_first_2 ? ~p2_wide : p2_wide;
-    nu_re_next = p0_wide + ~p1_wide + nu_re_term + (nu_first_2 ? 38'sd2 : 38'sd1);
-    if (nua_2) begin
-      nu_im_base = '0;
-      nu_im_term_a = '0;
-      nu_im_term_b = ~p3_wide;
-      nu_im_carry = 1'b1;
-    end else begin
-      nu_im_base = nu_im_2;
-      nu_im_term_a = nu_first_2 ? ~p2_wide : p2_wide;
-      nu_im_term_b = p3_wide;
-      nu_im_carry = nu_first_2;
-    end
-    nu_im_next = nu_im_base + nu_im_term_a + nu_im_term_b + 38'(nu_im_carry);
+    acc_re_sum = add3(acc_re_base, p0_wide, p1_wide);
+    acc_im_sum = add3(acc_im_base, p2_wide, p3_wide);
+    acc_re_next = acc_re_sum[75:38] + acc_re_sum[37:0];
+    acc_im_next = acc_im_sum[75:38] + acc_im_sum[37:0];
+    nu_re_next = triple_sum;
+    nu_im_sum = add3(nua_2 ? 38'd0 : nu_im_2, nua_2 ? 38'd0 : p2_wide, p3_wide);
+    nu_im_next = nu_im_sum[75:38] + nu_im_sum[37:0];
     eps_re_next = 18'((p0_wide + 38'sd32768) >>> 16);
     eps_im_next = 18'((p3_wide + 38'sd32768) >>> 16);
     shift_value = $signed({2'b00, gain_exponent_2}) - $signed({2'b00, nu_shift_2}) - 8'sd27;
@@ -1250,13 +1260,22 @@ module fbc_engine
   logic signed [32:0] prep_a_q;
   logic signed [32:0] prep_c_q;
 
+  logic signed [37:0] pair_re;
+  logic signed [37:0] pair_im;
+  logic [75:0]        triple;
+
+  assign pair_re = p0_wide + p1_wide;
+  assign pair_im = p2_wide + p3_wide;
+  assign triple = add3(p0_wide, p1_wide, p2_wide);
+  assign triple_sum = triple[75:38] + triple[37:0];
+
   always_ff @(posedge clk) begin
     if (tag2.valid) begin
-      gram_a_q <= 32'((p0_wide + p1_wide) >>> 4) ^ {32{gram_drop_a_2}};
-      gram_b_q <= 32'((p2_wide + (gram_plus_2 ? p3_wide : ~p3_wide) + 38'(!gram_plus_2)) >>> 4) ^ {32{gram_drop_b_2}};
-      column_re_q <= p0_wide - p1_wide;
-      column_im_q <= p2_wide + p3_wide;
-      det_q <= p0_wide - p1_wide - p2_wide;
+      gram_a_q <= 32'(pair_re >>> 4) ^ {32{gram_drop_a_2}};
+      gram_b_q <= 32'(pair_im >>> 4) ^ {32{gram_drop_b_2}};
+      column_re_q <= pair_re;
+      column_im_q <= pair_im;
+      det_q <= triple_sum;
       acc_re_3 <= acc_re_next;
       acc_im_3 <= acc_im_next;
       nu_re_3 <= nu_re_2;
@@ -1844,11 +1863,18 @@ module fbc_engine
         end
       end
       if (pt2_hot_3[c]) begin
-        r00[c] <= r00[c] + gram_a_q + gram_b_q + 32'(gram_drop_3);
+        logic [75:0] r00_sum;
+        logic [37:0] r00_next;
+        r00_sum = add3(38'(r00[c]), 38'(gram_a_q), 38'(gram_b_q));
+        r00_next = add2c(r00_sum[75:38], r00_sum[37:0], gram_drop_3);
+        r00[c] <= r00_next[31:0];
       end
       if (qt_hot_3[c]) begin
-        r01[c] <= {r01[c][63:32] + gram_a_q + 32'(gram_drop_3),
-                   r01[c][31:0] + gram_b_q + 32'(gram_drop_3)};
+        logic [37:0] r01_re;
+        logic [37:0] r01_im;
+        r01_re = add2c(38'(r01[c][63:32]), 38'(gram_a_q), gram_drop_3);
+        r01_im = add2c(38'(r01[c][31:0]), 38'(gram_b_q), gram_drop_3);
+        r01[c] <= {r01_re[31:0], r01_im[31:0]};
       end
     end
 
