@@ -75,22 +75,26 @@ no exception of its own, and no path is declared false.
 Engine floorplan
 ----------------
 
-The engine is square. Its core is sized for a starting utilization of 58%
+The engine is square. Its core is sized for a starting utilization of 48%
 from the cell area after scan replacement, with the buffers of synthesis
 removed and the tie cells given out, and is then rounded up to whole rows
 of 3.78 um. A core margin of 4.2 um on each side and the 0.48 um site grid
-give the die side.
+give the die side. The architecture's 58% start did not route: port and
+repair buffers, the clock tree and hold buffers took that core to 0.79,
+and global routing on Metal2 to Metal4 ended congested (run record "Engine
+first route attempt").
 
 =====================================  =============
 Figure                                 Value
 =====================================  =============
-Cell area after scan                   654,779 um2
-Core side at 58%                       1,066.0 um
-Die side                               1,074.72 um
-Utilization at the floorplan           57.8%
+Cell area after scan                   851,115 um2
+Core side at 48%                       1,334.3 um
+Die side                               1,343.04 um
+Utilization at the floorplan           47.9%
 =====================================  =============
 
-You get the figures of the latest run from the floorplan log, which prints
+These figures are from the run of the record "Engine placement with the
+registered pick". You get the figures of the latest run from the floorplan log, which prints
 them, and from ``build/fbc_engine/reports/2_floorplan.figures``.
 
 The 275 signal pins are on Metal3 at the east edge, 0.84 um apart (two

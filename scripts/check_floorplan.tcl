@@ -87,7 +87,14 @@ foreach line [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 set start [dict get $figures utilization]
-if {abs($start - $core_utilization) <= 0.01} {
+if {[info exists fixed_die_side]} {
+  set side [dict get $figures die_width_um]
+  if {abs($side - $fixed_die_side) < 0.005 && $start <= $core_utilization + 0.01} {
+    pass [format "die side %.2f um as held, starting utilization %.3f, at most %.2f" $side $start $core_utilization]
+  } else {
+    fail [format "die side %.2f um against %.2f held, starting utilization %.3f, at most %.2f" $side $fixed_die_side $start $core_utilization]
+  }
+} elseif {abs($start - $core_utilization) <= 0.01} {
   pass [format "starting utilization %.3f, planned %.2f" $start $core_utilization]
 } else {
   fail [format "starting utilization %.3f, planned %.2f" $start $core_utilization]

@@ -5,6 +5,13 @@ set cell_area [dict get [cell_summary] area]
 set core_side [expr {3.78 * ceil(sqrt($cell_area / $core_utilization) / 3.78)}]
 set die_side [expr {0.48 * ceil(($core_side + 2 * $core_margin) / 0.48)}]
 puts "floorplan: cell area [format %.0f $cell_area] um2 at [format %.0f [expr {100 * $core_utilization}]]% gives a core side of [format %.1f $core_side] um and a die side of $die_side um"
+if {[info exists fixed_die_side]} {
+  if {$fixed_die_side < $die_side} {
+    error "floorplan: the held die side of $fixed_die_side um is below the $die_side um that the cell area needs"
+  }
+  set die_side $fixed_die_side
+  puts "floorplan: die side held at $die_side um"
+}
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]

@@ -21,6 +21,10 @@ set clock_gate_min_flops 8
 
 # floorplan
 set core_utilization 0.48
+
+# Hold the die at the size first placed at 48%, so that the top's floorplan stays put
+# while the engine RTL settles. The start is then at most 48%.
+set fixed_die_side 1343.04
 set core_margin 4.2
 set pin_layer Metal3
 set pin_edge east
@@ -29,7 +33,7 @@ set pin_span 250.0
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal4
-set grt_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15}
+set grt_adjustments {Metal2 0.5 Metal3 0.05 Metal4 0.15}
 
 # power grid: rails, straps {layer width pitch offset}, supply pin layers
 set pdn_rail_width 0.44
@@ -42,10 +46,6 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_bits {0 1}
-
-# timing repair, bounded while the RTL misses by nanoseconds
-set setup_repair_tns 2
-set setup_repair_passes 2
 
 # placement
 set place_density 0.68
