@@ -44,3 +44,25 @@ congested routing cells     7,472
 ==========================  ===============
 
 Not checked: detailed routing, extraction and sign-off did not run.
+
+Second attempt at 48%
+---------------------
+
+The registered-pick RTL on the 1,343.04 um die (record "Engine placement
+with the registered pick") went through the tree with the repair still
+bounded, and global routing again stopped, now on a few cells:
+
+.. code-block:: text
+
+    cts: setup_wns_ns -0.101
+    cts: hold_wns_ns 0.030
+    cts: utilization 0.585
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 6%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 49 congested routing cells are horizontal, each over by one track,
+between 120 and 240 um from the east edge, along the columns of the Metal4
+straps at 1,100 and 1,160 um. Metal3 is the only horizontal signal layer
+of the engine, and it carries the 277 pins out of the east edge past the
+strap vias. The Metal3 adjustment goes from 0.15 to 0.05 for the next run,
+and the die is held at 1,343.04 um.
