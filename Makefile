@@ -41,16 +41,18 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLO
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/stages/pdn.tcl $(SETUP_FILES)
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
-ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/route.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
+ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
 FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
 
-.PHONY: synth floorplan pdn place cts route finish gds abstract clean-block FORCE
+.PHONY: synth floorplan pdn place cts grt route finish gds abstract clean-block FORCE
 synth: $(SYNTH_DIR)/$(BLOCK).v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/5_grt.odb
 route: $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -72,6 +74,7 @@ $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stage_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stage_stamp,abstract,$(ABSTRACT_INPUTS)))
@@ -91,6 +94,9 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.sha256 | $(LOG_DIR)
 
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/cts.tcl,5_cts)
+
+$(BUILD_DIR)/5_grt.odb: $(STAMP_DIR)/grt.sha256 | $(LOG_DIR)
+	$(call run_openroad,flow/stages/grt.tcl,5_grt)
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/route.tcl,6_route)

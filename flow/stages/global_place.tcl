@@ -31,3 +31,4 @@ estimate_parasitics -placement
 report_stage 3_global_place
 save_stage 3_global_place
 write_def $build_dir/3_global_place.def
+write_verilog $build_dir/3_global_place.v

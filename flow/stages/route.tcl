@@ -1,72 +1,19 @@
-# Routing
+# Detailed routing
 
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 stage_begin route
 set ::clock_tree_built 1
-load_stage 5_cts
+load_stage 5_grt
 set_flow_dont_use
-source flow/$block/clock.tcl
-
-# Put a diode beside each hardened block input and each gate a block drives, because the
-# block's abstract has no antenna values and check_antennas cannot see those nets.
-if {[llength $hard_blocks] > 0} {
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $hard_blocks} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
-      } else {
-        set targets [lsearch -all -inline -not [$net getITerms] $iterm]
-      }
-      foreach target $targets {
-        set box [$target getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set diode [odb::dbInst_create [ord::get_db_block] $diode_master antenna_block_$diodes]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        incr diodes
-      }
-    }
-  }
-  puts "route: $diodes diodes at hardened block pins and the gates they drive"
-  global_connect
-  detailed_placement
-  check_placement
-}
-
-# global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $grt_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt
-estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5
-repair_setup
-repair_hold $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-puts "route: global route done"
 
 # Fill the rows before detailed routing, without decap cells, which break Metal1 spacing here.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 
 # detailed route
-detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64
+detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -droute_end_iter 64
 check_antennas -report_file $build_dir/reports/6_route.antenna.rpt
 
 report_stage 6_route
