@@ -17,6 +17,7 @@ module fbc_analysis
   output logic                        frame_full,
   input  logic                        cmd_valid,
   input  logic                        cmd_discard,
+  input  logic                        squelch,
 
   // subband samples
   output logic                        bin_valid,
@@ -124,6 +125,9 @@ module fbc_analysis
   logic                               transform_issue;
   logic                               discard_flush;
   logic                               discard_skip;
+  logic                               discard_wait;
+  logic                               untouched;
+  logic                               waiting;
   logic                               release_commit;
   logic                               flow;
 
@@ -287,12 +291,20 @@ module fbc_analysis
 
   assign stream_open = output_open | (command_taken & ~command_discard & (state != STATE_PREPARE));
 
+  // A frame that squelch will discard waits untouched in the prepare state until its
+  // command releases it. The squelch level belongs to the front frame from two cycles
+  // after the previous command, which is before any of its work can be issued. A frame
+  // whose work has started is prepared in full and discarded as before.
+  assign untouched = (state == STATE_PREPARE) & (old_word == 2'd0) & (old_distance == 3'd1)
+                   & (new_word == 2'd0) & ~new_done;
+  assign waiting = squelch & untouched;
+
   // sequencer events
   assign multiplier_free = ~transform_valid[0] & ~transform_valid[1] & ~transform_valid[2];
   assign new_pending = ~new_done & (held > {2'b00, new_word, 1'b1});
-  assign new_issue = ~clear & ((state == STATE_PREPARE) | (state == STATE_NEWEST)) & new_pending
+  assign new_issue = ~clear & ~waiting & ((state == STATE_PREPARE) | (state == STATE_NEWEST)) & new_pending
                    & ~read_valid[3] & multiplier_free;
-  assign old_issue = ~clear & (state == STATE_PREPARE) & multiplier_free & ~new_pending;
+  assign old_issue = ~clear & ~waiting & (state == STATE_PREPARE) & multiplier_free & ~new_pending;
   assign commit_write = ~clear & ((state == STATE_TRANSFORM) | (state == STATE_WAIT))
                       & command_taken & ~command_discard & ~commit_done;
   assign transform_issue = ~clear & (state == STATE_TRANSFORM) & ~issue_done & flow;
@@ -300,8 +312,10 @@ module fbc_analysis
                        & ((state == STATE_TRANSFORM) | (state == STATE_WAIT));
   assign discard_skip = ~clear & (state == STATE_NEWEST) & new_done & (read_valid == 3'b000) & ~mac_valid[1]
                       & command_taken & command_discard;
+  assign discard_wait = ~clear & waiting & command_taken & command_discard & (read_valid == 3'b000)
+                      & (mac_valid == 2'b00);
   assign release_commit = ~clear & (state == STATE_WAIT) & commit_done;
-  assign frame_release = release_commit | discard_flush | discard_skip;
+  assign frame_release = release_commit | discard_flush | discard_skip | discard_wait;
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -436,7 +450,7 @@ module fbc_analysis
   always_ff @(posedge clk) begin
     if (clear) begin
       memory_wdata <= '0;
-    end else begin
+    end else if (commit_write) begin
       memory_wdata <= front_word;
     end
   end
@@ -736,10 +750,12 @@ module fbc_analysis
   assign bin_data = hold_bin;
   assign bin_last = (hold_b1 == 2'd3) & (hold_count == 3'd1);
 
-  // report work in progress or held
+  // Report work in progress or held. A waiting frame needs the clock only for a
+  // sample or a command, which the root gate enable adds by itself.
   assign busy = clear
-              | (held != 5'd0)
-              | (state != STATE_NEWEST)
+              | ((held != 5'd0) & ~waiting)
+              | ((state != STATE_NEWEST) & ~waiting)
+              | memory_enable
               | new_done
               | command_taken
               | output_open
@@ -747,5 +763,13 @@ module fbc_analysis
               | (mac_valid != 2'b00)
               | (transform_valid != 4'b0000)
               | (hold_count != 3'd0);
+
+  // check that a waiting frame is discarded
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!(waiting && cmd_valid && frame_full && !cmd_discard))
+        else $error("unprepared frame commanded without discard");
+    end
+  end
 
 endmodule

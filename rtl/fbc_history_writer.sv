@@ -172,12 +172,14 @@ module fbc_history_writer
     end
   end
 
+  // Load a bank's address and data only with its write, because the bank takes them
+  // only then.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (rx_go && rx_band[1:0] == 2'(b)) begin
         hist_addr[b] <= {hist_index, rx_band[3:2], 1'b0};
         hist_data[b] <= rx_word;
-      end else begin
+      end else if (ref_go && ref_band[1:0] == 2'(b)) begin
         hist_addr[b] <= {hist_index, ref_band[3:2], 1'b1};
         hist_data[b] <= ref_word;
       end

@@ -263,7 +263,7 @@ module fbc_synthesis_feed
       e_valid <= residual_pick | copy_write;
       if (residual_pick) begin
         e_band <= pick_band;
-      end else begin
+      end else if (copy_write) begin
         e_band <= copy_index[3:0];
       end
     end
@@ -279,7 +279,7 @@ module fbc_synthesis_feed
   always_ff @(posedge clk) begin
     if (residual_pick) begin
       e_data <= pick_data;
-    end else begin
+    end else if (copy_write) begin
       e_data <= copy_data;
     end
   end
