@@ -12,5 +12,9 @@ set cts_args {
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   -root_buf sg13g2_buf_16
   -apply_ndr none
+  -balance_levels
 }
-set hold_margin 0.03
+
+# Repair hold with 80 ps to spare, because the engine views that the tree is built on come
+# from the engine's tree stage and can differ from the routed views by tens of ps.
+set hold_margin 0.08

@@ -23,6 +23,11 @@ estimate_parasitics -placement
 
 # repair against the tree
 repair_setup
+
+# block fixes after each setup repair
+if {[file exists flow/$block/repair.tcl]} {
+  source flow/$block/repair.tcl
+}
 repair_hold $hold_margin
 detailed_placement
 check_placement

@@ -58,6 +58,11 @@ report_tns -digits 3
 # repair on route parasitics, rerouting what moved
 global_route -start_incremental
 repair_setup
+
+# block fixes after each setup repair
+if {[file exists flow/$block/repair.tcl]} {
+  source flow/$block/repair.tcl
+}
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
