@@ -243,6 +243,63 @@ engine keeps its clock until it has delivered the residual of every task
 it received. The engine drops ``res_valid`` on the next edge, and its gate
 stays open for that edge too.
 
+Clock gating during squelch
+---------------------------
+
+While squelch is on, no engine has a band, so the four engine gates stay
+closed. Frames are still counted and commanded, but a squelched frame
+leaves the delay lines and the history unchanged, so the analysis
+filterbanks do not prepare it. The configuration's squelch level
+(``frame_squelch``) applies to the next frame to be commanded from two
+cycles after each command. A filterbank releases a frame one cycle after
+its command at the earliest, so the level already belongs to the new
+front frame before any of that frame's work can be issued, and a
+prepared frame is never discarded. A filterbank that sees the level
+leaves the front frame in the prepare state. It reads no delay-line word,
+starts no multiply and releases the frame in the cycle after its command.
+``busy`` is low while the frame waits, so the root gate opens only for an
+offered sample, the command and the release. If you change when the
+configuration takes a change, keep the squelch level steady from two
+cycles after a command until the next command.
+
+The synthesis filterbank writes eight zeros for each squelched frame, and
+its gate is open only while they leave.
+
+Registers that are read only together with a valid flag load only with
+that flag, so synthesis gives them their own fine-grained gates:
+
+==============================  ========================  ===============================
+Register                        Unit                      Loaded with
+==============================  ========================  ===============================
+``memory_wdata``                ``fbc_analysis``          a delay-line write or the clear
+``hist_addr``, ``hist_data``    ``fbc_history_writer``    the port A write of its bank
+``e_band``, ``e_data``          ``fbc_synthesis_feed``    an E write
+==============================  ========================  ===============================
+
+The crossbar, the input registers of the banks, the capture registers of
+the memories and the configuration registers have no gate of their own
+and keep their clock during squelch. Freeze alone gates nothing, because
+the engines still slide their Gram terms and compute residuals.
+
+``scripts/idle_power.py`` compares the standard-cell power of the squelch
+and freeze window of ``tests/power/fbc_power_tb.sv`` with full load. It
+was run on netlists synthesized with ``flow/stages/synth.tcl``, with the
+same engine netlist, at the typical corner without parasitics or clock
+tree, so the figures are estimates. The first row is the RTL in which
+the filterbanks prepared every frame and discarded a squelched one at the
+end.
+
+====================================  ===========  ===========  ==========
+Filterbanks during squelch            Idle (mW)    Full (mW)    Ratio
+====================================  ===========  ===========  ==========
+prepare and discard every frame       268.225      865.228      31.00%
+wait for the command (current RTL)    42.482       835.706      5.08%
+====================================  ===========  ===========  ==========
+
+The limit is 15%. Waiting changes no port. In all twelve runs of the top
+testbench, ``rx_ready``, ``ref_ready`` and the output stream are the same
+in every cycle with and without it.
+
 Crossbar
 --------
 
@@ -323,4 +380,6 @@ The RTL contains immediate assertions for the following cases:
   active band of the frame,
 * an E write picked in the cycle of a synthesis start,
 * a copy of d overwritten before it went to the E buffer,
-* a task to an engine whose gate enable is low.
+* a task to an engine whose gate enable is low,
+* squelch that rises while a filterbank frame is being prepared, or a
+  frame command whose discard flag differs from the squelch level.

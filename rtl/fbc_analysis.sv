@@ -123,10 +123,7 @@ module fbc_analysis
   logic                               new_issue;
   logic                               commit_write;
   logic                               transform_issue;
-  logic                               discard_flush;
-  logic                               discard_skip;
-  logic                               discard_wait;
-  logic                               untouched;
+  logic                               discard;
   logic                               waiting;
   logic                               release_commit;
   logic                               flow;
@@ -289,15 +286,13 @@ module fbc_analysis
     end
   end
 
-  assign stream_open = output_open | (command_taken & ~command_discard & (state != STATE_PREPARE));
+  assign stream_open = output_open | (command_taken & (state != STATE_PREPARE));
 
-  // A frame that squelch will discard waits untouched in the prepare state until its
-  // command releases it. The squelch level belongs to the front frame from two cycles
-  // after the previous command, which is before any of its work can be issued. A frame
-  // whose work has started is prepared in full and discarded as before.
-  assign untouched = (state == STATE_PREPARE) & (old_word == 2'd0) & (old_distance == 3'd1)
-                   & (new_word == 2'd0) & ~new_done;
-  assign waiting = squelch & untouched;
+  // A frame that squelch will discard waits in the prepare state, with none of its work
+  // issued, until its command releases it. The squelch level belongs to the front frame
+  // from two cycles after the previous command, which is before any of its work can be
+  // issued, so a frame that has been prepared is never discarded.
+  assign waiting = squelch & (state == STATE_PREPARE);
 
   // sequencer events
   assign multiplier_free = ~transform_valid[0] & ~transform_valid[1] & ~transform_valid[2];
@@ -306,16 +301,11 @@ module fbc_analysis
                    & ~read_valid[3] & multiplier_free;
   assign old_issue = ~clear & ~waiting & (state == STATE_PREPARE) & multiplier_free & ~new_pending;
   assign commit_write = ~clear & ((state == STATE_TRANSFORM) | (state == STATE_WAIT))
-                      & command_taken & ~command_discard & ~commit_done;
+                      & command_taken & ~commit_done;
   assign transform_issue = ~clear & (state == STATE_TRANSFORM) & ~issue_done & flow;
-  assign discard_flush = ~clear & command_taken & command_discard
-                       & ((state == STATE_TRANSFORM) | (state == STATE_WAIT));
-  assign discard_skip = ~clear & (state == STATE_NEWEST) & new_done & (read_valid == 3'b000) & ~mac_valid[1]
-                      & command_taken & command_discard;
-  assign discard_wait = ~clear & waiting & command_taken & command_discard & (read_valid == 3'b000)
-                      & (mac_valid == 2'b00);
+  assign discard = ~clear & waiting & command_taken & command_discard;
   assign release_commit = ~clear & (state == STATE_WAIT) & commit_done;
-  assign frame_release = release_commit | discard_flush | discard_skip | discard_wait;
+  assign frame_release = release_commit | discard;
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -382,23 +372,19 @@ module fbc_analysis
         end
 
         STATE_NEWEST: begin
-          if (discard_skip) begin
-            state <= STATE_PREPARE;
-          end else if (new_done & (read_valid == 3'b000) & ~(command_taken & command_discard)) begin
+          if (new_done & (read_valid == 3'b000)) begin
             state <= STATE_TRANSFORM;
           end
         end
 
         STATE_TRANSFORM: begin
-          if (discard_flush) begin
-            state <= STATE_PREPARE;
-          end else if (issue_done | (transform_issue & (issue_count == 4'd15))) begin
+          if (issue_done | (transform_issue & (issue_count == 4'd15))) begin
             state <= STATE_WAIT;
           end
         end
 
         default: begin
-          if (discard_flush | release_commit) begin
+          if (release_commit) begin
             state <= STATE_PREPARE;
           end
         end
@@ -604,7 +590,7 @@ module fbc_analysis
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transform_valid <= '0;
-    end else if (clear | discard_flush) begin
+    end else if (clear) begin
       transform_valid <= '0;
     end else if (flow) begin
       transform_valid <= {transform_valid[2:0], transform_issue};
@@ -731,11 +717,10 @@ module fbc_analysis
     end
   end
 
-  // A discard never drops bins of the frame before, which may still be waiting here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
-    end else if (clear | (discard_flush & ~output_open)) begin
+    end else if (clear) begin
       hold_count <= '0;
     end else if (group_enter) begin
       hold_count <= 3'd4;
@@ -764,11 +749,13 @@ module fbc_analysis
               | (transform_valid != 4'b0000)
               | (hold_count != 3'd0);
 
-  // check that a waiting frame is discarded
+  // check that only an unprepared frame is discarded
   always_ff @(posedge clk) begin
     if (rst_n && !clear) begin
-      assert (!(waiting && cmd_valid && frame_full && !cmd_discard))
-        else $error("unprepared frame commanded without discard");
+      assert (!(waiting && (old_word != 2'd0 || old_distance != 3'd1 || new_word != 2'd0 || new_done)))
+        else $error("squelch came while the front frame was being prepared");
+      assert (!(cmd_valid && frame_full && (waiting != cmd_discard)))
+        else $error("frame commanded with a discard flag that differs from its squelch");
     end
   end
 
