@@ -56,7 +56,9 @@
       "+case=burst +pace=spec",
       "+case=workload +pace=random +stall +seed=7",
       "+case=reset_a +pace=spec +reset_into=reset_b",
-      "+case=late_ref +pace=spec +late_ref"
+      "+case=late_ref +pace=spec +late_ref",
+      "+case=back_to_back +pace=sat +test_mode",
+      "+case=loud_echo +pace=random +stall +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

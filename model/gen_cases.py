@@ -12,8 +12,8 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fbc_model import top, vectors  # noqa: E402
-from fbc_model.arith import unpack  # noqa: E402
-from fbc_model.config import CONTROL, PLAN, STATUS, STEP, ID, header  # noqa: E402
+from fbc_model.arith import rs, unpack  # noqa: E402
+from fbc_model.config import CONTROL, PLAN, REGULARIZE, STATUS, STEP, ID, header  # noqa: E402
 from fbc_model.stimulus import CaseBuilder  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -209,6 +209,124 @@ def late_ref():
     return case
 
 
+def back_to_back():
+    case = CaseBuilder(seed=1010, bands=(3, 9))
+    case.write(PLAN, [plan(3, 9), STEP_SIZE, REGULARIZATION])
+    case.frames(10)
+
+    # write behind write, merged into one change, then a read behind both
+    case.write(STEP, [0x5000])
+    case.write(REGULARIZE, [0x0180])
+    case.read(STEP, 2)
+    case.frames(6)
+
+    # a write and reads right behind a read, so their words wait behind its header
+    case.read(CONTROL, 6)
+    case.write(STEP, [0x6000, 0x0100])
+    case.read(ID, 1)
+    case.read(STATUS, 1)
+    case.frames(6)
+
+    # two changes pending at once, the second one merged from two packets
+    case.to_frame(2 * ((case.frame + 1) // 2))
+    case.samples(3)
+    case.write(PLAN, [plan(5, 7)])
+    case.samples(16)
+    case.write(PLAN, [plan(9, 11)])
+    case.write(STEP, [0x4000])
+    case.read(PLAN, 2)
+    case.frames(8)
+
+    # every count from 1 to 12, with first moving round the bands
+    for first, count in [(0, 1), (15, 2), (6, 3), (6, 4), (11, 5), (1, 7), (8, 8), (13, 10), (4, 11), (10, 12)]:
+        case.write(PLAN, [plan(first, count)])
+        case.frames(6)
+
+    # freeze and a full write of every register, STATUS cleared with it
+    case.write(CONTROL, [0x2, plan(2, 12), 0x7000, 0x0300, 0x3])
+    case.read(CONTROL, 6)
+    case.frames(8)
+    case.write(CONTROL, [0x0])
+    case.frames(12)
+    return case
+
+
+class DirectEcho(CaseBuilder):
+    """RX is the reference times one complex gain, with no delay, plus the near-end noise."""
+
+    GAIN = (-29491, 11469)
+
+    def _echo(self):
+        value = self.history[-1]
+        return (rs(self.GAIN[0] * value[0] - self.GAIN[1] * value[1], 14),
+                rs(self.GAIN[0] * value[1] + self.GAIN[1] * value[0], 14))
+
+
+class Pattern:
+    """Reference that repeats a fixed run of eight samples."""
+
+    def __init__(self, values):
+        self.values = values
+        self.index = 0
+
+    def sample(self):
+        value = self.values[self.index % len(self.values)]
+        self.index += 1
+        return value
+
+
+# Eight-sample patterns whose band 6 rounds within a few units of a half LSB in the
+# analysis, so that an error in the low product bits shows in every frame.
+PATTERNS = [
+    [(4356, -968), (-1653, -4086), (5631, -4144), (-1944, 47), (1075, -3175), (-1276, -5539), (-4000, -5896), (2656, 3746)],
+    [(-308, 1328), (-1283, -2626), (-505, 5895), (-153, -3240), (-3372, -3160), (239, 4971), (-5079, -5913), (-2822, -2644)],
+    [(-58, 3657), (-4834, 2052), (5305, 4125), (-1445, 5055), (1748, 879), (-4788, 2480), (-4049, 260), (-5664, -4371)],
+]
+
+
+def loud_echo():
+    case = DirectEcho(seed=1212, reference_level=-24.0)
+    case.write(PLAN, [plan(0, 12), STEP_SIZE, REGULARIZATION])
+    case.frames(200)
+
+    # hold each pattern long enough to fill the 64-sample delay lines
+    noise = case.reference
+    for values in PATTERNS:
+        case.reference = Pattern(values)
+        case.frames(16)
+    case.reference = noise
+    case.frames(20)
+
+    # clip both streams, so the filterbanks and the engines saturate
+    case.frames(12, gain=20, near_gain=3000)
+    case.frames(10)
+
+    # squelch inside a clipped stretch, then refill
+    case.write(CONTROL, [0x1])
+    case.frames(6, gain=20, near_gain=3000)
+    case.write(CONTROL, [0x0])
+    case.frames(40)
+    case.frames(4, gain=50, near_gain=5000)
+    case.frames(10)
+    return case
+
+
+def refill_plan():
+    case = CaseBuilder(seed=1313, bands=(0, 12))
+    case.write(PLAN, [plan(0, 12), STEP_SIZE, REGULARIZATION])
+    case.frames(30)
+
+    # narrow the plan, squelch, then clear the squelch with the full plan, so bands 6 to 11
+    # keep their old coefficients through the refill and restart from zero after it
+    case.write(PLAN, [plan(0, 6)])
+    case.frames(10)
+    case.write(CONTROL, [0x1])
+    case.frames(6)
+    case.write(CONTROL, [0x0, plan(0, 12)])
+    case.frames(40)
+    return case
+
+
 CASE_LIST = [
     ("workload", workload),
     ("narrow", narrow),
@@ -219,6 +337,9 @@ CASE_LIST = [
     ("reset_a", reset_a),
     ("reset_b", reset_b),
     ("late_ref", late_ref),
+    ("back_to_back", back_to_back),
+    ("loud_echo", loud_echo),
+    ("refill_plan", refill_plan),
 ]
 
 

@@ -39,3 +39,10 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# Coverage exclusions: code that no input reaches
+
+[[coverage.exclude]]
+module = "fbc_engine"
+text = ["else if (shift_value > 8'sd47) begin"]
+reason = "The column shift is m + s - t - 27. The regularized Gram terms stay below 2^31, so the Gram shift s is at most 14, the normalized determinant is below 2^34, so m is at most 34, and t is never negative; the shift therefore never exceeds 21 and the clamp at 47 never acts."

@@ -7,7 +7,7 @@ module fbc_tb;
   localparam int FB_DELAY = 56;
   localparam int BLOCK = 8;
   localparam int DEPTH = 65536;
-  localparam int CLEAR_EDGES = 2 + fbc_pkg::CLEAR_CYCLES;
+  localparam int SYNC_EDGES = 2;
   localparam int POWER_ON_RESET_CYCLES = 8;
   localparam int MIN_RESET_CYCLES = 4;
   localparam int IDLE_LIMIT = 4000;
@@ -69,6 +69,8 @@ module fbc_tb;
   bit    late_ref;
   bit    stall;
   bit    mid_reset;
+  bit    scan_test;
+  int    clear_edges;
   int    seed;
   int    reset_offset;
   bit    reset_offset_given;
@@ -467,10 +469,10 @@ module fbc_tb;
   task automatic release_reset();
     rst_n = 1'b1;
     in_reset = 0;
-    quiet_until = cycle + CLEAR_EDGES;
+    quiet_until = cycle + clear_edges;
   endtask
 
-  // wait for the end of the memory clear
+  // wait for the end of the memory clear, which opens both inputs at once
   task automatic wait_for_ready();
     int start;
     start = cycle;
@@ -478,13 +480,16 @@ module fbc_tb;
       tick();
     end
     while (rx_ready !== 1'b1 || ref_ready !== 1'b1) begin
-      if (cycle - start > CLEAR_EDGES + 1000) begin
+      if (cycle - start > clear_edges + 1000) begin
         fail("rx_ready and ref_ready did not rise after the memory clear");
         finish_run();
       end
       tick();
     end
     $display("cycle %0d: inputs ready %0d cycles after the reset", cycle, cycle - start);
+    if (cycle - start != clear_edges + 1) begin
+      fail($sformatf("inputs ready %0d cycles after the reset, expected %0d", cycle - start, clear_edges + 1));
+    end
   endtask
 
   // all expected words are out and all stimulus is in
@@ -677,11 +682,18 @@ module fbc_tb;
     late_ref = $test$plusargs("late_ref");
     stall = $test$plusargs("stall");
     mid_reset = $value$plusargs("reset_into=%s", second_case);
+    scan_test = $test$plusargs("test_mode");
     reset_offset_given = $value$plusargs("reset_offset=%d", reset_offset);
     samples_per_cycle = SPEC_MSPS * period_ns / 1000.0;
+
+    // In test mode the reset port bypasses the synchronizer, so the clear starts at once.
+    test_mode = scan_test;
+    clear_edges = scan_test ? fbc_pkg::CLEAR_CYCLES : SYNC_EDGES + fbc_pkg::CLEAR_CYCLES;
+
     void'($urandom(seed));
-    $display("run: case %s, pace %s, period %0.3f ns, %0.5f samples a cycle%s%s%s", case_name, pace, period_ns, samples_per_cycle,
-             late_ref ? ", reference one sample late" : "", stall ? ", output stalls" : "", mid_reset ? {", reset into ", second_case} : "");
+    $display("run: case %s, pace %s, period %0.3f ns, %0.5f samples a cycle%s%s%s%s", case_name, pace, period_ns, samples_per_cycle,
+             late_ref ? ", reference one sample late" : "", stall ? ", output stalls" : "", mid_reset ? {", reset into ", second_case} : "",
+             scan_test ? ", test mode" : "");
 
     // start the clock
     fork
