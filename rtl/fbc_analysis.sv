@@ -85,6 +85,41 @@ module fbc_analysis
     endcase
   endfunction
 
+  // Carry-save sum of three vectors, with a carry bit in the free bit 0 of the carry vector
+  function automatic logic [2*BIN_ACC_WIDTH-1:0] add3(input logic [BIN_ACC_WIDTH-1:0] x,
+                                                      input logic [BIN_ACC_WIDTH-1:0] y,
+                                                      input logic [BIN_ACC_WIDTH-1:0] z, input logic carry);
+    return {x ^ y ^ z, (((x & y) | (x & z) | (y & z)) << 1) | BIN_ACC_WIDTH'(carry)};
+  endfunction
+
+  // Sum of two vectors and a carry into bit 0, as one adder twice as wide by one bit
+  function automatic logic [BIN_ACC_WIDTH-1:0] add2c(input logic [BIN_ACC_WIDTH-1:0] x,
+                                                     input logic [BIN_ACC_WIDTH-1:0] y, input logic carry);
+    logic [BIN_ACC_WIDTH:0] twice;
+    twice = {x, carry} + {y, carry};
+    return twice[BIN_ACC_WIDTH:1];
+  endfunction
+
+  function automatic logic [BIN_ACC_WIDTH-1:0] extend(input logic [TERM_WIDTH:0] part);
+    return BIN_ACC_WIDTH'($signed(part[TERM_WIDTH:1]));
+  endfunction
+
+  // One bin from four held parts: three carry-save levels with the rounding constant, one adder
+  function automatic logic [SAMPLE_WIDTH-1:0] round_bin(input logic [TERM_WIDTH:0] part0,
+                                                        input logic [TERM_WIDTH:0] part1,
+                                                        input logic [TERM_WIDTH:0] part2,
+                                                        input logic [TERM_WIDTH:0] part3);
+    logic [2*BIN_ACC_WIDTH-1:0] level_a;
+    logic [2*BIN_ACC_WIDTH-1:0] level_b;
+    logic [2*BIN_ACC_WIDTH-1:0] level_c;
+    logic signed [BIN_ACC_WIDTH-1:0] sum;
+    level_a = add3(extend(part0), extend(part1), extend(part2), part0[0]);
+    level_b = add3(level_a[2*BIN_ACC_WIDTH-1:BIN_ACC_WIDTH], level_a[BIN_ACC_WIDTH-1:0], extend(part3), part1[0]);
+    level_c = add3(level_b[2*BIN_ACC_WIDTH-1:BIN_ACC_WIDTH], level_b[BIN_ACC_WIDTH-1:0], BIN_BIAS, part2[0]);
+    sum = add2c(level_c[2*BIN_ACC_WIDTH-1:BIN_ACC_WIDTH], level_c[BIN_ACC_WIDTH-1:0], part3[0]);
+    return saturate_16(WIDE_WIDTH'(sum >>> BIN_SHIFT));
+  endfunction
+
   state_t                             state;
 
   // sample buffer, two frames
@@ -199,23 +234,22 @@ module fbc_analysis
   logic                               group_source;
 
   // output hold register
-  logic signed [TERM_WIDTH-1:0]       hold_term_re [4];
-  logic signed [TERM_WIDTH-1:0]       hold_term_im [4];
+  logic [TERM_WIDTH:0]                group_part_re [4];
+  logic [TERM_WIDTH:0]                group_part_im [4];
+  logic [TERM_WIDTH:0]                held_part_re [4];
+  logic [TERM_WIDTH:0]                held_part_im [4];
+  logic [TERM_WIDTH:0]                turn_source_re [3:1];
+  logic [TERM_WIDTH:0]                turn_source_im [3:1];
+  logic [COMPLEX_WIDTH-1:0]           group_bin;
+  logic [COMPLEX_WIDTH-1:0]           held_bin;
   logic [COMPLEX_WIDTH-1:0]           hold_bin;
   logic [2:0]                         hold_count;
   logic [1:0]                         hold_b1;
   logic                               hold_free;
   logic                               bin_take;
-  logic [1:0]                         next_b2;
-  logic signed [TERM_WIDTH-1:0]       bin_source_re [4];
-  logic signed [TERM_WIDTH-1:0]       bin_source_im [4];
-  logic [1:0]                         bin_turn [4];
-  logic [3:0]                         bin_negate_re;
-  logic [3:0]                         bin_negate_im;
-  logic signed [BIN_ACC_WIDTH-1:0]    bin_operand_re [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    bin_operand_im [4];
-  logic signed [BIN_ACC_WIDTH-1:0]    bin_sum_re;
-  logic signed [BIN_ACC_WIDTH-1:0]    bin_sum_im;
+  logic                               load_next;
+  logic                               source_next;
+  logic [7:0]                         source_copy;
 
   // accept samples
   assign in_ready = ~clear & (held != 5'(BUFFER_SAMPLES));
@@ -291,8 +325,10 @@ module fbc_analysis
   // A frame that squelch will discard waits in the prepare state, with none of its work
   // issued, until its command releases it. The squelch level belongs to the front frame
   // from two cycles after the previous command, which is before any of its work can be
-  // issued, so a frame that has been prepared is never discarded.
-  assign waiting = squelch & (state == STATE_PREPARE);
+  // issued, so a frame that has been prepared is never discarded. A frame commanded while
+  // it is still being prepared follows its own command, because the level may by then
+  // belong to the frame behind it.
+  assign waiting = (state == STATE_PREPARE) & (command_taken ? command_discard : squelch);
 
   // sequencer events
   assign multiplier_free = ~transform_valid[0] & ~transform_valid[1] & ~transform_valid[2];
@@ -666,54 +702,68 @@ module fbc_analysis
     end
   end
 
-  // A group enters the hold register with its last term, and its bins are then summed one
-  // at a time from the held terms, so one adder pair serves all four bins. The adder input
-  // is chosen without bin_ready, which only enables the load, to keep the port path short.
+  // A group enters the hold register with its last term, and its first bin (b2 = 0) is the
+  // plain sum of the incoming terms. Parts k2 = 1 to 3 are held turned by j^k2 and turn
+  // once more with every bin taken, so each later bin is again a plain sum. A held part is
+  // kept as {value, carry} and stands for value + carry, so a negation inverts both bits
+  // and a turn needs no adder. The source is chosen without bin_ready, which only enables
+  // the load, to keep the port path short.
   assign group_enter = group_load & hold_free;
   assign group_source = group_load & (hold_count <= 3'd1);
-  assign next_b2 = 2'(3'd5 - hold_count);
 
-  always_comb begin
-    for (int k2 = 0; k2 < 4; k2++) begin
-      if (group_source) begin
-        bin_source_re[k2] = (k2 == 0) ? term_re : store_re[k2];
-        bin_source_im[k2] = (k2 == 0) ? term_im : store_im[k2];
-        bin_turn[k2] = 2'd0;
+  // Register group_source from the next-state values, one copy per part and half of the
+  // output select. The copies carry keep, because merged into one flop the select would
+  // drive some 250 mux inputs straight from its output.
+  assign load_next = ~clear & (flow ? transform_valid[2] & (stage_k2[2] == 2'd0) : group_load);
+  assign source_next = load_next & ~group_enter & (bin_take ? (hold_count <= 3'd2) : (hold_count <= 3'd1));
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_source_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source_copy[copy] <= 1'b0;
       end else begin
-        bin_source_re[k2] = hold_term_re[k2];
-        bin_source_im[k2] = hold_term_im[k2];
-        bin_turn[k2] = 2'(next_b2 * 2'(k2));
+        source_copy[copy] <= source_next;
       end
-      bin_negate_re[k2] = bin_turn[k2][0] ^ bin_turn[k2][1];
-      bin_negate_im[k2] = bin_turn[k2][1];
-      bin_operand_re[k2] = BIN_ACC_WIDTH'(bin_turn[k2][0] ? bin_source_im[k2] : bin_source_re[k2])
-                         ^ {BIN_ACC_WIDTH{bin_negate_re[k2]}};
-      bin_operand_im[k2] = BIN_ACC_WIDTH'(bin_turn[k2][0] ? bin_source_re[k2] : bin_source_im[k2])
-                         ^ {BIN_ACC_WIDTH{bin_negate_im[k2]}};
     end
   end
 
-  assign bin_sum_re = BIN_BIAS + bin_operand_re[0] + bin_operand_re[1] + bin_operand_re[2] + bin_operand_re[3]
-                    + BIN_ACC_WIDTH'(bin_negate_re[1]) + BIN_ACC_WIDTH'(bin_negate_re[2])
-                    + BIN_ACC_WIDTH'(bin_negate_re[3]);
-  assign bin_sum_im = BIN_BIAS + bin_operand_im[0] + bin_operand_im[1] + bin_operand_im[2] + bin_operand_im[3]
-                    + BIN_ACC_WIDTH'(bin_negate_im[1]) + BIN_ACC_WIDTH'(bin_negate_im[2])
-                    + BIN_ACC_WIDTH'(bin_negate_im[3]);
+  // collect the parts of the incoming group and of the held group
+  always_comb begin
+    group_part_re[0] = {term_re, 1'b0};
+    group_part_im[0] = {term_im, 1'b0};
+    for (int k2 = 1; k2 < 4; k2++) begin
+      group_part_re[k2] = {store_re[k2], 1'b0};
+      group_part_im[k2] = {store_im[k2], 1'b0};
+    end
+    for (int k2 = 1; k2 < 4; k2++) begin
+      turn_source_re[k2] = source_copy[2*k2-2] ? group_part_re[k2] : held_part_re[k2];
+      turn_source_im[k2] = source_copy[2*k2-1] ? group_part_im[k2] : held_part_im[k2];
+    end
+  end
+
+  // round both candidate bins
+  assign group_bin = {round_bin(group_part_re[0], group_part_re[1], group_part_re[2], group_part_re[3]),
+                      round_bin(group_part_im[0], group_part_im[1], group_part_im[2], group_part_im[3])};
+  assign held_bin = {round_bin(held_part_re[0], held_part_re[1], held_part_re[2], held_part_re[3]),
+                     round_bin(held_part_im[0], held_part_im[1], held_part_im[2], held_part_im[3])};
 
   // hold the group and round its bins one by one
   always_ff @(posedge clk) begin
     if (group_enter) begin
-      hold_term_re[0] <= term_re;
-      hold_term_im[0] <= term_im;
-      for (int k2 = 1; k2 < 4; k2++) begin
-        hold_term_re[k2] <= store_re[k2];
-        hold_term_im[k2] <= store_im[k2];
-      end
+      held_part_re[0] <= group_part_re[0];
+      held_part_im[0] <= group_part_im[0];
       hold_b1 <= stage_b1[3];
     end
     if (group_enter | bin_take) begin
-      hold_bin <= {saturate_16(WIDE_WIDTH'(bin_sum_re >>> BIN_SHIFT)),
-                   saturate_16(WIDE_WIDTH'(bin_sum_im >>> BIN_SHIFT))};
+      held_part_re[1] <= ~turn_source_im[1];
+      held_part_im[1] <= turn_source_re[1];
+      held_part_re[2] <= ~turn_source_re[2];
+      held_part_im[2] <= ~turn_source_im[2];
+      held_part_re[3] <= turn_source_im[3];
+      held_part_im[3] <= ~turn_source_re[3];
+      hold_bin[31:16] <= source_copy[6] ? group_bin[31:16] : held_bin[31:16];
+      hold_bin[15:0] <= source_copy[7] ? group_bin[15:0] : held_bin[15:0];
     end
   end
 
@@ -756,6 +806,14 @@ module fbc_analysis
         else $error("squelch came while the front frame was being prepared");
       assert (!(cmd_valid && frame_full && (waiting != cmd_discard)))
         else $error("frame commanded with a discard flag that differs from its squelch");
+    end
+  end
+
+  // check the registered select against its definition
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (source_copy == {8{group_source}})
+        else $error("registered bin source differs from group_source");
     end
   end
 

@@ -163,6 +163,8 @@ def simulate(binary, directory, seed):
     for line in lines:
         if line.startswith("ERROR") and lines.index(line) < 20:
             print("    " + line)
+        if "%Error" in line:
+            print("    " + line)
     for line in lines:
         if line.startswith("latency") or line.startswith("longest"):
             print("    " + line)
@@ -175,11 +177,15 @@ def simulate(binary, directory, seed):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=2, help="build threads")
     parser.add_argument("--seed", type=int, default=1, help="base seed")
     parser.add_argument("--only", default="", help="run the cases whose name contains this")
+    parser.add_argument("--build", default=BUILD, help="build and case folder")
     arguments = parser.parse_args()
+
+    BUILD = os.path.abspath(arguments.build)
 
     os.makedirs(BUILD, exist_ok=True)
     passed = 0

@@ -13,6 +13,7 @@ module tb_analysis;
   logic        frame_full;
   logic        cmd_valid = 1'b0;
   logic        cmd_discard = 1'b0;
+  logic        squelch = 1'b0;
   logic        bin_valid;
   logic        bin_ready = 1'b0;
   logic [3:0]  bin_band;
@@ -24,6 +25,7 @@ module tb_analysis;
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (clear),
+    .squelch    (squelch),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
     .in_data    (in_data),
@@ -173,6 +175,8 @@ module tb_analysis;
     reset_and_clear();
     reset_done = 1'b1;
     last_command = -1000;
+    squelch = discards[0][0];
+    @(negedge clk);
     for (int frame = 0; frame < frames; frame++) begin
       if ((reset_frame > 0) && (frame == reset_frame)) begin
         wait ((checked_frames == committed_before(frame)) && !busy);
@@ -180,8 +184,8 @@ module tb_analysis;
         reset_and_clear();
         reset_done = 1'b1;
         last_command = -1000;
+        @(negedge clk);
       end
-      @(negedge clk);
       while (!frame_full || (cycle < last_command + command_gap)) begin
         @(negedge clk);
       end
@@ -196,6 +200,14 @@ module tb_analysis;
       @(negedge clk);
       cmd_valid = 1'b0;
       cmd_discard = 1'b0;
+
+      // Change squelch to the next frame's level two cycles after the command, as the
+      // configuration does in the top. A discarded frame is released in the cycle after
+      // its command and must still see its own level then.
+      @(negedge clk);
+      if (frame + 1 < frames) begin
+        squelch = discards[frame+1][0];
+      end
     end
     commands_done = 1'b1;
   end
@@ -274,7 +286,8 @@ module tb_analysis;
       $display("longest command spacing: %0d cycles", period_max);
     end
     if (errors == 0) begin
-      $display("TB RESULT: PASS frames=%0d latency_max=%0d", checked_frames, latency_max);
+      $display("TB RESULT: PASS frames=%0d discarded=%0d latency_max=%0d", checked_frames,
+               frames - expected_frames, latency_max);
     end else begin
       $display("TB RESULT: FAIL errors=%0d", errors);
     end

@@ -26,8 +26,9 @@ verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -DFUNCTIONAL \
 # run it and require the pass line
 echo "case: running $1"
 "$BUILD/obj/bench" $1 +period_ns=7.5 > "$BUILD/run.log" 2>&1 || true
-tail -n 5 "$BUILD/run.log"
-if [ "$(tail -n 1 "$BUILD/run.log")" = "BENCH PASS" ]; then
+# Verilator's own report lines start with a dash and follow the bench's last line.
+grep -v '^- ' "$BUILD/run.log" | tail -n 5
+if [ "$(grep -v '^- ' "$BUILD/run.log" | tail -n 1)" = "BENCH PASS" ]; then
   echo "case: pass"
 else
   echo "case: FAIL"
