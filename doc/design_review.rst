@@ -31,8 +31,9 @@ testbench (``tb/fbc_tb.sv``).
        synchronized reset drives the asynchronous reset of all engine
        flops through the engine's ``rst_n`` port ("Reset and memory clear",
        "Clocking and scan").
-     - Run ``reset`` (reset during an engine write-back). The four-state
-       reset simulation does not exist yet.
+     - Run ``reset`` (reset during an engine write-back), and the
+       four-state reset simulation (``make reset-x``), in which no control
+       output of either level is unknown after the reset.
    * - R2
      - Count 12 and first 0, then count 9 (or squelch on) at the next
        frame. Engine 3 writes back band 11 of slot 2 in a frame where it
@@ -148,8 +149,9 @@ testbench (``tb/fbc_tb.sv``).
      - medium
      - Inferred gates are mapped only to sg13g2_slgcp_1, with the test
        enable on ``test_mode`` ("Clocking and scan").
-     - The floorplan check fails on any sg13g2_lgcp_1 or tied SCE pin. The
-       scan shift simulation through all chains does not exist yet.
+     - The floorplan check fails on any sg13g2_lgcp_1 or tied SCE pin, and
+       the scan shift simulation (``make scan-shift``) shifts a pattern
+       through every chain of both levels with ``test_mode`` high.
    * - R11
      - History writes of 32 words through four ports take at least 8 cycles
        if they follow the FFT, slot 0 can start on either cycle parity, and

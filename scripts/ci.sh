@@ -51,14 +51,18 @@ step model_cases python3 model/gen_cases.py --check
 step engine_unit python3 tests/engine/run_engine_test.py
 step filterbank_unit python3 tests/filterbank/run_filterbank.py
 step bank_latency python3 tests/bank_latency/run_bank_latency.py
+step reset_x make --no-print-directory reset-x
+step refill_plan tests/top/run_case.sh "+case=refill_plan +pace=spec"
+step squelch_saturated tests/top/run_case.sh "+case=squelch_freeze +pace=sat"
 
-# testbench and mutants on RTL, both levels
-step signoff_top_function signoff run signoff/fbc_top.toml --only lock,design,bench,mutants
-step signoff_engine_function signoff run signoff/fbc_engine.toml --only lock,design,bench
+# testbench, coverage and mutants on RTL, both levels
+step signoff_top_function signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants
+step signoff_engine_function signoff run signoff/fbc_engine.toml --only lock,design,bench,coverage
 
 # engine flow through placement, checks and early sign-off
 step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THREADS
 step engine_early make --no-print-directory ci-early BLOCK=fbc_engine THREADS=$THREADS
+step engine_scan python3 tests/scan/run_scan_shift.py --level engine --engine build/fbc_engine/3_global_place.v
 
 # engine views for the top, then the top's synthesis and early sign-off on its netlist
 step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine ABSTRACT_SOURCE=3_global_place THREADS=$THREADS
