@@ -64,10 +64,17 @@ enters them without its four low bits. Those bits are multiplied by the
 twiddle as four rows of shifted factors beside the multipliers, and the
 result is added to the twiddle product with its weight. The four twiddle
 products t[k2][b1] of a group are kept, and with the last of them the
-group moves into the hold register. One adder pair then sums the four bins
-b1 + 4·b2 from the held products, one bin at a time, and rounds and
-saturates each into the output register when the bin before it is taken.
-The bins therefore come in this fixed order:
+group moves into the hold register. The four bins b1 + 4·b2 of the group
+are then rounded and saturated into the output register one at a time,
+each when the bin before it is taken. The first bin (b2 = 0) is the plain
+sum of the incoming products. The held products k2 = 1 to 3 are stored
+already turned by j\ :sup:`k2` and are turned once more with every bin
+taken, so every later bin is a plain sum as well. A held product is kept as
+a value and a carry bit that stand for their sum, so a negation inverts
+both and a turn needs no adder. Each bin sum is three carry-save levels,
+with the rounding constant as one operand, and one adder. The select
+between the incoming and the held products is registered a cycle ahead
+from the next-state values. The bins therefore come in this fixed order:
 
 =========  ======================================
 Position   Band
@@ -210,7 +217,9 @@ k2 = 3, 2, 1, 0. The first stage sums the four rotated E values of the step
 into a register, then the multipliers form s1·conj(V(b1·k2)), and four
 accumulators sum the second stage over b1. Each accumulator starts from the
 rounding constant 2\ :sup:`13 + SYNTHESIS_SHIFT`, so v is a shift and
-saturation of it. A finished column gives v[k2], v[4 + k2], v[8 + k2] and
+saturation of it. The turn of each accumulator's operand and the choice of
+the constant as the start value are registered a cycle ahead, from the
+copy of b1 one stage earlier. A finished column gives v[k2], v[4 + k2], v[8 + k2] and
 v[12 + k2]. The first two go to memory for later blocks. The last two are
 this block's terms of y[7 - k2] and y[3 - k2], which one more multiplier
 step adds to the prepared sums before the two samples are rounded into the
@@ -344,16 +353,50 @@ uncertainty.
 ====================  ==========  ==========
 Figure                Analysis    Synthesis
 ====================  ==========  ==========
-cells                 21,893      20,646
-flops                 2,764       2,289
+cells                 24,635      20,913
+flops                 2,778       2,305
 inferred clock gates  35          29
-cell area (um2)       365,820     335,062
-worst flop to flop    4.70 ns     4.64 ns
+cell area (um2)       388,421     342,397
+worst flop to flop    4.01 ns     4.46 ns
 ====================  ==========  ==========
 
 The macro's read data into the wrapper's capture register is the longest path
 (5.15 ns). Scan insertion is not part of these figures. Each unit has four
 real multipliers (16 x 16 in the analysis, 18 x 16 in the synthesis). With
-their product registers they take about 7,000 and 8,700 cells, a third and
-two fifths of the unit, and no other group of registers with its input
-logic comes near that.
+their product registers they take about 7,000 and 8,700 cells, more than a
+quarter and two fifths of the unit, and no other group of registers with
+its input logic comes near that.
+
+Timing in the top
+-----------------
+
+In the top, the filterbanks are mapped together with the rest of the top
+level, and their worst paths are longer than in the trial synthesis. The
+bin output register of both analysis units was the worst endpoint of the
+top after placement. Its select is now registered a cycle ahead, and each
+bin is a carry-save sum of registered parts (see Analysis filterbank,
+Operation), which takes the select out of the path. The selects of the
+synthesis unit's column accumulators are registered in the same way. The
+table gives the worst setup slack of each register group after placement
+at the slow corner, with placement parasitics and ideal clocks, for the
+RTL before and after the change. Both placements are read with the same
+engine abstract.
+
+=======================================  ==========  ==========
+Register group                           Before      After
+=======================================  ==========  ==========
+RX analysis bin output (``hold_bin``)    -0.601 ns   +0.234 ns
+reference analysis bin output            -0.471 ns   +0.282 ns
+synthesis column register (``vector``)   -0.010 ns   +0.465 ns
+analysis polyphase accumulators          -0.272 ns   +0.033 ns
+analysis multiplier operands             +0.144 ns   -0.089 ns
+synthesis products                       -0.021 ns   +0.043 ns
+=======================================  ==========  ==========
+
+The placement after the change was legalized with a wider displacement
+limit than the flow's, because the flow's legalization failed on seven
+port and repair buffers. Note that the placement repairs only the worst
+paths, so the groups near zero move by about 0.3 ns from one placement to
+the next. In the synthesized top netlist, before placement, the worst
+filterbank paths are the multiplier products of both units, with a slack
+of -1.1 to -1.4 ns.

@@ -146,6 +146,10 @@ quiet frame and in the first frame after the refill. In those frames a
 band has the zero flag when it was not active in the last processed frame
 outside the refill. The refill frames do not change that reference, so
 after squelch the zero flag compares with the plan before the squelch.
+A squelched frame cancels a fresh frame that a quiet frame before it has
+announced, because the frame after the squelch is the first refill frame
+(G). A band that the packet clearing the squelch adds therefore gets its
+zero flag at G+24 and not at G.
 
 Input bound
 -----------

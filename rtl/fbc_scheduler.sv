@@ -187,6 +187,8 @@ module fbc_scheduler
   // Every band is fresh after the clear, after a quiet frame and after the
   // refill. Member holds the bands whose coefficients are kept, and is left
   // alone in the refill, so the zero flag compares with the plan before squelch.
+  // A squelched frame drops a pending fresh frame, because the first frame
+  // after squelch is a refill frame and only the end of the refill is fresh.
   assign frame_refill = ~frame_squelch & (refill_left != '0);
   assign frame_fresh_all = fresh_next | ((refill_left == '0) & refill_fresh);
 
@@ -208,6 +210,7 @@ module fbc_scheduler
         if (frame_squelch) begin
           refill_left <= 5'(REFILL_FRAMES);
           refill_fresh <= 1'b0;
+          fresh_next <= 1'b0;
         end else begin
           fresh_next <= frame_quiet;
           if (refill_left != '0) begin

@@ -65,6 +65,14 @@ module fbc_synthesis
     return value[WIDE_WIDTH-1] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // Sum of two vectors and a carry into bit 0, as one adder twice as wide by one bit
+  function automatic logic [VECTOR_ACC_WIDTH-1:0] add2c(input logic [VECTOR_ACC_WIDTH-1:0] x,
+                                                        input logic [VECTOR_ACC_WIDTH-1:0] y, input logic carry);
+    logic [VECTOR_ACC_WIDTH:0] twice;
+    twice = {x, carry} + {y, carry};
+    return twice[VECTOR_ACC_WIDTH:1];
+  endfunction
+
   // conj(V(n)), I in 31:16 and Q in 15:0
   function automatic logic [2*FACTOR_WIDTH-1:0] conjugate_twiddle(input logic [3:0] index);
     case (index)
@@ -144,9 +152,17 @@ module fbc_synthesis
   logic                               term_valid;
   logic signed [TERM_WIDTH-1:0]       term_re;
   logic signed [TERM_WIDTH-1:0]       term_im;
-  logic [1:0]                         vector_turn [4];
-  logic                               vector_negate_re [4];
-  logic                               vector_negate_im [4];
+  logic [1:0]                         turn_next [3:1];
+  logic [3:1]                         vector_swap_re;
+  logic [3:1]                         vector_swap_im;
+  logic [3:1]                         vector_negate_re;
+  logic [3:1]                         vector_negate_im;
+  logic [3:0]                         vector_carry_re;
+  logic [3:0]                         vector_carry_im;
+  logic [3:0]                         vector_first_re;
+  logic [3:0]                         vector_first_im;
+  logic signed [TERM_WIDTH-1:0]       vector_part_re [4];
+  logic signed [TERM_WIDTH-1:0]       vector_part_im [4];
   logic signed [VECTOR_ACC_WIDTH-1:0] vector_operand_re [4];
   logic signed [VECTOR_ACC_WIDTH-1:0] vector_operand_im [4];
   logic signed [VECTOR_ACC_WIDTH-1:0] vector_base_re [4];
@@ -475,20 +491,63 @@ module fbc_synthesis
     end
   end
 
-  // accumulate the four values of a column
+  // Register the turn of each column value one cycle ahead from stage_b1[2], which
+  // stage_b1[3] copies every cycle. The copies per value and part carry keep, because
+  // one merged flop would drive the whole operand and base selection of the column.
   always_comb begin
+    for (int k1 = 1; k1 < 4; k1++) begin
+      turn_next[k1] = 2'(2'(k1) * stage_b1[2]);
+    end
+  end
+
+  for (genvar k1 = 1; k1 < 4; k1++) begin : g_turn
+    (* keep *)
+    always_ff @(posedge clk) begin
+      vector_swap_re[k1] <= turn_next[k1][0];
+    end
+    (* keep *)
+    always_ff @(posedge clk) begin
+      vector_swap_im[k1] <= turn_next[k1][0];
+    end
+    (* keep *)
+    always_ff @(posedge clk) begin
+      vector_negate_re[k1] <= turn_next[k1][1];
+    end
+    (* keep *)
+    always_ff @(posedge clk) begin
+      vector_negate_im[k1] <= turn_next[k1][0] ^ turn_next[k1][1];
+    end
+  end
+
+  for (genvar k1 = 0; k1 < 4; k1++) begin : g_first
+    (* keep *)
+    always_ff @(posedge clk) begin
+      vector_first_re[k1] <= stage_b1[2] == 2'd0;
+    end
+    (* keep *)
+    always_ff @(posedge clk) begin
+      vector_first_im[k1] <= stage_b1[2] == 2'd0;
+    end
+  end
+
+  // accumulate the four values of a column
+  assign vector_carry_re = {vector_negate_re, 1'b0};
+  assign vector_carry_im = {vector_negate_im, 1'b0};
+
+  always_comb begin
+    vector_part_re[0] = term_re;
+    vector_part_im[0] = term_im;
+    for (int k1 = 1; k1 < 4; k1++) begin
+      vector_part_re[k1] = vector_swap_re[k1] ? term_im : term_re;
+      vector_part_im[k1] = vector_swap_im[k1] ? term_re : term_im;
+    end
     for (int k1 = 0; k1 < 4; k1++) begin
-      vector_turn[k1] = 2'(2'(k1) * stage_b1[3]);
-      vector_base_re[k1] = (stage_b1[3] == 2'd0) ? VECTOR_BIAS : vector_acc_re[k1];
-      vector_base_im[k1] = (stage_b1[3] == 2'd0) ? VECTOR_BIAS : vector_acc_im[k1];
-      vector_negate_re[k1] = vector_turn[k1][1];
-      vector_negate_im[k1] = vector_turn[k1][0] ^ vector_turn[k1][1];
-      vector_operand_re[k1] = VECTOR_ACC_WIDTH'(vector_turn[k1][0] ? term_im : term_re)
-                            ^ {VECTOR_ACC_WIDTH{vector_negate_re[k1]}};
-      vector_operand_im[k1] = VECTOR_ACC_WIDTH'(vector_turn[k1][0] ? term_re : term_im)
-                            ^ {VECTOR_ACC_WIDTH{vector_negate_im[k1]}};
-      vector_sum_re[k1] = vector_base_re[k1] + vector_operand_re[k1] + VECTOR_ACC_WIDTH'(vector_negate_re[k1]);
-      vector_sum_im[k1] = vector_base_im[k1] + vector_operand_im[k1] + VECTOR_ACC_WIDTH'(vector_negate_im[k1]);
+      vector_base_re[k1] = vector_first_re[k1] ? VECTOR_BIAS : vector_acc_re[k1];
+      vector_base_im[k1] = vector_first_im[k1] ? VECTOR_BIAS : vector_acc_im[k1];
+      vector_operand_re[k1] = VECTOR_ACC_WIDTH'(vector_part_re[k1]) ^ {VECTOR_ACC_WIDTH{vector_carry_re[k1]}};
+      vector_operand_im[k1] = VECTOR_ACC_WIDTH'(vector_part_im[k1]) ^ {VECTOR_ACC_WIDTH{vector_carry_im[k1]}};
+      vector_sum_re[k1] = add2c(vector_base_re[k1], vector_operand_re[k1], vector_carry_re[k1]);
+      vector_sum_im[k1] = add2c(vector_base_im[k1], vector_operand_im[k1], vector_carry_im[k1]);
     end
   end
 
