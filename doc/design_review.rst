@@ -5,7 +5,8 @@ Before design work, the architecture plan and the Specification of
 feldspar-fbc were reviewed independently of their writing, from the
 requirements and the plan alone, by working concrete cases through them.
 Rows R1 to R11 hold the faults of that review, and rows S1 to S7 come from
-a second reading of the plan in which nothing was run. Sections named in
+a second reading of the plan in which nothing was run. Rows S8 to S10 were
+found later by test runs and the idle power check. Sections named in
 the fix column are sections of the specification unless another document
 is named, and runs named in the last column are runs of the top-level
 testbench (``tb/fbc_tb.sv``).
@@ -261,3 +262,39 @@ testbench (``tb/fbc_tb.sv``).
        wait ends ("Scheduler" under Changes).
      - Run ``packets``, with two write packets back to back after reset and
        in traffic.
+   * - S8
+     - Squelch is on, and the packet that clears it also adds bands that
+       were not active before. The scheduler keeps the fresh flag it set
+       for the quiet frame through the squelched frames, so those bands get
+       the zero flag in the first refill frame G, and their coefficients
+       restart from zero 24 frames early.
+     - medium
+     - A squelched frame clears the fresh flag. The new bands are fresh,
+       with the zero flag, at G+24 ("Squelch").
+     - Own CI step ``refill_plan`` (case ``refill_plan`` at the
+       specification's pace), which failed at residual sample 568 before the
+       fix.
+   * - S9
+     - Squelch is on. Each analysis filterbank still reads its delay line,
+       multiplies and transforms every frame and then discards it, so both
+       root gates stay open in every cycle and the idle power is 31% of full
+       load (estimate on synthesized netlists, typical corner).
+     - medium
+     - A frame that squelch will discard waits unprepared until its command
+       releases it, with ``busy`` low. Free-running history and feed
+       registers load only with their writes (top document, "Clock gating
+       during squelch").
+     - The idle power check (``make idle-power``), and the two assertions
+       in the analysis filterbank.
+   * - S10
+     - The fix of S9, at saturated input: a frame is commanded while it is
+       still being prepared, and two cycles later the squelch level already
+       belongs to the frame behind it. With that frame squelched, the front
+       frame waits for a command that has already been taken, and the
+       analysis hangs.
+     - high
+     - A frame commanded during preparation follows its own command's
+       discard flag, not the squelch level.
+     - Own CI step ``squelch_saturated`` (run ``squelch_freeze`` at the
+       saturated pace) and the filterbank unit cases
+       ``analysis_backpressure`` and ``analysis_squelch``.
