@@ -159,7 +159,7 @@ def run_self_test(build, trace):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "h_sim", "reset_x"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "reset_x"))
     parser.add_argument("--self-test", action="store_true",
                         help="also run the fault cases, each of which must fail")
     options = parser.parse_args()

@@ -357,7 +357,7 @@ def main():
     parser.add_argument("--top", default=os.path.join(ROOT, "build", "fbc_top", "6_final.v"),
                         help="top netlist (default build/fbc_top/6_final.v)")
     parser.add_argument("--level", choices=("engine", "top", "both"), default="both")
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "h_sim", "scan"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "scan"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--margin", type=int, default=256, help="pattern bits that must come out of every chain")
     parser.add_argument("--seed", type=int, default=5)
