@@ -59,10 +59,10 @@ puts "place: [dict get [cell_summary] cells] cells with port buffers"
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
-# Repair and legalize. Buffers that repair puts on nets across the engine channels land
-# where the nearest row is beyond the legalizer's default reach of 500 sites.
+# Repair and legalize. Port and repair buffers land where the nearest free row is beyond
+# the legalizer's reach, between memories and engines: give it the whole die.
 repair_design
-if {[catch {detailed_placement -max_displacement {900 300}} message]} {
+if {[catch {detailed_placement -max_displacement {4000 1500}} message]} {
   write_db $build_dir/4_place_failed.odb
   error "place: legalization failed, database in $build_dir/4_place_failed.odb: $message"
 }
@@ -74,7 +74,7 @@ report_tns -digits 3
 # need RTL changes and a full repair of them does not end in the time of a trial.
 repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
 source flow/$block/eco.tcl
-detailed_placement -max_displacement {900 300}
+detailed_placement -max_displacement {4000 1500}
 optimize_mirroring
 check_placement
 
