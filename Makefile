@@ -37,7 +37,9 @@ SETUP_FILES := flow/$(BLOCK)/setup.tcl $(LIB_FILES)
 
 # synthesis reads only the block settings and the kit procedures of the library
 SYNTH_INPUTS := $(RTL_FILES) flow/stages/synth.tcl flow/stages/abc.script flow/$(BLOCK)/setup.tcl flow/lib/kit.tcl
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(SDC_FILES) $(SETUP_FILES)
+# A hardened block's outline and pins shape the floorplan, so its LEF is an input.
+HARD_BLOCK_LEFS := $(foreach block,$(call SETUP_QUERY,hard_blocks),build/$(block)/abstract/$(block).lef)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(HARD_BLOCK_LEFS) $(SDC_FILES) $(SETUP_FILES)
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/stages/pdn.tcl $(SETUP_FILES)
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES)
