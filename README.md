@@ -12,32 +12,40 @@ hardened once and placed four times.
 
 ![Placed top](runs/fbc_top_placed.png)
 
-The design is **not signed off**. The RTL passes every run of its
-testbench against the bit-exact model, and both levels have been placed
-(the top on an earlier netlist and a placeholder engine view). Timing after
-placement, the cell counts and the top's global route miss their targets;
-the clock tree, routing and sign-off runs are the next work. The table
-gives each target against its latest measurement and the run that made
-it.
+The design is **not signed off**. The RTL is frozen at commit cecae8b (see
+below): it passes all 12 runs of its testbench against the bit-exact model,
+the mutant and coverage bars at both levels, and the four-state reset and
+scan shift simulations. The engine meets timing after placement and its
+routing was started; the top's placement misses timing, and neither level
+has reached GDS or a whole sign-off run. The table gives each target
+against its latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Saturated RX rate | >= 15.36 Msps | 18.71 Msps | bench run workload (runs/rtl_bench_and_size.rst) |
-| RX sample to residual | <= 5000 ns | 4965 ns worst, 4582.5 ns at saturation | bench runs (runs/rtl_bench_and_size.rst) |
+| Saturated RX rate | >= 15.36 Msps | 18.71 Msps | bench run workload, sat pace (signoff bench, commit cecae8b) |
+| RX sample to residual | <= 5000 ns | 4965 ns worst over the runs, 4582.5 ns at saturation | same bench |
 | Reference one sample late | 5000 ns + its delay | 4987.5 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | -9.728 ns after global placement (current RTL); -2.646 ns placed (first engine version) | runs/fbc_engine_current_repair.rst, runs/fbc_engine_place.rst |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.420 ns (ideal clocks) | runs/fbc_top_place_current.rst |
-| Top trial global route | no overflow | 4052 overflow (12 iterations) | runs/fbc_top_trial_route.rst |
-| Engine cells | about 15,000 | 52,851 without buffers (TAPS 6) | runs/rtl_bench_and_size.rst |
-| Top cells | about 16,000 | 83,699 without buffers (71,147 logic cells), engines excluded | runs/fbc_top_place_current.rst |
+| Mutants caught (top) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI step signoff_top_function |
+| Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.082 ns, TNS 0 (ideal clocks) | runs/fbc_engine_full_pass.rst |
+| Engine after the clock tree and global route | | -0.024 ns after the tree, -0.251 ns at global route | runs/fbc_engine_full_pass.rst |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | not met: -0.601 ns on the RTL before the bin path rewrite; -1.06 ns (ref_ready) in a trial placement of the frozen RTL | runs/fbc_top_clock_tree.rst |
+| Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
+| Top cells | about 16,000 (locked size bar 32,000) | 87,764 without buffers (75,154 logic cells), engines excluded | runs/fbc_top_place_frozen.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
-| Idle power ratio | <= 15% | not measured yet | |
-| Flat timing, clock tree, routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Idle power ratio | <= 15% | 5.08% (synthesized netlists), 5.71% (tree stage); estimates | runs/own_checks.rst |
+| Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL; placed netlists) | runs/own_checks.rst |
+| Flat timing across the levels | met | not met on the top's tree stage (estimate, invalid floorplan) | runs/fbc_top_clock_tree.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | not reached | runs/fbc_engine_full_pass.rst |
 
-The figures rest on the kit's SRAM Liberty and on placement without a clock
-tree or extracted parasitics, so the timing figures are estimates. Misses
-that the checks of every landing see stand in `signoff/pending`.
+Misses that the checks of every landing see stand in `signoff/pending`.
+Timing figures before routing rest on estimated parasitics and are
+estimates.
+
+**RTL freeze.** The RTL is frozen at commit cecae8b. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
 Test command: `scripts/ci.sh`
 
@@ -68,8 +76,14 @@ missing.
 
 ## Building
 
-`make synth`, `make floorplan`, `make global-place`, `make place` (and `cts`, `route`,
-`finish`, `abstract`) build the engine in build/fbc_engine; `make top`
-builds the top through a trial global route. A stage is rebuilt when the
-content of its inputs changes. `scripts/ci.sh` runs the checks of every
-landing.
+`make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`,
+`make grt`, `make route`, `make finish`, `make gds` and `make abstract` build
+one level in build/BLOCK (`BLOCK=fbc_engine`, the default, or `BLOCK=fbc_top`),
+and `make handoff` copies its GDS, LEF, Liberty, netlist, SPEF and SDC to
+build/handoff/BLOCK. `make -k signoff` builds both levels from a clean
+checkout to GDS, runs `signoff run` on each with `--record`, and then the
+own checks (`make own-checks`: bank latency, floorplan checks, `reset-x`,
+`scan-shift`, `flat-timing`, `clock-skew`, `idle-power`). A stage is rebuilt
+when the content of its inputs changes. `scripts/ci.sh` runs the checks of
+every landing. Set `THREADS` for the OpenROAD stages; the runs recorded here
+used 6 to 8.
