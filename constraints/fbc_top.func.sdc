@@ -17,9 +17,10 @@ set_timing_derate -late -net_delay 1.05
 
 # Test controls
 
-# Leave scan_en and test_mode free, as the engine does, so that the flow buffers the
-# scan enable to its 11,876 flops and repairs the hold of the shift paths at 7.5 ns,
-# which covers the shift mode. Held at 0, the enable stayed one unbuffered net.
+# Hold scan_en and test_mode low, because the functional mode runs with scan off,
+# the root clock gates under scheduler control and the reset through its synchronizer.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # Board drivers and loads
 
