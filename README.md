@@ -30,7 +30,7 @@ against its latest measurement and the run that made it.
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.082 ns, TNS 0 (ideal clocks) | runs/fbc_engine_full_pass.rst |
 | Engine after the clock tree and global route | | -0.024 ns after the tree, -0.251 ns at global route | runs/fbc_engine_full_pass.rst |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | not met: -0.601 ns on the RTL before the bin path rewrite; -1.06 ns (ref_ready) in a trial placement of the frozen RTL | runs/fbc_top_clock_tree.rst |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | not met: -0.821 ns, TNS -42.4 ns on the frozen RTL (scheduler task issue, engine residual into the synthesis feed, ref_ready) | runs/fbc_top_place_frozen.rst |
 | Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
 | Top cells | about 16,000 (locked size bar 32,000) | 87,764 without buffers (75,154 logic cells), engines excluded | runs/fbc_top_place_frozen.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
