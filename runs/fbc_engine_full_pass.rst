@@ -53,13 +53,30 @@ Detailed routing
 ----------------
 
 Detailed routing on Metal2 to Metal4 converges slowly. Violations at the
-end of each iteration:
+end of each iteration, from the router's own log:
 
 .. code-block:: text
 
     39179 22879 21733 8295 5827 4406 3513 3113 3007 2853
     2076 1554 1346 1122 1025 924 831 1784 708 537
+    391 341 332 332 292 292 243 209 182 178
+    177 168 155 155 137 137
 
 Most are Metal2 shorts and spacing at the cells' pins and Metal3 shorts;
 Metal3 is the only horizontal signal layer and carries 1.8 m of the 3.7 m of
-wire. Each iteration takes 4 to 6 minutes on 8 threads.
+wire. Each iteration took 4 to 6 minutes on 8 threads, and after 36
+iterations (2 hours 50 minutes) 137 violations remained. The run was still
+going when this pass had to end, so there is no routed database, no
+extraction, no GDS, no routed views and no whole sign-off run of the engine
+from this pass.
+
+What was checked on the way: ``signoff run --early`` on ``5_grt.odb``
+passes lock, sdc, constrained and exceptions (37,866 timed endpoints, two
+exceptions), and the CI flow (global placement of the same RTL) passes the
+floorplan and scan check, the constraint, macro and supply checks, and the
+scan shift simulation of its netlist.
+
+Next steps for the routing: fewer wires on Metal3 near the pins (a wider pin
+span on the east edge), a Metal2 adjustment that leaves more pin access, or
+a lower starting utilization; judge them at global route by the Metal3
+usage before starting detailed routing again.

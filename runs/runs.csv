@@ -17,3 +17,7 @@ engine_place_5,fbc_engine,4_place,0.017,0.00,0.088,,,899690,1343.04x1343.04,fbc_
 engine_route_2,fbc_engine,global route (failed),-0.101,-0.32,0.030,49 congested cells,,1039542,1343.04x1343.04,fbc_engine_first_route.rst,"registered pick v6; values after the tree; bounded repair; Metal3 horizontal near the pin edge"
 top_cts1,fbc_top,5_cts (invalid floorplan),-1.195,-169.54,0.017,,,1834269,4723.68x2952.18,fbc_top_clock_tree.rst,"commit 3998399 RTL; die sized for the 1157.76 um engine, engines overlap; rebuffer chains removed; flat hold -0.798 (estimate)"
 top_place5,fbc_top,4_place,-0.821,-42.38,-0.470,,,1569891,5316.48x3322.62,fbc_top_place_frozen.rst,"frozen RTL cecae8b; WNS and TNS timed with the test ports held at 0; -1.549 / -4382 with them free as placed"
+engine_place_6,fbc_engine,4_place,0.082,0.00,0.095,,,864462,1343.04x1343.04,fbc_engine_full_pass.rst,"final engine RTL c4c516c; die held; ideal clocks"
+engine_cts_6,fbc_engine,5_cts,-0.024,-0.02,0.030,,,1004657,1343.04x1343.04,fbc_engine_full_pass.rst,"insertion 2.154/2.499/2.758 ns, skew 0.603 ns (estimate)"
+engine_grt_6,fbc_engine,5_grt,-0.251,-2.63,0.031,0,,1006560,1343.04x1343.04,fbc_engine_full_pass.rst,"Metal3 adjustment 0.05; early sign-off passes lock sdc constrained exceptions"
+engine_route_6,fbc_engine,detailed route (unfinished),,,,,137 after 36 iterations,,1343.04x1343.04,fbc_engine_full_pass.rst,"stopped by the end of the pass; Metal2 and Metal3 shorts"

@@ -15,8 +15,8 @@ hardened once and placed four times.
 The design is **not signed off**. The RTL is frozen at commit cecae8b (see
 below): it passes all 12 runs of its testbench against the bit-exact model,
 the mutant and coverage bars at both levels, and the four-state reset and
-scan shift simulations. The engine meets timing after placement and its
-routing was started; the top's placement misses timing, and neither level
+scan shift simulations. The engine meets timing after placement, and its
+detailed routing did not converge in this pass; the top's placement misses timing, and neither level
 has reached GDS or a whole sign-off run. The table gives each target
 against its latest measurement and the run that made it.
 
@@ -37,7 +37,7 @@ against its latest measurement and the run that made it.
 | Idle power ratio | <= 15% | 5.08% (synthesized netlists), 5.71% (tree stage); estimates | runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL; placed netlists) | runs/own_checks.rst |
 | Flat timing across the levels | met | not met on the top's tree stage (estimate, invalid floorplan) | runs/fbc_top_clock_tree.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | not reached | runs/fbc_engine_full_pass.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | not reached: engine detailed routing at 137 violations after 36 iterations when the pass ended | runs/fbc_engine_full_pass.rst |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
