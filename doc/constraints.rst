@@ -47,7 +47,7 @@ The top share covers its own register, the wire from the centre band of the
 spine to the engine pins, and the skew between the top's tree and the
 engine's tree behind its root clock gate. The engine pins face mid-height
 in every placement (R0, MY, MX and R180), so the wire length is the same for
-the four engines, within the pin span of 250 um.
+the four engines, within the pin span of 600 um.
 
 The budgets count from the mean clock arrival at the engine registers. Each
 port delay uses ``at_mean_arrival clk``, which gives ``-clock clk`` before
@@ -97,9 +97,12 @@ These figures are from the run of the record "Engine placement with the
 registered pick". You get the figures of the latest run from the floorplan log, which prints
 them, and from ``build/fbc_engine/reports/2_floorplan.figures``.
 
-The 275 signal pins are on Metal3 at the east edge, 0.84 um apart (two
-tracks), from 6.3 um to 236.5 um above the south edge as placed at R0. They
-are packed one interface after another, from the south end upwards.
+The 277 signal pins are on Metal3 at the east edge, 2.1 um apart (five
+tracks), from 6.3 um to 585.9 um above the south edge as placed at R0. They
+are packed one interface after another, from the south end upwards. Packed
+0.84 um apart within 250 um, the wires to them overflowed Metal3, the only
+horizontal signal layer, beside the east edge at global route (record
+"Engine full pass on the restructured RTL"), so the span was widened to 600 um.
 
 ===========================  =======================================================
 Interface                    Ports, south to north

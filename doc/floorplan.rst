@@ -256,7 +256,7 @@ Rule                                   Limit
 die aspect                             1.6 within 0.01
 engine quadrant and orientation        u_engine0 NW R0, u_engine1 NE MY, u_engine2 SW MX,
                                        u_engine3 SE R180
-engine pins                            on the spine edge, within 260 um of the channel
+engine pins                            on the spine edge, within 600 um of the channel
 channel between engine pairs           at most 30 um, and closed to cells
 bank memories                          coefficient R0 above history MX, pin channel of at
                                        least 60 um, order 0 to 3 from north, in the spine

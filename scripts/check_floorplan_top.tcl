@@ -125,7 +125,7 @@ foreach {name quadrant orient} {u_engine0 NW R0 u_engine1 NE MY u_engine2 SW MX 
     set worst_edge [expr {max($worst_edge, abs($x - $inner_edge))}]
   }
   set near [expr {$north ? [tcl::mathfunc::max {*}$pin_y] - $y0 : $y1 - [tcl::mathfunc::min {*}$pin_y]}]
-  verdict [expr {$worst_edge < 1.0 && $near <= 260.0}] "$name pins" \
+  verdict [expr {$worst_edge < 1.0 && $near <= 600.0}] "$name pins" \
     [format "%d pins within %.2f um of the spine edge, spanning %.1f um from mid-height side" [llength $pin_x] $worst_edge $near]
 }
 

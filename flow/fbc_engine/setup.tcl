@@ -28,7 +28,9 @@ set fixed_die_side 1343.04
 set core_margin 4.2
 set pin_layer Metal3
 set pin_edge east
-set pin_span 250.0
+# The pins spread over 600 um, because packed into 250 um the wires to them overflowed
+# the only horizontal signal layer (Metal3) beside the east edge at global route.
+set pin_span 600.0
 
 # routing
 set min_routing_layer Metal2
@@ -48,5 +50,6 @@ set scan_out_port scan_out
 set scan_bits {0 1}
 
 # placement
-set place_density 0.68
+# Spread the cells near the pin edge, where Metal3 overflowed at a density of 0.68.
+set place_density 0.60
 set max_placed_utilization 0.70

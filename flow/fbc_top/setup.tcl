@@ -76,6 +76,14 @@ set pdn_pin_layers {TopMetal2}
 set scan_chains 4
 set scan_top_bits {8 9 10 11}
 set scan_enable_port scan_en
+
+# The flow leaves scan_en free, unlike the functional constraints that hold it at 0: a
+# constant net is never buffered, and the unbuffered enable of 11,876 flops stalls global
+# routing. Free, it gets a buffer tree from repair_design, and hold repair sees the
+# scan paths from each flop to the next, which shift mode needs. Paths from scan_en are
+# not timed in the flow (false path), because it is constant in func and shift, where
+# sign-off times the design with the constraints as written.
+set flow_free_inputs {scan_en}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_avoid_at_end {u_reset_sync.stages?0?*}

@@ -37,6 +37,17 @@ proc read_constraints {sdc} {
     error "$sdc: $message"
   }
   puts "$::stage: constraints from $sdc"
+
+  # A block may name inputs that the flow leaves free although the constraints hold them
+  # constant; see flow_free_inputs in the block's setup for the reason.
+  if {[info exists ::flow_free_inputs]} {
+    foreach name $::flow_free_inputs {
+      set port [get_ports $name]
+      unset_case_analysis $port
+      set_false_path -from $port
+    }
+    puts "$::stage: $::flow_free_inputs left free and untimed in the flow"
+  }
 }
 
 proc load_stage {name {corners {slow fast}}} {
