@@ -35,7 +35,13 @@ set pin_span 600.0
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal4
+# Metal3 is the only horizontal signal layer. Global routing overflows it when more
+# than about 11% of its tracks are held back, and at 10% setup read 0.47 ns worse.
 set grt_adjustments {Metal2 0.5 Metal3 0.05 Metal4 0.15}
+
+# Bound detailed routing, which gains little per pass once a few hundred violations
+# are left; what remains is reported.
+set route_end_iteration 24
 
 # power grid: rails, straps {layer width pitch offset}, supply pin layers
 set pdn_rail_width 0.44

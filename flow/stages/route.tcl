@@ -13,7 +13,8 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 
 # detailed route
-detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -droute_end_iter 64
+set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
+detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -droute_end_iter $end_iteration
 check_antennas -report_file $build_dir/reports/6_route.antenna.rpt
 
 report_stage 6_route
