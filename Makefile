@@ -173,11 +173,11 @@ handoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(BLOCK).lef
 # Both levels from a clean checkout to GDS, then the sign-off command and the own checks.
 signoff-engine:
 	$(MAKE) --no-print-directory BLOCK=fbc_engine ABSTRACT_SOURCE=6_final handoff
-	signoff run signoff/fbc_engine.toml --record --out build/signoff/fbc_engine
+	signoff run signoff/fbc_engine.toml -j $(THREADS) --record --out build/signoff/fbc_engine
 
 signoff-top: signoff-engine
 	$(MAKE) --no-print-directory BLOCK=fbc_top ABSTRACT_SOURCE=6_final handoff
-	signoff run signoff/fbc_top.toml --record --out build/signoff/fbc_top
+	signoff run signoff/fbc_top.toml -j $(THREADS) --record --out build/signoff/fbc_top
 
 own-checks:
 	python3 tests/bank_latency/run_bank_latency.py

@@ -6,7 +6,8 @@ feldspar-fbc were reviewed independently of their writing, from the
 requirements and the plan alone, by working concrete cases through them.
 Rows R1 to R11 hold the faults of that review, and rows S1 to S7 come from
 a second reading of the plan in which nothing was run. Rows S8 to S10 were
-found later by test runs and the idle power check. Sections named in
+found later by test runs and the idle power check, and row S11 by the
+setup timing of the top's placement. Sections named in
 the fix column are sections of the specification unless another document
 is named, and runs named in the last column are runs of the top-level
 testbench (``tb/fbc_tb.sv``).
@@ -298,3 +299,20 @@ testbench (``tb/fbc_tb.sv``).
      - Own CI step ``squelch_saturated`` (run ``squelch_freeze`` at the
        saturated pace) and the filterbank unit cases
        ``analysis_backpressure`` and ``analysis_squelch``.
+   * - S11
+     - In the placed top (slow corner, 7.5 ns clock, ideal clocks), an
+       engine's ``res_valid`` went through the four-engine arbitration of
+       the synthesis feed to the E write register in one cycle. The
+       engine's output arc alone is about 1.5 ns, and with a wire across
+       the die the path missed setup by 1.14 ns at ``e_data``, 1.05 ns at
+       ``e_band`` and 0.46 ns at the feed's queue count.
+     - medium
+     - The feed registers each engine's residual ports before its queues
+       and grants the engines in turn from a one-hot turn register. A
+       residual reaches the E buffer two cycles after ``res_valid``, one
+       cycle later than before, so a block whose last residual is late
+       starts one cycle later.
+     - Every run of the top testbench against the model, with the feed's
+       queue overrun assertion. In the sign-off bench the worst paced
+       latency goes from 662 to 663 cycles (4,972.5 ns, limit 5,000 ns)
+       and that of run ``late_ref`` from 665 to 666 cycles (4,995.0 ns).

@@ -36,7 +36,8 @@ Port               Dir    Width   Function
 The streams follow the usual valid and ready rules: a word is transferred
 in a cycle where valid and ready are both high, a valid word and its side
 signals stay unchanged until transferred, and ready may depend on nothing
-combinational from valid. While the reset or the memory clear is active,
+combinational from valid. ``rx_ready`` and ``ref_ready`` are driven
+straight from registers. While the reset or the memory clear is active,
 ``rx_ready`` and ``ref_ready`` are low and ``out_valid`` is low.
 
 Engine ports

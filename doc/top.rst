@@ -78,9 +78,10 @@ pulses ``task_start`` to all four engines and ``task_valid`` to each
 engine with a band in the slot. The history index, phase, step size,
 regularization, freeze and quiet flags stay the same for the whole frame.
 
-A residual goes into the E buffer in the cycle after ``res_valid``. When
-several engines deliver in the same cycle, the engines take turns, and the
-others wait in a queue of three entries per engine. Inactive bands take d
+The feed registers each engine's residual ports first, so a residual goes
+into the E buffer two cycles after ``res_valid``. When several engines
+deliver in the same cycle, the engines take turns from a one-hot turn
+register, and the others wait in a queue of three entries per engine. Inactive bands take d
 from the copy, in the cycles that no residual uses. The synthesis start is
 raised together with the last E write, which the synthesis counts towards
 the block it starts, with mode 0 for a normal frame, 1 in the refill after
@@ -184,11 +185,13 @@ packets, 15.36 Msps                      15.36           661 cycles (4958 ns)
 late_ref, 15.36 Msps                     15.36           665 cycles (4988 ns)
 =======================================  ==============  ==============
 
-With the engine RTL in place of the stand-in (``ENGINE=real``), every run
-passes against the model, and the back-to-back run gives 18.71 Msps and
-611 cycles, the paced runs at most 662 cycles (665 with the late
-reference). Those residuals come up to 66 cycles after slot 0, a few cycles
-later than the bound above, which the paced figures show.
+The table was measured before the feed registered the residual ports,
+which added one cycle to every figure, and it has not been run again.
+With the engine RTL in place of the stand-in, the sign-off bench now gives
+18.71 Msps and 612 cycles for the back-to-back run, and at most 663 cycles
+(4,972.5 ns) for the paced runs, 666 (4,995.0 ns) with the late reference.
+Those residuals come up to 66 cycles after slot 0, a few cycles later than
+the bound above, which the paced figures show.
 
 The saturated rate is the slot rate, 8 samples per 3·T cycles. Without the
 input bound, and with the feed waiting for ``start_ready``, the same

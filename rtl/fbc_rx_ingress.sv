@@ -6,6 +6,7 @@ module fbc_rx_ingress
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        clear,
+  input  logic                        clear_next,
 
   // RX port
   input  logic                        rx_valid,
@@ -14,8 +15,9 @@ module fbc_rx_ingress
   input  logic                        rx_tag,
   input  logic                        rx_last,
 
-  // frames commanded so far, modulo 256
+  // frames commanded so far, modulo 256, and the command of the next one
   input  logic [7:0]                  frame_number,
+  input  logic                        frame_take,
 
   // samples to the RX analysis
   output logic                        sample_valid,
@@ -66,6 +68,14 @@ module fbc_rx_ingress
   logic                        head_pop;
   logic [10:0]                 port_count;
   logic                        port_open;
+  logic                        drain;
+  logic                        frame_last;
+  logic                        frame_equal;
+  logic                        frame_ahead;
+  logic                        frame_behind;
+  logic                        ready_idle;
+  logic                        ready_tag;
+  logic                        ready_sample;
 
   // parser state
   logic                        in_packet;
@@ -104,9 +114,43 @@ module fbc_rx_ingress
   // when the input runs faster than the engines.
   assign port_open = port_count[10:3] == frame_number;
 
-  // accept from the port while the skid entry is free
-  assign rx_ready = ~spare_valid & ~clear & port_open;
+  // Accept from the port while the skid entry is free. The ready is
+  // registered for the output budget of the port, so it is built from the
+  // next values of the skid flag, the clear, the port count and the frame
+  // number, and rx_valid and rx_tag only select among three values at the end.
   assign accept = rx_valid & rx_ready;
+  assign drain = head_pop | ~head_valid;
+
+  assign frame_last = port_count[2:0] == 3'd7;
+  assign frame_equal = port_open;
+  assign frame_ahead = port_count[10:3] == frame_number + 1'b1;
+  assign frame_behind = port_count[10:3] + 1'b1 == frame_number;
+
+  assign ready_idle = ~clear_next & (drain | ~spare_valid) & (frame_take ? frame_ahead : frame_equal);
+  assign ready_tag = ~clear_next & drain & (frame_take ? frame_ahead : frame_equal);
+
+  always_comb begin
+    ready_sample = ~clear_next & drain;
+    if (frame_last && !frame_take) begin
+      ready_sample = ready_sample & frame_behind;
+    end else if (!frame_last && frame_take) begin
+      ready_sample = ready_sample & frame_ahead;
+    end else begin
+      ready_sample = ready_sample & frame_equal;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_ready <= 1'b0;
+    end else if (accept && rx_tag) begin
+      rx_ready <= ready_tag;
+    end else if (accept) begin
+      rx_ready <= ready_sample;
+    end else begin
+      rx_ready <= ready_idle;
+    end
+  end
 
   // count samples at the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,6 +364,14 @@ module fbc_rx_ingress
         3'd4: write_status <= head_data[1:0];
         default: ;
       endcase
+    end
+  end
+
+  // check the registered ready against its definition
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (rx_ready == (~spare_valid & ~clear & port_open))
+        else $error("rx_ready differs from its definition");
     end
   end
 

@@ -6,6 +6,7 @@ module fbc_scheduler
   input  logic                                      clk,
   input  logic                                      rst_n,
   output logic                                      clear,
+  output logic                                      clear_next,
 
   // values for the next frame
   output logic [7:0]                                frame_number,
@@ -170,6 +171,9 @@ module fbc_scheduler
       end
     end
   end
+
+  // flag the clear of the next cycle for the registered port readies
+  assign clear_next = clear & (clear_count != 8'(CLEAR_CYCLES - 1));
 
   // Command the next frame as soon as both streams hold it. The command is
   // not registered, to save a cycle of latency.

@@ -68,6 +68,11 @@ module fbc_synthesis_feed
   logic [BANDS-1:0]                          load_active;
   logic [3:0]                                load_count;
 
+  // engine residuals, registered at the feed
+  logic [ENGINES-1:0]                        arrived_valid;
+  logic [3:0]                                arrived_band [ENGINES];
+  logic [COMPLEX_WIDTH-1:0]                  arrived_data [ENGINES];
+
   // residual holding queues, one per engine
   logic [1:0]                                held_count [ENGINES];
   logic [HOLD_DEPTH-1:0]                     write_slot [ENGINES];
@@ -78,8 +83,9 @@ module fbc_synthesis_feed
   logic [COMPLEX_WIDTH-1:0]                  head_data [ENGINES];
   logic [ENGINES-1:0]                        held_any;
   logic [ENGINES-1:0]                        eligible;
-  logic [1:0]                                turn;
-  logic [1:0]                                residual_engine;
+  logic [ENGINES-1:0]                        turn;
+  logic [ENGINES-1:0]                        blocked;
+  logic [ENGINES-1:0]                        grant;
   logic                                      residual_pick;
   logic [ENGINES-1:0]                        pick_one_hot;
   logic [3:0]                                pick_band;
@@ -128,6 +134,26 @@ module fbc_synthesis_feed
     end
   end
 
+  // Register the residual ports before the pick, because the engine output
+  // arc and the wire across the die leave no time for the arbitration. The
+  // feed sees each residual one cycle after the engine raises res_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived_valid <= '0;
+    end else begin
+      arrived_valid <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (res_valid[e]) begin
+        arrived_band[e] <= res_subband[e];
+        arrived_data[e] <= res_data[e];
+      end
+    end
+  end
+
   // Each engine delivers its residuals in frame order, and engine_left
   // counts those of the current frame, so a queued residual of the next
   // frame is never taken early. The engines take turns, so no queue can
@@ -135,35 +161,40 @@ module fbc_synthesis_feed
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       held_any[e] = held_count[e] != '0;
-      eligible[e] = (held_any[e] | res_valid[e]) & (engine_left[e] != '0);
+      eligible[e] = (held_any[e] | arrived_valid[e]) & (engine_left[e] != '0);
     end
   end
 
+  // Grant in round-robin order from the one-hot turn. An engine is blocked
+  // by an eligible engine between the turn and itself.
   always_comb begin
-    residual_engine = turn;
-    for (int offset = ENGINES - 1; offset >= 0; offset--) begin
-      if (eligible[2'(turn + 2'(offset))]) begin
-        residual_engine = 2'(turn + 2'(offset));
+    for (int e = 0; e < ENGINES; e++) begin
+      blocked[e] = 1'b0;
+      for (int distance = 1; distance < ENGINES; distance++) begin
+        for (int step = 1; step <= distance; step++) begin
+          blocked[e] = blocked[e] | (turn[(e + ENGINES - distance) % ENGINES] & eligible[(e + ENGINES - step) % ENGINES]);
+        end
       end
+      grant[e] = eligible[e] & ~blocked[e];
     end
   end
 
   // An E write goes out in the cycle after the pick, and e_free can fall
   // only after a start, which never shares a cycle with a pick.
   assign residual_pick = current_valid & e_free & (eligible != '0);
-  assign pick_one_hot = residual_pick ? (ENGINES'(1) << residual_engine) : '0;
+  assign pick_one_hot = grant & {ENGINES{current_valid & e_free}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= '0;
+      turn <= ENGINES'(1);
     end else if (residual_pick) begin
-      turn <= residual_engine + 1'b1;
+      turn <= {grant[ENGINES-2:0], grant[ENGINES-1]};
     end
   end
 
   // Every residual is written into its queue, also one that is picked
-  // straight from the port, so the data path waits on no pick decision.
-  // A pick from an empty queue moves both pointers past that entry.
+  // straight from the input register, so the data path waits on no pick
+  // decision. A pick from an empty queue moves both pointers past that entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
@@ -173,8 +204,8 @@ module fbc_synthesis_feed
       end
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        held_count[e] <= held_count[e] + 2'(res_valid[e]) - 2'(pick_one_hot[e]);
-        if (res_valid[e]) begin
+        held_count[e] <= held_count[e] + 2'(arrived_valid[e]) - 2'(pick_one_hot[e]);
+        if (arrived_valid[e]) begin
           write_slot[e] <= {write_slot[e][HOLD_DEPTH-2:0], write_slot[e][HOLD_DEPTH-1]};
         end
         if (pick_one_hot[e]) begin
@@ -187,15 +218,15 @@ module fbc_synthesis_feed
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       for (int i = 0; i < HOLD_DEPTH; i++) begin
-        if (res_valid[e] && write_slot[e][i]) begin
-          held_band[e][i] <= res_subband[e];
-          held_data[e][i] <= res_data[e];
+        if (arrived_valid[e] && write_slot[e][i]) begin
+          held_band[e][i] <= arrived_band[e];
+          held_data[e][i] <= arrived_data[e];
         end
       end
     end
   end
 
-  // queue heads, or the port when the queue is empty
+  // queue heads, or the arrived residual when the queue is empty
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       head_band[e] = '0;
@@ -205,8 +236,8 @@ module fbc_synthesis_feed
         head_data[e] = head_data[e] | ({COMPLEX_WIDTH{read_slot[e][i]}} & held_data[e][i]);
       end
       if (!held_any[e]) begin
-        head_band[e] = res_subband[e];
-        head_data[e] = res_data[e];
+        head_band[e] = arrived_band[e];
+        head_data[e] = arrived_data[e];
       end
     end
   end
@@ -325,7 +356,11 @@ module fbc_synthesis_feed
       end else if (current_valid) begin
         if (residual_pick) begin
           residuals_left <= residuals_left - 1'b1;
-          engine_left[residual_engine] <= engine_left[residual_engine] - 1'b1;
+          for (int e = 0; e < ENGINES; e++) begin
+            if (grant[e]) begin
+              engine_left[e] <= engine_left[e] - 1'b1;
+            end
+          end
         end
         if (copy_step) begin
           copy_index <= copy_index + 1'b1;
@@ -350,7 +385,7 @@ module fbc_synthesis_feed
       assert (!(residual_pick && start_valid && start_ready))
         else $error("E write picked in the cycle of a start");
       for (int e = 0; e < ENGINES; e++) begin
-        assert (!(res_valid[e] && !pick_one_hot[e] && held_count[e] == 2'(HOLD_DEPTH)))
+        assert (!(arrived_valid[e] && !pick_one_hot[e] && held_count[e] == 2'(HOLD_DEPTH)))
           else $error("residual queue of engine %0d overrun", e);
       end
       assert (!(d_write && d_full[d_band]))

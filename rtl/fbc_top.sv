@@ -35,6 +35,7 @@ module fbc_top
   // reset and clear
   logic                                      rst_sync_n;
   logic                                      clear;
+  logic                                      clear_next;
 
   // RX ingress
   logic                                      rx_sample_valid;
@@ -173,12 +174,14 @@ module fbc_top
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .clear               (clear),
+    .clear_next          (clear_next),
     .rx_valid            (rx_valid),
     .rx_ready            (rx_ready),
     .rx_data             (rx_data),
     .rx_tag              (rx_tag),
     .rx_last             (rx_last),
     .frame_number        (frame_number),
+    .frame_take          (frame_take),
     .sample_valid        (rx_sample_valid),
     .sample_ready        (rx_sample_ready),
     .sample_data         (rx_sample_data),
@@ -203,10 +206,12 @@ module fbc_top
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clear       (clear),
+    .clear_next  (clear_next),
     .ref_valid   (ref_valid),
     .ref_ready   (ref_ready),
     .ref_data    (ref_data),
     .frame_number(frame_number),
+    .frame_take  (frame_take),
     .sample_valid(ref_sample_valid),
     .sample_ready(ref_sample_ready),
     .sample_data (ref_sample_data)
@@ -341,6 +346,7 @@ module fbc_top
     .clk                      (clk),
     .rst_n                    (rst_sync_n),
     .clear                    (clear),
+    .clear_next               (clear_next),
     .frame_number             (frame_number),
     .frame_take               (frame_take),
     .frame_quiet              (frame_quiet),

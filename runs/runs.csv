@@ -21,3 +21,11 @@ engine_place_6,fbc_engine,4_place,0.082,0.00,0.095,,,864462,1343.04x1343.04,fbc_
 engine_cts_6,fbc_engine,5_cts,-0.024,-0.02,0.030,,,1004657,1343.04x1343.04,fbc_engine_full_pass.rst,"insertion 2.154/2.499/2.758 ns, skew 0.603 ns (estimate)"
 engine_grt_6,fbc_engine,5_grt,-0.251,-2.63,0.031,0,,1006560,1343.04x1343.04,fbc_engine_full_pass.rst,"Metal3 adjustment 0.05; early sign-off passes lock sdc constrained exceptions"
 engine_route_6,fbc_engine,detailed route (unfinished),,,,,137 after 36 iterations,,1343.04x1343.04,fbc_engine_full_pass.rst,"stopped by the end of the pass; Metal2 and Metal3 shorts"
+engine_grt_7a,fbc_engine,global route (failed),,,,158 congested cells,,999598,1343.04x1343.04,fbc_engine_route_pins.rst,"pins over 600 um; density 0.68; adjustments Metal2 0.65 Metal3 0.15 Metal4 0.15; overflow east of x 800 um"
+engine_place_7,fbc_engine,4_place,0.120,0.00,0.087,,,871436,1343.04x1343.04,fbc_engine_route_pins.rst,"pins over 600 um; placement density 0.60"
+engine_cts_7,fbc_engine,5_cts,-0.002,-0.00,0.029,,,1012453,1343.04x1343.04,fbc_engine_route_pins.rst,
+engine_grt_7,fbc_engine,5_grt,-0.238,-0.73,0.027,0,,1016309,1343.04x1343.04,fbc_engine_route_pins.rst,"Metal3 adjustment 0.05; 0.10 read -0.709 and 0.15 overflowed"
+top_place5b,fbc_top,4_place,-1.680,-10.14,-0.284,,,1563124,5316.48x3322.62,fbc_top_place_registered.rst,"frozen RTL, engine pins over 600 um, scan_en buffered; bounded repair"
+top_place6,fbc_top,4_place,-0.211,-0.65,-0.405,,,1565127,5316.48x3322.62,fbc_top_place_registered.rst,"registered readies and residual ports; full repair"
+top_cts2,fbc_top,5_cts,-1.673,-215.32,0.028,,,1857193,5316.48x3322.62,fbc_top_place_registered.rst,"frozen RTL; setup skew 3.14 ns between the engines' root gates and the registers"
+top_grt2,fbc_top,global route (stopped),,,,7152,,1857193,5316.48x3322.62,fbc_top_place_registered.rst,"frozen RTL; 12 overflow iterations in 6 min; overflow in the spine x 2250-3000 um y 1000-2250 um, mostly vertical; stopped in repair for the new RTL"

@@ -1,6 +1,9 @@
 include = "signoff/fbc_engine.limits.toml"
 design = "designs/fbc_engine.json"
 
+# Give every tool twice its usual time, for a 1.34 mm block of 60,000 cells.
+patience = 2
+
 [files]
 synth = "build/fbc_engine/1_synth.v"
 odb = "build/fbc_engine/6_final.odb"

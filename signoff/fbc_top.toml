@@ -1,6 +1,9 @@
 include = "signoff/fbc_top.limits.toml"
 design = "designs/fbc_top.json"
 
+# Give every tool four times its usual time, for a 5.3 x 3.3 mm die with four engines and 11 memories.
+patience = 4
+
 [files]
 synth = "build/fbc_top/1_synth.v"
 odb = "build/fbc_top/6_final.odb"

@@ -70,9 +70,7 @@ estimate_parasitics -placement
 report_wns -digits 3
 report_tns -digits 3
 
-# Repair only the worst paths, because the filterbank paths that miss by nanoseconds
-# need RTL changes and a full repair of them does not end in the time of a trial.
-repair_timing -setup -repair_tns $place_repair_tns -max_passes $place_repair_passes
+repair_setup
 source flow/$block/eco.tcl
 detailed_placement -max_displacement {4000 1500}
 optimize_mirroring

@@ -66,6 +66,9 @@ set max_routing_layer Metal5
 set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_congestion_iterations 12
 
+# Bound detailed routing, which leaves the spine's overflow unsolved however long it runs.
+set route_end_iteration 24
+
 # power grid: rails, straps {layer width pitch offset}, supply pin layers
 set pdn_rail_width 0.44
 set pdn_straps {{TopMetal1 2.2 75.6 13.6} {TopMetal2 2.2 75.6 13.6}}
@@ -76,6 +79,9 @@ set pdn_pin_layers {TopMetal2}
 set scan_chains 4
 set scan_top_bits {8 9 10 11}
 set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_avoid_at_end {u_reset_sync.stages?0?*}
 
 # The flow leaves scan_en free, unlike the functional constraints that hold it at 0: a
 # constant net is never buffered, and the unbuffered enable of 11,876 flops stalls global
@@ -84,11 +90,6 @@ set scan_enable_port scan_en
 # not timed in the flow (false path), because it is constant in func and shift, where
 # sign-off times the design with the constraints as written.
 set flow_free_inputs {scan_en}
-set scan_in_port scan_in
-set scan_out_port scan_out
-set scan_avoid_at_end {u_reset_sync.stages?0?*}
 
 # placement
 set place_density 0.55
-set place_repair_tns 5
-set place_repair_passes 6

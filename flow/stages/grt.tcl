@@ -50,7 +50,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt
+# Where the block bounds the overflow iterations, which take minutes each on the top's
+# die, route on with what overflow is left, so that detailed routing shows where it lands.
+set route_args {}
+if {[info exists grt_congestion_iterations]} {
+  lappend route_args -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations
+}
+global_route {*}$route_args -congestion_report_file $build_dir/reports/6_route.congestion.rpt
 estimate_parasitics -global_routing
 report_wns -digits 3
 report_tns -digits 3
