@@ -22,17 +22,17 @@ against its latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Saturated RX rate | >= 15.36 Msps | 18.71 Msps | bench run workload, sat pace (signoff bench, commit cecae8b) |
-| RX sample to residual | <= 5000 ns | 4965 ns worst over the runs, 4582.5 ns at saturation | same bench |
-| Reference one sample late | 5000 ns + its delay | 4987.5 ns | bench run late_ref |
+| Saturated RX rate | >= 15.36 Msps | 18.71 Msps | bench run workload, sat pace (signoff bench, commit f0501ec) |
+| RX sample to residual | <= 5000 ns | 4972.5 ns worst over the runs, 4590 ns at saturation | same bench |
+| Reference one sample late | 5000 ns + its delay | 4995.0 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
-| Mutants caught (top) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI step signoff_top_function |
+| Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | CI step signoff_top_function |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.082 ns, TNS 0 (ideal clocks) | runs/fbc_engine_full_pass.rst |
-| Engine after the clock tree and global route | | -0.024 ns after the tree, -0.251 ns at global route | runs/fbc_engine_full_pass.rst |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | not met: -0.821 ns, TNS -42.4 ns on the frozen RTL (scheduler task issue, engine residual into the synthesis feed, ref_ready) | runs/fbc_top_place_frozen.rst |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.120 ns, TNS 0 (ideal clocks) | runs/fbc_engine_route_pins.rst |
+| Engine after the clock tree and global route | | -0.002 ns after the tree, -0.238 ns at global route | runs/fbc_engine_route_pins.rst |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.211 ns, TNS -0.65 ns (ideal clocks) | runs/fbc_top_place_registered.rst |
 | Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
-| Top cells | about 16,000 (locked size bar 32,000) | 87,764 without buffers (75,154 logic cells), engines excluded | runs/fbc_top_place_frozen.rst |
+| Top cells | about 16,000 (locked size bar 32,000) | 87,657 without buffers (74,903 logic cells), engines excluded | runs/fbc_top_place_registered.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
 | Idle power ratio | <= 15% | 5.08% (synthesized netlists), 5.71% (tree stage); estimates | runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL; placed netlists) | runs/own_checks.rst |
@@ -45,7 +45,9 @@ estimates.
 
 **RTL freeze.** The RTL is frozen at commit cecae8b. After the freeze an
 RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+in its commit. One change has been made since: commit f0501ec registers
+`rx_ready`, `ref_ready` and the engines' residual ports at the top, for the
+placed top's setup misses (design review row S11).
 
 Test command: `scripts/ci.sh`
 
