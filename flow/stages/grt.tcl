@@ -61,13 +61,17 @@ estimate_parasitics -global_routing
 report_wns -digits 3
 report_tns -digits 3
 
-# repair on route parasitics, rerouting what moved
+# A block routed on with overflow has detours in its parasitics that detailed routing
+# will not keep, and on the top a setup repair of them made no progress in 12 minutes,
+# so such a block repairs only hold here.
 global_route -start_incremental
-repair_setup
+if {![info exists grt_congestion_iterations]} {
+  repair_setup
 
-# block fixes after each setup repair
-if {[file exists flow/$block/repair.tcl]} {
-  source flow/$block/repair.tcl
+  # block fixes after each setup repair
+  if {[file exists flow/$block/repair.tcl]} {
+    source flow/$block/repair.tcl
+  }
 }
 repair_hold $hold_margin
 detailed_placement
