@@ -62,8 +62,9 @@ report_wns -digits 3
 report_tns -digits 3
 
 # A block routed on with overflow has detours in its parasitics that detailed routing
-# will not keep, and on the top a setup repair of them made no progress in 12 minutes,
-# so such a block repairs only hold here.
+# will not keep. On the top neither setup nor hold repair of them made progress in
+# 10 minutes, so such a block is not repaired here, and its misses are read after
+# detailed routing.
 global_route -start_incremental
 if {![info exists grt_congestion_iterations]} {
   repair_setup
@@ -72,8 +73,8 @@ if {![info exists grt_congestion_iterations]} {
   if {[file exists flow/$block/repair.tcl]} {
     source flow/$block/repair.tcl
   }
+  repair_hold $hold_margin
 }
-repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
