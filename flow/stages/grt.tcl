@@ -53,8 +53,10 @@ foreach {layer adjustment} $grt_adjustments {
 # Where the block bounds the overflow iterations, which take minutes each on the top's
 # die, route on with what overflow is left, so that detailed routing shows where it lands.
 set route_args {}
+set end_args {}
 if {[info exists grt_congestion_iterations]} {
   lappend route_args -allow_congestion -verbose -congestion_iterations $grt_congestion_iterations
+  lappend end_args -allow_congestion
 }
 global_route {*}$route_args -congestion_report_file $build_dir/reports/6_route.congestion.rpt
 estimate_parasitics -global_routing
@@ -76,7 +78,7 @@ if {![info exists grt_congestion_iterations]} {
   repair_hold $hold_margin
 }
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$end_args
 estimate_parasitics -global_routing
 
 # Repair antennas last, because each repair round reroutes the nets it touches.
