@@ -58,4 +58,9 @@ set scan_bits {0 1}
 # placement
 # Spread the cells near the pin edge, where Metal3 overflowed at a density of 0.68.
 set place_density 0.60
+# Detailed routing at this density left 115 of its 138 violations (Metal2 shorts and
+# spacing) between x = 800 and 1000 um and y = 200 and 600 um, west of the pins; pad the
+# cells there by one site a side, with a margin around the patch. (A placement blockage
+# of 45% there emptied the region instead and cost 0.68 ns after the tree.)
+set place_padding_regions {{760 160 1040 640 1}}
 set max_placed_utilization 0.70

@@ -43,6 +43,27 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts "abstract: wrote $view_dir/${design}_$corner.lib from $source"
 if {$corner eq "slow"} {
+  # Mark every signal routing layer as taken, in this session only, so that the LEF
+  # obstructs the same layers from a placed database as from a routed one, and the
+  # level above never routes over the block on a layer the block's own routing takes.
+  set tech [[ord::get_db] getTech]
+  set die [[ord::get_db_block] getDieArea]
+  set routing 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$layer getName] eq $min_routing_layer || [$layer getName] eq "Metal1"} {
+      set routing 1
+    }
+    if {$routing} {
+      odb::dbObstruction_create [ord::get_db_block] $layer \
+        [$die xMin] [$die yMin] [expr {[$die xMin] + 1000}] [expr {[$die yMin] + 1000}]
+    }
+    if {[$layer getName] eq $max_routing_layer} {
+      set routing 0
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   puts "abstract: wrote $view_dir/$design.lef"
 }

@@ -82,7 +82,7 @@ global_route -end_incremental {*}$end_args
 estimate_parasitics -global_routing
 
 # Repair antennas last, because each repair round reroutes the nets it touches.
-repair_antennas sg13g2_antennanp -iterations 5
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 estimate_parasitics -global_routing
 puts "grt: global route done"
 
