@@ -45,7 +45,7 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.t
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES)
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES)
 ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
-ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/route_eco.tcl $(SDC_FILES) $(SETUP_FILES)
+ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/route_eco.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
 FINISH_INPUTS := $(BUILD_DIR)/6_eco.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
 

@@ -69,25 +69,25 @@ Item                                    Height, um  Derivation
 margin                                  22.68       20 um rounded up to 6 rows
 south strip                             360         reference analysis, synthesis, egress
 gap                                     10          strip to engine
-south engines                           1,077.60    engine side from its abstract
+south engines                           1,343.04    engine side from its abstract
 channel between engine pairs            29.82       30 um less one Metal3 track, see below
-north engines                           1,077.60
+north engines                           1,343.04
 gap                                     10.18       engine to strip, with the track shift
 north strip                             180         RX ingress and analysis
-rounding                                2.86        to 727 rows
+rounding                                1.18        to 867 rows
 margin                                  22.68
-die                                     2,793.42
+die                                     3,322.62
 ======================================  ==========  ==========================================
 
-The die width is 1.6 times its height on the 0.48 um site grid, 4,469.76 um,
-so the die is 12.49 mm2. Across it, each side has a margin of 20.16 um, an
-engine of 1,077.60 um and a gap of 20 um to the spine, so the spine is
-2,234.24 um wide and 2,185.02 um tall (two engines and their channel).
+The die width is 1.6 times its height on the 0.48 um site grid, 5,316.48 um,
+so the die is 17.66 mm2. Across it, each side has a margin of 20.16 um, an
+engine of 1,343.04 um and a gap of 20 um to the spine, so the spine is
+2,550.08 um wide and 2,716.08 um tall (two engines and their channel).
 
-The die started at 2,570 x 1,606 um for engines of 645 um. With the first
-netlist it had 1,550,000 um2 of free core for 1,544,000 um2 of cells, and
-the placed engine came out at 1,077.60 um (43,045 cells against the planned
-15,000), so the die was grown at 1.6:1 with the engines kept 30 um apart.
+The die started at 2,570 x 1,606 um for engines of 645 um. The placed
+engine came out at 1,077.60 um with the first netlist and at 1,343.04 um
+with the final engine RTL (48,687 cells against the planned 15,000), so the
+die was grown at 1.6:1 each time with the engines kept 30 um apart.
 
 Note that ``place_macro`` snaps a macro so that its pins lie on the routing
 tracks, which widened the engine channels to 30.24 um. The script then moves
@@ -107,21 +107,28 @@ where the engine pins are, to keep the crossbar wires short.
 ======================================  ==========
 Item                                    Height, um
 ======================================  ==========
-bank 0 (64.36 + 60 + 136.97)            261.33
+bank 0 (64.36 + 160 + 136.97)           361.33
 gap                                     10
-bank 1                                  261.33
-centre band                             240
-bank 2                                  261.33
+bank 1                                  361.33
+centre band                             480
+bank 2                                  361.33
 gap                                     10
-bank 3                                  261.33
-stack                                   1,305.32
+bank 3                                  361.33
+stack                                   1,945.32
 ======================================  ==========
 
-The centre band holds the crossbar, scheduler and configuration (about
-300,000 um2 with growth), which fill 60% of 240 um across the spine. The
-spine leaves about 440 um free at each end of the stack, next to the
-strips, and those areas take the filterbank cells that spill out of the
-strips. The script stops if the stack does not fit the spine.
+The centre band holds the crossbar, scheduler and configuration. The spine
+leaves about 385 um free at each end of the stack, next to the strips, and
+those areas take the filterbank cells that spill out of the strips. The
+script stops if the stack does not fit the spine.
+
+The trial global route sized the pin channels and the band. With channels
+of 80 um, a band of 360 um and a placement density of 0.55, the placer
+gathered the spine's logic into a column about 550 um wide around the
+memories, and the route overflowed 4,808 times in the band and at the ends
+of the pin channels. Channels of 160 um, a band of 480 um and a density of
+0.35, which spreads the logic over the spine, left 2 overflows (record "Top
+floorplan for global routing").
 
 Beside the 784.48 um coefficient memories the spine leaves 724.88 um on
 each side. The memories block Metal1 to Metal3, so the north-south bank

@@ -29,3 +29,15 @@ top_place5b,fbc_top,4_place,-1.680,-10.14,-0.284,,,1563124,5316.48x3322.62,fbc_t
 top_place6,fbc_top,4_place,-0.211,-0.65,-0.405,,,1565127,5316.48x3322.62,fbc_top_place_registered.rst,"registered readies and residual ports; full repair"
 top_cts2,fbc_top,5_cts,-1.673,-215.32,0.028,,,1857193,5316.48x3322.62,fbc_top_place_registered.rst,"frozen RTL; setup skew 3.14 ns between the engines' root gates and the registers"
 top_grt2,fbc_top,global route (stopped),,,,7152,,1857193,5316.48x3322.62,fbc_top_place_registered.rst,"frozen RTL; 12 overflow iterations in 6 min; overflow in the spine x 2250-3000 um y 1000-2250 um, mostly vertical; stopped in repair for the new RTL"
+engine_place_8a,fbc_engine,4_place,0.004,0.00,,,,,1343.04x1343.04,fbc_engine_route_padding.rst,"placement blockage of 45% over x 760-1040 y 160-640 um: region emptied (density 0.574 to 0.000)"
+engine_cts_8a,fbc_engine,5_cts,-0.681,-29.21,,,,,1343.04x1343.04,fbc_engine_route_padding.rst,"blockage variant; u_cmac.partial[3] paths over long wires; dropped"
+engine_place_8,fbc_engine,4_place,0.100,0.00,0.087,,,858059,1343.04x1343.04,fbc_engine_route_padding.rst,"cells in x 760-1040 y 160-640 um padded one site a side (4154 cells)"
+engine_cts_8,fbc_engine,5_cts,-0.084,-0.40,0.031,,,979337,1343.04x1343.04,fbc_engine_route_padding.rst,
+engine_grt_8,fbc_engine,5_grt,-0.054,-0.29,0.023,0,,981616,1343.04x1343.04,fbc_engine_route_padding.rst,"antenna repair with a 20% ratio margin: 132 diodes"
+engine_route_8,fbc_engine,6_route,1.044,0.00,-0.061,,0 after 21 iterations,981616,1343.04x1343.04,fbc_engine_route_padding.rst,"47 min at 9 threads; 28 antenna nets; figures on estimated parasitics"
+top_place7a,fbc_top,4_place,-0.497,-0.68,-0.286,,,,5316.48x3322.62,fbc_top_route_floorplan.rst,"channels 80 um, band 360 um, density 0.55"
+top_groute7a,fbc_top,trial global route,,,,4808,,,5316.48x3322.62,fbc_top_route_floorplan.rst,"3360 cells over capacity"
+top_place7b,fbc_top,4_place,-1.743,-20.82,-0.276,,,1598501,5316.48x3322.62,fbc_top_route_floorplan.rst,"channels 120 um, band 480 um, density 0.35; rebuffer chain on ref_bin_data"
+top_groute7b,fbc_top,trial global route,,,,364,,1598501,5316.48x3322.62,fbc_top_route_floorplan.rst,"mouths of the inner bank channels"
+top_place7,fbc_top,4_place,0.001,0.00,-0.279,,,1604129,5316.48x3322.62,fbc_top_route_floorplan.rst,"channels 160 um, band 480 um, density 0.35, rebuffer chains removed"
+top_groute7,fbc_top,trial global route,,,,2,,1604129,5316.48x3322.62,fbc_top_route_floorplan.rst,"2 cells over capacity, on Metal5"

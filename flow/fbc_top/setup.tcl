@@ -45,10 +45,14 @@ set south_strip_height 360.0
 set strip_gap 10.0
 set engine_channel 30.0
 set engine_gap 20.0
-set bank_channel 80.0
+# The bank pin channels and the centre band were 80 and 360 um. The trial global route
+# of that floorplan overflowed 4,808 times, in the centre band and at the mouths of the
+# bank channels (runs/fbc_top_route_floorplan.rst); at 120 and 480 um with the density
+# below, 364 overflows were left, at the mouths of the two inner channels.
+set bank_channel 160.0
 set bank_gap 10.0
 set spine_end_gap 10.0
-set centre_band_height 360.0
+set centre_band_height 480.0
 set delay_line_gap 20.0
 set macro_halo 5.0
 set row_min_width 20.0
@@ -92,4 +96,7 @@ set scan_avoid_at_end {u_reset_sync.stages?0?*}
 set flow_free_inputs {scan_en}
 
 # placement
-set place_density 0.55
+# At a density of 0.55 the placer packed the spine's logic into a column about 550 um
+# wide around the memories and left the rest of the 2,550 um spine empty, and global
+# routing overflowed there; at 0.35 the logic spreads over the spine.
+set place_density 0.35

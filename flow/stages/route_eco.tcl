@@ -7,6 +7,7 @@ source flow/lib/report.tcl
 stage_begin route_eco
 set ::clock_tree_built 1
 load_stage 6_route
+source flow/$block/clock.tcl
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block_db [ord::get_db_block]
@@ -96,6 +97,11 @@ dict for {name state} $after {
 puts "route_eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets touched by hold repair"
 reroute_nets [dict keys $touched] "hold repair"
 reroute_nets [violation_nets $build_dir/reports/6_route.drc.rpt] "routing violations"
+
+# Reroute the port nets too. The router reads its own wire end at a port, a path with an
+# extended point, back as a diagonal segment and stops (DRT-1010).
+set port_nets [lmap bterm [$block_db getBTerms] {[$bterm getNet] getName}]
+reroute_nets $port_nets "port nets"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt
 
