@@ -8,7 +8,10 @@ SHELL := /bin/bash
 
 BLOCK ?= fbc_engine
 THREADS ?= 4
-ABSTRACT_SOURCE ?= 4_place
+# A block's views come from its routed database by default. Views of a placed block
+# carry the delay of its unbuffered clock net (about 20 ns on the engine) as insertion
+# delay, and the top's tree then delays its own registers to match.
+ABSTRACT_SOURCE ?= 6_final
 
 BUILD_DIR := build/$(BLOCK)
 SYNTH_DIR := build/synth
@@ -45,11 +48,10 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.t
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES)
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES)
 ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
-ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/route_eco.tcl flow/$(BLOCK)/clock.tcl $(SDC_FILES) $(SETUP_FILES)
-FINISH_INPUTS := $(BUILD_DIR)/6_eco.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES)
+FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds abstract clean-block FORCE
+.PHONY: synth floorplan pdn place cts grt route finish gds abstract clean-block FORCE
 synth: $(SYNTH_DIR)/$(BLOCK).v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -57,7 +59,6 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/5_grt.odb
 route: $(BUILD_DIR)/6_route.odb
-eco: $(BUILD_DIR)/6_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/abstract/$(BLOCK).lef
@@ -80,7 +81,6 @@ $(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stage_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
-$(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stage_stamp,abstract,$(ABSTRACT_INPUTS)))
 
@@ -105,9 +105,6 @@ $(BUILD_DIR)/5_grt.odb: $(STAMP_DIR)/grt.sha256 | $(LOG_DIR)
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/route.tcl,6_route)
-
-$(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha256 | $(LOG_DIR)
-	$(call run_openroad,flow/stages/route_eco.tcl,6_eco)
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/finish.tcl,6_final)

@@ -14,6 +14,7 @@ module fbc_tb;
   localparam int LONG_STALL_CYCLES = 1200;
   localparam int REPORT_EVERY = 800;
   localparam int MAX_ERROR_LINES = 50;
+  localparam int BOUND_EDGES = 2;
   localparam real SPEC_MSPS = 15.36;
   localparam real LATENCY_LIMIT_NS = 5000.0;
   localparam logic [31:0] STATUS_READ = 32'h2004_0001;
@@ -113,6 +114,10 @@ module fbc_tb;
   int  rx_accept_cycle [DEPTH];
   int  ref_accept_cycle [DEPTH];
   int  block_out_cycle [DEPTH / BLOCK];
+  int  rx_frame_end_cycle;
+  int  ref_frame_end_cycle;
+  int  rx_bound_gap;
+  int  ref_bound_gap;
 
   // values sampled just before each edge
   logic        seen_rx_valid;
@@ -209,6 +214,8 @@ module fbc_tb;
     held_word = '0;
     worst_latency_cycles = 0;
     latency_seen = 0;
+    rx_frame_end_cycle = -1;
+    ref_frame_end_cycle = -1;
     last_progress = cycle;
     cycle_budget = cycle + 40 * rx_total + 30000;
   endtask
@@ -315,6 +322,10 @@ module fbc_tb;
       end
     end
 
+    // input bound of both streams
+    check_bound("rx", seen_rx_ready, rx_frame_end_cycle, rx_bound_gap);
+    check_bound("ref", seen_ref_ready, ref_frame_end_cycle, ref_bound_gap);
+
     // output transfer
     if (seen_out_valid === 1'b1 && seen_out_ready === 1'b1 && !in_reset) begin
       last_progress = cycle;
@@ -326,11 +337,32 @@ module fbc_tb;
     end
   endtask
 
+  // check the input bound of one stream after the last sample of a frame
+  // A port takes frame f+1 only once frame f is commanded, at the earliest two cycles after its last sample, so
+  // the registered ready must stay low for BOUND_EDGES edges after that sample.
+  task automatic check_bound(input string stream, input logic ready, inout int frame_end_cycle, inout int smallest_gap);
+    int gap;
+    if (in_reset || frame_end_cycle < 0 || ready !== 1'b1) begin
+      return;
+    end
+    gap = cycle - frame_end_cycle;
+    if (smallest_gap == 0 || gap < smallest_gap) begin
+      smallest_gap = gap;
+    end
+    if (gap <= BOUND_EDGES) begin
+      fail($sformatf("%s_ready high %0d cycles after the last sample of a frame, before the frame can be commanded", stream, gap));
+    end
+    frame_end_cycle = -1;
+  endtask
+
   // record the input transfers of this edge
   task automatic account_inputs();
     if (seen_rx_valid === 1'b1 && seen_rx_ready === 1'b1) begin
       last_progress = cycle;
       if (!seen_rx_tag) begin
+        if (rx_samples_in % BLOCK == BLOCK - 1) begin
+          rx_frame_end_cycle = cycle;
+        end
         rx_accept_cycle[rx_samples_in] = cycle;
         rx_samples_in++;
         pacing_on = 1;
@@ -340,6 +372,9 @@ module fbc_tb;
     end
     if (seen_ref_valid === 1'b1 && seen_ref_ready === 1'b1) begin
       last_progress = cycle;
+      if (ref_samples_in % BLOCK == BLOCK - 1) begin
+        ref_frame_end_cycle = cycle;
+      end
       ref_accept_cycle[ref_samples_in] = cycle;
       ref_samples_in++;
       ref_index++;
@@ -439,6 +474,8 @@ module fbc_tb;
   task automatic finish_run();
     $display("cycle %0d: %0d of %0d residual samples, %0d of %0d status words, %0d rx and %0d reference samples accepted",
              cycle, samples_out, sample_total, status_out, status_total, rx_samples_in, ref_samples_in);
+    $display("input bound: ready rose %0d (rx) and %0d (reference) cycles after the last sample of a frame at the earliest",
+             rx_bound_gap, ref_bound_gap);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -651,6 +688,8 @@ module fbc_tb;
     in_reset = 1;
     quiet_until = 0;
     rx_total = 0;
+    rx_bound_gap = 0;
+    ref_bound_gap = 0;
     for (int i = 0; i < DEPTH / BLOCK; i++) begin
       block_out_cycle[i] = 0;
     end

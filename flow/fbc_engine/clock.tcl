@@ -11,4 +11,8 @@ set cts_args {
   -root_buf sg13g2_buf_16
   -apply_ndr none
 }
-set hold_margin 0.03
+
+# Repair hold with 100 ps to spare. With 30 ps at global route, the routed engine read
+# -0.061 ns on extracted parasitics, and a hold repair on the routed database needs a
+# reroute that the detailed router could not do incrementally.
+set hold_margin 0.10
