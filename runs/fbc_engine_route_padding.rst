@@ -109,3 +109,32 @@ setup WNS, ns (slow)        -0.088      -0.066
 setup TNS, ns (slow)        -0.43       -0.30
 hold WNS, ns (fast)         +0.100      +0.100
 ==========================  ==========  ==============
+
+Run 9 routed to 0 violations in 19 passes, and two antenna rounds in the
+same session took the antenna nets to 0 (``Found 0 net violations``). The
+route stage's own figures (setup +1.080 ns, hold -0.044 ns) were read with
+no parasitics at all; with the extracted SPEF read back, setup at the slow
+corner is -0.710 ns. The finish stage now reads its SPEF back before it
+reports.
+
+Unchecked: the database has no scan chains
+-------------------------------------------
+
+An edit of the placement script for the padding removed the call that
+stitches the scan chains, so runs 8 and 9 have their scan inputs undriven.
+A sign-off run on run 9, stopped before drc, lvs and gatesim, showed it:
+
+.. code-block:: text
+
+    FAIL  structure    undriven: 13950 undriven nets and pins ... SCD, SCE
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.67919 ns, unit_w_hot[11]$_DFF_PN0_/Q to u_cmac.partial[2][183]$_DFF_P_/D
+    FAIL  constrained  endpoints/func: 13950 endpoints are unconstrained
+    PASS  antenna, crossings, grid, parasitics, electrical, corners, bench, routing, exceptions, clocks, sdc, coverage, power
+
+The stitching is restored, and the engine must be rebuilt from placement
+(about an hour at 8 threads). The setup miss is read on extracted
+parasitics where global routing estimated -0.066 ns: an ``inv_1`` drives
+142 fF and a ``nand4_1`` 54 fF at slews near 1 ns, and the capture register
+sits in a gated branch clocked 0.45 ns before the launch. The layer
+resistance and capacitance of the estimates need calibrating against the
+extraction before the next route.

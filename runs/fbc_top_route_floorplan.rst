@@ -95,3 +95,27 @@ The slack that the trial route reports (-3.28 ns in run c) is read on
 ideal clocks with global-route parasitics before any repair, and is not a
 figure of the design. The pictures runs/fbc_top_placed.png and
 runs/fbc_top_congestion.png show run c.
+
+Clock tree and global route of run c
+------------------------------------
+
+The first tree stage read the engine views written from the placed engine,
+whose unbuffered clock net gave an insertion delay of about 20 ns. The tree
+builder then put 213 delay buffers ahead of the top's registers, and the
+engines' root gate enables missed by 19 ns. With views from the engine's
+global-route stage (insertion 1.5 to 2.0 ns), and block views now taken
+from the routed database by default:
+
+.. code-block:: text
+
+    cts: setup_wns_ns -1.768
+    cts: setup_tns_ns -244.28
+    cts: hold_wns_ns 0.058
+    Clock clk
+       5.94 source latency rx_bin_band[2]$_DFFE_PN0P_/CLK ^
+      -2.29 target latency u_gate_rx_analysis.u_cell/CLK ^
+
+The worst paths end at ``rx_bin_data`` (launched in the gated RX analysis
+branch 0.95 ns after the capture registers) and at root and filterbank gate
+enables. Global routing after the tree left 9 overflows (2 on Metal3, 7 on
+Metal5) and stopped in antenna repair with GRT-0232; the top is not routed.

@@ -14,4 +14,8 @@ write_verilog $build_dir/6_final.v
 # extracted timing
 extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# Read the SPEF back for the report. Extraction alone left the timer on no wire at all
+# (setup +1.080 ns on the engine against -0.710 ns with the SPEF read).
+read_spef $build_dir/6_final.spef
 report_stage 6_final

@@ -59,6 +59,11 @@ if {[info exists place_padding_regions]} {
   }
 }
 
+# stitch the chains by location
+set bits [expr {[info exists scan_bits] ? $scan_bits : [lsearch -all [lrepeat $scan_chains x] x]}]
+stitch_scan_chains $bits $scan_enable_port $scan_in_port $scan_out_port \
+  [expr {[info exists scan_avoid_at_end] ? $scan_avoid_at_end : {}}]
+
 # buffer the ports
 buffer_ports -inputs -outputs
 puts "place: [dict get [cell_summary] cells] cells with port buffers"
