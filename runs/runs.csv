@@ -41,3 +41,8 @@ top_place7b,fbc_top,4_place,-1.743,-20.82,-0.276,,,1598501,5316.48x3322.62,fbc_t
 top_groute7b,fbc_top,trial global route,,,,364,,1598501,5316.48x3322.62,fbc_top_route_floorplan.rst,"mouths of the inner bank channels"
 top_place7,fbc_top,4_place,0.001,0.00,-0.279,,,1604129,5316.48x3322.62,fbc_top_route_floorplan.rst,"channels 160 um, band 480 um, density 0.35, rebuffer chains removed"
 top_groute7,fbc_top,trial global route,,,,2,,1604129,5316.48x3322.62,fbc_top_route_floorplan.rst,"2 cells over capacity, on Metal5"
+engine_cts_9,fbc_engine,5_cts,-0.088,-0.43,0.100,,,,1343.04x1343.04,fbc_engine_route_padding.rst,"hold margin 0.10; no scan chains (stitching dropped)"
+engine_grt_9,fbc_engine,5_grt,-0.066,-0.30,0.100,0,,985221,1343.04x1343.04,fbc_engine_route_padding.rst,"no scan chains"
+engine_route_9,fbc_engine,6_route,-0.710,,,,0 after 19 iterations,985488,1343.04x1343.04,fbc_engine_route_padding.rst,"0 antenna nets after two rounds; setup read with the extracted SPEF; no scan chains; stopped sign-off run -0.679"
+top_cts7,fbc_top,5_cts,-1.768,-244.28,0.058,,,1955459,5316.48x3322.62,fbc_top_route_floorplan.rst,"engine views from its global-route stage; gated-branch skew"
+top_grt7,fbc_top,global route (failed),,,,9,,,5316.48x3322.62,fbc_top_route_floorplan.rst,"stopped in antenna repair, GRT-0232"
