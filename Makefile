@@ -91,11 +91,18 @@ $(SYNTH_DIR)/$(BLOCK).v: $(STAMP_DIR)/synth.sha256 | $(LOG_DIR)
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/floorplan.tcl,2_floorplan)
 
+# A block with its own grid or placement script (the top) gives its own rule for that
+# stage in its make file. The generic rule is left out there, because make would join
+# both rules' prerequisites and rerun the stage when the generic script changes.
+ifeq ($(wildcard flow/$(BLOCK)/pdn.tcl),)
 $(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/pdn.tcl,3_pdn)
+endif
 
+ifeq ($(wildcard flow/$(BLOCK)/place.tcl),)
 $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/place.tcl,4_place)
+endif
 
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/cts.tcl,5_cts)
