@@ -37,7 +37,12 @@ set min_routing_layer Metal2
 set max_routing_layer Metal4
 # Metal3 is the only horizontal signal layer. Global routing overflows it when more
 # than about 11% of its tracks are held back, and at 10% setup read 0.47 ns worse.
-set grt_adjustments {Metal2 0.5 Metal3 0.05 Metal4 0.15}
+# With half of Metal2 held back, global routing had no overflow but sent nets and
+# clock branches round long detours: a buf_2 then drove 0.553 pF where the placement
+# estimate gave 0.137, and the tree stage's database read -1.773 ns setup and
+# -0.766 ns hold on the routed estimate before repair. A quarter of Metal2 and 5% of
+# Metal4 held back read -0.844 ns and +0.051 ns on the same database.
+set grt_adjustments {Metal2 0.25 Metal3 0.05 Metal4 0.05}
 
 # Bound detailed routing, which gains little per pass once a few hundred violations
 # are left; what remains is reported.
@@ -64,3 +69,47 @@ set place_density 0.60
 # of 45% there emptied the region instead and cost 0.68 ns after the tree.)
 set place_padding_regions {{760 160 1040 640 1}}
 set max_placed_utilization 0.70
+
+# Parasitic estimates. On the routed engine of an earlier run, the wire capacitance that
+# sign-off's extraction gave 936 sampled signal nets was 1.23 times the placement
+# estimate (flow/stages/rc_compare.tcl; runs/fbc_engine_rc_calibration.rst), and setup
+# read -0.679 ns extracted against -0.066 ns estimated at global route. The kit's layer
+# resistances are 3 to 5 times the sheet resistance over the minimum width that the
+# technology LEF gives (Metal2 2.54 against 0.515 ohm/um), and its vias 2 ohms against
+# the LEF's 20, so global-route estimates sent repair to the long wires and the
+# extraction found the loaded cells instead. The engine's estimates therefore take the
+# kit's capacitances 1.2 times, the LEF's resistance per um of minimum-width wire, and
+# 20 ohms a cut for Via1 to Via4. This procedure replaces the kit's for this block only.
+set flow_wire_cap_scale 1.2
+set flow_via_resistance_kohm 0.020
+# kohm per um: sheet resistance over minimum width (technology LEF)
+set flow_layer_resistance {Metal1 0.000844 Metal2 0.000515 Metal3 0.000515 Metal4 0.000515 Metal5 0.000515}
+set flow_wire_resistance 0.000515
+proc read_kit_rc {} {
+  set handle [open $::kit_platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance [dict get $::flow_layer_resistance $layer] \
+        -capacitance [expr {$c * $::flow_wire_cap_scale}]
+    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+      set_wire_rc $kind -resistance $::flow_wire_resistance -capacitance [expr {$c * $::flow_wire_cap_scale}]
+    } elseif {[regexp {^set_layer_rc -via (Via[1-4]) -resistance} $line -> via]} {
+      set_layer_rc -via $via -resistance $::flow_via_resistance_kohm
+    } elseif {[regexp {^set_layer_rc } $line]} {
+      eval $line
+    } elseif {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    } else {
+      error "read_kit_rc: unparsed line in setRC.tcl: $line"
+    }
+  }
+  puts "kit: engine RC: capacitances times $::flow_wire_cap_scale, LEF wire resistance, Via1 to Via4 at $::flow_via_resistance_kohm kohm"
+}
+
+# Repair slew in the flow to 1.0 ns at the slow corner, against the kit's 2.5 ns, and
+# setup with 0.1 ns to spare at global route: the routed engine's worst paths ran
+# through cells with 1 to 2 ns of slew on long wires.
+set flow_max_transition_ns 1.0
+set grt_setup_margin 0.1

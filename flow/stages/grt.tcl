@@ -67,9 +67,20 @@ report_tns -digits 3
 # will not keep. On the top neither setup nor hold repair of them made progress in
 # 10 minutes, so such a block is not repaired here, and its misses are read after
 # detailed routing.
-global_route -start_incremental
+# Repair slew and capacitance on the routed wire lengths first. Placement repaired them
+# on Steiner estimates, and on the engine a buf_1 then drove 0.337 pF at 2.1 ns of slew
+# on the worst setup path at global route. A block may tighten the slew limit for the
+# flow alone (flow_max_transition_ns); sign-off keeps the constraints as written.
+# -allow_congestion is set anew by every global_route call, the start of an incremental
+# route included, and repairs reroute within it.
+global_route -start_incremental {*}$end_args
+if {[info exists flow_max_transition_ns]} {
+  set_max_transition $flow_max_transition_ns [current_design]
+  puts "grt: slew limit $flow_max_transition_ns ns in the flow"
+}
+repair_design -slew_margin 10 -cap_margin 10
 if {![info exists grt_congestion_iterations]} {
-  repair_setup
+  repair_setup {*}[expr {[info exists grt_setup_margin] ? [list -setup_margin $grt_setup_margin] : {}}]
 
   # block fixes after each setup repair
   if {[file exists flow/$block/repair.tcl]} {
@@ -82,7 +93,8 @@ global_route -end_incremental {*}$end_args
 estimate_parasitics -global_routing
 
 # Repair antennas last, because each repair round reroutes the nets it touches.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# With overflow left, the repair's incremental route must accept it too (else GRT-0232).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 {*}$end_args
 estimate_parasitics -global_routing
 puts "grt: global route done"
 
