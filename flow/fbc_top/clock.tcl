@@ -18,3 +18,15 @@ set cts_args {
 # Repair hold with 80 ps to spare, because the engine views that the tree is built on come
 # from the engine's tree stage and can differ from the routed views by tens of ps.
 set hold_margin 0.08
+
+# The clock gates' test enable, test_mode, is constant in the functional constraints,
+# and a constant net is never buffered: sign-off read 10.97 ns of slew at the gates'
+# SCE pins of the first routed top. Free it in the flow as scan_en is (flow_free_inputs
+# in the top's setup), so that repair buffers it; paths from it stay untimed in the flow,
+# and sign-off times the design with the constraints as written.
+if {"test_mode" ni $::flow_free_inputs} {
+  lappend ::flow_free_inputs test_mode
+}
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+puts "$::stage: test_mode left free and untimed in the flow"

@@ -16,7 +16,9 @@ detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -droute_end_iter $
 # touch, because it runs in the same session.
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   puts "route: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  # A block routed on with global-route overflow must accept it here too (else GRT-0232).
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 \
+    {*}[expr {[info exists grt_congestion_iterations] ? "-allow_congestion" : ""}]
   detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -droute_end_iter $end_iteration
 }
 check_antennas -report_file $build_dir/reports/6_route.antenna.rpt
