@@ -78,6 +78,18 @@ Held back (Metal2, Metal3, Metal4)  WNS, ns    TNS, ns     hold, ns   Metal2    
 0.25, 0.05, 0.05                    -0.844     -536.5      +0.051     55.7%     13.7%
 ==================================  =========  ==========  =========  ========  ========
 
-Both had no overflow. The engine now holds back 0.25, 0.05 and 0.05.
+Both had no overflow. The rerun with 0.25, 0.05 and 0.05 (run 10b) ended
+global route at -0.171 ns and +0.097 ns hold, but its detailed route
+crowded Metal2 and converged slowly; it was stopped after ten passes (7
+threads, 15:59 to 18:10):
+
+.. code-block:: text
+
+    violations after each pass: 62381 43095 40592 14191 10025 7949 6718 5754 5066 4226
+
+Run 9, with half of Metal2 held back, had 22,992 after the first pass and
+1,535 after the tenth. Run 10c holds back 0.40, 0.05 and 0.05 and ended
+global route at -0.125 ns setup (TNS -0.78 ns) and +0.098 ns hold; the
+engine keeps these adjustments.
 
 The figures of the rerun are in the record of the engine's full pass.

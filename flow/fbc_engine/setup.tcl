@@ -41,8 +41,12 @@ set max_routing_layer Metal4
 # clock branches round long detours: a buf_2 then drove 0.553 pF where the placement
 # estimate gave 0.137, and the tree stage's database read -1.773 ns setup and
 # -0.766 ns hold on the routed estimate before repair. A quarter of Metal2 and 5% of
-# Metal4 held back read -0.844 ns and +0.051 ns on the same database.
-set grt_adjustments {Metal2 0.25 Metal3 0.05 Metal4 0.05}
+# Metal4 held back read -0.844 ns and +0.051 ns on the same database, but detailed
+# routing then crowded Metal2: 62,381 violations after the first pass and 4,226 after
+# the tenth, where the run with half held back had 22,992 and 1,535. With 40% of Metal2
+# held back global route ends at -0.125 ns and +0.098 ns hold
+# (runs/fbc_engine_rc_calibration.rst).
+set grt_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.05}
 
 # Bound detailed routing, which gains little per pass once a few hundred violations
 # are left; what remains is reported.

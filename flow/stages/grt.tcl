@@ -63,24 +63,35 @@ estimate_parasitics -global_routing
 report_wns -digits 3
 report_tns -digits 3
 
-# A block routed on with overflow has detours in its parasitics that detailed routing
-# will not keep. On the top neither setup nor hold repair of them made progress in
-# 10 minutes, so such a block is not repaired here, and its misses are read after
-# detailed routing.
 # Repair slew and capacitance on the routed wire lengths first. Placement repaired them
 # on Steiner estimates, and on the engine a buf_1 then drove 0.337 pF at 2.1 ns of slew
-# on the worst setup path at global route. A block may tighten the slew limit for the
-# flow alone (flow_max_transition_ns); sign-off keeps the constraints as written.
-# -allow_congestion is set anew by every global_route call, the start of an incremental
-# route included, and repairs reroute within it.
+# on the worst setup path at global route. The flow limits slew to 1.0 ns at the slow
+# corner (the kit allows 2.5 ns) unless a block sets flow_max_transition_ns; sign-off
+# keeps the constraints as written. -allow_congestion is set anew by every global_route
+# call, the start of an incremental route included, and repairs reroute within it.
 global_route -start_incremental {*}$end_args
-if {[info exists flow_max_transition_ns]} {
-  set_max_transition $flow_max_transition_ns [current_design]
-  puts "grt: slew limit $flow_max_transition_ns ns in the flow"
+if {![info exists flow_max_transition_ns]} {
+  set flow_max_transition_ns 1.0
 }
+set_max_transition $flow_max_transition_ns [current_design]
+puts "grt: slew limit $flow_max_transition_ns ns in the flow"
 repair_design -slew_margin 10 -cap_margin 10
-if {![info exists grt_congestion_iterations]} {
-  repair_setup {*}[expr {[info exists grt_setup_margin] ? [list -setup_margin $grt_setup_margin] : {}}]
+
+# A block routed on with overflow (the top) was first left unrepaired here, because
+# with 4,808 overflows neither setup nor hold repair made progress in 10 minutes. With
+# 9 overflows it routed clean, and its extracted timing showed nor2_1 and inv_1 cells
+# on long nets at 1.6 to 2.6 ns of slew and hold short by 0.6 ns, so it is repaired as
+# well: setup on the worst fifth of its violating endpoints, to bound the run time on
+# 115,000 cells, and hold even where that costs setup.
+set setup_args [expr {[info exists grt_setup_margin] ? [list -setup_margin $grt_setup_margin] : {}}]
+if {[info exists grt_congestion_iterations]} {
+  repair_timing -setup {*}$setup_args -repair_tns 20
+  if {[file exists flow/$block/repair.tcl]} {
+    source flow/$block/repair.tcl
+  }
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+} else {
+  repair_setup {*}$setup_args
 
   # block fixes after each setup repair
   if {[file exists flow/$block/repair.tcl]} {

@@ -1,0 +1,86 @@
+First routed top
+================
+
+The top of record "Top floorplan for global routing" (RTL of commit f0501ec,
+run c: placed at +0.001 ns, tree stage at -1.768 ns), taken on through global
+route, detailed route and extraction. The engine views were those of the
+engine's global-route stage without scan chains (the LEF is the same from
+every engine stage; the Liberty has no arcs on ``scan_out``).
+
+Global route
+------------
+
+``make BLOCK=fbc_top THREADS=8 grt`` with the antenna repair allowed to keep
+the overflow (it had stopped with GRT-0232) and a slew and capacitance
+repair (``repair_design``) on the routed lengths, which mended 314 nets
+with 450 buffers. The top's timing was not repaired at this stage.
+
+.. code-block:: text
+
+    route: 1114 diodes at hardened block pins and the gates they drive
+    Total          7094969       1373926           19.36%             2 /  0 /  9
+    [INFO GRT-0015] Inserted 364 diodes.
+    grt: setup_wns_ns -3.524
+    grt: setup_tns_ns -1178.40
+    grt: hold_wns_ns -0.632
+    grt: cells 114692
+
+Detailed route
+--------------
+
+``make BLOCK=fbc_top THREADS=8 route``: 0 violations after the third pass,
+and two antenna rounds in the same session left 0 antenna nets, in 37
+minutes (15:23 to 16:00).
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Extracted (``make BLOCK=fbc_top finish``, slow and fast corners on the
+SPEF the stage extracts):
+
+.. code-block:: text
+
+    finish: setup_wns_ns -3.234
+    finish: setup_tns_ns -809.98
+    finish: hold_wns_ns -0.599
+
+Sign-off, partial
+-----------------
+
+``signoff run signoff/fbc_top.toml -j 6 --only
+timing,placement,macros,grid,routing,antenna`` (35 minutes; the engine's
+GDS was then still the one without scan chains, so no layout-versus-GDS
+check was run):
+
+====================  ======  =====================================================================
+Check                 Result  Worst item
+====================  ======  =====================================================================
+placement             pass
+antenna               pass    note: the engine's inputs are not checked (no ANTENNAGATEAREA in its LEF)
+grid                  pass
+parasitics            pass
+corners               pass
+exceptions            pass
+sdc                   pass
+macros                pass
+routing               pass
+electrical            fail    SCE of the clock gates at 10.97 ns of slew (``test_mode`` unbuffered:
+                              the flow held it constant); 87 pins over 300 fF, worst 440.5 fF
+slack                 fail    setup -4.095 ns (``d_full[12]`` to a clock gate's GATE, 1,214 of
+                              25,612 endpoints); hold -0.870 ns slow, -0.582 ns fast (729
+                              endpoints, scan and bank paths); recovery -1.282 ns (reset tree)
+constrained           fail    ``scan_out[7:0]`` unconstrained: the engine view has no arcs on them
+clocks                fail    port skew 0.784 ns (at most 0.5) at ``bank_rsp_data[250]``; clock
+                              slew 371.77 ps (at most 150) at the typical corner, 39 pins
+====================  ======  =====================================================================
+
+Causes read from the paths: the worst setup path runs through a
+``nor2_1`` driving 0.204 pF at 2.58 ns of slew, an ``inv_1`` driving
+0.223 pF and a ``nor2_1`` driving 0.112 pF into a clock gate's enable
+(6.2 ns in three cells), with the clock gate at 4.24 ns of insertion
+against 5.35 ns at the launching register. The second pass repairs setup,
+hold and slew at global route (they were skipped on the top while its
+route had thousands of overflows), with ``test_mode`` free in the flow.
