@@ -84,3 +84,30 @@ Causes read from the paths: the worst setup path runs through a
 against 5.35 ns at the launching register. The second pass repairs setup,
 hold and slew at global route (they were skipped on the top while its
 route had thousands of overflows), with ``test_mode`` free in the flow.
+
+Gate-level simulation, partial
+------------------------------
+
+``signoff run signoff/fbc_top.toml -j 6 --only gatesim`` on the same
+database (288 s): 22 of 24 items pass. The bench's test-mode run fails on
+both netlists, from every start (three random, all ones):
+
+.. code-block:: text
+
+    fail synth/case=back_to_back,pace=sat,test_mode: ... cycle 301: inputs ready 293 cycles after the reset, expected 257
+    fail final/case=back_to_back,pace=sat,test_mode: ... (the same)
+
+In test mode the reset bypasses the synchronizer, so the RTL raises the
+input ready 257 cycles after the reset (the memory clear and one cycle);
+both netlists take 36 cycles more. The cause is not found yet. One
+difference between RTL and netlist in test mode is that synthesis turns
+register enables into clock gates whose SCE is ``test_mode``, so that in
+test mode those registers load every cycle; this is a lead, not a finding.
+
+Picture
+-------
+
+``runs/fbc_top_routed.png`` (``flow/stages/image.py`` on this run's
+``6_final.def``; the engines are drawn as empty outlines):
+
+.. image:: fbc_top_routed.png

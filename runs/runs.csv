@@ -46,3 +46,10 @@ engine_grt_9,fbc_engine,5_grt,-0.066,-0.30,0.100,0,,985221,1343.04x1343.04,fbc_e
 engine_route_9,fbc_engine,6_route,-0.710,,,,0 after 19 iterations,985488,1343.04x1343.04,fbc_engine_route_padding.rst,"0 antenna nets after two rounds; setup read with the extracted SPEF; no scan chains; stopped sign-off run -0.679"
 top_cts7,fbc_top,5_cts,-1.768,-244.28,0.058,,,1955459,5316.48x3322.62,fbc_top_route_floorplan.rst,"engine views from its global-route stage; gated-branch skew"
 top_grt7,fbc_top,global route (failed),,,,9,,,5316.48x3322.62,fbc_top_route_floorplan.rst,"stopped in antenna repair, GRT-0232"
+engine_grt_10,fbc_engine,5_grt,-0.467,-2.45,0.099,0,,1024472,1343.04x1343.04,fbc_engine_scan_route.rst,"scan chains; kit RC; no slew repair at global route"
+engine_grt_10a,fbc_engine,5_grt,-1.557,-584.48,-0.572,0,,1046943,1343.04x1343.04,fbc_engine_scan_route.rst,"engine RC; Metal2 0.50 held back; detours"
+engine_grt_10b,fbc_engine,5_grt,-0.171,-0.73,0.097,0,,,1343.04x1343.04,fbc_engine_scan_route.rst,"engine RC; Metal2 0.25 held back"
+engine_route_10b,fbc_engine,6_route (stopped),,,,,4226 after 10 passes,,1343.04x1343.04,fbc_engine_scan_route.rst,"stopped; Metal2 crowded"
+engine_grt_10c,fbc_engine,5_grt,-0.125,-0.78,0.098,0,,1035725,1343.04x1343.04,fbc_engine_scan_route.rst,"engine RC; Metal2 0.40 held back"
+top_grt_p1,fbc_top,5_grt,-3.524,-1178.40,-0.632,9,,1970507,5316.48x3322.62,fbc_top_first_route.rst,"not repaired; engine views without scan arcs"
+top_final_p1,fbc_top,6_final,-3.234,-809.98,-0.599,,0,1970894,5316.48x3322.62,fbc_top_first_route.rst,"routed in 37 min, 0 antenna nets; extracted"

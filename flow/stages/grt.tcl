@@ -85,10 +85,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # 115,000 cells, and hold even where that costs setup.
 set setup_args [expr {[info exists grt_setup_margin] ? [list -setup_margin $grt_setup_margin] : {}}]
 if {[info exists grt_congestion_iterations]} {
+  # The block's fixes after setup repair (rebuffer chain removal) are left out here:
+  # on the top, the incremental route underflowed after the removal (GRT-0229, an edge
+  # usage of 65535) and stopped the stage.
   repair_timing -setup {*}$setup_args -repair_tns 20
-  if {[file exists flow/$block/repair.tcl]} {
-    source flow/$block/repair.tcl
-  }
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 } else {
   repair_setup {*}$setup_args

@@ -15,11 +15,14 @@ hardened once and placed four times.
 The design is **not signed off**. The RTL is frozen at commit cecae8b (see
 below): it passes all 12 runs of its testbench against the bit-exact model,
 the mutant and coverage bars at both levels, and the four-state reset and
-scan shift simulations. The engine routes to 0 violations and 0 antenna nets, but that database
-lost its scan chains to a flow edit (now restored) and misses setup by
-0.68 ns on extracted parasitics; the top meets timing after placement and
-its spine now routes globally with 9 overflows, but its clock tree misses
-setup by 1.77 ns. Neither level has a whole sign-off run or a GDS with scan.
+scan shift simulations. The top routes to 0 violations and 0 antenna nets
+(first routed top, without timing repair at global route), but reads setup
+-3.234 ns and hold -0.599 ns on its extracted parasitics and failed slack,
+electrical, clocks and constrained in a partial sign-off run; its netlist
+also fails the bench's test-mode run (gatesim). The engine with its scan
+chains reaches global route at -0.125 ns and +0.098 ns hold on estimates
+calibrated against extraction, but its detailed route has not converged
+yet, so neither level has a GDS with scan or a whole sign-off run.
 The table gives each target
 against its latest measurement and the run that made it.
 
@@ -31,18 +34,18 @@ against its latest measurement and the run that made it.
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | runs/mutant_survivors.rst |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.120 ns, TNS 0 (ideal clocks) | runs/fbc_engine_route_pins.rst |
-| Engine after the clock tree and global route | | -0.088 ns after the tree, -0.066 ns at global route (estimates) | runs/fbc_engine_route_padding.rst |
-| Engine routed, slow corner, extracted | WNS >= 0 | -0.679 ns in a stopped sign-off run, on a database without scan chains | runs/fbc_engine_route_padding.rst |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, with scan chains (ideal clocks, engine estimates) | runs/fbc_engine_scan_route.rst |
+| Engine after the clock tree and global route | | -0.018 ns after the tree, -0.125 ns (hold +0.098 ns) at global route, with scan chains (estimates) | runs/fbc_engine_scan_route.rst |
+| Engine routed, slow corner, extracted | WNS >= 0 | not routed with scan yet; -0.679 ns in a stopped sign-off run on an earlier database without scan chains | runs/fbc_engine_route_padding.rst |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.001 ns, TNS 0 (ideal clocks) | runs/fbc_top_route_floorplan.rst |
-| Top after the clock tree | | -1.768 ns, TNS -244 ns, hold +0.058 ns (estimates) | runs/fbc_top_route_floorplan.rst |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.234 ns, TNS -810 ns, hold -0.599 ns (first routed top, no repair at global route) | runs/fbc_top_first_route.rst |
 | Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
 | Top cells | about 16,000 (locked size bar 32,000) | 87,657 without buffers (74,903 logic cells), engines excluded | runs/fbc_top_place_registered.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
 | Idle power ratio | <= 15% | 5.08% (synthesized netlists), 5.71% (tree stage); estimates | runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL; placed netlists) | runs/own_checks.rst |
 | Flat timing across the levels | met | not met on the top's tree stage (estimate, invalid floorplan) | runs/fbc_top_clock_tree.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine routed clean (0 violations, 0 antenna nets) but without scan; top global route 9 overflows, not routed; no whole run | runs/fbc_engine_route_padding.rst, runs/fbc_top_route_floorplan.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | top routed clean (0 violations, 0 antenna nets), partial sign-off: placement, antenna, grid, routing, macros, parasitics, corners, sdc, exceptions pass; engine with scan not routed; no GDS with scan, no whole run | runs/fbc_top_first_route.rst, runs/fbc_engine_scan_route.rst |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
