@@ -36,13 +36,14 @@ setup was failing.
 Detailed route
 --------------
 
-Neither detailed route finished in this session. Violations after each
+Neither detailed route finished before this record was written; run 10c
+was still running, in a separate worktree's build folder. Violations after each
 pass (``DRT-0199``):
 
 .. code-block:: text
 
     run 10b (7 threads, from 15:59): 62381 43095 40592 14191 10025 7949 6718 5754 5066 4226  (stopped)
-    run 10c (8 threads, from 18:10): 48008 30102 ...
+    run 10c (8 threads, from 18:10): 48008 30102 28412 11615 8138 6138 4699 4110 3354  (at 19:55, still running)
     run 9, no scan, 0.50 on Metal2:  22992 after the first pass, 1535 after the tenth, 0 after the 19th
 
 Run 10c has 1,035,725 um2 of cells at global route against run 9's 985,221

@@ -111,3 +111,19 @@ Picture
 ``6_final.def``; the engines are drawn as empty outlines):
 
 .. image:: fbc_top_routed.png
+
+Second pass, not finished
+-------------------------
+
+With the repairs at global route that this record called for (commit
+e326a4d and those before it: ``test_mode`` free in the flow, a 1.0 ns flow
+slew limit, setup repair on the worst fifth of the endpoints, hold repair
+at a setup cost), the top's tree stage read -1.255 ns (TNS -845 ns, hold
++0.058 ns; engine views still without scan arcs). At global route the
+slew repair mended 1,156 nets with 1,539 buffers in about 35 minutes on one
+thread, and setup repair took the routed estimate from -3.481 ns to
+-1.643 ns (TNS -1,687.6 to -1,054.6 ns); hold repair then found 1,523
+endpoints and was still running when this record was written. The first
+attempt of this pass stopped in the rebuffer-chain removal after setup
+repair (GRT-0229, an edge usage of 65535 in the incremental route), which
+the top now leaves out at global route.
