@@ -116,7 +116,8 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/finish.tcl,6_final)
 
-GDS_INPUTS := $(BUILD_DIR)/6_final.odb flow/stages/gds.sh $(SETUP_FILES)
+HARD_BLOCK_GDS := $(foreach block,$(call SETUP_QUERY,hard_blocks),build/$(block)/6_final.gds)
+GDS_INPUTS := $(BUILD_DIR)/6_final.odb flow/stages/gds.sh $(HARD_BLOCK_GDS) $(SETUP_FILES)
 $(eval $(call stage_stamp,gds,$(GDS_INPUTS)))
 
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256 | $(LOG_DIR)

@@ -39,6 +39,10 @@ done
   --map-files "$platform/sg13g2.map"
 echo "gds: technology file $build_dir/klayout.lyt with ${#lefs[@]} LEF files"
 
+# The SRAM LEFs also define the arrays' edge and tap cells, which no design places and
+# whose layouts carry other names in the SRAM GDS: let them stay empty.
+export GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+
 # merge the routed DEF with the cell and macro layouts
 klayout -zz -rd design_name="$block" -rd in_def="$build_dir/6_final.def" \
   -rd in_files="${gds[*]}" -rd seal_file="" -rd out_file="$build_dir/6_final.gds" \
