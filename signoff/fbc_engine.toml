@@ -17,6 +17,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Scan flops, their chains and the clock gates' test enable are added in the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps the flops for scan flops before placement, stitches the chains by placement and joins the inferred clock gates' test enable to test_mode, so the synthesized netlist has none of them; functional mode holds scan_en and test_mode low."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fbc_engine.func.sdc"]
