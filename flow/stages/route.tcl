@@ -12,6 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
 detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -droute_end_iter $end_iteration
 
+# Keep the routed database ahead of antenna repair, whose reroutes can run for hours
+# on a block that detailed routing left with violations.
+save_stage 6_route_drt
+
 # Repair antennas on the routed nets. The router reroutes only the nets that the diodes
 # touch, because it runs in the same session.
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
