@@ -42,13 +42,15 @@ SETUP_FILES := flow/$(BLOCK)/setup.tcl $(LIB_FILES)
 SYNTH_INPUTS := $(RTL_FILES) flow/stages/synth.tcl flow/stages/abc.script flow/$(BLOCK)/setup.tcl flow/lib/kit.tcl
 # A hardened block's outline and pins shape the floorplan, so its LEF is an input.
 HARD_BLOCK_LEFS := $(foreach block,$(call SETUP_QUERY,hard_blocks),build/$(block)/abstract/$(block).lef)
+# Timing views of the hardened blocks steer placement, the tree and the repairs.
+HARD_BLOCK_VIEWS := $(HARD_BLOCK_LEFS) $(foreach block,$(call SETUP_QUERY,hard_blocks),$(foreach corner,slow typ fast,build/$(block)/abstract/$(block)_$(corner).lib))
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(HARD_BLOCK_LEFS) $(SDC_FILES) $(SETUP_FILES)
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/stages/pdn.tcl $(SETUP_FILES)
-PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES)
-CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES)
-GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES)
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
-FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES)
+FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
 
 .PHONY: synth floorplan pdn place cts grt route finish gds abstract clean-block FORCE
