@@ -52,3 +52,44 @@ the global route puts more wire on it; the detailed router's first pass
 then found two to three times run 9's violations. The next run should keep
 half of Metal2 back and spread the cells where the violations gather, or
 lower the placement density, rather than give the router Metal2 tracks.
+
+Run 10d: run 10c again, to the end of detailed routing
+------------------------------------------------------
+
+``make BLOCK=fbc_engine THREADS=12 route`` in the main build folder, from
+synthesis with the committed settings (Metal2 0.40, Metal3 and Metal4 0.05
+held back). Placement, tree and global route gave exactly run 10c's figures
+(+0.016, -0.018 / +0.100, -0.125 / +0.098 ns), and detailed routing gave the
+same counts pass by pass at 12 threads as at 8:
+
+.. code-block:: text
+
+    48008 30102 28412 11615 8138 6138 4699 4110 3354 2891 2079 1630 1324 1236
+    1063 980 952 3190 1063 691 635 555 492 492 441   (25 passes, 21:25 to 23:49)
+    [INFO ANT-0002] Found 75 net violations.
+
+The 441 violations left after the bound of 24 iterations are shorts (329)
+and spacing (112), on Metal2 (285), Metal3 (95) and Metal4 (61), and they
+gather in three windows of about 100 um: x 850 to 900, y 300 to 400 and
+x 950 to 1000, y 450 to 550, both inside the padded patch west of the pins,
+and x 1200 to 1250, y 450 to 550, beside the pin edge and outside the patch.
+The first antenna round (87 diodes) started a second detailed route in the
+same session, which rose to 6,663 violations and came down only to 1,751
+after five passes of up to 8 minutes each. The run was stopped there at
+00:14, so it saved no routed database.
+
+A variant with Metal2 0.65 and Metal3 and Metal4 0.15 held back (as
+reported to halve detailed routing on other blocks) stopped at global route
+with GRT-0116: on this block Metal3 is the only horizontal signal layer.
+
+Run 10f padded the cells in the three windows by two sites a side (one
+beside the pins), in a separate worktree: cell density there fell from 0.58
+to 0.54 in the western windows but rose from 0.51 to 0.55 beside the pins,
+global route read -0.197 ns and +0.096 ns hold, and the first detailed-route
+pass ended at 47,584 violations against 48,008. It was stopped there, since
+padding at this scale did not change the router's start.
+
+Next: spread the cells in the three windows (the one by the pins
+needs a patch of its own), and judge the change by the first passes'
+counts, which track the final count in every run so far.
+

@@ -53,3 +53,9 @@ engine_route_10b,fbc_engine,6_route (stopped),,,,,4226 after 10 passes,,1343.04x
 engine_grt_10c,fbc_engine,5_grt,-0.125,-0.78,0.098,0,,1035725,1343.04x1343.04,fbc_engine_scan_route.rst,"engine RC; Metal2 0.40 held back"
 top_grt_p1,fbc_top,5_grt,-3.524,-1178.40,-0.632,9,,1970507,5316.48x3322.62,fbc_top_first_route.rst,"not repaired; engine views without scan arcs"
 top_final_p1,fbc_top,6_final,-3.234,-809.98,-0.599,,0,1970894,5316.48x3322.62,fbc_top_first_route.rst,"routed in 37 min, 0 antenna nets; extracted"
+top_grt_p2,fbc_top,5_grt,-3.426,-4846.18,-0.602,102,,2026603,5316.48x3322.62,fbc_top_second_route.rst,"repaired at global route; test_mode free; recovery group from the test-mode reset bypass"
+top_final_p2,fbc_top,6_final,-2.805,-686.67,-0.363,,0,2026919,5316.48x3322.62,fbc_top_second_route.rst,"routed in 51 min at 4 threads, 0 antenna nets; extracted; engine views without scan arcs"
+engine_grt_10d,fbc_engine,5_grt,-0.125,-0.78,0.098,0,,1035725,1343.04x1343.04,fbc_engine_scan_route.rst,"run 10c rebuilt from synthesis; same figures"
+engine_route_10d,fbc_engine,6_route (stopped),,,,,441 after 25 passes,,1343.04x1343.04,fbc_engine_scan_route.rst,"stopped in the first antenna round at 1751; shorts in three windows"
+engine_grt_10e,fbc_engine,global route (failed),,,,GRT-0116,,,1343.04x1343.04,fbc_engine_scan_route.rst,"Metal2 0.65, Metal3 and Metal4 0.15 held back"
+engine_route_10f,fbc_engine,6_route (stopped),-0.197,,0.096,0,47584 after 1 pass,1035933,1343.04x1343.04,fbc_engine_scan_route.rst,"three hot windows padded; stopped after the first pass; figures at global route"

@@ -16,13 +16,16 @@ The design is **not signed off**. The RTL is frozen at commit cecae8b (see
 below): it passes all 12 runs of its testbench against the bit-exact model,
 the mutant and coverage bars at both levels, and the four-state reset and
 scan shift simulations. The top routes to 0 violations and 0 antenna nets
-(first routed top, without timing repair at global route), but reads setup
--3.234 ns and hold -0.599 ns on its extracted parasitics and failed slack,
-electrical, clocks and constrained in a partial sign-off run; its netlist
-also fails the bench's test-mode run (gatesim). The engine with its scan
-chains reaches global route at -0.125 ns and +0.098 ns hold on estimates
-calibrated against extraction, but its detailed route has not converged
-yet, so neither level has a GDS with scan or a whole sign-off run.
+and streams out to GDS, but its second routed database reads setup
+-2.805 ns and hold -0.363 ns on its extracted parasitics, from a clock tree
+that spreads its registers over 2.1 ns. The engine with its scan chains
+reaches global route at -0.125 ns and +0.098 ns hold, but its detailed route
+leaves 441 violations in three small windows, so the top still carries the
+engine's views and GDS without scan chains. No whole sign-off run has
+finished at either level: the top's ran out of memory beside other runs,
+and a run of every check but the DRC deck passed 20 checks and failed
+slack, clocks, electrical, crossings, constrained, lvs, levels and record
+(runs/fbc_top_second_route.rst).
 The table gives each target
 against its latest measurement and the run that made it.
 
@@ -36,16 +39,16 @@ against its latest measurement and the run that made it.
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, with scan chains (ideal clocks, engine estimates) | runs/fbc_engine_scan_route.rst |
 | Engine after the clock tree and global route | | -0.018 ns after the tree, -0.125 ns (hold +0.098 ns) at global route, with scan chains (estimates) | runs/fbc_engine_scan_route.rst |
-| Engine routed, slow corner, extracted | WNS >= 0 | not routed with scan yet; -0.679 ns in a stopped sign-off run on an earlier database without scan chains | runs/fbc_engine_route_padding.rst |
+| Engine routed, slow corner, extracted | WNS >= 0 | not routed with scan yet: 441 violations after 25 detailed-route passes (run 10d); -0.679 ns in a stopped sign-off run on an earlier database without scan chains | runs/fbc_engine_scan_route.rst |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.001 ns, TNS 0 (ideal clocks) | runs/fbc_top_route_floorplan.rst |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.234 ns, TNS -810 ns, hold -0.599 ns (first routed top, no repair at global route) | runs/fbc_top_first_route.rst |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -2.805 ns, TNS -687 ns, hold -0.363 ns (second routed top) | runs/fbc_top_second_route.rst |
 | Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
 | Top cells | about 16,000 (locked size bar 32,000) | 87,657 without buffers (74,903 logic cells), engines excluded | runs/fbc_top_place_registered.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
-| Idle power ratio | <= 15% | 5.08% (synthesized netlists), 5.71% (tree stage); estimates | runs/own_checks.rst |
-| Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL; placed netlists) | runs/own_checks.rst |
-| Flat timing across the levels | met | not met on the top's tree stage (estimate, invalid floorplan) | runs/fbc_top_clock_tree.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | top routed clean (0 violations, 0 antenna nets), partial sign-off: placement, antenna, grid, routing, macros, parasitics, corners, sdc, exceptions pass; engine with scan not routed; no GDS with scan, no whole run | runs/fbc_top_first_route.rst, runs/fbc_engine_scan_route.rst |
+| Idle power ratio | <= 15% | 8.85% (second routed top with the routed engine of run 9, extracted; activity from the RTL); 5.08% (synthesized netlists), estimates | runs/own_checks_routed.rst, runs/own_checks.rst |
+| Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL); all 14 chains intact on the second routed top with the placed engine | runs/own_checks.rst, runs/own_checks_routed.rst |
+| Flat timing across the levels | met | not met: setup -2.805 ns, hold -0.597 ns (second routed top, engine of run 9) | runs/own_checks_routed.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | top routed clean and streamed out (with the engine GDS without scan chains); top DRC deck not finished after 2 hours; top sign-off without DRC: routing, antenna, grid, IR drop (ideal supplies), placement, macros pass, LVS stops at the unsigned engine; engine with scan not routed; no whole run finished at either level | runs/fbc_top_second_route.rst, runs/fbc_engine_scan_route.rst |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
@@ -96,4 +99,4 @@ own checks (`make own-checks`: bank latency, floorplan checks, `reset-x`,
 `scan-shift`, `flat-timing`, `clock-skew`, `idle-power`). A stage is rebuilt
 when the content of its inputs changes. `scripts/ci.sh` runs the checks of
 every landing. Set `THREADS` for the OpenROAD stages; the runs recorded here
-used 6 to 8.
+used 3 to 12. Detailed routing keeps `6_route_drt.odb` ahead of antenna repair.
