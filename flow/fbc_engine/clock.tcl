@@ -2,12 +2,19 @@
 
 # Keep leaf clusters at 8 sinks, because the Liberty fanout limit of 8 binds the
 # clock nets too, and repeat the root every 100 um.
+# With the buffer list of buf_4, buf_8 and buf_16, the tree builder took buf_16 as its
+# sink and characterization buffer (CTS-0051, CTS-0049) and placed 2,988 of them, about
+# a tenth of the cell area; 38 and 40 of them stood in two of the three 50 x 100 um
+# windows where detailed routing left its 441 violations (cell density 0.96 and 0.93
+# there, against 0.58 on the die). A leaf drives at most 8 register clock pins within
+# 50 um, which a buf_4 serves; buf_16 stays at the root.
 set cts_args {
   -sink_clustering_enable
   -sink_clustering_size 8
   -sink_clustering_max_diameter 50
+  -sink_clustering_buffer sg13g2_buf_4
   -distance_between_buffers 100
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8}
   -root_buf sg13g2_buf_16
   -apply_ndr none
 }

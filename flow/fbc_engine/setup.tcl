@@ -48,6 +48,10 @@ set max_routing_layer Metal4
 # (runs/fbc_engine_rc_calibration.rst).
 set grt_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.05}
 
+# Leave 40% of the antenna ratio spare at global route: with 20%, 75 nets were over the
+# ratio after detailed routing (ANT-0002, run 10d), and each later repair round reroutes.
+set grt_antenna_margin 40
+
 # Bound detailed routing, which gains little per pass once a few hundred violations
 # are left; what remains is reported.
 set route_end_iteration 24

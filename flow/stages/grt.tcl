@@ -105,7 +105,11 @@ estimate_parasitics -global_routing
 
 # Repair antennas last, because each repair round reroutes the nets it touches.
 # With overflow left, the repair's incremental route must accept it too (else GRT-0232).
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 {*}$end_args
+# A block may ask for a wider margin (grt_antenna_margin, percent of the ratio limit),
+# so that fewer nets are left for the rounds after detailed routing.
+set antenna_margin [expr {[info exists grt_antenna_margin] ? $grt_antenna_margin : 20}]
+puts "grt: antenna ratio margin $antenna_margin%"
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin {*}$end_args
 estimate_parasitics -global_routing
 puts "grt: global route done"
 
