@@ -42,18 +42,27 @@ SETUP_FILES := flow/$(BLOCK)/setup.tcl $(LIB_FILES)
 SYNTH_INPUTS := $(RTL_FILES) flow/stages/synth.tcl flow/stages/abc.script flow/$(BLOCK)/setup.tcl flow/lib/kit.tcl
 # A hardened block's outline and pins shape the floorplan, so its LEF is an input.
 HARD_BLOCK_LEFS := $(foreach block,$(call SETUP_QUERY,hard_blocks),build/$(block)/abstract/$(block).lef)
-# Timing views of the hardened blocks steer placement, the tree and the repairs.
+# Timing views of the hardened blocks: the routed block's views (abstract/) for the
+# finish stage, sign-off and hand-off, and planning views (abstract_plan/), written from
+# the block's global route, for the floorplan, placement, tree and global route of the
+# level above. The top can then be placed while its blocks route, and a block's final
+# views do not move the top's placement. The LEF is the same from either database
+# (every signal layer obstructed).
+PLAN_SOURCE ?= 5_grt
 HARD_BLOCK_VIEWS := $(HARD_BLOCK_LEFS) $(foreach block,$(call SETUP_QUERY,hard_blocks),$(foreach corner,slow typ fast,build/$(block)/abstract/$(block)_$(corner).lib))
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(HARD_BLOCK_LEFS) $(SDC_FILES) $(SETUP_FILES)
+HARD_BLOCK_PLAN_LEFS := $(foreach block,$(call SETUP_QUERY,hard_blocks),build/$(block)/abstract_plan/$(block).lef)
+HARD_BLOCK_PLAN_VIEWS := $(HARD_BLOCK_PLAN_LEFS) $(foreach block,$(call SETUP_QUERY,hard_blocks),$(foreach corner,slow typ fast,build/$(block)/abstract_plan/$(block)_$(corner).lib))
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(BLOCK).v flow/stages/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(HARD_BLOCK_PLAN_LEFS) $(SDC_FILES) $(SETUP_FILES)
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/stages/pdn.tcl $(SETUP_FILES)
-PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
-CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
-GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
 ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
 FINISH_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/finish.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
+PLAN_INPUTS := $(BUILD_DIR)/$(PLAN_SOURCE).odb flow/stages/abstract.tcl $(SDC_FILES) $(SETUP_FILES)
 
-.PHONY: synth floorplan pdn place cts grt route finish gds abstract clean-block FORCE
+.PHONY: synth floorplan pdn place cts grt route finish gds abstract abstract_plan clean-block FORCE
 synth: $(SYNTH_DIR)/$(BLOCK).v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -64,6 +73,7 @@ route: $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 abstract: $(BUILD_DIR)/abstract/$(BLOCK).lef
+abstract_plan: $(BUILD_DIR)/abstract_plan/$(BLOCK).lef
 
 $(STAMP_DIR) $(LOG_DIR):
 	mkdir -p $@
@@ -85,6 +95,11 @@ $(eval $(call stage_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stage_stamp,abstract,$(ABSTRACT_INPUTS)))
+$(eval $(call stage_stamp,abstract_plan,$(PLAN_INPUTS)))
+
+# A top's stages up to global route read its blocks' planning views.
+$(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.odb \
+  $(BUILD_DIR)/5_grt.odb: export FLOW_BLOCK_VIEWS := abstract_plan
 
 $(SYNTH_DIR)/$(BLOCK).v: $(STAMP_DIR)/synth.sha256 | $(LOG_DIR)
 	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/stages/synth.tcl
@@ -130,6 +145,12 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256 | $(LOG_DIR)
 $(BUILD_DIR)/abstract/$(BLOCK).lef: $(STAMP_DIR)/abstract.sha256 | $(LOG_DIR)
 	for corner in slow typ fast; do \
 	  FLOW_CORNER=$$corner $(call run_openroad,flow/stages/abstract.tcl,abstract_$$corner); \
+	done
+
+$(BUILD_DIR)/abstract_plan/$(BLOCK).lef: $(STAMP_DIR)/abstract_plan.sha256 | $(LOG_DIR)
+	for corner in slow typ fast; do \
+	  FLOW_CORNER=$$corner FLOW_ABSTRACT_SOURCE=$(PLAN_SOURCE) FLOW_ABSTRACT_DIR=abstract_plan \
+	    $(call run_openroad,flow/stages/abstract.tcl,abstract_plan_$$corner); \
 	done
 
 # Global placement alone, for CI: the checks below need a placed netlist, not a
@@ -185,7 +206,7 @@ handoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(BLOCK).lef
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the own checks.
 signoff-engine:
-	$(MAKE) --no-print-directory BLOCK=fbc_engine ABSTRACT_SOURCE=6_final handoff
+	$(MAKE) --no-print-directory BLOCK=fbc_engine ABSTRACT_SOURCE=6_final abstract_plan handoff
 	signoff run signoff/fbc_engine.toml -j $(THREADS) --record --out build/signoff/fbc_engine
 
 signoff-top: signoff-engine

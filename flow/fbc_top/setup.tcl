@@ -25,9 +25,23 @@ set sdc_shift constraints/fbc_top.shift.sdc
 set clock_period_ps 7500
 set clock_gate_min_flops 8
 
+# The stages up to global route read the engine's planning views (make sets
+# FLOW_BLOCK_VIEWS to abstract_plan for them); the finish stage reads the routed views.
+if {[info commands kit_block_view] ne "" && [info exists ::env(FLOW_BLOCK_VIEWS)]
+    && $::env(FLOW_BLOCK_VIEWS) ne "abstract"} {
+  proc kit_block_view {block kind {corner ""}} {
+    set folder build/$block/$::env(FLOW_BLOCK_VIEWS)
+    if {$kind eq "lef"} {
+      return $folder/$block.lef
+    }
+    return $folder/${block}_$corner.lib
+  }
+  puts "setup: engine views from build/fbc_engine/$::env(FLOW_BLOCK_VIEWS)"
+}
+
 # Read the placeholder engine views until the placed engine's abstract exists.
 # The placeholder has the engine's outline, pins and supply straps, and rough port timing.
-if {[info commands kit_block_view] ne "" && ![file exists build/fbc_engine/abstract/fbc_engine.lef]} {
+if {[info commands kit_block_view] ne "" && ![file exists [kit_block_view fbc_engine lef]]} {
   proc kit_block_view {block kind {corner ""}} {
     if {$kind eq "lef"} {
       return build/fbc_top/placeholder/$block.lef

@@ -4,7 +4,8 @@ source flow/lib/stage.tcl
 stage_begin abstract
 set corner $::env(FLOW_CORNER)
 set source $::env(FLOW_ABSTRACT_SOURCE)
-set view_dir $build_dir/abstract
+# abstract/ for the routed block's views, abstract_plan/ for the planning views
+set view_dir $build_dir/[expr {[info exists ::env(FLOW_ABSTRACT_DIR)] ? $::env(FLOW_ABSTRACT_DIR) : "abstract"}]
 file mkdir $view_dir
 
 read_kit [list $corner]
