@@ -59,6 +59,55 @@ puts "place: [dict get [cell_summary] cells] cells with port buffers"
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
+# Buffer every signal pin of the memories beside the pin. Sign-off read the second routed
+# top's memory outputs at up to 120.7 fF against the memories' 64 fF limit (46 A_DOUT
+# pins at the slow corner) and their data inputs at up to 1.035 ns of slew against
+# 0.5952 ns, where the flow's repairs, working on estimated wires, had left them. A
+# buffer beside each pin leaves the memory one short wire to drive or be driven by, and
+# the memory's own output delay falls with its load (5.29 to 5.16 ns at the slow corner
+# between 64 and 5 fF), which pays for the buffer on the read path. Clock pins and pins
+# held by tie cells are left as they are.
+set memory_buffers 0
+foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $memory] {
+    set name [get_property $pin lib_pin_name]
+    set direction [get_property $pin direction]
+    if {[string match *CLK $name] || [string match *BIST* $name] || $direction ni {input output}} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {$direction eq "output"} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+        -buffer_name memory_out_$memory_buffers -net_name memory_out_net_$memory_buffers
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [list $pin] -location $location \
+        -buffer_name memory_in_$memory_buffers -net_name memory_in_net_$memory_buffers
+    }
+    incr memory_buffers
+  }
+}
+puts "place: $memory_buffers memory pins buffered"
+estimate_parasitics -placement
+
 # Repair and legalize. Port and repair buffers land where the nearest free row is beyond
 # the legalizer's reach, between memories and engines: give it the whole die.
 repair_design
