@@ -97,9 +97,10 @@ $(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stage_stamp,abstract,$(ABSTRACT_INPUTS)))
 $(eval $(call stage_stamp,abstract_plan,$(PLAN_INPUTS)))
 
-# A top's stages up to global route read its blocks' planning views.
+# A top's stages up to detailed routing read its blocks' planning views (detailed routing
+# reads only the LEF, which is the same in both).
 $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.odb \
-  $(BUILD_DIR)/5_grt.odb: export FLOW_BLOCK_VIEWS := abstract_plan
+  $(BUILD_DIR)/5_grt.odb $(BUILD_DIR)/6_route.odb: export FLOW_BLOCK_VIEWS := abstract_plan
 
 $(SYNTH_DIR)/$(BLOCK).v: $(STAMP_DIR)/synth.sha256 | $(LOG_DIR)
 	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/stages/synth.tcl
