@@ -93,3 +93,92 @@ Next: spread the cells in the three windows (the one by the pins
 needs a patch of its own), and judge the change by the first passes'
 counts, which track the final count in every run so far.
 
+
+Run 10g: leaf clock buffers of buf_4, routed to the end
+-------------------------------------------------------
+
+The tree stage of runs 10c and 10d took ``sg13g2_buf_16`` as its sink and
+characterization buffer (``CTS-0051``, ``CTS-0049``) and placed 2,988 of them,
+45.36 um2 each, about 13% of the cell area; 38 and 40 of them stood in two of
+the three 50 x 100 um windows where detailed routing stopped, whose cell
+density was 0.96 and 0.93 against 0.58 on the die (windows counted on run
+10d's ``5_grt.odb``). ``flow/fbc_engine/clock.tcl`` now asks for ``buf_4``
+leaves (``-sink_clustering_buffer``) and ``buf_4``/``buf_8`` branches, with
+``buf_16`` only at the root. The same run leaves 40% of the antenna ratio
+spare at global route (``grt_antenna_margin``), and ``route.tcl`` skips the
+antenna rounds when detailed routing leaves violations, since run 10d's
+first round rose from 441 to 6,663.
+
+``make BLOCK=fbc_engine THREADS=10 grt`` then ``THREADS=9 abstract_plan
+route``, from synthesis (the engine setup file changed), in a separate
+worktree and build folder:
+
+.. code-block:: text
+
+    [INFO CTS-0051] Sink buffer is sg13g2_buf_4.
+    [INFO CTS-0049] Characterization buffer is sg13g2_buf_8.
+    cts: setup_wns_ns -0.001   cts: hold_wns_ns 0.100   cts: cell_area_um2 969037   (run 10d: -0.018, 0.100, 1023294)
+    grt: setup_wns_ns -0.169   grt: hold_wns_ns 0.095   grt: cell_area_um2 981924   (run 10d: -0.125, 0.098, 1035725)
+    [INFO GRT-0012] Found 142 antenna violations.  ...  Found 0 antenna violations.
+
+Detailed routing, 25 passes in 2 h 59 min at 9 threads:
+
+.. code-block:: text
+
+    45738 29811 27515 10760 7671 6070 4861 4208 3826 3312 2385 2064 1793 1446
+    1274 1168 1088 2077 887 688 609 549 460 460 391
+    route: detailed routing left 391 violations
+    route: antenna repair skipped, since detailed routing left 391 violations
+    [INFO ANT-0002] Found 71 net violations.
+    finish: setup_wns_ns 0.170   finish: hold_wns_ns 0.062   (extracted, slow and fast)
+
+The smaller tree cut 54,000 um2 of cells and the last count by 11%, but the
+passes followed run 10d's within a few percent: the clock buffers were not
+what held the router. The 391 violations (277 shorts, 114 spacing; Metal2
+292, Metal3 62, Metal4 37) stand in the same places as before, 144 of them in
+x 1200 to 1250 um, y 500 to 550 um beside the pin edge, 171 in a column at
+x 850 to 900 um from y 200 to 550 um, and 23 at x 1000, y 150. The routed
+engine meets setup (+0.170 ns) and hold (+0.062 ns) on its extracted
+parasitics, so what is left on the engine is the router's, in those windows,
+and 71 nets over the antenna ratio. A reroute of the saved database in a new
+session starts again from the guides (a one-pass test on run 9's clean routed
+database ran track assignment on 348,250 guide wires, as a fresh route does,
+and was stopped there), so the windows have to be mended ahead of detailed
+routing, or within the routing session.
+
+The routed layout (``runs/fbc_engine_routed.png``, from ``6_final.def`` by
+``flow/stages/image.py``) shows why the windows crowd: the cells fill the
+east two thirds of the die, drawn toward the pins on the east edge, and
+leave a band about 200 um wide along the west edge and the north-west
+corner nearly empty, so the region that holds the logic runs well above the
+die's 0.55. The next run should spread the placement over the whole die
+(a placement density nearer the utilization, or the pins spread along more
+of the edge) before it changes the router's settings.
+
+Whole sign-off run of run 10g
+-----------------------------
+
+``signoff run signoff/fbc_engine.toml -j 3 --record`` on run 10g's routed
+database and GDS (3,590 s, beside other runs),
+recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    FAIL  structure    unread_input: bank_rsp_valid
+    FAIL  lvs          shorts: 59 shorts
+    FAIL  routing      Metal2 spacing 108, Metal2 shorts 172, Metal3 shorts 54, Metal4 shorts 35, ...
+    FAIL  antenna      71 nets break an antenna rule (worst ratio 361.55, at most 200)
+    FAIL  slack        setup -0.007747 ns (1 of 21086 endpoints), write_pick[17] to bank_req_wdata[33]
+    FAIL  clocks       port skew 0.30322 ns (at most 0.3); slew 164.08 ps at typical on 5 of 6975 pins
+    FAIL  rtl          710 of 7534 registers' next states differ from the RTL (column_shift[0][0] ...)
+    FAIL  gatesim      0 of 24 items passed (third random start; test mode)
+    FAIL  drc          M2.b 63, M3.b 4, M3.d 1, M4.b 1
+    FAIL  mutants      80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+    SIGNOFF FAIL fbc_engine (not signed off): 17 passed; failed: mutants, gatesim, rtl, structure,
+      routing, antenna, drc, lvs, slack, clocks
+
+Passed: lock, design, size, crossings, placement, equiv, grid, bench, parasitics,
+electrical, corners, exceptions, constrained, sdc, coverage, power, ir. Hold
+is +0.048 ns. Every fail has a row in ``signoff/pending``; the layout ones all
+come from the router's 391 violations and the skipped antenna repair, and
+the rtl and gatesim fails are not yet understood.

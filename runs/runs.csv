@@ -59,3 +59,7 @@ engine_grt_10d,fbc_engine,5_grt,-0.125,-0.78,0.098,0,,1035725,1343.04x1343.04,fb
 engine_route_10d,fbc_engine,6_route (stopped),,,,,441 after 25 passes,,1343.04x1343.04,fbc_engine_scan_route.rst,"stopped in the first antenna round at 1751; shorts in three windows"
 engine_grt_10e,fbc_engine,global route (failed),,,,GRT-0116,,,1343.04x1343.04,fbc_engine_scan_route.rst,"Metal2 0.65, Metal3 and Metal4 0.15 held back"
 engine_route_10f,fbc_engine,6_route (stopped),-0.197,,0.096,0,47584 after 1 pass,1035933,1343.04x1343.04,fbc_engine_scan_route.rst,"three hot windows padded; stopped after the first pass; figures at global route"
+engine_grt_10g,fbc_engine,5_grt,-0.169,-0.53,0.095,0,,981924,1343.04x1343.04,fbc_engine_scan_route.rst,"buf_4 clock leaves, buf_16 only at the root; antenna margin 40% at global route"
+engine_final_10g,fbc_engine,6_final,0.170,0.00,0.062,,391 after 25 passes,981924,1343.04x1343.04,fbc_engine_scan_route.rst,"detailed route 2 h 59 min at 9 threads; antenna rounds skipped (71 nets over); extracted"
+top_grt_p3,fbc_top,5_grt,-1.672,-1030.17,-0.354,0 at first route,,2013100,5316.48x3322.62,fbc_top_third_route.rst,"engine planning views with scan arcs; memory pins and slow register clock pins buffered"
+top_final_p3,fbc_top,6_final,-2.456,-195.22,-0.387,,0,2013378,5316.48x3322.62,fbc_top_third_route.rst,"routed in 5 passes, 0 antenna nets after two rounds; extracted; engine of run 10g"

@@ -14,18 +14,18 @@ hardened once and placed four times.
 
 The design is **not signed off**. The RTL is frozen at commit cecae8b (see
 below): it passes all 12 runs of its testbench against the bit-exact model,
-the mutant and coverage bars at both levels, and the four-state reset and
-scan shift simulations. The top routes to 0 violations and 0 antenna nets
-and streams out to GDS, but its second routed database reads setup
--2.805 ns and hold -0.363 ns on its extracted parasitics, from a clock tree
-that spreads its registers over 2.1 ns. The engine with its scan chains
-reaches global route at -0.125 ns and +0.098 ns hold, but its detailed route
-leaves 441 violations in three small windows, so the top still carries the
-engine's views and GDS without scan chains. No whole sign-off run has
-finished at either level: the top's ran out of memory beside other runs,
-and a run of every check but the DRC deck passed 20 checks and failed
-slack, clocks, electrical, crossings, constrained, lvs, levels and record
-(runs/fbc_top_second_route.rst).
+the mutant and coverage bars at the top, and the four-state reset and scan
+shift simulations. The engine with its scan chains is routed and streamed
+out and meets setup and hold on the flow's extraction, but detailed routing
+leaves 391 violations in two crowded regions; its whole sign-off run is
+recorded in `runs/signoff.csv` and fails on those violations (routing, DRC,
+LVS shorts, antenna), on setup by 8 ps, on clock skew and slew by 3 and 14 ps,
+and on the rtl, gatesim, structure and mutants checks
+(runs/fbc_engine_scan_route.rst). The third routed top carries that engine,
+routes to 0 violations and streams out; it reads setup -3.082 ns and hold
+-0.551 ns in sign-off's timing checks, from a clock tree whose branches sit
+up to 1.7 ns apart, and its memory pins now pass (runs/fbc_top_third_route.rst,
+runs/own_checks_third_top.rst). No whole sign-off run of the top has finished.
 The table gives each target
 against its latest measurement and the run that made it.
 
@@ -36,19 +36,20 @@ against its latest measurement and the run that made it.
 | Reference one sample late | 5000 ns + its delay | 4995.0 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | runs/mutant_survivors.rst |
+| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent (listed miss) | whole engine run, runs/fbc_engine_scan_route.rst |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, with scan chains (ideal clocks, engine estimates) | runs/fbc_engine_scan_route.rst |
-| Engine after the clock tree and global route | | -0.018 ns after the tree, -0.125 ns (hold +0.098 ns) at global route, with scan chains (estimates) | runs/fbc_engine_scan_route.rst |
-| Engine routed, slow corner, extracted | WNS >= 0 | not routed with scan yet: 441 violations after 25 detailed-route passes (run 10d); -0.679 ns in a stopped sign-off run on an earlier database without scan chains | runs/fbc_engine_scan_route.rst |
+| Engine after the clock tree and global route | | -0.001 ns after the tree, -0.169 ns (hold +0.095 ns) at global route, with scan chains (run 10g, estimates) | runs/fbc_engine_scan_route.rst |
+| Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup -0.008 ns (1 endpoint), hold +0.048 ns in the whole sign-off run; +0.170 / +0.062 ns on the flow's extraction; 391 routing violations left (run 10g) | runs/fbc_engine_scan_route.rst |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.001 ns, TNS 0 (ideal clocks) | runs/fbc_top_route_floorplan.rst |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup -2.805 ns, TNS -687 ns, hold -0.363 ns (second routed top) | runs/fbc_top_second_route.rst |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.082 ns, hold -0.551 ns in sign-off's timing checks; -2.456 ns, TNS -195 ns, hold -0.387 ns on the flow's extraction (third routed top) | runs/own_checks_third_top.rst, runs/fbc_top_third_route.rst |
 | Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
 | Top cells | about 16,000 (locked size bar 32,000) | 87,657 without buffers (74,903 logic cells), engines excluded | runs/fbc_top_place_registered.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
 | Idle power ratio | <= 15% | 8.85% (second routed top with the routed engine of run 9, extracted; activity from the RTL); 5.08% (synthesized netlists), estimates | runs/own_checks_routed.rst, runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL); all 14 chains intact on the second routed top with the placed engine | runs/own_checks.rst, runs/own_checks_routed.rst |
-| Flat timing across the levels | met | not met: setup -2.805 ns, hold -0.597 ns (second routed top, engine of run 9) | runs/own_checks_routed.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | top routed clean and streamed out (with the engine GDS without scan chains); top DRC deck not finished after 2 hours; top sign-off without DRC: routing, antenna, grid, IR drop (ideal supplies), placement, macros pass, LVS stops at the unsigned engine; engine with scan not routed; no whole run finished at either level | runs/fbc_top_second_route.rst, runs/fbc_engine_scan_route.rst |
+| Flat timing across the levels | met | not met: setup -2.456 ns, hold -0.907 ns slow and -0.497 ns fast (third routed top, engine of run 10g) | runs/own_checks_third_top.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine: routed with 391 violations, GDS, whole run recorded: 17 checks pass (IR drop, grid, equiv, electrical, placement and more), 10 fail; top (third): routed clean, GDS, timing checks only; a whole run on the second routed top was in its DRC deck for over four hours | runs/fbc_engine_scan_route.rst, runs/own_checks_third_top.rst |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
@@ -99,4 +100,10 @@ own checks (`make own-checks`: bank latency, floorplan checks, `reset-x`,
 `scan-shift`, `flat-timing`, `clock-skew`, `idle-power`). A stage is rebuilt
 when the content of its inputs changes. `scripts/ci.sh` runs the checks of
 every landing. Set `THREADS` for the OpenROAD stages; the runs recorded here
-used 3 to 12. Detailed routing keeps `6_route_drt.odb` ahead of antenna repair.
+used 3 to 12. Detailed routing keeps `6_route_drt.odb` ahead of antenna repair,
+and skips antenna repair when it leaves violations. `make BLOCK=fbc_engine
+abstract_plan` writes the engine's planning views from its global route
+(build/fbc_engine/abstract_plan); the top's floorplan, placement, tree, global
+route and detailed route read those, and its finish stage, sign-off and
+hand-off read the routed engine's views (`make abstract`), so the top can be
+placed while the engine routes.
