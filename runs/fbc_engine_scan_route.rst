@@ -182,3 +182,5 @@ electrical, corners, exceptions, constrained, sdc, coverage, power, ir. Hold
 is +0.048 ns. Every fail has a row in ``signoff/pending``; the layout ones all
 come from the router's 391 violations and the skipped antenna repair, and
 the rtl and gatesim fails are not yet understood.
+
+.. image:: fbc_engine_routed.png

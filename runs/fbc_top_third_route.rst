@@ -60,3 +60,9 @@ branch carries 23 ``buf_16`` delay stages to match the engines' insertion
 delay), and a reset synchronizer stage near each engine.
 
 Not run on this database yet: sign-off, flat timing and the other own checks.
+
+``runs/fbc_top_third_routed.png`` (``flow/stages/image.py`` on this run's
+``6_final.def``, with the engine and memory LEFs; the engines show as their
+outlines):
+
+.. image:: fbc_top_third_routed.png
