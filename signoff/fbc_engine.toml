@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps the flops for scan flops before placement, stitches the chains by placement and joins the inferred clock gates' test enable to test_mode, so the synthesized netlist has none of them; functional mode holds scan_en and test_mode low."
 
+[[allow]]
+what = "unread_input"
+names = ["bank_rsp_valid"]
+reason = "A bank answers a fixed BANK_LATENCY cycles after its read, so the engine takes the response by its own read tag; bank_rsp_valid is registered only for a simulation assertion that the bank's valid agrees with that tag, and synthesis removes it."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fbc_engine.func.sdc"]
