@@ -107,7 +107,7 @@ def packets():
 
     # send a second write right after the frame that takes the first
     case.to_frame(2 * (case.frame // 2) + 2)
-    case.write(STEP, [0x4000])
+    case.write(STEP, [0x4001])
     case.frames(1)
     case.write(PLAN, [plan(3, 12)])
     case.read(PLAN, 2)
