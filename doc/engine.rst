@@ -233,6 +233,13 @@ scenario (``R`` and ``W`` lines with their port cycles and the busy count)
 is written to the build folder, so two versions of the RTL can be compared
 cycle by cycle with ``cmp``.
 
+``python3 tests/engine/compare_engines.py ENGINE`` does that comparison
+over random task streams with the scheduler's timing: slots T apart, any
+gap between frames, counts of 1 to 12 slots and quiet, fresh and freeze
+frames. It runs each stream on the RTL and on the engine source ENGINE and
+reports every stream whose log differs, so it shows whether a change that
+the scenarios leave alone, such as a mutant, can reach the engine's ports.
+
 The engine is also tested where it stands in the top, with
 ``signoff run signoff/fbc_engine.toml --only lock,design,bench`` and
 ``signoff run signoff/fbc_top.toml --only lock,design,bench``.

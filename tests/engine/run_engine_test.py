@@ -25,9 +25,9 @@ def package_value(name, package):
     return int(match.group(1))
 
 
-def build(build_dir, package, threads):
+def build(build_dir, package, threads, engine="rtl/fbc_engine.sv"):
     engine_sources = sorted(glob.glob(os.path.join(ROOT, "rtl", "fbc_engine_*.sv")))
-    sources = [package, "rtl/fbc_cmac.sv", "rtl/fbc_divider.sv"] + engine_sources + ["rtl/fbc_engine.sv", "tests/engine/tb_fbc_engine.sv"]
+    sources = [package, "rtl/fbc_cmac.sv", "rtl/fbc_divider.sv"] + engine_sources + [engine, "tests/engine/tb_fbc_engine.sv"]
     command = [
         "verilator", "--binary", "--timing", "--assert", "-j", str(threads),
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",

@@ -1,0 +1,141 @@
+Engine mutant survivors
+=======================
+
+The whole engine run of run 10g drew six survivors among the 30 mutants
+over all modules: 24 caught and 4 proved equivalent, against a bar of 26.
+None of the six changes anything that the chip shows, so no better test of
+the chip can catch them, and the row ``fbc_engine:mutants:all`` stays a
+listed miss.
+
+How they were examined
+----------------------
+
+The mutated netlist of that run (all mutants in one engine, chosen by
+``+signoff_mutant``) was built with the sign-off bench and with a copy of
+the bench that logs every request, write word and residual of the four
+engines with its cycle. For each survivor, all 12 runs pass and the log
+equals the one without a mutant, cycle for cycle.
+
+The survivor texts name RTL expressions whose loop copies Yosys has
+unrolled. To know which copy each one is, the netlist registers that feed
+it were logged next to the RTL registers in run ``narrow``: the pc and
+program registers of mutants 0, 12 and 31 equal ``context_pc_a[0]``,
+``context_prog[0]``, ``context_pc_b[2]`` and ``context_prog[2]`` in every
+cycle, and the due register of mutant 14 equals ``due_now_q[2]``. The
+constant each mutant selects was checked against ``step_due``. Each
+survivor was then written into a copy of the engine RTL and compared with
+the RTL over random engine scenarios (below).
+
+The survivors
+-------------
+
+=====  ==================================================  ==================================================
+Draw   What the mutant changes                             Why no output changes
+=====  ==================================================  ==================================================
+0      Slot 0, residual thread of an update: picking step  Ranking only. The step is picked later in 592 of
+       0 loads the due cycle of step 3 (43) in place of    the 596 cycles in which it is ready in run
+       that of step 2 (18), so the closing Gram product    ``workload`` at saturated pace, and 3,700 of the
+       ranks 25 cycles later.                              16,602 issue lines of engine 0 move, but every
+                                                           residual leaves in the same cycle and every
+                                                           write-back word is the same. The columns of slot
+                                                           0 still end at least 5 cycles before their
+                                                           write-backs (7 without the mutant).
+12     Slot 0, residual thread: the program compare of     Equivalent under any input. The due cycle is
+       the due look-up for step 12 inverted, so picking    loaded only when the step is picked, and step 12
+       step 12 of an update loads 0.                       of that thread does not exist: the update's
+                                                           residual thread has 9 steps, and the head of step
+                                                           12 is empty, so it is never ready.
+14     Slot 1, residual thread: bit 7 of the due cycle     The slack loaded at a task start lasts one cycle,
+       inverted in the slack loaded at a task start.       and no step of a new task is ready in it: the
+                                                           start clears the slot's operand flags, and its
+                                                           own reads arrive six cycles later at the
+                                                           earliest. Only a slot that got a new task while
+                                                           data of its previous task were still landing
+                                                           would show it; the slot map gives each slot one
+                                                           task in three. In the 12 runs, no head is ready
+                                                           in its first cycle at any of 26,062 task starts.
+15     r01 is not loaded from the bank.                    The slot's register already holds the r01 that
+                                                           the same slot wrote back for the band. A slot
+                                                           changes band only with a plan change, whose next
+                                                           frame is fresh (r01 cleared and rebuilt, the read
+                                                           ignored), or in a refill, which is frozen (r01
+                                                           unused) and ends in a fresh frame; frame 0 after
+                                                           the clear is fresh. At all 25,487 reads of r01
+                                                           in a task that is not fresh, in the 12 runs, the
+                                                           register equals the word read.
+22     ``context_reg`` is never reset.                     Equivalent under any input. It is read only
+                                                           through the solve select of an update's last
+                                                           Gram step, which only a task of that slot can
+                                                           issue, and the same task start loads it. After a
+                                                           reset the head steps are empty, so nothing issues
+                                                           before the first task.
+31     Slot 2, other thread of an update: picking step 7   Ranking only, and by 2 cycles: in the 12 runs no
+       loads 44 in place of 46 as the due cycle of step    pick would change. Each pick was recomputed with
+       9, the last column product.                         the changed slack in every cycle in which that
+                                                           step is ready.
+=====  ==================================================  ==================================================
+
+Mutant 15 is of a kind that the top's run already met (its draw 100, a
+coefficient that the slot register still holds, in the record Mutant
+survivors), and so is 22 (its draw 107, a value overwritten before any task
+reads it). Mutants 12 and 22 are equivalent for any engine input. The
+proof step has about a minute for each mutant on the whole engine, and it
+ended on none of the six.
+
+Engine scenarios
+----------------
+
+``python3 tests/engine/compare_engines.py ENGINE`` builds the engine unit
+testbench twice, on the RTL and on another engine source, runs the same
+random task streams on both and compares their logs: every residual and
+write-back word with its cycle, and the count of busy cycles. The streams
+keep the scheduler's timing (slots T apart, any gap between frames) and mix
+counts of 1 to 12 slots, gaps of 0 to 40 cycles, and quiet, fresh and
+freeze frames.
+
+=========================================  ===========  ======
+Engine source                              Scenarios    Differ
+=========================================  ===========  ======
+RESIDUAL_MARGIN = 0 (a visible ranking)    50           46
+mutant 0 written in                        300          0
+mutant 14 written in                       300          0
+mutant 15 written in                       300          0
+mutant 31 written in                       300          0
+=========================================  ===========  ======
+
+An earlier search of the same kind ran 2,250 more streams on mutants 0 and
+31, 500 on mutant 15 and 300 on mutant 14, with no difference, and the ten
+unit scenarios give the same logs on all four.
+
+Control logic
+-------------
+
+The draw in control logic passed at 14 of 20, the bar. One of its six
+survivors was a gap in the cases: with ``busy`` inverted as the shift enable
+of the divider's dividend bits, bit 0 of the step size enters again at every
+quotient digit. Every case used an even step size, where that bit is 0, so
+nothing changed. Case ``packets`` now runs with the step size 0x4001
+from its third write on, and the mutant fails it at residual sample 231; the
+run passes on the RTL at both levels. The other five, read from the RTL and
+not searched, are of the kinds above: a due cycle updated in the wrong
+cycles (ranking), a stage register loaded while its select is zero, two
+terms of ``task_busy`` (the clock gate enable only), and a response tag
+stage held valid, whose read index matches a read only before the first task
+after a reset, when every flag it sets is cleared by that task.
+
+What the bench sees
+-------------------
+
+The sign-off bench sees the engines only through the top, which checks the
+values of every output word, the input bound and the latency limit (4972.5
+ns worst in the paced runs, against 5000). A ranking change that keeps
+every residual and write-back in its cycle leaves nothing to check there or
+at the engine's ports. The bench is not the gap for these six.
+
+Two more weaknesses of the bench came up on the way. Case ``refill_plan``, which
+clears a squelch together with a wider plan, now passes on the RTL but is an
+own CI step only: the bench already has its 12 runs, so the sign-off bench
+and its mutant runs never clear a squelch into new bands. And the engine unit
+testbench, which drives the engine ports directly, cannot serve as a second
+bench of the engine while its residual bound fails in 8 of its 10 scenarios
+(listed miss ``engine_unit``).
