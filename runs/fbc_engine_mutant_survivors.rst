@@ -139,3 +139,26 @@ and its mutant runs never clear a squelch into new bands. And the engine unit
 testbench, which drives the engine ports directly, cannot serve as a second
 bench of the engine while its residual bound fails in 8 of its 10 scenarios
 (listed miss ``engine_unit``).
+
+Figures
+-------
+
+``signoff run`` with ``--only bench`` and ``--only mutants`` at both
+levels, with the odd step size in case ``packets``:
+
+=====================================  ==========  ==========
+Figure                                 Before      After
+=====================================  ==========  ==========
+caught, all modules                    24 of 30    24 of 30
+caught, control logic                  14 of 20    15 of 20
+proved equivalent, all and control     4 and 2     4 and 2
+caught at the top, all and control     27 and 17   27 and 17
+bench runs passed, engine and top      12 and 12   12 and 12
+``bench_rx_msps``                      18.713      18.713
+``bench_rx_to_residual_ns``            4590        4590
+``bench_late_ref_rx_to_residual_ns``   4995        4995
+=====================================  ==========  ==========
+
+The engine's mutants run took 413 s and the top's 1,054 s. The same six
+survivors stand in the engine's draw over all modules, and the top's draw
+keeps its survivors.

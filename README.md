@@ -36,7 +36,7 @@ against its latest measurement and the run that made it.
 | Reference one sample late | 5000 ns + its delay | 4995.0 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | runs/mutant_survivors.rst |
-| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine run, runs/fbc_engine_scan_route.rst; record Engine mutant survivors |
+| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent, and 15 of 20 in control; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine run, runs/fbc_engine_scan_route.rst; record Engine mutant survivors |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, with scan chains (ideal clocks, engine estimates) | runs/fbc_engine_scan_route.rst |
 | Engine after the clock tree and global route | | -0.001 ns after the tree, -0.169 ns (hold +0.095 ns) at global route, with scan chains (run 10g, estimates) | runs/fbc_engine_scan_route.rst |
