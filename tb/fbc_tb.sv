@@ -669,7 +669,7 @@ module fbc_tb;
   // main sequence
   initial begin
     clk = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     held = 0;
     held_word = '0;
     rx_valid = 1'b0;
@@ -741,6 +741,13 @@ module fbc_tb;
         clk = ~clk;
       end
     join_none
+
+    // Drop the reset an eighth of a period in, before the first edge. A gate-level run
+    // starts it at random, and one that starts low gives no falling edge, so the
+    // asynchronous resets would act only at the first edge, after the assertions there
+    // have sampled the random state.
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
 
     load_case(case_name);
     restart_case();
