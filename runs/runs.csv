@@ -63,3 +63,7 @@ engine_grt_10g,fbc_engine,5_grt,-0.169,-0.53,0.095,0,,981924,1343.04x1343.04,fbc
 engine_final_10g,fbc_engine,6_final,0.170,0.00,0.062,,391 after 25 passes,981924,1343.04x1343.04,fbc_engine_scan_route.rst,"detailed route 2 h 59 min at 9 threads; antenna rounds skipped (71 nets over); extracted"
 top_grt_p3,fbc_top,5_grt,-1.672,-1030.17,-0.354,0 at first route,,2013100,5316.48x3322.62,fbc_top_third_route.rst,"engine planning views with scan arcs; memory pins and slow register clock pins buffered"
 top_final_p3,fbc_top,6_final,-2.456,-195.22,-0.387,,0,2013378,5316.48x3322.62,fbc_top_third_route.rst,"routed in 5 passes, 0 antenna nets after two rounds; extracted; engine of run 10g"
+engine_grt_v1,fbc_engine,5_grt,-0.051,-0.06,0.096,,,983474,1343.04x1343.04,fbc_engine_density.rst,"place_density 0.53; 3 threads"
+engine_route4_v1,fbc_engine,6_route,,,,,4384 after 4 passes,983474,1343.04x1343.04,fbc_engine_density.rst,"place_density 0.53; route_end_iteration 3 (trial)"
+engine_grt_v2,fbc_engine,5_grt,-0.061,-0.32,0.075,,,987288,1343.04x1343.04,fbc_engine_density.rst,"place_density 0.53, pins over 1100 um; 3 threads"
+engine_route4_v2,fbc_engine,6_route,,,,,5770 after 4 passes,987288,1343.04x1343.04,fbc_engine_density.rst,"place_density 0.53, pins over 1100 um; route_end_iteration 3 (trial)"

@@ -69,8 +69,11 @@ set scan_out_port scan_out
 set scan_bits {0 1}
 
 # placement
-# Spread the cells near the pin edge, where Metal3 overflowed at a density of 0.68.
-set place_density 0.60
+# Spread the cells near the pin edge, where Metal3 overflowed at a density of 0.68. At
+# 0.60 the placer left a band about 200 um wide along the west edge nearly empty and
+# crowded the rest; at 0.53 (utilization 0.49 after placement) detailed routing had 4,384
+# violations after its fourth pass against 10,760 (runs/fbc_engine_density.rst)
+set place_density 0.53
 # Detailed routing at this density left 115 of its 138 violations (Metal2 shorts and
 # spacing) between x = 800 and 1000 um and y = 200 and 600 um, west of the pins; pad the
 # cells there by one site a side, with a margin around the patch. (A placement blockage

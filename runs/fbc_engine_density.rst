@@ -1,0 +1,41 @@
+Engine placement density and pin span
+=====================================
+
+The routed engine of run 10g left 391 detailed-route violations, in a window
+beside the pins and a column west of them, and its picture shows a band about
+200 um wide along the west edge nearly empty: at a placement density of 0.60
+and a utilization of 0.49 the placer packs the logic toward the east pins and
+leaves the rest. Two variants of run 10g's setup were placed, built through
+global route and routed for four detailed-route passes (``route_end_iteration``
+3), each in its own worktree and build folder at 3 threads:
+
+* V1: ``place_density`` 0.53, pins over 600 um of the east edge as before.
+* V2: ``place_density`` 0.53, pins spread over 1,100 um.
+
+The violation counts after each pass are the router's own lines
+(``DRT-0199 Number of violations``); the figures at placement and global
+route are the flow's stage reports, on estimated parasitics.
+
+==========================  ==========  ==========  ==========
+Figure                      run 10g     V1          V2
+==========================  ==========  ==========  ==========
+place_density               0.60        0.53        0.53
+pin span, um                600         600         1,100
+utilization after place     0.494       0.495       0.497
+setup WNS at place, ns      +0.016      +0.025      -0.007
+setup WNS at grt, ns        -0.169      -0.051      -0.061
+setup TNS at grt, ns        -0.53       -0.06       -0.32
+hold WNS at grt, ns         +0.095      +0.096      +0.075
+violations after pass 1     45,738      40,077      41,757
+violations after pass 2     29,811      23,721      24,327
+violations after pass 3     27,515      20,966      22,239
+violations after pass 4     10,760      4,384       5,770
+==========================  ==========  ==========  ==========
+
+V1 reaches after four passes what run 10g reached after eight (4,208), and
+global route reads 0.12 ns better. Spreading the pins as well (V2) helps less
+than the density alone, so the pins stay as they are. The engine's setup now
+takes ``place_density`` 0.53, and a full route of V1 (``make BLOCK=fbc_engine
+THREADS=8 route``) was started from synthesis; it had not finished when this
+record was written, so run 10g stays the engine that the top carries and that
+sign-off judged.
