@@ -14,3 +14,18 @@ fbc_engine,setup_slack_ns,-0.007747
 fbc_engine,synth_cells,60212
 fbc_engine,timed_endpoints,37866
 fbc_engine,wire_length_um,3.94215e+06
+fbc_top,bench_late_ref_rx_to_residual_ns,4995
+fbc_top,bench_rx_msps,18.713
+fbc_top,bench_rx_to_residual_ns,4590
+fbc_top,cell_area_um2,2.01338e+06
+fbc_top,core_area_um2,1.72913e+07
+fbc_top,die_area_um2,1.76646e+07
+fbc_top,excepted_endpoints,0
+fbc_top,exceptions,4
+fbc_top,hold_slack_ns,-0.551029
+fbc_top,period_ns,7.5
+fbc_top,power_mw,439.554
+fbc_top,setup_slack_ns,-3.08205
+fbc_top,synth_cells,166577
+fbc_top,timed_endpoints,54854
+fbc_top,wire_length_um,9.91489e+06

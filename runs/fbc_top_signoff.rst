@@ -1,0 +1,78 @@
+Top sign-off on the third routed top
+====================================
+
+The third routed top (``runs/fbc_top_third_route.rst``, engine of run 10g) was
+judged by ``signoff run signoff/fbc_top.toml`` with ``--record``, in both modes
+and all three corners, in two runs: every check but ``drc`` in one, and
+``drc`` alone in the other.
+
+A single run of every check does not fit the machine's 48 GB. The command's
+own process holds about 16 GB on this top, and the kit's DRC deck runs its
+front-end, back-end and well tables as separate flat KLayout jobs of 6 to
+20 GB. Both whole runs so far were stopped by the kernel's out-of-memory
+killer: the one on the second routed top lost the command's process 18 minutes
+in, and the one started on the third top at 08:25 lost it at 08:51, while its
+DRC jobs ran on unsupervised (the front-end table was killed in turn at
+09:23). The kit's extra rules, which had run for hours on the second top
+without a result, are now left out of the top's runs (``extra_rules = false``
+in ``signoff/fbc_top.toml``), as a release of over 10,000 cells leaves them out.
+
+Every check but drc
+-------------------
+
+``signoff run signoff/fbc_top.toml --record -j 2 --only`` with every other
+check, about 77 minutes beside an engine route and an engine gate-level run:
+
+.. code-block:: text
+
+    SIGNOFF FAIL fbc_top (not signed off): 22 passed; failed: gatesim; open: size,
+    lvs, slack, clocks, electrical, levels; not applicable: frozen, rebuilt,
+    faults, record; not run: drc
+
+=============  ======  =====================================================
+Check          Result  Figures and items
+=============  ======  =====================================================
+bench          pass    15 of 15; 18.713 Msps, 4590 ns, 4995 ns late
+coverage       pass    9 of 9
+mutants        pass    27 of 30 (90%), control 17 of 20 (85%)
+equiv, rtl     pass    6 of 6, 7 of 7
+crossings      pass    2 of 2
+placement,     pass    3 of 3, 15 of 15, 7 of 7
+macros, grid
+routing        pass    0 router violations, 9.91 m of wire
+antenna        pass    1 of 1
+power          pass    439.6 mW (memories 281.5 mW, clock 70.4 mW)
+ir             pass    3.4 mV (0.29%), ideal supplies on the TopMetal2 pins
+lvs            open    12 of 13; the engine inside has no clean run of its own
+slack          open    setup -3.082 ns (func, slow); hold -0.551 ns slow,
+                       -0.408 typical, -0.404 fast, in both modes
+clocks         open    port skew 0.541 ns (at most 0.5); slew 272.9 ps at the
+                       typical corner on 35 register pins (at most 150)
+electrical     open    3 outputs over 300 fF at the slow corner, worst
+                       ``place54844/X`` 343.3 fF
+size           open    74,903 logic cells against at most 48,000
+gatesim        fail    11 of 24: the test-mode pair (listed), and 11 routed
+                       runs from the second random start
+levels         open    the engine's own run fails
+=============  ======  =====================================================
+
+The 11 new gate-level misses all stop at the first clock edge (3.75 ns) on the
+engine RTL's assertion that the operand selects are one-hot, inside the routed
+top's netlist, from the second random start only. The bench now drops its reset
+an eighth of a period after the start, which mended the engine's own
+gate-level runs (22 of 24 pass, the test-mode pair aside), but at the top the
+engines' reset comes from the netlist's synchronizer, whose output can start
+low and then never falls. In silicon the reset acts on its level; the engine's
+assertions need a guard on its ``rst_n``. That is an RTL change, so it waits
+for the next rebuild of both levels.
+
+drc
+---
+
+The DRC run was started at 11:43 on its own (``--only drc -j 3``). Before the
+first whole run was stopped, the deck's back-end table had finished on this
+top in 3,074 s with 272 markers: M2.b 252, M3.b 16 and M4.b 4, which is exactly
+four times the engine's own M2.b 63, M3.b 4 and M4.b 1 (the engine's routing
+violations of run 10g), so the top's own wiring added none. The well table
+finished with none. These are the deck's reports from a stopped run, not a
+sign-off result.

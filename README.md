@@ -21,11 +21,20 @@ leaves 391 violations in two crowded regions; its whole sign-off run is
 recorded in `runs/signoff.csv` and fails on those violations (routing, DRC,
 LVS shorts, antenna), on setup by 8 ps, on clock skew and slew by 3 and 14 ps,
 and on the rtl, gatesim, structure and mutants checks
-(runs/fbc_engine_scan_route.rst). The third routed top carries that engine,
-routes to 0 violations and streams out; it reads setup -3.082 ns and hold
--0.551 ns in sign-off's timing checks, from a clock tree whose branches sit
-up to 1.7 ns apart, and its memory pins now pass (runs/fbc_top_third_route.rst,
-runs/own_checks_third_top.rst). No whole sign-off run of the top has finished.
+(runs/fbc_engine_scan_route.rst). Since then structure passes with
+`bank_rsp_valid` listed as read only by an assertion, and 22 of 24 gate-level
+runs pass with the bench's reset dropped after the start.
+A lower placement density spreads the engine over its die and cut the
+router's violations after four passes from 10,760 to 4,384
+(runs/fbc_engine_density.rst); the engine's setup now uses it, and its first
+full route is recorded there. The third routed top carries the engine of run
+10g, routes to 0 violations and streams out. Sign-off judged it in every
+check but drc in one run and drc in another (runs/fbc_top_signoff.rst), since
+one run of all checks does not fit the machine's memory: 22 checks pass,
+among them LVS of the top's own wiring, IR drop, power and the mutants; it
+misses setup by 3.082 ns and hold by 0.551 ns, from a clock tree whose
+branches sit up to 1.7 ns apart (runs/fbc_top_clock_gates.rst), and 11
+gate-level runs stop on an engine assertion at the first clock edge.
 The table gives each target
 against its latest measurement and the run that made it.
 
@@ -35,8 +44,8 @@ against its latest measurement and the run that made it.
 | RX sample to residual | <= 5000 ns | 4972.5 ns worst over the runs, 4590 ns at saturation | same bench |
 | Reference one sample late | 5000 ns + its delay | 4995.0 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
-| Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | runs/mutant_survivors.rst |
-| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent, and 15 of 20 in control; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine run, runs/fbc_engine_scan_route.rst; record Engine mutant survivors |
+| Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | top sign-off run, runs/fbc_top_signoff.rst; runs/mutant_survivors.rst |
+| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent, and 15 of 20 in control; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine run, runs/fbc_engine_scan_route.rst, runs/fbc_engine_mutant_survivors.rst |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, with scan chains (ideal clocks, engine estimates) | runs/fbc_engine_scan_route.rst |
 | Engine after the clock tree and global route | | -0.001 ns after the tree, -0.169 ns (hold +0.095 ns) at global route, with scan chains (run 10g, estimates) | runs/fbc_engine_scan_route.rst |
@@ -49,7 +58,7 @@ against its latest measurement and the run that made it.
 | Idle power ratio | <= 15% | 8.85% (second routed top with the routed engine of run 9, extracted; activity from the RTL); 5.08% (synthesized netlists), estimates | runs/own_checks_routed.rst, runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL); all 14 chains intact on the second routed top with the placed engine | runs/own_checks.rst, runs/own_checks_routed.rst |
 | Flat timing across the levels | met | not met: setup -2.456 ns, hold -0.907 ns slow and -0.497 ns fast (third routed top, engine of run 10g) | runs/own_checks_third_top.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine: routed with 391 violations, GDS, whole run recorded: 17 checks pass (IR drop, grid, equiv, electrical, placement and more), 10 fail; top (third): routed clean, GDS, timing checks only; a whole run on the second routed top was in its DRC deck for over four hours | runs/fbc_engine_scan_route.rst, runs/own_checks_third_top.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine: routed with 391 violations, GDS, whole run recorded: 17 checks pass (IR drop, grid, equiv, electrical, placement and more), 10 fail; top (third): routed clean, GDS; every check but drc recorded in one run: 22 pass (LVS of the top's wiring, IR drop 0.29%, power 439.6 mW, routing, antenna, grid, mutants), gatesim fails, size, LVS inside the engine, slack, clocks, electrical and levels open; drc in a run of its own | runs/fbc_engine_scan_route.rst, runs/fbc_top_signoff.rst |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
