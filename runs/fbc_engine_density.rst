@@ -34,8 +34,44 @@ violations after pass 4     10,760      4,384       5,770
 
 V1 reaches after four passes what run 10g reached after eight (4,208), and
 global route reads 0.12 ns better. Spreading the pins as well (V2) helps less
-than the density alone, so the pins stay as they are. The engine's setup now
-takes ``place_density`` 0.53, and a full route of V1 (``make BLOCK=fbc_engine
-THREADS=8 route``) was started from synthesis; it had not finished when this
-record was written, so run 10g stays the engine that the top carries and that
-sign-off judged.
+than the density alone, so the pins stay as they are, and the engine's setup
+now takes ``place_density`` 0.53.
+
+Full route of V1
+----------------
+
+``make BLOCK=fbc_engine THREADS=8 route``, then ``gds``, from synthesis with
+the committed setup, in a separate worktree. The first four passes repeated the
+trial's counts exactly at 8 threads.
+
+.. code-block:: text
+
+    40077 23721 20966 4384 2768 1685 1192 938 811 622 435 202 164
+    113 80 47 47 47 17 17 17 6 6 6 6
+    route: detailed routing left 6 violations
+    route: antenna repair skipped, since detailed routing left 6 violations
+    [INFO ANT-0002] Found 74 net violations.
+    [INFO DRT-0267] cpu time = 06:39:43, elapsed time = 01:30:35
+
+====================  ==============  ==============
+Figure                run 10g         V1
+====================  ==============  ==============
+detailed route        2 h 59 min, 9   1 h 31 min, 8
+                      threads         threads
+violations left       391             6
+antenna nets over     71              74
+setup WNS, extracted  +0.170 ns       +0.079 ns
+hold WNS, extracted   +0.062 ns       +0.065 ns
+====================  ==============  ==============
+
+The six violations are Metal2 shorts and spacing at x 868-871, y 353-385 um
+and at x 993, y 514 um, on seven nets. Antenna repair still waits for a clean
+route; with six violations left, the next step is an ECO that destroys those
+nets' wires and routes them again, then the antenna rounds. The V1 engine is
+not yet signed off, and the top still carries run 10g.
+
+``runs/fbc_engine_density_routed.png`` (``flow/stages/image.py`` on V1's
+``6_final.def``): the logic now covers the die up to a strip along the west
+edge in its south half.
+
+.. image:: fbc_engine_density_routed.png

@@ -27,7 +27,9 @@ runs pass with the bench's reset dropped after the start.
 A lower placement density spreads the engine over its die and cut the
 router's violations after four passes from 10,760 to 4,384
 (runs/fbc_engine_density.rst); the engine's setup now uses it, and its first
-full route is recorded there. The third routed top carries the engine of run
+full route left 6 violations in 1 h 31 min (extracted +0.079 ns setup,
++0.065 ns hold, antenna repair still to run). It is not yet signed off, and
+the top still carries run 10g. The third routed top carries the engine of run
 10g, routes to 0 violations and streams out. Sign-off judged it in every
 check but drc in one run and drc in another (runs/fbc_top_signoff.rst), since
 one run of all checks does not fit the machine's memory: 22 checks pass,
