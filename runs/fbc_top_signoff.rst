@@ -6,6 +6,7 @@ judged by ``signoff run signoff/fbc_top.toml`` with ``--record``, in both modes
 and all three corners, in two runs: every check but ``drc`` in one, and
 ``drc`` alone in the other.
 
+
 A single run of every check does not fit the machine's 48 GB. The command's
 own process holds about 16 GB on this top, and the kit's DRC deck runs its
 front-end, back-end and well tables as separate flat KLayout jobs of 6 to
@@ -69,10 +70,24 @@ for the next rebuild of both levels.
 drc
 ---
 
-The DRC run was started at 11:43 on its own (``--only drc -j 3``). Before the
-first whole run was stopped, the deck's back-end table had finished on this
-top in 3,074 s with 272 markers: M2.b 252, M3.b 16 and M4.b 4, which is exactly
-four times the engine's own M2.b 63, M3.b 4 and M4.b 1 (the engine's routing
-violations of run 10g), so the top's own wiring added none. The well table
-finished with none. These are the deck's reports from a stopped run, not a
-sign-off result.
+``signoff run signoff/fbc_top.toml --record -j 3 --only drc``, started at
+11:43, took 6,723 s:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 6 items passed, 6723 s
+            fail rule/M2.b: 252 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+            fail rule/M3.b: 16 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 um.'
+            fail rule/M4.b: 4 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.'
+            note: the kit's extra rules were not run: decks.extra_rules is false in a
+            design of over 10,000 cells
+    ERROR record       0 of 1 items passed, 0 s
+            error run: the checks that ran gave no figure
+
+The markers are exactly four times the engine's own M2.b 63, M3.b 4 and M4.b 1,
+which come from the routing violations of run 10g, so they are taken to lie
+inside the engines (the counts match; the places were not checked one by one).
+The front-end and well tables have none. The back-end table alone took
+3,074 s in the stopped whole run and about 45 minutes here. A drc run records no figure, so ``--record`` with drc
+alone ends in an error on the record check; runs/signoff.csv keeps the figures
+of the other run.
