@@ -64,11 +64,33 @@ setup WNS, extracted  +0.170 ns       +0.079 ns
 hold WNS, extracted   +0.062 ns       +0.065 ns
 ====================  ==============  ==============
 
-The six violations are Metal2 shorts and spacing at x 868-871, y 353-385 um
-and at x 993, y 514 um, on seven nets. Antenna repair still waits for a clean
-route; with six violations left, the next step is an ECO that destroys those
-nets' wires and routes them again, then the antenna rounds. The V1 engine is
-not yet signed off, and the top still carries run 10g.
+The six violations were Metal2 shorts and spacing at x 868-871, y 353-385 um
+and at x 993, y 514 um, on seven nets.
+
+Routing ECO
+-----------
+
+The new stage ``route_eco`` (``make BLOCK=fbc_engine route_eco``) takes the
+wires of those seven nets off the routed database and routes them again, with
+every other wire kept. At 8 threads:
+
+.. code-block:: text
+
+    route_eco: detailed routing left 6 violations on 7 nets
+    61 40 26 26 3 3 3 3 3 3 3 3 3 1 1 0   (passes 0 to 21; 7 to 9 and 12 to 14 skipped)
+    route_eco: 0 violations left
+
+Its detailed routing took about 25 minutes. A first version of the stage then ran the antenna rounds
+that detailed routing had skipped: 74 nets over the ratio, 86 diodes, and the
+round's reroute rose to 4,614 violations, then 709 and 513, when it was
+stopped. The stage now leaves antenna repair out and reports the nets.
+The stage as committed, run again at 6 threads from the same routed database,
+ended the same way: 0 violations after pass 21, in 41 minutes, with 74 nets
+over the antenna ratio reported (``ANT-0002``). Its finish stage
+(``make BLOCK=fbc_engine gds``) read setup +0.079 ns and hold +0.065 ns on the
+extraction, as before the ECO, and streamed the GDS out. What the engine still
+needs before sign-off: antenna repair that does not reroute the whole block, and
+then its views for the top.
 
 ``runs/fbc_engine_density_routed.png`` (``flow/stages/image.py`` on V1's
 ``6_final.def``): the logic now covers the die up to a strip along the west

@@ -70,3 +70,4 @@ engine_route4_v2,fbc_engine,6_route,,,,,5770 after 4 passes,987288,1343.04x1343.
 top_cts_p4,fbc_top,5_cts,-1.606,-536.10,0.056,,,2034460,5316.48x3322.62,fbc_top_clock_gates.rst,"trial: clock gates moved to their sinks; data slew 0.75 ns in the tree stage's repair"
 top_grt_p4,fbc_top,5_grt,-1.917,-1471.82,-0.330,0 at first route,,2069976,5316.48x3322.62,fbc_top_clock_gates.rst,"trial, not adopted: worse than p3 at global route"
 engine_final_v1,fbc_engine,6_final,0.079,0.00,0.065,,6 after 25 passes,983474,1343.04x1343.04,fbc_engine_density.rst,"place_density 0.53; detailed route 1 h 31 min at 8 threads; antenna rounds skipped (74 nets over); extracted"
+engine_eco_v1,fbc_engine,6_final,0.079,0.00,0.065,,0 after route_eco (21 passes),983474,1343.04x1343.04,fbc_engine_density.rst,"route_eco on the density 0.53 engine; 74 antenna nets left; extracted"

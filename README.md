@@ -27,13 +27,15 @@ runs pass with the bench's reset dropped after the start.
 A lower placement density spreads the engine over its die and cut the
 router's violations after four passes from 10,760 to 4,384
 (runs/fbc_engine_density.rst); the engine's setup now uses it, and its first
-full route left 6 violations in 1 h 31 min (extracted +0.079 ns setup,
-+0.065 ns hold, antenna repair still to run). It is not yet signed off, and
+full route left 6 violations in 1 h 31 min, which the new route_eco stage
+cleared (extracted +0.079 ns setup, +0.065 ns hold; 74 antenna nets still to
+repair). It is not yet signed off, and
 the top still carries run 10g. The third routed top carries the engine of run
 10g, routes to 0 violations and streams out. Sign-off judged it in every
 check but drc in one run and drc in another (runs/fbc_top_signoff.rst), since
 one run of all checks does not fit the machine's memory: 22 checks pass,
 among them LVS of the top's own wiring, IR drop, power and the mutants; it
+fails drc only on the markers of its four engines' routing violations, and it
 misses setup by 3.082 ns and hold by 0.551 ns, from a clock tree whose
 branches sit up to 1.7 ns apart (runs/fbc_top_clock_gates.rst), and 11
 gate-level runs stop on an engine assertion at the first clock edge.
@@ -60,7 +62,7 @@ against its latest measurement and the run that made it.
 | Idle power ratio | <= 15% | 8.85% (second routed top with the routed engine of run 9, extracted; activity from the RTL); 5.08% (synthesized netlists), estimates | runs/own_checks_routed.rst, runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL); all 14 chains intact on the second routed top with the placed engine | runs/own_checks.rst, runs/own_checks_routed.rst |
 | Flat timing across the levels | met | not met: setup -2.456 ns, hold -0.907 ns slow and -0.497 ns fast (third routed top, engine of run 10g) | runs/own_checks_third_top.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine: routed with 391 violations, GDS, whole run recorded: 17 checks pass (IR drop, grid, equiv, electrical, placement and more), 10 fail; top (third): routed clean, GDS; every check but drc recorded in one run: 22 pass (LVS of the top's wiring, IR drop 0.29%, power 439.6 mW, routing, antenna, grid, mutants), gatesim fails, size, LVS inside the engine, slack, clocks, electrical and levels open; drc in a run of its own | runs/fbc_engine_scan_route.rst, runs/fbc_top_signoff.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine: routed with 391 violations, GDS, whole run recorded: 17 checks pass (IR drop, grid, equiv, electrical, placement and more), 10 fail; top (third): routed clean, GDS; every check but drc recorded in one run: 22 pass (LVS of the top's wiring, IR drop 0.29%, power 439.6 mW, routing, antenna, grid, mutants), gatesim fails, size, LVS inside the engine, slack, clocks, electrical and levels open; drc in a run of its own fails on M2.b 252, M3.b 16, M4.b 4, four times the engine's own markers | runs/fbc_engine_scan_route.rst, runs/fbc_top_signoff.rst |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
