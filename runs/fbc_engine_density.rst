@@ -97,3 +97,51 @@ then its views for the top.
 edge in its south half.
 
 .. image:: fbc_engine_density_routed.png
+
+Antenna stage
+-------------
+
+The new stage ``antenna`` (``make BLOCK=fbc_engine THREADS=8 gds abstract``,
+from V1's ``6_route_eco.odb``) repairs antennas with every placed cell locked,
+so that ``repair_antennas`` puts its diodes into free sites beside the gates and
+moves no cell under existing wires; it takes the wires of the nets that gained a
+diode off and routes only those again. A trial on a copy of the database
+confirmed that no locked cell moved (``0 locked cells moved``) and that the
+reroute converged (1,908, 193, 118, 5, 3, 1, 1, 0 violations). The stage as
+committed, at 8 threads, 24 minutes in all:
+
+.. code-block:: text
+
+    antenna: routing left 0 violations
+    antenna: 74 nets over the ratio
+    antenna: round 1 put in 86 cells, moved 0 placed cells, rerouting 74 nets
+    antenna: round 1 left 0 routing violations and 3 nets over the ratio
+    antenna: round 2 put in 3 cells, moved 0 placed cells, rerouting 3 nets
+    antenna: round 2 left 0 routing violations and 1 nets over the ratio
+    antenna: round 3 put in 1 cells, moved 0 placed cells, rerouting 1 nets
+    antenna: round 3 left 0 routing violations and 1 nets over the ratio
+    antenna: split a_norm\[0\]\[49\] at (633.6, 731.43) um for 4 pins beside eps_re\[0\]\[15\]$_DFF_P_/SCD
+    antenna: splitting 1 nets put in 1 cells, moved 0 placed cells, rerouting 2 nets
+    antenna: the splits left 0 routing violations and 0 nets over the ratio
+
+The net that three rounds did not mend is a scan hop of 280 um: its Metal2 run
+to the flop's SCD pin read a ratio of 252.31 against 200, and the three diodes
+beside the flop joined the net only through Metal3 (required ratio 133,572 on
+Metal3, 200 on Metal2). The stage now splits such a net with a buffer halfway
+between driver and gate (``sg13g2_buf_2``, legalized with the other cells
+locked), taking the gate and the diodes within 20 um of it to the new net.
+
+====================  ==============  ==============
+Figure                after route_eco after antenna
+====================  ==============  ==============
+routing violations    0               0
+antenna nets over     74              0
+diodes / buffers      --              90 / 1
+setup WNS, extracted  +0.079 ns       +0.085 ns
+hold WNS, extracted   +0.065 ns       +0.062 ns
+cell area             983,474 um2     983,973 um2
+====================  ==============  ==============
+
+The finish stage streamed the GDS (79,621,354 bytes) and the abstract stage
+wrote the routed views, one corner a session; the LEF is byte-identical to the
+one of run 10g, so the top's floorplan and routing stand with it.

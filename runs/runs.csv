@@ -71,3 +71,4 @@ top_cts_p4,fbc_top,5_cts,-1.606,-536.10,0.056,,,2034460,5316.48x3322.62,fbc_top_
 top_grt_p4,fbc_top,5_grt,-1.917,-1471.82,-0.330,0 at first route,,2069976,5316.48x3322.62,fbc_top_clock_gates.rst,"trial, not adopted: worse than p3 at global route"
 engine_final_v1,fbc_engine,6_final,0.079,0.00,0.065,,6 after 25 passes,983474,1343.04x1343.04,fbc_engine_density.rst,"place_density 0.53; detailed route 1 h 31 min at 8 threads; antenna rounds skipped (74 nets over); extracted"
 engine_eco_v1,fbc_engine,6_final,0.079,0.00,0.065,,0 after route_eco (21 passes),983474,1343.04x1343.04,fbc_engine_density.rst,"route_eco on the density 0.53 engine; 74 antenna nets left; extracted"
+engine_antenna_v1,fbc_engine,6_final,0.085,0.00,0.062,,0 after the antenna stage (0 antenna nets),983973,1343.04x1343.04,fbc_engine_density.rst,"antenna stage on V1: three diode rounds with placed cells locked (90 diodes), one net split by a buffer; extracted"

@@ -4,7 +4,7 @@ source flow/lib/stage.tcl
 source flow/lib/report.tcl
 stage_begin finish
 set ::clock_tree_built 1
-load_stage 6_route_eco
+load_stage 6_antenna
 
 # write the layout before extraction, which drops the router's patches
 save_stage 6_final

@@ -104,7 +104,7 @@ missing.
 ## Building
 
 `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`,
-`make grt`, `make route`, `make route_eco`, `make finish`, `make gds` and `make abstract` build
+`make grt`, `make route`, `make route_eco`, `make antenna`, `make finish`, `make gds` and `make abstract` build
 one level in build/BLOCK (`BLOCK=fbc_engine`, the default, or `BLOCK=fbc_top`),
 and `make handoff` copies its GDS, LEF, Liberty, netlist, SPEF and SDC to
 build/handoff/BLOCK. `make -k signoff` builds both levels from a clean
@@ -115,10 +115,12 @@ when the content of its inputs changes. `scripts/ci.sh` runs the checks of
 every landing. Set `THREADS` for the OpenROAD stages; the runs recorded here
 used 3 to 12. Detailed routing keeps `6_route_drt.odb` ahead of antenna repair,
 and skips antenna repair when it leaves violations. `make route_eco` then takes
-the wires of the nets that those violations name off the routed database,
-routes them again with every other wire kept, runs the antenna rounds once the
-routing is clean and writes `6_route_eco.odb`, which the finish stage reads; on
-a clean route it passes the database through. `make BLOCK=fbc_engine
+the wires of the nets that those violations name off the routed database and
+routes them again with every other wire kept (`6_route_eco.odb`). `make antenna`
+repairs antennas on that database with every placed cell locked: each round puts
+diodes into free sites beside the gates and reroutes only the nets that gained
+one, and a net that its diodes do not mend is split by a buffer halfway between
+its driver and the gate (`6_antenna.odb`, which the finish stage reads). `make BLOCK=fbc_engine
 abstract_plan` writes the engine's planning views from its global route
 (build/fbc_engine/abstract_plan); the top's floorplan, placement, tree, global
 route and detailed route read those, and its finish stage, sign-off and
