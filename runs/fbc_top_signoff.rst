@@ -91,3 +91,26 @@ The front-end and well tables have none. The back-end table alone took
 3,074 s in the stopped whole run and about 45 minutes here. A drc run records no figure, so ``--record`` with drc
 alone ends in an error on the record check; runs/signoff.csv keeps the figures
 of the other run.
+
+With the engine after its antenna stage
+---------------------------------------
+
+The third top, finished again with the routed views and GDS of the engine of
+density 0.53 after its antenna stage (record "Third routed top: flat timing",
+last section), was judged in the same two runs.
+
+drc, ``signoff run signoff/fbc_top.toml -j 2 --only drc --out
+build/signoff/fbc_top_v1_drc``, 15:25 to 17:35 (7,763 s, beside other runs):
+
+.. code-block:: text
+
+    FAIL  drc          3 of 4 items passed, 7763 s
+            fail pending/*: nothing fails under the pending row fbc_top:drc: remove the row
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+The kit's deck finds nothing in the top's GDS: the markers of run 10g's routing
+violations are gone with the engine, and the engine's own M3.d at its unread
+``bank_rsp_valid`` pin does not appear at the top, where the top's wire to that
+pin adds to its area. The run's only failure is the pending row, written before
+the run, that had nothing left under it; the row is removed.

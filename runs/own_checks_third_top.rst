@@ -48,3 +48,36 @@ row is removed. Clock slew fell from 398 ps on 44 pins to 273 ps on 35, and
 port skew from 0.729 to 0.541 ns; the pins still over were under 150 ps at
 the slow corner on the tree stage's estimate, so the buffering belongs after
 global route as well.
+
+With the engine after its antenna stage
+---------------------------------------
+
+The third top was finished again (``make BLOCK=fbc_top gds``: the route_eco and
+antenna stages passed its routed database through, 0 violations and 0 antenna
+nets) with the routed views and GDS of the engine of density 0.53 after its
+antenna stage. Its placement and routing were made against the planning views
+of run 10g, whose LEF is byte-identical. ``make flat-timing`` (15:31 to 15:41)
+and ``make clock-skew``:
+
+.. code-block:: text
+
+    func slow: flat setup WNS -2.456 ns TNS -197.955 ns, hold WNS -1.095 ns TNS -94.338 ns; on engine views setup WNS -2.456 ns, hold WNS -0.463 ns
+    func fast: flat setup WNS 1.539 ns TNS 0.000 ns, hold WNS -0.621 ns TNS -67.745 ns; on engine views setup WNS 1.885 ns, hold WNS -0.243 ns
+    func slow: u_engine2 top to engine hold: flat -1.095 ns, engine view 0.466 ns, difference -1.561 ns; flat worst engine_rsp_data[278]$_DFF_P_/Q -> u_engine2/rsp_data_q[86]$_DFF_P_/D (clk)
+    flat_timing: FAIL (5 problems)
+    clock_skew: engine slow: the clock enters at 0.298 ns (the SDC's driving cell on clk), so the engine's own insertion is 2.286/2.678/2.847 ns min/mean/max
+    clock_skew: engine slow view: clock tree path delays max 2.088 to 2.088 ns, min 1.613 to 1.613 ns
+    clock_skew: top fast u_engine1: with the view's longest clock tree path that gives 2.700 ns (difference to flat +0.343 ns)
+    clock_skew: PASS
+
+The views' clock-tree arcs stay 0.6 to 1.1 ns under the engine's own insertion
+at the slow corner, which is the size of the boundary hold gap. The cause is in
+the abstract stage: it ran ``extract_parasitics`` and wrote the views without
+reading the extraction back, and extraction alone leaves the timer on no wire
+(as the finish stage had found), so the routed views were written without wire
+delay. Written again with the extraction read back (the engine after the eco
+stage's first run, in a worktree of its own), the slow view's longest clock-tree
+arc is 2.690 ns (rise) against 2.088 ns before, where the flat engine's own
+insertion is 2.678 ns on average and 2.847 ns at most.
+The abstract stage now reads the extraction back at the corner's capacitance
+extreme; the top's tree must then be balanced again against the new views.

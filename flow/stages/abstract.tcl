@@ -1,6 +1,7 @@
 # Block views for the level above
 
 source flow/lib/stage.tcl
+source flow/stages/corner_spef.tcl
 stage_begin abstract
 set corner $::env(FLOW_CORNER)
 set source $::env(FLOW_ABSTRACT_SOURCE)
@@ -32,7 +33,10 @@ rename flow_set_driving_cell set_driving_cell
 # parasitics and clocks of the source stage
 set stage_number [lindex [split $source _] 0]
 if {$stage_number >= 6} {
+  # Read the extraction back at the corner's extreme: extraction alone leaves the timer
+  # on no wire at all, so the routed views had no wire delay in them.
   extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+  read_corner_spef $view_dir/$design.spef [list $corner]
 } else {
   estimate_parasitics -placement
 }
