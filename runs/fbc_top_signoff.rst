@@ -114,3 +114,57 @@ violations are gone with the engine, and the engine's own M3.d at its unread
 ``bank_rsp_valid`` pin does not appear at the top, where the top's wire to that
 pin adds to its area. The run's only failure is the pending row, written before
 the run, that had nothing left under it; the row is removed.
+
+Every check but drc, ``signoff run signoff/fbc_top.toml --record -j 2 --only``
+with every other check (``--out build/signoff/fbc_top_v1_checks``), 17:19 to
+18:28:
+
+.. code-block:: text
+
+    SIGNOFF FAIL fbc_top (not signed off): 22 passed; failed: lvs; open: gatesim,
+    size, slack, clocks, electrical, levels; not applicable: frozen, rebuilt,
+    faults, record; not run: drc
+
+=============  ======  =====================================================
+Check          Result  Figures and items
+=============  ======  =====================================================
+bench,         pass    15 of 15, 9 of 9, 27 of 30 and 17 of 20 (2 of 2
+coverage,              items)
+mutants
+equiv, rtl,    pass    6 of 6, 7 of 7, 2 of 2, 6 of 6
+crossings,
+structure
+routing,       pass    6 of 6, 1 of 1, 3 of 3, 15 of 15, 7 of 7
+antenna,
+placement,
+macros, grid
+power, ir      pass    438.76 mW; 2 of 2
+lvs            error   12 of 13: "inside/fbc_engine: nothing shows that this
+                       macro is clean: give its SPICE as netlist, or give its
+                       gds and sign that off first"
+slack          open    setup -3.082 ns (func, slow); hold -0.551 ns slow,
+                       -0.262 ns typical, -0.245 ns fast
+clocks         open    port skew 0.541 ns; slew 272.9 ps on 35 pins
+electrical     open    3 outputs over 300 fF, worst 342.9 fF
+size           open    74,903 logic cells against 48,000
+gatesim        open    11 of 24, the listed runs
+levels         open    the engine's run (build/signoff/fbc_engine_v1) is OPEN
+=============  ======  =====================================================
+
+The lvs error follows from the pending row ``fbc_top:lvs:inside/fbc_engine``
+having been removed before this run on the grounds that the engine's own LVS
+now passes: sign-off takes a hardened block as clean only once its whole run
+is signed off, which the engine's is not. The row is back, with that reason.
+Hold at the typical and fast corners improved from -0.408 and -0.404 ns to
+-0.262 and -0.245 ns with the new engine views; the slow-corner figures and the
+top's own paths are unchanged. gatesim is the same 13 listed misses as before.
+
+The assertion guard that the 11 routed gate-level misses call for was tried on
+a copy: the engine's checks guarded by ``reset_n && rst_n`` instead of
+``reset_n``. Synthesis reads the RTL with ``--ignore-assertions``, yet the
+synthesized engine changed (``make BLOCK=fbc_engine synth``: 815,830 to
+821,934 um2, 60,212 to 60,280 cells; with the checks under
+``ifndef SYNTHESIS`` instead, 1,238,076 um2, across the Liberty's wire-load
+step), while the unchanged RTL synthesizes byte-identically. The guard
+therefore needs the engine rebuilt from synthesis, best after synthesis takes a
+fixed wire-load model, and was not made.

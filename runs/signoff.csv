@@ -24,7 +24,7 @@ fbc_top,excepted_endpoints,0
 fbc_top,exceptions,4
 fbc_top,hold_slack_ns,-0.551029
 fbc_top,period_ns,7.5
-fbc_top,power_mw,439.554
+fbc_top,power_mw,438.761
 fbc_top,setup_slack_ns,-3.08205
 fbc_top,synth_cells,166577
 fbc_top,timed_endpoints,54854

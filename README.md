@@ -15,30 +15,24 @@ hardened once and placed four times.
 The design is **not signed off**. The RTL is frozen at commit cecae8b (see
 below): it passes all 12 runs of its testbench against the bit-exact model,
 the mutant and coverage bars at the top, and the four-state reset and scan
-shift simulations. The engine with its scan chains is routed and streamed
-out and meets setup and hold on the flow's extraction, but detailed routing
-leaves 391 violations in two crowded regions; its whole sign-off run is
-recorded in `runs/signoff.csv` and fails on those violations (routing, DRC,
-LVS shorts, antenna), on setup by 8 ps, on clock skew and slew by 3 and 14 ps,
-and on the rtl, gatesim, structure and mutants checks
-(runs/fbc_engine_scan_route.rst). Since then structure passes with
-`bank_rsp_valid` listed as read only by an assertion, and 22 of 24 gate-level
-runs pass with the bench's reset dropped after the start.
-A lower placement density spreads the engine over its die and cut the
-router's violations after four passes from 10,760 to 4,384
-(runs/fbc_engine_density.rst); the engine's setup now uses it, and its first
-full route left 6 violations in 1 h 31 min, which the new route_eco stage
-cleared (extracted +0.079 ns setup, +0.065 ns hold; 74 antenna nets still to
-repair). It is not yet signed off, and
-the top still carries run 10g. The third routed top carries the engine of run
-10g, routes to 0 violations and streams out. Sign-off judged it in every
-check but drc in one run and drc in another (runs/fbc_top_signoff.rst), since
-one run of all checks does not fit the machine's memory: 22 checks pass,
-among them LVS of the top's own wiring, IR drop, power and the mutants; it
-fails drc only on the markers of its four engines' routing violations, and it
-misses setup by 3.082 ns and hold by 0.551 ns, from a clock tree whose
-branches sit up to 1.7 ns apart (runs/fbc_top_clock_gates.rst), and 11
-gate-level runs stop on an engine assertion at the first clock edge.
+shift simulations. The engine is placed at a density of 0.53, routed, cleared
+of its last routing violations by the route_eco stage and of its antenna
+violations by the antenna stage (runs/fbc_engine_density.rst). Its whole
+sign-off run (runs/fbc_engine_signoff.rst, recorded in `runs/signoff.csv`)
+passes 21 checks, routing, LVS, antenna, IR drop and power among them, and
+leaves open one M3.d at its unread `bank_rsp_valid` pin, setup (-0.144 ns on
+`scan_en`), recovery (-0.098 ns on `rst_n`), clock skew and slew, the rtl
+register pairing, the test-mode gate-level pair and the mutants (80%). The new
+eco stage times the routed database as sign-off does and upsizes on the
+failing paths: on that engine sign-off's setup then passes and recovery reads
+-0.017 ns (runs/fbc_engine_eco.rst); that engine is not yet carried by the top.
+The third routed top, finished with the engine before the eco stage, passes the
+kit's DRC deck and 22 other checks (runs/fbc_top_signoff.rst). It misses
+setup by 3.082 ns and hold by 0.551 ns, from a clock tree whose branches
+sit up to 1.7 ns apart (runs/fbc_top_clock_gates.rst) and which was balanced
+against engine views that, as found now, carried no wire delay
+(runs/own_checks_third_top.rst); 11 gate-level runs stop on an engine assertion
+at the first clock edge.
 The table gives each target
 against its latest measurement and the run that made it.
 
@@ -49,20 +43,20 @@ against its latest measurement and the run that made it.
 | Reference one sample late | 5000 ns + its delay | 4995.0 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | top sign-off run, runs/fbc_top_signoff.rst; runs/mutant_survivors.rst |
-| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent, and 15 of 20 in control; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine run, runs/fbc_engine_scan_route.rst, runs/fbc_engine_mutant_survivors.rst |
+| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent, and 15 of 20 in control; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine run after the antenna stage, runs/fbc_engine_signoff.rst, runs/fbc_engine_mutant_survivors.rst |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, with scan chains (ideal clocks, engine estimates) | runs/fbc_engine_scan_route.rst |
 | Engine after the clock tree and global route | | -0.001 ns after the tree, -0.169 ns (hold +0.095 ns) at global route, with scan chains (run 10g, estimates) | runs/fbc_engine_scan_route.rst |
-| Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup -0.008 ns (1 endpoint), hold +0.048 ns in the whole sign-off run; +0.170 / +0.062 ns on the flow's extraction; 391 routing violations left (run 10g) | runs/fbc_engine_scan_route.rst |
+| Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup -0.144 ns (36 endpoints, scan_en), recovery -0.098 ns, hold +0.054 ns in the whole sign-off run after the antenna stage; after the eco stage (0.03 ns margin) setup passes, recovery -0.017 ns, in sign-off's timing checks; 0 routing violations, 0 antenna nets | runs/fbc_engine_signoff.rst, runs/fbc_engine_eco.rst |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.001 ns, TNS 0 (ideal clocks) | runs/fbc_top_route_floorplan.rst |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.082 ns, hold -0.551 ns in sign-off's timing checks; -2.456 ns, TNS -195 ns, hold -0.387 ns on the flow's extraction (third routed top) | runs/own_checks_third_top.rst, runs/fbc_top_third_route.rst |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.082 ns, hold -0.551 ns slow, -0.262 ns typical, -0.245 ns fast in sign-off's checks (third routed top, finished with the engine after its antenna stage); -2.456 ns, TNS -195 ns on the flow's extraction | runs/fbc_top_signoff.rst, runs/fbc_top_third_route.rst |
 | Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
 | Top cells | about 16,000 (locked size bar 32,000) | 87,657 without buffers (74,903 logic cells), engines excluded | runs/fbc_top_place_registered.rst |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | tests/engine |
 | Idle power ratio | <= 15% | 8.85% (second routed top with the routed engine of run 9, extracted; activity from the RTL); 5.08% (synthesized netlists), estimates | runs/own_checks_routed.rst, runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL); all 14 chains intact on the second routed top with the placed engine | runs/own_checks.rst, runs/own_checks_routed.rst |
-| Flat timing across the levels | met | not met: setup -2.456 ns, hold -0.907 ns slow and -0.497 ns fast (third routed top, engine of run 10g) | runs/own_checks_third_top.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine: routed with 391 violations, GDS, whole run recorded: 17 checks pass (IR drop, grid, equiv, electrical, placement and more), 10 fail; top (third): routed clean, GDS; every check but drc recorded in one run: 22 pass (LVS of the top's wiring, IR drop 0.29%, power 439.6 mW, routing, antenna, grid, mutants), gatesim fails, size, LVS inside the engine, slack, clocks, electrical and levels open; drc in a run of its own fails on M2.b 252, M3.b 16, M4.b 4, four times the engine's own markers | runs/fbc_engine_scan_route.rst, runs/fbc_top_signoff.rst |
+| Flat timing across the levels | met | not met: setup -2.456 ns, hold -1.095 ns slow and -0.621 ns fast (third routed top with the engine after its antenna stage); the engine views it was balanced against had no wire delay | runs/own_checks_third_top.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine (after its antenna stage): routed clean, GDS, whole run recorded: 21 pass (routing, LVS, antenna, IR drop, power 62.57 mW), open: drc (one M3.d at an unread pin), slack, clocks, rtl, gatesim, mutants; top (third, with that engine): drc passes in a run of its own (7,763 s); every other check recorded in one run: 22 pass (routing, antenna, IR drop, power 438.8 mW, mutants), lvs errors on the engine inside (its run is not signed off), gatesim, size, slack, clocks, electrical and levels open | runs/fbc_engine_signoff.rst, runs/fbc_top_signoff.rst |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
@@ -120,7 +114,7 @@ routes them again with every other wire kept (`6_route_eco.odb`). `make eco`
 times that database as sign-off does (extracted in a child session, the slow
 corner's capacitance times 1.12 and the fast one's times 0.88, the constraints
 read after the parasitics), upsizes the slowest cell of each path under
-0.03 ns where the block misses by at most 0.3 ns, grows a port pin that no wire
+0.08 ns where the block misses by at most 0.3 ns, grows a port pin that no wire
 joins to its minimum area, and reroutes only the touched nets (`6_eco.odb`).
 `make antenna` then
 repairs antennas with every placed cell locked: each round puts
