@@ -105,4 +105,22 @@ drc items were stopped unfinished, to leave memory to the top's sign-off run
 beside it, so the grown pin is not yet judged by the deck.
 
 The antenna stage after the ECO cost 0.058 ns on the paths it touched (+0.041
-before it, -0.017 after), so the stage's margin is now 0.08 ns.
+before it, -0.017 after). A third run with a margin of 0.08 ns (worktree of its
+own, 6 threads, from route_eco):
+
+.. code-block:: text
+
+    eco: setup pass 1: 142 paths under 0.08 ns, 33 cells upsized
+    eco: setup pass 2: 1 paths under 0.08 ns, 1 cells upsized
+    worst slack max 0.082
+    eco: 44 cells resized or moved, rerouting 76 nets
+    1999 708 639 471 409 315 ... 66 25 24 ... 0   (violations by pass, about 35 minutes)
+    antenna: the splits left 0 routing violations and 0 nets over the ratio
+    finish: setup_wns_ns -0.050   setup_tns_ns -0.58   hold_wns_ns 0.054
+
+The wider margin moved more cells, took the router longer, and ended worse
+after the antenna stage (-0.050 against -0.017 ns; not judged by sign-off), so
+the margin stays 0.03 ns. What the antenna stage's diodes and reroutes cost the
+paths is not yet traced; the next step is to time the database after the
+antenna stage as well (a second ECO pass there, or antenna repair inside the
+eco stage before its timing).

@@ -72,3 +72,6 @@ top_grt_p4,fbc_top,5_grt,-1.917,-1471.82,-0.330,0 at first route,,2069976,5316.4
 engine_final_v1,fbc_engine,6_final,0.079,0.00,0.065,,6 after 25 passes,983474,1343.04x1343.04,fbc_engine_density.rst,"place_density 0.53; detailed route 1 h 31 min at 8 threads; antenna rounds skipped (74 nets over); extracted"
 engine_eco_v1,fbc_engine,6_final,0.079,0.00,0.065,,0 after route_eco (21 passes),983474,1343.04x1343.04,fbc_engine_density.rst,"route_eco on the density 0.53 engine; 74 antenna nets left; extracted"
 engine_antenna_v1,fbc_engine,6_final,0.085,0.00,0.062,,0 after the antenna stage (0 antenna nets),983973,1343.04x1343.04,fbc_engine_density.rst,"antenna stage on V1: three diode rounds with placed cells locked (90 diodes), one net split by a buffer; extracted"
+engine_eco_m003,fbc_engine,6_final,-0.017,-0.09,0.054,,0 after eco and antenna (0 antenna nets),984121,1343.04x1343.04,fbc_engine_eco.rst,"eco stage, 0.03 ns margin, then antenna; sign-off-aligned extraction (C x1.12 slow); sign-off --only: setup passes, recovery -0.0166 ns"
+engine_eco_m008,fbc_engine,6_final,-0.050,-0.58,0.054,,0 after eco and antenna (0 antenna nets),,1343.04x1343.04,fbc_engine_eco.rst,"eco stage, 0.08 ns margin, then antenna; not adopted"
+top_final_v1,fbc_top,6_final,-2.456,-195.23,,,0 (kit DRC deck clean),2013378,5316.48x3322.62,fbc_top_signoff.rst,"third routed top finished with the engine after its antenna stage; flow extraction at nominal C before the corner change"

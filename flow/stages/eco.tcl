@@ -14,9 +14,10 @@ set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
-# Setup margin of the upsizing. The antenna stage after it costs some: on the engine,
-# 0.03 ns left +0.041 ns after this stage and -0.017 ns after the antenna stage.
-set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.08}]
+# Setup margin of the upsizing. The antenna stage after it costs some, and a wider
+# margin did not buy it back: on the engine, 0.03 ns left +0.041 ns after this stage
+# and -0.017 ns after the antenna stage, 0.08 ns left +0.082 and -0.050 ns.
+set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.03}]
 
 # Time the routed wires as sign-off does: extracted, with the capacitance of the slow
 # corner at its maximum and of the fast one at its minimum (see read_corner_spef), and

@@ -114,7 +114,7 @@ routes them again with every other wire kept (`6_route_eco.odb`). `make eco`
 times that database as sign-off does (extracted in a child session, the slow
 corner's capacitance times 1.12 and the fast one's times 0.88, the constraints
 read after the parasitics), upsizes the slowest cell of each path under
-0.08 ns where the block misses by at most 0.3 ns, grows a port pin that no wire
+0.03 ns where the block misses by at most 0.3 ns, grows a port pin that no wire
 joins to its minimum area, and reroutes only the touched nets (`6_eco.odb`).
 `make antenna` then
 repairs antennas with every placed cell locked: each round puts
