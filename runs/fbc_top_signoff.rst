@@ -4,7 +4,9 @@ Top sign-off on the third routed top
 The third routed top (``runs/fbc_top_third_route.rst``, engine of run 10g) was
 judged by ``signoff run signoff/fbc_top.toml`` with ``--record``, in both modes
 and all three corners, in two runs: every check but ``drc`` in one, and
-``drc`` alone in the other.
+``drc`` alone in the other. Finished again with the engine after its antenna
+stage, it was judged the same way and then in one whole run with every check
+(last section).
 
 
 A single run of every check does not fit the machine's 48 GB. The command's
@@ -168,3 +170,39 @@ synthesized engine changed (``make BLOCK=fbc_engine synth``: 815,830 to
 step), while the unchanged RTL synthesizes byte-identically. The guard
 therefore needs the engine rebuilt from synthesis, best after synthesis takes a
 fixed wire-load model, and was not made.
+
+One whole run
+-------------
+
+``signoff run signoff/fbc_top.toml --record -j 2 --out
+build/signoff/fbc_top_whole2``, on the same database (third routed top,
+finished with the engine after its antenna stage), from 19:37 to 22:09
+(2 h 32 min). Engine timing sessions and engine ECO runs of 4 to 8 threads ran
+beside it. A memory watchdog stopped one of them at 20:30, when the available
+memory fell to 1.9 GB while the command's process held 17.0 GB and its two DRC
+jobs 14.7 and 6.3 GB; the engine runs went on from 20:59, once the larger DRC
+job had ended. The command's lines:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 6508 s
+    OPEN  lvs          12 of 13 items passed, 7543 s
+    OPEN  electrical   15 of 19 items passed, 7587 s
+    OPEN  slack        35 of 42 items passed, 7590 s
+    OPEN  clocks       7 of 10 items passed, 8562 s
+    OPEN  gatesim      11 of 24 items passed, 1167 s
+    PASS  mutants      2 of 2 items passed, 9135 s
+    SIGNOFF OPEN fbc_top (not signed off): 23 passed; open: gatesim, size, lvs,
+    slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults,
+    record
+
+Every check ran, drc with the kit's deck (extra rules left out, as above), and
+everything that failed stands on a pending row, so the verdict is OPEN: 23
+checks pass (drc, routing, antenna, LVS of the top's own wiring, IR drop, power
+438.76 mW, mutants 27 of 30 among them). The open figures equal the two runs
+before: setup -3.082 ns and hold -0.551 ns at the slow corner (-0.262 ns
+typical, -0.245 ns fast), port skew 0.541 ns at ``bank_rsp_data[250]``, clock
+slew 272.9 ps on 35 pins, 3 outputs over 300 fF (worst 342.9 fF), 74,903 logic
+cells, the engine inside not signed off (lvs and levels), and the same 13
+gate-level misses. ``runs/signoff.csv`` took the run's 15 figures, which equal
+those already there, so the file did not change.

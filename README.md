@@ -26,8 +26,10 @@ register pairing, the test-mode gate-level pair and the mutants (80%). The new
 eco stage times the routed database as sign-off does and upsizes on the
 failing paths: on that engine sign-off's setup then passes and recovery reads
 -0.017 ns (runs/fbc_engine_eco.rst); that engine is not yet carried by the top.
-The third routed top, finished with the engine before the eco stage, passes the
-kit's DRC deck and 22 other checks (runs/fbc_top_signoff.rst). It misses
+The third routed top, finished with the engine before the eco stage, has had
+one whole sign-off run with every check in both modes (SIGNOFF OPEN: 23 checks
+pass, the kit's DRC deck among them, and every miss is listed;
+runs/fbc_top_signoff.rst). It misses
 setup by 3.082 ns and hold by 0.551 ns, from a clock tree whose branches
 sit up to 1.7 ns apart (runs/fbc_top_clock_gates.rst) and which was balanced
 against engine views that, as found now, carried no wire delay
@@ -56,7 +58,7 @@ against its latest measurement and the run that made it.
 | Idle power ratio | <= 15% | 8.85% (second routed top with the routed engine of run 9, extracted; activity from the RTL); 5.08% (synthesized netlists), estimates | runs/own_checks_routed.rst, runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL); all 14 chains intact on the second routed top with the placed engine | runs/own_checks.rst, runs/own_checks_routed.rst |
 | Flat timing across the levels | met | not met: setup -2.456 ns, hold -1.095 ns slow and -0.621 ns fast (third routed top with the engine after its antenna stage); the engine views it was balanced against had no wire delay | runs/own_checks_third_top.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine (after its antenna stage): routed clean, GDS, whole run recorded: 21 pass (routing, LVS, antenna, IR drop, power 62.57 mW), open: drc (one M3.d at an unread pin), slack, clocks, rtl, gatesim, mutants; top (third, with that engine): drc passes in a run of its own (7,763 s); every other check recorded in one run: 22 pass (routing, antenna, IR drop, power 438.8 mW, mutants), lvs errors on the engine inside (its run is not signed off), gatesim, size, slack, clocks, electrical and levels open | runs/fbc_engine_signoff.rst, runs/fbc_top_signoff.rst |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine (after its antenna stage): routed clean, GDS, whole run recorded: 21 pass (routing, LVS, antenna, IR drop, power 62.57 mW), open: drc (one M3.d at an unread pin), slack, clocks, rtl, gatesim, mutants; top (third, with that engine): one whole run, every check, both modes, recorded, SIGNOFF OPEN: 23 pass (drc, routing, antenna, IR drop, power 438.8 mW, mutants), open and listed: lvs (the engine inside is not signed off), gatesim, size, slack, clocks, electrical, levels | runs/fbc_engine_signoff.rst, runs/fbc_top_signoff.rst (section "One whole run") |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
