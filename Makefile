@@ -59,9 +59,9 @@ CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.t
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
 ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
 ROUTE_ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/route_eco.tcl $(SDC_FILES) $(SETUP_FILES)
-ANTENNA_INPUTS := $(BUILD_DIR)/6_eco.odb flow/stages/antenna.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl $(SDC_FILES) $(SETUP_FILES)
-ECO_INPUTS := $(BUILD_DIR)/6_route_eco.odb flow/stages/eco.tcl flow/stages/drt_report.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
-FINISH_INPUTS := $(BUILD_DIR)/6_antenna.odb flow/stages/finish.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
+ANTENNA_INPUTS := $(BUILD_DIR)/6_route_eco.odb flow/stages/antenna.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl $(SDC_FILES) $(SETUP_FILES)
+ECO_INPUTS := $(BUILD_DIR)/6_antenna.odb flow/stages/eco.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
+FINISH_INPUTS := $(BUILD_DIR)/6_eco.odb flow/stages/finish.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
 PLAN_INPUTS := $(BUILD_DIR)/$(PLAN_SOURCE).odb flow/stages/abstract.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
 
@@ -144,13 +144,14 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
 $(BUILD_DIR)/6_route_eco.odb: $(STAMP_DIR)/route_eco.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/route_eco.tcl,6_route_eco)
 
-# Repair antennas on the routed database (after the eco stage, whose reroute can break
-# the ratio again) with every placed cell held in its place.
+# Repair antennas on the routed database with every placed cell held in its place.
 $(BUILD_DIR)/6_antenna.odb: $(STAMP_DIR)/antenna.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/antenna.tcl,6_antenna)
 
-# Upsize the cells of the paths that miss on the extracted wires, and grow pins that no
-# wire joins to their minimum area, with only the touched nets rerouted.
+# Upsize the cells of the paths that miss on the extracted wires, delay early gated clock
+# branches and upsize slow clock drivers, and grow pins that no wire joins to their
+# minimum area, with only the touched nets rerouted and their antennas repaired. It
+# comes after the antenna stage, whose diodes and reroutes cost setup when they came last.
 $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/eco.tcl,6_eco)
 

@@ -124,3 +124,86 @@ the margin stays 0.03 ns. What the antenna stage's diodes and reroutes cost the
 paths is not yet traced; the next step is to time the database after the
 antenna stage as well (a second ECO pass there, or antenna repair inside the
 eco stage before its timing).
+
+The eco stage after the antenna stage, with clock edits
+-------------------------------------------------------
+
+The stages now run route_eco, antenna, eco, finish: the eco stage times the
+database with its diodes in place, and ends with the same antenna rounds
+(``repair_antenna_rounds``, shared with the antenna stage) on the nets that its
+reroute touched. A reroute that leaves violations is followed by up to two
+reroutes of the nets that the router's report names, as in route_eco.
+
+Before its setup passes it now edits the clock tree, for the two clock misses
+of the engine's whole run (port skew 0.378 ns, clock slew 208.5 ps). A timing
+session on the engine after eco and antenna (slow corner, extracted, clock
+arrival at each register's clock pin, rising edge, with the late derate) showed
+where the port skew came from: the registers behind two clock gates arrive
+early. Figures without the derate, as sign-off gives them:
+
+=================  =========  ==============  ==========
+Clock branch       registers  arrival (ns)    mean (ns)
+=================  =========  ==============  ==========
+gate ``_099872_``  397        2.544 to 2.883  2.777
+gate ``_099790_``  564        2.652 to 2.962  2.872
+all registers      6,975      2.544 to 3.085  2.922
+=================  =========  ==============  ==========
+
+The tree builder balances gated branches coarsely; these two are one buffer
+level shallower than the rest (a ``buf_8`` straight after the gate). The stage
+puts a ``buf_1`` in front of the clock pin of each gate whose earliest register
+lies more than 0.25 ns before the mean (derated figures, so about 5% stricter
+than sign-off's 0.3 ns), while its latest stays 0.2 ns inside the other side,
+one buffer a pass, up to three passes, and reads the constraints again, since
+the port delays count from that mean.
+
+The 12 pins over the clock slew limit all hang on ``buf_8`` leaves of gated
+branches with long nets (``e_stored[1][4]``: 208.5 ps typical, 314.8 ps slow).
+Upsizing those leaves to ``buf_16`` took that pin to 212.9 ps at the slow
+corner in a trial session (about 140 ps typical), but the wider cells moved
+their neighbours in legalization.
+
+Two runs from the same antenna stage (``6_antenna.odb``, three diode rounds and
+one split, as before), each at 7 threads in a worktree of its own:
+
+.. code-block:: text
+
+    worst slack max -0.144   worst slack min 0.054          (after the antenna stage)
+    eco: gate _099790_: 564 registers at 2.785 to 3.110 ns, mean 3.068: clock delayed by a buffer
+    eco: gate _099872_: 397 registers at 2.671 to 3.028 ns, mean 3.068: clock delayed by a buffer
+    eco: port skew pass 1: mean arrival 3.068 ns, 2 gates delayed
+    eco: gate _099872_: 397 registers at 2.769 to 3.126 ns, mean 3.080: clock delayed by a buffer
+    eco: port skew pass 2: mean arrival 3.080 ns, 1 gates delayed
+    eco: port skew pass 3: mean arrival 3.085 ns, 0 gates delayed
+
+    with the slew upsizing:
+    eco: clock slew pass 1: 32 clock pins over 0.19 ns (worst 0.315 ns), 6 drivers upsized
+    eco: clock slew pass 2: 2 clock pins over 0.19 ns (worst 0.213 ns), 0 drivers upsized
+    eco: 77 cells added, resized or moved, rerouting 147 nets
+    6604 2348 2075 1690 1523 1390 868 731 615 510 286 ... 105 ... 20 13 13 13   (violations by pass)
+    eco: 13 routing violations left    (shorts on Metal2 and Metal3 around x 890 to 1005, y 450 to 525 um)
+    eco: 9 nets over the ratio         (no antenna round while violations remain)
+
+    without it:
+    worst slack max -0.160   worst slack min 0.045          (after the clock edits)
+    eco: setup pass 1: 145 paths under 0.03 ns, 37 cells upsized
+    eco: setup pass 2: 2 paths under 0.03 ns, 1 cells upsized
+    worst slack max 0.035
+    eco: pin bank_rsp_valid on Metal3 grown to 1342315 6200 1343040 6400 for its minimum area
+    eco: 51 cells added, resized or moved, rerouting 84 nets
+    896 216 181 44 36 36 0   (violations by pass)
+    eco: 1 nets over the ratio
+    eco: antenna round 1 left 0 routing violations and 0 nets over the ratio
+    finish: setup_wns_ns 0.035   setup_tns_ns 0.00   hold_wns_ns 0.032
+
+The first run (with the slew upsizing) ended before the reroutes of the
+violations' nets were added to the stage; a second run with them was stopped
+after 8 passes (731 violations) to free the machine. So the slew upsizing is
+off unless a block's setup sets ``eco_clock_slew_ns``, and the clock slew miss
+stays listed. The run without it took 22 minutes for the stage.
+
+Sign-off's timing checks on the second engine (``signoff run
+signoff/fbc_engine.toml --only slack,clocks -j 4``): setup +0.0346 ns and hold
++0.0323 ns (the finish stage read +0.035 and +0.032); recovery passes; port
+skew passes at every corner; clock slew 207.8 ps on the same 12 pins. Its whole
+run is in the record "Engine sign-off after the antenna stage", last section.

@@ -1,22 +1,25 @@
-# Timing and layout ECO on the routed database, ahead of antenna repair, which then
-# mends what the reroute of the touched nets breaks
+# Timing, clock and layout ECO on the routed database after antenna repair, which had
+# cost up to 0.13 ns of setup when it came after the ECO; antenna rounds here mend what
+# the reroute of the touched nets breaks
 
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/stages/drt_report.tcl
 source flow/stages/corner_spef.tcl
+source flow/stages/antenna_procs.tcl
 stage_begin eco
 set ::clock_tree_built 1
-load_stage 6_route_eco
+load_stage 6_antenna
 # the router's report of this stage, written only when it reroutes
 file delete -force $build_dir/reports/6_eco.drc.rpt
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
-# Setup margin of the upsizing. The antenna stage after it costs some, and a wider
-# margin did not buy it back: on the engine, 0.03 ns left +0.041 ns after this stage
-# and -0.017 ns after the antenna stage, 0.08 ns left +0.082 and -0.050 ns.
+set antenna_rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
+# Setup margin of the upsizing. When the antenna stage came after this one, a wider
+# margin did not buy its cost back: on the engine, 0.03 ns left +0.041 ns after this
+# stage and -0.017 ns after the antenna stage, 0.08 ns left +0.082 and -0.050 ns.
 set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.03}]
 
 # Time the routed wires as sign-off does: extracted, with the capacitance of the slow
@@ -25,7 +28,7 @@ set margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.03}]
 # the registers' mean clock arrival, which the constraints measure when they are read.
 # With nominal capacitance and the constraints read first, the engine's extracted
 # setup read +0.085 ns where sign-off read -0.144 ns.
-extract_in_child $build_dir/6_route_eco.odb $build_dir/6_eco_in.spef
+extract_in_child $build_dir/6_antenna.odb $build_dir/6_eco_in.spef
 read_corner_spef $build_dir/6_eco_in.spef {slow fast} 0
 read_constraints $sdc_func
 report_worst_slack -max -digits 3
@@ -51,6 +54,156 @@ proc next_size {name} {
   }
   return ""
 }
+
+# Clock edits on the extracted wires, ahead of the setup passes, which then see them.
+#
+# Port skew: sign-off wants each port register's clock arrival within 0.3 ns of their
+# mean at the slow corner, and nearly every engine register is a port register. The
+# tree builder balances gated branches coarsely: on the engine of density 0.53 the
+# 397 registers behind one clock gate arrived at 2.544 to 2.883 ns against a mean of
+# 2.922 ns (sign-off: 0.378 ns). A gate whose earliest register lies more than
+# eco_port_skew_ns (0.25 unless the setup says) before the mean gets a buffer in front
+# of its clock pin, as long as its latest register stays that far after it; a pass
+# adds one buffer a gate, up to three. Arrivals here carry the late derate, which makes
+# the test about 5% stricter than sign-off's.
+set skew_target [expr {[info exists eco_port_skew_ns] ? $eco_port_skew_ns : 0.25}]
+# Clock slew: sign-off wants 150 ps at the typical corner at each register's clock pin.
+# The slow corner, the one loaded here, gave 1.38 to 1.70 times the typical slew on the
+# engine's clock pins over 100 ps, so where the setup sets eco_clock_slew_ns (0.19 served)
+# a driver of a pin over it at the slow corner is upsized. It is off by default: on the
+# engine, six leaf buffers grown from buf_8 to buf_16 moved their neighbours in
+# legalization, and the reroute began at 6,604 violations and stopped at 13 after 64
+# passes, where the same stage without them began at 896 and reached 0 in 7 passes.
+set slew_target [expr {[info exists eco_clock_slew_ns] ? $eco_clock_slew_ns : 0}]
+
+proc clock_pin_arrival {inst_name} {
+  set vertex [lindex [[get_pins $inst_name/CLK] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "eco: no clock arrives at $inst_name/CLK"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+# The flip-flops reached from a clock gate's output through buffers.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$inst getMaster] isSequential] && [$inst findITerm Q] ne "NULL"} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+set flops {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    lappend gates $inst
+  } elseif {[$inst findITerm Q] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+    lappend flops [$inst getName]
+  }
+}
+set delay_index 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  # the arrival query below does not bring the search up to date after an edit
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach name $flops {
+    set clock_arrival($name) [clock_pin_arrival $name]
+    set sum [expr {$sum + $clock_arrival($name)}]
+  }
+  set mean [expr {$sum / [llength $flops]}]
+  set delayed 0
+  foreach gate $gates {
+    set registers [gated_registers $gate]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set early 1e9
+    set late -1e9
+    foreach name $registers {
+      set early [expr {min($early, $clock_arrival($name))}]
+      set late [expr {max($late, $clock_arrival($name))}]
+    }
+    if {$early >= $mean - $skew_target} {
+      continue
+    }
+    if {$late > $mean + $skew_target - 0.05} {
+      puts [format "eco: gate %s: registers at %.3f to %.3f ns, mean %.3f: no room to delay" \
+        [$gate getName] $early $late $mean]
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_delay_[incr delay_index] -net_name eco_clock_delay_net_$delay_index
+    puts [format "eco: gate %s: %d registers at %.3f to %.3f ns, mean %.3f: clock delayed by a buffer" \
+      [$gate getName] [llength $registers] $early $late $mean]
+    incr delayed
+  }
+  puts "eco: port skew pass $pass: mean arrival [format %.3f $mean] ns, $delayed gates delayed"
+  if {$delayed == 0} {
+    break
+  }
+}
+for {set pass 1} {$slew_target > 0 && $pass <= 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set drivers {}
+  set over 0
+  set worst_slew 0
+  foreach name $flops {
+    set pin [get_pins $name/CLK]
+    # in the session's time unit, ns
+    set slew [get_property $pin slew_max]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > $slew_target} {
+      incr over
+      set clock_iterm [[$block findInst $name] findITerm CLK]
+      foreach iterm [[$clock_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          if {[next_size [[$driver getMaster] getName]] ne "" && [$driver getName] ni $drivers} {
+            lappend drivers [$driver getName]
+          }
+        }
+      }
+    }
+  }
+  foreach name $drivers {
+    set driver [$block findInst $name]
+    replace_cell [get_cells $name] [next_size [[$driver getMaster] getName]]
+  }
+  puts "eco: clock slew pass $pass: $over clock pins over $slew_target ns (worst [format %.3f $worst_slew] ns), [llength $drivers] drivers upsized"
+  if {[llength $drivers] == 0} {
+    break
+  }
+}
+# the port delays count from the mean clock arrival, which the edits moved
+if {$delay_index > 0} {
+  read_constraints $sdc_func
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Upsize, on each path under the margin, the combinational cell with the largest delay
 # that can grow, with the timing updated on the extracted wires after each pass. Only
@@ -154,34 +307,45 @@ foreach bterm [$block getBTerms] {
 
 # Reroute the nets of every resized or moved cell, with every other wire kept.
 detailed_placement
-set nets {}
-set changed 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      lappend nets [[$iterm getNet] getName]
-    }
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend touched $inst
   }
 }
-set nets [lsort -unique $nets]
-puts "eco: $changed cells resized or moved, rerouting [llength $nets] nets"
-foreach name $nets {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set changed [llength $touched]
+set nets [unroute_nets_of $touched]
+puts "eco: $changed cells added, resized or moved, rerouting [llength $nets] nets"
 global_route -end_incremental
+set violations 0
 if {$changed > 0 || $grown > 0} {
   detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
   lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
   puts "eco: $violations routing violations left"
+  # Where the reroute leaves violations, take the wires of the nets they name off and
+  # route those again, as route_eco does: the engine's reroute after its clock edits
+  # (147 nets) stopped at 13 shorts on Metal2 and Metal3 after 64 passes.
+  for {set attempt 1} {$attempt <= 2 && $violations > 0} {incr attempt} {
+    global_route -start_incremental
+    foreach name $violation_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the router's report names net $name, which the database lacks"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    file delete -force $build_dir/reports/6_eco.drc.rpt
+    detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
+    lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
+    puts "eco: rerouting the nets of the violations, attempt $attempt: $violations violations left"
+  }
+  # the rerouted nets can break the antenna ratio again
+  lassign [repair_antenna_rounds $antenna_rounds $violations $end_iteration] violations over
 }
 check_antennas -report_file $build_dir/reports/6_eco.antenna.rpt
 

@@ -5,7 +5,7 @@ source flow/lib/report.tcl
 source flow/stages/corner_spef.tcl
 stage_begin finish
 set ::clock_tree_built 1
-load_stage 6_antenna
+load_stage 6_eco
 
 # write the layout before extraction, which drops the router's patches
 save_stage 6_final

@@ -100,7 +100,7 @@ missing.
 ## Building
 
 `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`,
-`make grt`, `make route`, `make route_eco`, `make eco`, `make antenna`, `make finish`, `make gds` and `make abstract` build
+`make grt`, `make route`, `make route_eco`, `make antenna`, `make eco`, `make finish`, `make gds` and `make abstract` build
 one level in build/BLOCK (`BLOCK=fbc_engine`, the default, or `BLOCK=fbc_top`),
 and `make handoff` copies its GDS, LEF, Liberty, netlist, SPEF and SDC to
 build/handoff/BLOCK. `make -k signoff` builds both levels from a clean
@@ -112,17 +112,19 @@ every landing. Set `THREADS` for the OpenROAD stages; the runs recorded here
 used 3 to 12. Detailed routing keeps `6_route_drt.odb` ahead of antenna repair,
 and skips antenna repair when it leaves violations. `make route_eco` then takes
 the wires of the nets that those violations name off the routed database and
-routes them again with every other wire kept (`6_route_eco.odb`). `make eco`
-times that database as sign-off does (extracted in a child session, the slow
-corner's capacitance times 1.12 and the fast one's times 0.88, the constraints
-read after the parasitics), upsizes the slowest cell of each path under
-0.03 ns where the block misses by at most 0.3 ns, grows a port pin that no wire
-joins to its minimum area, and reroutes only the touched nets (`6_eco.odb`).
-`make antenna` then
-repairs antennas with every placed cell locked: each round puts
-diodes into free sites beside the gates and reroutes only the nets that gained
-one, and a net that its diodes do not mend is split by a buffer halfway between
-its driver and the gate (`6_antenna.odb`, which the finish stage reads). `make BLOCK=fbc_engine
+routes them again with every other wire kept (`6_route_eco.odb`). `make antenna`
+then repairs antennas with every placed cell locked: each round puts diodes into
+free sites beside the gates and reroutes only the nets that gained one, and a
+net that its diodes do not mend is split by a buffer halfway between its driver
+and the gate (`6_antenna.odb`). `make eco` times that database as sign-off does
+(extracted in a child session, the slow corner's capacitance times 1.12 and the
+fast one's times 0.88, the constraints read after the parasitics), puts a buffer
+ahead of each clock gate whose registers arrive more than 0.25 ns before the
+registers' mean, upsizes the slowest cell of each path under 0.03 ns where the
+block misses by at most 0.3 ns, grows a port pin that no wire joins to its
+minimum area, reroutes only the touched nets, routes the nets of any violation
+that leaves again, and repairs the antennas that the reroute breaks
+(`6_eco.odb`, which the finish stage reads). `make BLOCK=fbc_engine
 abstract_plan` writes the engine's planning views from its global route
 (build/fbc_engine/abstract_plan); the top's floorplan, placement, tree, global
 route and detailed route read those, and its finish stage, sign-off and
