@@ -67,3 +67,54 @@ eight scan enables each at 0.38 ns of slew (0.49 to 0.55 ns a stage), and
 
 Run 10g's row in ``runs/signoff.csv`` is replaced by this run's figures
 (setup -0.144 ns, hold +0.054 ns, 62.57 mW, 983,973 um2 of cells).
+
+After the eco stage
+-------------------
+
+The same engine, with the eco stage now after the antenna stage (record
+"Engine timing ECO on the routed database", last section: two clock gates
+delayed by a buffer for port skew, 38 cells upsized, the ``bank_rsp_valid`` pin
+grown, 84 nets rerouted, one antenna round), was judged by
+``signoff run signoff/fbc_engine.toml -j 6 --record --out
+build/signoff/fbc_engine_v2`` (whole run, both modes, three corners), 22:53
+to 23:36 (drc 2,539 s), in a worktree whose eco stage differed from the
+committed one only in leaving the clock-slew upsizing off by a threshold of
+9.99 ns instead of by default; the committed stage, run afterwards in the main
+build at the same 7 threads, wrote a byte-identical ``6_eco.odb``.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 2539 s
+    PASS  slack        42 of 42 items passed, 598 s
+    OPEN  clocks       8 of 10 items passed, 800 s
+            fail slew/func/typ_1p20V_25C: 207.82 ps (at most 150), e_stored[1][4]$_DFF_P_/CLK; 12 of 6975 pins over
+    OPEN  gatesim      22 of 24 items passed, 1073 s
+    OPEN  rtl          4 of 5 items passed, 1116 s
+    OPEN  mutants      1 of 2 items passed, 1471 s
+    SIGNOFF OPEN fbc_engine (not signed off): 23 passed; open: mutants, gatesim,
+    rtl, clocks; not applicable: frozen, macros, rebuilt, levels, goals, faults,
+    record
+
+=============  ============================  ============================
+Check          after the antenna stage       after the eco stage
+=============  ============================  ============================
+drc            open: M3.d at the             pass (the pin grown to
+               ``bank_rsp_valid`` pin        0.725 by 0.2 um)
+slack          setup -0.144 ns, recovery     pass: setup +0.0346 ns,
+               -0.098 ns, hold +0.054 ns     hold +0.0323 ns
+clocks         port skew 0.378 ns, slew      port skew passes at every
+               208.5 ps on 12 pins           corner; slew 207.8 ps on the
+                                             same 12 pins
+cell area      983,973 um2                   984,143 um2
+wire           4.055 m                       4.055 m
+power          62.57 mW                      62.58 mW
+=============  ============================  ============================
+
+Routing (0 violations), LVS (9 of 9), antenna, IR drop, electrical, equiv,
+structure, crossings, bench and coverage pass as before; gatesim (the test-mode
+pair), rtl (register pairing) and mutants (24 of 30) are the rows listed before.
+The rows ``fbc_engine:slack`` and ``fbc_engine:drc`` are removed, and
+``fbc_engine:clocks`` now names the slew alone. ``runs/signoff.csv`` holds this
+run's figures for the engine. The top still carries the engine after its
+antenna stage; the rows of the top that speak of the engine (``levels``,
+``lvs``) describe that one.

@@ -2,18 +2,18 @@ name,figure,value
 fbc_engine,bench_late_ref_rx_to_residual_ns,4995
 fbc_engine,bench_rx_msps,18.713
 fbc_engine,bench_rx_to_residual_ns,4590
-fbc_engine,cell_area_um2,983973
+fbc_engine,cell_area_um2,984143
 fbc_engine,core_area_um2,1.7755e+06
 fbc_engine,die_area_um2,1.80376e+06
 fbc_engine,excepted_endpoints,0
 fbc_engine,exceptions,2
-fbc_engine,hold_slack_ns,0.053856
+fbc_engine,hold_slack_ns,0.032339
 fbc_engine,period_ns,7.5
-fbc_engine,power_mw,62.5738
-fbc_engine,setup_slack_ns,-0.143692
+fbc_engine,power_mw,62.5793
+fbc_engine,setup_slack_ns,0.034616
 fbc_engine,synth_cells,60212
 fbc_engine,timed_endpoints,37866
-fbc_engine,wire_length_um,4.05484e+06
+fbc_engine,wire_length_um,4.05522e+06
 fbc_top,bench_late_ref_rx_to_residual_ns,4995
 fbc_top,bench_rx_msps,18.713
 fbc_top,bench_rx_to_residual_ns,4590

@@ -17,15 +17,14 @@ below): it passes all 12 runs of its testbench against the bit-exact model,
 the mutant and coverage bars at the top, and the four-state reset and scan
 shift simulations. The engine is placed at a density of 0.53, routed, cleared
 of its last routing violations by the route_eco stage and of its antenna
-violations by the antenna stage (runs/fbc_engine_density.rst). Its whole
-sign-off run (runs/fbc_engine_signoff.rst, recorded in `runs/signoff.csv`)
-passes 21 checks, routing, LVS, antenna, IR drop and power among them, and
-leaves open one M3.d at its unread `bank_rsp_valid` pin, setup (-0.144 ns on
-`scan_en`), recovery (-0.098 ns on `rst_n`), clock skew and slew, the rtl
-register pairing, the test-mode gate-level pair and the mutants (80%). The new
-eco stage times the routed database as sign-off does and upsizes on the
-failing paths: on that engine sign-off's setup then passes and recovery reads
--0.017 ns (runs/fbc_engine_eco.rst); that engine is not yet carried by the top.
+violations by the antenna stage (runs/fbc_engine_density.rst), and then timed
+and edited by the eco stage as sign-off times it (runs/fbc_engine_eco.rst). Its
+whole sign-off run after the eco stage (runs/fbc_engine_signoff.rst, last
+section, recorded in `runs/signoff.csv`) passes 23 checks, drc, slack (setup
++0.035 ns, hold +0.032 ns), routing, LVS, antenna, IR drop and power among
+them, and leaves open clock slew (207.8 ps on 12 pins), the rtl register
+pairing, the test-mode gate-level pair and the mutants (80%); that engine is not
+yet carried by the top.
 The third routed top, finished with the engine before the eco stage, has had
 one whole sign-off run with every check in both modes (SIGNOFF OPEN: 23 checks
 pass, the kit's DRC deck among them, and every miss is listed;
@@ -45,11 +44,11 @@ against its latest measurement and the run that made it.
 | Reference one sample late | 5000 ns + its delay | 4995.0 ns | bench run late_ref |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | tests/bank_latency |
 | Mutants caught (top) | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | top sign-off run, runs/fbc_top_signoff.rst; runs/mutant_survivors.rst |
-| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent, and 15 of 20 in control; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine run after the antenna stage, runs/fbc_engine_signoff.rst, runs/fbc_engine_mutant_survivors.rst |
+| Mutants caught (engine) | 85% | 24 of 30 (80%), 4 proved equivalent, and 15 of 20 in control; the six survivors change no engine port in scheduler-legal operation (listed miss) | whole engine runs after the antenna and eco stages, runs/fbc_engine_signoff.rst, runs/fbc_engine_mutant_survivors.rst |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, with scan chains (ideal clocks, engine estimates) | runs/fbc_engine_scan_route.rst |
 | Engine after the clock tree and global route | | -0.001 ns after the tree, -0.169 ns (hold +0.095 ns) at global route, with scan chains (run 10g, estimates) | runs/fbc_engine_scan_route.rst |
-| Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup -0.144 ns (36 endpoints, scan_en), recovery -0.098 ns, hold +0.054 ns in the whole sign-off run after the antenna stage; after the eco stage (0.03 ns margin) setup passes, recovery -0.017 ns, in sign-off's timing checks; 0 routing violations, 0 antenna nets | runs/fbc_engine_signoff.rst, runs/fbc_engine_eco.rst |
+| Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, in the whole sign-off run after the eco stage (before it: setup -0.144 ns, recovery -0.098 ns); 0 routing violations, 0 antenna nets | runs/fbc_engine_signoff.rst (last section), runs/fbc_engine_eco.rst |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.001 ns, TNS 0 (ideal clocks) | runs/fbc_top_route_floorplan.rst |
 | Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.082 ns, hold -0.551 ns slow, -0.262 ns typical, -0.245 ns fast in sign-off's checks (third routed top, finished with the engine after its antenna stage); -2.456 ns, TNS -195 ns on the flow's extraction | runs/fbc_top_signoff.rst, runs/fbc_top_third_route.rst |
 | Engine cells | about 15,000 (locked size bar 30,000) | 48,687 without buffers (TAPS 6) | runs/fbc_engine_full_pass.rst |
@@ -58,7 +57,7 @@ against its latest measurement and the run that made it.
 | Idle power ratio | <= 15% | 8.85% (second routed top with the routed engine of run 9, extracted; activity from the RTL); 5.08% (synthesized netlists), estimates | runs/own_checks_routed.rst, runs/own_checks.rst |
 | Four-state reset, scan shift | no unknown control output; every chain intact | pass (RTL); all 14 chains intact on the second routed top with the placed engine | runs/own_checks.rst, runs/own_checks_routed.rst |
 | Flat timing across the levels | met | not met: setup -2.456 ns, hold -1.095 ns slow and -0.621 ns fast (third routed top with the engine after its antenna stage); the engine views it was balanced against had no wire delay | runs/own_checks_third_top.rst |
-| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine (after its antenna stage): routed clean, GDS, whole run recorded: 21 pass (routing, LVS, antenna, IR drop, power 62.57 mW), open: drc (one M3.d at an unread pin), slack, clocks, rtl, gatesim, mutants; top (third, with that engine): one whole run, every check, both modes, recorded, SIGNOFF OPEN: 23 pass (drc, routing, antenna, IR drop, power 438.8 mW, mutants), open and listed: lvs (the engine inside is not signed off), gatesim, size, slack, clocks, electrical, levels | runs/fbc_engine_signoff.rst, runs/fbc_top_signoff.rst (section "One whole run") |
+| Routing, GDS, DRC, LVS, IR drop, whole sign-off | sign-off | engine (after its eco stage): routed clean, GDS, whole run recorded, SIGNOFF OPEN: 23 pass (drc, slack, routing, LVS, antenna, IR drop, power 62.58 mW), open and listed: clocks (slew), rtl, gatesim, mutants; the top below carries the engine before the eco stage (its whole run: 21 pass); top (third, with that engine): one whole run, every check, both modes, recorded, SIGNOFF OPEN: 23 pass (drc, routing, antenna, IR drop, power 438.8 mW, mutants), open and listed: lvs (the engine inside is not signed off), gatesim, size, slack, clocks, electrical, levels | runs/fbc_engine_signoff.rst, runs/fbc_top_signoff.rst (section "One whole run") |
 
 Misses that the checks of every landing see stand in `signoff/pending`.
 Timing figures before routing rest on estimated parasitics and are
