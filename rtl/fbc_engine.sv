@@ -1935,8 +1935,19 @@ module fbc_engine
   assign scan_out = 2'b00;
 
   // Checks
+`ifndef SYNTHESIS
+  // Arm the checks once the local reset has been seen low. From a start that leaves
+  // rst_n low without an edge, the first clock edge still samples the unreset state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (rsp_valid_q == tag_read_valid[BANK_LATENCY]) else $error("fbc_engine: bank response out of step with its read");
       if (bank_req_valid && !bank_req_write) begin
         assert (period_cycle < 6'(READ_WINDOW)) else $error("fbc_engine: read request outside the read window");
@@ -1964,5 +1975,6 @@ module fbc_engine
       end
     end
   end
+`endif
 
 endmodule

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+cells = 49000
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.225]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1.55e6

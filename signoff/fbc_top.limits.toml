@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 76000
 
 [limits]
 ir_drop_pct = 2.0
@@ -68,3 +68,7 @@ min = 15.36
 [[goal]]
 figure = "bench_max_rx_to_residual_ns"
 max = 5000
+
+[[goal]]
+figure = "die_area_um2"
+max = 15.7e6
