@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
+# Hold scan_en and test_mode low, as the top does in its functional mode, so that both
+# levels time the same mode at the boundary.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]

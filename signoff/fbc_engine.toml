@@ -22,7 +22,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps the flops for scan flops before placement, stitches the chains by placement and joins the inferred clock gates' test enable to test_mode, so the synthesized netlist has none of them; functional mode holds scan_en and test_mode low."
+reason = "The flow swaps the flops for scan flops before placement, stitches the chains by placement and joins the inferred clock gates' test enable to scan_en, so the synthesized netlist has none of them; functional mode holds scan_en and test_mode low."
 
 [[allow]]
 what = "unread_input"

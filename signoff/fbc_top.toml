@@ -14,7 +14,7 @@ gds = "build/fbc_top/6_final.gds"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps the flops for scan flops before placement, stitches the chains by placement and joins the inferred clock gates' test enable to test_mode, so the synthesized netlist has none of them; functional mode holds scan_en and test_mode low."
+reason = "The flow swaps the flops for scan flops before placement, stitches the chains by placement and joins the inferred clock gates' test enable to scan_en, so the synthesized netlist has none of them; functional mode holds scan_en and test_mode low."
 
 [[mode]]
 name = "func"

@@ -18,6 +18,8 @@ set sdc_shift constraints/fbc_engine.shift.sdc
 # synthesis
 set clock_period_ps 7500
 set clock_gate_min_flops 8
+# ABC's wire-load model, held at the one its mapped area (about 316,000 um2) selects
+set abc_wire_load 50k
 
 # floorplan
 set core_utilization 0.48
@@ -62,6 +64,10 @@ set pdn_straps {{Metal4 1.6 60.0 20.0} {Metal5 2.2 40.0 10.0}}
 set pdn_pin_layers {Metal5}
 
 # scan
+# Leave scan_en and test_mode free in the flow although the functional constraints hold
+# them low, so that repair buffers their nets and fixes hold on the shift paths; paths
+# from them stay untimed in the flow, and sign-off times each mode as written.
+set flow_free_inputs {scan_en test_mode}
 set scan_chains 2
 set scan_enable_port scan_en
 set scan_in_port scan_in

@@ -24,6 +24,8 @@ set sdc_shift constraints/fbc_top.shift.sdc
 # synthesis
 set clock_period_ps 7500
 set clock_gate_min_flops 8
+# ABC's wire-load model, held at the one its mapped area (about 561,000 um2) selects
+set abc_wire_load 100k
 
 # The stages up to global route read the engine's planning views (make sets
 # FLOW_BLOCK_VIEWS to abstract_plan for them); the finish stage reads the routed views.

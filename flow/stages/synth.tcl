@@ -45,8 +45,40 @@ foreach name $hard_blocks {
   setattr -mod -set keep_hierarchy 1 $name
 }
 
-# generic synthesis
-synth -flatten -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# generic synthesis up to the memory step
+synth -flatten -top $design -booth -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+
+# Collect register arrays without widening them or dropping their constant bits. Yosys's
+# memory pass packs small arrays into wide rows and removes constant lanes, which renames
+# the registers, so that sign-off pairs RTL and netlist registers wrongly.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+opt_clean
+memory_collect
+opt_clean
+
+# generic synthesis from the memory map on
+synth -flatten -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:
 opt_clean -purge
 
 # infer clock gates
@@ -67,7 +99,26 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
-abc -script flow/stages/abc.script -liberty $cell_lib {*}$dont_use_args -constr $constraint_file -D $clock_period_ps
+
+# Fix the wire-load model. ABC picks it from the mapped area, and an area near a step of
+# the kit's selection table moved the mapping across it (a 2% larger engine doubled its
+# cells under the next model).
+set abc_lib $out_dir/$design.abc.lib
+set handle [open $cell_lib]
+set text [read $handle]
+close $handle
+set selection_start [string first "wire_load_selection (" $text]
+set selection_end [string first "\n  \}" $text $selection_start]
+if {$selection_start < 0 || $selection_end < 0} {
+  error "synth: no wire-load selection table in $cell_lib"
+}
+set text [string replace $text $selection_start [expr {$selection_end + 3}] \
+  "wire_load_selection (\"4_metls_routing\") \{\n    wire_load_from_area (0, 1e+09, $abc_wire_load);\n  \}"]
+set handle [open $abc_lib w]
+puts -nonewline $handle $text
+close $handle
+puts "synth: ABC maps with the $abc_wire_load wire-load model at any area"
+abc -script flow/stages/abc.script -liberty $abc_lib {*}$dont_use_args -constr $constraint_file -D $clock_period_ps
 splitnets
 opt_clean -purge
 
@@ -75,9 +126,10 @@ opt_clean -purge
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 
-# Join every inferred gate's test enable to test_mode, so no gate closes during shift.
-if {[tee -q -s result.string select -list w:test_mode] eq ""} {
-  error "synth: $design has no test_mode port"
+# Join every inferred gate's test enable to scan_en, so that no gate closes during shift
+# and every gate follows its enable in capture, as the RTL does.
+if {[tee -q -s result.string select -list w:scan_en] eq ""} {
+  error "synth: $design has no scan_en port"
 }
 set joined [tee -q -s result.string select -list t:sg13g2_slgcp_1 %ci1:+\[SCE\] w:* %i %co1:+\[SCE\] t:sg13g2_slgcp_1 %i]
 set inferred_gates 0
@@ -85,10 +137,10 @@ foreach cell [tee -q -s result.string select -list t:sg13g2_slgcp_1] {
   if {$cell in $joined} {
     continue
   }
-  connect -port [lindex [split $cell /] end] SCE test_mode
+  connect -port [lindex [split $cell /] end] SCE scan_en
   incr inferred_gates
 }
-puts "synth: joined SCE of $inferred_gates inferred clock gates to test_mode"
+puts "synth: joined SCE of $inferred_gates inferred clock gates to scan_en"
 
 # drop the parameters that a hardened block's localparams leave on its instances,
 # because the block's views have none and the netlist reader rejects them
