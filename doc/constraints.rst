@@ -20,7 +20,7 @@ Input driver                   sg13g2_buf_4       sg13g2_buf_4
 Output load                    15 fF              15 fF
 Input and output delay, max    4.125 ns           20 ns
 Input and output delay, min    0 ns               0 ns
-``scan_en``, ``test_mode``     free               held at 1
+``scan_en``, ``test_mode``     held at 0          held at 1
 =============================  =================  =================
 
 The derates apply to cell and net delays alike. The driver also drives
@@ -59,50 +59,85 @@ The minimum delays are 0 ns. For hold, this takes the shortest path at the
 top as if it had no delay at all, so the engine repairs hold on its own
 input paths.
 
+Clock insertion
+---------------
+
+The derates of 5% apply to launch and capture alike, so every nanosecond of
+insertion delay that two registers do not share costs about 0.1 ns of
+setup. A path across the engine edge shares its clock only up to the
+trunk's branch point at the engine's root gate. The clock budgets of the
+specification ("Clocking and scan") are set from that cost:
+
+* The trunk from the ``clk`` pin to an engine's root gate takes at most
+  0.7 ns. It runs up the spine to a gate beside the engine's ``clk`` pin,
+  so the engine's branch is the shortest that the top can build.
+* The engine's tree takes at most 2.4 ns from its ``clk`` pin to its
+  registers, so the engine registers see the clock at about 3.1 ns at
+  most.
+* The top balances its own registers, every gated branch included, to the
+  mean arrival at the engine registers, within 0.25 ns. The port budgets
+  above count from that mean.
+
+At 2.4 ns of unshared tree on each side, a path across the edge loses about
+0.25 ns of its budget to the derates. The top's tree reads each engine's
+insertion from the engine's routed, extracted timing view, not from an
+estimate.
+
 Test modes
 ----------
 
 In ``shift`` the tester holds ``scan_en`` and ``test_mode`` at 1 by case
-analysis. Every flop then takes its scan input, and every inferred clock
-gate is open through its test enable. The tester budget is 20 ns in and out,
-as at the top.
+analysis. Every flop then takes its scan input and every clock gate passes
+every edge: the fine-grained gates through their test enable, which takes
+``scan_en``, and the root gates at the top through theirs, which takes
+``test_mode``. The tester budget is 20 ns in and out, as at the top.
 
-In ``func`` both test ports are left free rather than held at 0. The flow
-then times the scan paths (flop output to the next scan input) at 7.5 ns and
-repairs their hold, which covers the shift mode with margin. The mode holds
-no exception of its own, and no path is declared false.
+In ``func`` both test ports are held at 0 by case analysis, as at the top,
+so the two levels time the same mode at their boundary and flat timing
+agrees with each level. Sign-off then times the scan paths (flop output
+to the next scan input) in ``shift`` alone, and their hold, which does not
+depend on the period, at the fast corner of ``shift``. The flow leaves both
+ports free although the functional file holds them at 0, so that repair
+buffers their nets and fixes hold on the scan paths, and the paths from the
+two ports stay untimed in the flow. The mode holds no exception of its own,
+and no path is declared false.
 
 Engine floorplan
 ----------------
 
-The engine is square. Its core is sized for a starting utilization of 48%
-from the cell area after scan replacement, with the buffers of synthesis
-removed and the tie cells given out, and is then rounded up to whole rows
-of 3.78 um. A core margin of 4.2 um on each side and the 0.48 um site grid
-give the die side. The architecture's 58% start did not route: port and
-repair buffers, the clock tree and hold buffers took that core to 0.79,
-and global routing on Metal2 to Metal4 ended congested (run record "Engine
-first route attempt").
+The engine is square. Its core is sized for the specification's starting
+utilization of 58% from the cell area after scan replacement, with the
+buffers of synthesis removed and the tie cells given out, and is then
+rounded up to whole rows of 3.78 um. A core margin of 4.2 um on each side
+and the 0.48 um site grid give the die side.
 
-=====================================  =============
-Figure                                 Value
-=====================================  =============
-Cell area after scan                   851,115 um2
-Core side at 48%                       1,334.3 um
-Die side                               1,343.04 um
-Utilization at the floorplan           47.9%
-=====================================  =============
+=====================================  ================================
+Figure                                 Planned
+=====================================  ================================
+Cell area after scan                   about 851,000 um2
+Core side at 58%                       about 1,213 um
+Die side                               about 1,222 um
+Die area                               at most 1.55 mm2, a side of
+                                       about 1,245 um
+Cell area after scan at that limit     about 885,000 um2
+=====================================  ================================
 
-These figures are from the run of the record "Engine placement with the
-registered pick". You get the figures of the latest run from the floorplan log, which prints
-them, and from ``build/fbc_engine/reports/2_floorplan.figures``.
+The floorplan log prints the figures of each run, and so does
+``build/fbc_engine/reports/2_floorplan.figures``. The floorplan check
+(``scripts/check_floorplan.tcl``) reads them and fails unless the start is
+58% within one point.
 
-The 277 signal pins are on Metal3 at the east edge, 2.1 um apart (five
-tracks), from 6.3 um to 585.9 um above the south edge as placed at R0. They
-are packed one interface after another, from the south end upwards. Packed
-0.84 um apart within 250 um, the wires to them overflowed Metal3, the only
-horizontal signal layer, beside the east edge at global route (record
-"Engine full pass on the restructured RTL"), so the span was widened to 600 um.
+The first pass started at 48%, after one run at 58% whose RTL missed setup
+by 8.9 ns and grew 21,000 repair buffers (record "Engine first route
+attempt: global route congested"). That start was not the
+specification's, and the engine returns to 58%.
+
+The 277 signal pins are on Metal3 at the east edge, five tracks apart or
+more. They are packed one interface after another from the south end
+upwards, and spread along the edge as far as the top's channel allows.
+Packed 0.84 um apart within 250 um, the wires to them overflowed Metal3
+beside the east edge at global route (record "Engine full pass on the
+restructured RTL"), and the first pass spread them over 600 um.
 
 ===========================  =======================================================
 Interface                    Ports, south to north
@@ -120,10 +155,12 @@ Test                         ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out
 The bank buses are nearest the south end, which faces the crossbar in the
 centre band in every placement. Within a bus the bits rise from bit 0.
 
-Signals are routed on Metal2 to Metal4, with Metal1 used only inside the
-cells. The supply grid has Metal1 rails, Metal4 straps (1.6 um wide, 60 um
-apart) that join them, and Metal5 straps (2.2 um wide, 40 um apart) that
-are the block's supply pins. The top joins the Metal5 straps from TopMetal1.
+Signals are routed on Metal1 to Metal4. Between the Metal1 rails and the
+Metal5 straps the only horizontal signal layer is Metal3, so the router
+also takes Metal1 for horizontal signals, within the layers that the
+routing rule allows. The supply grid has Metal1 rails, Metal4 straps
+(1.6 um wide, 60 um apart) that join them, and Metal5 straps (2.2 um wide,
+40 um apart) that are the block's supply pins. The top joins the Metal5 straps from TopMetal1.
 
 The full scan has two chains, from ``scan_in[0]`` and ``scan_in[1]`` to
 ``scan_out[0]`` and ``scan_out[1]``. The flops are ordered along the rows

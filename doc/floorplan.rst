@@ -20,7 +20,7 @@ review.
     |             |          history                   |               |
     |             |  bank 1                            |               |
     |       pins >|  centre band: crossbar, scheduler, |< pins         |
-    +--- 30 um ---+  configuration, clock root         +---- 30 um ----+
+    +--- 30 um ---+  configuration, root gates         +---- 30 um ----+
     |       pins >|                                    |< pins         |
     |             |  bank 2                            |               |
     | u_engine2 MX|  bank 3                            | u_engine3 R180|
@@ -38,61 +38,68 @@ Sizes
 -----
 
 The engine side comes from the engine abstract, and the strips are sized
-from the cells of their own units. The first synthesis of the top gave
-96,764 cells and 1,543,964 um2 after scan replacement, without the
-synthesis buffers, against about 16,000 cells in the requirements. Each unit
-synthesized alone gives the split below (slow corner, before scan, which
-adds about 15 um2 a flop).
+from the cells of their own units. The planned size of the top is in the
+specification ("Size and outlines"). Each unit synthesized alone gives the
+split below (slow corner, before scan, which adds about 15 um2 a flop).
 
-======================================  ==========  ======  ======================
-Unit                                    Area, um2   Flops   Region
-======================================  ==========  ======  ======================
-``fbc_analysis`` (each of two)          336,595     2,774   north and south strip
-``fbc_synthesis``                       322,580     2,872   south strip
-``fbc_scheduler``                       104,324     1,369   centre band
-crossbar, banks, configuration, rest    about 149,000       centre band and banks
-======================================  ==========  ======  ======================
+======================================  =============  ======  ======================
+Unit                                    Area, um2      Flops   Region
+======================================  =============  ======  ======================
+``fbc_analysis`` (each of two)          336,595        2,774   north and south strip
+``fbc_synthesis``                       322,580        2,872   south strip
+``fbc_scheduler``                       104,324        1,369   centre band
+crossbar, banks, configuration, rest    about 149,000          centre band and banks
+======================================  =============  ======  ======================
 
 A strip must leave its cells at most 60% of its free area after placement,
 and placement adds about 15% of buffers and resized cells. The north strip
 (RX analysis and ingress, about 390,000 um2 after scan) therefore needs
 about 750,000 um2 free, and the south strip (reference analysis, synthesis,
-egress, about 765,000 um2) about 1,470,000 um2. On a core 4,429 um wide,
-that takes strips of 180 um and 360 um, each with its delay lines.
+egress, about 765,000 um2) about 1,470,000 um2. On the core of the first
+pass, 4,429 um wide, that took strips of 180 um and 360 um, each with its
+delay lines, and the outline keeps them. The planned core is about 4,950 um
+wide, so a strip may be lowered where a placement shows that its own cells
+fit.
 
-The heights add up from south to north, and the core is rounded up to
-whole rows of 3.78 um.
+The die follows the engine stack at 1.6:1. The heights add up from south to
+north as follows, with engines of 1,245 um, the largest that the engine's
+die-area limit of 1.55 mm2 allows:
 
 ======================================  ==========  ==========================================
 Item                                    Height, um  Derivation
 ======================================  ==========  ==========================================
-margin                                  22.68       20 um rounded up to 6 rows
+margin                                  20          rounded up to whole rows of 3.78 um
 south strip                             360         reference analysis, synthesis, egress
 gap                                     10          strip to engine
-south engines                           1,343.04    engine side from its abstract
-channel between engine pairs            29.82       30 um less one Metal3 track, see below
-north engines                           1,343.04
-gap                                     10.18       engine to strip, with the track shift
+south engines                           1,245       engine side from its abstract, at most
+channel between engine pairs            30          at most, less the track shift, see below
+north engines                           1,245
+gap                                     10          engine to strip
 north strip                             180         RX ingress and analysis
-rounding                                1.18        to 867 rows
-margin                                  22.68
-die                                     3,322.62
+margin                                  20
+die                                     3,120       about, after rounding to rows
 ======================================  ==========  ==========================================
 
-The die width is 1.6 times its height on the 0.48 um site grid, 5,316.48 um,
-so the die is 17.66 mm2. Across it, each side has a margin of 20.16 um, an
-engine of 1,343.04 um and a gap of 20 um to the spine, so the spine is
-2,550.08 um wide and 2,716.08 um tall (two engines and their channel).
+The die width is 1.6 times its height on the 0.48 um site grid, about
+4,990 um, so the die is about 15.6 mm2. The top's sign-off holds it to at
+most 15.7 mm2 with its die-area goal. Across the die, each side has a
+margin of 20 um, an engine and a gap of 20 um to the spine, so with engines
+of 1,245 um the spine is about 2,420 um wide and 2,520 um tall (two engines
+and their channel). A smaller engine shrinks the die with it, at 1.6:1.
 
-The die started at 2,570 x 1,606 um for engines of 645 um. The placed
-engine came out at 1,077.60 um with the first netlist and at 1,343.04 um
-with the final engine RTL (48,687 cells against the planned 15,000), so the
-die was grown at 1.6:1 each time with the engines kept 30 um apart.
+In the first pass the engine was sized at 48% and came out at 1,343.04 um,
+and the die grew to 5,316.48 x 3,322.62 um (17.66 mm2, record "Top
+floorplan: channel snapping and die size"). The top's 2.01 mm2 of cells
+covered about a fifth of the area outside the engines (record "Third routed
+top: engine with scan chains, memory pin buffers, planning views"), and the
+strips held less than a quarter of their area, because the placer drew the
+filterbanks towards the spine.
 
 Note that ``place_macro`` snaps a macro so that its pins lie on the routing
 tracks, which widened the engine channels to 30.24 um. The script then moves
 each north engine down by whole Metal3 tracks until its channel is at most
-30 um, which gives 29.82 um and keeps the engine pins on track.
+30 um, which gave 29.82 um in the first pass and keeps the engine pins on
+track.
 
 Spine stack
 -----------
@@ -118,8 +125,10 @@ stack                                   1,945.32
 ======================================  ==========
 
 The centre band holds the crossbar, scheduler and configuration. The spine
-leaves about 385 um free at each end of the stack, next to the strips, and
-those areas take the filterbank cells that spill out of the strips. The
+leaves the rest of its height free at each end of the stack, next to the
+strips (about 385 um in the first pass, about 290 um with engines of
+1,245 um), and those areas take the filterbank cells that spill out of the
+strips. The
 script stops if the stack does not fit the spine.
 
 The trial global route sized the pin channels and the band. With channels
@@ -130,8 +139,8 @@ of the pin channels. Channels of 160 um, a band of 480 um and a density of
 0.35, which spreads the logic over the spine, left 2 overflows (record "Top
 floorplan for global routing").
 
-Beside the 784.48 um coefficient memories the spine leaves 724.88 um on
-each side. The memories block Metal1 to Metal3, so the north-south bank
+Beside the 784.48 um coefficient memories the spine left 724.88 um on
+each side in the first pass. The memories block Metal1 to Metal3, so the north-south bank
 buses run on Metal2 and Metal4 next to them. A routing strip of 200 um on
 each side of the stack, from the centre band to the end of the stack, is
 kept free of cells by a soft blockage, so repair buffers may still go in.
@@ -197,20 +206,33 @@ at the top.
 Clock
 -----
 
-``clk`` enters at the middle of the south edge, and its root is in the
-centre band. The root gates of the engines (``u_gate_engine0`` to
-``u_gate_engine3``) and of the filterbanks sit in the centre band and the
-strips.
+``clk`` enters at the middle of the south edge. A trunk runs up the spine
+to the root gates of the engines (``u_gate_engine0`` to
+``u_gate_engine3``), each placed beside its engine's ``clk`` pin at the
+channel between the engine pairs. The root gates of the filterbanks sit in
+the strips. The tree is held to the insertion budgets of the specification
+("Clocking and scan"): at most 0.7 ns from the pin to an engine's root
+gate, at most 2.4 ns inside the engine, and every top register within
+0.25 ns of the mean arrival at the engine registers.
 
-The top's tree must balance two kinds of sinks. An engine's port registers
-see the clock after the root gate and the engine's own tree, whose
-insertion delay comes from the engine's Liberty view. The top's crossbar
-registers in the centre band exchange data with those port registers in
-both directions. The top tree therefore has to delay its crossbar
-registers by about the root gate's delay plus the engine's own insertion
-delay, and the filterbank registers behind their gates alike, so that the
-engine port budgets hold in all four placements. The clock tree itself is
-later work (``flow/fbc_top/clock.tcl``).
+An engine's port registers see the clock after the root gate and the
+engine's own tree. The top's tree takes that insertion from the engine's
+routed, extracted timing view, gives the engines' branches the shortest path
+it can build, and balances the top's registers, every gated branch
+included, to the engines' mean arrival, about 3.1 ns at most. In the first
+pass the engine clock pins were reached at about 2.9 ns, and every top
+register was then delayed to about 5.4 ns through up to 23 ``buf_16``
+stages to match the engines' own trees (records "Third routed top: engine
+with scan chains, memory pin buffers, planning views" and "Top clock gates
+moved to their registers (not adopted)"). With the derates of 5% on launch
+and capture, every nanosecond of that insertion which two registers did not
+share cost them about 0.1 ns of setup.
+
+Each fine-grained gate is placed at the centroid of the registers it
+clocks. In the first pass a gate 250 um from the root buffer of its branch
+drove 0.18 pF at 1.16 ns of slew, and gated branches inside one filterbank
+arrived up to 1.4 ns apart. You get the arrival at the register clock pins of each unit,
+after the tree and after routing, from ``make clock-skew``.
 
 Scan
 ----
@@ -283,17 +305,9 @@ macro supply pins                      every one on a net
 Status
 ------
 
-The floorplan was placed and routed globally once, on a placeholder of the
-engine with the placed engine's outline and the first netlist of the top
-(record "Top placement and trial global route"). The floorplan check passed,
-and the setup slack at the slow corner after placement was -1.221 ns with
-ideal clocks. The global route left a total overflow of 4,052 after 12
-repair iterations, all of it in the centre band and at the ends of the
-bank 1 and bank 2 pin channels, so the centre band and those channels need
-to grow before the next route. The strips held less than a quarter of their
-area, because the placer moved the filterbanks towards the spine, and they
-can shrink towards the 110 um of the delay lines. Neither change has been
-run. A second placement on a newer netlist failed to legalize two port
-buffers in a row sliver, which the floorplan now cuts, and has not been
-run again. The clock tree, the IR-drop analysis and detailed routing have not
-been run at the top.
+The floorplan with engines of 1,343.04 um was placed, routed and taken
+through sign-off in the first pass (records "Third routed top: engine with
+scan chains, memory pin buffers, planning views" and "Top sign-off on the
+third routed top"). The outline above, with engines started at 58% and a
+die of at most 15.7 mm2, and the clock tree to the insertion budgets have
+not been run yet.
