@@ -7,10 +7,13 @@ requirements and the plan alone, by working concrete cases through them.
 Rows R1 to R11 hold the faults of that review, and rows S1 to S7 come from
 a second reading of the plan in which nothing was run. Rows S8 to S10 were
 found later by test runs and the idle power check, and row S11 by the
-setup timing of the top's placement. Sections named in
-the fix column are sections of the specification unless another document
-is named, and runs named in the last column are runs of the top-level
-testbench (``tb/fbc_tb.sv``).
+setup timing of the top's placement. Rows F1 to F8 come from the first full
+pass of both levels through routing and sign-off. Rows V1 to V5 come from
+a second independent review, from the requirements and the revised
+specification alone, of the engine slot, the latency and the outlines.
+Sections named in the fix column are sections of the specification unless
+another document is named, and runs named in the last column are runs of
+the top-level testbench (``tb/fbc_tb.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +61,8 @@ testbench (``tb/fbc_tb.sv``).
      - The two columns are split over the two frames of the pair, only r00
        and r01 slide because r11(n) = r00(n-1), and a divider beside the
        unit forms the gain ("Engine algorithm", "Schedule of the engine").
-       The unit-cycle count fits T = 2·TAPS + 7. The cycle-by-cycle
-       schedule that the specification refers to is not written yet (see
-       S6).
+       The cycle-by-cycle schedule is in the document Engine. Its update
+       slot still needs 2·TAPS + 10 unit cycles against T (F5, V1).
      - Run ``workload`` (``rx_msps`` of at least 15.36) and the
        slot-overrun assertion of the engine.
    * - R4
@@ -73,9 +75,8 @@ testbench (``tb/fbc_tb.sv``).
      - The filterbanks and their delay lines move to north and south
        strips along the streams. The die grows to about 2,560 x 1,600 um,
        and the 1,190 um spine gives about 1,690 north-south tracks, kept
-       free of cells by soft blockages. This is the floorplan of the
-       architecture plan ("Floorplan"). The specification has no floorplan
-       section yet.
+       free of cells by soft blockages. The sizes are derived in
+       Floorplan of fbc_top, and the outlines are in "Size and outlines".
      - The top's trial global route, with its overflow and congestion map
        recorded under ``runs/``.
    * - R5
@@ -150,7 +151,7 @@ testbench (``tb/fbc_tb.sv``).
        behind it miss shift edges.
      - medium
      - Inferred gates are mapped only to sg13g2_slgcp_1, with the test
-       enable on ``test_mode`` ("Clocking and scan").
+       enable on ``scan_en`` (F2, "Clocking and scan").
      - The floorplan check fails on any sg13g2_lgcp_1 or tied SCE pin, and
        the scan shift simulation (``make scan-shift``) shifts a pattern
        through every chain of both levels with ``test_mode`` high.
@@ -162,8 +163,8 @@ testbench (``tb/fbc_tb.sv``).
      - The FFT bins are streamed into the history memories as they are
        produced, and the budget counts the parity cycle. The totals became
        653 cycles (4.90 us) at 6 taps and 658 (4.93 us) at 7, since raised
-       by S1. "Latency" gives the 547 cycles of filterbank delay and the
-       119 cycles left for processing, but not the stage budget.
+       by S1. "Latency" gives the 547 cycles of filterbank delay, the 119
+       cycles left for processing and the stages as built (V3).
      - Runs ``workload`` and ``paced`` (``rx_to_residual_ns``), and the
        bank-latency test for all 16 pairs (``tests/bank_latency``).
    * - S1
@@ -316,3 +317,139 @@ testbench (``tb/fbc_tb.sv``).
        queue overrun assertion. In the sign-off bench the worst paced
        latency goes from 662 to 663 cycles (4,972.5 ns, limit 5,000 ns)
        and that of run ``late_ref`` from 665 to 666 cycles (4,995.0 ns).
+   * - F1
+     - The engine's start was eased from the specification's 58% to 48%
+       after one run on an RTL that missed setup by 8.9 ns (record "Engine
+       first route attempt: global route congested"). No pending row listed
+       it, and the floorplan check held the engine to the project's own
+       48%, so it passed a start that the specification does not allow.
+     - high
+     - The engine starts at 58%, and the floorplan check fails a start more
+       than one point from it. The engine also routes signals on Metal1,
+       and its pins spread along the east edge ("Size and outlines",
+       Constraints and engine floorplan, "Engine floorplan").
+     - The floorplan check at 58%, and the engine's floorplan runs at 58%
+       (record "Engine at 58%").
+   * - F2
+     - With the SCE pins of the inferred gates on ``test_mode``, every such
+       gate passes every edge in capture (``test_mode`` 1, ``scan_en`` 0),
+       and a register whose enable it absorbed loads on every cycle where
+       the RTL holds it. In run ``back_to_back`` at the saturated pace in
+       test mode, the synthesized and the routed netlists of the top raise
+       ``rx_ready`` 293 cycles after the reset, against 257 in the RTL.
+     - high
+     - The SCE pin of every inferred gate takes ``scan_en``. In capture a
+       gate then follows its enable as the RTL does, and in shift it passes
+       every edge. The root gates keep their test enable on ``test_mode``
+       ("Clocking and scan").
+     - Gate-level run ``back_to_back`` at the saturated pace with
+       ``test_mode``, on the synthesized and on the final netlist of the
+       top.
+   * - F3
+     - The top's clock reached its registers at about 5.4 ns, through up to
+       23 ``buf_16`` stages that matched the engines' own trees, and gated
+       branches inside one filterbank arrived up to 1.4 ns apart. With 5%
+       derates on launch and capture, the unshared insertion cost setup,
+       and the worst setup paths of the third routed top start on those
+       branches (record "Top clock gates moved to their registers (not
+       adopted)").
+     - high
+     - Insertion budgets: at most 0.7 ns from the ``clk`` pin to an engine's
+       root gate beside its ``clk`` pin, at most 2.4 ns in the engine, and
+       the top's registers within 0.25 ns of the engine registers' mean
+       arrival. The top's tree takes the engine's insertion from its
+       routed, extracted view, and a fine-grained gate sits at the centroid
+       of its registers ("Clocking and scan", Floorplan of fbc_top,
+       "Clock").
+     - The clock arrival table by unit (``make clock-skew``) and the top's
+       whole sign-off run.
+   * - F4
+     - The top's die was 17.7 mm2, with engines of 1,343 um. Its cells
+       covered about a fifth of the area outside the engines, and the
+       strips held less than a quarter of their area.
+     - medium
+     - The die follows the engine stack at 1.6:1, with strips of 360 and
+       180 um that may be lower where their own cells allow: about 3,120 x
+       4,990 um with engines of 1,245 um, at most 15.7 mm2 ("Size and
+       outlines", Floorplan of fbc_top, "Sizes").
+     - The die-area goal of the top's sign-off.
+   * - F5
+     - The engine's update slot takes 2·TAPS + 10 unit cycles against the
+       T = 2·TAPS + 7 of the specification. With three update slots in a
+       frame, the last residual comes 68 cycles after slot 0 against 62.
+     - medium
+     - The specification gives the count per slot and the latency as
+       built. The slot of T cycles stays a listed miss ("Schedule of the
+       engine", "Latency").
+     - CI step ``engine_unit`` (listed), and the count in "Schedule of the
+       engine".
+   * - F6
+     - The engine's mutants ran only in whole sign-off runs, so a landing
+       that let an engine mutant survive still passed CI.
+     - medium
+     - CI runs the engine's mutants with its testbench.
+     - CI step ``signoff_engine_function``.
+   * - F7
+     - The engine's functional constraints left ``scan_en`` and
+       ``test_mode`` free, while the top's held them at 0, so the two
+       levels timed different modes at their boundary.
+     - low
+     - Both levels hold ``scan_en`` and ``test_mode`` at 0 in ``func`` and
+       at 1 in ``shift`` (Constraints and engine floorplan, "Test modes").
+     - Flat timing in both modes (``make flat-timing``), with the
+       functional modes of the two levels agreeing.
+   * - F8
+     - The top's eco stage ran its port-skew step with the engine's limit
+       of 0.25 ns instead of the top's 0.5 ns, so it could edit clock
+       gates whose skew the top allows.
+     - low
+     - The top's eco stage takes the top's limit of 0.5 ns.
+     - The log of the top's eco stage.
+   * - V1
+     - Per pair of frames a band needs 2·TAPS residual products, 2·TAPS
+       update products, 8 for the sliding r00 and r01 and 8 for the solve,
+       4·TAPS + 16 against 2·T = 4·TAPS + 14, at any tap count.
+     - high
+     - None within one multiply-accumulate unit. The slot of T cycles
+       stays a listed miss, and the specification gives the count
+       ("Schedule of the engine").
+     - The count in "Schedule of the engine", and CI step ``engine_unit``
+       (listed).
+   * - V2
+     - A count over a pair of frames is the wrong test. An update slot of
+       22 cycles and a plain slot of 16 sum to 2·T, yet when every band
+       updates in one frame the frame takes 66 cycles. With the parities
+       staggered, an engine on 16-cycle slots writes back into a bank in
+       cycles 25 to 31 while an engine on 22-cycle slots reads it in
+       cycles 22 to 30.
+     - high
+     - Every slot must fit T on the one grid of the bank map, and the
+       count is given per slot ("Schedule of the engine").
+     - The count per slot in "Schedule of the engine", CI step
+       ``engine_unit`` (listed), and the crossbar's no-conflict assertion
+       in every run.
+   * - V3
+     - The latency budget put the last residual of a frame 53 cycles after
+       slot 0 (59 after S1), but the engine as built delivers it at 68, and
+       at 7 taps the total would pass 666.7 cycles.
+     - medium
+     - The latency table is rebuilt from the schedule as built, 663 cycles
+       (4.97 us) at TAPS = 6, and ``TAPS`` stays at 6 ("Latency").
+     - The rebuilt table in "Latency", and ``rx_to_residual_ns`` in every
+       paced run.
+   * - V4
+     - Count 12, and ``first`` moves from 0 to 1 right after an update
+       frame. eps1 lives only in the slot context, so every moved band
+       would get a neighbour's x(n-1) column.
+     - medium
+     - Already handled: a change is taken only at a quiet phase-0 frame,
+       and every band is fresh after it ("Scheduler" under Changes).
+     - Runs ``plan_change`` and ``squelch_freeze`` against the model.
+   * - V5
+     - After squelch the delay lines and the history hold old samples, and
+       updates resuming one or two frames after the release would pull the
+       kept coefficients towards mixed data.
+     - medium
+     - Already handled: the release refills for 24 frames with the output
+       muted, and the bands then start fresh ("Scheduler" under Squelch).
+     - Run ``squelch_freeze`` against the model.

@@ -266,7 +266,9 @@ residual within 2 T + 2 TAPS + 6 slot cycles, which leaves no room for the
 latency from the slide to the quotient. Meeting the bound at TAPS = 6 needs
 either a faster solve path (a bypass of the response register into the
 operands and a four-bit divider) or the second numerator moved out of the
-update frame.
+update frame. Until then the slot of T cycles is a listed miss (CI step
+``engine_unit``), and the latency of the specification ("Latency") counts
+the last residual at 68 cycles after slot 0.
 
 The write-back of an update has no spare cycle. In the scenarios, 333 of
 the 3,426 coefficient words of update slots are written into their register
