@@ -22,11 +22,7 @@ set clock_gate_min_flops 8
 set abc_wire_load 50k
 
 # floorplan
-set core_utilization 0.48
-
-# Hold the die at the size first placed at 48%, so that the top's floorplan stays put
-# while the engine RTL settles. The start is then at most 48%.
-set fixed_die_side 1343.04
+set core_utilization 0.58
 set core_margin 4.2
 set pin_layer Metal3
 set pin_edge east
@@ -75,16 +71,10 @@ set scan_out_port scan_out
 set scan_bits {0 1}
 
 # placement
-# Spread the cells near the pin edge, where Metal3 overflowed at a density of 0.68. At
-# 0.60 the placer left a band about 200 um wide along the west edge nearly empty and
-# crowded the rest; at 0.53 (utilization 0.49 after placement) detailed routing had 4,384
-# violations after its fourth pass against 10,760 (runs/fbc_engine_density.rst)
-set place_density 0.53
-# Detailed routing at this density left 115 of its 138 violations (Metal2 shorts and
-# spacing) between x = 800 and 1000 um and y = 200 and 600 um, west of the pins; pad the
-# cells there by one site a side, with a margin around the patch. (A placement blockage
-# of 45% there emptied the region instead and cost 0.68 ns after the tree.)
-set place_padding_regions {{760 160 1040 640 1}}
+# The placer's target density must lie above the 58% start. At 0.64 the placement met
+# setup (+0.002 ns) and global routing had no overflow, with Metal2 at 70% and Metal3 at
+# 61% of their tracks (record "Engine at 58%").
+set place_density 0.64
 set max_placed_utilization 0.70
 
 # Parasitic estimates. On the routed engine of an earlier run, the wire capacitance that

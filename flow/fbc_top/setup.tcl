@@ -116,3 +116,8 @@ set flow_free_inputs {scan_en}
 # wide around the memories and left the rest of the 2,550 um spine empty, and global
 # routing overflowed there; at 0.35 the logic spreads over the spine.
 set place_density 0.35
+
+# eco
+# Delay a clock gate whose registers arrive more than 0.45 ns before the mean, against
+# the top's port skew limit of 0.5 ns at the engine boundary.
+set eco_port_skew_ns 0.45

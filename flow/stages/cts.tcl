@@ -12,7 +12,11 @@ source flow/$block/clock.tcl
 estimate_parasitics -placement
 clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
-repair_clock_nets
+if {[info exists clock_max_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_max_wire_length
+} else {
+  repair_clock_nets
+}
 detailed_placement
 
 # Read the constraints again on the built tree, so that the port budgets count
