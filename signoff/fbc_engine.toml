@@ -17,6 +17,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Engine task streams the top never gives: a slot takes another band without a
+# fresh frame, so the slot's Gram words must come from the bank.
+[[extra_bench]]
+top = "engine_stream_tb"
+files = ["tests/engine/engine_stream_tb.sv"]
+plusargs = ["+stream=band_move", "+stream=band_move_gaps"]
+
 # Scan flops, their chains and the clock gates' test enable are added in the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
