@@ -162,3 +162,114 @@ bench runs passed, engine and top      12 and 12   12 and 12
 The engine's mutants run took 413 s and the top's 1,054 s. The same six
 survivors stand in the engine's draw over all modules, and the top's draw
 keeps its survivors.
+
+Stream testbench
+----------------
+
+With the guard that arms the engine's own checks after its local reset,
+the engine's draw is unchanged. The run
+
+::
+
+   signoff run signoff/fbc_engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mut1
+
+took 5 min 30 s (mutants 329 s) and left the same six survivors over all
+modules (0, 12, 14, 15, 22, 31) and five in control logic (91, 94, 95,
+100, 110).
+
+A check on the engine's internal registers cannot answer them. The mutant
+runs replace ``fbc_engine`` by the netlist that Yosys writes for the
+mutants, in which only the data arrays keep their names (``r01``,
+``w_reg`` and ``x_reg``, the last two with other shapes than in the RTL),
+while ``head``, ``due_now_q``, ``slack_q``, ``context_reg`` and the
+program counters are numbered. The gate-level runs have none of them, and
+the bench may see only the ports. Every new check therefore reads the
+engine's ports.
+
+``tests/engine/engine_stream_tb.sv`` drives one engine through its ports,
+with a bank model as in the unit testbench, from task streams that
+``python3 tests/engine/gen_streams.py`` builds with the reference model
+into ``tests/engine/streams`` (``--check`` regenerates them and fails if
+a committed stream differs). In each stream, slots take other bands at an
+update frame without a fresh frame, so a slot must read the Gram words of
+its new band from the bank. Each band goes to the same or a later slot,
+so its last words are written before the new slot reads them, and no pair
+of columns is split. The top never gives such a stream, because its slot
+map keeps a band in its slot until a plan change, which passes a fresh
+frame.
+
+==================  ==========================================  ==========================  ======
+Stream              Bands in slots 0, 1, 2                      Gaps, step size             Frames
+==================  ==========================================  ==========================  ======
+``band_move``       1, 6, none, and from frame 12 none, 1, 6    0, 0x6000                   28
+``band_move_gaps``  14, 3, 9, and from frame 10 none, 14, 3     3, 0, 11, 1, 0x4001         24
+==================  ==========================================  ==========================  ======
+
+The testbench checks every residual of each band in order, every
+write-back word in its cycle (word i in slot cycle TAPS + 3 + i of the
+second slot started after its own), that no other write happens and that
+``task_busy`` is low at the end. It runs in the engine's sign-off as an
+``[[extra_bench]]``. Both streams pass on the RTL, with and without
+``--assert``.
+
+Each check was seen to fail on a bad input. The mutants were taken from
+the netlist of run ``mut1`` with ``+signoff_mutant``:
+
+==========================================  ==================  ===================================================
+Bad input                                   Stream              Result
+==========================================  ==================  ===================================================
+mutant 15 (r01 not loaded from the bank)    ``band_move``       cycle 772: write bank 1 address 0 word
+                                                                f57e1bbef9e33076, expected f5d254bffa318055
+mutant 15                                   ``band_move_gaps``  cycle 700: write bank 2 address 48 word
+                                                                fceac02001689886, expected fd2bb24101d579b7
+mutant 15, the move put after the stream    ``band_move``       passes, so the move is what shows it
+mutant 95 (``context_active`` stuck high)   ``band_move_gaps``  cycle 1575: task_busy still high at the end
+one write word of the stream file changed   ``band_move``       cycle 205: write word 0000000000000000, expected
+                                                                0000000000000007, and ``--check`` reports the
+                                                                file as differing
+==========================================  ==================  ===================================================
+
+Mutants 0, 12, 14, 22 and 31 pass both streams.
+
+After the change, the run
+
+::
+
+   signoff run signoff/fbc_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mut2
+
+took 6 min 6 s (bench 82 s, coverage 94 s, mutants 365 s) and reported::
+
+   OPEN  mutants      1 of 2 items passed, 365 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+           note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+=====================================  =============  =============
+Figure                                 Before (mut1)  After (mut2)
+=====================================  =============  =============
+caught, all modules                    24 of 30       25 of 30
+caught, control logic                  15 of 20       16 of 20
+proved equivalent, all and control     4 and 2        4 and 2
+caught by the design's bench alone     24 and 15      24 and 15
+bench runs passed                      12             12 and 2
+coverage, lines and branches           not run        99.7% and 99.5% (own bench)
+=====================================  =============  =============
+
+The bar of 26 is not met, and the row ``fbc_engine:mutants:all`` stays.
+At a release only the design's own bench counts, so the figure there is
+still 24 of 30. The five survivors left do not change an engine port in
+any stream that the engine accepts:
+
+* Mutants 12 and 22 are equivalent for any input, as above.
+* Mutant 14 changes the slack of one slot in the cycle after its task
+  starts. A step of that slot can be ready in that cycle only if a read of
+  the slot's previous task lands in it. Every program's residual thread
+  ends with the step that waits for d(n), the last read, so the slot is
+  still active while its reads land, and a task for an active slot breaks
+  the engine's own check (slot context still busy at a new task).
+* Mutants 0 and 31 change the ranking of one step. The due and slack
+  registers have no name in the mutant netlist, and nothing at the ports
+  changes in the 12 runs, in the two streams or in the random streams
+  above.
+
+The proof step still ends on none of them within its time.
