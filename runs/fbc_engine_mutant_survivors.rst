@@ -273,3 +273,27 @@ any stream that the engine accepts:
   above.
 
 The proof step still ends on none of them within its time.
+
+The engine's mutants now run on every landing. The CI step
+``signoff_engine_function`` runs the groups lock, design, bench, coverage
+and mutants with ``-j "$THREADS"``, and a new step ``engine_streams``
+compares the committed streams with the model (under a second). At
+``THREADS=4`` the engine step took 51 s without mutants (run
+``ci_before``, the configuration before the stream testbench) and 343 s
+with them, run through the step function of ``scripts/ci.sh`` (run
+``mut2``, the same groups, took 6 min 6 s). Each landing therefore takes
+about 5 minutes more, about 23 minutes in all against about 18 before. Of
+that, about 36 s is the stream testbench inside the mutant runs (mutants
+329 s in ``mut1`` against 365 s in ``mut2``). The step passes with the
+check open, because its miss stands in ``signoff/pending``.
+
+The top's function group still passes with the new files in place:
+
+::
+
+   signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/topfun
+
+took 13 min 28 s (mutants 807 s), with 27 of 30 caught over all modules
+and 17 of 20 in control logic, as recorded before. The stream testbench is
+an extra bench of the engine alone and is not part of the top's
+configuration.

@@ -49,6 +49,7 @@ step model_cases python3 model/gen_cases.py --check
 
 # unit tests
 step engine_unit python3 tests/engine/run_engine_test.py
+step engine_streams python3 tests/engine/gen_streams.py --check
 step filterbank_unit python3 tests/filterbank/run_filterbank.py
 step bank_latency python3 tests/bank_latency/run_bank_latency.py
 step reset_x make --no-print-directory reset-x
@@ -57,7 +58,7 @@ step squelch_saturated tests/top/run_case.sh "+case=squelch_freeze +pace=sat"
 
 # testbench, coverage and mutants on RTL, both levels
 step signoff_top_function signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants
-step signoff_engine_function signoff run signoff/fbc_engine.toml --only lock,design,bench,coverage
+step signoff_engine_function signoff run signoff/fbc_engine.toml --only lock,design,bench,coverage,mutants -j "$THREADS"
 
 # engine flow through placement, checks and early sign-off
 step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THREADS
