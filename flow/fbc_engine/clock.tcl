@@ -23,3 +23,8 @@ set cts_args {
 # -0.061 ns on extracted parasitics, and a hold repair on the routed database needs a
 # reroute that the detailed router could not do incrementally.
 set hold_margin 0.10
+
+# Buffer clock wires longer than 400 um after the tree. Leaf nets of small gated branches
+# spread their 8 registers over up to 650 um, and at global route six of them read up to
+# 165 ps of slew at the typical corner; with the buffers every pin stays under 117 ps.
+set clock_max_wire_length 400

@@ -1,0 +1,98 @@
+Engine at 58%
+=============
+
+The specification starts the engine at 58% utilization. The first full pass
+held its die at 1,343.04 um, which the floorplan stage reported as a start of
+45.5%, and its routed engine has a die area of 1.80 mm2 against the goal of
+1.55 mm2. The floorplan check now holds the start to 58% whatever the setup
+asks for. On the first pass's floorplan it fails as it should:
+
+.. code-block:: text
+
+    check_floorplan: FAIL starting utilization 0.455, specified 0.58
+    check_floorplan: FAIL 97 of 97 sg13g2_slgcp_1 gates have SCE tied or driven from elsewhere
+
+(The second line is the clock-gate test enable, which synthesis now joins to
+``scan_en``.)
+
+All attempts below start from the synthesized engine of commit 52a4cb6
+(48,536 cells without buffers, 810,068 um2 after scan), which gives a core
+side of 1,183.1 um and a die of 1,191.84 um (1.42 mm2). Each was built from
+the floorplan through global route in its own worktree and judged there on
+the stage reports, the router's usage by layer, the congestion map
+(``scripts/congestion_map.tcl`` under ``openroad -gui`` offscreen, drawn by
+``flow/fbc_top/pictures.py congestion``) and the clock slew at the register
+clock pins at the typical corner on global-route parasitics.
+
+Attempts
+--------
+
+* A0: 58%, ``place_density`` 0.64, the padded patch of the first pass
+  dropped (its coordinates belonged to the larger die), everything else as in
+  the first pass (signals on Metal2 to Metal4, pins over 600 um of the east
+  edge).
+* A1: A0 with signals on Metal1 as well (adjustment 0.3), pins over 900 um,
+  and clock wires over 200 um buffered after the tree.
+* B: A0 with clock wires over 200 um buffered and rebuffer chains removed
+  after the tree and at global route as well as after placement.
+* C: B with the cells in the band that A0's map showed at 90% and more
+  (x 715 to 955 um, y 0 to 860 um) padded by one site a side.
+* D: A0 with only that padding.
+* E: A0 with only clock wires over 400 um buffered.
+
+=========================  =======  =======  =======  =======  =======  =======
+Figure                     A0       A1       B        C        D        E
+=========================  =======  =======  =======  =======  =======  =======
+setup WNS at place, ns     +0.002   +0.031   +0.002   +0.002   +0.002   +0.002
+setup WNS after tree, ns   -0.006   -0.147   -0.103   -0.034   -0.004   0.000
+setup WNS at grt, ns       -0.182   -0.848   -1.144   -0.439   -0.165   -0.223
+setup TNS at grt, ns       -0.20    -1.24    -18.42   -2.42    -0.27    -0.29
+hold WNS at grt, ns        +0.096   +0.089   -0.009   +0.070   +0.084   +0.094
+utilization at grt         0.709    0.714    0.720    0.719    0.711    0.706
+Metal2 / Metal3 used       70 / 61  67 / 59                     71 / 62
+routing cells over 90%     4,520    6,671                       4,534    4,397
+clock slew, typ, worst ps  164.5    92.9                        154.5    116.5
+pins over 150 ps, typ      6        0                           4        0
+=========================  =======  =======  =======  =======  =======  =======
+
+None overflowed at global route. Blank cells were not measured.
+
+What each showed
+----------------
+
+A0's map has one vertical band
+at 90 to 100% from the south edge up to about 860 um, between x = 715 and
+955 um, and a block in the south-west corner. Metal4 carries only 29% of its
+tracks, so the band is the vertical demand that the router keeps on Metal2. E's map
+(``runs/fbc_engine_start58_congestion.png``, blue empty, green half, yellow
+90%, red over capacity) shows the same band.
+
+Metal1 (A1) added 19,622 tracks of resource against 431,800 on Metal3, since
+the rails and cell pins block most of it, and took 8,763 of them. It lowered
+the use of Metal2 and Metal3 by 3 points but raised the routing cells over
+90% from 4,520 to 6,671, so signals stay on Metal2 to Metal4. A1's worst path
+at global route was a chain of 41 rebuffer cells (0.85 ns late).
+
+Removing rebuffer chains after the tree and at global route (B) made things
+worse: at global route it took out 25 buffers, and the repair after it left a
+nand2_2 driving 0.332 pF at 1.62 ns of slew on the worst path. The clock
+buffers on wires over 200 um moved that path's launch register to 3.81 ns
+against a capture at 3.09 ns. Chain removal stays after placement only.
+
+Padding the band by one site (D) left the band as it was (4,534 cells over
+90%) and changed timing by less than 0.02 ns, so the band comes from the wires,
+not from the cell density, and padding is not taken.
+
+Buffering clock wires over 400 um (E) brought every register clock pin under
+150 ps at the typical corner (116.5 ps worst), where A0 left six pins at up to
+164.5 ps, for 0.04 ns of setup at global route. The first pass's routed
+engine read 207.8 ps at sign-off on such leaves (gated branches whose eight
+registers lie up to 650 um apart).
+
+Chosen
+------
+
+E goes on: it has no overflow, setup within 0.23 ns at global route on three
+endpoints, and the clock slew fixed in the tree. A0 went to detailed routing
+first and was stopped in its first pass once E had shown the slew fix, so
+that the committed setup is E's (record continues below).
