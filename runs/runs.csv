@@ -77,3 +77,9 @@ engine_eco_m008,fbc_engine,6_final,-0.050,-0.58,0.054,,0 after eco and antenna (
 top_final_v1,fbc_top,6_final,-2.456,-195.23,,,0 (kit DRC deck clean),2013378,5316.48x3322.62,fbc_top_signoff.rst,"third routed top finished with the engine after its antenna stage; flow extraction at nominal C before the corner change"
 engine_eco_clock_slew,fbc_engine,6_eco,,,,,13 after 64 passes (9 antenna nets),,1343.04x1343.04,fbc_engine_eco.rst,"antenna then eco with the port-skew buffers and six leaf clock buffers upsized for slew; reroute of 147 nets did not converge; not adopted"
 engine_eco_after_antenna,fbc_engine,6_final,0.035,0.00,0.032,,0 (0 antenna nets),984143,1343.04x1343.04,fbc_engine_eco.rst,"antenna then eco (port-skew buffers on two clock gates, 38 cells upsized, pin grown); extracted at the corner extremes; sign-off timing: setup +0.0346 ns, hold +0.0323 ns, port skew passes"
+engine58_a0,fbc_engine,5_grt,-0.182,-0.20,0.096,0,,989244,1191.84x1191.84,fbc_engine_start58.rst,"58% start, place_density 0.64; 4 threads (8 threads gave the same figures)"
+engine58_a1,fbc_engine,5_grt,-0.848,-1.24,0.089,0,,996040,1191.84x1191.84,fbc_engine_start58.rst,"A0 with Metal1 signals, pins over 900 um, clock wires capped at 200 um; 4 threads; not adopted"
+engine58_b,fbc_engine,5_grt,-1.144,-18.42,-0.009,0,,,1191.84x1191.84,fbc_engine_start58.rst,"A0 with clock wires capped at 200 um and chain removal after the tree and at global route; 8 threads; not adopted"
+engine58_c,fbc_engine,5_grt,-0.439,-2.42,0.070,0,,,1191.84x1191.84,fbc_engine_start58.rst,"B with the congested band padded by one site; 4 threads; not adopted"
+engine58_d,fbc_engine,5_grt,-0.165,-0.27,0.084,0,,,1191.84x1191.84,fbc_engine_start58.rst,"A0 with the congested band padded by one site; 3 threads; not adopted"
+engine58_e,fbc_engine,5_grt,-0.223,-0.29,0.094,0,,,1191.84x1191.84,fbc_engine_start58.rst,"A0 with clock wires capped at 400 um; 3 threads, and 8 threads in the main build with the same figures; adopted"
