@@ -217,17 +217,26 @@ clean-block:
 -include flow/fbc_top/top.mk
 -include mk/*.mk
 
-# Hand-off views of a block, copied together with the constraints they were made with
-.PHONY: handoff signoff signoff-engine signoff-top own-checks
+# Hand-off views of a block from its final database: GDS, LEF, Liberty at three corners,
+# netlist, SPEF at the slow and fast extremes and SDC by mode, with the netlist and SPEF
+# of each hardened block beside the top's.
+.PHONY: handoff handoff-check handoff-check-self-test pin-order signoff signoff-engine signoff-top own-checks
 HANDOFF_DIR := build/handoff/$(BLOCK)
-handoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(BLOCK).lef
-	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
-	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(BLOCK).v
-	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(BLOCK).spef
-	cp $(BUILD_DIR)/abstract/$(BLOCK).lef $(BUILD_DIR)/abstract/$(BLOCK)_*.lib $(HANDOFF_DIR)/
-	cp $(SDC_FILES) $(HANDOFF_DIR)/
-	@echo "handoff: $(BLOCK) views in $(HANDOFF_DIR)"
+HANDOFF_HARD_BLOCKS := $(foreach block,$(call SETUP_QUERY,hard_blocks),build/$(block)/6_final.v build/$(block)/6_final.spef)
+handoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/abstract/$(BLOCK).lef $(HANDOFF_HARD_BLOCKS)
+	python3 scripts/handoff_views.py --block $(BLOCK) --out $(HANDOFF_DIR)
+
+# What a user checks first on the views: the engine's Liberty against flat timing of its
+# netlist, the LEF's pins against the database, the GDS's top cell, layers and cells.
+handoff-check:
+	python3 scripts/handoff_check.py --block $(BLOCK) --views $(HANDOFF_DIR) --out build/checks/handoff/$(BLOCK)
+
+handoff-check-self-test:
+	python3 scripts/handoff_check.py --block $(BLOCK) --views $(HANDOFF_DIR) --out build/checks/handoff/$(BLOCK) --self-test
+
+# engine pin order in the integration guide
+pin-order:
+	python3 scripts/pin_order.py --lef build/handoff/fbc_engine/fbc_engine.lef --doc doc/integration.rst
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the own checks.
 signoff-engine:
