@@ -156,7 +156,7 @@ def timing_check(args, files, out):
         lines.append(f"insertion {corner} {insertion[0]:.3f} {insertion[1]:.3f} {insertion[2]:.3f} {tree['min']:.3f} {tree['max']:.3f}")
         insertions.append((corner, *insertion, tree["min"], tree["max"]))
 
-        # worst figure and largest difference of each port group
+        # find each port group's worst figure and largest difference
         groups = {}
         for name in sorted(flat):
             flat_figures = arc_figures(flat[name], period)
@@ -384,7 +384,7 @@ def gds_check(args, gds, masters, die, engine_gds=None):
         return problems
     top = layout.cell(args.block)
 
-    # layers
+    # check the layers
     allowed = kit_layers()
     used = set()
     for index in layout.layer_indexes():
@@ -396,14 +396,14 @@ def gds_check(args, gds, masters, die, engine_gds=None):
     if foreign:
         problems.append(f"gds: layers not in the kit's table: {', '.join(f'{a}/{b}' for a, b in foreign[:8])}")
 
-    # outline
+    # check the outline
     box = top.dbbox()
     units, x0, y0, x1, y1 = die
     outline = [x0 / units, y0 / units, x1 / units, y1 / units]
     if box.left < outline[0] - 0.01 or box.bottom < outline[1] - 0.01 or box.right > outline[2] + 0.01 or box.top > outline[3] + 0.01:
         problems.append(f"gds: the top cell's box {box} reaches outside the die {outline}")
 
-    # cells placed in the database against cells in the GDS
+    # compare the placed cells with the database
     placed = cell_signature(layout, top)["children"]
     empty = []
     for master, count in sorted(masters.items()):
@@ -488,7 +488,7 @@ def self_test(args):
     def bad_copy(label, change):
         folder = os.path.join(out, label.replace(" ", "_"))
         os.makedirs(folder)
-        for key, path in files.items():
+        for path in files.values():
             if os.path.isfile(path):
                 os.symlink(os.path.abspath(path), os.path.join(folder, os.path.basename(path)))
         change(folder)

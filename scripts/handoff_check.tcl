@@ -51,7 +51,7 @@ if {$view eq "flat"} {
 }
 puts "PROGRESS constraints and parasitics read"
 
-# clock insertion at the registers
+# measure the clock insertion at the registers
 if {$view eq "flat"} {
   set report [flat_capture {report_clock_latency -clock clk}]
   if {![regexp -line {^\s*0\.00\s+0\.00 source latency} $report]
@@ -64,7 +64,7 @@ if {$view eq "flat"} {
   puts "RESULT insertion_mean [mean_clock_arrival clk]"
 }
 
-# worst path through each port, both sides
+# report the worst path through each port, both sides
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name eq "clk"} {

@@ -9,11 +9,11 @@ read_db $database
 set block [ord::get_db_block]
 puts "PROGRESS read $database"
 
-# outline in database units
+# print the outline in database units
 set die [$block getDieArea]
 puts "DIE [$block getDefUnits] [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-# every box of every block pin
+# print every box of every block pin
 foreach term [$block getBTerms] {
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
@@ -22,7 +22,7 @@ foreach term [$block getBTerms] {
   }
 }
 
-# instances by master
+# count the instances by master
 set counts {}
 foreach inst [$block getInsts] {
   dict incr counts [[$inst getMaster] getName]

@@ -115,7 +115,7 @@ def generate(lef, macro):
             sys.exit(f"pin_order: signal pin {name} has {len(rects)} rectangles, expected one")
         signals.append(name)
 
-    # signal pins south to north at R0
+    # place the signal pins south to north at R0
     rows = []
     edges = {orientation: {} for orientation in ORIENTATIONS}
     for name in signals:
@@ -141,7 +141,7 @@ def generate(lef, macro):
             for _, name, layer, label, placed in rows]
     lines += table(body, ("Pin", "Layer", "Interface", "R0", "MY", "MX", "R180"))
 
-    # supply straps
+    # list the supply straps
     lines.append("")
     strap_rows = []
     for name in sorted(supplies):
