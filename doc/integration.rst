@@ -613,13 +613,15 @@ The engines take their supply from Metal5 pins joined from TopMetal1, and
 the SRAMs from a Metal5 macro grid.
 
 The static IR-drop limit of 3% per rail is split into 1.0% in the
-engines and 2.0% in the top. The drop in the chip grid adds to these, so
-budget it at the chip level.
+engines and 2.0% in the top, and each level's sign-off holds it to its
+share at the workload's power (``ir_drop_pct`` in its locked limits). The
+drop in the chip grid adds to these, so budget it at the chip level.
 
 Status
 ------
 
-The figures of this block (area, timing, power, latency and bank latency)
-come from the runs recorded under ``runs/``, and this document quotes none
-of them. Sign-off is not reached yet. The open cases are listed in the
-Design review of feldspar-fbc.
+The figures of this block (area, timing, power and latency) come from the
+runs recorded under ``runs/``. The bank latency of the 16 engine-bank pairs
+is given in the Bank latency document. The tables generated into this
+guide name the views they were measured on. Sign-off is not reached yet.
+The open cases are listed in the Design review of feldspar-fbc.

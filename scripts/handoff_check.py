@@ -472,6 +472,8 @@ def check(args, views, out):
         problems += timing_check(args, files, out)
     elif args.block != "fbc_engine":
         say("timing: the top's Liberty is not compared here; flat timing of both levels is the flat-timing check")
+    else:
+        say("timing: NOT CHECKED (--skip-timing)")
     return problems
 
 
@@ -588,7 +590,7 @@ def main():
             say(f"FAIL {problem}")
         say(f"FAIL ({len(problems)} problems)")
         sys.exit(1)
-    say("PASS")
+    say("PASS, Liberty not checked" if args.skip_timing and not args.self_test else "PASS")
 
 
 if __name__ == "__main__":

@@ -235,6 +235,7 @@ def main():
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "tb" / "bank_latency")
     parser.add_argument("--top-rtl", action="store_true", help="also measure in the top's bench on the RTL")
     parser.add_argument("--top-netlist", help="also measure in the top's bench on this netlist of the top")
+    parser.add_argument("--netlist-label", help="name of the run that made the netlist, for the table")
     parser.add_argument("--doc", help="write the table into this document (needs --top-rtl and --top-netlist)")
     options = parser.parse_args()
     if options.doc and not (options.top_rtl and options.top_netlist):
@@ -256,7 +257,8 @@ def main():
         pairs, ok = check_top(programs[label], options.build_dir / label, label, TOP_CASE, options.expect)
         passed &= ok
         columns.append((column, pairs))
-        source = "the RTL" if netlist is None else f"the netlist {netlist} (sha256 {sha256(netlist)[:12]}) with the engine RTL in each engine"
+        source = "the RTL" if netlist is None else (f"the netlist {netlist} ({options.netlist_label + ', ' if options.netlist_label else ''}"
+                                                  f"sha256 {sha256(netlist)[:12]}) with the engine RTL in each engine")
         runs.append(f"the top's bench, case ``{TOP_CASE}``, on {source}, with a probe in each engine")
 
     if options.self_test:
