@@ -76,8 +76,9 @@ assume an ideal edge at ``clk``, and a slower edge from your tree delays the
 engine's registers beyond them.
 
 ``make handoff-check-self-test`` runs the check on copies with a moved LEF
-pin, a renamed GDS top cell, a shape on a layer outside the kit, and the
-slow Liberty in place of the fast one, and each must fail.
+pin, a renamed GDS top cell, a shape on a layer outside the kit and, for
+the engine, the slow Liberty in place of the fast one, and each copy must
+fail on its own fault.
 
 Placement
 ---------

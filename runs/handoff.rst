@@ -138,7 +138,7 @@ bench:
 
 .. code-block:: text
 
-    bank latency: building the top's bench on build/handoff/fbc_top/fbc_top.v in /work/h_hand/build/tb/bank_latency/top_netlist
+    bank latency: building the top's bench on build/handoff/fbc_top/fbc_top.v in build/tb/bank_latency/top_netlist
     bank latency: run top_netlist
     bank latency: 18144 reads returned
     bank latency: engine 3 bank 0: 6 cycles

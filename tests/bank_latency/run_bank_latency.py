@@ -137,7 +137,8 @@ def build_top(build_dir, netlist):
     missing = [str(path) for path in files if not path.exists()]
     if missing:
         sys.exit("bank latency: missing " + ", ".join(missing))
-    print(f"bank latency: building the top's bench on {'the RTL' if netlist is None else netlist} in {build_dir}", flush=True)
+    shown = build_dir.relative_to(ROOT) if build_dir.is_relative_to(ROOT) else build_dir
+    print(f"bank latency: building the top's bench on {'the RTL' if netlist is None else netlist} in {shown}", flush=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-ZERODLY", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL",
                "--top-module", design["bench"]["top"], "--Mdir", str(build_dir / "obj"), "-o", "bench", *map(str, files)]
