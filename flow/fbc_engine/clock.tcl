@@ -1,7 +1,9 @@
 # Engine clock tree
 
 # Keep leaf clusters at 8 sinks, because the Liberty fanout limit of 8 binds the
-# clock nets too, and repeat the root every 100 um.
+# clock nets too. Buffer the branches every 250 um: at 100 um each level of the tree
+# took two buffers, and the registers sat 2.72 to 3.56 ns behind the clock pin at global
+# route, against 2.18 to 2.75 ns at 250 um with setup met (+0.011 ns).
 # With the buffer list of buf_4, buf_8 and buf_16, the tree builder took buf_16 as its
 # sink and characterization buffer (CTS-0051, CTS-0049) and placed 2,988 of them, about
 # a tenth of the cell area; 38 and 40 of them stood in two of the three 50 x 100 um
@@ -13,7 +15,7 @@ set cts_args {
   -sink_clustering_size 8
   -sink_clustering_max_diameter 50
   -sink_clustering_buffer sg13g2_buf_4
-  -distance_between_buffers 100
+  -distance_between_buffers 250
   -buf_list {sg13g2_buf_4 sg13g2_buf_8}
   -root_buf sg13g2_buf_16
   -apply_ndr none
