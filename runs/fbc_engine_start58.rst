@@ -94,5 +94,49 @@ Chosen
 
 E goes on: it has no overflow, setup within 0.23 ns at global route on three
 endpoints, and the clock slew fixed in the tree. A0 went to detailed routing
-first and was stopped in its first pass once E had shown the slew fix, so
-that the committed setup is E's (record continues below).
+first and was stopped in its first pass once E had shown the slew fix.
+
+Clock insertion
+---------------
+
+The budget for the engine's tree is 2.4 ns from its clock pin to its
+registers at the slow corner. On E's global route (slow corner, late
+arrival, 6,975 registers) the registers sat 2.715 to 3.561 ns behind the
+pin, mean 3.174 ns. The clock path of a late register shows why:
+
+.. code-block:: text
+
+     2    0.04    0.04    0.16    0.65 ^ clkbuf_0_clk/X (sg13g2_buf_16)
+     1    0.05    0.06    0.13    0.78 ^ clkbuf_1_1_0_clk/X (sg13g2_buf_8)
+     2    0.04    0.05    0.15    0.93 ^ clkbuf_1_1_1_clk/X (sg13g2_buf_8)
+     ...
+     1    0.02    0.14    0.23    1.83 ^ _100044_/GCLK (sg13g2_slgcp_1)
+     2    0.04    0.04    0.16    1.99 ^ clkbuf_0__046723_/X (sg13g2_buf_16)
+     ...
+     5    0.03    0.07    0.19    3.19 ^ clkbuf_leaf_32__046723_/X (sg13g2_buf_4)
+
+Two trees run in series: the root tree reaches the 97 inferred clock gates
+across the die, and each gate's own tree spans its registers. With
+``-distance_between_buffers`` at 100 um, every level of both trees took two
+buffers. E with the branches buffered every 250 and 400 um:
+
+==========================  ==========  ==========  ==========
+Figure                      100 um (E)  250 um      400 um
+==========================  ==========  ==========  ==========
+insertion min, ns           2.715       2.183       1.955
+insertion mean, ns          3.174       2.521       2.349
+insertion max, ns           3.561       2.751       2.687
+setup WNS at grt, ns        -0.223      +0.011      -0.825
+hold WNS at grt, ns         +0.094      +0.098      +0.084
+clock slew, typ, worst ps   116.5       116.1
+utilization at grt          0.706       0.697       0.697
+==========================  ==========  ==========  ==========
+
+250 um is taken. Its latest registers stay 0.35 ns over the budget, behind
+the two trees in series (root tree to 1.62 ns at the gate's leaf, the gate at
+1.86 ns, its own tree to 2.75 ns); only moving the gates towards the root or
+cloning them at the leaves would take a level out. At 400 um the worst path
+(into ``bank_req_wdata[53]``) lost 0.83 ns.
+
+The engine with E's settings and 250 um went to detailed routing at 8
+threads; the build repeated the worktree's figures exactly.

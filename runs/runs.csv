@@ -83,3 +83,5 @@ engine58_b,fbc_engine,5_grt,-1.144,-18.42,-0.009,0,,,1191.84x1191.84,fbc_engine_
 engine58_c,fbc_engine,5_grt,-0.439,-2.42,0.070,0,,,1191.84x1191.84,fbc_engine_start58.rst,"B with the congested band padded by one site; 4 threads; not adopted"
 engine58_d,fbc_engine,5_grt,-0.165,-0.27,0.084,0,,,1191.84x1191.84,fbc_engine_start58.rst,"A0 with the congested band padded by one site; 3 threads; not adopted"
 engine58_e,fbc_engine,5_grt,-0.223,-0.29,0.094,0,,,1191.84x1191.84,fbc_engine_start58.rst,"A0 with clock wires capped at 400 um; 3 threads, and 8 threads in the main build with the same figures; adopted"
+engine58_f250,fbc_engine,5_grt,0.011,0.00,0.098,0,,,1191.84x1191.84,fbc_engine_start58.rst,"E with clock branches buffered every 250 um; insertion 2.183 / 2.521 / 2.751 ns; 4 threads, and 8 threads in the main build with the same figures; adopted"
+engine58_f400,fbc_engine,5_grt,-0.825,-1.04,0.084,0,,,1191.84x1191.84,fbc_engine_start58.rst,"E with clock branches buffered every 400 um; insertion 1.955 / 2.349 / 2.687 ns; 4 threads; not adopted"
