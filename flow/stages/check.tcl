@@ -14,7 +14,8 @@ proc check_fail {message} {
   incr ::failures
 }
 
-# constraints of the mode
+# constraints of the mode, as written: the stages leave flow_free_inputs free
+unset -nocomplain ::flow_free_inputs
 set sdc [set sdc_$mode]
 if {[catch {read_constraints $sdc} message]} {
   check_fail $message
