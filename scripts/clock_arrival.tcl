@@ -45,7 +45,8 @@ proc late_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} {
-    error "clock_arrival: no clock arrives at [get_full_name $pin]"
+    lappend ::unclocked [get_full_name $pin]
+    return ""
   }
   return [expr {[$path arrival] * 1e9}]
 }
@@ -57,6 +58,7 @@ proc unit_of {name units} {
 
 # register, memory and engine clock pins
 set arrivals [dict create]
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [$inst getMaster]
@@ -66,8 +68,10 @@ foreach pin [all_registers -clock_pins] {
   if {[$inst findITerm GCLK] ne "NULL"} {
     continue
   }
-  set unit [unit_of [$inst getName] $units]
-  dict lappend arrivals $unit [late_arrival $pin]
+  set arrival [late_arrival $pin]
+  if {$arrival ne ""} {
+    dict lappend arrivals [unit_of [$inst getName] $units] $arrival
+  }
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -80,7 +84,10 @@ foreach inst [$block getInsts] {
       continue
     }
     set unit [expr {$name eq "clk" ? "engine clk pins" : "SRAM clock pins"}]
-    dict lappend arrivals $unit [late_arrival [get_pins [$inst getName]/$name]]
+    set arrival [late_arrival [get_pins [$inst getName]/$name]]
+    if {$arrival ne ""} {
+      dict lappend arrivals $unit $arrival
+    }
   }
 }
 
@@ -191,9 +198,16 @@ while {[llength $nets] > 0} {
 }
 lappend lines "clock buffers and inverters $clock_buffers, clock gates $clock_gates"
 
+if {[llength $unclocked] > 0} {
+  lappend lines "FAIL [llength $unclocked] clock pins without a clock: [lrange $unclocked 0 9]"
+}
+
 foreach line $lines {
   puts $handle $line
   puts "clock_arrival: $line"
 }
 close $handle
 puts "clock_arrival: written $report"
+if {[llength $unclocked] > 0} {
+  exit 1
+}

@@ -386,6 +386,26 @@ proc place_pads {inst above} {
 # Two passes take up what the first leaves.
 proc balance_clock_branches {} {
   global register_root
+
+  # The tree builder clones a gate of many registers, but with a list of nets it leaves
+  # the clone's clock pin open. A clone shares its original's enable, so it takes the
+  # clock net of the gate on the same enable net.
+  foreach inst [$::top_block getInsts] {
+    if {![is_gate $inst] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm GATE] getNet] getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [is_gate $other] && [[$other findITerm CLK] getNet] ne "NULL"} {
+        [$inst findITerm CLK] connect [[$other findITerm CLK] getNet]
+        puts "cts: clock of the cloned gate [$inst getName] taken from [$other getName]"
+        break
+      }
+    }
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+      error "cts: the clock gate [$inst getName] has no clock"
+    }
+  }
   retime
   set pins {}
   foreach inst [$::top_block getInsts] {
