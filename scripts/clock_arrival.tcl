@@ -156,6 +156,10 @@ proc slack_lines {label} {
   return $lines
 }
 lappend lines {*}[slack_lines "test_mode 0"]
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+  > $::build_dir/reports/$source_stage.arrival_setup.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 \
+  > $::build_dir/reports/$source_stage.arrival_hold.txt
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 lappend lines {*}[slack_lines "test_mode free"]

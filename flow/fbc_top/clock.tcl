@@ -113,6 +113,26 @@ proc buffer_run {net loads from to name} {
   return [lindex $loads 0]
 }
 
+# What a clock pin belongs to: an engine, a clock gate, a memory or a register.
+proc load_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] in $::hard_blocks} {
+    return engine
+  } elseif {[is_gate $inst]} {
+    return gate
+  } elseif {[$master isBlock]} {
+    return memory
+  }
+  return register
+}
+
+# a register or memory clock pin
+proc is_sink {iterm} {
+  set kind [load_kind $iterm]
+  return [expr {$kind eq "memory" || ($kind eq "register" && [[[$iterm getInst] getMaster] isSequential])}]
+}
+
 # clock gates by their loads
 set top_block [ord::get_db_block]
 set clock_net [[$top_block findBTerm clk] getNet]
@@ -123,14 +143,13 @@ foreach inst [$top_block getInsts] {
   if {![is_gate $inst]} {
     continue
   }
-  set masters [lmap iterm [loads_of [[$inst findITerm GCLK] getNet]] {[$iterm getInst] getMaster}]
-  if {[llength [lsearch -all -inline -exact [lmap master $masters {expr {[$master getName] in $::hard_blocks}}] 1]] > 0} {
+  set kinds [lmap iterm [loads_of [[$inst findITerm GCLK] getNet]] {load_kind $iterm}]
+  if {"engine" in $kinds} {
     lappend engine_gates $inst
-  } elseif {[llength [lsearch -all -inline -not [lmap iterm [loads_of [[$inst findITerm GCLK] getNet]] {
-      expr {[is_gate [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]}}] 0]] == 0} {
-    lappend leaf_gates $inst
-  } else {
+  } elseif {"gate" in $kinds || "memory" in $kinds} {
     lappend branch_gates $inst
+  } else {
+    lappend leaf_gates $inst
   }
 }
 puts "cts: [llength $engine_gates] engine gates, [llength $branch_gates] branch gates, [llength $leaf_gates] leaf gates"
@@ -162,7 +181,7 @@ set engine_pins {}
 foreach inst $engine_gates {
   set net [[$inst findITerm GCLK] getNet]
   foreach iterm [loads_of $net] {
-    if {[[[$iterm getInst] getMaster] getName] in $::hard_blocks} {
+    if {[load_kind $iterm] eq "engine"} {
       set pin $iterm
     }
   }
@@ -210,8 +229,12 @@ dict for {side names} $sides {
 
 # The register tree hangs on the centre of the trunk with every sink that is not an
 # engine gate.
-set register_loads [lsearch -all -inline -not [lmap iterm [loads_of $clock_net] {
-  expr {[lsearch -exact [dict values $side_heads] $iterm] < 0 ? $iterm : ""}}] ""]
+set register_loads {}
+foreach iterm [loads_of $clock_net] {
+  if {$iterm ni [dict values $side_heads]} {
+    lappend register_loads $iterm
+  }
+}
 set register_root [buffer_ahead $clock_net $register_loads [list $centre_x [expr {$centre_y - 10.0}]] clock_register_root]
 
 # the run from the clock pin north, then across to the centre
@@ -258,7 +281,7 @@ proc sinks_below {net} {
         lappend nets [[$inst findITerm GCLK] getNet]
       } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
         lappend nets [[output_iterm $inst] getNet]
-      } elseif {[$master isSequential] || ([$master isBlock] && [$master getName] ni $::hard_blocks)} {
+      } elseif {[is_sink $iterm]} {
         lappend sinks $iterm
       }
     }
@@ -307,15 +330,6 @@ proc retime {} {
   sta::worst_slack_cmd max
 }
 
-proc driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
 # The pad that a clock node can take: its sinks' lead on the target, the mean for the
 # sinks it drives itself and the least over the nodes below it, so that the common part
 # of a pad sits as near the root as it can.
@@ -333,7 +347,7 @@ proc node_pad {inst target} {
         if {$pad ne ""} {
           lappend pads $pad
         }
-      } elseif {[$master isSequential] || ([$master isBlock] && [$master getName] ni $::hard_blocks)} {
+      } elseif {[is_sink $iterm]} {
         set sum [expr {$sum + $target - [clock_arrival $iterm]}]
         incr sinks
       }
@@ -372,8 +386,7 @@ proc place_pads {inst above} {
     set load [$iterm getInst]
     if {[dict exists $::clock_node_pads [$load getName]]} {
       place_pads $load $above
-    } elseif {$rest > $::branch_tolerance && ([[$load getMaster] isSequential] || [[$load getMaster] isBlock])
-              && ![is_gate $load] && [[$load getMaster] getName] ni $::hard_blocks} {
+    } elseif {$rest > $::branch_tolerance && [is_sink $iterm]} {
       set added [delay_pin $iterm $rest clock_pad_$::branch_delay_index]
       incr ::branch_delay_index
       incr ::branch_delay_cells_added [lindex $added 0]
@@ -418,8 +431,10 @@ proc balance_clock_branches {} {
   set target [expr {$pin_arrival + $insertion}]
   set root [$register_root getInst]
   set register_net [[output_iterm $root] getNet]
-  puts [format "cts: engine pins at %.3f ns, view insertion %.3f ns, register target %.3f ns, registers now at %.3f ns" \
-    $pin_arrival $insertion $target [mean_arrival [sinks_below $register_net]]]
+  set arrivals [lmap sink [sinks_below $register_net] {clock_arrival $sink}]
+  puts [format "cts: engine pins at %.3f ns, view insertion %.3f ns, register target %.3f ns" $pin_arrival $insertion $target]
+  puts [format "cts: tree as built, registers and memories at %.3f to %.3f ns, mean %.3f ns" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 
   set ::branch_delay_index 0
   for {set pass 1} {$pass <= 2} {incr pass} {
