@@ -2,6 +2,7 @@
 
 # Run from the checkout on one stage of the top, as the flow loads it:
 #   ARRIVAL_STAGE=5_grt openroad -no_init -exit scripts/clock_arrival.tcl
+# ARRIVAL_GLOBAL_ROUTE=1 routes a tree stage globally first (about 15 minutes).
 # FLOW_BLOCK_VIEWS picks the engine views (abstract_plan, as the stages up to detailed
 # routing read them, unless set). The table goes to build/fbc_top/reports/STAGE.arrival.txt.
 foreach {name value} {FLOW_BLOCK fbc_top FLOW_BUILD_DIR build/fbc_top FLOW_THREADS 4 FLOW_BLOCK_VIEWS abstract_plan} {
@@ -25,9 +26,19 @@ set ::clock_tree_built 1
 load_stage $source_stage
 set_propagated_clock [all_clocks]
 
-# Take wire parasitics from the global route where the stage has one. A database
-# before global route has no guides, and the estimate then falls back on placement.
-if {[string match 5_grt* $source_stage] || [string match 6_* $source_stage]} {
+# Take wire parasitics from the global route where the stage has one. With
+# ARRIVAL_GLOBAL_ROUTE set, a tree stage is routed here as the global-route stage
+# routes it, without that stage's repairs, so that two trees compare on routed wires.
+if {[info exists ::env(ARRIVAL_GLOBAL_ROUTE)] && $::env(ARRIVAL_GLOBAL_ROUTE)} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations $grt_congestion_iterations
+  estimate_parasitics -global_routing
+  set parasitics "its own global route"
+  append source_stage _route
+} elseif {[string match 5_grt* $source_stage] || [string match 6_* $source_stage]} {
   estimate_parasitics -global_routing
   set parasitics global_routing
 } else {

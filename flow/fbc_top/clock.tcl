@@ -419,6 +419,31 @@ proc balance_clock_branches {} {
       error "cts: the clock gate [$inst getName] has no clock"
     }
   }
+
+  # Move each gate to the roots of the trees it drives. Left at the centroid of its
+  # registers, a gate of 70 registers drove 0.16 pF to a root the tree builder put
+  # elsewhere, at 1.03 ns of slew, and its branch came 1.5 ns late on routed wires.
+  set moved 0.0
+  set gates 0
+  foreach inst [$::top_block getInsts] {
+    if {![is_gate $inst] || $inst in $::engine_gates} {
+      continue
+    }
+    set loads [loads_of [[$inst findITerm GCLK] getNet]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      lassign [pin_location $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $loads]}]
+      set y [expr {$y + $pin_y / [llength $loads]}]
+    }
+    lassign [pin_location [$inst findITerm GCLK]] old_x old_y
+    set moved [expr {$moved + abs($x - $old_x) + abs($y - $old_y)}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    incr gates
+  }
+  puts [format "cts: %d gates moved to the roots of their trees, %.1f um on average" $gates [expr {$moved / max(1, $gates)}]]
+  detailed_placement
   retime
   set pins {}
   foreach inst [$::top_block getInsts] {
