@@ -147,6 +147,14 @@ lappend lines [format "%-24s %9s %8.3f %8.3f %8.3f" "engine registers (view)" ""
   [expr {$pin_low + $view_insertion(min)}] [expr {$pin_mean + $view_insertion(max)}] [expr {$pin_high + $view_insertion(max)}]]
 lassign [statistics $top_values] count low mean high
 lappend lines [format "%-24s %9d %8.3f %8.3f %8.3f" "all top registers" $count $low $mean $high]
+set engine_mean [expr {$pin_mean + $view_insertion(max)}]
+set within 0
+foreach value $top_values {
+  if {abs($value - $engine_mean) <= 0.25} {
+    incr within
+  }
+}
+lappend lines [format "top registers within 0.25 ns of the engine registers' mean: %d of %d" $within [llength $top_values]]
 lappend lines ""
 lappend lines [format "engine view %s: clock tree path %.3f ns min, %.3f ns max" $view $view_insertion(min) $view_insertion(max)]
 lappend lines [format "top registers' mean minus engine registers' mean (view max): %+.3f ns" \
