@@ -445,6 +445,8 @@ proc balance_clock_branches {} {
   puts [format "cts: %d gates moved to the roots of their trees, %.1f um on average" $gates [expr {$moved / max(1, $gates)}]]
   detailed_placement
   retime
+
+  # target from the engine pins and the view
   set pins {}
   foreach inst [$::top_block getInsts] {
     if {[[$inst getMaster] getName] in $::hard_blocks} {
@@ -461,6 +463,7 @@ proc balance_clock_branches {} {
   puts [format "cts: tree as built, registers and memories at %.3f to %.3f ns, mean %.3f ns" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 
+  # delay the early nodes, twice
   set ::branch_delay_index 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     set ::clock_node_pads [dict create]
@@ -470,13 +473,9 @@ proc balance_clock_branches {} {
     place_pads $root 0.0
     retime
     set arrivals [lmap sink [sinks_below $register_net] {clock_arrival $sink}]
-    set sum 0.0
-    foreach arrival $arrivals {
-      set sum [expr {$sum + $arrival}]
-    }
     puts [format "cts: pass %d, %d delay cells, registers and memories at %.3f to %.3f ns, mean %.3f ns, target %.3f ns" \
       $pass $::branch_delay_cells_added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [expr {$sum / [llength $arrivals]}] $target]
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $target]
   }
 }
 
