@@ -1,5 +1,5 @@
 Top clock tree built to the insertion plan
-=========================================
+==========================================
 
 The top's clock now runs from the ``clk`` pin on the south edge through a
 trunk of ``sg13g2_buf_16`` to a root gate beside each engine's clock pin, and
@@ -162,7 +162,9 @@ Figure                                 Before              Run C
 routed tree: setup WNS / TNS           -4.550 / -1,610.34  -2.551 / -780.91
 routed tree: hold WNS / TNS, fast      -0.599 / -137.48    -0.509 / -30.28
 routed tree: hold WNS / TNS, slow      -0.797 / -81.74     -0.510 / -16.86
-GRTROWS
+5_grt, ahead of repair: WNS / TNS     -4.120 / -2,262.14  -2.403 / -1,157.54
+5_grt, stage: setup WNS / TNS          -1.672 / -1,030.17  stopped (GRT-0229)
+5_grt, stage: hold WNS (fast)          -0.354              stopped
 =====================================  ==================  ==================
 
 The "before" stage figures were timed on the planning views, which hid the
@@ -196,12 +198,18 @@ What did not work
   (``clone_1__293849_``) and leaves the clone's clock pin open, so three
   ``u_rx_ingress`` registers had no clock in run A. The script now connects
   a clone to its original's clock net.
-* Run B's global-route stage stopped after 41 minutes in its last
-  incremental route (``GRT-0229``, a vertical edge usage of 65535 at
-  (322, 52), near the die's east edge) after setup repair had removed 22
-  buffers; the copied build's stage had removed 31 and passed. Its repairs
-  had reached setup -1.457 ns and hold -0.145 ns with ``test_mode`` free
-  (before: -1.656 and -0.385). The cause was not found.
+* The global-route stage. Run B's stopped after 41 minutes in its last
+  incremental route (``GRT-0229``, a vertical edge usage of 65535 at gcell
+  (322, 52), beside ``u_engine3`` at the die's east edge), after setup repair
+  had removed 22 buffers; its repairs had reached setup -1.457 ns and hold
+  -0.145 ns with ``test_mode`` free (the copied build: -1.656 and -0.385, with
+  31 buffers removed and no error). Run C's stopped after 17 minutes with the
+  same error at gcell (255, 188), under the north edge of ``u_engine1``, in the
+  first pass of setup repair, whose first move removes buffers. The cause was
+  not found. A trial of run C's stage with that move left out
+  (``repair_timing -skip_buffer_removal``, in a scratch copy of the stage
+  script) went past the point where run C stopped, but had not finished when
+  this record was written, so run C has no global-route figures after repair.
 * A first trunk trial timed the trunk with no wire load: the estimate gives a
   clock net no parasitics until the clock is propagated, so
   ``set_propagated_clock`` must come before ``estimate_parasitics``.
@@ -222,7 +230,8 @@ Open
   The runs read the routed views; the flow's stages read the planning views,
   so the new engine's planning views must be written with the abstract stage
   that reads the extraction back before the tree is built on them.
-* Not run: detailed routing, extraction, flat timing and sign-off on this tree.
+* Not run: detailed routing, extraction, flat timing and sign-off on this
+  tree, and no layout picture was made.
   Each OpenROAD session used 4 threads; the tree stage took 9.5 to 10.5
   minutes at 1.74 GB, an arrival report 1 minute at 1.9 GB, and one with its
   own global route 2.5 to 3.5 minutes at 2.3 GB.
