@@ -162,7 +162,7 @@ Figure                                 Before              Run C
 routed tree: setup WNS / TNS           -4.550 / -1,610.34  -2.551 / -780.91
 routed tree: hold WNS / TNS, fast      -0.599 / -137.48    -0.509 / -30.28
 routed tree: hold WNS / TNS, slow      -0.797 / -81.74     -0.510 / -16.86
-5_grt, ahead of repair: WNS / TNS     -4.120 / -2,262.14  -2.403 / -1,157.54
+5_grt, ahead of repair: setup WNS/TNS  -4.120 / -2,262.14  -2.403 / -1,157.54
 5_grt, stage: setup WNS / TNS          -1.672 / -1,030.17  stopped (GRT-0229)
 5_grt, stage: hold WNS (fast)          -0.354              stopped
 =====================================  ==================  ==================
