@@ -163,9 +163,18 @@ routed tree: setup WNS / TNS           -4.550 / -1,610.34  -2.551 / -780.91
 routed tree: hold WNS / TNS, fast      -0.599 / -137.48    -0.509 / -30.28
 routed tree: hold WNS / TNS, slow      -0.797 / -81.74     -0.510 / -16.86
 5_grt, ahead of repair: setup WNS/TNS  -4.120 / -2,262.14  -2.403 / -1,157.54
-5_grt, stage: setup WNS / TNS          -1.672 / -1,030.17  stopped (GRT-0229)
-5_grt, stage: hold WNS (fast)          -0.354              stopped
+5_grt, stage: setup WNS / TNS          -1.672 / -1,030.17  -1.247 / -637.21
+5_grt, stage: hold WNS (fast)          -0.354              -0.190
+5_grt: setup WNS / TNS                 -1.662 / -580.64    -0.856 / -281.90
+5_grt: hold WNS / TNS, fast            -0.408 / -22.16     -0.188 / -0.76
+5_grt: hold WNS / TNS, slow            -0.802 / -38.52     +0.050 / 0
+5_grt: cell area, um2                  2,013,100           1,903,150
 =====================================  ==================  ==================
+
+At global route after the stage's repairs, the top registers span 4.38 to
+5.58 ns (mean 4.70) against the engine registers' 4.60, with 10,736 of them
+within 0.25 ns, and the worst setup path (-0.856 ns) is the enable of the
+inferred gate ``_293790_`` from ``u_scheduler.u_history_writer.ref_read[1]``.
 
 The "before" stage figures were timed on the planning views, which hid the
 engine boundary: on the routed views the copied tree misses hold by 1.16 ns.
@@ -206,10 +215,11 @@ What did not work
   31 buffers removed and no error). Run C's stopped after 17 minutes with the
   same error at gcell (255, 188), under the north edge of ``u_engine1``, in the
   first pass of setup repair, whose first move removes buffers. The cause was
-  not found. A trial of run C's stage with that move left out
-  (``repair_timing -skip_buffer_removal``, in a scratch copy of the stage
-  script) went past the point where run C stopped, but had not finished when
-  this record was written, so run C has no global-route figures after repair.
+  not found. Run C's stage with that move left out
+  (``repair_timing -skip_buffer_removal`` in a scratch copy of the stage
+  script, saved as ``5_grt_trial.odb``) ran through in 39 minutes at 2.7 GB;
+  its figures are run C's 5_grt rows above. The shared stage script is
+  unchanged.
 * A first trunk trial timed the trunk with no wire load: the estimate gives a
   clock net no parasitics until the clock is propagated, so
   ``set_propagated_clock`` must come before ``estimate_parasitics``.
@@ -224,7 +234,10 @@ Open
   This needs either enable registers clocked from the trunk or the enables
   launched a cycle earlier.
 * The balance is made on the tree stage's estimate and is not made again
-  after global routing; 700 registers leave the 0.25 ns window there.
+  after global routing; 1,327 registers leave the 0.25 ns window there.
+* The global-route stage stops at ``GRT-0229`` on this tree unless setup
+  repair keeps its buffers; the stage script, shared with the engine, would
+  need ``-skip_buffer_removal`` for the top.
 * The engine's own insertion (2.76 ns on average, 2.94 ns at most) is over
   the plan's 2.4 ns, and the planning views in this build lie 0.7 ns under it.
   The runs read the routed views; the flow's stages read the planning views,

@@ -77,4 +77,5 @@ engine_eco_m008,fbc_engine,6_final,-0.050,-0.58,0.054,,0 after eco and antenna (
 top_final_v1,fbc_top,6_final,-2.456,-195.23,,,0 (kit DRC deck clean),2013378,5316.48x3322.62,fbc_top_signoff.rst,"third routed top finished with the engine after its antenna stage; flow extraction at nominal C before the corner change"
 engine_eco_clock_slew,fbc_engine,6_eco,,,,,13 after 64 passes (9 antenna nets),,1343.04x1343.04,fbc_engine_eco.rst,"antenna then eco with the port-skew buffers and six leaf clock buffers upsized for slew; reroute of 147 nets did not converge; not adopted"
 engine_eco_after_antenna,fbc_engine,6_final,0.035,0.00,0.032,,0 (0 antenna nets),984143,1343.04x1343.04,fbc_engine_eco.rst,"antenna then eco (port-skew buffers on two clock gates, 38 cells upsized, pin grown); extracted at the corner extremes; sign-off timing: setup +0.0346 ns, hold +0.0323 ns, port skew passes"
-top_clock_plan_c,fbc_top,5_cts,-1.939,-1196.03,0.078,,,1848852,5316.48x3322.62,fbc_top_clock_plan.rst,"trunk to a gate beside each engine pin, register tree delayed to the engine registers (routed engine views); test_mode 0: setup -1.203 ns, hold +0.048 ns; global-route stage stopped at GRT-0229"
+top_clock_plan_c,fbc_top,5_cts,-1.939,-1196.03,0.078,,,1848852,5316.48x3322.62,fbc_top_clock_plan.rst,"trunk to a gate beside each engine pin, register tree delayed to the engine registers (routed engine views); test_mode 0: setup -1.203 ns, hold +0.048 ns"
+top_clock_plan_c_grt,fbc_top,5_grt,-1.247,-637.21,-0.190,,,1903150,5316.48x3322.62,fbc_top_clock_plan.rst,"run C through global route with setup repair keeping its buffers (scratch copy of the stage script; the stage itself stops at GRT-0229); test_mode 0: setup -0.856 ns, hold -0.188 ns"
