@@ -85,3 +85,5 @@ engine58_d,fbc_engine,5_grt,-0.165,-0.27,0.084,0,,,1191.84x1191.84,fbc_engine_st
 engine58_e,fbc_engine,5_grt,-0.223,-0.29,0.094,0,,,1191.84x1191.84,fbc_engine_start58.rst,"A0 with clock wires capped at 400 um; 3 threads, and 8 threads in the main build with the same figures; adopted"
 engine58_f250,fbc_engine,5_grt,0.011,0.00,0.098,0,,,1191.84x1191.84,fbc_engine_start58.rst,"E with clock branches buffered every 250 um; insertion 2.183 / 2.521 / 2.751 ns; 4 threads, and 8 threads in the main build with the same figures; adopted"
 engine58_f400,fbc_engine,5_grt,-0.825,-1.04,0.084,0,,,1191.84x1191.84,fbc_engine_start58.rst,"E with clock branches buffered every 400 um; insertion 1.955 / 2.349 / 2.687 ns; 4 threads; not adopted"
+top_clock_plan_c,fbc_top,5_cts,-1.939,-1196.03,0.078,,,1848852,5316.48x3322.62,fbc_top_clock_plan.rst,"trunk to a gate beside each engine pin, register tree delayed to the engine registers (routed engine views); test_mode 0: setup -1.203 ns, hold +0.048 ns"
+top_clock_plan_c_grt,fbc_top,5_grt,-1.247,-637.21,-0.190,,,1903150,5316.48x3322.62,fbc_top_clock_plan.rst,"run C through global route with setup repair keeping its buffers (scratch copy of the stage script; the stage itself stops at GRT-0229); test_mode 0: setup -0.856 ns, hold -0.188 ns"
