@@ -37,6 +37,18 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 puts "$::stage: test_mode left free and untimed in the flow"
 
+# Keep setup repair's buffers at global route: removing them stopped the incremental
+# route twice with GRT-0229 (an edge usage of 65535 beside u_engine1 and u_engine3).
+if {$::stage eq "grt" && [info commands flow_repair_timing] eq ""} {
+  rename repair_timing flow_repair_timing
+  proc repair_timing {args} {
+    if {"-setup" in $args} {
+      lappend args -skip_buffer_removal
+    }
+    flow_repair_timing {*}$args
+  }
+}
+
 if {$::stage ne "cts"} {
   return
 }
