@@ -37,6 +37,15 @@ if {$stage_number >= 6} {
   # on no wire at all, so the routed views had no wire delay in them.
   extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
   read_corner_spef $view_dir/$design.spef [list $corner]
+} elseif {$source eq "5_grt"} {
+  # Route the global-routed source again for its wire delay: on placement estimates the
+  # engine's views put its registers 0.7 ns earlier than its routed timing.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
