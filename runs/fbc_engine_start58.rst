@@ -140,3 +140,36 @@ cloning them at the leaves would take a level out. At 400 um the worst path
 
 The engine with E's settings and 250 um went to detailed routing at 8
 threads; the build repeated the worktree's figures exactly.
+
+Detailed routing
+----------------
+
+The engine with E's settings and 250 um went to detailed routing at 8
+threads. The router's violation count after each pass (``DRT-0199``):
+
+.. code-block:: text
+
+    55363 39756 37384 18338 14674 12340 11119 10555 9648
+
+Against the first pass's engine (start 45.5%, 40,077 after the first pass and
+4,384 after the fourth), the count after the fourth pass was four times
+higher and fell by about 9% a pass after it. At that rate the 24 passes of
+the stage would have ended with about 2,000 violations, which the
+``route_eco`` stage can't take, so the run was stopped after nine passes
+(about 10 minutes a pass). The violations after the ninth pass lie on all
+three signal layers:
+
+.. code-block:: text
+
+    Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4
+    Cut Spacing          0      1      0      0      0
+    Metal Spacing     1909      0    307      0     51
+    Short             4235      1   2170      1    973
+
+Metal3, the only horizontal signal layer, holds 1.9 m of the 3.9 m of wire,
+and the Metal2 and Metal4 shorts are largely the horizontal jogs that do not
+fit on it.
+
+The next attempt opens Metal1 to signals (adjustment 0.3) on the same setup.
+At global route it read -0.060 ns setup (TNS -0.14 ns) and +0.050 ns hold at
+a utilization of 0.698.
