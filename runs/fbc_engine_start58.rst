@@ -166,9 +166,9 @@ three signal layers:
     Metal Spacing     1909      0    307      0     51
     Short             4235      1   2170      1    973
 
-Metal3, the only horizontal signal layer, holds 1.9 m of the 3.9 m of wire,
-and the Metal2 and Metal4 shorts are largely the horizontal jogs that do not
-fit on it.
+Metal3, the only horizontal signal layer, holds 1.9 m of the 3.9 m of wire
+(Metal2 1.15 m, Metal4 0.85 m after the sixth pass). Where the shorts lie on
+the die was not mapped.
 
 The next attempt opens Metal1 to signals (adjustment 0.3) on the same setup.
 At global route it read -0.060 ns setup (TNS -0.14 ns) and +0.050 ns hold at
