@@ -113,8 +113,14 @@ missing.
 `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`,
 `make grt`, `make route`, `make route_eco`, `make antenna`, `make eco`, `make finish`, `make gds` and `make abstract` build
 one level in build/BLOCK (`BLOCK=fbc_engine`, the default, or `BLOCK=fbc_top`),
-and `make handoff` copies its GDS, LEF, Liberty, netlist, SPEF and SDC to
-build/handoff/BLOCK. `make -k signoff` builds both levels from a clean
+and `make handoff` writes its hand-off views to build/handoff/BLOCK: GDS, LEF,
+Liberty at the slow, typical and fast corners, the netlist, SPEF at the slow and
+fast extremes and SDC by mode, with the engine's netlist and SPEF beside the
+top's and a checksum manifest. `make handoff-check` compares the engine's
+Liberty arcs with its own routed timing, the LEF's pins with the database and
+the GDS's top cell and layers with the kit (runs/handoff.rst); the SDC files
+source the helper procedures of the `signoff` command, so a reader of the
+views needs that command too. `make -k signoff` builds both levels from a clean
 checkout to GDS, runs `signoff run` on each with `--record`, and then the
 own checks (`make own-checks`: bank latency, floorplan checks, `reset-x`,
 `scan-shift`, `flat-timing`, `clock-skew`, `idle-power`). A stage is rebuilt
