@@ -248,3 +248,47 @@ Open
   Each OpenROAD session used 4 threads; the tree stage took 9.5 to 10.5
   minutes at 1.74 GB, an arrival report 1 minute at 1.9 GB, and one with its
   own global route 2.5 to 3.5 minutes at 2.3 GB.
+
+On the engine at 58%
+--------------------
+
+The top was placed again around the engine at 58% (record "Engine at 58%"):
+the floorplan script sizes the die from the engine's LEF, 4,832.64 x
+3,020.22 um (14.60 mm2, utilization 0.103 at the floorplan). Its planning
+views now come from the engine's global route with routed wire estimates
+(``flow/stages/abstract.tcl``), which put the engine's clock tree path at
+2.007 to 2.548 ns against 1.602 to 2.070 ns on placement estimates. In the
+main build, 6 threads, with the tree script of run C:
+
+.. code-block:: text
+
+    cts: engine pins at 2.184 ns, view insertion 2.548 ns, register target 4.732 ns
+    cts: tree as built, registers and memories at 2.017 to 4.748 ns, mean 3.701 ns
+    cts: pass 2, 556 delay cells, registers and memories at 4.476 to 4.861 ns, mean 4.692 ns, target 4.732 ns
+
+``scripts/clock_arrival.tcl`` on that tree stage (slow corner, placement
+estimates):
+
+====================  ======  =====================
+Unit                  Pins    5_cts, ns
+====================  ======  =====================
+top level             2,162   4.594 / 4.712 / 4.979
+u_rx_analysis         2,743   4.494 / 4.703 / 4.852
+u_ref_analysis        2,743   4.505 / 4.679 / 4.981
+u_synthesis           2,305   4.476 / 4.702 / 4.857
+u_scheduler           1,634   4.579 / 4.734 / 4.876
+u_crossbar            476     4.624 / 4.718 / 4.865
+SRAM clock pins       15      4.670 / 4.720 / 4.772
+engine clk pins       4       2.178 / 2.184 / 2.190
+engine registers      \       4.185 / 4.732 / 4.738
+====================  ======  =====================
+
+12,059 of the 12,063 top registers arrive within 0.25 ns of the engine
+registers' mean, and the two means lie 0.028 ns apart. Setup reads
+-1.367 ns (TNS -79.06 ns) with ``test_mode`` at 0 and hold +0.066 ns
+(fast) and +0.078 ns (slow); the stage's own figures, with ``test_mode``
+free, are -1.510 ns and +0.066 ns. The placement before the tree read
+-1.134 ns on ideal clocks, because the views' clock-to-output arcs now carry
+the engine's 2.5 ns of insertion. The global-route stage, with setup repair
+keeping its buffers (``flow/fbc_top/clock.tcl``), was running when this
+record was written.
