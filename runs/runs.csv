@@ -87,3 +87,6 @@ engine58_f250,fbc_engine,5_grt,0.011,0.00,0.098,0,,,1191.84x1191.84,fbc_engine_s
 engine58_f400,fbc_engine,5_grt,-0.825,-1.04,0.084,0,,,1191.84x1191.84,fbc_engine_start58.rst,"E with clock branches buffered every 400 um; insertion 1.955 / 2.349 / 2.687 ns; 4 threads; not adopted"
 top_clock_plan_c,fbc_top,5_cts,-1.939,-1196.03,0.078,,,1848852,5316.48x3322.62,fbc_top_clock_plan.rst,"trunk to a gate beside each engine pin, register tree delayed to the engine registers (routed engine views); test_mode 0: setup -1.203 ns, hold +0.048 ns"
 top_clock_plan_c_grt,fbc_top,5_grt,-1.247,-637.21,-0.190,,,1903150,5316.48x3322.62,fbc_top_clock_plan.rst,"run C through global route with setup repair keeping its buffers (scratch copy of the stage script; the stage itself stops at GRT-0229); test_mode 0: setup -0.856 ns, hold -0.188 ns"
+top58_place,fbc_top,4_place,-1.134,-10.95,-0.917,,,1608983,4832.64x3020.22,fbc_top_clock_plan.rst,"placed around the engine at 58%, planning views from its global route with routed wire estimates; ideal clocks; 6 threads"
+top58_cts,fbc_top,5_cts,-1.510,-524.69,0.066,,,1846457,4832.64x3020.22,fbc_top_clock_plan.rst,"tree of run C: 12,059 of 12,063 registers within 0.25 ns of the engine registers' mean; -1.367 ns setup with test_mode at 0; 6 threads"
+engine58_route1,fbc_engine,6_route,,,,,9648 after 9 passes (stopped),,1191.84x1191.84,fbc_engine_start58.rst,"E with 250 um between tree buffers, signals on Metal2 to Metal4; 8 threads; stopped"
