@@ -290,5 +290,28 @@ registers' mean, and the two means lie 0.028 ns apart. Setup reads
 free, are -1.510 ns and +0.066 ns. The placement before the tree read
 -1.134 ns on ideal clocks, because the views' clock-to-output arcs now carry
 the engine's 2.5 ns of insertion. The global-route stage, with setup repair
-keeping its buffers (``flow/fbc_top/clock.tcl``), was running when this
-record was written.
+keeping its buffers (``flow/fbc_top/clock.tcl``), ran through without
+``GRT-0229`` in about 45 minutes and read setup -1.144 ns (TNS -497.43 ns)
+and hold -0.073 ns with ``test_mode`` free. ``clock_arrival.tcl`` on it with
+its own global route (``ARRIVAL_GLOBAL_ROUTE=1``):
+
+====================  ======  =====================
+Unit                  Pins    5_grt, ns
+====================  ======  =====================
+top level             2,162   4.123 / 4.343 / 4.938
+u_rx_analysis         2,743   4.193 / 4.454 / 4.951
+u_ref_analysis        2,743   4.123 / 4.338 / 4.738
+u_synthesis           2,305   4.081 / 4.254 / 4.415
+u_scheduler           1,634   4.146 / 4.376 / 4.694
+u_crossbar            476     4.191 / 4.319 / 4.546
+SRAM clock pins       15      4.254 / 4.441 / 4.718
+engine clk pins       4       1.606 / 1.624 / 1.633
+engine registers      \       3.613 / 4.172 / 4.182
+====================  ======  =====================
+
+On routed wires the trunk is faster (1.62 ns to the engine pins) and the top
+registers' mean lies 0.181 ns after the engine registers' mean, with 9,530 of
+12,063 within 0.25 ns. With ``test_mode`` at 0, setup reads -1.006 ns (TNS
+-446.95 ns) and hold -0.119 ns at the fast corner (TNS -0.58 ns) and
+-0.005 ns at the slow one. The third routed top read -1.662 ns and -0.408 ns
+on its own tree at this stage. Detailed routing waits for the engine at 58%.

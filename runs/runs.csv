@@ -90,3 +90,4 @@ top_clock_plan_c_grt,fbc_top,5_grt,-1.247,-637.21,-0.190,,,1903150,5316.48x3322.
 top58_place,fbc_top,4_place,-1.134,-10.95,-0.917,,,1608983,4832.64x3020.22,fbc_top_clock_plan.rst,"placed around the engine at 58%, planning views from its global route with routed wire estimates; ideal clocks; 6 threads"
 top58_cts,fbc_top,5_cts,-1.510,-524.69,0.066,,,1846457,4832.64x3020.22,fbc_top_clock_plan.rst,"tree of run C: 12,059 of 12,063 registers within 0.25 ns of the engine registers' mean; -1.367 ns setup with test_mode at 0; 6 threads"
 engine58_route1,fbc_engine,6_route,,,,,9648 after 9 passes (stopped),,1191.84x1191.84,fbc_engine_start58.rst,"E with 250 um between tree buffers, signals on Metal2 to Metal4; 8 threads; stopped"
+top58_grt,fbc_top,5_grt,-1.144,-497.43,-0.073,0,,,4832.64x3020.22,fbc_top_clock_plan.rst,"tree of run C, setup repair keeping its buffers; -1.006 ns setup and -0.119 ns hold (fast) with test_mode at 0; 6 threads"
