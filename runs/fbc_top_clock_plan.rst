@@ -315,3 +315,5 @@ registers' mean lies 0.181 ns after the engine registers' mean, with 9,530 of
 -446.95 ns) and hold -0.119 ns at the fast corner (TNS -0.58 ns) and
 -0.005 ns at the slow one. The third routed top read -1.662 ns and -0.408 ns
 on its own tree at this stage. Detailed routing waits for the engine at 58%.
+The picture ``runs/fbc_top_58_placed.png`` shows this database (cells and
+macros from its DEF, drawn by ``flow/fbc_top/pictures.py layout``).

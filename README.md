@@ -10,7 +10,7 @@ The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
 memory banks and 11 SRAMs; the engine partition, `fbc_engine`, is
 hardened once and placed four times.
 
-![Placed top](runs/fbc_top_placed.png)
+![Top placed around the engine at 58% (global route)](runs/fbc_top_58_placed.png)
 
 The design is **not signed off**. The RTL is frozen at commit cecae8b (see
 below): it passes all 12 runs of its testbench against the bit-exact model,
