@@ -170,6 +170,20 @@ Metal3, the only horizontal signal layer, holds 1.9 m of the 3.9 m of wire
 (Metal2 1.15 m, Metal4 0.85 m after the sixth pass). Where the shorts lie on
 the die was not mapped.
 
-The next attempt opens Metal1 to signals (adjustment 0.3) on the same setup.
+The next attempt opened Metal1 to signals (adjustment 0.3) on the same setup.
 At global route it read -0.060 ns setup (TNS -0.14 ns) and +0.050 ns hold at
-a utilization of 0.698.
+a utilization of 0.698, and detailed routing at 8 threads gave:
+
+==========  ===================  ==================
+Pass        Metal2 to Metal4     Metal1 to Metal4
+==========  ===================  ==================
+1           55,363               53,468
+2           39,756               34,618
+3           37,384               32,700
+4           18,338               12,542
+==========  ===================  ==================
+
+Metal1 takes a third off the count after the fourth pass, so the setup now
+opens it (commit after this record's). That route was still running when
+the work was committed, and its end, the route_eco, antenna and eco stages
+and the engine's sign-off are still to come.

@@ -31,7 +31,10 @@ set pin_edge east
 set pin_span 600.0
 
 # routing
-set min_routing_layer Metal2
+# Open Metal1 to signals, which the layer rule allows, because Metal3 is the only
+# horizontal signal layer under the Metal5 straps. At 58% the detailed router's count
+# after its fourth pass fell from 18,338 to 12,542 with it (record "Engine at 58%").
+set min_routing_layer Metal1
 set max_routing_layer Metal4
 # Metal3 is the only horizontal signal layer. Global routing overflows it when more
 # than about 11% of its tracks are held back, and at 10% setup read 0.47 ns worse.
@@ -44,7 +47,7 @@ set max_routing_layer Metal4
 # the tenth, where the run with half held back had 22,992 and 1,535. With 40% of Metal2
 # held back global route ends at -0.125 ns and +0.098 ns hold
 # (runs/fbc_engine_rc_calibration.rst).
-set grt_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.05}
+set grt_adjustments {Metal1 0.3 Metal2 0.4 Metal3 0.05 Metal4 0.05}
 
 # Leave 40% of the antenna ratio spare at global route: with 20%, 75 nets were over the
 # ratio after detailed routing (ANT-0002, run 10d), and each later repair round reroutes.
