@@ -184,6 +184,6 @@ Pass        Metal2 to Metal4     Metal1 to Metal4
 ==========  ===================  ==================
 
 Metal1 takes a third off the count after the fourth pass, so the setup now
-opens it (commit after this record's). That route was still running when
+opens it. That route was still running when
 the work was committed, and its end, the route_eco, antenna and eco stages
 and the engine's sign-off are still to come.

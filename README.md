@@ -23,10 +23,13 @@ passes at both levels, the test-mode runs included.
 
 The engine starts at the specification's 58% (die 1,191.84 um, 1.42 mm2;
 runs/fbc_engine_start58.rst): six attempts were judged at global route, and
-the one taken has no overflow, setup met (+0.011 ns) and hold +0.098 ns at
-global route, clock slew under 117 ps at the typical corner, and an
+the tree taken keeps clock slew under 117 ps at the typical corner with an
 insertion delay of 2.18 to 2.75 ns (mean 2.52 ns) against a budget of 2.4 ns.
-Its detailed routing is the next step. The routed engine of the first full
+With signals on Metal2 to Metal4, detailed routing left 9,648 violations
+after nine passes and was stopped; with Metal1 opened as well (the setup
+now: -0.060 ns setup and +0.050 ns hold at global route, no overflow) it had
+12,542 after four passes against 18,338 and had not ended. The engine at 58%
+therefore has no clean route yet. The routed engine of the first full
 pass (45.5% start, die 1,343.04 um) had one whole sign-off run after its eco
 stage (runs/fbc_engine_signoff.rst, last section): 23 checks pass, drc and
 slack among them, and clock slew, the rtl register pairing, the test-mode
@@ -55,7 +58,7 @@ against its latest measurement and the run that made it.
 | Mutants caught (engine) | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent; 16 of 20 in control (listed miss) | CI step signoff_engine_function; runs/fbc_engine_mutant_survivors.rst (section "Stream testbench") |
 | Line and branch coverage | >= 90% at each level | top 99.7% / 99.5%, engine 99.7% / 99.5% | CI steps signoff_*_function |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains (ideal clocks, estimates) | runs/fbc_engine_start58.rst |
-| Engine after the clock tree and global route | | 0.000 ns after the tree, +0.011 ns (hold +0.098 ns) at global route, 58% start, estimates | runs/fbc_engine_start58.rst |
+| Engine after the clock tree and global route | | +0.005 ns after the tree, -0.060 ns (hold +0.050 ns) at global route, 58% start, Metal1 to Metal4, estimates | runs/fbc_engine_start58.rst |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183 / 2.521 / 2.751 ns (min, mean, max) at global route, estimates | runs/fbc_engine_start58.rst (section "Clock insertion") |
 | Die area | engine <= 1.55 mm2, top <= 15.7 mm2 | engine 1.42 mm2 (58% start, not yet routed; the routed engine of the first pass 1.80 mm2), top 14.60 mm2 (placed; the third routed top 17.66 mm2) | runs/fbc_engine_start58.rst, runs/fbc_top_clock_plan.rst |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | first pass's engine (45.5% start): setup +0.0346 ns, hold +0.0323 ns, recovery met, in the whole sign-off run after the eco stage (before it: setup -0.144 ns, recovery -0.098 ns); 0 routing violations, 0 antenna nets | runs/fbc_engine_signoff.rst (last section), runs/fbc_engine_eco.rst |
