@@ -46,8 +46,11 @@ set max_routing_layer Metal4
 # routing then crowded Metal2: 62,381 violations after the first pass and 4,226 after
 # the tenth, where the run with half held back had 22,992 and 1,535. With 40% of Metal2
 # held back global route ends at -0.125 ns and +0.098 ns hold
-# (runs/fbc_engine_rc_calibration.rst).
-set grt_adjustments {Metal1 0.3 Metal2 0.4 Metal3 0.05 Metal4 0.05}
+# (runs/fbc_engine_rc_calibration.rst). At the 58% start with Metal1 open, 55% of Metal2
+# held back reads -0.009 ns setup and +0.099 ns hold at global route with no overflow
+# (40%: -0.060 and +0.050; 65%: -0.199 and +0.052), and moves the vertical demand that
+# detailed routing found crowded on Metal2 to Metal4 (record "Engine at 58%").
+set grt_adjustments {Metal1 0.3 Metal2 0.55 Metal3 0.05 Metal4 0.05}
 
 # Leave 40% of the antenna ratio spare at global route: with 20%, 75 nets were over the
 # ratio after detailed routing (ANT-0002, run 10d), and each later repair round reroutes.
