@@ -28,15 +28,14 @@ Port               Dir    Width   Function
 ``out_tag``        out    1       1 for a status word
 ``out_last``       out    1       last word of a status packet
 ``scan_en``        in     1       scan shift enable
-``test_mode``      in     1       test mode: clock gates open, reset from the port
+``test_mode``      in     1       test mode, clock gates open and reset from the port
 ``scan_in``        in     12      scan chain inputs
 ``scan_out``       out    12      scan chain outputs
 =================  =====  ======  ===============================================================
 
-The streams follow the usual valid and ready rules: a word is transferred
-in a cycle where valid and ready are both high, a valid word and its side
-signals stay unchanged until transferred, and ready may depend on nothing
-combinational from valid. ``rx_ready`` and ``ref_ready`` are driven
+The streams follow the usual valid and ready rules. A valid word and its
+side signals stay unchanged until the word is transferred, and ready does
+not depend combinationally on valid. ``rx_ready`` and ``ref_ready`` are driven
 straight from registers. While the reset or the memory clear is active,
 ``rx_ready`` and ``ref_ready`` are low and ``out_valid`` is low.
 
@@ -62,7 +61,7 @@ Port                       Dir    Width   Function
 ``task_step``              in     16      step size mu
 ``task_reg``               in     16      regularization
 ``task_freeze``            in     1       no solve and no first column
-``task_quiet``             in     1       residual only: no update, no write-back
+``task_quiet``             in     1       residual only, no update and no write-back
 ``task_busy``              out    1       write-back words held, not yet written
 ``bank_req_valid``         out    1       request valid
 ``bank_req_write``         out    1       1 for a coefficient write-back
@@ -99,9 +98,9 @@ Bits     Field
 
 A write packet carries N data words after the header, for registers
 address to address + N - 1. A read packet is the header alone. A read
-returns a status packet on the output stream: a header with command 2,
-the address and N, then N register values, with ``out_tag`` high on every
-word and ``out_last`` on the last.
+returns a status packet on the output stream. It holds a header with
+command 2, the address and N, followed by N register values, with
+``out_tag`` high on every word and ``out_last`` on the last.
 
 A packet is malformed when its command is not 1 or 2, N is 0 or above 8,
 a register is outside 0 to 5, a read-only register is written, a PLAN
@@ -126,8 +125,8 @@ Addr     Name         Access  Reset       Fields
 =======  ===========  ======  ==========  =====================================================
 
 Writing 1 to a STATUS bit clears it at once. Every other written value is
-taken at the packet's frame F and applies from frame F+1 (see the
-scheduler section of the specification). A read returns the values last
+taken at the packet's frame F and applies from frame F+1 (Specification
+of feldspar-fbc, section Scheduler). A read returns the values last
 written, whether or not they have been taken yet.
 
 Requests that meet
@@ -136,14 +135,14 @@ Requests that meet
 ======================================================  ====================================================
 Case                                                    Outcome
 ======================================================  ====================================================
-Two engines on one bank in one cycle                    cannot happen by the slot map; if it did, the lower
-                                                        engine wins and ``bank_conflict`` is set
+Two engines on one bank in one cycle                    cannot happen by the slot map, and if it did, the
+                                                        lower engine would win and set ``bank_conflict``
 History port A and port B in one cycle                  different addresses by the circular buffer
 A configuration packet and samples                      packets and samples are in one ordered stream
 A status reply and residual samples                     the reply goes out between two output blocks,
                                                         never inside a block
-A plan change or squelch against a frame in flight      taken at the packet's frame F, a quiet frame;
-                                                        the new values apply from F+1
+A plan change or squelch against a frame in flight      taken at the packet's frame F, a quiet frame, with
+                                                        the new values applied from F+1
 Output back-pressure                                    the pipeline holds, then ``rx_ready`` and
-                                                        ``ref_ready`` fall; no sample is lost
+                                                        ``ref_ready`` fall, and no sample is lost
 ======================================================  ====================================================
