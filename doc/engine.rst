@@ -8,8 +8,8 @@ whose Booth rows are summed over two cycles, each product negated on
 request), the step divider
 (``fbc_divider``, two quotient bits a cycle), three slot contexts, the pick
 stage that chooses the next unit operation, a read sequencer, a write-back
-sequencer and the residual output register. The ports are those of the
-table "Engine ports" of the interface document. Every output comes from a
+sequencer and the residual output register. The ports are listed in
+Interface of feldspar-fbc, section Engine ports. Every output comes from a
 flop and every input, the task fields included, is registered before use.
 
 Reset
@@ -21,8 +21,8 @@ reaches exactly one flop and the reset tree of the partition is timed from
 inside. In test mode the port drives the reset pins directly, as in
 ``fbc_reset_sync``, so that scan controls them.
 
-The control state has the reset: programs, step counters, availability
-flags, held words, the pick and the unit tags. The data registers (history
+The control state has the reset. It holds the programs, step counters,
+availability flags, held words, the pick and the unit tags. The data registers (history
 words, coefficients, Gram terms, sums, products and the intermediate
 values of the post stages) have none. Their contents are used only under a
 flag that the reset clears, and a reset on them would put the reset net into
@@ -203,8 +203,9 @@ claim is kept for the operand cycle in the same way.
 Measured schedule
 -----------------
 
-At TAPS = 6, in port cycles from ``task_start`` of the slot (the operand
-cycles of the unit are those of the table, the pick is one cycle earlier):
+The unit test (see Verification) gives the following cycles at TAPS = 6,
+counted in port cycles from ``task_start`` of the slot. The operand cycles
+of the unit are those of the table, and the pick is one cycle earlier.
 
 ===========================================  ==========  ==============
 Step                                         Alone       Back to back
@@ -219,9 +220,9 @@ last residual of a frame, from slot 0        27          up to 68
 Verification
 ------------
 
-``python3 tests/engine/run_engine_test.py`` builds the testbench with
-Verilator and runs the scenarios against the reference model of the
-project. The testbench pulses ``task_start`` every T cycles within a frame,
+You run the unit test with ``python3 tests/engine/run_engine_test.py``.
+It builds the testbench with Verilator and runs the scenarios against the
+reference model of the project. The testbench pulses ``task_start`` every T cycles within a frame,
 with the gaps of each scenario between frames, and one more frame of bare
 ``task_start`` pulses at the end so that the last words are written. It
 checks every residual, every write-back word together with its cycle, that
@@ -240,7 +241,7 @@ frames. It runs each stream on the RTL and on the engine source ENGINE and
 reports every stream whose log differs, so it shows whether a change that
 the scenarios leave alone, such as a mutant, can reach the engine's ports.
 
-The engine is also tested where it stands in the top, with
+You test the engine where it stands in the top with
 ``signoff run signoff/fbc_engine.toml --only lock,design,bench`` and
 ``signoff run signoff/fbc_top.toml --only lock,design,bench``.
 
@@ -278,7 +279,7 @@ stage of two cycles) leaves w[0] of slot 1 late in ``back_to_back``,
 ``random_gaps``, ``wrap_history`` and ``gap_sweep``. The unit latency must
 therefore not grow unless the due cycles are tuned again, and that would
 move the residuals further past their bound. The ranking margin does not
-buy the bound either: with RESIDUAL_MARGIN = 2 the worst frame still ends
+buy the bound either. With RESIDUAL_MARGIN = 2 the worst frame still ends
 68 cycles after its slot 0, and with RESIDUAL_MARGIN = 0 w[0] of slot 1
 misses its write-back in ``back_to_back``, ``random_gaps`` and
 ``wrap_history``.
@@ -290,9 +291,10 @@ cycles of the update thread must be tuned again before TAPS is changed.
 Size and timing
 ---------------
 
-The flow synthesis at TAPS = 6, run as
+The flow synthesis of the engine RTL of commit c4c516c at TAPS = 6 (record
+"Engine full pass on the restructured RTL"), run as
 ``FLOW_BLOCK=fbc_engine FLOW_SYNTH_DIR=<folder> FLOW_THREADS=3 yosys -q -c
-flow/stages/synth.tcl``, gives the following before placement:
+flow/stages/synth.tcl``, gives the following before placement.
 
 =============================  ============
 Quantity                       Value
@@ -308,7 +310,7 @@ OpenSTA on that netlist with the slow Liberty
 (``sg13g2_stdcell_slow_1p08V_125C.lib``), ``constraints/fbc_engine.func.sdc``
 and ``set_case_analysis 0`` on ``test_mode`` and ``scan_en`` reports a worst
 setup slack of +2.15 ns over the 7,159 register and port endpoints, none of
-them failing. The worst endpoints are the product registers (+2.15 to
+them failing. These figures have no wires and are estimates. The worst endpoints are the product registers (+2.15 to
 +2.51 ns, from the carry-save registers of the unit) and the coefficient
 registers (+2.26 ns, from the column term). The pick stage has +3.4 ns and
 the operand cycle +3.2 ns. The reset tree from the retiming flop is not

@@ -10,8 +10,8 @@ Analysis filterbank and Synthesis filterbank), bit for bit, and the
 reference model in ``model/`` is the golden for every test.
 
 Both units keep their work in a fixed order behind a handshake, so you only
-have to respect the ports below. This document gives the memory maps, the
-schedules and the latency you can count on.
+have to respect the ports below, and the memory maps, schedules and
+latencies that follow hold for every frame.
 
 Analysis filterbank
 -------------------
@@ -85,7 +85,7 @@ Position   Band
 12 to 15   3, 7, 11, 15 (bank 3)
 =========  ======================================
 
-Note that four bins in a row go to one bank. If the two analysis
+Four bins in a row go to one bank. If the two analysis
 filterbanks are commanded in the same cycle, their bins meet on the same
 bank's history port. You must therefore offset the two streams by four
 bins or queue one of them.
@@ -315,7 +315,7 @@ Verification
 ------------
 
 The testbenches in ``tests/filterbank/`` run each unit against the reference
-model, word for word. You run them from the repository root:
+model, word for word. You run them from the repository root.
 
 ::
 
@@ -346,9 +346,10 @@ Trial synthesis
 
 ``tests/filterbank/synthesize.tcl`` synthesizes one unit with the steps of
 the project synthesis stage (Booth multipliers, inferred clock gates,
-delay-driven mapping to the slow 1.08 V, 125 C cells). Timing is from
-OpenSTA on that netlist with ideal wires, a 7.5 ns clock and 225 ps
-uncertainty.
+delay-driven mapping to the slow 1.08 V, 125 C cells). The table gives that
+synthesis of the RTL of commit cecae8b. Timing is from OpenSTA on the
+netlist with ideal wires, a 7.5 ns clock and 225 ps uncertainty, so the
+slack figures are estimates.
 
 ====================  ==========  ==========
 Figure                Analysis    Synthesis
@@ -379,8 +380,8 @@ Operation), which takes the select out of the path. The selects of the
 synthesis unit's column accumulators are registered in the same way. The
 table gives the worst setup slack of each register group after placement
 at the slow corner, with placement parasitics and ideal clocks, for the
-RTL before and after the change. Both placements are read with the same
-engine abstract.
+RTL before and after the change (commit cecae8b). Both placements are read
+with the same engine abstract, and the figures are estimates.
 
 =======================================  ==========  ==========
 Register group                           Before      After
@@ -395,7 +396,7 @@ synthesis products                       -0.021 ns   +0.043 ns
 
 The placement after the change was legalized with a wider displacement
 limit than the flow's, because the flow's legalization failed on seven
-port and repair buffers. Note that the placement repairs only the worst
+port and repair buffers. The placement repairs only the worst
 paths, so the groups near zero move by about 0.3 ns from one placement to
 the next. In the synthesized top netlist, before placement, the worst
 filterbank paths are the multiplier products of both units, with a slack

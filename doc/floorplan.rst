@@ -4,7 +4,7 @@ Floorplan of fbc_top
 ``fbc_top`` is a 1.6:1 rectangle with the four engine partitions in its
 quadrants and a north-south spine between them. The spine holds the eight
 bank memories and, at mid-height, a centre band with the crossbar, the
-scheduler and the configuration. The filterbanks follow their streams: a
+scheduler and the configuration. The filterbanks follow their streams. A
 north strip holds the RX ingress and the RX analysis with its delay line,
 and a south strip holds the reference analysis, the synthesis and the
 egress with their two delay lines. The layout follows the architecture
@@ -95,7 +95,7 @@ top: engine with scan chains, memory pin buffers, planning views"), and the
 strips held less than a quarter of their area, because the placer drew the
 filterbanks towards the spine.
 
-Note that ``place_macro`` snaps a macro so that its pins lie on the routing
+``place_macro`` snaps a macro so that its pins lie on the routing
 tracks, which widened the engine channels to 30.24 um. The script then moves
 each north engine down by whole Metal3 tracks until its channel is at most
 30 um, which gave 29.82 um in the first pass and keeps the engine pins on
@@ -308,6 +308,8 @@ Status
 The floorplan with engines of 1,343.04 um was placed, routed and taken
 through sign-off in the first pass (records "Third routed top: engine with
 scan chains, memory pin buffers, planning views" and "Top sign-off on the
-third routed top"). The outline above, with engines started at 58% and a
-die of at most 15.7 mm2, and the clock tree to the insertion budgets have
-not been run yet.
+third routed top"). The outline above was then placed around the engine
+started at 58%, on a die of 4,832.64 x 3,020.22 um (14.60 mm2), and taken
+through the clock tree of the insertion plan and global routing (record
+"Top clock tree built to the insertion plan", section "On the engine at
+58%"). Its detailed route, extraction and sign-off have not been run.
