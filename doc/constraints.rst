@@ -88,8 +88,8 @@ Test modes
 
 In ``shift`` the tester holds ``scan_en`` and ``test_mode`` at 1 by case
 analysis. Every flop then takes its scan input and every clock gate passes
-every edge: the fine-grained gates through their test enable, which takes
-``scan_en``, and the root gates at the top through theirs, which takes
+every edge. The fine-grained gates do so through their test enable, which
+takes ``scan_en``, and the root gates at the top through theirs, which takes
 ``test_mode``. The tester budget is 20 ns in and out, as at the top.
 
 In ``func`` both test ports are held at 0 by case analysis, as at the top,
@@ -122,7 +122,7 @@ Die area                               at most 1.55 mm2, a side of
 Cell area after scan at that limit     about 885,000 um2
 =====================================  ================================
 
-The floorplan log prints the figures of each run, and so does
+You find the figures of each run in the floorplan log and in
 ``build/fbc_engine/reports/2_floorplan.figures``. The floorplan check
 (``scripts/check_floorplan.tcl``) reads them and fails unless the start is
 58% within one point.

@@ -204,8 +204,9 @@ the top-level testbench (``tb/fbc_tb.sv``).
        ("Scheduler" under Frame start and Changes). The latency is that of
        every other frame.
      - Run ``plan_change`` at 15.36 Msps, which reports the worst latency.
-       It passes; the worst latency over all runs is 4,965 ns
-       (runs/rtl_bench_and_size.rst).
+       It passes, and the worst latency over all runs is 4,965 ns
+       (record "Testbench, throughput, latency and size of the trial
+       netlist").
    * - S4
      - After squelch the filters ran on samples from before it and damaged
        the kept coefficients, and the synthesis could emit stale samples
@@ -245,7 +246,7 @@ the top-level testbench (``tb/fbc_tb.sv``).
        started after its own, counted by ``task_start`` pulses, the same for
        all engines and every kind of frame, so the writers stay one to one.
        The engine holds up to two slots of words ("Bank port discipline").
-       The cycle-by-cycle schedule is in the engine's implementation notes.
+       The cycle-by-cycle schedule is in the document Engine.
      - The engine's read-window assertion and the crossbar's no-conflict
        assertion in run ``plan_change``, with a change that adds bands next
        to kept ones.
@@ -284,8 +285,8 @@ the top-level testbench (``tb/fbc_tb.sv``).
      - medium
      - A frame that squelch will discard waits unprepared until its command
        releases it, with ``busy`` low. Free-running history and feed
-       registers load only with their writes (top document, "Clock gating
-       during squelch").
+       registers load only with their writes (Top of feldspar-fbc, "Clock
+       gating during squelch").
      - The idle power check (``make idle-power``), and the two assertions
        in the analysis filterbank.
    * - S10
@@ -354,8 +355,8 @@ the top-level testbench (``tb/fbc_tb.sv``).
        branches (record "Top clock gates moved to their registers (not
        adopted)").
      - high
-     - Insertion budgets: at most 0.7 ns from the ``clk`` pin to an engine's
-       root gate beside its ``clk`` pin, at most 2.4 ns in the engine, and
+     - The insertion budgets are at most 0.7 ns from the ``clk`` pin to an
+       engine's root gate beside its ``clk`` pin, at most 2.4 ns in the engine, and
        the top's registers within 0.25 ns of the engine registers' mean
        arrival. The top's tree takes the engine's insertion from its
        routed, extracted view, and a fine-grained gate sits at the centroid
@@ -442,7 +443,7 @@ the top-level testbench (``tb/fbc_tb.sv``).
        frame. eps1 lives only in the slot context, so every moved band
        would get a neighbour's x(n-1) column.
      - medium
-     - Already handled: a change is taken only at a quiet phase-0 frame,
+     - Already handled. A change is taken only at a quiet phase-0 frame,
        and every band is fresh after it ("Scheduler" under Changes).
      - Runs ``plan_change`` and ``squelch_freeze`` against the model.
    * - V5
@@ -450,6 +451,6 @@ the top-level testbench (``tb/fbc_tb.sv``).
        updates resuming one or two frames after the release would pull the
        kept coefficients towards mixed data.
      - medium
-     - Already handled: the release refills for 24 frames with the output
+     - Already handled. The release refills for 24 frames with the output
        muted, and the bands then start fresh ("Scheduler" under Squelch).
      - Run ``squelch_freeze`` against the model.

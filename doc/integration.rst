@@ -56,13 +56,13 @@ Part           Compared
 =============  ===============================================================
 Liberty        clock-to-output of every engine output and setup and hold of
                every engine input, on the view and on the engine's netlist
-               with its SPEF, at each corner; they must agree within 0.05 ns
+               with its SPEF, at each corner, agreeing within 0.05 ns
 LEF            every pin's name, layer and rectangles, and the size, against
                the final database
 GDS            one top cell of the block's name, only layers of the kit's
                layer table, every master of the database present, not empty
                and placed as often as in the database, nothing outside the
-               die; at the top, the engine cell equal to the engine's GDS
+               die, and at the top the engine cell equal to the engine's GDS
 =============  ===============================================================
 
 Both sides of the Liberty comparison read the functional constraints with
@@ -525,8 +525,8 @@ The end-to-end latency from an RX sample to its residual is specified at
 * ``out_ready`` must stay high. A stall of the output adds its length.
 
 When ``out_ready`` is low, the block holds its frames and then lowers
-``rx_ready`` and ``ref_ready``, and no sample is lost. Note that the same
-happens when the reference stops. The RX port stops once its input side is
+``rx_ready`` and ``ref_ready``, and no sample is lost. The same happens
+when the reference stops. The RX port stops once its input side is
 full, and configuration packets in the RX stream wait with the samples.
 
 Configuration
@@ -624,5 +624,6 @@ Status
 The figures of this block (area, timing, power and latency) come from the
 runs recorded under ``runs/``. The bank latency of the 16 engine-bank pairs
 is given in the Bank latency document. The tables generated into this
-guide name the views they were measured on. Sign-off is not reached yet.
-The open cases are listed in the Design review of feldspar-fbc.
+guide name the views they were measured on. Sign-off is not reached yet,
+and the open items are listed in the README of the repository, section
+"Open items".

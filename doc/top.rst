@@ -172,7 +172,7 @@ it the analysis buffers and the ingress registers let the input run up to
 three frames ahead of the slots.
 
 The figures below come from the testbench runs of ``tests/top/run_bench.sh``
-with an engine stand-in that delivers every residual at the latest time
+on the RTL of commit 953a22f, with an engine stand-in that delivers every residual at the latest time
 the engine allows (2·TAPS + 12 cycles after its ``task_start``), so a frame's
 last residual comes 2·T + 2·TAPS + 12 cycles after its slot 0.
 
@@ -289,8 +289,9 @@ and keep their clock during squelch. Freeze alone gates nothing, because
 the engines still slide their Gram terms and compute residuals.
 
 ``scripts/idle_power.py`` compares the standard-cell power of the squelch
-and freeze window of ``tests/power/fbc_power_tb.sv`` with full load. It
-was run on netlists synthesized with ``flow/stages/synth.tcl``, with the
+and freeze window of ``tests/power/fbc_power_tb.sv`` with full load (record
+"Own checks: first runs"). It was run on netlists synthesized with
+``flow/stages/synth.tcl``, with the
 same engine netlist, at the typical corner without parasitics or clock
 tree, so the figures are estimates. The first row is the RTL in which
 the filterbanks prepared every frame and discarded a squelched one at the
@@ -332,9 +333,11 @@ through the band decode.
 Timing
 ------
 
-Each top unit synthesized alone with Yosys (clock gates inferred as in the
-flow, slow corner at 1.08 V and 125 C, no buffering, ideal clock, 2.0 ns
-input and output delays, 225 ps uncertainty) meets 7.5 ns in OpenSTA.
+Each top unit of the RTL of commit 953a22f, synthesized alone with Yosys
+(clock gates inferred as in the flow, slow corner at 1.08 V and 125 C, no
+buffering, ideal clock, 2.0 ns input and output delays, 225 ps
+uncertainty), meets 7.5 ns in OpenSTA. These figures have no wires and are
+estimates.
 
 =====================  ============  ==================  ====================
 Unit                   Cells         Worst slack (ns)    Flop to flop (ns)
@@ -351,7 +354,8 @@ Unit                   Cells         Worst slack (ns)    Flop to flop (ns)
 The slack columns give the worst setup slack over all paths and over the
 paths between flops of the unit. Before the changes above, the crossbar
 and the scheduler missed by 3.95 ns and 3.81 ns on nets of fanout 75 to 90.
-The whole top has not been timed after placement with these units.
+The units were not timed in the placed top for this table. The placed
+top's timing is in the run records.
 
 Tests
 -----
