@@ -10,7 +10,7 @@ The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
 memory banks and 11 SRAMs. The engine partition, `fbc_engine`, is
 hardened once and placed four times.
 
-![Top at global route around the engine at 58% (run top58_grt, estimates)](runs/fbc_top_58_placed.png)
+![Top at global route around the engine at 58% (run top58_grt)](runs/fbc_top_58_placed.png)
 
 ## State of the design
 
@@ -61,8 +61,8 @@ parasitics, and such figures are marked as estimates.
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | CI step bank_latency (document Bank latency) | 720935d |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control | runs/fbc_top_signoff.rst, section "One whole run" | eb70c06 |
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
-| Line and branch coverage | >= 90% at each level | top 99.7% and 99.5%, engine 99.7% and 99.5% | CI steps signoff_top_function and signoff_engine_function (engine also run mut2) | ef03780, bba84a7 |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | runs/fbc_engine_start58.rst, attempts A0 to E | 69d6a65 |
+| Line and branch coverage | >= 90% at each level | top 99.7% and 99.5%, engine 99.7% and 99.5% | CI steps signoff_top_function and signoff_engine_function (engine also run mut2, the top's figure in no run record) | ef03780, bba84a7 |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine at global route, slow corner | no limit | -0.060 ns setup (TNS -0.14 ns), +0.050 ns hold, Metal1 to Metal4, 40% of Metal2 held back (estimate) | engine58_route_m1 (runs/runs.csv, runs/fbc_engine_start58.rst) | 4c0d553 |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
 | Engine detailed route at 58% | 0 violations | 9,648 after nine passes on Metal2 to Metal4 (stopped), 12,542 after four passes with Metal1 open (running) | engine58_route1 and engine58_route_m1, runs/fbc_engine_start58.rst, section "Detailed routing" | 6b8e2ae, 4c0d553 |
@@ -130,9 +130,10 @@ The RTL is frozen at commit cecae8b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
 changes have been made since. Commit f0501ec registers `rx_ready`,
 `ref_ready` and the engines' residual ports at the top, for the placed
-top's setup misses (row S11 of the Design review of feldspar-fbc). Commit 6638e86 arms the
-engine's simulation checks only once its reset has been seen, for the 11
-gate-level runs of the routed top that failed from one random start.
+top's setup misses (row S11 of the Design review of feldspar-fbc). Commit
+6638e86 arms the engine's simulation checks only once its reset has been
+seen, for the 11 gate-level runs of the routed top that failed from one
+random start.
 
 ## Building and testing
 
@@ -164,8 +165,8 @@ OpenROAD stages (the recorded runs used 3 to 12).
 
 The stages run from synthesis through floorplan, grid, placement, tree,
 global route, detailed route, route_eco, antenna, eco and finish to GDS,
-and a stage is rebuilt only when the content of its inputs changes. The top's
-stages up to detailed routing read the engine's planning views, and its
+and a stage is rebuilt only when the content of its inputs changes. The
+top's stages up to detailed routing read the engine's planning views, and its
 finish stage, sign-off and hand-off read the routed engine's views, so the
 top can be placed while the engine routes. The eco stage times the slow
 corner with the extracted capacitance times 1.12 and the fast corner with
