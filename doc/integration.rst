@@ -575,8 +575,9 @@ coefficients that were kept.
 Freeze (CONTROL bit 1) stops the adaptation and keeps the coefficients,
 while the residual is still computed. Squelch and freeze together are the
 idle state, for which the standard-cell power target is at most 15% of full
-load. A change of PLAN or of squelch waits until the engines have written
-back their last updates before it acts.
+load. A change of PLAN or of squelch acts at the frame F that the
+specification defines (section "Changes"). Frame F is a quiet frame with no
+update or write-back, so the change costs no time.
 
 Test interface
 --------------
@@ -590,8 +591,11 @@ func    7.5 ns        0            0              normal operation
 shift   50 ns         1            1              scan shift
 ======  ============  ===========  =============  =====================
 
-``test_mode`` opens all clock gates and drives the flop resets straight
-from ``rst_n``, so hold ``rst_n`` high while you shift. The 12 chains are
+``test_mode`` opens the root clock gates of each unit and drives the flop
+resets straight from ``rst_n``, so hold ``rst_n`` high while you shift.
+``scan_en`` opens the fine-grained clock gates that synthesis infers, so
+that every flop is clocked on each shift cycle while capture cycles keep
+their functional enables. The 12 chains are
 stitched by placement.
 
 =========================================  ==========================

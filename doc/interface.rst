@@ -28,7 +28,7 @@ Port               Dir    Width   Function
 ``out_tag``        out    1       1 for a status word
 ``out_last``       out    1       last word of a status packet
 ``scan_en``        in     1       scan shift enable
-``test_mode``      in     1       test mode, clock gates open and reset from the port
+``test_mode``      in     1       test mode, root clock gates open, resets from the port
 ``scan_in``        in     12      scan chain inputs
 ``scan_out``       out    12      scan chain outputs
 =================  =====  ======  ===============================================================
