@@ -13,6 +13,10 @@ read_kit [list $corner]
 read_db $build_dir/$source.odb
 read_kit_rc
 
+# Write the views from the functional constraints as written, with the test inputs held
+# at 0, since the level above times them in that mode.
+unset -nocomplain ::flow_free_inputs
+
 # Leave the clock port undriven while reading the constraints, because
 # write_timing_model would add the port's driver to every arc of the view.
 rename set_driving_cell flow_set_driving_cell
