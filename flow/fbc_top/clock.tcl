@@ -37,6 +37,37 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 puts "$::stage: test_mode left free and untimed in the flow"
 
+# With test_mode free, rst_n also reaches every reset pin through the reset bypass mux
+# at the functional period, 0.92 ns late at global route. The functional constraints hold
+# test_mode at 0, which deselects that leg, and shift mode times it at 50 ns, so the flow
+# drops the leg and repairs functional paths only. The leg is the mux input that rst_n
+# reaches through buffers alone.
+proc reset_bypass_legs {port} {
+  set legs {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_mux2_} $master]} {
+        lappend legs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $legs] != 1} {
+    error "$::stage: [llength $legs] reset bypass legs found from $port, expected 1"
+  }
+  return $legs
+}
+set_false_path -from [get_ports rst_n] -through [reset_bypass_legs rst_n]
+puts "$::stage: reset bypass leg from rst_n left untimed in the flow"
+
 # Keep setup repair's buffers at global route: removing them stopped the incremental
 # route twice with GRT-0229 (an edge usage of 65535 beside u_engine1 and u_engine3).
 if {$::stage eq "grt" && [info commands flow_repair_timing] eq ""} {
