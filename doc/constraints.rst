@@ -102,6 +102,13 @@ buffers their nets and fixes hold on the scan paths, and the paths from the
 two ports stay untimed in the flow. The mode holds no exception of its own,
 and no path is declared false.
 
+The top's flow also frees ``test_mode`` at its tree and global-route
+stages, and there it drops the reset bypass leg (``rst_n`` through the mux
+in ``fbc_reset_sync`` that ``test_mode`` selects) from its timing. The
+functional file deselects that leg by case analysis and ``shift`` times it
+at 50 ns, so the leg is timed by sign-off, which reads the files as
+written, in the one mode that uses it.
+
 Engine floorplan
 ----------------
 
