@@ -338,8 +338,19 @@ proc engine_view_insertion {} {
 
 proc retime {} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   sta::worst_slack_cmd max
+}
+
+# Route globally with the global-route stage's layers and capacity, and time the
+# balancing on that route. On placement estimates the trunk came 0.56 ns later than on
+# routed wires, and 2,533 registers left the 0.25 ns window at global route.
+proc route_for_balance {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
+  foreach {layer adjustment} $::grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations $::grt_congestion_iterations
 }
 
 # The pad that a clock node can take: its sinks' lead on the target, the mean for the
@@ -408,7 +419,7 @@ proc place_pads {inst above} {
 
 # Bring every sink of the register tree, gated branches included, to the engines'
 # register arrival: the engine pins' mean arrival plus the view's clock tree path.
-# Two passes take up what the first leaves.
+# Two more passes take up what the first leaves. The timing is on a global route.
 proc balance_clock_branches {} {
   global register_root
 
@@ -456,6 +467,7 @@ proc balance_clock_branches {} {
   }
   puts [format "cts: %d gates moved to the roots of their trees, %.1f um on average" $gates [expr {$moved / max(1, $gates)}]]
   detailed_placement
+  route_for_balance
   retime
 
   # target from the engine pins and the view
@@ -475,20 +487,35 @@ proc balance_clock_branches {} {
   puts [format "cts: tree as built, registers and memories at %.3f to %.3f ns, mean %.3f ns" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 
-  # delay the early nodes, twice
+  # delay the early nodes, three times
   set ::branch_delay_index 0
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
     set ::clock_node_pads [dict create]
     set ::clock_sink_pads [dict create]
     set ::branch_delay_cells_added 0
+
+    # Route each pass's delay cells before the next timing.
+    global_route -start_incremental -allow_congestion
     node_pad $root $target
     place_pads $root 0.0
+    detailed_placement
+    global_route -end_incremental -allow_congestion
     retime
     set arrivals [lmap sink [sinks_below $register_net] {clock_arrival $sink}]
-    puts [format "cts: pass %d, %d delay cells, registers and memories at %.3f to %.3f ns, mean %.3f ns, target %.3f ns" \
+    set within [llength [lmap arrival $arrivals {expr {abs($arrival - $target) <= 0.25 ? 1 : [continue]}}]]
+    puts [format "cts: pass %d, %d delay cells, registers and memories at %.3f to %.3f ns, mean %.3f ns, target %.3f ns, %d of %d within 0.25 ns" \
       $pass $::branch_delay_cells_added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $target]
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $target $within [llength $arrivals]]
   }
+
+  # list the earliest and latest sinks
+  set sinks [lsort -real -index 1 [lmap sink [sinks_below $register_net] {list [[$sink getInst] getName] [clock_arrival $sink]}]]
+  puts "cts: earliest sinks [lrange $sinks 0 4]"
+  puts "cts: latest sinks [lrange $sinks end-4 end]"
+
+  # Return to placement estimates for the stage's repairs. On the global route's
+  # parasitics the tree builder's clock net repair stopped with EST-0104.
+  estimate_parasitics -placement
 }
 
 # The stage script is shared with the engine, so the balancing follows the tree
