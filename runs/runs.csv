@@ -92,3 +92,5 @@ top58_cts,fbc_top,5_cts,-1.510,-524.69,0.066,,,1846457,4832.64x3020.22,fbc_top_c
 engine58_route1,fbc_engine,6_route,,,,,9648 after 9 passes (stopped),,1191.84x1191.84,fbc_engine_start58.rst,"E with 250 um between tree buffers, signals on Metal2 to Metal4; 8 threads; stopped"
 top58_grt,fbc_top,5_grt,-1.144,-497.43,-0.073,0,,,4832.64x3020.22,fbc_top_clock_plan.rst,"tree of run C, setup repair keeping its buffers; -1.006 ns setup and -0.119 ns hold (fast) with test_mode at 0; 6 threads"
 engine58_route_m1,fbc_engine,6_route,,,,,12542 after 4 passes (running),,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_route1 with Metal1 open to signals (adjustment 0.3); -0.060 ns setup and +0.050 ns hold at global route; 8 threads; adopted"
+top58_cts_routed,fbc_top,5_cts,-1.397,-545.63,0.075,,,1844272,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"tree of run C balanced on a global route in three passes: 11,897 of 12,078 sinks within 0.25 ns on that route; 2 threads"
+top58_grt_routed,fbc_top,5_grt,-1.544,-377.36,-0.014,0,,1891468,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"on its saved route 11,700 of 12,063 registers within 0.25 ns (6,886 for top58_grt), setup -1.544 ns and hold -0.014 ns with test_mode at 0; 8,125 on a new route; 2 threads"
