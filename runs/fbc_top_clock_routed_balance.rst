@@ -137,7 +137,14 @@ Open
   those estimates the route-balanced tree looks skewed, and that stage
   added 2,274 hold buffers (2,243 before).
 * The worst setup path gets 1.4 ns of hold delay from the global-route
-  stage's hold repair. The pair that needs that hold delay was not looked up.
+  stage's hold repair. The two delay cells serve the hold paths from
+  ``u_scheduler.u_history_writer.rx_finished`` and ``rx_held`` to
+  ``rx_bin_band[2]``. At the fast corner, the launch clock arrives at
+  1.755 ns behind three delay cells, and the capture clock at 2.338 ns behind
+  ``u_gate_rx_analysis``, a delay cell and a ``buf_4`` at the clock pin. The
+  balance is made at the slow corner only. On the saved route those hold
+  paths have +0.393 and +0.272 ns of slack, so the cells are larger than the
+  final route needs.
 
 Not run
 -------
