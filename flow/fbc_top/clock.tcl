@@ -70,11 +70,18 @@ puts "$::stage: reset bypass leg from rst_n left untimed in the flow"
 
 # Keep setup repair's buffers at global route: removing them stopped the incremental
 # route twice with GRT-0229 (an edge usage of 65535 beside u_engine1 and u_engine3).
+# Repair hold there only where setup keeps its slack: on the engine at 58%, hold repair
+# allowed to break setup put five sg13g2_dlygate4sd3_1 on a path of u_synthesis that
+# setup repair had left at -0.185 ns, and the stage ended at -3.133 ns. Hold that this
+# leaves is reported at the stage's end and after extraction.
 if {$::stage eq "grt" && [info commands flow_repair_timing] eq ""} {
   rename repair_timing flow_repair_timing
   proc repair_timing {args} {
     if {"-setup" in $args} {
       lappend args -skip_buffer_removal
+    }
+    if {"-hold" in $args} {
+      set args [lsearch -all -inline -not -exact $args -allow_setup_violations]
     }
     flow_repair_timing {*}$args
   }
