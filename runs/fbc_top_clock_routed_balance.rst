@@ -158,3 +158,62 @@ comparison has no "before" figure. A new route of the new tree stage read
 global-route stage's slew repair. All figures rest on the engine's planning
 views and on global-route parasitics at the slow and fast corners, and they
 are estimates.
+
+Top rebuilt on the engine's new planning views
+----------------------------------------------
+
+The top was then rebuilt in the main build folder (``make BLOCK=fbc_top
+THREADS=6 grt``) on the planning views of the engine whose global route holds
+55% of Metal2 back (record "Engine at 58%"), with three more changes, each
+for a cause read in the reports:
+
+* The engine's views are written from the functional constraints as
+  written, with ``scan_en`` and ``test_mode`` held at 0
+  (``flow/stages/abstract.tcl``). The stages leave both free, and views
+  written that way carried the engine's reset bypass leg, which the top
+  never uses in ``func``.
+* With ``test_mode`` free at the tree and global-route stages, ``rst_n``
+  reached every top reset pin through the reset bypass mux at 7.5 ns and
+  read -0.922 ns of recovery at global route, the stage's worst path. The
+  top's flow now drops that leg (``flow/fbc_top/clock.tcl``; the reason is
+  in the constraints document, section "Test modes").
+* Hold repair at global route may no longer break setup. In the first
+  rebuild (tree balanced on placement estimates) setup repair left
+  -0.185 ns, then hold repair put five ``sg13g2_dlygate4sd3_1`` on a
+  ``u_synthesis`` path (``stage_word[2][0]`` to ``out_entry[6][21]``,
+  0.65 to 0.76 ns each) and the stage ended at -3.133 ns.
+
+The stage figures below time the design as the flow does (``scan_en`` and
+``test_mode`` free, the bypass leg dropped once that change was in).
+
+=====================  ===========  ===========  ===========
+Stage                  Setup WNS    Setup TNS    Hold WNS
+=====================  ===========  ===========  ===========
+4_place                +0.016 ns    0 ns         -0.605 ns
+5_cts, first rebuild   -0.371 ns    -0.70 ns     +0.049 ns
+5_grt, first rebuild   -3.133 ns    -891.60 ns   -0.131 ns
+5_cts                  -0.404 ns    -0.75 ns     +0.067 ns
+5_grt                  -0.207 ns    -8.86 ns     -0.155 ns
+=====================  ===========  ===========  ===========
+
+The placement read -1.134 ns on the earlier views and +0.016 ns on these.
+On the tree stage's own global route, the third balancing pass left 12,032
+of 12,078 sinks within 0.25 ns of the target of 4.422 ns (engine pins at
+1.658 ns, view insertion 2.764 ns). At global route, setup repair took the
+design from -1.457 ns to -0.196 ns, and hold repair with setup kept found
+872 endpoints and put in 17 buffers (``RSZ-0064``: not every hold check
+within the margin). The worst hold path left is an input,
+``ref_data[31]`` into ``u_ref_ingress.spare_data[31]`` at the fast corner
+(-0.155 ns), whose setup budget leaves no room for a delay cell. The worst
+setup path starts at ``u_rx_analysis.product[2][1]``. The stage took about
+40 minutes at 6 threads.
+
+The delay cells' corner ratios were read from the kit's Liberty (an
+unloaded output at 10 fF, 80 ps input slew): ``sg13g2_dlygate4sd3_1``
+0.654 / 0.424 / 0.295 ns at the slow, typical and fast corners,
+``sg13g2_dlygate4sd1_1`` 0.281 / 0.188 / 0.130 ns and ``sg13g2_buf_2``
+0.142 / 0.102 / 0.073 ns. A pad of delay cells and a pad of buffers sized
+alike at the slow corner differ by about 0.04 ns in 0.65 ns at the fast
+corner, so the cell type explains little of the 0.58 ns of fast-corner skew
+found above. The wire share of each branch, which does not scale with the
+corner, was not measured.

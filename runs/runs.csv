@@ -94,3 +94,6 @@ top58_grt,fbc_top,5_grt,-1.144,-497.43,-0.073,0,,,4832.64x3020.22,fbc_top_clock_
 engine58_route_m1,fbc_engine,6_route,,,,,12542 after 4 passes (running),,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_route1 with Metal1 open to signals (adjustment 0.3); -0.060 ns setup and +0.050 ns hold at global route; 8 threads; adopted"
 top58_cts_routed,fbc_top,5_cts,-1.397,-545.63,0.075,,,1844272,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"tree of run C balanced on a global route in three passes: 11,897 of 12,078 sinks within 0.25 ns on that route; 2 threads"
 top58_grt_routed,fbc_top,5_grt,-1.544,-377.36,-0.014,0,,1891468,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"on its saved route 11,700 of 12,063 registers within 0.25 ns (6,886 for top58_grt), setup -1.544 ns and hold -0.014 ns with test_mode at 0; 8,125 on a new route; 2 threads"
+top58_v2_grt,fbc_top,5_grt,-3.133,-891.60,-0.131,0,,1891332,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"engine views from its global route at 55% Metal2, written with the test inputs held; reset bypass leg dropped in the flow; tree balanced on placement estimates; hold repair allowed to break setup (five dlygate4sd3_1 on the worst path); 6 threads"
+top58_v3_cts,fbc_top,5_cts,-0.404,-0.75,0.067,,,1839557,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"as top58_v2 with the tree balanced on a global route: 12,032 of 12,078 sinks within 0.25 ns on that route; 6 threads"
+top58_v3_grt,fbc_top,5_grt,-0.207,-8.86,-0.155,0,,1882975,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"hold repair keeps setup: 17 hold buffers, worst hold ref_data[31] input at the fast corner; 6 threads"
