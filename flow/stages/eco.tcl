@@ -211,12 +211,17 @@ report_worst_slack -min -digits 3
 # stopped here with RSZ-0074 (a net's global route not found) and, without the
 # incremental router, in the router's callback.
 # A block that misses by more than eco_max_miss_ns (0.3 ns unless its setup says) needs
-# a change to its logic, tree or floorplan rather than sizes: the stage leaves its cells.
+# a change to its logic, tree or floorplan rather than sizes, so on such paths the stage
+# upsizes only cells whose output slew on the extracted wires is over the flow's limit,
+# which placement and global route repaired on estimates: the routed top on the engine
+# at 58% missed by 0.619 ns behind an inv_1 and a nor2_1 at 1.19 and 1.24 ns of slew.
 set max_miss [expr {[info exists eco_max_miss_ns] ? $eco_max_miss_ns : 0.3}]
+set slew_limit [expr {[info exists flow_max_transition_ns] ? $flow_max_transition_ns : 1.0}]
+set slew_only 0
 set passes 4
 if {[sta::worst_slack_cmd max] < -$max_miss * 1e-9} {
-  puts "eco: setup misses by more than $max_miss ns, so no cell is upsized"
-  set passes 0
+  puts "eco: setup misses by more than $max_miss ns, so only cells over $slew_limit ns of output slew are upsized"
+  set slew_only 1
 }
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
@@ -231,6 +236,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       set delay [expr {$arrival - $previous}]
       set previous $arrival
       if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {$slew_only && [get_property $pin slew_max] <= $slew_limit} {
         continue
       }
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -249,7 +257,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
   puts "eco: setup pass $pass: [llength $paths] paths under $margin ns, [llength $sized] cells upsized"
-  if {[llength $sized] == 0} {
+  if {$slew_only && [sta::worst_slack_cmd max] >= -$max_miss * 1e-9} {
+    puts "eco: setup now misses by less than $max_miss ns, so the next passes upsize by delay"
+    set slew_only 0
+  } elseif {[llength $sized] == 0} {
     break
   }
 }
