@@ -49,7 +49,7 @@ setup WNS at grt, ns       -0.182   -0.848   -1.144   -0.439   -0.165   -0.223
 setup TNS at grt, ns       -0.20    -1.24    -18.42   -2.42    -0.27    -0.29
 hold WNS at grt, ns        +0.096   +0.089   -0.009   +0.070   +0.084   +0.094
 utilization at grt         0.709    0.714    0.720    0.719    0.711    0.706
-Metal2 / Metal3 used       70 / 61  67 / 59                     71 / 62
+Metal2 / Metal3 used       70 / 61  67 / 59                    71 / 62
 routing cells over 90%     4,520    6,671                       4,534    4,397
 clock slew, typ, worst ps  164.5    92.9                        154.5    116.5
 pins over 150 ps, typ      6        0                           4        0
@@ -184,6 +184,42 @@ Pass        Metal2 to Metal4     Metal1 to Metal4
 ==========  ===================  ==================
 
 Metal1 takes a third off the count after the fourth pass, so the setup now
-opens it. That route was still running when
-the work was committed, and its end, the route_eco, antenna and eco stages
-and the engine's sign-off are still to come.
+opens it. That route had 9,123 violations after its fifth pass when it was
+stopped.
+
+Metal2 held back at 55%
+-----------------------
+
+After four passes both detailed routes still had most of their shorts on
+Metal2, while global routing had left Metal4 at 29 to 40% of its tracks.
+Holding more of Metal2 back at global route moves vertical demand to Metal4
+before the detailed router sees it. On the first pass's engine, half of
+Metal2 held back had cut the count after ten passes from 4,226 to 1,535
+(record "Engine parasitic estimates against extraction"). Two settings were routed globally from the same
+tree-stage database (Metal1 open, 250 um between tree buffers, 6 threads):
+
+=========================  ==========  ==========  ==========
+Figure                     40%         55%         65%
+=========================  ==========  ==========  ==========
+overflow                   0           0           0
+Metal2 demand, tracks                  115,224     99,164
+Metal4 demand, tracks                  141,457     157,676
+setup WNS at grt, ns       -0.060      -0.009      -0.199
+setup TNS at grt, ns       -0.14       -0.01       -0.81
+hold WNS at grt, ns        +0.050      +0.099      +0.052
+detailed route, pass 1     53,468      41,435      39,990
+=========================  ==========  ==========  ==========
+
+55% is taken. ``make BLOCK=fbc_engine THREADS=8 route`` rebuilt the engine
+from synthesis with it (the build repeated the trial's global route
+exactly) and routed it in 24 passes and 2 hours 52 minutes:
+
+.. code-block:: text
+
+    41435 21480 20242 7405 4955 3675 3093 2704 2242 1923 1156 893
+    730 654 518 398 357 850 340 232 124 106 85 74 44
+
+The stage bound of 24 passes ended it with 44 violations, which the
+``route_eco`` stage takes up. The 65% trial was stopped after its first
+pass, since its count was within 4% of the 55% run's and its setup at
+global route 0.19 ns worse.

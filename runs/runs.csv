@@ -97,3 +97,5 @@ top58_grt_routed,fbc_top,5_grt,-1.544,-377.36,-0.014,0,,1891468,4832.64x3020.22,
 top58_v2_grt,fbc_top,5_grt,-3.133,-891.60,-0.131,0,,1891332,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"engine views from its global route at 55% Metal2, written with the test inputs held; reset bypass leg dropped in the flow; tree balanced on placement estimates; hold repair allowed to break setup (five dlygate4sd3_1 on the worst path); 6 threads"
 top58_v3_cts,fbc_top,5_cts,-0.404,-0.75,0.067,,,1839557,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"as top58_v2 with the tree balanced on a global route: 12,032 of 12,078 sinks within 0.25 ns on that route; 6 threads"
 top58_v3_grt,fbc_top,5_grt,-0.207,-8.86,-0.155,0,,1882975,4832.64x3020.22,fbc_top_clock_routed_balance.rst,"hold repair keeps setup: 17 hold buffers, worst hold ref_data[31] input at the fast corner; 6 threads"
+engine58_grt055,fbc_engine,5_grt,-0.009,-0.01,0.099,0,,974971,1191.84x1191.84,fbc_engine_start58.rst,"Metal1 open, 55% of Metal2 held back at global route (40%: -0.060 and +0.050; 65%: -0.199 and +0.052); 8 threads"
+engine58_route055,fbc_engine,6_route,,,,,44 after 24 passes,974971,1191.84x1191.84,fbc_engine_start58.rst,"detailed route of engine58_grt055 in 2 h 52 min at 8 threads; route_eco takes up the 44"
