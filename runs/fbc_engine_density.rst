@@ -131,16 +131,16 @@ Metal3, 200 on Metal2). The stage now splits such a net with a buffer halfway
 between driver and gate (``sg13g2_buf_2``, legalized with the other cells
 locked), taking the gate and the diodes within 20 um of it to the new net.
 
-====================  ==============  ==============
-Figure                after route_eco after antenna
-====================  ==============  ==============
-routing violations    0               0
-antenna nets over     74              0
-diodes / buffers      --              90 / 1
-setup WNS, extracted  +0.079 ns       +0.085 ns
-hold WNS, extracted   +0.065 ns       +0.062 ns
-cell area             983,474 um2     983,973 um2
-====================  ==============  ==============
+====================  ===============  ==============
+Figure                after route_eco  after antenna
+====================  ===============  ==============
+routing violations    0                0
+antenna nets over     74               0
+diodes / buffers      --               90 / 1
+setup WNS, extracted  +0.079 ns        +0.085 ns
+hold WNS, extracted   +0.065 ns        +0.062 ns
+cell area             983,474 um2      983,973 um2
+====================  ===============  ==============
 
 The finish stage streamed the GDS (79,621,354 bytes) and the abstract stage
 wrote the routed views, one corner a session; the LEF is byte-identical to the

@@ -17,14 +17,14 @@ every run (``make BLOCK=fbc_engine grt``, 6 threads):
 Global route
 ------------
 
-==========  ==============================  ==========  ==========  =========  ===========
-Run         Held back (Metal2/3/4)          WNS, ns     TNS, ns     hold, ns   utilization
-==========  ==============================  ==========  ==========  =========  ===========
-10 (kit RC) 0.50 / 0.05 / 0.15              -0.467      -2.45       +0.099     0.577
-10a         0.50 / 0.05 / 0.15              -1.557      -584.48     -0.572     0.590
-10b         0.25 / 0.05 / 0.05              -0.171      -0.73       +0.097     0.583
-10c         0.40 / 0.05 / 0.05              -0.125      -0.78       +0.098     0.583
-==========  ==============================  ==========  ==========  =========  ===========
+===========  ==============================  ==========  ==========  =========  ===========
+Run          Held back (Metal2/3/4)          WNS, ns     TNS, ns     hold, ns   utilization
+===========  ==============================  ==========  ==========  =========  ===========
+10 (kit RC)  0.50 / 0.05 / 0.15              -0.467      -2.45       +0.099     0.577
+10a          0.50 / 0.05 / 0.15              -1.557      -584.48     -0.572     0.590
+10b          0.25 / 0.05 / 0.05              -0.171      -0.73       +0.097     0.583
+10c          0.40 / 0.05 / 0.05              -0.125      -0.78       +0.098     0.583
+===========  ==============================  ==========  ==========  =========  ===========
 
 Run 10 is the engine of the earlier session with the kit's RC and no slew
 repair at global route; its worst path ran through a ``buf_1`` driving

@@ -46,12 +46,12 @@ reason, or a placement whose repair is not spent on scan paths. The scan
 enable still needs a buffer tree that the flow builds while sign-off holds
 the port at 0; neither SDC setting gives both.
 
-==========================  ==============  ====================
-Figure                      top_cts1 place  this run
-==========================  ==============  ====================
-RTL                         3998399         cecae8b (frozen)
+==========================  ===========================  ====================
+Figure                      top_cts1 place               this run
+==========================  ===========================  ====================
+RTL                         3998399                      cecae8b (frozen)
 die, um                     4723.68 x 2952.18 (invalid)  5316.48 x 3322.62
-setup WNS, ns (held test)   -0.601          -0.821
-setup TNS, ns (held test)   -20.25          -42.38
-cells without buffers       84,741          87,764
-==========================  ==============  ====================
+setup WNS, ns (held test)   -0.601                       -0.821
+setup TNS, ns (held test)   -20.25                       -42.38
+cells without buffers       84,741                       87,764
+==========================  ===========================  ====================

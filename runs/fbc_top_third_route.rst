@@ -1,5 +1,5 @@
 Third routed top: engine with scan chains, memory pin buffers, planning views
-============================================================================
+=============================================================================
 
 The top rebuilt from synthesis (its setup file changed) with three changes:
 

@@ -63,15 +63,14 @@ hold arcs are not derated, so the inputs read optimistic. A run on a copy of
 the constraints without derates shows this, and leaves a smaller difference
 on bus bits and ``test_mode`` that is not traced yet.
 
-==========  ===============  ===============================  ===============================
-Corner      Outputs, largest  Inputs, setup (view - flat)     Inputs, hold (view - flat)
-==========  ===============  ===============================  ===============================
-slow        0.004 ns          -0.230 to +0.097 ns              -0.304 to -0.149 ns
-typical     0.005 ns          -0.157 to +0.028 ns              -0.181 to -0.095 ns
-fast        0.006 ns          -0.107 to +0.023 ns              -0.117 to -0.065 ns
-slow, no    0.004 ns          +0.004 to +0.320 ns              -0.158 to -0.003 ns
-derates
-==========  ===============  ===============================  ===============================
+================  ================  ===============================  ===============================
+Corner            Outputs, largest  Inputs, setup (view - flat)      Inputs, hold (view - flat)
+================  ================  ===============================  ===============================
+slow              0.004 ns          -0.230 to +0.097 ns              -0.304 to -0.149 ns
+typical           0.005 ns          -0.157 to +0.028 ns              -0.181 to -0.095 ns
+fast              0.006 ns          -0.107 to +0.023 ns              -0.117 to -0.065 ns
+slow, no derates  0.004 ns          +0.004 to +0.320 ns              -0.158 to -0.003 ns
+================  ================  ===============================  ===============================
 
 A negative difference is an optimistic view. The fast view holds fast arcs:
 with the slow view put in its place, every output group fails at the fast

@@ -9,14 +9,14 @@ the figures across the boundary mix three engine databases. Scan shift read
 the engine netlist with scan chains from the placement of run 10d instead.
 Each command was run from the repository's root.
 
-=====================  ==================================================  ======
-Check                  Command                                             Result
-=====================  ==================================================  ======
-flat timing            ``python3 scripts/flat_timing.py --jobs 2``         fail
-clock skew             ``python3 scripts/clock_skew.py --jobs 2``          pass
-idle power             ``python3 scripts/idle_power.py --jobs 2``          pass
+=====================  ==================================================================  ======
+Check                  Command                                                             Result
+=====================  ==================================================================  ======
+flat timing            ``python3 scripts/flat_timing.py --jobs 2``                         fail
+clock skew             ``python3 scripts/clock_skew.py --jobs 2``                          pass
+idle power             ``python3 scripts/idle_power.py --jobs 2``                          pass
 scan shift             ``make scan-shift SCAN_ENGINE_NETLIST=build/fbc_engine/4_place.v``  pass
-=====================  ==================================================  ======
+=====================  ==================================================================  ======
 
 Flat timing
 -----------

@@ -39,15 +39,15 @@ cycle it gains goes into that margin.
 Size
 ----
 
-============  =====================  ============  ============
-Unit          Cells without buffers  Flops         Note
-============  =====================  ============  ============
-fbc_engine    52,851                 5,297         TAPS 6, after the rework for back-to-back frames
-fbc_engine    41,873                 5,146         TAPS 6, first version (failed back-to-back frames)
-fbc_analysis  21,893                 2,764         each of two
-fbc_synthesis 20,646                 2,289
-top units     about 10,400                         scheduler, crossbar, banks, configuration, ingress, egress
-============  =====================  ============  ============
+=============  =====================  ============  ==========================================================
+Unit           Cells without buffers  Flops         Note
+=============  =====================  ============  ==========================================================
+fbc_engine     52,851                 5,297         TAPS 6, after the rework for back-to-back frames
+fbc_engine     41,873                 5,146         TAPS 6, first version (failed back-to-back frames)
+fbc_analysis   21,893                 2,764         each of two
+fbc_synthesis  20,646                 2,289
+top units      about 10,400                         scheduler, crossbar, banks, configuration, ingress, egress
+=============  =====================  ============  ==========================================================
 
 The first engine version gave 38,432, 40,280, 41,873 and 43,121 cells at
 TAPS 4, 5, 6 and 7 (``make engine-taps``). The tap count moves the size by
