@@ -1,0 +1,65 @@
+Top routed around the engine at 58%
+===================================
+
+The top of the record "Top clock tree balanced on a global route" (run
+top58_v3, global route at -0.207 ns setup and -0.155 ns hold) was routed in
+the main build folder with ``make BLOCK=fbc_top THREADS=6 eco``: detailed
+route, route_eco, antenna and eco stages, all on the engine's planning views
+(written from the engine's global route at 55% of Metal2 held back).
+
+Detailed routing ended clean after its eighth pass, and the two antenna
+rounds inside the route stage rerouted to 0 again:
+
+.. code-block:: text
+
+    25634 3126 1976 32 3 2 2 0     (route)
+    474 41 19 0                    (antenna round 1)
+    39 5 2 0                       (antenna round 2)
+
+The route took about 25 minutes at 6 threads. route_eco had nothing to do,
+and the antenna stage found no net over the ratio.
+
+Eco stage
+---------
+
+The eco stage times the database as sign-off does (extracted in a child
+session, the slow corner's capacitance times 1.12 and the fast one's times
+0.88, the constraints read after the parasitics). It read setup -0.619 ns
+(TNS -5.72 ns) and hold -0.097 ns. The worst setup path ran into the enable
+of the clock gate ``_294595_`` from ``u_scheduler.d_band[1]``, with a
+``sg13g2_buf_2`` driving 0.264 pF at 0.842 ns of slew, an ``sg13g2_inv_1``
+driving 0.217 pF at 1.187 ns and an ``sg13g2_nor2_1`` at 1.239 ns. Global
+route had repaired slew on its own wire estimates, and the extracted wires
+were longer.
+
+Until now the stage upsized no cell once setup missed by more than 0.3 ns.
+It now upsizes, on such a block, the cells on violating paths whose output
+slew is over the flow's limit of 1.0 ns, and upsizes by delay once the miss
+is within 0.3 ns (``flow/stages/eco.tcl``):
+
+.. code-block:: text
+
+    eco: setup misses by more than 0.3 ns, so only cells over 1.0 ns of output slew are upsized
+    eco: setup pass 1: 48 paths under 0.03 ns, 12 cells upsized
+    eco: setup now misses by less than 0.3 ns, so the next passes upsize by delay
+    eco: setup pass 2: 31 paths under 0.03 ns, 10 cells upsized
+    eco: setup pass 3: 6 paths under 0.03 ns, 6 cells upsized
+    eco: setup pass 4: 0 paths under 0.03 ns, 0 cells upsized
+    eco: 31 cells added, resized or moved, rerouting 68 nets
+    eco: 0 routing violations left
+
+================  ===========  ===========  ===========
+Database          Setup WNS    Setup TNS    Hold WNS
+================  ===========  ===========  ===========
+6_antenna         -0.619 ns    -5.72 ns     -0.097 ns
+6_eco             +0.038 ns    0 ns         -0.097 ns
+================  ===========  ===========  ===========
+
+These figures time the design as the flow does, with ``scan_en`` free. The
+hold miss is a scan path at the fast corner, ``ref_bin_data[12]`` into the
+scan input of ``u_scheduler.u_history_writer.ref_fifo_word[3][13]``, whose
+clock arrives 0.43 ns later. The functional constraints hold ``scan_en`` at
+0 and take that path out, and ``shift`` times it. No stage after global
+route repairs hold, so the miss stays in the shift mode's figures. Timing
+across the engines uses their planning views here. The finish stage, which
+reads the routed engine's views, waits for the engine's own stages.
