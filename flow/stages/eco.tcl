@@ -267,6 +267,35 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# Delay the scan input of each flop whose shift path misses hold, with a delay cell beside
+# the pin, which delays that path alone. The flow repairs hold last at global route, and
+# on the routed top's extracted wires scan paths missed by up to 0.097 ns at the fast
+# corner (ref_bin_data[12] into a history writer flop clocked 0.43 ns later).
+set hold_index 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0]
+  set delayed 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {![string match */SCD [get_full_name $pin]]} {
+      continue
+    }
+    set cell [expr {[get_property $path slack] > -0.08 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_scan_hold_[incr hold_index] -net_name eco_scan_hold_net_$hold_index
+    incr delayed
+  }
+  puts "eco: scan hold pass $pass: [llength $paths] hold paths under 0 ns, $delayed scan inputs delayed"
+  if {$delayed == 0} {
+    break
+  }
+}
+report_worst_slack -min -digits 3
+
 # Give a pin that no wire joins inside the block its layer's minimum area, by growing
 # it into the block: the engine's unread bank_rsp_valid pin (0.6 by 0.2 um on Metal3)
 # broke M3.d, since no wire adds to it.
