@@ -281,7 +281,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       continue
     }
     set cell [expr {[get_property $path slack] > -0.08 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
     lassign [$inst getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
