@@ -59,7 +59,36 @@ These figures time the design as the flow does, with ``scan_en`` free. The
 hold miss is a scan path at the fast corner, ``ref_bin_data[12]`` into the
 scan input of ``u_scheduler.u_history_writer.ref_fifo_word[3][13]``, whose
 clock arrives 0.43 ns later. The functional constraints hold ``scan_en`` at
-0 and take that path out, and ``shift`` times it. No stage after global
-route repairs hold, so the miss stays in the shift mode's figures. Timing
-across the engines uses their planning views here. The finish stage, which
-reads the routed engine's views, waits for the engine's own stages.
+0 and take that path out, and ``shift`` times it.
+
+No stage after global route repaired hold. The eco stage now puts a delay
+cell (``sg13g2_dlygate4sd1_1``, or ``sg13g2_dlygate4sd3_1`` under -0.08 ns)
+beside the scan input of each flop whose shift path misses hold, which
+delays that path alone. On the same database it delayed 38 scan inputs in
+its first pass and found none left in its second:
+
+.. code-block:: text
+
+    eco: scan hold pass 1: 120 hold paths under 0 ns, 38 scan inputs delayed
+    eco: scan hold pass 2: 82 hold paths under 0 ns, 0 scan inputs delayed
+    eco: 77 cells added, resized or moved, rerouting 160 nets
+    eco: 0 routing violations left
+
+================  ===========  ===========  ===========
+Database          Setup WNS    Setup TNS    Hold WNS
+================  ===========  ===========  ===========
+6_eco, with it    +0.038 ns    0 ns         -0.100 ns
+================  ===========  ===========  ===========
+
+The 82 hold paths left are functional, at the fast corner, from the
+reference bin registers into ``u_scheduler.u_history_writer``: the worst is
+``ref_bin_data[12]`` into ``ref_fifo_word[3][12]`` (-0.100 ns), and the
+history writer's clock arrives about 0.43 ns after the bin registers' at
+that corner, although the tree was balanced to 0.25 ns at the slow one.
+Those paths need a hold repair that keeps setup, or the two branches
+balanced at the fast corner as well, and are open.
+
+Timing across the engines uses their planning views here. The finish stage,
+which reads the routed engine's views, waits for the engine's own stages,
+and no extraction by sign-off, flat timing or sign-off run has been made on
+this top.
