@@ -223,3 +223,24 @@ The stage bound of 24 passes ended it with 44 violations, which the
 ``route_eco`` stage takes up. The 65% trial was stopped after its first
 pass, since its count was within 4% of the 55% run's and its setup at
 global route 0.19 ns worse.
+
+The 44 violations lie in two places, 34 shorts and 10 spacing errors on
+Metal2 at pin level: about (912, 357) um and (765, 234) um, with a few
+others near (931, 523) and (974, 194) um. The ``route_eco`` stage takes the
+wires of the 38 nets they name off and routes them again with every other
+wire kept. Here its count rose to 657 in the first pass and stayed near 220
+(657 260 302 259 228 228 228 223 220 after nine passes of 2 to 5 minutes),
+so it was stopped: it would have ended above the 44 it started from.
+
+A trial of the same stage in a scratch worktree (not committed) freed every
+net of each cell within 3 um of a violation as well, 290 nets in all, so
+that the router can move the neighbours' wires too. Its count, from
+6_route.odb of this run at 8 threads:
+
+.. code-block:: text
+
+    3843 1658 1456 1235 1082 787
+
+It was still running when this was recorded. The engine at 58% therefore
+has no clean route, no antenna, eco or finish stage, and no views from a
+routed database yet. The top below it runs on the planning views.
