@@ -92,3 +92,8 @@ Timing across the engines uses their planning views here. The finish stage,
 which reads the routed engine's views, waits for the engine's own stages,
 and no extraction by sign-off, flat timing or sign-off run has been made on
 this top.
+
+The picture ``runs/fbc_top_58_routed.png`` shows the eco stage's database:
+its DEF (written by ``write_def`` from ``6_eco.odb``) drawn by
+``flow/fbc_top/pictures.py layout`` with the engine's planning LEF, which has
+the routed engine's outline and pins.

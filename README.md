@@ -10,13 +10,14 @@ The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
 memory banks and 11 SRAMs. The engine partition, `fbc_engine`, is
 hardened once and placed four times.
 
-![Top at global route around the engine at 58% (run top58_grt)](runs/fbc_top_58_placed.png)
+![Top routed around the engine at 58% (run top58_v3_eco)](runs/fbc_top_58_routed.png)
 
 ## State of the design
 
-The design is **not signed off**. Neither level has a routed database at
-its current floorplan, and the last whole sign-off runs end in SIGNOFF OPEN
-at both levels.
+The design is **not signed off**. At the current floorplans the top is
+routed and the engine is routed but for 44 violations. Neither has had a
+sign-off run, and the last whole sign-off runs (on the first pass's
+databases) end in SIGNOFF OPEN at both levels.
 
 The RTL passes all 12 runs of its testbench against the bit-exact model,
 the mutant and coverage bars at the top, and the four-state reset and scan
@@ -28,24 +29,23 @@ them, and maps with a fixed wire-load model.
 
 The engine starts at the specification's 58% on a die of 1,191.84 um
 (1.42 mm2). Its clock tree keeps the slew under 117 ps at the typical
-corner, but its insertion delay is over the 2.4 ns budget. Detailed
-routing has not yet ended clean. With signals on Metal2 to Metal4 it was
-stopped at 9,648 violations after nine passes. With Metal1 opened as well,
-it had 12,542 after four passes and was still running when it was
-recorded. The engine's global route now holds 55% of Metal2 back, where
-those runs held 40%, and no run record covers that setting yet. Until the engine at 58% routes, the routed engine of the first
+corner, but its insertion delay is over the 2.4 ns budget. With signals on
+Metal1 to Metal4 and 55% of Metal2 held back at global route (-0.009 ns
+setup, +0.099 ns hold, no overflow), detailed routing ended its 24 passes
+at 44 violations, Metal2 shorts at pin level in two places. The route_eco
+stage made them worse and was stopped, so the engine at 58% has no eco or
+finish stage yet. Until it routes clean, the routed engine of the first
 full pass (45.5% start, die 1,343.04 um) stands in. Its whole sign-off run
 after the eco stage passes 23 checks, drc and slack among them.
 
-The top is placed, clock-tree built and globally routed around the engine
-at 58% on a die of 4,832.64 x 3,020.22 um (14.60 mm2). It has not been
-detail-routed. The last routed top is the third, built on the first pass's
-engine. Its whole sign-off run checked every item in both modes and misses
-setup by 3.082 ns and hold by 0.551 ns. Those misses come from a clock
-tree whose gated branches sit up to 1.7 ns apart. The top's tree is now
-built to the insertion plan, and on the 14.60 mm2 placement 12,059 of its
-12,063 registers arrive within 0.25 ns of the engine registers' mean at
-the tree stage.
+The top is routed around the engine at 58% on a die of 4,832.64 x
+3,020.22 um (14.60 mm2), with the engine's planning views. Its tree is
+built to the insertion plan and balanced on a global route, and its eco
+stage ends at +0.038 ns setup and -0.100 ns hold on the flow's extraction,
+with 82 functional hold paths left at the fast corner. Its finish stage
+waits for the routed engine. The last top with a sign-off run is the third,
+built on the first pass's engine, which missed setup by 3.082 ns and hold
+by 0.551 ns.
 
 ## Targets and results
 
@@ -63,16 +63,17 @@ parasitics, and such figures are marked as estimates.
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
 | Line and branch coverage | >= 90% at each level | top 99.7% and 99.5%, engine 99.7% and 99.5% | CI steps signoff_top_function and signoff_engine_function (engine also run mut2, the top's figure in no run record) | ef03780, bba84a7 |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
-| Engine at global route, slow corner | no limit | -0.060 ns setup (TNS -0.14 ns), +0.050 ns hold, Metal1 to Metal4, 40% of Metal2 held back (estimate) | engine58_route_m1 (runs/runs.csv, runs/fbc_engine_start58.rst) | 4c0d553 |
+| Engine at global route, slow corner | no limit | -0.009 ns setup (TNS -0.01 ns), +0.099 ns hold, Metal1 to Metal4, 55% of Metal2 held back, no overflow (estimate) | engine58_grt055 (runs/fbc_engine_start58.rst, section "Metal2 held back at 55%") | 08742be |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
-| Engine detailed route at 58% | 0 violations | 9,648 after nine passes on Metal2 to Metal4 (stopped), 12,542 after four passes with Metal1 open (running) | engine58_route1 and engine58_route_m1, runs/fbc_engine_start58.rst, section "Detailed routing" | 6b8e2ae, 4c0d553 |
+| Engine detailed route at 58% | 0 violations | 44 after 24 passes (listed miss); route_eco rose to 657 and stayed near 220 | engine58_route055, runs/fbc_engine_start58.rst, section "Metal2 held back at 55%" | 08742be, 989354c |
 | Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 14.60 mm2 placed around the engine at 58%, 17.66 mm2 for the third routed top (listed miss) | runs/fbc_top_clock_plan.rst, section "On the engine at 58%", and runs/signoff.csv | a046868, eb70c06 |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | -1.134 ns, TNS -10.95 ns, ideal clocks (estimate), on the 14.60 mm2 die with the engine views carrying its 2.5 ns insertion | top58_place, runs/fbc_top_clock_plan.rst, section "On the engine at 58%" | a046868 |
-| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 2.184 ns at the tree stage, 1.624 ns mean at global route (estimates) | top58_cts and top58_grt, runs/fbc_top_clock_plan.rst, section "On the engine at 58%" | a046868, 552e81c |
-| Top registers against the engine registers' mean | within 0.25 ns | 12,059 of 12,063 at the tree stage, 9,530 of 12,063 at global route (estimates) | top58_cts and top58_grt, runs/fbc_top_clock_plan.rst, section "On the engine at 58%" | a046868, 552e81c |
-| Top after the tree and global route, test_mode at 0 | no limit | tree stage setup -1.367 ns, hold +0.066 ns, global route setup -1.006 ns, hold -0.119 ns fast (estimates) | top58_cts and top58_grt, runs/fbc_top_clock_plan.rst, section "On the engine at 58%" | a046868, 552e81c |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, ideal clocks (estimate), on the 14.60 mm2 die with the engine's views written with its test inputs held | top58_v2 place, runs/fbc_top_clock_routed_balance.rst, section "Top rebuilt on the engine's new planning views" | 3d9e0c1 |
+| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.658 ns on the tree stage's global route (estimate, listed miss) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
+| Top registers against the engine registers' mean | within 0.25 ns | 12,032 of 12,078 sinks on the tree stage's global route (estimate) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
+| Top after the tree and global route | no limit | tree stage setup -0.404 ns, hold +0.067 ns, global route setup -0.207 ns (TNS -8.86 ns), hold -0.155 ns, as the flow times them (estimates) | top58_v3_cts and top58_v3_grt, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
+| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.038 ns, TNS 0, hold -0.100 ns (82 functional paths at the fast corner), engine planning views, 0 routing violations, 0 antenna nets | top58_v3_eco, runs/fbc_top_58_route.rst | e609b76 |
 | Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.082 ns, hold -0.551 ns slow, -0.262 ns typical and -0.245 ns fast in sign-off on the third routed top (listed miss), setup -2.456 ns and TNS -195.22 ns on the flow's extraction | runs/fbc_top_signoff.rst, section "One whole run", and top_final_p3 (runs/fbc_top_third_route.rst) | eb70c06, 8d0399d |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
@@ -100,7 +101,7 @@ its row stands. These are open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the third routed top fails setup and hold, and the engine views differ from the flat netlist by up to 2.6 ns at the boundary. |
-| `top_route` | The third routed top misses setup by 2.456 ns on the flow's extraction, from gated clock branches up to 1.7 ns behind the register branch. |
+| `top_route` | The top routed at 58% reads setup +0.038 ns and hold -0.100 ns on the flow's extraction, with 82 functional hold paths into the history writer at the fast corner, and its finish stage waits for the routed engine. |
 | `fbc_top:gatesim:final/case=back_to_back,pace=sat,test_mode` | The routed top raises the input ready late in test mode, because it predates the synthesis that joins the clock gates' test enable to `scan_en`. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:electrical` | Three standard-cell outputs of the third routed top drive more than 300 fF at the slow corner. |
@@ -113,16 +114,13 @@ its row stands. These are open:
 | `fbc_engine:clocks` | The routed engine has clock slew up to 207.8 ps on 12 register pins against 150 ps. |
 | `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
 | `fbc_top:goals:die_area_um2` | The routed top is still the third, on 17.66 mm2 against 15.7 mm2. |
-| `engine_route` | The engine at 58% has no clean detailed route yet. |
+| `engine_route` | The engine at 58% ends detailed routing at 44 violations in two places, and route_eco makes them worse. |
+| `top_trunk` | The top's trunk reaches the engine pins at 1.658 ns against the 0.7 ns budget. |
 | `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
 
-The top's trunk budget of 0.7 ns and its placement setup target of
--0.375 ns are not met on the 14.60 mm2 die either. Neither has a row in
-`signoff/pending`.
-
-Not yet run at the 58% floorplans: the detailed route of the top, the
-route_eco, antenna and eco stages of both levels, extraction, flat timing,
-the own checks and sign-off.
+Not yet run at the 58% floorplans: the engine's antenna, eco and finish
+stages, the top's finish stage, sign-off's extraction, flat timing, the own
+checks and sign-off at both levels.
 
 ## RTL freeze
 
