@@ -239,8 +239,8 @@ that the router can move the neighbours' wires too. Its count, from
 
 .. code-block:: text
 
-    3843 1658 1456 1235 1082 787
+    3843 1658 1456 1235 1082 787 745 681 619 584
 
-It was still running when this was recorded. The engine at 58% therefore
+It falls by 5 to 10% a pass after the sixth, at about 5 minutes a pass, and was still running when this was recorded. The engine at 58% therefore
 has no clean route, no antenna, eco or finish stage, and no views from a
 routed database yet. The top below it runs on the planning views.
