@@ -58,9 +58,9 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/stages/place.tcl flow/$(BLOCK)/eco.t
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
 ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
-ROUTE_ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/route_eco.tcl $(SDC_FILES) $(SETUP_FILES)
+ROUTE_ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/route_eco.tcl flow/stages/drt_report.tcl $(SDC_FILES) $(SETUP_FILES)
 ANTENNA_INPUTS := $(BUILD_DIR)/6_route_eco.odb flow/stages/antenna.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl $(SDC_FILES) $(SETUP_FILES)
-ECO_INPUTS := $(BUILD_DIR)/6_antenna.odb flow/stages/eco.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
+ECO_INPUTS := $(BUILD_DIR)/6_antenna.odb flow/stages/eco.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 FINISH_INPUTS := $(BUILD_DIR)/6_eco.odb flow/stages/finish.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
 PLAN_INPUTS := $(BUILD_DIR)/$(PLAN_SOURCE).odb flow/stages/abstract.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
@@ -106,10 +106,13 @@ $(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call stage_stamp,abstract,$(ABSTRACT_INPUTS)))
 $(eval $(call stage_stamp,abstract_plan,$(PLAN_INPUTS)))
 
-# A top's stages up to detailed routing read its blocks' planning views (detailed routing
-# reads only the LEF, which is the same in both).
+# A top's stages up to its antenna stage read its blocks' planning views (detailed routing
+# reads only the LEF, which is the same in both). Its eco stage, the last that repairs
+# timing, reads the routed blocks' views, as its finish stage and sign-off do, so that its
+# hold and setup repairs count the engines' extracted wires; the planning views come
+# from the blocks' global route.
 $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.odb \
-  $(BUILD_DIR)/5_grt.odb $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route_eco.odb $(BUILD_DIR)/6_antenna.odb $(BUILD_DIR)/6_eco.odb: export FLOW_BLOCK_VIEWS := abstract_plan
+  $(BUILD_DIR)/5_grt.odb $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route_eco.odb $(BUILD_DIR)/6_antenna.odb: export FLOW_BLOCK_VIEWS := abstract_plan
 
 $(SYNTH_DIR)/$(BLOCK).v: $(STAMP_DIR)/synth.sha256 | $(LOG_DIR)
 	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/stages/synth.tcl

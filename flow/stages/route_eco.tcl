@@ -2,49 +2,34 @@
 
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/stages/drt_report.tcl
 stage_begin route_eco
 set ::clock_tree_built 1
 load_stage 6_route
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Read a router report into its violation count and the nets it names. A line of any
-# other kind stops the stage.
-proc report_nets {report} {
-  set violations 0
-  set nets {}
-  set handle [open $report r]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  foreach line $lines {
-    set line [string trim $line]
-    switch -glob -- $line {
-      "" - "bbox*" - "comment:*" {}
-      "violation type:*" {
-        incr violations
-      }
-      "srcs:*" {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-          lappend nets $name
-        }
-      }
-      default {
-        error "route_eco: unparsed line '$line' in $report"
-      }
-    }
-  }
-  return [list $violations [lsort -unique $nets]]
-}
-
-lassign [report_nets $build_dir/reports/6_route.drc.rpt] violations nets
+lassign [drt_report_nets $build_dir/reports/6_route.drc.rpt] violations nets
 puts "route_eco: detailed routing left $violations violations on [llength $nets] nets"
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
 
-# Take the wires of those nets off and route them again. The router keeps every other
-# wire, so the passes work on those nets alone (six violations on the engine took 21
-# passes and 24 minutes).
+# Route on from the routed database first, with every wire kept: the router's passes
+# then start at the violations it left. detailed routing stops after route_end_iteration
+# passes, and on the engine at 58% it stopped at 44 violations while still falling
+# (85, 74, 44 in its last three passes). Taking the named nets' wires off instead rose
+# from 44 to 657 there and stayed near 220, since the nets then start again from their
+# guides through the crowded places. So that is left as the second step, for what the
+# continued passes leave (six violations on an earlier engine took 21 passes and 24
+# minutes that way).
+set rerouted [expr {$violations > 0}]
 if {$violations > 0} {
   remove_fillers
+  file delete -force $build_dir/reports/6_route_eco.drc.rpt
+  detailed_route -output_drc $build_dir/reports/6_route_eco.drc.rpt -droute_end_iter $end_iteration
+  lassign [drt_report_nets $build_dir/reports/6_route_eco.drc.rpt] violations nets
+  puts "route_eco: routing on with every wire kept left $violations violations"
+}
+if {$violations > 0} {
   set block [ord::get_db_block]
   global_route -start_incremental
   foreach name $nets {
@@ -59,9 +44,10 @@ if {$violations > 0} {
   global_route -end_incremental
   file delete -force $build_dir/reports/6_route_eco.drc.rpt
   detailed_route -output_drc $build_dir/reports/6_route_eco.drc.rpt -droute_end_iter $end_iteration
-  lassign [report_nets $build_dir/reports/6_route_eco.drc.rpt] violations nets
-  puts "route_eco: $violations violations left"
-
+  lassign [drt_report_nets $build_dir/reports/6_route_eco.drc.rpt] violations nets
+  puts "route_eco: rerouting the nets named left $violations violations"
+}
+if {$rerouted} {
   # Leave antenna repair for now. On the engine, the first round after a clean ECO put in
   # 86 diodes, and its reroute rose from 0 to 4,614 violations (513 after three passes),
   # as the rounds in detailed routing had done; the nets over the ratio are reported.
