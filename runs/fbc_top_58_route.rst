@@ -88,6 +88,36 @@ that corner, although the tree was balanced to 0.25 ns at the slow one.
 Those paths need a hold repair that keeps setup, or the two branches
 balanced at the fast corner as well, and are open.
 
+Functional hold
+---------------
+
+The hold pass now takes functional data inputs as well as scan inputs: a flop
+input whose path misses hold gets the delay cell where its setup slack at the
+slow corner exceeds the cell's slow delay by 0.05 ns (0.281 ns for
+``sg13g2_dlygate4sd1_1``, 0.654 ns for ``sg13g2_dlygate4sd3_1`` at 10 fF and
+80 ps). The stage was run again with ``make BLOCK=fbc_top THREADS=6 eco``
+(run top58_v4_eco, same antenna database, engine planning views):
+
+.. code-block:: text
+
+    eco: hold pass 1: 120 hold paths under 0 ns, 118 flop inputs delayed, 0 left for lack of setup slack
+    eco: hold pass 2: 15 hold paths under 0 ns, 13 flop inputs delayed, 0 left for lack of setup slack
+    eco: 204 cells added, resized or moved, rerouting 335 nets
+    eco: 0 routing violations left
+    eco: antenna round 1 put in 2 cells, moved 0 placed cells, rerouting 2 nets
+
+================  ===========  ===========  ===========
+Database          Setup WNS    Setup TNS    Hold WNS
+================  ===========  ===========  ===========
+6_eco, top58_v4   +0.038 ns    0 ns         -0.017 ns
+================  ===========  ===========  ===========
+
+Setup did not move. Two passes left 13 pins at up to -0.017 ns, so the pass
+now runs up to three times; that has not been run yet. The top's eco stage
+now reads the routed engine's views (make sets the planning views only up to
+the antenna stage), so these figures will be taken again on the routed
+engine at 58%.
+
 Timing across the engines uses their planning views here. The finish stage,
 which reads the routed engine's views, waits for the engine's own stages,
 and no extraction by sign-off, flat timing or sign-off run has been made on
