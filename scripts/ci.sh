@@ -5,70 +5,105 @@
 # signoff/pending is a listed miss: it still runs and prints, and it counts
 # as failed only if it passes (its row must then go) or is not listed.
 set -uo pipefail
-cd "$(dirname "$0")/.."
+self=$(realpath "$0")
+cd "$(dirname "$self")/.."
 
 THREADS=${THREADS:-6}
-passed=0
-failed=0
-missed=0
 mkdir -p build/ci
+results=build/ci/results
+rm -f "$results" build/ci/lane_*.tails
 
 listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
+# A step writes its log to build/ci/KEY.log and its result, a line of its own, to
+# build/ci/results; the lanes below run side by side, so a failed step's log tail is kept
+# in its lane's file and printed after every lane has ended.
 step() {
   local key=$1
   shift
   echo "ci: === $key: $*"
   local start=$SECONDS
+  local result
   if "$@" > "build/ci/$key.log" 2>&1; then
     if listed "$key"; then
       echo "ci: $key passed but is listed in signoff/pending; remove its row"
-      failed=$((failed + 1))
+      result=failed
     else
       echo "ci: $key passed ($((SECONDS - start)) s)"
-      passed=$((passed + 1))
+      result=passed
     fi
   else
-    tail -n 25 "build/ci/$key.log"
+    { echo "ci: --- last lines of build/ci/$key.log"; tail -n 25 "build/ci/$key.log"; } >> "build/ci/lane_$lane.tails"
     if listed "$key"; then
       echo "ci: $key failed, listed in signoff/pending ($((SECONDS - start)) s)"
-      missed=$((missed + 1))
+      result=missed
     else
       echo "ci: $key FAILED ($((SECONDS - start)) s)"
-      failed=$((failed + 1))
+      result=failed
     fi
   fi
+  echo "$key $result" >> "$results"
 }
 
-# locked limits and model
-step lock signoff lock
-step model_selftest python3 model/selftest.py
-step model_cases python3 model/gen_cases.py --check
+# Lane 1: locked limits, model, unit tests, then the engine's testbench, coverage and
+# mutants on its RTL.
+lane_checks() {
+  lane=1
+  step lock signoff lock
+  step model_selftest python3 model/selftest.py
+  step model_cases python3 model/gen_cases.py --check
+  step engine_unit python3 tests/engine/run_engine_test.py
+  step engine_streams python3 tests/engine/gen_streams.py --check
+  step filterbank_unit python3 tests/filterbank/run_filterbank.py
+  step bank_latency python3 tests/bank_latency/run_bank_latency.py
+  step reset_x make --no-print-directory reset-x
+  step refill_plan tests/top/run_case.sh "+case=refill_plan +pace=spec"
+  step squelch_saturated tests/top/run_case.sh "+case=squelch_freeze +pace=sat"
+  step signoff_engine_function signoff run signoff/fbc_engine.toml --only lock,design,bench,coverage,mutants \
+    -j "$THREADS" --out build/ci/signoff_engine_function
+}
 
-# unit tests
-step engine_unit python3 tests/engine/run_engine_test.py
-step engine_streams python3 tests/engine/gen_streams.py --check
-step filterbank_unit python3 tests/filterbank/run_filterbank.py
-step bank_latency python3 tests/bank_latency/run_bank_latency.py
-step reset_x make --no-print-directory reset-x
-step refill_plan tests/top/run_case.sh "+case=refill_plan +pace=spec"
-step squelch_saturated tests/top/run_case.sh "+case=squelch_freeze +pace=sat"
+# Lane 2: the top's testbench, coverage and mutants on its RTL.
+lane_top_function() {
+  lane=2
+  step signoff_top_function signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_top_function
+}
 
-# testbench, coverage and mutants on RTL, both levels
-step signoff_top_function signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants
-step signoff_engine_function signoff run signoff/fbc_engine.toml --only lock,design,bench,coverage,mutants -j "$THREADS"
+# Lane 3: engine flow through placement, checks and early sign-off, the engine views for
+# the top, then the top's synthesis and early sign-off on its netlist. The early runs
+# write to build/signoff/NAME, which no other lane uses.
+lane_flow() {
+  lane=3
+  step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THREADS
+  step engine_early make --no-print-directory ci-early BLOCK=fbc_engine THREADS=$THREADS
+  step engine_scan python3 tests/scan/run_scan_shift.py --level engine --engine build/fbc_engine/3_global_place.v
+  step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine ABSTRACT_SOURCE=3_global_place THREADS=$THREADS
+  step top_early make --no-print-directory top-early-netlist THREADS=$THREADS
+}
 
-# engine flow through placement, checks and early sign-off
-step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THREADS
-step engine_early make --no-print-directory ci-early BLOCK=fbc_engine THREADS=$THREADS
-step engine_scan python3 tests/scan/run_scan_shift.py --level engine --engine build/fbc_engine/3_global_place.v
+start=$SECONDS
+lane_checks &
+lane_top_function &
+lane_flow &
+wait
+for tails in build/ci/lane_*.tails; do
+  [ -f "$tails" ] && cat "$tails"
+done
 
-# engine views for the top, then the top's synthesis and early sign-off on its netlist
-step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine ABSTRACT_SOURCE=3_global_place THREADS=$THREADS
-step top_early make --no-print-directory top-early-netlist THREADS=$THREADS
-
+# every step line of the lanes above must report
+expected=$(grep -c "^  step " "$self")
+passed=$(grep -c " passed$" "$results" || true)
+failed=$(grep -c " failed$" "$results" || true)
+missed=$(grep -c " missed$" "$results" || true)
+ran=$(wc -l < "$results")
+if [ "$ran" -ne "$expected" ]; then
+  echo "ci: $ran of $expected steps reported a result"
+  failed=$((failed + expected - ran))
+fi
 echo "ci: $missed listed misses"
+echo "ci: all lanes took $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

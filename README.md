@@ -137,9 +137,13 @@ random start.
 
 Test command: `scripts/ci.sh`
 
-`scripts/ci.sh` runs the checks of every landing and reports each step as
-it runs. A step whose key stands in `signoff/pending` counts as a listed
-miss. The flow targets below build one level in build/BLOCK, with
+`scripts/ci.sh` runs the checks of every landing in three lanes side by
+side (unit tests then the engine's function sign-off; the top's function
+sign-off; the engine flow through placement, its views and the top's early
+sign-off) and reports each step as it ends, with the log tail of each failed
+step after all lanes have ended. A step whose key stands in
+`signoff/pending` counts as a listed miss, and a step that reports no result
+counts as failed. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
