@@ -244,3 +244,58 @@ that the router can move the neighbours' wires too. Its count, from
 It falls by 5 to 10% a pass after the sixth, at about 5 minutes a pass, and was still running when this was recorded. The engine at 58% therefore
 has no clean route, no antenna, eco or finish stage, and no views from a
 routed database yet. The top below it runs on the planning views.
+
+Routing on from the routed database
+-----------------------------------
+
+The stopped route_eco stage took the wires of the named nets off. Routing on
+from ``6_route.odb`` with every wire kept instead starts the router's passes
+at the 44 violations left. ``make BLOCK=fbc_engine THREADS=8 route_eco``
+ran it at 8 threads (commit 8d95f09):
+
+.. code-block:: text
+
+    pass   0   1   2   3   4   5   6   7   8   9  10  11
+    left  44  44  44  43  43  33  30  13  13  13  12  12
+
+Passes 5, 7 and 9 are the router's passes over its stubborn places, about
+40 minutes each; the others take a minute or two. Twelve violations were
+still left after pass 11, with about a dozen passes to go at that pace,
+so the run was stopped at 14:12 and its database was not saved. The stage
+now routes on for at most 8 passes (route_eco_end_iteration), which on this
+run would have ended at 13 after about 1 hour 35 minutes, and no longer
+reroutes the named nets.
+
+A second scratch trial (not committed) spread the cells within 2 um of each
+violation: it padded those 72 cells by a site on each side, legalized, and
+took the wires off the 235 nets of the 88 cells that moved. The router's
+first pass had reached 17,018 violations at 40% of the die, so it was
+stopped. On this engine a reroute of a few hundred nets through the crowded
+places starts far above where detailed routing ended.
+
+Padding at the last violations
+------------------------------
+
+The first pass's engine routed clean once the cells at its shorts were
+padded at placement (record "Engine routing with padded cells"). A trial in
+a scratch worktree pads by one site a side every cell that the first
+placement put within 20 um of the four places above
+(``place_padding_regions``, not committed), and was rebuilt from synthesis
+with ``make BLOCK=fbc_engine THREADS=6 route``:
+
+.. code-block:: text
+
+    place: region (892 337 932 377) cell density 0.689 at the first placement, 31 cells padded by 1 sites a side
+    place: region (745 214 785 254) cell density 0.587 at the first placement, 30 cells padded by 1 sites a side
+    place: region (911 503 951 543) cell density 0.661 at the first placement, 63 cells padded by 1 sites a side
+    place: region (954 174 994 214) cell density 0.618 at the first placement, 57 cells padded by 1 sites a side
+    place: region (892 337 932 377) cell density 0.593 placed
+    place: region (745 214 785 254) cell density 0.434 placed
+    place: region (911 503 951 543) cell density 0.593 placed
+    place: region (954 174 994 214) cell density 0.493 placed
+
+Its global route read +0.016 ns setup and +0.049 ns hold (against -0.009
+and +0.099 ns unpadded), utilization 0.699. Its detailed route was
+running when this was recorded (41,074 and 21,013 violations after the
+first two passes, against 41,435 and 21,480 unpadded).
+

@@ -102,3 +102,4 @@ engine58_route055,fbc_engine,6_route,,,,,44 after 24 passes,974971,1191.84x1191.
 top58_v3_route,fbc_top,6_route,,,,,0 after 8 passes,1883345,4832.64x3020.22,fbc_top_58_route.rst,"detailed route of top58_v3 with two antenna rounds; 6 threads"
 top58_v3_eco,fbc_top,6_eco,0.038,0.00,-0.100,,0,1883999,4832.64x3020.22,fbc_top_58_route.rst,"extracted, engine planning views; -0.619 ns before the slew-driven upsizing (28 cells); 38 scan inputs delayed for shift hold; 82 functional hold paths left at the fast corner into u_history_writer; 6 threads"
 top58_v4_eco,fbc_top,6_eco,0.038,0.00,-0.017,,0,1885359,4832.64x3020.22,fbc_top_58_route.rst,"extracted, engine planning views; hold pass on functional and scan inputs where setup allows: 131 flop inputs delayed in two passes; 6 threads"
+engine58_route_on,fbc_engine,6_route_eco,,,,,12 after 12 passes (stopped),974971,1191.84x1191.84,fbc_engine_start58.rst,"route_eco routing on from engine58_route055 with every wire kept: 44 44 44 43 43 33 30 13 13 13 12 12; not saved; 8 threads"
