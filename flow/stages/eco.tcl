@@ -267,17 +267,19 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# Delay the data or scan input of each flop whose path misses hold, with a delay cell
-# beside the pin, which delays the paths into that pin alone. The flow repairs hold last
-# at global route, and on the routed top's extracted wires scan paths missed by up to
-# 0.097 ns at the fast corner (ref_bin_data[12] into a history writer flop clocked 0.43 ns
-# later), and 82 functional paths by up to 0.100 ns into the same flops once those were
-# delayed (the tree there is balanced at the slow corner only). A pin gets the cell only
-# where its setup slack at the slow corner keeps eco_hold_setup_margin_ns (0.05 ns
-# unless the setup says) beyond the cell's delay, so that setup is not traded for hold;
-# the slow-corner delays at 10 fF and 80 ps of input slew are 0.281 ns (dlygate4sd1_1,
-# 0.130 ns fast) and 0.654 ns (dlygate4sd3_1, 0.295 ns fast). The larger cell serves a
-# miss beyond 0.08 ns where setup allows it.
+# Delay the data or scan input of each flop, or the input of a memory, whose path misses
+# hold, with a delay cell beside the pin, which delays the paths into that pin alone. On
+# the top, three passes over flops left two write-data pins of u_rx_analysis's delay
+# memory at -0.017 and -0.004 ns. The flow repairs hold last at global route, and on the
+# routed top's extracted wires scan paths missed by up to 0.097 ns at the fast corner
+# (ref_bin_data[12] into a history writer flop clocked 0.43 ns later), and 82 functional
+# paths by up to 0.100 ns into the same flops once those were delayed (the tree there is
+# balanced at the slow corner only). A pin gets the cell only where its setup slack at
+# the slow corner keeps eco_hold_setup_margin_ns (0.05 ns unless the setup says) beyond
+# the cell's delay, so that setup is not traded for hold; the slow-corner delays at 10
+# fF and 80 ps of input slew are 0.281 ns (dlygate4sd1_1, 0.130 ns fast) and 0.654 ns
+# (dlygate4sd3_1, 0.295 ns fast). The larger cell serves a miss beyond 0.08 ns where
+# setup allows it.
 set hold_setup_margin [expr {[info exists eco_hold_setup_margin_ns] ? $eco_hold_setup_margin_ns : 0.05}]
 set hold_cells {sg13g2_dlygate4sd1_1 0.281 sg13g2_dlygate4sd3_1 0.654}
 # A pass that delays a pin whose miss the cell does not cover leaves it to the next; on
@@ -292,8 +294,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach miss $misses {
     lassign $miss pin hold_slack
     set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isSequential]
-        || [[$db_pin getMTerm] getName] ni {D SCD}} {
+    if {$db_pin eq "NULL"} {
+      continue
+    }
+    set master [[$db_pin getInst] getMaster]
+    if {!([$master isSequential] && [[$db_pin getMTerm] getName] in {D SCD}) && ![$master isBlock]} {
       continue
     }
     set setup_slack [get_property $pin slack_max]
@@ -308,15 +313,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       incr blocked
       continue
     }
-    set inst [$db_pin getInst]
-    lassign [$inst getLocation] x y
+    # beside the pin, which on a memory lies far from the instance's origin
+    set box [$db_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_hold_[incr hold_index] -net_name eco_hold_net_$hold_index
     incr delayed
   }
-  puts "eco: hold pass $pass: [llength $paths] hold paths under 0 ns, $delayed flop inputs delayed, $blocked left for lack of setup slack"
+  puts "eco: hold pass $pass: [llength $paths] hold paths under 0 ns, $delayed flop and memory inputs delayed, $blocked left for lack of setup slack"
   if {$delayed == 0} {
     break
   }
