@@ -280,13 +280,18 @@ report_tns -digits 3
 # fF and 80 ps of input slew are 0.281 ns (dlygate4sd1_1, 0.130 ns fast) and 0.654 ns
 # (dlygate4sd3_1, 0.295 ns fast). The larger cell serves a miss beyond 0.08 ns where
 # setup allows it.
+# The pass takes every path under eco_hold_margin_ns (0.03 ns unless the setup says),
+# since the reroute after it moves hold by some picoseconds: at a target of 0 ns the
+# top's eco stage ended at +0.001 ns and its finish stage, extracted again after the
+# reroute, at -0.011 ns, six paths into the history writer.
+set hold_margin [expr {[info exists eco_hold_margin_ns] ? $eco_hold_margin_ns : 0.03}]
 set hold_setup_margin [expr {[info exists eco_hold_setup_margin_ns] ? $eco_hold_setup_margin_ns : 0.05}]
 set hold_cells {sg13g2_dlygate4sd1_1 0.281 sg13g2_dlygate4sd3_1 0.654}
 # A pass that delays a pin whose miss the cell does not cover leaves it to the next; on
 # the top, two passes left 13 of 131 pins at up to -0.017 ns.
 set hold_index 0
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0]
+  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
   # Read the path ends before any pin's setup slack, since that query frees them.
   set misses [lmap path $paths {list [get_property $path endpoint] [get_property $path slack]}]
   set delayed 0
@@ -305,7 +310,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set cell ""
     foreach {candidate delay} $hold_cells {
       if {$setup_slack > $delay + $hold_setup_margin
-          && ($cell eq "" || $hold_slack < -0.08)} {
+          && ($cell eq "" || $hold_slack - $hold_margin < -0.08)} {
         set cell $candidate
       }
     }
@@ -323,7 +328,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       -buffer_name eco_hold_[incr hold_index] -net_name eco_hold_net_$hold_index
     incr delayed
   }
-  puts "eco: hold pass $pass: [llength $paths] hold paths under 0 ns, $delayed flop and memory inputs delayed, $blocked left for lack of setup slack"
+  puts "eco: hold pass $pass: [llength $paths] hold paths under $hold_margin ns, $delayed flop and memory inputs delayed, $blocked left for lack of setup slack"
   if {$delayed == 0} {
     break
   }
