@@ -118,7 +118,34 @@ now reads the routed engine's views (make sets the planning views only up to
 the antenna stage), so these figures will be taken again on the routed
 engine at 58%.
 
-Timing across the engines uses their planning views here. The finish stage,
+On the routed engine's views
+----------------------------
+
+The engine at 58% has no clean route yet, so its views were written from
+its detailed route as it ended (``6_route.odb``, 44 routing violations, no
+eco stage), extracted at each corner in a session of its own:
+``make BLOCK=fbc_engine ABSTRACT_SOURCE=6_route THREADS=4 abstract``. The
+top's eco and finish stages now read the routed views, and were run with
+``make BLOCK=fbc_top THREADS=8 finish`` (the first of the three at 6
+threads) on the same antenna database:
+
+=========  ========================================  ================  ================
+Run        Hold pass                                 Eco stage         Finish stage
+=========  ========================================  ================  ================
+top58_v5   flop inputs under 0 ns, 3 passes          +0.038 / -0.017   +0.028 / -0.017
+top58_v6   flop and memory inputs under 0 ns         +0.038 / +0.001   +0.017 / -0.011
+top58_v7   flop and memory inputs under 0.03 ns      +0.038 / +0.030   +0.017 / +0.023
+=========  ========================================  ================  ================
+
+Each entry is setup / hold WNS in ns on the flow's extraction (slow corner
+capacitance times 1.12, fast times 0.88); the eco column is before the
+stage's reroute, the finish column after it, extracted again. In top58_v5 the
+two paths left ended at write-data pins of ``u_rx_analysis``'s delay memory,
+which the pass did not take; in top58_v6 six paths into the history writer
+read -0.004 to -0.011 ns after the reroute. top58_v7 delayed 180, 20 and 1
+inputs in its three passes, and none was refused for lack of setup slack.
+
+Timing across the engines uses their planning views in the sections above. The finish stage,
 which reads the routed engine's views, waits for the engine's own stages,
 and no extraction by sign-off, flat timing or sign-off run has been made on
 this top.

@@ -103,3 +103,6 @@ top58_v3_route,fbc_top,6_route,,,,,0 after 8 passes,1883345,4832.64x3020.22,fbc_
 top58_v3_eco,fbc_top,6_eco,0.038,0.00,-0.100,,0,1883999,4832.64x3020.22,fbc_top_58_route.rst,"extracted, engine planning views; -0.619 ns before the slew-driven upsizing (28 cells); 38 scan inputs delayed for shift hold; 82 functional hold paths left at the fast corner into u_history_writer; 6 threads"
 top58_v4_eco,fbc_top,6_eco,0.038,0.00,-0.017,,0,1885359,4832.64x3020.22,fbc_top_58_route.rst,"extracted, engine planning views; hold pass on functional and scan inputs where setup allows: 131 flop inputs delayed in two passes; 6 threads"
 engine58_route_on,fbc_engine,6_route_eco,,,,,12 after 12 passes (stopped),974971,1191.84x1191.84,fbc_engine_start58.rst,"route_eco routing on from engine58_route055 with every wire kept: 44 44 44 43 43 33 30 13 13 13 12 12; not saved; 8 threads"
+top58_v5_final,fbc_top,6_final,0.028,0.00,-0.017,,0,1885368,4832.64x3020.22,fbc_top_58_route.rst,"eco and finish on the engine views from its 6_route (44 routing violations); hold pass on flop inputs, 3 passes; 6 threads"
+top58_v6_final,fbc_top,6_final,0.017,0.00,-0.011,,0,1885414,4832.64x3020.22,fbc_top_58_route.rst,"as top58_v5 with memory inputs in the hold pass; 8 threads"
+top58_v7_final,fbc_top,6_final,0.017,0.00,0.023,,0,1886444,4832.64x3020.22,fbc_top_58_route.rst,"as top58_v6 with the hold pass at 0.03 ns; 8 threads"
