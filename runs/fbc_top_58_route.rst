@@ -145,7 +145,42 @@ which the pass did not take; in top58_v6 six paths into the history writer
 read -0.004 to -0.011 ns after the reroute. top58_v7 delayed 180, 20 and 1
 inputs in its three passes, and none was refused for lack of setup slack.
 
-Timing across the engines uses their planning views in the sections above. The finish stage,
+Sign-off timing
+---------------
+
+Sign-off timed top58_v7 with its own extraction, both modes and three
+corners, the engines by the views above:
+``signoff run signoff/fbc_top.toml --only slack,clocks,electrical -j 4``
+(about 18 minutes; a run with --only is no sign-off):
+
+.. code-block:: text
+
+    FAIL  slack        42 of 43 items passed, 831 s
+            fail pending/*: nothing fails under the pending row fbc_top:slack: remove the row
+            note: timed by the project's Liberty views as given, not flat: fbc_engine
+    OPEN  clocks       8 of 10 items passed, 1104 s
+            fail slew/func/typ_1p20V_25C: 194.24 ps (at most 150), u_rx_analysis.group_part_re[128]$_DFF_P_/CLK; 9 of 12063 pins over
+    OPEN  electrical   9 of 19 items passed, 831 s
+            fail capacitance/func/slow_1p08V_125C: 8 pins over; worst place54775/X 340 fF (at most 300), place54814/X 333.1 fF (at most 300)
+            fail fanout/func/slow_1p08V_125C: 10 pins over; worst clkbuf_0__139676_/X 32 (at most 8), clkbuf_0__139724_/X 32 (at most 8)
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst place54775/X 304 fF (at most 300)
+    figures: period_ns=7.5 setup_slack_ns=0.016822 hold_slack_ns=0.022821
+
+(the shift mode's lines repeat the func mode's, and fanout fails at every
+corner.) Setup and hold pass at every corner and mode, so the pending row
+``fbc_top:slack`` of the third routed top was removed. Port skew, which the
+third routed top missed by 0.041 ns, passes. The slack holds only with these
+engine views, which come from an engine without its eco stage; it will be
+judged again on the routed engine's final views.
+
+The two worst fanout pins are ``sg13g2_buf_16`` roots of gated branches:
+``clkbuf_0__139724_`` drives 32 of the tree stage's balancing buffers
+(``clock_pad_*``), and ``clkbuf_0__139676_`` drives 40 pins, antenna diodes
+among them (which sign-off counts as capacitance, not fanout). The tree stage
+needs to split those nets; that has not been done.
+
+The sections before "On the routed engine's views" time the engines by their
+planning views. The finish stage,
 which reads the routed engine's views, waits for the engine's own stages,
 and no extraction by sign-off, flat timing or sign-off run has been made on
 this top.
