@@ -15,7 +15,7 @@ hardened once and placed four times.
 ## State of the design
 
 The design is **not signed off**. At the current floorplans the top is
-routed and the engine is routed but for 44 violations. Neither has had a
+routed and finished, and the engine is routed but for 44 violations. Neither has had a
 sign-off run, and the last whole sign-off runs (on the first pass's
 databases) end in SIGNOFF OPEN at both levels.
 
@@ -32,20 +32,29 @@ The engine starts at the specification's 58% on a die of 1,191.84 um
 corner, but its insertion delay is over the 2.4 ns budget. With signals on
 Metal1 to Metal4 and 55% of Metal2 held back at global route (-0.009 ns
 setup, +0.099 ns hold, no overflow), detailed routing ended its 24 passes
-at 44 violations, Metal2 shorts at pin level in two places. The route_eco
-stage made them worse and was stopped, so the engine at 58% has no eco or
-finish stage yet. Until it routes clean, the routed engine of the first
-full pass (45.5% start, die 1,343.04 um) stands in. Its whole sign-off run
-after the eco stage passes 23 checks, drc and slack among them.
+at 44 violations, Metal2 shorts at pin level in four places. Routing on
+from that database with every wire kept took them to 12 in 12 passes, but
+each pass over the stubborn places took about 40 minutes, so that run was
+stopped, and the route_eco stage now routes on for at most 8 passes. A
+placement that pads the cells at those places is being routed. So the
+engine at 58% has no eco or finish stage yet. Until it routes clean, the
+routed engine of the first full pass (45.5% start, die 1,343.04 um) stands
+in for the engine's sign-off. Its whole sign-off run after the eco stage
+passes 23 checks, drc and slack among them.
 
 The top is routed around the engine at 58% on a die of 4,832.64 x
-3,020.22 um (14.60 mm2), with the engine's planning views. Its tree is
-built to the insertion plan and balanced on a global route, and its eco
-stage ends at +0.038 ns setup and -0.100 ns hold on the flow's extraction,
-with 82 functional hold paths left at the fast corner. Its finish stage
-waits for the routed engine. The last top with a sign-off run is the third,
-built on the first pass's engine, which missed setup by 3.082 ns and hold
-by 0.551 ns.
+3,020.22 um (14.60 mm2). Its tree is built to the insertion plan and
+balanced on a global route. Its eco and finish stages read the engine's
+views written from the engine's detailed route as it ended (44 violations,
+no eco stage). The eco stage delays the flop and memory inputs whose hold
+is under 0.03 ns where setup allows, and the finish stage reads +0.017 ns
+setup and +0.023 ns hold on the flow's extraction (run top58_v7). Sign-off
+timed it at every corner and mode with +0.0168 ns setup and +0.0228 ns
+hold and found no port skew over its limit; clock slew on 9 register pins,
+8 loaded outputs and 10 clock buffers over the fanout limit are open. Its
+GDS and whole sign-off run wait for the routed engine. The last top with a
+whole sign-off run is the third, built on the first pass's engine, which
+missed setup by 3.082 ns and hold by 0.551 ns.
 
 ## Targets and results
 
@@ -65,7 +74,7 @@ parasitics, and such figures are marked as estimates.
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine at global route, slow corner | no limit | -0.009 ns setup (TNS -0.01 ns), +0.099 ns hold, Metal1 to Metal4, 55% of Metal2 held back, no overflow (estimate) | engine58_grt055 (runs/fbc_engine_start58.rst, section "Metal2 held back at 55%") | 08742be |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
-| Engine detailed route at 58% | 0 violations | 44 after 24 passes (listed miss); route_eco rose to 657 and stayed near 220 | engine58_route055, runs/fbc_engine_start58.rst, section "Metal2 held back at 55%" | 08742be, 989354c |
+| Engine detailed route at 58% | 0 violations | 44 after 24 passes; routing on from it, 12 after 12 more passes, stopped unsaved (listed miss) | engine58_route055 and engine58_route_on, runs/fbc_engine_start58.rst, sections "Metal2 held back at 55%" and "Routing on from the routed database" | 08742be, 1c876b2 |
 | Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 14.60 mm2 placed around the engine at 58%, 17.66 mm2 for the third routed top (listed miss) | runs/fbc_top_clock_plan.rst, section "On the engine at 58%", and runs/signoff.csv | a046868, eb70c06 |
@@ -73,8 +82,8 @@ parasitics, and such figures are marked as estimates.
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.658 ns on the tree stage's global route (estimate, listed miss) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top registers against the engine registers' mean | within 0.25 ns | 12,032 of 12,078 sinks on the tree stage's global route (estimate) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top after the tree and global route | no limit | tree stage setup -0.404 ns, hold +0.067 ns, global route setup -0.207 ns (TNS -8.86 ns), hold -0.155 ns, as the flow times them (estimates) | top58_v3_cts and top58_v3_grt, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
-| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.038 ns, TNS 0, hold -0.100 ns (82 functional paths at the fast corner), engine planning views, 0 routing violations, 0 antenna nets | top58_v3_eco, runs/fbc_top_58_route.rst | e609b76 |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup -3.082 ns, hold -0.551 ns slow, -0.262 ns typical and -0.245 ns fast in sign-off on the third routed top (listed miss), setup -2.456 ns and TNS -195.22 ns on the flow's extraction | runs/fbc_top_signoff.rst, section "One whole run", and top_final_p3 (runs/fbc_top_third_route.rst) | eb70c06, 8d0399d |
+| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.017 ns, TNS 0, hold +0.023 ns after the finish stage, on the engine views written from its detailed route (44 violations, no eco stage), 0 routing violations, 0 antenna nets | top58_v7_final, runs/fbc_top_58_route.rst, section "On the routed engine's views" | 3e21045 |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.0168 ns and hold +0.0228 ns in sign-off (every corner and mode) on the top routed at 58%, with the engine views from the engine's detailed route as it ended; the third routed top missed setup by 3.082 ns and hold by 0.551 ns | top58_v7, sign-off run with --only slack,clocks,electrical (runs/fbc_top_58_route.rst, section "Sign-off timing"); runs/fbc_top_signoff.rst | 8dc5c1a, eb70c06 |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
@@ -101,12 +110,11 @@ its row stands. These are open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the third routed top fails setup and hold, and the engine views differ from the flat netlist by up to 2.6 ns at the boundary. |
-| `top_route` | The top routed at 58% reads setup +0.038 ns and hold -0.100 ns on the flow's extraction, with 82 functional hold paths into the history writer at the fast corner, and its finish stage waits for the routed engine. |
+| `top_route` | The top routed at 58% passes sign-off's slack item on the engine views from the engine's detailed route as it ended, and its GDS, whole sign-off run and flat timing wait for the routed engine. |
 | `fbc_top:gatesim:final/case=back_to_back,pace=sat,test_mode` | The routed top raises the input ready late in test mode, because it predates the synthesis that joins the clock gates' test enable to `scan_en`. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
-| `fbc_top:electrical` | Three standard-cell outputs of the third routed top drive more than 300 fF at the slow corner. |
-| `fbc_top:slack` | The third routed top misses setup by 3.082 ns and hold by 0.551 ns in sign-off. |
-| `fbc_top:clocks` | The third routed top has 0.541 ns of port skew and clock slew over 150 ps on 35 register pins. |
+| `fbc_top:electrical` | The top routed at 58% has 8 standard-cell outputs over 300 fF at the slow corner, and 10 clock buffers at the roots of gated branches drive 32 pins each against the fanout limit of 8. |
+| `fbc_top:clocks` | The top routed at 58% passes port skew but has clock slew over 150 ps on 9 register pins (worst 194.24 ps). |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
 | `fbc_engine:gatesim` | The routed engine fails the test-mode gate-level run, because it predates the `scan_en` test enable. |
@@ -114,7 +122,7 @@ its row stands. These are open:
 | `fbc_engine:clocks` | The routed engine has clock slew up to 207.8 ps on 12 register pins against 150 ps. |
 | `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
 | `fbc_top:goals:die_area_um2` | The routed top is still the third, on 17.66 mm2 against 15.7 mm2. |
-| `engine_route` | The engine at 58% ends detailed routing at 44 violations in two places, and route_eco makes them worse. |
+| `engine_route` | The engine at 58% ends detailed routing at 44 violations in four places; routing on took them to 12 in 12 passes, too slowly to finish, and a padded placement is being routed. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.658 ns against the 0.7 ns budget. |
 | `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
 
