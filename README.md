@@ -164,9 +164,9 @@ OpenROAD stages (the recorded runs used 3 to 12).
 | `make global-place` | global placement alone, as CI uses it |
 | `make place`, `make cts`, `make grt` | placement, clock tree, global route with repair |
 | `make route` | detailed route, with the database before antenna repair kept as `6_route_drt.odb` (antenna repair is skipped while violations are left) |
-| `make route_eco` | the nets of the violations left by the router, rerouted with every other wire kept |
+| `make route_eco` | up to 8 more passes of the detailed router over the violations it left, with every wire kept |
 | `make antenna` | diodes and, where they do not mend a net, a buffer, with every placed cell locked |
-| `make eco` | buffers ahead of early clock gates, upsized cells on missing paths and grown port pins on the extracted database, with only the touched nets rerouted |
+| `make eco` | buffers ahead of early clock gates, upsized cells on missing paths, delay cells at flop and memory inputs under 0.03 ns of hold, and grown port pins on the extracted database, with only the touched nets rerouted |
 | `make finish`, `make gds` | final database, extraction and GDS |
 | `make abstract` | the routed block's LEF and Liberty at the slow, typical and fast corners |
 | `make BLOCK=fbc_engine abstract_plan` | the engine's planning views from its global route |
@@ -178,14 +178,16 @@ OpenROAD stages (the recorded runs used 3 to 12).
 The stages run from synthesis through floorplan, grid, placement, tree,
 global route, detailed route, route_eco, antenna, eco and finish to GDS,
 and a stage is rebuilt only when the content of its inputs changes. The
-top's stages up to detailed routing read the engine's planning views, and its
-finish stage, sign-off and hand-off read the routed engine's views, so the
-top can be placed while the engine routes. The eco stage times the slow
+top's stages up to its antenna stage read the engine's planning views, and
+its eco and finish stages, sign-off and hand-off read the routed engine's
+views, so the top can be placed and routed while the engine routes. The eco stage times the slow
 corner with the extracted capacitance times 1.12 and the fast corner with
 0.88, as sign-off does. It delays a clock gate whose registers arrive more
 than 0.25 ns (engine) or 0.45 ns (top) before the registers' mean, and
 upsizes the slowest cell of each path under 0.03 ns where the block misses
-by at most 0.3 ns.
+by at most 0.3 ns. It then puts a delay cell beside each flop or memory
+input whose hold slack is under 0.03 ns, where the input's setup slack
+covers the cell's slow-corner delay with 0.05 ns to spare.
 
 The hand-off views are GDS, LEF, Liberty at three corners, the netlist,
 SPEF at the slow and fast extremes and SDC by mode. The top's folder also
