@@ -179,6 +179,21 @@ The two worst fanout pins are ``sg13g2_buf_16`` roots of gated branches:
 among them (which sign-off counts as capacitance, not fanout). The tree stage
 needs to split those nets; that has not been done.
 
+Gate-level simulation
+---------------------
+
+``signoff run signoff/fbc_top.toml --only gatesim -j 6`` (235 s) ran the
+gate-level runs on top58_v7's netlist:
+
+.. code-block:: text
+
+    FAIL  gatesim      24 of 25 items passed, 235 s
+            fail pending/final/case=back_to_back,pace=sat,test_mode: nothing fails under the pending row fbc_top:gatesim:final/case=back_to_back,pace=sat,test_mode: remove the row
+
+Every run passes, the test-mode run among them, which the third routed top
+failed because its inferred clock gates still took their test enable from
+``test_mode``. That pending row was removed.
+
 The sections before "On the routed engine's views" time the engines by their
 planning views. The finish stage,
 which reads the routed engine's views, waits for the engine's own stages,

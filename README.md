@@ -111,7 +111,6 @@ its row stands. These are open:
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the third routed top fails setup and hold, and the engine views differ from the flat netlist by up to 2.6 ns at the boundary. |
 | `top_route` | The top routed at 58% passes sign-off's slack item on the engine views from the engine's detailed route as it ended, and its GDS, whole sign-off run and flat timing wait for the routed engine. |
-| `fbc_top:gatesim:final/case=back_to_back,pace=sat,test_mode` | The routed top raises the input ready late in test mode, because it predates the synthesis that joins the clock gates' test enable to `scan_en`. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:electrical` | The top routed at 58% has 8 standard-cell outputs over 300 fF at the slow corner, and 10 clock buffers at the roots of gated branches drive 32 pins each against the fanout limit of 8. |
 | `fbc_top:clocks` | The top routed at 58% passes port skew but has clock slew over 150 ps on 9 register pins (worst 194.24 ps). |
