@@ -194,6 +194,35 @@ Every run passes, the test-mode run among them, which the third routed top
 failed because its inferred clock gates still took their test enable from
 ``test_mode``. That pending row was removed.
 
+Sign-off of the other checks
+----------------------------
+
+``signoff run signoff/fbc_top.toml --only size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,sdc,constrained,exceptions,corners,frozen -j 4``
+on top58_v7 (35 minutes) left out drc and lvs, which need the engine's GDS,
+and the function checks, which CI runs:
+
+.. code-block:: text
+
+    PASS  size, structure, equiv, rtl, placement, crossings, antenna, grid,
+          corners, power, exceptions, constrained, sdc, ir, routing
+    FAIL  macros       14 of 15 items passed, 1705 s
+            fail lef/fbc_engine: 5 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the obstructions on Metal5
+    figures: synth_cells=1.6701e+05 die_area_um2=1.4596e+07 core_area_um2=1.4256e+07 cell_area_um2=1.8864e+06 wire_length_um=9.58e+06 power_mw=419.88 timed_endpoints=54848 exceptions=4 excepted_endpoints=0
+
+The rtl item proved 39,962 of 40,268 compare points and rests the other
+306 on 20,000 random cycles; equiv and rtl compare with ``scan_en`` and
+``test_mode`` at 0. Power counts each engine at the 62.58 mW of the first
+pass's engine run.
+
+The macros item compares the engine's LEF with the one the layout was made
+with. The top was placed and routed with the planning LEF, whose
+obstructions end at y = 1,187.14 um, and finished with the LEF written from
+the engine's detailed route, whose obstructions end at 1,189.165 um. The
+views now obstruct the whole die on every layer (``flow/stages/abstract.tcl``),
+so both LEFs will agree once the top is rebuilt on the final engine; until
+then the item is listed (``fbc_top:macros``), and the top's wires between
+those heights over the engines have not been checked against the engine's.
+
 The sections before "On the routed engine's views" time the engines by their
 planning views. The finish stage,
 which reads the routed engine's views, waits for the engine's own stages,

@@ -61,9 +61,13 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts "abstract: wrote $view_dir/${design}_$corner.lib from $source"
 if {$corner eq "slow"} {
-  # Mark every signal routing layer as taken, in this session only, so that the LEF
-  # obstructs the same layers from a placed database as from a routed one, and the
-  # level above never routes over the block on a layer the block's own routing takes.
+  # Mark every signal routing layer as taken over the whole die, in this session only, so
+  # that the LEF obstructs the same layers and area from a placed database as from a
+  # routed one, and the level above never routes over the block on a layer the block's
+  # own routing takes. With a small box the obstructions ended at the outermost shape: at
+  # y = 1,187.14 um in the engine's planning LEF and at 1,189.165 um in its routed one,
+  # so sign-off's macros item found the top laid out with a LEF that the routed views
+  # did not match.
   set tech [[ord::get_db] getTech]
   set die [[ord::get_db_block] getDieArea]
   set routing 0
@@ -76,7 +80,7 @@ if {$corner eq "slow"} {
     }
     if {$routing} {
       odb::dbObstruction_create [ord::get_db_block] $layer \
-        [$die xMin] [$die yMin] [expr {[$die xMin] + 1000}] [expr {[$die yMin] + 1000}]
+        [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
     if {[$layer getName] eq $max_routing_layer} {
       set routing 0
