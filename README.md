@@ -77,7 +77,7 @@ parasitics, and such figures are marked as estimates.
 | Engine detailed route at 58% | 0 violations | 44 after 24 passes; routing on from it, 12 after 12 more passes, stopped unsaved (listed miss) | engine58_route055 and engine58_route_on, runs/fbc_engine_start58.rst, sections "Metal2 held back at 55%" and "Routing on from the routed database" | 08742be, 1c876b2 |
 | Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | COMMIT_REST, eb70c06 |
+| Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, ideal clocks (estimate), on the 14.60 mm2 die with the engine's views written with its test inputs held | top58_v2 place, runs/fbc_top_clock_routed_balance.rst, section "Top rebuilt on the engine's new planning views" | 3d9e0c1 |
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.658 ns on the tree stage's global route (estimate, listed miss) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top registers against the engine registers' mean | within 0.25 ns | 12,032 of 12,078 sinks on the tree stage's global route (estimate) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
@@ -93,7 +93,7 @@ parasitics, and such figures are marked as estimates.
 | Scan shift | every chain intact | 14 of 14 chains intact on the second routed top with the placed engine of run 10d | runs/own_checks_routed.rst | a0b9166 |
 | Flat timing across the levels | met | not met, setup -2.456 ns, hold -1.095 ns slow and -0.621 ns fast on the third routed top with the engine after its antenna stage (listed miss) | runs/own_checks_third_top.rst, section "With the engine after its antenna stage" | 7dff692 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass (drc, slack, routing, LVS, antenna, IR drop, power 62.58 mW among them), open and listed: clocks (slew), rtl, gatesim, mutants | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top sign-off | SIGNOFF PASS | not run whole on the top routed at 58%; in runs with --only on top58_v7, slack, gatesim, size, equiv, rtl, structure, crossings, placement, antenna, grid, corners, power (419.88 mW), ir, sdc, constrained, exceptions and routing pass, clocks and electrical are open, macros fails; the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_top_58_route.rst, sections "Sign-off timing", "Gate-level simulation" and "Sign-off of the other checks"; runs/fbc_top_signoff.rst, section "One whole run" | COMMIT_REST, eb70c06 |
+| Top sign-off | SIGNOFF PASS | not run whole on the top routed at 58%; in runs with --only on top58_v7, slack, gatesim, size, equiv, rtl, structure, crossings, placement, antenna, grid, corners, power (419.88 mW), ir, sdc, constrained, exceptions and routing pass, clocks and electrical are open, macros fails; the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_top_58_route.rst, sections "Sign-off timing", "Gate-level simulation" and "Sign-off of the other checks"; runs/fbc_top_signoff.rst, section "One whole run" | a473600, eb70c06 |
 
 The top in its sign-off run carries the engine after its antenna stage, not
 the engine after its eco stage, so its lvs and levels items speak of that
