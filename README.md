@@ -151,9 +151,10 @@ sign-off; the engine flow through placement, its views and the top's early
 sign-off) and reports each step as it ends, with the log tail of each failed
 step after all lanes have ended. A step whose key stands in
 `signoff/pending` counts as a listed miss, and a step that reports no result
-counts as failed. A clean clone of commit d8e7490 ran `.ci/run` with an empty HOME and
-`THREADS=4` in 14 min 27 s (16 passed, 0 failed, 1 listed miss), beside an
-8-thread detailed route; the serial driver before it took 28 min 21 s. The flow targets below build one level in build/BLOCK, with
+counts as failed. A clean clone of commit 2df1634 ran `.ci/run` with an empty HOME and
+`THREADS=4` in 11 min 2 s (16 passed, 0 failed, 1 listed miss), beside a
+6-thread detailed route; the serial driver before the lanes took 28 min
+21 s. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
