@@ -295,7 +295,20 @@ with ``make BLOCK=fbc_engine THREADS=6 route``:
     place: region (954 174 994 214) cell density 0.493 placed
 
 Its global route read +0.016 ns setup and +0.049 ns hold (against -0.009
-and +0.099 ns unpadded), utilization 0.699. Its detailed route was
-running when this was recorded (41,074 and 21,013 violations after the
-first two passes, against 41,435 and 21,480 unpadded).
+and +0.099 ns unpadded), utilization 0.699. Detailed routing ran its 24
+passes in 3 hours 8 minutes at 6 threads:
+
+.. code-block:: text
+
+    41074 21013 20543 7592 5080 3765 2854 2298 2112 1799 1091 730
+    541 389 316 276 253 520 137 101 68 63 63 61 53
+
+It ended at 53 violations, against 44 unpadded. They lie near (990 to 999,
+160 to 200) um, (890 to 909, 330 to 370) um, the latter inside a padded
+region, and (760, 430) um: the padding moved the crowding within the same
+stretch of logic west of the pins (x = 750 to 1,000 um) rather than
+removing it. The padding was therefore not committed. The first pass's
+engine routed clean once a whole 280 by 480 um region there was padded
+(record "Engine routing with padded cells"); that, or a wider pin span, is
+the next attempt at 58%.
 

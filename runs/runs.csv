@@ -106,3 +106,4 @@ engine58_route_on,fbc_engine,6_route_eco,,,,,12 after 12 passes (stopped),974971
 top58_v5_final,fbc_top,6_final,0.028,0.00,-0.017,,0,1885368,4832.64x3020.22,fbc_top_58_route.rst,"eco and finish on the engine views from its 6_route (44 routing violations); hold pass on flop inputs, 3 passes; 6 threads"
 top58_v6_final,fbc_top,6_final,0.017,0.00,-0.011,,0,1885414,4832.64x3020.22,fbc_top_58_route.rst,"as top58_v5 with memory inputs in the hold pass; 8 threads"
 top58_v7_final,fbc_top,6_final,0.017,0.00,0.023,,0,1886444,4832.64x3020.22,fbc_top_58_route.rst,"as top58_v6 with the hold pass at 0.03 ns; 8 threads"
+engine58_pad4_route,fbc_engine,6_route,1.210,0.00,-0.073,,53 after 24 passes,974799,1191.84x1191.84,fbc_engine_start58.rst,"scratch trial: cells within 20 um of the four places padded by one site a side at placement; grt +0.016 / +0.049; detailed route 3 h 8 min at 6 threads; not committed"
