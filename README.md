@@ -128,8 +128,9 @@ its row stands. These are open:
 | `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
 
 Not yet run at the 58% floorplans: the engine's antenna, eco and finish
-stages, the top's finish stage, sign-off's extraction, flat timing, the own
-checks and sign-off at both levels.
+stages and its sign-off, the top's GDS, drc, lvs and a whole sign-off run,
+flat timing and the own checks. The top's other sign-off checks ran in
+runs with --only, on engine views from the engine's detailed route.
 
 ## RTL freeze
 
