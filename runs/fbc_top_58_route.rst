@@ -233,3 +233,68 @@ The picture ``runs/fbc_top_58_routed.png`` shows the eco stage's database:
 its DEF (written by ``write_def`` from ``6_eco.odb``) drawn by
 ``flow/fbc_top/pictures.py layout`` with the engine's planning LEF, which has
 the routed engine's outline and pins.
+
+Clock nets over the fanout limit
+--------------------------------
+
+The ten clock roots at fanout 32 were traced in top58_v7's tree-stage
+database (``5_cts.odb``): ``clkbuf_0__139724_``, the root of the gated
+branch under ``_294664_``, drives 22 ``buf_2``, 6 ``dlygate4sd1_1`` and 4
+``buf_16``, each a ``clock_pad_*`` cell that the balancing put in front of
+one leaf buffer. So the tree builder had hung all 32 leaf buffers of that
+branch on its root, whose registers lie within one buffer distance
+(400 um), and the balancing only put a delay in front of each.
+
+The tree stage now splits, after the tree builder and ahead of the
+balancing, every net below the register root with more than 8 loads into
+groups of at most 8 by halving along the longer side of their spread, with
+an ``sg13g2_buf_8`` at each group's centroid (``split_clock_fanout`` in
+``flow/fbc_top/clock.tcl``). The balancing then delays the other branches
+to match. Trials of the tree stage alone, from top58_v7's placement, in a
+scratch build at 1 thread, against that run's own tree stage at 6 threads:
+
+==================================  ==========  ==========  ==========  ==========  ==========
+Figure                              top58_v7    fanout      span 120    slew 0.15   span 300
+==================================  ==========  ==========  ==========  ==========  ==========
+buffers added by the split          0           24          2,418       24 + 42     244
+sinks as built, latest, ns          4.816       4.751       5.224       5.088       5.158
+sinks after balancing, ns           4.211 to    4.272 to    4.284 to    4.171 to    4.260 to
+                                    4.880       4.842       5.071       4.980       4.858
+within 0.25 ns of 4.422 ns          12,032      11,890      11,936      10,637      11,325
+delay cells of the balancing        1,075       573         1,441       923         996
+setup WNS at the stage's end, ns    -0.404      -0.509      -0.556      -0.524      -0.594
+hold WNS at the stage's end, ns     +0.067      +0.080      +0.047      +0.066      +0.061
+clock nets over 8 loads             10          0           0           (not read)  0
+==================================  ==========  ==========  ==========  ==========  ==========
+
+Columns: "fanout" splits only nets over 8 loads; "span 120" and "span 300"
+also split every net that drives registers and memories alone and whose
+pins spread (half perimeter) over 120 or 300 um; "slew 0.15" splits, after
+a first global route, such nets whose register pins read over 0.15 ns of
+slew at the slow corner. The last three aimed at the clock slew that
+sign-off found on 9 register pins: the worst, 194.24 ps at the typical
+corner, sits on a net where one ``buf_16`` (the tree builder's last level,
+``clkbuf_4_15__f__139761_``) drives five registers spread over 337 um.
+Of the tree's register nets, 1,004 spread over 120 um, 363 over 200 and 92
+over 300, so spread alone does not mark the slow ones. Each extra level put
+some branches later than the registers' target, which the balancing, which
+only delays, cannot bring back, and so fewer sinks ended within 0.25 ns.
+Only the fanout split is taken; the clock slew stays listed
+(``fbc_top:clocks``). The count of clock nets over 8 loads is a query of
+each stage database for clock nets with more than 8 input pins (16 or 32
+in top58_v7's); the other figures are the stage's log.
+
+Outputs over their capacitance limit
+------------------------------------
+
+The eight outputs over 300 fF at the slow corner are all ``sg13g2_buf_1``
+port buffers that placement put on the engines' response data
+(``place54775`` on ``engine_rsp_data[329]`` among them). Placement and
+global route repair against Liberty's limits on estimated wires with 10% to
+spare, and the extraction read up to 13% over the limit. The eco stage
+(``flow/stages/eco.tcl``) now reads the capacitance violators from the
+timer on the extracted wires and gives each driver the next drive strength
+(``sg13g2_buf_2`` allows 600 fF), sizes only, before its setup passes. Its
+parser, run on top58_v7's finished database with that run's SPEF, found the
+same eight pins as sign-off; a report line that names a violation and does
+not parse stops the stage. The stage has not yet run with it.

@@ -455,6 +455,72 @@ proc place_pads {inst above} {
   }
 }
 
+# Split the loads of a clock net into groups of at most limit pins by halving along the
+# longer side of their spread, and return the groups.
+proc clock_load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [pin_location $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [pin_location $iterm] 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed [lsort -real -index 0 [lmap iterm $loads {list [lindex [pin_location $iterm] $axis] $iterm}]]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set second [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  return [concat [clock_load_groups $first $limit] [clock_load_groups $second $limit]]
+}
+
+# Keep every net of the tree below a node within the Liberty's fanout limit. Where a
+# gated branch's registers lie within one buffer distance of its root, the tree builder
+# hangs all its leaf buffers on the root: the routed top had ten buf_16 roots of gated
+# branches at 32 loads against the limit of 8 (record "Top routed around the engine at
+# 58%", section "Sign-off timing"). Each group of at most limit loads gets a buffer at
+# its centroid, and a net left with more groups than the limit is split again. This
+# runs ahead of the balancing, which then delays the other branches to match.
+proc split_clock_fanout {net limit} {
+  set nets [list $net]
+  set added 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [loads_of $net]
+    if {[llength $loads] > $limit} {
+      foreach group [clock_load_groups $loads $limit] {
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+          lassign [pin_location $iterm] pin_x pin_y
+          set x [expr {$x + $pin_x / [llength $group]}]
+          set y [expr {$y + $pin_y / [llength $group]}]
+        }
+        buffer_ahead $net $group [list $x $y] clock_split_$::clock_split_index $::clock_split_buffer
+        incr ::clock_split_index
+        incr added
+      }
+      # the net now drives the new buffers: look at it again
+      lappend nets $net
+      continue
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend nets [[output_iterm $inst] getNet]
+      }
+    }
+  }
+  return $added
+}
+set clock_split_index 0
+set clock_split_buffer sg13g2_buf_8
+set clock_fanout_limit 8
+
 # Bring every sink of the register tree, gated branches included, to the engines'
 # register arrival: the engine pins' mean arrival plus the view's clock tree path.
 # Two more passes take up what the first leaves. The timing is on a global route.
@@ -504,6 +570,8 @@ proc balance_clock_branches {} {
     incr gates
   }
   puts [format "cts: %d gates moved to the roots of their trees, %.1f um on average" $gates [expr {$moved / max(1, $gates)}]]
+  set split [split_clock_fanout [[output_iterm [$register_root getInst]] getNet] $::clock_fanout_limit]
+  puts "cts: $split buffers keep the tree's nets within $::clock_fanout_limit loads"
   detailed_placement
   route_for_balance
   retime

@@ -198,6 +198,45 @@ for {set pass 1} {$slew_target > 0 && $pass <= 2} {incr pass} {
     break
   }
 }
+# Capacitance: each output over its Liberty limit on the extracted wires takes the next
+# drive strength, whose limit is higher. Placement and global route repair against the
+# limits on estimated wires with 10% to spare, and the routed top at 58% still had eight
+# sg13g2_buf_1 port buffers over 300 fF at the slow corner (worst 340 fF, run top58_v7).
+# Only sizes change, as in the setup passes below.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed capacitance report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set pins [capacitance_violators]
+  set sized {}
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin over its capacitance limit"
+    }
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger ne "" && [$inst getName] ni $sized} {
+      lappend sized [$inst getName]
+      replace_cell [get_cells [$inst getName]] $bigger
+    }
+  }
+  puts "eco: capacitance pass $pass: [llength $pins] outputs over their limit, [llength $sized] drivers upsized"
+  if {[llength $sized] == 0} {
+    break
+  }
+}
 # the port delays count from the mean clock arrival, which the edits moved
 if {$delay_index > 0} {
   read_constraints $sdc_func
