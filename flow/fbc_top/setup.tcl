@@ -27,8 +27,9 @@ set clock_gate_min_flops 8
 # ABC's wire-load model, held at the one its mapped area (about 561,000 um2) selects
 set abc_wire_load 100k
 
-# The stages up to global route read the engine's planning views (make sets
-# FLOW_BLOCK_VIEWS to abstract_plan for them); the finish stage reads the routed views.
+# The stages up to the antenna stage read the engine's planning views (make sets
+# FLOW_BLOCK_VIEWS to abstract_plan for them); the eco and finish stages read the routed
+# views.
 if {[info commands kit_block_view] ne "" && [info exists ::env(FLOW_BLOCK_VIEWS)]
     && $::env(FLOW_BLOCK_VIEWS) ne "abstract"} {
   proc kit_block_view {block kind {corner ""}} {
