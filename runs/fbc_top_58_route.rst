@@ -297,4 +297,62 @@ timer on the extracted wires and gives each driver the next drive strength
 (``sg13g2_buf_2`` allows 600 fF), sizes only, before its setup passes. Its
 parser, run on top58_v7's finished database with that run's SPEF, found the
 same eight pins as sign-off; a report line that names a violation and does
-not parse stops the stage. The stage has not yet run with it.
+not parse stops the stage.
+
+Eco stage on a scratch top
+--------------------------
+
+The tree-stage trial with the fanout split (column "fanout" above) was
+taken on through route, route_eco, antenna, eco and finish in its scratch
+build at 8 threads, on the same engine views as top58_v7 (run
+top58_scratch_final). It routed clean (``25534 3311 1836 26 7 7 0``, then
+two antenna rounds to 0). Its eco stage found four outputs over their
+capacitance limit and upsized all four, and none was left. But it read
+-0.924 ns of setup on the extracted wires at its start and left it there:
+
+.. code-block:: text
+
+     1    0.285    1.469    1.640   10.507 v _276219_/Y (sg13g2_nand2_2)
+                   1.496    0.171   10.678 v _294705_/GATE (sg13g2_slgcp_1)
+
+An ``sg13g2_nand2_2`` drives the long wire to the enable of an engine's
+root clock gate, and the kit has no larger nand2, so the stage, which on a
+miss over 0.3 ns upsizes only cells over 1.0 ns of output slew, had nothing
+to do. Two changes to ``flow/stages/eco.tcl``:
+
+* an output over the slew limit whose cell has no larger size gets, once,
+  an ``sg13g2_buf_8`` beside it that drives all its loads; the stage times
+  on the extraction read at its start, on which the driver still carries
+  its whole wire, so it does not buffer the same output again (a first
+  version did, four times over, and its finish stage read -0.616 ns);
+* once no cell on the failing paths is over the slew limit, the passes size
+  by delay: the next miss was the enable of ``u_gate_rx_analysis`` through
+  ``sg13g2_buf_1`` port buffers at 0.996 ns of slew, just under the limit.
+
+With both, the eco stage buffered one output, upsized 23 cells by delay and
+delayed 157 inputs for hold, and the finish stage read -0.092 ns setup
+(TNS -0.09 ns) and +0.002 ns hold. This scratch top is no candidate: its
+tree and global route ran at 1 thread, and the engine views are top58_v7's.
+
+Top rebuilt on the engine with its pins over 1,047 um
+-----------------------------------------------------
+
+The top was rebuilt from its floorplan on the planning views of the engine
+with its pins over 1,047 um (run engine58_p2, record "Engine at 58%"), with
+the fanout split, at 8 threads, up to its antenna stage (run
+top58_p2_antenna):
+
+==========================  ==========  ==========  ==============  ==========
+Figure                      Placement   Tree        Global route    Antenna
+==========================  ==========  ==========  ==============  ==========
+setup WNS, ns (slow)        +0.018      -0.938      -0.311          +0.873
+setup TNS, ns               0.00        -1.44       -8.48           0.00
+hold WNS, ns (fast)         -0.486      +0.075      -0.181          -0.505
+==========================  ==========  ==========  ==============  ==========
+
+The antenna column is the stage's own figure without parasitics. The tree
+stage added 24 buffers to split the nets over 8 loads and brought 11,819 of
+12,078 sinks within 0.25 ns of the target (4.287 ns). Detailed routing ended clean after its sixth pass
+(``24930 3425 1994 12 1 1 0``) and the antenna rounds inside the route stage
+rerouted to 0; the antenna stage found no net over the ratio. Its eco and
+finish stages wait for the engine's routed views.

@@ -258,6 +258,16 @@ set max_miss [expr {[info exists eco_max_miss_ns] ? $eco_max_miss_ns : 0.3}]
 set slew_limit [expr {[info exists flow_max_transition_ns] ? $flow_max_transition_ns : 1.0}]
 set slew_only 0
 set passes 4
+# A cell over the slew limit that has no larger size drives its long wire through a
+# buffer put beside its output: on a scratch top routed at 58% from commit 07b5be4, an
+# sg13g2_nand2_2 drove 0.285 pF at 1.47 ns of slew into the enable of an engine's root
+# clock gate, and the stage left -0.924 ns, since no nand2 is larger.
+# Each such output is buffered once: the stage times on the extraction read at its
+# start, on which the driver still carries its whole wire, so the new buffer shows only
+# its own delay until the finish stage extracts the rerouted nets.
+set drive_buffer sg13g2_buf_8
+set drive_index 0
+set drive_done {}
 if {[sta::worst_slack_cmd max] < -$max_miss * 1e-9} {
   puts "eco: setup misses by more than $max_miss ns, so only cells over $slew_limit ns of output slew are upsized"
   set slew_only 1
@@ -265,6 +275,7 @@ if {[sta::worst_slack_cmd max] < -$max_miss * 1e-9} {
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
   set sized {}
+  set unsizable {}
   foreach path $paths {
     set worst ""
     set worst_delay 0
@@ -281,8 +292,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         continue
       }
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential]
-          || [next_size [[$inst getMaster] getName]] eq ""} {
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      if {[next_size [[$inst getMaster] getName]] eq ""} {
+        if {$slew_only && [get_full_name $pin] ni $unsizable && [get_full_name $pin] ni $drive_done
+            && ![string match eco_drive_* [$inst getName]]} {
+          lappend unsizable [get_full_name $pin]
+        }
         continue
       }
       if {$delay > $worst_delay} {
@@ -295,11 +312,40 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       replace_cell [get_cells [$worst getName]] [next_size [[$worst getMaster] getName]]
     }
   }
-  puts "eco: setup pass $pass: [llength $paths] paths under $margin ns, [llength $sized] cells upsized"
+  set buffered 0
+  foreach name $unsizable {
+    lappend drive_done $name
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    if {[$db_pin getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$db_pin getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [$db_pin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $drive_buffer -load_pins $loads \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name eco_drive_[incr drive_index] -net_name eco_drive_net_$drive_index
+    incr buffered
+  }
+  puts "eco: setup pass $pass: [llength $paths] paths under $margin ns, [llength $sized] cells upsized, $buffered drivers buffered"
   if {$slew_only && [sta::worst_slack_cmd max] >= -$max_miss * 1e-9} {
     puts "eco: setup now misses by less than $max_miss ns, so the next passes upsize by delay"
     set slew_only 0
-  } elseif {[llength $sized] == 0} {
+  } elseif {[llength $sized] == 0 && $buffered == 0 && $slew_only} {
+    # Nothing left over the slew limit: size by delay. On the same scratch top, weak
+    # port buffers under the limit (sg13g2_buf_1 at 0.996 ns) left -0.616 ns into the
+    # enable of a root clock gate.
+    puts "eco: no cell on the paths is over the slew limit, so the next passes upsize by delay"
+    set slew_only 0
+  } elseif {[llength $sized] == 0 && $buffered == 0} {
     break
   }
 }
