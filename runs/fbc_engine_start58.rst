@@ -312,3 +312,74 @@ engine routed clean once a whole 280 by 480 um region there was padded
 (record "Engine routing with padded cells"); that, or a wider pin span, is
 the next attempt at 58%.
 
+
+Padding the region behind the pins, and the wider pin span
+----------------------------------------------------------
+
+Two builds from synthesis, side by side, padded by one site a side every
+cell that the first placement put in the region x = 730 to 1,020 um,
+y = 120 to 580 um (``place_padding_regions``), which holds every place
+where the routes above ended with violations:
+
+* P1, in the main build at 8 threads: the padding alone, pins as before
+  (277 pins over 580 um of the east edge, pitch 2.1 um).
+* P2, in a scratch build at 6 threads: the padding, and the pins spread
+  over 1,047 um (``pin_span`` 1,100 um: pitch 3.78 um, from 6.3 to
+  1,049.6 um).
+
+.. code-block:: text
+
+    P1  place: region (730 120 1020 580) cell density 0.625 at the first placement, 4124 cells padded by 1 sites a side
+    P1  place: region (730 120 1020 580) cell density 0.565 placed
+    P2  place: region (730 120 1020 580) cell density 0.625 at the first placement, 4124 cells padded by 1 sites a side
+    P2  place: region (730 120 1020 580) cell density 0.650 placed
+
+With the pins spread, the timing-driven placement pulled more logic into
+the region than the padding took out of it.
+
+=========================  ============  ============  ============
+Figure                     unpadded      P1            P2
+=========================  ============  ============  ============
+setup WNS at grt, ns       -0.009        -0.307        -0.212
+setup TNS at grt, ns       -0.01         -0.44         -1.61
+hold WNS at grt, ns        +0.099        +0.012        +0.075
+utilization at grt         0.698         0.698         0.695
+detailed route, pass 0     41,435        41,370        38,278
+pass 1                     21,480        20,514        18,469
+pass 2                     20,242        20,471        16,627
+pass 3                     7,405         7,461         5,078
+=========================  ============  ============  ============
+
+P1's worst path at global route is one endpoint (``gram_a_q[26]``,
+-0.31 ns); the next is -0.04 ns. P1's route followed the unpadded run's
+counts within 5% for four passes, so it was stopped after its fourth pass
+in favour of P2, which was 31% lower there. (P2's make was stopped with it,
+since both were started from one shell and shared its process group; P2
+was started again from its global route at the same 6 threads and repeated
+its first four counts exactly.)
+
+P2's detailed route ran its 24 passes in about 2 hours 25 minutes at 6
+threads (``make BLOCK=fbc_engine THREADS=6 route``):
+
+.. code-block:: text
+
+    38278 18469 16627 5078 3104 2212 1587 1010 888 670 471 305
+    276 224 186 160 156 301 173 148 74 31 20 20 20
+
+It ended at 20 violations against 44 unpadded, all but two of them Metal2
+shorts at pin level, in four places: about (372 to 375, 573) um,
+(524 to 528, 374 to 392) um, (311 to 322, 307 to 318) um and (378, 467) um.
+None lies in the padded region behind the old pins. The route stage's own
+figures, without parasitics, are +1.219 ns setup and -0.099 ns hold.
+
+P2's global-route congestion map (``scripts/congestion_map.tcl``:
+6,840 of 27,225 routing cells over 90%, none over capacity; picture
+``runs/fbc_engine_pins1100_congestion.png``, drawn by
+``flow/fbc_top/pictures.py congestion``, north up) shows the
+crowding no longer behind the pins but west of the die's centre, from
+about x = 270 to 540 um and y = 70 to 740 um. That area holds 1,461 of the
+2,304 cells of the weight registers (``w_reg``), by a count of the
+instances whose origin lies there, and the violations above lie in it.
+The pins over 1,100 um are taken (commit with this section); the padding
+of the old region stays in the setup, since no build has the wider pins
+without it, and the next attempt pads the area of the weight registers.

@@ -107,3 +107,8 @@ top58_v5_final,fbc_top,6_final,0.028,0.00,-0.017,,0,1885368,4832.64x3020.22,fbc_
 top58_v6_final,fbc_top,6_final,0.017,0.00,-0.011,,0,1885414,4832.64x3020.22,fbc_top_58_route.rst,"as top58_v5 with memory inputs in the hold pass; 8 threads"
 top58_v7_final,fbc_top,6_final,0.017,0.00,0.023,,0,1886444,4832.64x3020.22,fbc_top_58_route.rst,"as top58_v6 with the hold pass at 0.03 ns; 8 threads"
 engine58_pad4_route,fbc_engine,6_route,1.210,0.00,-0.073,,53 after 24 passes,974799,1191.84x1191.84,fbc_engine_start58.rst,"scratch trial: cells within 20 um of the four places padded by one site a side at placement; grt +0.016 / +0.049; detailed route 3 h 8 min at 6 threads; not committed"
+engine58_p1_route,fbc_engine,6_route,,,,0,"7,461 after 4 passes (stopped)",,1191.84x1191.84,fbc_engine_start58.rst,"cells padded by one site in x 730-1020 y 120-580 um, pins over 580 um; grt -0.307 / +0.012 (TNS -0.44); 8 threads; stopped after pass 3 in favour of engine58_p2"
+engine58_p2_route,fbc_engine,6_route,1.219,0.00,-0.099,0,20 after 24 passes,970034,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_p1 with the pins over 1,047 um (pin_span 1100); grt -0.212 / +0.075 (TNS -1.61); detailed route about 2 h 25 min at 6 threads; route figures without parasitics"
+top58_fanout_cts,fbc_top,5_cts,-0.509,-0.91,0.080,,,,4832.64x3020.22,fbc_top_58_route.rst,"scratch tree stage from top58_v7's placement with clock nets over 8 loads split (24 buffers); 1 thread; spread and slew splits tried beside it and not taken"
+top58_p2_antenna,fbc_top,6_antenna,0.873,0.00,-0.505,0,0,1884528,4832.64x3020.22,fbc_top_58_route.rst,"top rebuilt on engine58_p2's planning views with the fanout split; place +0.018 / -0.486, tree -0.938 / +0.075, grt -0.311 / -0.181 (TNS -8.48); antenna stage figures without parasitics; 8 threads; eco and finish wait for the routed engine"
+top58_scratch_final,fbc_top,6_final,-0.092,-0.09,0.002,,,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: top58_fanout_cts routed at 8 threads on the engine views of top58_v7, eco stage with the capacitance pass, one buffer after each unsizable driver over the slew limit and sizing by delay once none is over it (-0.923 ns before those two changes)"

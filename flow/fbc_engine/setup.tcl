@@ -28,7 +28,7 @@ set pin_layer Metal3
 set pin_edge east
 # The pins spread over 600 um, because packed into 250 um the wires to them overflowed
 # the only horizontal signal layer (Metal3) beside the east edge at global route.
-set pin_span 600.0
+set pin_span 1100.0
 
 # routing
 # Open Metal1 to signals, which the layer rule allows, because Metal3 is the only
@@ -82,6 +82,12 @@ set scan_bits {0 1}
 # 61% of their tracks (record "Engine at 58%").
 set place_density 0.64
 set max_placed_utilization 0.70
+# Pad by one site a side every cell that the first placement puts behind the pins, where
+# the engine's detailed routes at 58% left their last Metal2 shorts at pin level
+# (x = 750 to 1,000 um, y = 160 to 560 um; 44 unpadded, 53 with only 20 um round each
+# place padded). The first pass's engine routed clean once a whole region of that size
+# behind its pins was padded (records "Engine routing with padded cells", "Engine at 58%").
+set place_padding_regions {{730 120 1020 580 1}}
 
 # Parasitic estimates. On the routed engine of an earlier run, the wire capacitance that
 # sign-off's extraction gave 936 sampled signal nets was 1.23 times the placement

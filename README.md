@@ -30,32 +30,34 @@ them, and maps with a fixed wire-load model.
 The engine starts at the specification's 58% on a die of 1,191.84 um
 (1.42 mm2). Its clock tree keeps the slew under 117 ps at the typical
 corner, but its insertion delay is over the 2.4 ns budget. With signals on
-Metal1 to Metal4 and 55% of Metal2 held back at global route (-0.009 ns
-setup, +0.099 ns hold, no overflow), detailed routing ended its 24 passes
-at 44 violations, Metal2 shorts at pin level in four places. Routing on
-from that database with every wire kept took them to 12 in 12 passes, but
-each pass over the stubborn places took about 40 minutes, so that run was
-stopped, and the route_eco stage now routes on for at most 8 passes. A
-placement that padded the cells at those places ended at 53 violations,
-moved within the same stretch of logic west of the pins. So the engine at
-58% has no eco or finish stage yet. Until it routes clean, the
-routed engine of the first full pass (45.5% start, die 1,343.04 um) stands
-in for the engine's sign-off. Its whole sign-off run after the eco stage
-passes 23 checks, drc and slack among them.
+Metal1 to Metal4 and 55% of Metal2 held back at global route, detailed
+routing with the pins over 580 um of the east edge ended its 24 passes at
+44 violations, Metal2 shorts at pin level in the logic behind the pins;
+padding that logic did not clear them. With the pins spread over 1,047 um
+it ends at 20 violations (run engine58_p2), now in the area of the weight
+registers, where its congestion map is densest; the next attempt pads that
+area. So the engine at 58% has no eco or finish stage yet. Until it routes
+clean, the routed engine of the first full pass (45.5% start, die
+1,343.04 um) stands in for the engine's sign-off. Its whole sign-off run
+after the eco stage passes 23 checks, drc and slack among them.
 
 The top is routed around the engine at 58% on a die of 4,832.64 x
 3,020.22 um (14.60 mm2). Its tree is built to the insertion plan and
-balanced on a global route. Its eco and finish stages read the engine's
-views written from the engine's detailed route as it ended (44 violations,
-no eco stage). The eco stage delays the flop and memory inputs whose hold
-is under 0.03 ns where setup allows, and the finish stage reads +0.017 ns
-setup and +0.023 ns hold on the flow's extraction (run top58_v7). Sign-off
-timed it at every corner and mode with +0.0168 ns setup and +0.0228 ns
-hold and found no port skew over its limit; clock slew on 9 register pins,
-8 loaded outputs and 10 clock buffers over the fanout limit are open. Its
-GDS and whole sign-off run wait for the routed engine. The last top with a
-whole sign-off run is the third, built on the first pass's engine, which
-missed setup by 3.082 ns and hold by 0.551 ns.
+balanced on a global route, and now splits every clock net over the
+fanout limit of 8 ahead of the balancing. On the engine views written
+from the engine's detailed route with the pins over 580 um (44 violations,
+no eco stage), the finish stage read +0.017 ns setup and +0.023 ns hold
+on the flow's extraction (run top58_v7), and sign-off timed it at every
+corner and mode with +0.0168 ns setup and +0.0228 ns hold and found no
+port skew over its limit; clock slew on 9 register pins, 8 loaded outputs
+and 10 clock buffers over the fanout limit were open. The top is now
+rebuilt on the planning views of the engine with its pins over 1,047 um
+and routes clean up to its antenna stage (run top58_p2_antenna); its eco
+stage, which now also upsizes drivers over their capacitance limit and
+buffers long wires that a cell can't drive, and its finish stage wait for
+the routed engine. The last top with a whole sign-off run is the third,
+built on the first pass's engine, which missed setup by 3.082 ns and hold
+by 0.551 ns.
 
 ## Targets and results
 
@@ -75,7 +77,7 @@ parasitics, and such figures are marked as estimates.
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine at global route, slow corner | no limit | -0.009 ns setup (TNS -0.01 ns), +0.099 ns hold, Metal1 to Metal4, 55% of Metal2 held back, no overflow (estimate) | engine58_grt055 (runs/fbc_engine_start58.rst, section "Metal2 held back at 55%") | 08742be |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
-| Engine detailed route at 58% | 0 violations | 44 after 24 passes; routing on from it, 12 after 12 more passes, stopped unsaved; 53 with the cells at the four places padded (listed miss) | engine58_route055, engine58_route_on and engine58_pad4_route, runs/fbc_engine_start58.rst, sections "Metal2 held back at 55%", "Routing on from the routed database" and "Padding at the last violations" | 08742be, 1c876b2, b1e4453 |
+| Engine detailed route at 58% | 0 violations | 20 after 24 passes with the pins over 1,047 um; 44 with them over 580 um, 53 with the cells at those four places padded (listed miss) | engine58_p2_route, engine58_route055 and engine58_pad4_route, runs/fbc_engine_start58.rst, sections "Padding the region behind the pins, and the wider pin span", "Metal2 held back at 55%" and "Padding at the last violations" | COMMIT, 08742be, b1e4453 |
 | Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
@@ -111,9 +113,9 @@ its row stands. These are open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the third routed top fails setup and hold, and the engine views differ from the flat netlist by up to 2.6 ns at the boundary. |
-| `top_route` | The top routed at 58% passes sign-off's slack item on the engine views from the engine's detailed route as it ended, and its GDS, whole sign-off run and flat timing wait for the routed engine. |
+| `top_route` | The top routed at 58% passed sign-off's slack item on the engine views from the engine's detailed route as it ended; it is rebuilt on the engine with its pins over 1,047 um up to its antenna stage, and its eco and finish stages, GDS, whole sign-off run and flat timing wait for the routed engine. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
-| `fbc_top:electrical` | The top routed at 58% has 8 standard-cell outputs over 300 fF at the slow corner, and 10 clock buffers at the roots of gated branches drive 32 pins each against the fanout limit of 8. |
+| `fbc_top:electrical` | The top routed at 58% has 8 standard-cell outputs over 300 fF at the slow corner, and 10 clock buffers at the roots of gated branches drive 16 to 32 pins against the fanout limit of 8; the tree stage now splits such nets and the eco stage upsizes such drivers, but no top with both has had a sign-off run. |
 | `fbc_top:clocks` | The top routed at 58% passes port skew but has clock slew over 150 ps on 9 register pins (worst 194.24 ps). |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
@@ -123,7 +125,7 @@ its row stands. These are open:
 | `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
 | `fbc_top:goals:die_area_um2` | The top routed at 58% measures 14.60 mm2 against 15.7 mm2, but the goals item takes its figure from a whole run, which waits for the routed engine. |
 | `fbc_top:macros` | The top routed at 58% was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
-| `engine_route` | The engine at 58% ends detailed routing at 44 violations in four places; routing on took them to 12 in 12 passes, too slowly to finish, and padding the cells there moved the crowding (53). |
+| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um (44 over 580 um), Metal2 shorts at pin level in the area of the weight registers; the next attempt pads that area. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.658 ns against the 0.7 ns budget. |
 | `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
 
@@ -153,7 +155,9 @@ sign-off; the engine flow through placement, its views and the top's early
 sign-off) and reports each step as it ends, with the log tail of each failed
 step after all lanes have ended. A step whose key stands in
 `signoff/pending` counts as a listed miss, and a step that reports no result
-counts as failed. A clean clone of commit 2df1634 ran `.ci/run` with an empty HOME and
+counts as failed: a copy of the driver in a scratch clone whose step
+top_early wrote no result ended with "16 of 17 steps reported a result" and
+exit status 1. A clean clone of commit 2df1634 ran `.ci/run` with an empty HOME and
 `THREADS=4` in 11 min 2 s (16 passed, 0 failed, 1 listed miss), beside a
 6-thread detailed route; the serial driver before the lanes took 28 min
 21 s. The flow targets below build one level in build/BLOCK, with
