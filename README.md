@@ -77,7 +77,7 @@ parasitics, and such figures are marked as estimates.
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine at global route, slow corner | no limit | -0.009 ns setup (TNS -0.01 ns), +0.099 ns hold, Metal1 to Metal4, 55% of Metal2 held back, no overflow (estimate) | engine58_grt055 (runs/fbc_engine_start58.rst, section "Metal2 held back at 55%") | 08742be |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
-| Engine detailed route at 58% | 0 violations | 20 after 24 passes with the pins over 1,047 um; 44 with them over 580 um, 53 with the cells at those four places padded (listed miss) | engine58_p2_route, engine58_route055 and engine58_pad4_route, runs/fbc_engine_start58.rst, sections "Padding the region behind the pins, and the wider pin span", "Metal2 held back at 55%" and "Padding at the last violations" | COMMIT, 08742be, b1e4453 |
+| Engine detailed route at 58% | 0 violations | 20 after 24 passes with the pins over 1,047 um; 44 with them over 580 um, 53 with the cells at those four places padded (listed miss) | engine58_p2_route, engine58_route055 and engine58_pad4_route, runs/fbc_engine_start58.rst, sections "Padding the region behind the pins, and the wider pin span", "Metal2 held back at 55%" and "Padding at the last violations" | c91da6d, 08742be, b1e4453 |
 | Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
