@@ -383,3 +383,23 @@ instances whose origin lies there, and the violations above lie in it.
 The pins over 1,100 um are taken (commit with this section); the padding
 of the old region stays in the setup, since no build has the wider pins
 without it, and the next attempt pads the area of the weight registers.
+
+The weight registers padded
+---------------------------
+
+P3 repeats P2 with the padding moved to the area of P2's violations,
+x = 280 to 580 um, y = 260 to 620 um, in a scratch build at 8 threads, up
+to global route:
+
+.. code-block:: text
+
+    place: region (280 260 580 620) cell density 0.574 at the first placement, 3947 cells padded by 1 sites a side
+    place: region (280 260 580 620) cell density 0.580 placed
+
+Global route read -0.267 ns setup (TNS -3.25 ns, the worst endpoints in
+``u_cmac.partial``) and +0.098 ns hold at a utilization of 0.695, with no
+overflow. Its congestion map (6,854 routing cells over 90%, picture
+``runs/fbc_engine_wreg_padded_congestion.png``) is P2's: the padding changes
+the spacing of the cells' pins, which only the detailed router sees, and not
+the wires that global routing counts, as attempt D above showed too. P3 has
+not been routed; its global route waits in its scratch build.
