@@ -356,3 +356,36 @@ stage added 24 buffers to split the nets over 8 loads and brought 11,819 of
 (``24930 3425 1994 12 1 1 0``) and the antenna rounds inside the route stage
 rerouted to 0; the antenna stage found no net over the ratio. Its eco and
 finish stages wait for the engine's routed views.
+
+Its eco and finish stages then ran at 8 threads on the engine views written
+from P2's detailed route as it ended (20 violations, no eco stage;
+``make BLOCK=fbc_engine ABSTRACT_SOURCE=6_route abstract``), run
+top58_p2_final:
+
+.. code-block:: text
+
+    eco: capacitance pass 1: 5 outputs over their limit, 5 drivers upsized
+    eco: capacitance pass 2: 0 outputs over their limit, 0 drivers upsized
+    worst slack max -1.215
+    eco: setup pass 1: 227 paths under 0.03 ns, 7 cells upsized, 4 drivers buffered
+    eco: setup pass 2: 195 paths under 0.03 ns, 1 cells upsized, 2 drivers buffered
+    eco: setup pass 3: 194 paths under 0.03 ns, 0 cells upsized, 0 drivers buffered
+    eco: setup pass 4: 194 paths under 0.03 ns, 21 cells upsized, 0 drivers buffered
+    eco: hold pass 1: 401 hold paths under 0.03 ns, 401 flop and memory inputs delayed, 0 left for lack of setup slack
+    eco: 1303 cells added, resized or moved, rerouting 1946 nets
+    finish: setup_wns_ns -0.486
+    finish: setup_tns_ns -7.85
+    finish: hold_wns_ns -0.000
+
+The reroute ended clean and two antenna rounds took 21 nets over the ratio
+to 0. The finish stage misses setup by 0.486 ns. The worst paths run inside
+the receive filterbank into ``u_rx_analysis.group_part_re`` and
+``rx_bin_data``: the launching register (``u_rx_analysis.product[0][16]``)
+is clocked at 4.619 ns and the capturing one at 4.063 ns, 0.556 ns apart,
+where the balancing aimed every register at 4.287 ns within 0.25 ns. The
+launch sits outside that window, and with 7 ns of logic and long wires the
+path has no room for it. The same registers were the next misses on the
+scratch top above (-0.25 ns) and were not among top58_v7's. This has to be
+mended at the tree (those branches' arrival) before the top is finished on
+the final engine. The stage's four passes went to slew and buffering first,
+so only one pass sized by delay.

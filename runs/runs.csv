@@ -113,3 +113,4 @@ top58_fanout_cts,fbc_top,5_cts,-0.509,-0.91,0.080,,,,4832.64x3020.22,fbc_top_58_
 top58_p2_antenna,fbc_top,6_antenna,0.873,0.00,-0.505,0,0,1884528,4832.64x3020.22,fbc_top_58_route.rst,"top rebuilt on engine58_p2's planning views with the fanout split; place +0.018 / -0.486, tree -0.938 / +0.075, grt -0.311 / -0.181 (TNS -8.48); antenna stage figures without parasitics; 8 threads; eco and finish wait for the routed engine"
 top58_scratch_final,fbc_top,6_final,-0.092,-0.09,0.002,,,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: top58_fanout_cts routed at 8 threads on the engine views of top58_v7, eco stage with the capacitance pass, one buffer after each unsizable driver over the slew limit and sizing by delay once none is over it (-0.923 ns before those two changes)"
 engine58_p3_grt,fbc_engine,5_grt,-0.267,-3.25,0.098,0,,,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_p2 with the padding moved to x 280-580 y 260-620 um (weight registers); 8 threads; scratch build, not routed, not committed"
+top58_p2_final,fbc_top,6_final,-0.486,-7.85,-0.000,,0,1891358,4832.64x3020.22,fbc_top_58_route.rst,"top58_p2_antenna taken through eco and finish on the engine views from engine58_p2's 6_route (20 violations); eco input -1.215 / -0.147; worst paths into u_rx_analysis.group_part_re and rx_bin_data with 0.556 ns between launch and capture clocks; 8 threads"
