@@ -389,3 +389,27 @@ scratch top above (-0.25 ns) and were not among top58_v7's. This has to be
 mended at the tree (those branches' arrival) before the top is finished on
 the final engine. The stage's four passes went to slew and buffering first,
 so only one pass sized by delay.
+
+Sign-off on the rebuilt top
+---------------------------
+
+``signoff run signoff/fbc_top.toml --only slack,clocks,electrical -j 6``
+on top58_p2_final (about 19 minutes; a run with --only is no sign-off):
+
+.. code-block:: text
+
+    FAIL  electrical   19 of 20 items passed, 752 s
+            fail pending/*: nothing fails under the pending row fbc_top:electrical: remove the row
+    FAIL  slack        39 of 42 items passed, 753 s
+            fail setup/func/slow_1p08V_125C: -0.48598 ns (at least 0), u_rx_analysis.product[0][16]$_DFF_P_/Q to u_rx_analysis.group_part_re[142]$_DFF_P_/D; 33 of 25617 endpoints miss, by 7.853 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.000326 ns (at least 0), u_bank2.request_wdata[50]$_DFF_P_/Q to u_bank2.u_coef_memory.u_macro/A_DIN[50]; 1 of 25617 endpoints miss, by 0.000326 ns in all
+    OPEN  clocks       8 of 10 items passed, 1024 s
+            fail slew/func/typ_1p20V_25C: 347.73 ps (at most 150), u_bank0.request_hist_addr[5]$_DFF_P_/CLK; 12 of 12063 pins over
+    figures: period_ns=7.5 setup_slack_ns=-0.48598 hold_slack_ns=-0.00033
+
+(the shift mode repeats the hold and slew lines.) No output is over its
+capacitance limit and no clock net over the fanout limit at any corner, so
+the row ``fbc_top:electrical`` was removed. The slack item fails where the
+finish stage did, and hold misses by 0.3 ps into one memory data pin at the
+fast corner; a row ``fbc_top:slack`` stands again. Clock slew is worse than
+top58_v7's (12 pins, worst 347.73 ps); port skew passes.

@@ -50,7 +50,9 @@ no eco stage), the finish stage read +0.017 ns setup and +0.023 ns hold
 on the flow's extraction (run top58_v7), and sign-off timed it at every
 corner and mode with +0.0168 ns setup and +0.0228 ns hold and found no
 port skew over its limit; clock slew on 9 register pins, 8 loaded outputs
-and 10 clock buffers over the fanout limit were open. The top is now
+and 10 clock buffers over the fanout limit were open. On the rebuilt top
+below, sign-off finds no output over its capacitance limit and no clock net
+over the fanout limit. The top is now
 rebuilt on the planning views of the engine with its pins over 1,047 um
 and routes clean (run top58_p2_antenna). Its eco stage now also upsizes
 drivers over their capacitance limit and buffers long wires that a cell
@@ -58,7 +60,9 @@ can't drive. Finished on the views from that engine's detailed route as it
 ended (20 violations), it misses setup by 0.486 ns inside the receive
 filterbank, where launch and capture clocks stand 0.556 ns apart (run
 top58_p2_final); that is to be mended at the tree before the top is
-finished on the final engine. The last top with a whole sign-off run is the third,
+finished on the final engine. Sign-off with --only slack,clocks,electrical
+on it: electrical passes, setup misses by 0.486 ns and hold by 0.3 ps, and
+clock slew is over 150 ps on 12 pins. The last top with a whole sign-off run is the third,
 built on the first pass's engine, which missed setup by 3.082 ns and hold
 by 0.551 ns.
 
@@ -89,7 +93,7 @@ parasitics, and such figures are marked as estimates.
 | Top registers against the engine registers' mean | within 0.25 ns | 12,032 of 12,078 sinks on the tree stage's global route (estimate) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top after the tree and global route | no limit | tree stage setup -0.404 ns, hold +0.067 ns, global route setup -0.207 ns (TNS -8.86 ns), hold -0.155 ns, as the flow times them (estimates) | top58_v3_cts and top58_v3_grt, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup -0.486 ns (TNS -7.85 ns), hold -0.000 ns after the finish stage on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); +0.017 ns and +0.023 ns with the pins over 580 um (top58_v7_final) | top58_p2_final and top58_v7_final, runs/fbc_top_58_route.rst, sections "Top rebuilt on the engine with its pins over 1,047 um" and "On the routed engine's views" | 0621760, 3e21045 |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.0168 ns and hold +0.0228 ns in sign-off (every corner and mode) on the top routed at 58%, with the engine views from the engine's detailed route as it ended; the third routed top missed setup by 3.082 ns and hold by 0.551 ns | top58_v7, sign-off run with --only slack,clocks,electrical (runs/fbc_top_58_route.rst, section "Sign-off timing"); runs/fbc_top_signoff.rst | 8dc5c1a, eb70c06 |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.48598 ns and hold -0.00033 ns in sign-off on the top rebuilt on the engine with its pins over 1,047 um (top58_p2_final); +0.0168 ns and +0.0228 ns on top58_v7 (pins over 580 um); both with engine views from the engine's detailed route as it ended (listed miss) | top58_p2_final and top58_v7, sign-off runs with --only slack,clocks,electrical (runs/fbc_top_58_route.rst, sections "Sign-off on the rebuilt top" and "Sign-off timing") | PENDING_HASH, 8dc5c1a |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
@@ -118,8 +122,8 @@ its row stands. These are open:
 | `flat_timing` | Flat timing of the third routed top fails setup and hold, and the engine views differ from the flat netlist by up to 2.6 ns at the boundary. |
 | `top_route` | The top routed at 58% passed sign-off's slack item on the engine views from the engine's detailed route as it ended; rebuilt on the engine with its pins over 1,047 um, it misses setup by 0.486 ns inside the receive filterbank (clocks 0.556 ns apart), and its GDS, whole sign-off run and flat timing wait for the routed engine. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
-| `fbc_top:electrical` | The top routed at 58% has 8 standard-cell outputs over 300 fF at the slow corner, and 10 clock buffers at the roots of gated branches drive 16 to 32 pins against the fanout limit of 8; the tree stage now splits such nets and the eco stage upsizes such drivers, but no top with both has had a sign-off run. |
-| `fbc_top:clocks` | The top routed at 58% passes port skew but has clock slew over 150 ps on 9 register pins (worst 194.24 ps). |
+| `fbc_top:clocks` | The top rebuilt on the engine with its pins over 1,047 um passes port skew but has clock slew over 150 ps on 12 register pins (worst 347.73 ps). |
+| `fbc_top:slack` | The top rebuilt on the engine with its pins over 1,047 um misses setup by 0.486 ns inside the receive filterbank, where launch and capture clocks stand 0.556 ns apart, and hold by 0.3 ps into one memory pin. |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
 | `fbc_engine:gatesim` | The routed engine fails the test-mode gate-level run, because it predates the `scan_en` test enable. |
