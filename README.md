@@ -93,7 +93,7 @@ parasitics, and such figures are marked as estimates.
 | Top registers against the engine registers' mean | within 0.25 ns | 12,032 of 12,078 sinks on the tree stage's global route (estimate) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top after the tree and global route | no limit | tree stage setup -0.404 ns, hold +0.067 ns, global route setup -0.207 ns (TNS -8.86 ns), hold -0.155 ns, as the flow times them (estimates) | top58_v3_cts and top58_v3_grt, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup -0.486 ns (TNS -7.85 ns), hold -0.000 ns after the finish stage on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); +0.017 ns and +0.023 ns with the pins over 580 um (top58_v7_final) | top58_p2_final and top58_v7_final, runs/fbc_top_58_route.rst, sections "Top rebuilt on the engine with its pins over 1,047 um" and "On the routed engine's views" | 0621760, 3e21045 |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.48598 ns and hold -0.00033 ns in sign-off on the top rebuilt on the engine with its pins over 1,047 um (top58_p2_final); +0.0168 ns and +0.0228 ns on top58_v7 (pins over 580 um); both with engine views from the engine's detailed route as it ended (listed miss) | top58_p2_final and top58_v7, sign-off runs with --only slack,clocks,electrical (runs/fbc_top_58_route.rst, sections "Sign-off on the rebuilt top" and "Sign-off timing") | PENDING_HASH, 8dc5c1a |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.48598 ns and hold -0.00033 ns in sign-off on the top rebuilt on the engine with its pins over 1,047 um (top58_p2_final); +0.0168 ns and +0.0228 ns on top58_v7 (pins over 580 um); both with engine views from the engine's detailed route as it ended (listed miss) | top58_p2_final and top58_v7, sign-off runs with --only slack,clocks,electrical (runs/fbc_top_58_route.rst, sections "Sign-off on the rebuilt top" and "Sign-off timing") | 7306bf2, 8dc5c1a |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
