@@ -258,6 +258,11 @@ set max_miss [expr {[info exists eco_max_miss_ns] ? $eco_max_miss_ns : 0.3}]
 set slew_limit [expr {[info exists flow_max_transition_ns] ? $flow_max_transition_ns : 1.0}]
 set slew_only 0
 set passes 4
+# Passes that upsize by delay, counted from the pass that turns to them: on the top
+# rebuilt on the engine with its pins over 1,047 um, three of the four passes went to
+# slew and one pass by delay left -0.996 ns (-0.486 ns after the finish stage's
+# extraction), so the delay passes no longer share the slew passes' count.
+set delay_passes [expr {[info exists eco_delay_passes] ? $eco_delay_passes : 4}]
 # A cell over the slew limit that has no larger size drives its long wire through a
 # buffer put beside its output: on a scratch top routed at 58% from commit 07b5be4, an
 # sg13g2_nand2_2 drove 0.285 pF at 1.47 ns of slew into the enable of an engine's root
@@ -266,6 +271,9 @@ set passes 4
 # start, on which the driver still carries its whole wire, so the new buffer shows only
 # its own delay until the finish stage extracts the rerouted nets.
 set drive_buffer sg13g2_buf_8
+# By delay, such an output is buffered only over this slew, since a buffer adds about
+# 0.15 ns at the slow corner where the driver's own load is light.
+set buffer_slew [expr {[info exists eco_buffer_slew_ns] ? $eco_buffer_slew_ns : 0.4}]
 set drive_index 0
 set drive_done {}
 if {[sta::worst_slack_cmd max] < -$max_miss * 1e-9} {
@@ -292,24 +300,42 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         continue
       }
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      # Flip-flops grow too (a register's output carried 0.09 pF at 0.59 ns of slew at
+      # the start of the top's worst path); clock gates keep their size.
+      if {$inst eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
         continue
       }
-      if {[next_size [[$inst getMaster] getName]] eq ""} {
-        if {$slew_only && [get_full_name $pin] ni $unsizable && [get_full_name $pin] ni $drive_done
-            && ![string match eco_drive_* [$inst getName]]} {
+      set sizable [expr {[next_size [[$inst getMaster] getName]] ne ""}]
+      set bufferable [expr {[get_full_name $pin] ni $unsizable && [get_full_name $pin] ni $drive_done
+        && ![string match eco_drive_* [$inst getName]]}]
+      if {!$sizable && $slew_only} {
+        if {$bufferable} {
           lappend unsizable [get_full_name $pin]
         }
+        continue
+      }
+      if {!$sizable && !($bufferable && [get_property $pin slew_max] > $buffer_slew)} {
         continue
       }
       if {$delay > $worst_delay} {
         set worst_delay $delay
         set worst $inst
+        set worst_pin [get_full_name $pin]
+        set worst_sizable $sizable
       }
     }
-    if {$worst ne "" && [$worst getName] ni $sized} {
+    # By delay, the slowest output on the path grows, or is buffered where its cell has
+    # no larger size: on the top rebuilt on the engine with its pins over 1,047 um, four
+    # passes by delay left -0.440 ns behind an sg13g2_sdfrbpq_2 driving 0.29 pF and an
+    # sg13g2_xnor2_1 at 0.95 ns of slew, the largest of their kinds.
+    if {$worst eq ""} {
+      continue
+    }
+    if {$worst_sizable && [$worst getName] ni $sized} {
       lappend sized [$worst getName]
       replace_cell [get_cells [$worst getName]] [next_size [[$worst getMaster] getName]]
+    } elseif {!$worst_sizable && $worst_pin ni $unsizable} {
+      lappend unsizable $worst_pin
     }
   }
   set buffered 0
@@ -339,12 +365,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$slew_only && [sta::worst_slack_cmd max] >= -$max_miss * 1e-9} {
     puts "eco: setup now misses by less than $max_miss ns, so the next passes upsize by delay"
     set slew_only 0
+    set passes [expr {$pass + $delay_passes}]
   } elseif {[llength $sized] == 0 && $buffered == 0 && $slew_only} {
     # Nothing left over the slew limit: size by delay. On the same scratch top, weak
     # port buffers under the limit (sg13g2_buf_1 at 0.996 ns) left -0.616 ns into the
     # enable of a root clock gate.
     puts "eco: no cell on the paths is over the slew limit, so the next passes upsize by delay"
     set slew_only 0
+    set passes [expr {$pass + $delay_passes}]
   } elseif {[llength $sized] == 0 && $buffered == 0} {
     break
   }
