@@ -59,14 +59,13 @@ CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/stages/cts.tcl flow/$(BLOCK)/clock.t
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb flow/stages/grt.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/repair.tcl) $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
 ROUTE_INPUTS := $(BUILD_DIR)/5_grt.odb flow/stages/route.tcl $(SDC_FILES) $(SETUP_FILES)
 ROUTE_ECO_INPUTS := $(BUILD_DIR)/6_route.odb flow/stages/route_eco.tcl flow/stages/drt_report.tcl $(SDC_FILES) $(SETUP_FILES)
-ROUTE_FIX_INPUTS := $(BUILD_DIR)/6_route_eco.odb flow/stages/route_fix.tcl flow/stages/drt_report.tcl flow/stages/antenna_procs.tcl $(SDC_FILES) $(SETUP_FILES)
-ANTENNA_INPUTS := $(BUILD_DIR)/6_route_fix.odb flow/stages/antenna.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl $(SDC_FILES) $(SETUP_FILES)
+ANTENNA_INPUTS := $(BUILD_DIR)/6_route_eco.odb flow/stages/antenna.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl $(SDC_FILES) $(SETUP_FILES)
 ECO_INPUTS := $(BUILD_DIR)/6_antenna.odb flow/stages/eco.tcl flow/stages/antenna_procs.tcl flow/stages/drt_report.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 FINISH_INPUTS := $(BUILD_DIR)/6_eco.odb flow/stages/finish.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
 PLAN_INPUTS := $(BUILD_DIR)/$(PLAN_SOURCE).odb flow/stages/abstract.tcl flow/stages/corner_spef.tcl $(SDC_FILES) $(SETUP_FILES)
 
-.PHONY: synth floorplan pdn place cts grt route route_eco route_fix eco antenna finish gds abstract abstract_plan clean-block FORCE
+.PHONY: synth floorplan pdn place cts grt route route_eco eco antenna finish gds abstract abstract_plan clean-block FORCE
 synth: $(SYNTH_DIR)/$(BLOCK).v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
@@ -75,7 +74,6 @@ cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/5_grt.odb
 route: $(BUILD_DIR)/6_route.odb
 route_eco: $(BUILD_DIR)/6_route_eco.odb
-route_fix: $(BUILD_DIR)/6_route_fix.odb
 antenna: $(BUILD_DIR)/6_antenna.odb
 eco: $(BUILD_DIR)/6_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
@@ -102,7 +100,6 @@ $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stage_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stage_stamp,route_eco,$(ROUTE_ECO_INPUTS)))
-$(eval $(call stage_stamp,route_fix,$(ROUTE_FIX_INPUTS)))
 $(eval $(call stage_stamp,antenna,$(ANTENNA_INPUTS)))
 $(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stage_stamp,finish,$(FINISH_INPUTS)))
@@ -115,7 +112,7 @@ $(eval $(call stage_stamp,abstract_plan,$(PLAN_INPUTS)))
 # hold and setup repairs count the engines' extracted wires; the planning views come
 # from the blocks' global route.
 $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.odb \
-  $(BUILD_DIR)/5_grt.odb $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route_eco.odb $(BUILD_DIR)/6_route_fix.odb $(BUILD_DIR)/6_antenna.odb: export FLOW_BLOCK_VIEWS := abstract_plan
+  $(BUILD_DIR)/5_grt.odb $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route_eco.odb $(BUILD_DIR)/6_antenna.odb: export FLOW_BLOCK_VIEWS := abstract_plan
 
 $(SYNTH_DIR)/$(BLOCK).v: $(STAMP_DIR)/synth.sha256 | $(LOG_DIR)
 	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/stages/synth.tcl
@@ -149,10 +146,6 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256 | $(LOG_DIR)
 # Reroute the nets of the violations that detailed routing left, on the routed database.
 $(BUILD_DIR)/6_route_eco.odb: $(STAMP_DIR)/route_eco.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/route_eco.tcl,6_route_eco)
-
-# Spread the cells at the places that routing on left, and reroute their nets.
-$(BUILD_DIR)/6_route_fix.odb: $(STAMP_DIR)/route_fix.sha256 | $(LOG_DIR)
-	$(call run_openroad,flow/stages/route_fix.tcl,6_route_fix)
 
 # Repair antennas on the routed database with every placed cell held in its place.
 $(BUILD_DIR)/6_antenna.odb: $(STAMP_DIR)/antenna.sha256 | $(LOG_DIR)

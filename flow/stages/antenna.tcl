@@ -6,15 +6,19 @@ source flow/stages/drt_report.tcl
 source flow/stages/antenna_procs.tcl
 stage_begin antenna
 set ::clock_tree_built 1
-load_stage 6_route_fix
+load_stage 6_route_eco
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
 set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
 
-# The violations that routing left, from route_fix's report, which it always writes.
-lassign [drt_report_nets $build_dir/reports/6_route_fix.drc.rpt] violations nets
+# The violations that routing left: route_eco writes its report only when detailed
+# routing left some, and clears it first.
+lassign [drt_report_nets $build_dir/reports/6_route.drc.rpt] violations nets
+if {$violations > 0} {
+  lassign [drt_report_nets $build_dir/reports/6_route_eco.drc.rpt] violations nets
+}
 puts "antenna: routing left $violations violations"
 
 # Diode rounds with every placed cell locked, then splits (see repair_antenna_rounds).

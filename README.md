@@ -179,7 +179,6 @@ OpenROAD stages (the recorded runs used 3 to 12).
 | `make place`, `make cts`, `make grt` | placement, clock tree, global route with repair |
 | `make route` | detailed route, with the database before antenna repair kept as `6_route_drt.odb` (antenna repair is skipped while violations are left) |
 | `make route_eco` | up to 8 more passes of the detailed router over the violations it left, with every wire kept |
-| `make route_fix` | where violations are still left, one site of padding a side for the cells within 1 um of each, legalization, and a reroute of the moved cells' nets (up to 2 rounds of 16 passes) |
 | `make antenna` | diodes and, where they do not mend a net, a buffer, with every placed cell locked |
 | `make eco` | buffers ahead of early clock gates, upsized cells on missing paths, delay cells at flop and memory inputs under 0.03 ns of hold, and grown port pins on the extracted database, with only the touched nets rerouted |
 | `make finish`, `make gds` | final database, extraction and GDS |
@@ -191,7 +190,7 @@ OpenROAD stages (the recorded runs used 3 to 12).
 | `make -k signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, then the own checks |
 
 The stages run from synthesis through floorplan, grid, placement, tree,
-global route, detailed route, route_eco, route_fix, antenna, eco and finish to GDS,
+global route, detailed route, route_eco, antenna, eco and finish to GDS,
 and a stage is rebuilt only when the content of its inputs changes. The
 top's stages up to its antenna stage read the engine's planning views, and
 its eco and finish stages, sign-off and hand-off read the routed engine's
