@@ -17,6 +17,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set block [ord::get_db_block]
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
 set antenna_rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
+# Violations that routing left stay where they are: the router's passes over such
+# places ran about 30 minutes each on the engine at 58% (route_eco), and taking their
+# nets off made them worse. Where routing left any, the reroute of the edited nets runs
+# eco_carry_iteration passes (4 unless the setup says), which route new wires without
+# the passes over stubborn places, and takes no nets off; the violations stay for
+# sign-off's DRC. route_eco writes its report only when detailed routing left some.
+lassign [drt_report_nets $build_dir/reports/6_route.drc.rpt] carried carried_nets
+if {$carried > 0} {
+  lassign [drt_report_nets $build_dir/reports/6_route_eco.drc.rpt] carried carried_nets
+}
+set reroute_iteration $end_iteration
+if {$carried > 0} {
+  set reroute_iteration [expr {min($end_iteration, [info exists eco_carry_iteration] ? $eco_carry_iteration : 4)}]
+  puts "eco: routing left $carried violations, so the reroute runs $reroute_iteration passes and takes no nets off"
+}
 # Setup margin of the upsizing. When the antenna stage came after this one, a wider
 # margin did not buy its cost back: on the engine, 0.03 ns left +0.041 ns after this
 # stage and -0.017 ns after the antenna stage, 0.08 ns left +0.082 and -0.050 ns.
@@ -36,11 +51,16 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Note each cell's master and place, and open the incremental global route, so that the
+# cells that a round of edits touches are found and their nets rerouted.
+proc start_edits {} {
+  set ::before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
+start_edits
 
 # The next drive strength of a kit cell, or "" where the kit has none.
 proc next_size {name} {
@@ -256,8 +276,6 @@ report_worst_slack -min -digits 3
 # at 58% missed by 0.619 ns behind an inv_1 and a nor2_1 at 1.19 and 1.24 ns of slew.
 set max_miss [expr {[info exists eco_max_miss_ns] ? $eco_max_miss_ns : 0.3}]
 set slew_limit [expr {[info exists flow_max_transition_ns] ? $flow_max_transition_ns : 1.0}]
-set slew_only 0
-set passes 4
 # Passes that upsize by delay, counted from the pass that turns to them: on the top
 # rebuilt on the engine with its pins over 1,047 um, three of the four passes went to
 # slew and one pass by delay left -0.996 ns (-0.486 ns after the finish stage's
@@ -276,110 +294,6 @@ set drive_buffer sg13g2_buf_8
 set buffer_slew [expr {[info exists eco_buffer_slew_ns] ? $eco_buffer_slew_ns : 0.4}]
 set drive_index 0
 set drive_done {}
-if {[sta::worst_slack_cmd max] < -$max_miss * 1e-9} {
-  puts "eco: setup misses by more than $max_miss ns, so only cells over $slew_limit ns of output slew are upsized"
-  set slew_only 1
-}
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
-  set sized {}
-  set unsizable {}
-  foreach path $paths {
-    set worst ""
-    set worst_delay 0
-    set previous 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      set delay [expr {$arrival - $previous}]
-      set previous $arrival
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      if {$slew_only && [get_property $pin slew_max] <= $slew_limit} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      # Flip-flops grow too (a register's output carried 0.09 pF at 0.59 ns of slew at
-      # the start of the top's worst path); clock gates keep their size.
-      if {$inst eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
-        continue
-      }
-      set sizable [expr {[next_size [[$inst getMaster] getName]] ne ""}]
-      set bufferable [expr {[get_full_name $pin] ni $unsizable && [get_full_name $pin] ni $drive_done
-        && ![string match eco_drive_* [$inst getName]]}]
-      if {!$sizable && $slew_only} {
-        if {$bufferable} {
-          lappend unsizable [get_full_name $pin]
-        }
-        continue
-      }
-      if {!$sizable && !($bufferable && [get_property $pin slew_max] > $buffer_slew)} {
-        continue
-      }
-      if {$delay > $worst_delay} {
-        set worst_delay $delay
-        set worst $inst
-        set worst_pin [get_full_name $pin]
-        set worst_sizable $sizable
-      }
-    }
-    # By delay, the slowest output on the path grows, or is buffered where its cell has
-    # no larger size: on the top rebuilt on the engine with its pins over 1,047 um, four
-    # passes by delay left -0.440 ns behind an sg13g2_sdfrbpq_2 driving 0.29 pF and an
-    # sg13g2_xnor2_1 at 0.95 ns of slew, the largest of their kinds.
-    if {$worst eq ""} {
-      continue
-    }
-    if {$worst_sizable && [$worst getName] ni $sized} {
-      lappend sized [$worst getName]
-      replace_cell [get_cells [$worst getName]] [next_size [[$worst getMaster] getName]]
-    } elseif {!$worst_sizable && $worst_pin ni $unsizable} {
-      lappend unsizable $worst_pin
-    }
-  }
-  set buffered 0
-  foreach name $unsizable {
-    lappend drive_done $name
-    set db_pin [sta::sta_to_db_pin [get_pins $name]]
-    if {[$db_pin getNet] eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[$db_pin getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set box [$db_pin getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $drive_buffer -load_pins $loads \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-      -buffer_name eco_drive_[incr drive_index] -net_name eco_drive_net_$drive_index
-    incr buffered
-  }
-  puts "eco: setup pass $pass: [llength $paths] paths under $margin ns, [llength $sized] cells upsized, $buffered drivers buffered"
-  if {$slew_only && [sta::worst_slack_cmd max] >= -$max_miss * 1e-9} {
-    puts "eco: setup now misses by less than $max_miss ns, so the next passes upsize by delay"
-    set slew_only 0
-    set passes [expr {$pass + $delay_passes}]
-  } elseif {[llength $sized] == 0 && $buffered == 0 && $slew_only} {
-    # Nothing left over the slew limit: size by delay. On the same scratch top, weak
-    # port buffers under the limit (sg13g2_buf_1 at 0.996 ns) left -0.616 ns into the
-    # enable of a root clock gate.
-    puts "eco: no cell on the paths is over the slew limit, so the next passes upsize by delay"
-    set slew_only 0
-    set passes [expr {$pass + $delay_passes}]
-  } elseif {[llength $sized] == 0 && $buffered == 0} {
-    break
-  }
-}
-report_worst_slack -max -digits 3
-report_tns -digits 3
-
 # Delay the data or scan input of each flop, or the input of a memory, whose path misses
 # hold, with a delay cell beside the pin, which delays the paths into that pin alone. On
 # the top, three passes over flops left two write-data pins of u_rx_analysis's delay
@@ -403,50 +317,6 @@ set hold_cells {sg13g2_dlygate4sd1_1 0.281 sg13g2_dlygate4sd3_1 0.654}
 # A pass that delays a pin whose miss the cell does not cover leaves it to the next; on
 # the top, two passes left 13 of 131 pins at up to -0.017 ns.
 set hold_index 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
-  # Read the path ends before any pin's setup slack, since that query frees them.
-  set misses [lmap path $paths {list [get_property $path endpoint] [get_property $path slack]}]
-  set delayed 0
-  set blocked 0
-  foreach miss $misses {
-    lassign $miss pin hold_slack
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} {
-      continue
-    }
-    set master [[$db_pin getInst] getMaster]
-    if {!([$master isSequential] && [[$db_pin getMTerm] getName] in {D SCD}) && ![$master isBlock]} {
-      continue
-    }
-    set setup_slack [get_property $pin slack_max]
-    set cell ""
-    foreach {candidate delay} $hold_cells {
-      if {$setup_slack > $delay + $hold_setup_margin
-          && ($cell eq "" || $hold_slack - $hold_margin < -0.08)} {
-        set cell $candidate
-      }
-    }
-    if {$cell eq ""} {
-      incr blocked
-      continue
-    }
-    # beside the pin, which on a memory lies far from the instance's origin
-    set box [$db_pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_hold_[incr hold_index] -net_name eco_hold_net_$hold_index
-    incr delayed
-  }
-  puts "eco: hold pass $pass: [llength $paths] hold paths under $hold_margin ns, $delayed flop and memory inputs delayed, $blocked left for lack of setup slack"
-  if {$delayed == 0} {
-    break
-  }
-}
-report_worst_slack -min -digits 3
 
 # Give a pin that no wire joins inside the block its layer's minimum area, by growing
 # it into the block: the engine's unread bank_rsp_valid pin (0.6 by 0.2 um on Metal3)
@@ -497,47 +367,226 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Reroute the nets of every resized or moved cell, with every other wire kept.
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend touched $inst
+# Edits run in rounds (eco_rounds, 2 unless the setup says). The first round times the
+# wires of the antenna stage, on which a buffer put in shows only its own delay, since
+# its driver keeps the whole wire until extraction: on the scratch top that read -0.252
+# ns after the finish stage, the eco stage had timed itself at -1.028 ns, and the
+# worst path after the finish stage ran through cells that it had not seen fail. Each
+# later round extracts the rerouted database again and sizes, buffers and delays by
+# delay on those wires.
+set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
+set changed 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    if {$changed == 0} {
+      break
+    }
+    write_db $build_dir/6_eco_round.odb
+    extract_in_child $build_dir/6_eco_round.odb $build_dir/6_eco_round.spef
+    read_corner_spef $build_dir/6_eco_round.spef {slow fast} 0
+    read_constraints $sdc_func
+    puts "eco: round $round on the extracted wires of the last round"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    if {[sta::worst_slack_cmd max] >= $margin * 1e-9 && [sta::worst_slack_cmd min] >= 0} {
+      puts "eco: setup keeps $margin ns and hold is met, so no more rounds"
+      break
+    }
+    start_edits
   }
-}
-set changed [llength $touched]
-set nets [unroute_nets_of $touched]
-puts "eco: $changed cells added, resized or moved, rerouting [llength $nets] nets"
-global_route -end_incremental
-set violations 0
-if {$changed > 0 || $grown > 0} {
-  detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
-  lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
-  puts "eco: $violations routing violations left"
-  # Where the reroute leaves violations, take the wires of the nets they name off and
-  # route those again, as route_eco does: the engine's reroute after its clock edits
-  # (147 nets) stopped at 13 shorts on Metal2 and Metal3 after 64 passes.
-  for {set attempt 1} {$attempt <= 2 && $violations > 0} {incr attempt} {
-    global_route -start_incremental
-    foreach name $violation_nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: the router's report names net $name, which the database lacks"
+  set slew_only 0
+  set passes [expr {$round == 1 ? 4 : $delay_passes}]
+  if {$round == 1 && [sta::worst_slack_cmd max] < -$max_miss * 1e-9} {
+    puts "eco: setup misses by more than $max_miss ns, so only cells over $slew_limit ns of output slew are upsized"
+    set slew_only 1
+  }
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    set sized {}
+    set unsizable {}
+    foreach path $paths {
+      set worst ""
+      set worst_delay 0
+      set previous 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set delay [expr {$arrival - $previous}]
+        set previous $arrival
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {$slew_only && [get_property $pin slew_max] <= $slew_limit} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        # Flip-flops grow too (a register's output carried 0.09 pF at 0.59 ns of slew at
+        # the start of the top's worst path); clock gates keep their size.
+        if {$inst eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+          continue
+        }
+        set sizable [expr {[next_size [[$inst getMaster] getName]] ne ""}]
+        set bufferable [expr {[get_full_name $pin] ni $unsizable && [get_full_name $pin] ni $drive_done
+          && ![string match eco_drive_* [$inst getName]]}]
+        if {!$sizable && $slew_only} {
+          if {$bufferable} {
+            lappend unsizable [get_full_name $pin]
+          }
+          continue
+        }
+        if {!$sizable && !($bufferable && [get_property $pin slew_max] > $buffer_slew)} {
+          continue
+        }
+        if {$delay > $worst_delay} {
+          set worst_delay $delay
+          set worst $inst
+          set worst_pin [get_full_name $pin]
+          set worst_sizable $sizable
+        }
       }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      # By delay, the slowest output on the path grows, or is buffered where its cell has
+      # no larger size: on the top rebuilt on the engine with its pins over 1,047 um, four
+      # passes by delay left -0.440 ns behind an sg13g2_sdfrbpq_2 driving 0.29 pF and an
+      # sg13g2_xnor2_1 at 0.95 ns of slew, the largest of their kinds.
+      if {$worst eq ""} {
+        continue
+      }
+      if {$worst_sizable && [$worst getName] ni $sized} {
+        lappend sized [$worst getName]
+        replace_cell [get_cells [$worst getName]] [next_size [[$worst getMaster] getName]]
+      } elseif {!$worst_sizable && $worst_pin ni $unsizable} {
+        lappend unsizable $worst_pin
       }
     }
-    global_route -end_incremental
-    file delete -force $build_dir/reports/6_eco.drc.rpt
-    detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
-    lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
-    puts "eco: rerouting the nets of the violations, attempt $attempt: $violations violations left"
+    set buffered 0
+    foreach name $unsizable {
+      lappend drive_done $name
+      set db_pin [sta::sta_to_db_pin [get_pins $name]]
+      if {[$db_pin getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$db_pin getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set box [$db_pin getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $drive_buffer -load_pins $loads \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name eco_drive_[incr drive_index] -net_name eco_drive_net_$drive_index
+      incr buffered
+    }
+    puts "eco: setup pass $pass: [llength $paths] paths under $margin ns, [llength $sized] cells upsized, $buffered drivers buffered"
+    if {$slew_only && [sta::worst_slack_cmd max] >= -$max_miss * 1e-9} {
+      puts "eco: setup now misses by less than $max_miss ns, so the next passes upsize by delay"
+      set slew_only 0
+      set passes [expr {$pass + $delay_passes}]
+    } elseif {[llength $sized] == 0 && $buffered == 0 && $slew_only} {
+      # Nothing left over the slew limit: size by delay. On the same scratch top, weak
+      # port buffers under the limit (sg13g2_buf_1 at 0.996 ns) left -0.616 ns into the
+      # enable of a root clock gate.
+      puts "eco: no cell on the paths is over the slew limit, so the next passes upsize by delay"
+      set slew_only 0
+      set passes [expr {$pass + $delay_passes}]
+    } elseif {[llength $sized] == 0 && $buffered == 0} {
+      break
+    }
   }
-  # the rerouted nets can break the antenna ratio again
-  lassign [repair_antenna_rounds $antenna_rounds $violations $end_iteration] violations over
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+    # Read the path ends before any pin's setup slack, since that query frees them.
+    set misses [lmap path $paths {list [get_property $path endpoint] [get_property $path slack]}]
+    set delayed 0
+    set blocked 0
+    foreach miss $misses {
+      lassign $miss pin hold_slack
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      set master [[$db_pin getInst] getMaster]
+      if {!([$master isSequential] && [[$db_pin getMTerm] getName] in {D SCD}) && ![$master isBlock]} {
+        continue
+      }
+      set setup_slack [get_property $pin slack_max]
+      set cell ""
+      foreach {candidate delay} $hold_cells {
+        if {$setup_slack > $delay + $hold_setup_margin
+            && ($cell eq "" || $hold_slack - $hold_margin < -0.08)} {
+          set cell $candidate
+        }
+      }
+      if {$cell eq ""} {
+        incr blocked
+        continue
+      }
+      # beside the pin, which on a memory lies far from the instance's origin
+      set box [$db_pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_hold_[incr hold_index] -net_name eco_hold_net_$hold_index
+      incr delayed
+    }
+    puts "eco: hold pass $pass: [llength $paths] hold paths under $hold_margin ns, $delayed flop and memory inputs delayed, $blocked left for lack of setup slack"
+    if {$delayed == 0} {
+      break
+    }
+  }
+  report_worst_slack -min -digits 3
+
+  # Reroute the nets of every resized or moved cell, with every other wire kept.
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend touched $inst
+    }
+  }
+  set changed [llength $touched]
+  set nets [unroute_nets_of $touched]
+  puts "eco: $changed cells added, resized or moved, rerouting [llength $nets] nets"
+  global_route -end_incremental
+  set violations 0
+  if {$changed > 0 || ($grown > 0 && $round == 1)} {
+    detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $reroute_iteration
+    lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
+    puts "eco: $violations routing violations left ($carried left by routing)"
+    # Where the reroute leaves violations, take the wires of the nets they name off and
+    # route those again, as route_eco does: the engine's reroute after its clock edits
+    # (147 nets) stopped at 13 shorts on Metal2 and Metal3 after 64 passes.
+    for {set attempt 1} {$attempt <= 2 && $violations > 0 && $carried == 0} {incr attempt} {
+      global_route -start_incremental
+      foreach name $violation_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: the router's report names net $name, which the database lacks"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      file delete -force $build_dir/reports/6_eco.drc.rpt
+      detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
+      lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
+      puts "eco: rerouting the nets of the violations, attempt $attempt: $violations violations left"
+    }
+    # the rerouted nets can break the antenna ratio again
+    lassign [repair_antenna_rounds $antenna_rounds $violations $end_iteration] violations over
+  }
 }
 check_antennas -report_file $build_dir/reports/6_eco.antenna.rpt
 
