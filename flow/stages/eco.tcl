@@ -17,21 +17,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set block [ord::get_db_block]
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
 set antenna_rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
-# Violations that routing left stay where they are: the router's passes over such
-# places ran about 30 minutes each on the engine at 58% (route_eco), and taking their
-# nets off made them worse. Where routing left any, the reroute of the edited nets runs
-# eco_carry_iteration passes (4 unless the setup says), which route new wires without
-# the passes over stubborn places, and takes no nets off; the violations stay for
-# sign-off's DRC. route_eco writes its report only when detailed routing left some.
-lassign [drt_report_nets $build_dir/reports/6_route.drc.rpt] carried carried_nets
-if {$carried > 0} {
-  lassign [drt_report_nets $build_dir/reports/6_route_eco.drc.rpt] carried carried_nets
-}
-set reroute_iteration $end_iteration
-if {$carried > 0} {
-  set reroute_iteration [expr {min($end_iteration, [info exists eco_carry_iteration] ? $eco_carry_iteration : 4)}]
-  puts "eco: routing left $carried violations, so the reroute runs $reroute_iteration passes and takes no nets off"
-}
 # Setup margin of the upsizing. When the antenna stage came after this one, a wider
 # margin did not buy its cost back: on the engine, 0.03 ns left +0.041 ns after this
 # stage and -0.017 ns after the antenna stage, 0.08 ns left +0.082 and -0.050 ns.
@@ -561,13 +546,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   set violations 0
   if {$changed > 0 || ($grown > 0 && $round == 1)} {
-    detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $reroute_iteration
+    detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
     lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
-    puts "eco: $violations routing violations left ($carried left by routing)"
+    puts "eco: $violations routing violations left"
     # Where the reroute leaves violations, take the wires of the nets they name off and
     # route those again, as route_eco does: the engine's reroute after its clock edits
     # (147 nets) stopped at 13 shorts on Metal2 and Metal3 after 64 passes.
-    for {set attempt 1} {$attempt <= 2 && $violations > 0 && $carried == 0} {incr attempt} {
+    for {set attempt 1} {$attempt <= 2 && $violations > 0} {incr attempt} {
       global_route -start_incremental
       foreach name $violation_nets {
         set net [$block findNet $name]
