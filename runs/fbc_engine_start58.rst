@@ -403,3 +403,81 @@ overflow. Its congestion map (6,854 routing cells over 90%, picture
 the spacing of the cells' pins, which only the detailed router sees, and not
 the wires that global routing counts, as attempt D above showed too. P3 has
 not been routed; its global route waits in its scratch build.
+
+Routing on from P2, and padding at the last violations
+------------------------------------------------------
+
+``make BLOCK=fbc_engine THREADS=6 route_eco`` on P2's routed database
+(commit ceec734) routed on with every wire kept for the stage's 8 passes:
+
+.. code-block:: text
+
+    route_eco: detailed routing left 20 violations on 21 nets
+    passes: 20 20 20 20 16 16 15 15 15
+    route_eco: routing on with every wire kept left 15 violations
+
+It took 1 h 34 min. The passes that start over the whole die (0 to 3 and
+the guide passes) take under a minute each; the three passes over the
+stubborn places took 28 to 31 minutes each. The 15 left are shorts at pin
+level, 11 on Metal2, 2 on Metal3 and 1 on Metal4, and one Metal2 spacing,
+in two places: x = 311 to 322 um, y = 307 to 318 um, and x = 523 to
+529 um, y = 372 to 392 um. The cells there are not crowded: a query of
+the routed database found 14 and 16 logic cells within 6 um of the two
+places, each beside a buf_16 of the clock tree. What is crowded is the
+wiring across the area of the weight registers, which the congestion map
+above shows.
+
+A stage that spread the cells at such places was tried (commit 59762e0,
+``flow/stages/route_fix.tcl``): it gave the standard cells within 1 um of
+each violation one site of padding a side, legalized, and rerouted the
+nets of the cells that moved with every other wire kept.
+
+.. code-block:: text
+
+    on route_eco's database, 6 threads: 17 cells padded, 34 moved
+    passes: 1389 789 739 592 482 477 476 455 445   (stopped)
+    on P2's 6_route, 3 threads: 25 cells padded, 48 moved
+    passes: 1900 880 773 522 449 286               (stopped)
+
+A moved cell lands under wires of other nets, which the router then has to
+move too, so the stage made far more violations than it could clear. It
+was reverted (commit c208371), and the antenna stage reads route_eco's
+database again.
+
+P3's detailed route (the weight registers padded, scratch build, 6
+threads) ran beside these:
+
+.. code-block:: text
+
+    37734 18571 17686 6316 3557 2740 2108 1696 1456 1261 867 573 523 366
+    353 251 208 321 167 122 103 85 68 68 61
+    route: detailed routing left 61 violations
+
+It stayed behind P2 from the fourth pass on (P2: 5078 3104 2212 ... 20)
+and ended at 61 against P2's 20, in about 3 h 25 min beside the other
+runs, so padding the weight registers does not help the detailed router
+either. P3 stays uncommitted.
+
+The stages after route_eco
+--------------------------
+
+The antenna stage on route_eco's database found 39 nets over the ratio and
+left them, since its rounds do not run while routing violations are left.
+The eco stage then timed the extracted wires at -0.043 ns setup and
++0.048 ns hold, delayed three clock gates for port skew (_099955_,
+_100044_, _100045_, which put setup at +0.035 ns), and found no path for
+the setup or hold passes. The reroute of the 29 nets of those edits (three
+clock buffers and the grown pin of ``bank_rsp_valid``) went:
+
+.. code-block:: text
+
+    3662 1374 1148 639 578   (a bound of 4 passes, commit 8dd3ae6)
+
+A rerouted clock net crosses the crowded area, and the router needs about
+seven passes to settle such a reroute; on a die that routing left with
+violations, its later passes run over the stubborn places at about 30
+minutes each. So the bound was dropped again (commit 90bd1ad), and the
+engine with its pins over 1,047 um has no eco, finish or sign-off stage
+this time. Its timing on extracted wires is within 0.05 ns of met before
+any repair, so the open item is routing: the wiring over the weight
+registers.
