@@ -413,3 +413,112 @@ the row ``fbc_top:electrical`` was removed. The slack item fails where the
 finish stage did, and hold misses by 0.3 ps into one memory data pin at the
 fast corner; a row ``fbc_top:slack`` stands again. Clock slew is worse than
 top58_v7's (12 pins, worst 347.73 ps); port skew passes.
+
+The receive filterbank's misses read again
+------------------------------------------
+
+The worst path of top58_p2_final, reported with its clock paths expanded
+at the slow corner on the finish stage's extraction, shares the tree down
+to ``clkbuf_leaf_8_rx_analysis_clk`` (3.33 ns); below it, launch and
+capture each run about 1.3 ns through their own fine-grained gate and
+buffers. The launch is timed late and the capture early, 5% either way, and
+the reconvergence credit (0.317 ns) returns only the shared part, so most
+of the 0.556 ns between them is that derate on the unshared branches, not
+a balancing error. At global route the same path had launch 4.538 ns and
+capture 4.128 ns under the same derates, and +0.110 ns of slack. What moved
+is the data path: 6.72 ns from the launching clock pin to the D pin at
+global route, 7.17 ns on extracted wires. The launching register's output
+took 0.742 ns against 0.521 ns at 0.092 pF, and a nor2_2 0.708 ns against
+0.510 ns. The section above wrongly put the cause at the tree; the repair
+belongs to the eco stage, which times extracted wires.
+
+Eco sizing on the extracted wires
+---------------------------------
+
+Three changes to the eco stage were tried on a scratch copy of
+top58_p2_antenna's database and engine views, eco and finish stages at 3
+threads:
+
+.. code-block:: text
+
+    trial                                           eco stage      finish
+    as committed at ceec734 (top58_p2_final)        -0.996 ns      -0.486 ns, TNS -7.85
+    1 flip-flops may grow; 4 passes by delay        -1.141 ns      -0.440 ns, TNS -5.05, hold +0.001
+      of their own
+    2 and, by delay, an output over 0.4 ns of       -1.028 ns      -0.252 ns, TNS -1.21, hold +0.011
+      slew whose cell has no larger size is
+      buffered (commit 66b64b8)
+
+After trial 1, the worst path began at ``u_rx_analysis.group_part_re[140]``,
+an sg13g2_sdfrbpq_2 (the largest) driving 0.287 pF at 0.92 ns of slew, and
+ran through an sg13g2_xnor2_1 at 0.95 ns; neither has a larger size, so
+trial 2 buffers such outputs. After trial 2, the worst path ran through an
+sg13g2_o21ai_1 at 1.41 ns of slew that the eco stage had not seen fail: it
+times the antenna stage's wires, on which a new buffer shows only its own
+delay while its driver keeps the whole wire, so it read itself at
+-1.028 ns where the finish stage found -0.252 ns.
+
+So the eco stage now runs in two rounds (commit 8dd3ae6): the second writes
+the rerouted database, extracts it in a child session, and sizes, buffers
+and delays again on those wires, then reroutes what it touched.
+
+Top finished with the two-round eco stage
+-----------------------------------------
+
+``make BLOCK=fbc_top THREADS=9 finish`` at commit 90bd1ad reran only the
+eco and finish stages of top58_p2_antenna, on the same engine views as
+top58_p2_final (written from P2's 6_route, 20 violations; run
+top58_p2_eco2):
+
+.. code-block:: text
+
+    eco: round 1 as trial 2: 1391 cells added, resized or moved, 2110 nets rerouted, 0 violations
+    eco: round 2 on the extracted wires of the last round
+    worst slack max -0.252
+    worst slack min 0.011
+    eco: setup pass 1: 21 paths under 0.03 ns, 8 cells upsized, 3 drivers buffered
+    eco: setup pass 2: 7 paths under 0.03 ns, 3 cells upsized, 1 drivers buffered
+    eco: setup pass 3: 5 paths under 0.03 ns, 3 cells upsized, 1 drivers buffered
+    eco: setup pass 4: 4 paths under 0.03 ns, 3 cells upsized, 1 drivers buffered
+    eco: hold pass 1: 21 hold paths under 0.03 ns, 21 flop and memory inputs delayed
+    eco: 111 cells added, resized or moved, rerouting 186 nets
+    eco: 0 routing violations left
+    finish: setup_wns_ns 0.020
+    finish: setup_tns_ns 0.00
+    finish: hold_wns_ns 0.027
+
+The second round started where trial 2's finish stage ended (-0.252 ns),
+so its extraction agrees with the finish stage's, and the top's finish
+stage now meets setup and hold on the flow's extraction. The two rounds
+took about 45 minutes at 9 threads.
+
+The picture ``runs/fbc_top_58_routed.png`` now shows this run: the finish
+stage's DEF drawn by ``flow/fbc_top/pictures.py layout`` with the engine's
+LEF written from P2's detailed route.
+
+Sign-off on the top with the two-round eco stage
+------------------------------------------------
+
+``signoff run signoff/fbc_top.toml --only slack,clocks,electrical,gatesim -j 12``
+on top58_p2_eco2 (about 20 minutes; a run with --only is no sign-off; the
+engine is timed by its views from P2's detailed route, 20 violations):
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 221 s
+    PASS  electrical   19 of 19 items passed, 901 s
+    FAIL  slack        42 of 43 items passed, 902 s
+            fail pending/*: nothing fails under the pending row fbc_top:slack: remove the row
+    OPEN  clocks       8 of 10 items passed, 1212 s
+            fail slew/func/typ_1p20V_25C: 292.79 ps (at most 150), u_bank0.request_hist_addr[5]$_DFF_P_/CLK; 12 of 12063 pins over
+    figures: period_ns=7.5 setup_slack_ns=0.019649 hold_slack_ns=0.027153
+
+Every timing item of the slack check passes, at every corner and in both
+modes: setup +0.0196 ns at the slow corner
+(``u_rx_analysis.group_part_re[136]`` to ``rx_bin_data[23]``), hold
++0.0272 ns at the fast corner (``u_bank1.request_wdata[45]`` into its
+memory's A_DIN[45]), recovery +2.04 ns and removal +0.066 ns at their
+worst. The only failure is the pending row, which was removed. The 24
+gate-level runs of the final netlist pass. Clock slew stays over 150 ps at
+12 pins, the worst now 292.79 ps (347.73 ps on top58_p2_final); port skew
+passes.

@@ -114,3 +114,10 @@ top58_p2_antenna,fbc_top,6_antenna,0.873,0.00,-0.505,0,0,1884528,4832.64x3020.22
 top58_scratch_final,fbc_top,6_final,-0.092,-0.09,0.002,,,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: top58_fanout_cts routed at 8 threads on the engine views of top58_v7, eco stage with the capacitance pass, one buffer after each unsizable driver over the slew limit and sizing by delay once none is over it (-0.923 ns before those two changes)"
 engine58_p3_grt,fbc_engine,5_grt,-0.267,-3.25,0.098,0,,,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_p2 with the padding moved to x 280-580 y 260-620 um (weight registers); 8 threads; scratch build, not routed, not committed"
 top58_p2_final,fbc_top,6_final,-0.486,-7.85,-0.000,,0,1891358,4832.64x3020.22,fbc_top_58_route.rst,"top58_p2_antenna taken through eco and finish on the engine views from engine58_p2's 6_route (20 violations); eco input -1.215 / -0.147; worst paths into u_rx_analysis.group_part_re and rx_bin_data with 0.556 ns between launch and capture clocks; 8 threads"
+engine58_p2_route_eco,fbc_engine,6_route_eco,1.219,0.00,-0.099,0,15 after 8 more passes,970034,1191.84x1191.84,fbc_engine_start58.rst,"make route_eco on engine58_p2_route at 6 threads, 1 h 34 min; passes 20 20 20 20 16 16 15 15 15; stage figures without parasitics"
+engine58_route_fix,fbc_engine,6_route_fix,,,,,"445 after 9 passes (stopped)",,1191.84x1191.84,fbc_engine_start58.rst,"route_fix stage of commit 59762e0 on engine58_p2_route_eco (15): 17 cells padded, 34 moved, reroute 1389 789 739 592 482 477 476 455 445; 6 threads; reverted"
+engine58_p2_eco,fbc_engine,6_eco,0.035,0.00,0.048,,"578 after 5 passes (stopped)",,1191.84x1191.84,fbc_engine_start58.rst,"eco stage of commit 8dd3ae6 on engine58_p2_route_eco: extracted -0.043 / +0.048, three gates delayed for port skew, no sizing; reroute of 29 nets 3662 1374 1148 639 578; 6 threads; stopped"
+engine58_p3_route,fbc_engine,6_route,1.199,0.00,-0.057,0,61 after 24 passes,970377,1191.84x1191.84,fbc_engine_start58.rst,"engine58_p3_grt routed at 6 threads in a scratch build, about 3 h 25 min beside other runs; stage figures without parasitics; not committed"
+top58_eco_trial1,fbc_top,6_final,-0.440,-5.05,0.001,,0,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: eco and finish of top58_p2_antenna on top58_p2_final's engine views, flip-flops may grow and 4 passes by delay of their own; eco -1.141; 3 threads"
+top58_eco_trial2,fbc_top,6_final,-0.252,-1.21,0.011,,0,1892065,4832.64x3020.22,fbc_top_58_route.rst,"scratch: as top58_eco_trial1 and, by delay, an unsizable output over 0.4 ns of slew buffered (commit 66b64b8); eco -1.028; 3 threads"
+top58_p2_eco2,fbc_top,6_final,0.020,0.00,0.027,,0,1892631,4832.64x3020.22,fbc_top_58_route.rst,"top58_p2_antenna through the two-round eco stage (commit 90bd1ad) and finish on the engine views from engine58_p2_route (20 violations); round 2 from -0.252 to +0.019; 9 threads"

@@ -10,12 +10,12 @@ The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
 memory banks and 11 SRAMs. The engine partition, `fbc_engine`, is
 hardened once and placed four times.
 
-![Top routed around the engine at 58% (run top58_v3_eco)](runs/fbc_top_58_routed.png)
+![Top routed around the engine at 58% (run top58_p2_eco2, finish stage)](runs/fbc_top_58_routed.png)
 
 ## State of the design
 
 The design is **not signed off**. At the current floorplans the top is
-routed and finished, and the engine is routed but for 44 violations. Neither has had a
+routed and finished, and the engine is routed but for 15 violations. Neither has had a
 sign-off run, and the last whole sign-off runs (on the first pass's
 databases) end in SIGNOFF OPEN at both levels.
 
@@ -34,9 +34,14 @@ Metal1 to Metal4 and 55% of Metal2 held back at global route, detailed
 routing with the pins over 580 um of the east edge ended its 24 passes at
 44 violations, Metal2 shorts at pin level in the logic behind the pins;
 padding that logic did not clear them. With the pins spread over 1,047 um
-it ends at 20 violations (run engine58_p2), now in the area of the weight
-registers, where its congestion map is densest; the next attempt pads that
-area. So the engine at 58% has no eco or finish stage yet. Until it routes
+it ends at 20 violations (run engine58_p2_route), now in the area of the
+weight registers, where its congestion map is densest, and route_eco's 8
+more passes leave 15 (engine58_p2_route_eco). Padding that area ended at 61
+(engine58_p3_route), and padding the cells at the 15 made 445. The eco
+stage's reroute of 29 nets on that database began at 3,662 violations and
+would need passes of about 30 minutes over the stubborn places, so the
+engine at 58% has no eco or finish stage yet; its extracted timing there
+was -0.043 ns setup and +0.048 ns hold before any repair. Until it routes
 clean, the routed engine of the first full pass (45.5% start, die
 1,343.04 um) stands in for the engine's sign-off. Its whole sign-off run
 after the eco stage passes 23 checks, drc and slack among them.
@@ -54,15 +59,16 @@ and 10 clock buffers over the fanout limit were open. On the rebuilt top
 below, sign-off finds no output over its capacitance limit and no clock net
 over the fanout limit. The top is now
 rebuilt on the planning views of the engine with its pins over 1,047 um
-and routes clean (run top58_p2_antenna). Its eco stage now also upsizes
-drivers over their capacitance limit and buffers long wires that a cell
-can't drive. Finished on the views from that engine's detailed route as it
-ended (20 violations), it misses setup by 0.486 ns inside the receive
-filterbank, where launch and capture clocks stand 0.556 ns apart (run
-top58_p2_final); that is to be mended at the tree before the top is
-finished on the final engine. Sign-off with --only slack,clocks,electrical
-on it: electrical passes, setup misses by 0.486 ns and hold by 0.3 ps, and
-clock slew is over 150 ps on 12 pins. The last top with a whole sign-off run is the third,
+and routes clean (run top58_p2_antenna). Its eco stage upsizes drivers
+over their capacitance limit, sizes flip-flops too, buffers long wires
+that a cell can't drive, and runs a second round on the extracted wires
+of its own reroute. Finished on the views from that engine's detailed
+route as it ended (20 violations), it reads +0.020 ns setup and +0.027 ns
+hold (run top58_p2_eco2; -0.486 ns with the eco stage before). Sign-off
+with --only slack,clocks,electrical,gatesim on it: slack passes at every
+corner and mode (+0.0196 ns setup, +0.0272 ns hold), electrical and the
+24 gate-level runs pass, and clock slew is over 150 ps on 12 pins (worst
+292.79 ps). The last top with a whole sign-off run is the third,
 built on the first pass's engine, which missed setup by 3.082 ns and hold
 by 0.551 ns.
 
@@ -84,7 +90,7 @@ parasitics, and such figures are marked as estimates.
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine at global route, slow corner | no limit | -0.009 ns setup (TNS -0.01 ns), +0.099 ns hold, Metal1 to Metal4, 55% of Metal2 held back, no overflow (estimate) | engine58_grt055 (runs/fbc_engine_start58.rst, section "Metal2 held back at 55%") | 08742be |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
-| Engine detailed route at 58% | 0 violations | 20 after 24 passes with the pins over 1,047 um; 44 with them over 580 um, 53 with the cells at those four places padded (listed miss) | engine58_p2_route, engine58_route055 and engine58_pad4_route, runs/fbc_engine_start58.rst, sections "Padding the region behind the pins, and the wider pin span", "Metal2 held back at 55%" and "Padding at the last violations" | c91da6d, 08742be, b1e4453 |
+| Engine detailed route at 58% | 0 violations | 15 after route_eco's 8 more passes (20 after 24 passes) with the pins over 1,047 um; 61 with the weight registers padded; 44 with the pins over 580 um (listed miss) | engine58_p2_route_eco, engine58_p2_route, engine58_p3_route, runs/fbc_engine_start58.rst, sections "Routing on from P2, and padding at the last violations" and "Padding the region behind the pins, and the wider pin span" | ceec734 |
 | Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
@@ -92,8 +98,8 @@ parasitics, and such figures are marked as estimates.
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.658 ns on the tree stage's global route (estimate, listed miss) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top registers against the engine registers' mean | within 0.25 ns | 12,032 of 12,078 sinks on the tree stage's global route (estimate) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
 | Top after the tree and global route | no limit | tree stage setup -0.404 ns, hold +0.067 ns, global route setup -0.207 ns (TNS -8.86 ns), hold -0.155 ns, as the flow times them (estimates) | top58_v3_cts and top58_v3_grt, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
-| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup -0.486 ns (TNS -7.85 ns), hold -0.000 ns after the finish stage on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); +0.017 ns and +0.023 ns with the pins over 580 um (top58_v7_final) | top58_p2_final and top58_v7_final, runs/fbc_top_58_route.rst, sections "Top rebuilt on the engine with its pins over 1,047 um" and "On the routed engine's views" | 0621760, 3e21045 |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.48598 ns and hold -0.00033 ns in sign-off on the top rebuilt on the engine with its pins over 1,047 um (top58_p2_final); +0.0168 ns and +0.0228 ns on top58_v7 (pins over 580 um); both with engine views from the engine's detailed route as it ended (listed miss) | top58_p2_final and top58_v7, sign-off runs with --only slack,clocks,electrical (runs/fbc_top_58_route.rst, sections "Sign-off on the rebuilt top" and "Sign-off timing") | 7306bf2, 8dc5c1a |
+| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.020 ns, hold +0.027 ns after the finish stage with the two-round eco stage, on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); -0.486 ns with the eco stage of ceec734 (top58_p2_final) | top58_p2_eco2, runs/fbc_top_58_route.rst, section "Top finished with the two-round eco stage" | 90bd1ad |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.019649 ns and hold +0.027153 ns in sign-off at every corner and mode, recovery and removal met, on top58_p2_eco2 with engine views from the engine's detailed route as it ended (a run with --only; listed until the routed engine's views) | top58_p2_eco2, sign-off run with --only slack,clocks,electrical,gatesim (runs/fbc_top_58_route.rst, section "Sign-off on the top with the two-round eco stage") | 90bd1ad |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
@@ -120,10 +126,9 @@ its row stands. These are open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the third routed top fails setup and hold, and the engine views differ from the flat netlist by up to 2.6 ns at the boundary. |
-| `top_route` | The top routed at 58% passed sign-off's slack item on the engine views from the engine's detailed route as it ended; rebuilt on the engine with its pins over 1,047 um, it misses setup by 0.486 ns inside the receive filterbank (clocks 0.556 ns apart), and its GDS, whole sign-off run and flat timing wait for the routed engine. |
+| `top_route` | The top rebuilt on the engine with its pins over 1,047 um passes sign-off's slack item and its gate-level runs on the engine views from the engine's detailed route as it ended (top58_p2_eco2); its GDS, whole sign-off run and flat timing wait for the routed engine. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
-| `fbc_top:clocks` | The top rebuilt on the engine with its pins over 1,047 um passes port skew but has clock slew over 150 ps on 12 register pins (worst 347.73 ps). |
-| `fbc_top:slack` | The top rebuilt on the engine with its pins over 1,047 um misses setup by 0.486 ns inside the receive filterbank, where launch and capture clocks stand 0.556 ns apart, and hold by 0.3 ps into one memory pin. |
+| `fbc_top:clocks` | The top passes port skew but has clock slew over 150 ps on 12 register pins (worst 292.79 ps, top58_p2_eco2). |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
 | `fbc_engine:gatesim` | The routed engine fails the test-mode gate-level run, because it predates the `scan_en` test enable. |
@@ -132,7 +137,7 @@ its row stands. These are open:
 | `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
 | `fbc_top:goals:die_area_um2` | The top routed at 58% measures 14.60 mm2 against 15.7 mm2, but the goals item takes its figure from a whole run, which waits for the routed engine. |
 | `fbc_top:macros` | The top routed at 58% was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
-| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um (44 over 580 um), Metal2 shorts at pin level in the area of the weight registers; the next attempt pads that area. |
+| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um, and route_eco's 8 more passes leave 15, shorts at pin level in the area of the weight registers; padding that area ended at 61, and the eco stage's reroute on that database began at 3,662. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.658 ns against the 0.7 ns budget. |
 | `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
 
@@ -180,7 +185,7 @@ OpenROAD stages (the recorded runs used 3 to 12).
 | `make route` | detailed route, with the database before antenna repair kept as `6_route_drt.odb` (antenna repair is skipped while violations are left) |
 | `make route_eco` | up to 8 more passes of the detailed router over the violations it left, with every wire kept |
 | `make antenna` | diodes and, where they do not mend a net, a buffer, with every placed cell locked |
-| `make eco` | buffers ahead of early clock gates, upsized cells on missing paths, delay cells at flop and memory inputs under 0.03 ns of hold, and grown port pins on the extracted database, with only the touched nets rerouted |
+| `make eco` | buffers ahead of early clock gates, upsized or buffered cells on missing paths, delay cells at flop and memory inputs under 0.03 ns of hold, and grown port pins on the extracted database, with only the touched nets rerouted, in two rounds (the second on the first round's extraction) |
 | `make finish`, `make gds` | final database, extraction and GDS |
 | `make abstract` | the routed block's LEF and Liberty at the slow, typical and fast corners |
 | `make BLOCK=fbc_engine abstract_plan` | the engine's planning views from its global route |
@@ -199,9 +204,12 @@ corner with the extracted capacitance times 1.12 and the fast corner with
 0.88, as sign-off does. It delays a clock gate whose registers arrive more
 than 0.25 ns (engine) or 0.45 ns (top) before the registers' mean, and
 upsizes the slowest cell of each path under 0.03 ns where the block misses
-by at most 0.3 ns. It then puts a delay cell beside each flop or memory
-input whose hold slack is under 0.03 ns, where the input's setup slack
-covers the cell's slow-corner delay with 0.05 ns to spare.
+by at most 0.3 ns (flip-flops included), or buffers its output where the
+cell has no larger size and its slew is over 0.4 ns. It then puts a delay
+cell beside each flop or memory input whose hold slack is under 0.03 ns,
+where the input's setup slack covers the cell's slow-corner delay with
+0.05 ns to spare. A second round extracts the rerouted database and does
+the sizing and hold passes again on those wires.
 
 The hand-off views are GDS, LEF, Liberty at three corners, the netlist,
 SPEF at the slow and fast extremes and SDC by mode. The top's folder also
