@@ -352,7 +352,10 @@ hold WNS, ns (fast)         -0.486      +0.075      -0.181          -0.505
 
 The antenna column is the stage's own figure without parasitics. The tree
 stage added 24 buffers to split the nets over 8 loads and brought 11,819 of
-12,078 sinks within 0.25 ns of the target (4.287 ns). Detailed routing ended clean after its sixth pass
+12,078 sinks within 0.25 ns of the target (4.287 ns: the engine pins' mean
+arrival of 1.824 ns on its global route plus the view's 2.462 ns, by the
+stage's log line "engine pins at 1.824 ns, view insertion 2.462 ns").
+Detailed routing ended clean after its sixth pass
 (``24930 3425 1994 12 1 1 0``) and the antenna rounds inside the route stage
 rerouted to 0; the antenna stage found no net over the ratio. Its eco and
 finish stages wait for the engine's routed views.

@@ -95,9 +95,9 @@ parasitics, and such figures are marked as estimates.
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, ideal clocks (estimate), on the 14.60 mm2 die with the engine's views written with its test inputs held | top58_v2 place, runs/fbc_top_clock_routed_balance.rst, section "Top rebuilt on the engine's new planning views" | 3d9e0c1 |
-| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.658 ns on the tree stage's global route (estimate, listed miss) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
-| Top registers against the engine registers' mean | within 0.25 ns | 12,032 of 12,078 sinks on the tree stage's global route (estimate) | top58_v3_cts, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
-| Top after the tree and global route | no limit | tree stage setup -0.404 ns, hold +0.067 ns, global route setup -0.207 ns (TNS -8.86 ns), hold -0.155 ns, as the flow times them (estimates) | top58_v3_cts and top58_v3_grt, runs/fbc_top_clock_routed_balance.rst | 3d9e0c1 |
+| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.824 ns, the engine pins' mean arrival on the tree stage's global route of the current top (1.658 ns on top58_v3) (estimate, listed miss) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
+| Top registers against the engine registers' mean | within 0.25 ns | 11,819 of 12,078 sinks on the tree stage's global route of the current top (estimate) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
+| Top after the tree and global route | no limit | tree stage setup -0.938 ns (TNS -1.44 ns), hold +0.075 ns, global route setup -0.311 ns (TNS -8.48 ns), hold -0.181 ns, as the flow times them (estimates) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
 | Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.020 ns, hold +0.027 ns after the finish stage with the two-round eco stage, on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); -0.486 ns with the eco stage of ceec734 (top58_p2_final) | top58_p2_eco2, runs/fbc_top_58_route.rst, section "Top finished with the two-round eco stage" | 90bd1ad |
 | Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.019649 ns and hold +0.027153 ns in sign-off at every corner and mode, recovery and removal met, on top58_p2_eco2 with engine views from the engine's detailed route as it ended (a run with --only; listed until the routed engine's views) | top58_p2_eco2, sign-off run with --only slack,clocks,electrical,gatesim (runs/fbc_top_58_route.rst, section "Sign-off on the top with the two-round eco stage") | 90bd1ad |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
