@@ -138,7 +138,7 @@ its row stands. These are open:
 | `fbc_top:goals:die_area_um2` | The top routed at 58% measures 14.60 mm2 against 15.7 mm2, but the goals item takes its figure from a whole run, which waits for the routed engine. |
 | `fbc_top:macros` | The top routed at 58% was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
 | `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um, and route_eco's 8 more passes leave 15, shorts at pin level in the area of the weight registers; padding that area ended at 61, and the eco stage's reroute on that database began at 3,662. |
-| `top_trunk` | The top's trunk reaches the engine pins at 1.658 ns against the 0.7 ns budget. |
+| `top_trunk` | The top's trunk reaches the engine pins at a mean of 1.824 ns against the 0.7 ns budget. |
 | `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
 
 Not yet run at the 58% floorplans: the engine's antenna, eco and finish
