@@ -525,3 +525,37 @@ worst. The only failure is the pending row, which was removed. The 24
 gate-level runs of the final netlist pass. Clock slew stays over 150 ps at
 12 pins, the worst now 292.79 ps (347.73 ps on top58_p2_final); port skew
 passes.
+
+Flat timing on the current databases
+------------------------------------
+
+``python3 scripts/flat_timing.py --jobs 4 --out build/checks/flat_timing_p2
+--engine-netlist build/checks/p2_engine/fbc_engine.v --engine-spef
+build/fbc_engine/abstract/fbc_engine.spef`` on top58_p2_eco2's final
+netlist and SPEF, with the engine's netlist written from P2's 6_route
+(``write_verilog``) and the SPEF that its abstract stage extracted from the
+same database (20 violations, no eco stage; about 7 minutes):
+
+.. code-block:: text
+
+    func slow: flat setup WNS 0.137 ns, hold WNS 0.119 ns; on engine views setup WNS 0.137 ns, hold WNS 0.119 ns
+    func fast: flat setup WNS 1.896 ns, hold WNS -0.073 ns TNS -0.655 ns; on engine views setup WNS 1.907 ns, hold WNS -0.021 ns
+    shift slow: flat setup WNS 23.554 ns, hold WNS 0.119 ns
+    shift fast: flat setup WNS 27.055 ns, hold WNS -0.073 ns TNS -0.655 ns
+    flat_timing: FAIL timing not met: func fast: flat hold WNS -0.073 ns
+    flat_timing: FAIL timing not met: shift fast: flat hold WNS -0.073 ns
+
+At the engine boundary the engine views and the flat netlist now agree
+within 0.19 ns in the functional mode (worst: engine to top setup at the
+fast corner, -0.186 ns), against 1.6 ns into the engine and 2.7 ns out of
+it on the third routed top. In the shift mode the reset paths into the
+engine read up to 1.41 ns less flat than on the views, with 23.5 ns of
+slack left. The flat hold miss is not at the boundary: ``rx_data[5]`` into
+``u_rx_ingress.spare_data[5]`` at the fast corner. Its input delay counts
+from the registers' mean clock arrival, which the constraints measure when
+they are read: 1.717 ns flat, where the engines' registers count, while the
+capturing register is clocked at 2.201 ns. Sign-off's slack item, which
+times the top on the engine views, read +0.0272 ns hold and +0.0196 ns
+setup on the same top; the script's own figures differ from it (+0.137 ns
+setup at the slow corner), which was not examined further. Flat timing
+stays open: the engine here is not final.

@@ -107,7 +107,7 @@ parasitics, and such figures are marked as estimates.
 | IR drop | engine <= 1.0%, top <= 2.0% | engine within its limit, top 3.4 mV (0.29%) | runs/fbc_engine_signoff.rst, runs/fbc_top_signoff.rst, section "Every check but drc" | 54f06ee, e77cd21 |
 | Four-state reset | no unknown control output | pass on the RTL at both levels | CI step reset_x (runs/own_checks.rst) | 2dae843 |
 | Scan shift | every chain intact | 14 of 14 chains intact on the second routed top with the placed engine of run 10d | runs/own_checks_routed.rst | a0b9166 |
-| Flat timing across the levels | met | not met, setup -2.456 ns, hold -1.095 ns slow and -0.621 ns fast on the third routed top with the engine after its antenna stage (listed miss) | runs/own_checks_third_top.rst, section "With the engine after its antenna stage" | 7dff692 |
+| Flat timing across the levels | met | not met: hold -0.073 ns at the fast corner (an input port path, rx_data[5]), setup +0.137 ns slow, with the engine from its detailed route as it ended; views and flat netlist agree within 0.19 ns at the engine boundary (1.6 and 2.7 ns on the third routed top) (listed miss) | top58_p2_eco2 and engine58_p2_route, runs/fbc_top_58_route.rst, section "Flat timing on the current databases" | 90bd1ad |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass (drc, slack, routing, LVS, antenna, IR drop, power 62.58 mW among them), open and listed: clocks (slew), rtl, gatesim, mutants | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top sign-off | SIGNOFF PASS | not run whole on the top routed at 58%; in runs with --only on top58_v7, slack, gatesim, size, equiv, rtl, structure, crossings, placement, antenna, grid, corners, power (419.88 mW), ir, sdc, constrained, exceptions and routing pass, clocks and electrical are open, macros fails; the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_top_58_route.rst, sections "Sign-off timing", "Gate-level simulation" and "Sign-off of the other checks"; runs/fbc_top_signoff.rst, section "One whole run" | a473600, eb70c06 |
 
@@ -125,7 +125,7 @@ its row stands. These are open:
 | Key | Open item |
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
-| `flat_timing` | Flat timing of the third routed top fails setup and hold, and the engine views differ from the flat netlist by up to 2.6 ns at the boundary. |
+| `flat_timing` | Flat timing of the current top, with the engine from its detailed route as it ended, misses hold by 0.073 ns on one input port path at the fast corner; the final engine does not exist yet. |
 | `top_route` | The top rebuilt on the engine with its pins over 1,047 um passes sign-off's slack item and its gate-level runs on the engine views from the engine's detailed route as it ended (top58_p2_eco2); its GDS, whole sign-off run and flat timing wait for the routed engine. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:clocks` | The top passes port skew but has clock slew over 150 ps on 12 register pins (worst 292.79 ps, top58_p2_eco2). |
