@@ -553,8 +553,9 @@ engine read up to 1.41 ns less flat than on the views, with 23.5 ns of
 slack left. The flat hold miss is not at the boundary: ``rx_data[5]`` into
 ``u_rx_ingress.spare_data[5]`` at the fast corner. Its input delay counts
 from the registers' mean clock arrival, which the constraints measure when
-they are read: 1.717 ns flat, where the engines' registers count, while the
-capturing register is clocked at 2.201 ns. Sign-off's slack item, which
+they are read: 1.717 ns in the flat session, while the capturing register
+is clocked at 2.201 ns. Whether the engines' registers in the flat netlist
+pull that mean early was not checked. Sign-off's slack item, which
 times the top on the engine views, read +0.0272 ns hold and +0.0196 ns
 setup on the same top; the script's own figures differ from it (+0.137 ns
 setup at the slow corner), which was not examined further. Flat timing
