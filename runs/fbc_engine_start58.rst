@@ -481,3 +481,31 @@ engine with its pins over 1,047 um has no eco, finish or sign-off stage
 this time. Its timing on extracted wires is within 0.05 ns of met before
 any repair, so the open item is routing: the wiring over the weight
 registers.
+
+The placer's routability target lowered
+---------------------------------------
+
+P2's timing-driven placement ended its routability passes once the
+placer's weighted congestion estimate fell under its default target of
+1.01 (1.0077), while global routing then had the weight registers' area
+crowded. Two scratch builds repeated P2 from its floorplan at 8 threads
+with the target lowered to 0.95, so that the placer keeps inflating the
+cells of the crowded area:
+
+* P4a, with the placer's congestion taken from the global router
+  (``-routability_use_grt``): the estimate went no lower than 1.0029, the
+  placer kept that iteration, and OpenROAD then stopped with signal 8 in
+  ``dpl::Opendp::pointOffMacro`` under the place stage's next
+  ``insert_buffer``. Not pursued.
+* P4b, with the placer's own estimate: it ended at 0.990 without reaching
+  the target. Placement +0.059 ns setup; tree -0.040 ns / +0.100 ns; global
+  route -0.062 ns setup (TNS -0.10 ns) and +0.097 ns hold, against P2's
+  -0.212 ns (TNS -1.61 ns) and +0.075 ns. Its congestion map
+  (``scripts/congestion_map.tcl``) has 6,674 of 27,225 routing cells over
+  90%, none over capacity, against P2's 6,840, and 2,612 against 2,658 of
+  the 3,441 cells in the weight registers' area (x = 270 to 540 um,
+  y = 70 to 740 um).
+
+So the crowding over the weight registers hardly moves. P4b's timing at
+global route is better, but it was not routed and is not committed; a
+detailed route would show whether its 2% fewer crowded cells matter.

@@ -121,3 +121,5 @@ engine58_p3_route,fbc_engine,6_route,1.199,0.00,-0.057,0,61 after 24 passes,9703
 top58_eco_trial1,fbc_top,6_final,-0.440,-5.05,0.001,,0,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: eco and finish of top58_p2_antenna on top58_p2_final's engine views, flip-flops may grow and 4 passes by delay of their own; eco -1.141; 3 threads"
 top58_eco_trial2,fbc_top,6_final,-0.252,-1.21,0.011,,0,1892065,4832.64x3020.22,fbc_top_58_route.rst,"scratch: as top58_eco_trial1 and, by delay, an unsizable output over 0.4 ns of slew buffered (commit 66b64b8); eco -1.028; 3 threads"
 top58_p2_eco2,fbc_top,6_final,0.020,0.00,0.027,,0,1892631,4832.64x3020.22,fbc_top_58_route.rst,"top58_p2_antenna through the two-round eco stage (commit 90bd1ad) and finish on the engine views from engine58_p2_route (20 violations); round 2 from -0.252 to +0.019; 9 threads"
+engine58_p4a_place,fbc_engine,4_place,,,,,,,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_p2 with -routability_use_grt -routability_target_rc_metric 0.95 on the timing-driven placement; estimate 1.0029 at best; OpenROAD signal 8 in dpl::Opendp::pointOffMacro under insert_buffer; 8 threads; scratch"
+engine58_p4b_grt,fbc_engine,5_grt,-0.062,-0.10,0.097,0,,,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_p2 with -routability_target_rc_metric 0.95 (estimate 0.990); place +0.059, tree -0.040 / +0.100; 6,674 routing cells over 90% (P2 6,840), 2,612 of 3,441 in the weight registers' area (P2 2,658); 8 threads; scratch, not routed, not committed"
