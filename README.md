@@ -37,7 +37,9 @@ padding that logic did not clear them. With the pins spread over 1,047 um
 it ends at 20 violations (run engine58_p2_route), now in the area of the
 weight registers, where its congestion map is densest, and route_eco's 8
 more passes leave 15 (engine58_p2_route_eco). Padding that area ended at 61
-(engine58_p3_route), and padding the cells at the 15 made 445. The eco
+(engine58_p3_route), padding the cells at the 15 made 445, and a lower
+routability target for the placer left the congestion map over that area
+nearly unchanged at global route (engine58_p4b_grt). The eco
 stage's reroute of 29 nets on that database began at 3,662 violations and
 would need passes of about 30 minutes over the stubborn places, so the
 engine at 58% has no eco or finish stage yet; its extracted timing there
@@ -169,9 +171,10 @@ step after all lanes have ended. A step whose key stands in
 `signoff/pending` counts as a listed miss, and a step that reports no result
 counts as failed: a copy of the driver in a scratch clone whose step
 top_early wrote no result ended with "16 of 17 steps reported a result" and
-exit status 1. A clean clone of commit 2df1634 ran `.ci/run` with an empty HOME and
-`THREADS=4` in 11 min 2 s (16 passed, 0 failed, 1 listed miss), beside a
-6-thread detailed route; the serial driver before the lanes took 28 min
+exit status 1. A clean clone of commit 89b63b6 ran `.ci/run` with an empty HOME and
+`THREADS=4` in 12 min 17 s (16 passed, 0 failed, 1 listed miss) on an
+otherwise idle machine (commit 2df1634: 11 min 2 s beside a 6-thread
+detailed route); the serial driver before the lanes took 28 min
 21 s. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
