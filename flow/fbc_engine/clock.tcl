@@ -9,14 +9,7 @@
 # a tenth of the cell area; 38 and 40 of them stood in two of the three 50 x 100 um
 # windows where detailed routing left its 441 violations (cell density 0.96 and 0.93
 # there, against 0.58 on the die). A leaf drives at most 8 register clock pins within
-# 50 um, which a buf_4 serves.
-# The tree builder takes the root buffer not only at each clock net's root but for the
-# last H-tree level above the sink buffers and for its delay buffers too (-tree_buf
-# changed nothing): with buf_16 as root buffer the engine at 58% had 944 such level
-# buffers (12 um wide, each driving 5 or 6 sink buffers), 1,099 buf_16 in all, and 14 of
-# the 15 shorts that routing on left had one within 8 um (0.36 expected at random; 41 of
-# 61 with the weight registers padded). A buf_8 (6.24 um) serves as root buffer
-# (record "Engine at 58%").
+# 50 um, which a buf_4 serves; buf_16 stays at the root.
 set cts_args {
   -sink_clustering_enable
   -sink_clustering_size 8
@@ -24,7 +17,7 @@ set cts_args {
   -sink_clustering_buffer sg13g2_buf_4
   -distance_between_buffers 250
   -buf_list {sg13g2_buf_4 sg13g2_buf_8}
-  -root_buf sg13g2_buf_8
+  -root_buf sg13g2_buf_16
   -apply_ndr none
 }
 
