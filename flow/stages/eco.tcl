@@ -8,6 +8,11 @@ source flow/stages/drt_report.tcl
 source flow/stages/corner_spef.tcl
 source flow/stages/antenna_procs.tcl
 stage_begin eco
+# Settings of this stage alone, kept out of the block's setup so that a change to them
+# reruns only this stage.
+if {[file exists flow/$::block/eco_settings.tcl]} {
+  source flow/$::block/eco_settings.tcl
+}
 set ::clock_tree_built 1
 load_stage 6_antenna
 # the router's report of this stage, written only when it reroutes
@@ -171,9 +176,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+set ::eco_clock_split_index 0
 for {set pass 1} {$slew_target > 0 && $pass <= 2} {incr pass} {
   sta::worst_slack_cmd max
   set drivers {}
+  set split [dict create]
   set over 0
   set worst_slew 0
   foreach name $flops {
@@ -184,11 +191,16 @@ for {set pass 1} {$slew_target > 0 && $pass <= 2} {incr pass} {
     if {$slew > $slew_target} {
       incr over
       set clock_iterm [[$block findInst $name] findITerm CLK]
-      foreach iterm [[$clock_iterm getNet] getITerms] {
+      set clock_net [$clock_iterm getNet]
+      foreach iterm [$clock_net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
-          if {[next_size [[$driver getMaster] getName]] ne "" && [$driver getName] ni $drivers} {
-            lappend drivers [$driver getName]
+          if {[next_size [[$driver getMaster] getName]] ne ""} {
+            if {[$driver getName] ni $drivers} {
+              lappend drivers [$driver getName]
+            }
+          } else {
+            dict lappend split [$clock_net getName] $name
           }
         }
       }
@@ -198,8 +210,34 @@ for {set pass 1} {$slew_target > 0 && $pass <= 2} {incr pass} {
     set driver [$block findInst $name]
     replace_cell [get_cells $name] [next_size [[$driver getMaster] getName]]
   }
-  puts "eco: clock slew pass $pass: $over clock pins over $slew_target ns (worst [format %.3f $worst_slew] ns), [llength $drivers] drivers upsized"
-  if {[llength $drivers] == 0} {
+  # A driver at the largest size drives its far registers over a long resistive wire
+  # (on the top at 58% a buf_16 of the tree's last level drove five registers spread
+  # over 337 um, 292.79 ps at the typical corner): the registers over the target get a
+  # buf_8 of their own at their centroid, once a net. Their clock then arrives one
+  # buffer later, which the port-skew limit and the setup and hold passes below see.
+  set splits 0
+  foreach net_name [dict keys $split] {
+    set names [lsort -unique [dict get $split $net_name]]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $names {
+      lappend pins [get_pins $name/CLK]
+      set box [[$block findInst $name] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$sum_x / [llength $names] / $dbu}]
+    set y [expr {$sum_y / [llength $names] / $dbu}]
+    incr ::eco_clock_split_index
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_split_$::eco_clock_split_index \
+      -net_name eco_clock_split_net_$::eco_clock_split_index
+    incr splits
+  }
+  puts "eco: clock slew pass $pass: $over clock pins over $slew_target ns (worst [format %.3f $worst_slew] ns), [llength $drivers] drivers upsized, $splits nets split"
+  if {[llength $drivers] == 0 && $splits == 0} {
     break
   }
 }
