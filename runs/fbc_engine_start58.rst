@@ -509,3 +509,105 @@ cells of the crowded area:
 So the crowding over the weight registers hardly moves. P4b's timing at
 global route is better, but it was not routed and is not committed; a
 detailed route would show whether its 2% fewer crowded cells matter.
+
+The tree's root buffer
+----------------------
+
+The shorts that the detailed routes left were read again against the cells
+around them. Around the two places of route_eco's 15 (x = 305 to 330 um,
+y = 300 to 322 um and x = 518 to 535 um, y = 368 to 396 um) stand 34 cells
+each, and among them two and four clock buffers of 12 um width
+(``sg13g2_buf_16``): ``clkbuf_3_0__f_clk`` and ``delaybuf_33_clk`` in the
+first, ``clkbuf_4_0__f__046689_``, ``clkbuf_4_1__f__046689_`` and
+``clkbuf_4_13__f__046702_`` (with a buf_8 of the same tree) in the second.
+The engine had 1,150 buf_16: 944 named ``clkbuf_L_N__f_*``, 99 tree roots
+``clkbuf_0_*``, 55 ``delaybuf_*`` and 51 from repair. The clock setup
+(flow/fbc_engine/clock.tcl) lists buf_4 and buf_8 for the tree and buf_16
+as root buffer only, but a probe that ran the stage's
+``clock_tree_synthesis`` on P2's placement and counted the cells after it
+showed that the tree builder takes the root buffer for the last H-tree
+level above the sink buffers (each drives 5 or 6 of them) and for its
+delay buffers too; ``-tree_buf sg13g2_buf_8`` changed nothing (same
+cells, same area), and ``-root_buf sg13g2_buf_8`` turned all 1,099 into
+buf_8.
+
+A count of buf_16 within 8 um above or below and 14 um beside each
+violation (a box of 448 um2, in which 0.363 buf_16 stand on average over
+the die):
+
+==========================  ==========  ====================  ==============
+Database                    violations  with a buf_16 in box  mean in box
+==========================  ==========  ====================  ==============
+P2 6_route                  20          14                    0.80
+P2 6_route_eco              15          14                    1.13
+P3 6_route (padded w_reg)   61          41                    1.97
+==========================  ==========  ====================  ==============
+
+So the shorts gather at the big clock buffers, two to five times as often
+as at random. The tree stage took buf_8 as root buffer in commit
+d3c604b, and run engine58_rb8 repeats P2 from its placement (same 4_place,
+8 threads):
+
+==========================  ================  ================
+Figure                      P2                engine58_rb8
+==========================  ================  ================
+tree stage setup / hold     -0.026 / +0.099   -0.101 / +0.099
+global route setup, ns      -0.212            -0.259
+global route TNS, ns        -1.61             -1.87
+global route hold, ns       +0.075            +0.094
+cell area at grt, um2       970,034           948,498
+utilization at grt          0.695             0.680
+cells over 90%, whole die   6,840             6,590
+over 90%, w_reg area        2,696 of 3,534    2,663 of 3,534
+insertion slow, min         2.258             2.261
+insertion slow, mean        2.553             2.616
+insertion slow, max         2.805             2.935
+clock pin slew, typ, max    114.3 ps          145.4 ps
+clock pin slew, slow, max   159.3 ps          197.5 ps
+==========================  ================  ================
+
+The insertion and slew figures come from a probe on each 5_grt database
+that routes it globally again and reads the late arrival and slew at all
+6,975 register clock pins with one corner loaded; they are estimates on
+the global route. The w_reg area here is x = 270 to 540 um, y = 70 to
+740 um, counted by routing-cell centre (3,534 cells; the count above in
+"The placer's routability target lowered" took 3,441 cells of the same
+area by another edge rule). The congestion map hardly moves, since the
+buf_8 take the same routes; what changes is 21,500 um2 less cell area, and
+5.76 um less width at each of the 1,099 places where a big buffer stood
+among the registers' pins. The weaker level buffers cost 0.063 ns of mean
+insertion and 0.13 ns at the latest register, and bring the worst clock
+pin at the typical corner to 145.4 ps, 4.6 ps under the limit, so the
+routed slew must be read again at sign-off.
+
+Detailed routing of engine58_rb8 (8 threads, about 3 h 20 min beside the
+top's runs):
+
+.. code-block:: text
+
+    37493 18256 16734 5409 3269 2275 1725 1489 1197 986 721 515 353 296
+    193 180 178 653 284 131 112 112 112 112 95
+    route: detailed routing left 95 violations
+
+It followed P2 within 10% for the first seven passes and then fell behind
+(P2: ... 1010 888 670 471 305 276 224 186 160 156 301 173 148 74 31 20 20
+20), and ended at 95 against P2's 20: 64 shorts and 31 spacing errors, 55
+on Metal2, 29 on Metal3, 10 on Metal4. 86 of them lie in x = 300 to
+350 um, y = 300 to 400 um, the place of the first of route_eco's two
+clusters on P2, where no buf_16 stands any more. So the big buffers mark
+the crowded place but do not make it: the weight registers' wiring there
+is the cause, whatever cells sit among it. The root buffer is buf_16
+again (commit 52d425e), so that P2's build stays the engine's best
+(15 after route_eco). The comment in flow/fbc_engine/clock.tcl that says
+"buf_16 stays at the root" is wrong in the way shown above; it is left as
+it is, since any change to that file rebuilds the engine from its tree
+stage, and is to be corrected with the next change that rebuilds the
+engine anyway.
+
+The top was rebuilt from placement on engine58_rb8's planning views in
+the meantime (run top58_rb8_antenna, 6 threads; the LEF was byte for byte
+P2's, so its floorplan and grid stood): placement -0.320 ns / -0.507 ns,
+tree -1.146 ns / +0.079 ns with the engine pins at 1.797 ns and 11,283 of
+12,078 sinks within 0.25 ns of the target, global route -0.313 ns (TNS
+-8.69 ns) / -0.193 ns, detailed route clean (26912 3251 1855 6 2 2 0), no
+antenna net over the ratio. It is not taken on, since its engine is not.

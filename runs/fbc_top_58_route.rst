@@ -560,3 +560,56 @@ times the top on the engine views, read +0.0272 ns hold and +0.0196 ns
 setup on the same top; the script's own figures differ from it (+0.137 ns
 setup at the slow corner), which was not examined further. Flat timing
 stays open: the engine here is not final.
+
+Clock slew split in the eco stage
+---------------------------------
+
+The 12 register clock pins over 150 ps at the typical corner on
+top58_p2_eco2 hang on drivers of the tree's last level that are buf_16
+already, so the eco stage's clock slew pass, which upsizes the driver,
+could do nothing there and was off on the top. The pass now also splits:
+where a pin over the target hangs on a driver with no larger size, the
+pins of that net over the target get a buf_8 of their own at their
+centroid (``eco_clock_split_N``), once a net and pass, before the
+capacitance and setup passes, which then see the later arrival. The top
+sets the target to 0.19 ns at the slow corner in
+flow/fbc_top/eco_settings.tcl, a file that only the eco stage reads, so
+that the change reruns that stage alone.
+
+A scratch top (run top58_eco_trial3: top58_p2_antenna's database and the
+engine views from P2's 6_route, as top58_p2_eco2 had them; two rounds; 6
+threads; about 58 minutes beside the engine's detailed route):
+
+.. code-block:: text
+
+    eco: clock slew pass 1: 12 clock pins over 0.19 ns (worst 0.450 ns), 0 drivers upsized, 6 nets split
+    eco: clock slew pass 2: 0 clock pins over 0.19 ns (worst 0.179 ns), 0 drivers upsized, 0 nets split
+    eco: hold pass 1: 400 hold paths under 0.03 ns, 400 flop and memory inputs delayed, 0 left for lack of setup slack
+    eco: 1398 cells added, resized or moved, rerouting 2123 nets
+    eco: 0 routing violations left
+    ... round 2: 7 setup passes' worth of sizing and 22 inputs delayed, 179 nets rerouted, 0 violations, 6 diodes
+    eco: setup_wns_ns 0.015   hold_wns_ns 0.031
+    finish: setup_wns_ns 0.016   hold_wns_ns -0.004
+
+Sign-off with ``--only slack,clocks -j 6`` on it (``--out`` of its own;
+slack 20 min, clocks 26 min):
+
+.. code-block:: text
+
+    FAIL  slack        40 of 42 items passed, 1193 s
+            fail hold/func/fast_1p32V_m40C: -0.004221 ns (at least 0), u_bank2.request_wdata[38]$_DFF_P_/Q to u_bank2.u_coef_memory.u_macro/A_DIN[38]; 1 of 25617 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.004224 ns (at least 0), (same path)
+    FAIL  clocks       10 of 11 items passed, 1582 s
+            pass slew/func/typ_1p20V_25C: 140.26 ps (at most 150), u_ref_analysis.stage_b1[3][0]$_DFF_P_/CLK; 0 of 12063 pins over
+            pass port_skew/func/slow_1p08V_125C/clk: 0.44983 ns (at most 0.5), u_rx_ingress.spare_data[1]$_DFF_P_/CLK at 4.59, mean 4.14
+            fail pending/*: nothing fails under the pending row fbc_top:clocks: remove the row
+
+So the split takes every clock pin under 150 ps at the typical corner
+(worst 140.26 ps, against 292.79 ps), and the clocks item fails only on
+the row that lists its old miss. Setup held (+0.016131 ns). One hold
+endpoint missed by 4 ps: round 2's reroute of 179 nets and its 6 diodes
+came after its last hold pass, and nothing timed their extraction before
+the finish stage. The top therefore takes a third round
+(``eco_rounds 3``), which extracts that reroute and ends at once where
+setup keeps its 0.03 ns margin and hold is met. Port skew at the slow
+corner is 0.44983 ns against 0.5 ns, so it has 50 ps to spare.

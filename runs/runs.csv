@@ -123,3 +123,7 @@ top58_eco_trial2,fbc_top,6_final,-0.252,-1.21,0.011,,0,1892065,4832.64x3020.22,f
 top58_p2_eco2,fbc_top,6_final,0.020,0.00,0.027,,0,1892631,4832.64x3020.22,fbc_top_58_route.rst,"top58_p2_antenna through the two-round eco stage (commit 90bd1ad) and finish on the engine views from engine58_p2_route (20 violations); round 2 from -0.252 to +0.019; 9 threads"
 engine58_p4a_place,fbc_engine,4_place,,,,,,,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_p2 with -routability_use_grt -routability_target_rc_metric 0.95 on the timing-driven placement; estimate 1.0029 at best; OpenROAD signal 8 in dpl::Opendp::pointOffMacro under insert_buffer; 8 threads; scratch"
 engine58_p4b_grt,fbc_engine,5_grt,-0.062,-0.10,0.097,0,,,1191.84x1191.84,fbc_engine_start58.rst,"as engine58_p2 with -routability_target_rc_metric 0.95 (estimate 0.990); place +0.059, tree -0.040 / +0.100; 6,674 routing cells over 90% (P2 6,840), 2,612 of 3,441 in the weight registers' area (P2 2,658); 8 threads; scratch, not routed, not committed"
+engine58_rb8_grt,fbc_engine,5_grt,-0.259,-1.87,0.094,0,,948498,1191.84x1191.84,fbc_engine_start58.rst,"P2 from its placement with buf_8 as the tree's root buffer (commit d3c604b): 0 buf_16 in the tree (1,099 before); tree -0.101 / +0.099; 6,590 routing cells over 90% (P2 6,840); insertion 2.261 / 2.616 / 2.935 ns and clock pin slew 145.4 ps at typ (estimates); 8 threads"
+top58_rb8_antenna,fbc_top,6_antenna,0.788,0.00,-0.526,0,0,1881995,4832.64x3020.22,fbc_top_58_route.rst,"top rebuilt from placement on engine58_rb8's planning views (LEF unchanged, so floorplan and grid kept); place -0.320 / -0.507, tree -1.146 / +0.079 with the engine pins at 1.797 ns and 11,283 of 12,078 sinks within 0.25 ns, grt -0.313 / -0.193 (TNS -8.69); routed clean; antenna stage figures without parasitics; 6 threads"
+engine58_rb8_route,fbc_engine,6_route,1.308,0.00,-0.065,,95,948498,1191.84x1191.84,fbc_engine_start58.rst,"engine58_rb8_grt routed: 37493 ... 112 112 112 112 95; 86 of the 95 at x 300-350 y 300-400 um (weight registers); stage figures without parasitics; 8 threads; root buffer back to buf_16 (commit 52d425e)"
+top58_eco_trial3,fbc_top,6_final,0.016,0.00,-0.004,,0,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: top58_p2_antenna through the eco stage with the clock slew split (eco_clock_slew_ns 0.19, two rounds) and finish on the engine views from engine58_p2_route; 6 nets split; sign-off --only slack,clocks: hold -0.004221 ns at one SRAM input, clock slew 140.26 ps at most; 6 threads"

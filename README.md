@@ -39,7 +39,11 @@ weight registers, where its congestion map is densest, and route_eco's 8
 more passes leave 15 (engine58_p2_route_eco). Padding that area ended at 61
 (engine58_p3_route), padding the cells at the 15 made 445, and a lower
 routability target for the placer left the congestion map over that area
-nearly unchanged at global route (engine58_p4b_grt). The eco
+nearly unchanged at global route (engine58_p4b_grt). Taking buf_8 in
+place of the 12 um buf_16 that the tree builder put at its last H-tree
+level, where 14 of the 15 had one close by, ended at 95, 86 of them in the
+same place (engine58_rb8_route), so the weight registers' wiring is the
+cause, not the cells among it. The eco
 stage's reroute of 29 nets on that database began at 3,662 violations and
 would need passes of about 30 minutes over the stubborn places, so the
 engine at 58% has no eco or finish stage yet; its extracted timing there
@@ -92,7 +96,7 @@ parasitics, and such figures are marked as estimates.
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine at global route, slow corner | no limit | -0.009 ns setup (TNS -0.01 ns), +0.099 ns hold, Metal1 to Metal4, 55% of Metal2 held back, no overflow (estimate) | engine58_grt055 (runs/fbc_engine_start58.rst, section "Metal2 held back at 55%") | 08742be |
 | Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
-| Engine detailed route at 58% | 0 violations | 15 after route_eco's 8 more passes (20 after 24 passes) with the pins over 1,047 um; 61 with the weight registers padded; 44 with the pins over 580 um (listed miss) | engine58_p2_route_eco, engine58_p2_route, engine58_p3_route, runs/fbc_engine_start58.rst, sections "Routing on from P2, and padding at the last violations" and "Padding the region behind the pins, and the wider pin span" | ceec734 |
+| Engine detailed route at 58% | 0 violations | 15 after route_eco's 8 more passes (20 after 24 passes) with the pins over 1,047 um; 61 with the weight registers padded; 95 with buf_8 as the tree's root buffer; 44 with the pins over 580 um (listed miss) | engine58_p2_route_eco, engine58_p2_route, engine58_p3_route, engine58_rb8_route, runs/fbc_engine_start58.rst, sections "Routing on from P2, and padding at the last violations" and "Padding the region behind the pins, and the wider pin span" | ceec734 |
 | Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
@@ -139,7 +143,7 @@ its row stands. These are open:
 | `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
 | `fbc_top:goals:die_area_um2` | The top routed at 58% measures 14.60 mm2 against 15.7 mm2, but the goals item takes its figure from a whole run, which waits for the routed engine. |
 | `fbc_top:macros` | The top routed at 58% was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
-| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um, and route_eco's 8 more passes leave 15, shorts at pin level in the area of the weight registers; padding that area ended at 61, and the eco stage's reroute on that database began at 3,662. |
+| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um, and route_eco's 8 more passes leave 15, shorts at pin level in the area of the weight registers; padding that area ended at 61, buf_8 as the tree's root buffer at 95, and the eco stage's reroute on that database began at 3,662. |
 | `top_trunk` | The top's trunk reaches the engine pins at a mean of 1.824 ns against the 0.7 ns budget. |
 | `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
 
