@@ -613,3 +613,26 @@ the finish stage. The top therefore takes a third round
 (``eco_rounds 3``), which extracts that reroute and ends at once where
 setup keeps its 0.03 ns margin and hold is met. Port skew at the slow
 corner is 0.44983 ns against 0.5 ns, so it has 50 ps to spare.
+
+Top finished with the third eco round
+-------------------------------------
+
+``make BLOCK=fbc_top THREADS=11 finish`` on top58_p2_antenna with the
+engine views from P2's 6_route (run top58_p2_eco3, commit 7de751a, about
+50 minutes beside a clean-clone CI run). Rounds 1 and 2 repeated the
+scratch top's edits line for line (6 clock nets split, 1,398 cells and
+2,123 nets, then 104 cells and 179 nets, each rerouted with 0
+violations). Round 3 timed the extraction of round 2's reroute exactly as
+the scratch top's finish stage and sign-off had:
+
+.. code-block:: text
+
+    eco: round 3 on the extracted wires of the last round
+    worst slack max 0.016
+    worst slack min -0.004
+    eco: setup pass 1: 2 paths under 0.03 ns, 1 cells upsized, 1 drivers buffered
+    eco: hold pass 1: 1 hold paths under 0.03 ns, 1 flop and memory inputs delayed, 0 left for lack of setup slack
+    eco: 14 cells added, resized or moved, rerouting 28 nets
+    eco: 0 routing violations left
+    eco: 0 nets over the ratio
+    finish: setup_wns_ns 0.037   hold_wns_ns 0.030

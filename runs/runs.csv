@@ -127,3 +127,4 @@ engine58_rb8_grt,fbc_engine,5_grt,-0.259,-1.87,0.094,0,,948498,1191.84x1191.84,f
 top58_rb8_antenna,fbc_top,6_antenna,0.788,0.00,-0.526,0,0,1881995,4832.64x3020.22,fbc_top_58_route.rst,"top rebuilt from placement on engine58_rb8's planning views (LEF unchanged, so floorplan and grid kept); place -0.320 / -0.507, tree -1.146 / +0.079 with the engine pins at 1.797 ns and 11,283 of 12,078 sinks within 0.25 ns, grt -0.313 / -0.193 (TNS -8.69); routed clean; antenna stage figures without parasitics; 6 threads"
 engine58_rb8_route,fbc_engine,6_route,1.308,0.00,-0.065,,95,948498,1191.84x1191.84,fbc_engine_start58.rst,"engine58_rb8_grt routed: 37493 ... 112 112 112 112 95; 86 of the 95 at x 300-350 y 300-400 um (weight registers); stage figures without parasitics; 8 threads; root buffer back to buf_16 (commit 52d425e)"
 top58_eco_trial3,fbc_top,6_final,0.016,0.00,-0.004,,0,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: top58_p2_antenna through the eco stage with the clock slew split (eco_clock_slew_ns 0.19, two rounds) and finish on the engine views from engine58_p2_route; 6 nets split; sign-off --only slack,clocks: hold -0.004221 ns at one SRAM input, clock slew 140.26 ps at most; 6 threads"
+top58_p2_eco3,fbc_top,6_final,0.037,0.00,0.030,,0,1892766,4832.64x3020.22,fbc_top_58_route.rst,"top58_p2_antenna through the eco stage with the clock slew split and three rounds (commit 7de751a) and finish, on the engine views from engine58_p2_route (20 violations); round 3 from +0.016 / -0.004; 11 threads"
