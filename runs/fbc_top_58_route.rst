@@ -636,3 +636,21 @@ the scratch top's finish stage and sign-off had:
     eco: 0 routing violations left
     eco: 0 nets over the ratio
     finish: setup_wns_ns 0.037   hold_wns_ns 0.030
+
+Sign-off with ``--only slack,clocks -j 14 --out build/signoff/top58_p2_eco3``
+(slack 18 min, clocks 24 min):
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 1087 s
+    FAIL  clocks       10 of 11 items passed, 1445 s
+            pass slew/func/typ_1p20V_25C: 140.26 ps (at most 150), u_ref_analysis.stage_b1[3][0]$_DFF_P_/CLK; 0 of 12063 pins over
+            pass port_skew/func/slow_1p08V_125C/clk: 0.44985 ns (at most 0.5), u_rx_ingress.spare_data[1]$_DFF_P_/CLK at 4.59, mean 4.14
+            fail pending/*: nothing fails under the pending row fbc_top:clocks: remove the row
+    figures: period_ns=7.5 setup_slack_ns=0.037048 hold_slack_ns=0.030345
+
+Slack passes at every corner and mode, and every clock item passes in
+both modes, so the row fbc_top:clocks is removed. The top's electrical,
+gate-level and other items were not run on top58_p2_eco3; its engine views
+still come from the engine's detailed route as it ended (20 violations,
+no eco stage), so the top is redone on the final engine's views.

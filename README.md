@@ -74,7 +74,13 @@ hold (run top58_p2_eco2; -0.486 ns with the eco stage before). Sign-off
 with --only slack,clocks,electrical,gatesim on it: slack passes at every
 corner and mode (+0.0196 ns setup, +0.0272 ns hold), electrical and the
 24 gate-level runs pass, and clock slew is over 150 ps on 12 pins (worst
-292.79 ps). The last top with a whole sign-off run is the third,
+292.79 ps). The eco stage now gives a clock driver at its largest size a
+buf_8 for its registers over the slew target, and the top runs three
+rounds: on the same engine views it finishes at +0.037 ns setup and
++0.030 ns hold (run top58_p2_eco3), and sign-off with --only slack,clocks
+passes slack at every corner and mode (+0.037048 ns, +0.030345 ns) and
+every clock item, with the worst clock pin at 140.26 ps. The last top
+with a whole sign-off run is the third,
 built on the first pass's engine, which missed setup by 3.082 ns and hold
 by 0.551 ns.
 
@@ -104,8 +110,8 @@ parasitics, and such figures are marked as estimates.
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.824 ns, the engine pins' mean arrival on the tree stage's global route of the current top (1.658 ns on top58_v3) (estimate, listed miss) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
 | Top registers against the engine registers' mean | within 0.25 ns | 11,819 of 12,078 sinks on the tree stage's global route of the current top (estimate) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
 | Top after the tree and global route | no limit | tree stage setup -0.938 ns (TNS -1.44 ns), hold +0.075 ns, global route setup -0.311 ns (TNS -8.48 ns), hold -0.181 ns, as the flow times them (estimates) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
-| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.020 ns, hold +0.027 ns after the finish stage with the two-round eco stage, on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); -0.486 ns with the eco stage of ceec734 (top58_p2_final) | top58_p2_eco2, runs/fbc_top_58_route.rst, section "Top finished with the two-round eco stage" | 90bd1ad |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.019649 ns and hold +0.027153 ns in sign-off at every corner and mode, recovery and removal met, on top58_p2_eco2 with engine views from the engine's detailed route as it ended (a run with --only; listed until the routed engine's views) | top58_p2_eco2, sign-off run with --only slack,clocks,electrical,gatesim (runs/fbc_top_58_route.rst, section "Sign-off on the top with the two-round eco stage") | 90bd1ad |
+| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.037 ns, hold +0.030 ns after the finish stage with the three-round eco stage and the clock slew split (top58_p2_eco3); +0.020 ns, +0.027 ns with two rounds, on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); -0.486 ns with the eco stage of ceec734 (top58_p2_final) | top58_p2_eco2, runs/fbc_top_58_route.rst, section "Top finished with the two-round eco stage" | 90bd1ad |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.037048 ns and hold +0.030345 ns in sign-off at every corner and mode, recovery and removal met, and clock slew 140.26 ps at most at the typical corner with port skew met, on top58_p2_eco3 with engine views from the engine's detailed route as it ended (a run with --only; listed until the routed engine's views) | top58_p2_eco3, sign-off run with --only slack,clocks (runs/fbc_top_58_route.rst, section "Top finished with the third eco round") | 7de751a |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
@@ -115,7 +121,7 @@ parasitics, and such figures are marked as estimates.
 | Scan shift | every chain intact | 14 of 14 chains intact on the second routed top with the placed engine of run 10d | runs/own_checks_routed.rst | a0b9166 |
 | Flat timing across the levels | met | not met: hold -0.073 ns at the fast corner (an input port path, rx_data[5]), setup +0.137 ns slow, with the engine from its detailed route as it ended; views and flat netlist agree within 0.19 ns at the engine boundary (1.6 and 2.7 ns on the third routed top) (listed miss) | top58_p2_eco2 and engine58_p2_route, runs/fbc_top_58_route.rst, section "Flat timing on the current databases" | 90bd1ad |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass (drc, slack, routing, LVS, antenna, IR drop, power 62.58 mW among them), open and listed: clocks (slew), rtl, gatesim, mutants | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top sign-off | SIGNOFF PASS | not run whole on the top routed at 58%; in runs with --only on top58_v7, slack, gatesim, size, equiv, rtl, structure, crossings, placement, antenna, grid, corners, power (419.88 mW), ir, sdc, constrained, exceptions and routing pass, clocks and electrical are open, macros fails; the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_top_58_route.rst, sections "Sign-off timing", "Gate-level simulation" and "Sign-off of the other checks"; runs/fbc_top_signoff.rst, section "One whole run" | a473600, eb70c06 |
+| Top sign-off | SIGNOFF PASS | not run whole on the top routed at 58%; on top58_p2_eco3 slack and clocks pass in a run with --only slack,clocks (runs/fbc_top_58_route.rst, section "Top finished with the third eco round"); in runs with --only on top58_v7, slack, gatesim, size, equiv, rtl, structure, crossings, placement, antenna, grid, corners, power (419.88 mW), ir, sdc, constrained, exceptions and routing pass, clocks and electrical are open, macros fails; the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_top_58_route.rst, sections "Sign-off timing", "Gate-level simulation" and "Sign-off of the other checks"; runs/fbc_top_signoff.rst, section "One whole run" | a473600, eb70c06 |
 
 The top in its sign-off run carries the engine after its antenna stage, not
 the engine after its eco stage, so its lvs and levels items speak of that
@@ -134,7 +140,6 @@ its row stands. These are open:
 | `flat_timing` | Flat timing of the current top, with the engine from its detailed route as it ended, misses hold by 0.073 ns on one input port path at the fast corner; the final engine does not exist yet. |
 | `top_route` | The top rebuilt on the engine with its pins over 1,047 um passes sign-off's slack item and its gate-level runs on the engine views from the engine's detailed route as it ended (top58_p2_eco2); its GDS, whole sign-off run and flat timing wait for the routed engine. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
-| `fbc_top:clocks` | The top passes port skew but has clock slew over 150 ps on 12 register pins (worst 292.79 ps, top58_p2_eco2). |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
 | `fbc_engine:gatesim` | The routed engine fails the test-mode gate-level run, because it predates the `scan_en` test enable. |
