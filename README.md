@@ -180,10 +180,10 @@ step after all lanes have ended. A step whose key stands in
 `signoff/pending` counts as a listed miss, and a step that reports no result
 counts as failed: a copy of the driver in a scratch clone whose step
 top_early wrote no result ended with "16 of 17 steps reported a result" and
-exit status 1. A clean clone of commit 89b63b6 ran `.ci/run` with an empty HOME and
-`THREADS=4` in 12 min 17 s (16 passed, 0 failed, 1 listed miss) on an
-otherwise idle machine (commit 2df1634: 11 min 2 s beside a 6-thread
-detailed route); the serial driver before the lanes took 28 min
+exit status 1. A clean clone of commit 7de751a ran `.ci/run` with an empty HOME and
+`THREADS=4` in 17 min 33 s (16 passed, 0 failed, 1 listed miss) beside an
+11-thread eco stage (commit 89b63b6: 12 min 17 s on an otherwise idle
+machine); the serial driver before the lanes took 28 min
 21 s. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
