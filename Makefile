@@ -190,20 +190,24 @@ $(BUILD_DIR)/3_global_place.odb: $(STAMP_DIR)/global_place.sha256 | $(LOG_DIR)
 	$(call run_openroad,flow/stages/global_place.tcl,3_global_place)
 
 # flow checks through global placement
-.PHONY: ci-flow ci-early check-floorplan image engine-taps global-place
+.PHONY: ci-flow ci-early start-check check-floorplan image engine-taps global-place
 global-place: $(BUILD_DIR)/3_global_place.odb
 
 ci-flow: $(BUILD_DIR)/3_global_place.odb
 	for mode in func shift; do \
 	  FLOW_CHECK_SOURCE=3_global_place FLOW_CHECK_MODE=$$mode $(call run_openroad,flow/stages/check.tcl,check_$$mode); \
 	done
-	CHECK_SOURCE=$(BUILD_DIR)/3_global_place.odb $(call run_openroad,scripts/check_floorplan.tcl,check_floorplan_global_place)
+	FLOORPLAN_RULES=layout CHECK_SOURCE=$(BUILD_DIR)/3_global_place.odb $(call run_openroad,scripts/check_floorplan.tcl,check_floorplan_global_place)
+
+# starting utilization against the specification's
+start-check: $(BUILD_DIR)/2_floorplan.odb
+	FLOORPLAN_RULES=start $(call run_openroad,scripts/check_floorplan.tcl,check_floorplan_start)
 
 ci-early: $(BUILD_DIR)/3_global_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/3_global_place.odb
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
-	$(call run_openroad,scripts/check_floorplan.tcl,check_floorplan)
+	FLOORPLAN_RULES=layout $(call run_openroad,scripts/check_floorplan.tcl,check_floorplan)
 
 # placed layout picture
 image: runs/$(BLOCK)_place.png

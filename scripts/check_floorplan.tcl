@@ -79,21 +79,37 @@ proc net_source {net} {
   return [list none ""]
 }
 
-# starting utilization from the floorplan stage
-set figures [dict create]
-set handle [open $build_dir/reports/2_floorplan.figures]
-foreach line [split [string trim [read $handle]] "\n"] {
-  dict set figures {*}$line
+# Check the starting utilization alone (FLOORPLAN_RULES=start), the placed design alone
+# (layout) or both, so that a start off the specification's figure is its own listed item.
+set rules [expr {[info exists ::env(FLOORPLAN_RULES)] ? $::env(FLOORPLAN_RULES) : "all"}]
+if {$rules ni {all start layout}} {
+  error "check_floorplan: FLOORPLAN_RULES is $rules, expected all, start or layout"
 }
-close $handle
-set start [dict get $figures utilization]
 
-# Hold the start to the specification's 58%, whatever the flow's setup asks for.
-set specified_start 0.58
-if {abs($start - $specified_start) <= 0.01} {
-  pass [format "starting utilization %.3f, specified %.2f" $start $specified_start]
-} else {
-  fail [format "starting utilization %.3f, specified %.2f" $start $specified_start]
+# starting utilization from the floorplan stage
+if {$rules in {all start}} {
+  set figures [dict create]
+  set handle [open $build_dir/reports/2_floorplan.figures]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    dict set figures {*}$line
+  }
+  close $handle
+  set start [dict get $figures utilization]
+
+  # Hold the start to the specification's 58%, whatever the flow's setup asks for.
+  set specified_start 0.58
+  if {abs($start - $specified_start) <= 0.01} {
+    pass [format "starting utilization %.3f, specified %.2f" $start $specified_start]
+  } else {
+    fail [format "starting utilization %.3f, specified %.2f" $start $specified_start]
+  }
+}
+if {$rules eq "start"} {
+  if {$failures > 0} {
+    error "check_floorplan: $failures failures"
+  }
+  puts "check_floorplan: all checks pass"
+  exit
 }
 
 # placed design

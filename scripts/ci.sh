@@ -78,6 +78,7 @@ lane_top_function() {
 lane_flow() {
   lane=3
   step engine_flow make --no-print-directory ci-flow BLOCK=fbc_engine THREADS=$THREADS
+  step engine_start make --no-print-directory start-check BLOCK=fbc_engine THREADS=$THREADS
   step engine_early make --no-print-directory ci-early BLOCK=fbc_engine THREADS=$THREADS
   step engine_scan python3 tests/scan/run_scan_shift.py --level engine --engine build/fbc_engine/3_global_place.v
   step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine ABSTRACT_SOURCE=3_global_place THREADS=$THREADS

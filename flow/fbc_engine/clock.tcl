@@ -9,7 +9,9 @@
 # a tenth of the cell area; 38 and 40 of them stood in two of the three 50 x 100 um
 # windows where detailed routing left its 441 violations (cell density 0.96 and 0.93
 # there, against 0.58 on the die). A leaf drives at most 8 register clock pins within
-# 50 um, which a buf_4 serves; buf_16 stays at the root.
+# 50 um, which a buf_4 serves. The tree builder takes the root buffer, buf_16, for the
+# last level of its H-tree and for its delay buffers as well, not only for the root
+# (record "Engine at 58%", section "The tree's root buffer").
 set cts_args {
   -sink_clustering_enable
   -sink_clustering_size 8

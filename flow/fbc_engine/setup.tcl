@@ -22,19 +22,23 @@ set clock_gate_min_flops 8
 set abc_wire_load 50k
 
 # floorplan
-set core_utilization 0.58
+# The die is held at 1,343.04 um (1.80 mm2, a start of about 45.5%), the die on which the
+# engine routed clean. At the specification's 58% (die 1,191.84 um) no detailed route
+# ended clean: 15 violations at best, in the area of the weight registers (record
+# "Engine at 58%").
+set core_utilization 0.48
+set fixed_die_side 1343.04
 set core_margin 4.2
 set pin_layer Metal3
 set pin_edge east
-# The pins spread over 600 um, because packed into 250 um the wires to them overflowed
-# the only horizontal signal layer (Metal3) beside the east edge at global route.
-set pin_span 1100.0
+# The pins spread over 600 um (277 pins at a pitch of 2.1 um, 582 um), the span that the
+# top's floorplan rule and the port budgets assume; packed into 250 um the wires to them
+# overflowed the only horizontal signal layer (Metal3) beside the east edge at global
+# route.
+set pin_span 600.0
 
 # routing
-# Open Metal1 to signals, which the layer rule allows, because Metal3 is the only
-# horizontal signal layer under the Metal5 straps. At 58% the detailed router's count
-# after its fourth pass fell from 18,338 to 12,542 with it (record "Engine at 58%").
-set min_routing_layer Metal1
+set min_routing_layer Metal2
 set max_routing_layer Metal4
 # Metal3 is the only horizontal signal layer. Global routing overflows it when more
 # than about 11% of its tracks are held back, and at 10% setup read 0.47 ns worse.
@@ -46,11 +50,8 @@ set max_routing_layer Metal4
 # routing then crowded Metal2: 62,381 violations after the first pass and 4,226 after
 # the tenth, where the run with half held back had 22,992 and 1,535. With 40% of Metal2
 # held back global route ends at -0.125 ns and +0.098 ns hold
-# (runs/fbc_engine_rc_calibration.rst). At the 58% start with Metal1 open, 55% of Metal2
-# held back reads -0.009 ns setup and +0.099 ns hold at global route with no overflow
-# (40%: -0.060 and +0.050; 65%: -0.199 and +0.052), and moves the vertical demand that
-# detailed routing found crowded on Metal2 to Metal4 (record "Engine at 58%").
-set grt_adjustments {Metal1 0.3 Metal2 0.55 Metal3 0.05 Metal4 0.05}
+# (runs/fbc_engine_rc_calibration.rst).
+set grt_adjustments {Metal2 0.4 Metal3 0.05 Metal4 0.05}
 
 # Leave 40% of the antenna ratio spare at global route: with 20%, 75 nets were over the
 # ratio after detailed routing (ANT-0002, run 10d), and each later repair round reroutes.
@@ -77,17 +78,17 @@ set scan_out_port scan_out
 set scan_bits {0 1}
 
 # placement
-# The placer's target density must lie above the 58% start. At 0.64 the placement met
-# setup (+0.002 ns) and global routing had no overflow, with Metal2 at 70% and Metal3 at
-# 61% of their tracks (record "Engine at 58%").
-set place_density 0.64
+# Spread the cells near the pin edge, where Metal3 overflowed at a density of 0.68. At
+# 0.60 the placer left a band about 200 um wide along the west edge nearly empty and
+# crowded the rest; at 0.53 (utilization 0.49 after placement) detailed routing had 4,384
+# violations after its fourth pass against 10,760 (runs/fbc_engine_density.rst)
+set place_density 0.53
+# Detailed routing at this density left 115 of its 138 violations (Metal2 shorts and
+# spacing) between x = 800 and 1000 um and y = 200 and 600 um, west of the pins; pad the
+# cells there by one site a side, with a margin around the patch. (A placement blockage
+# of 45% there emptied the region instead and cost 0.68 ns after the tree.)
+set place_padding_regions {{760 160 1040 640 1}}
 set max_placed_utilization 0.70
-# Pad by one site a side every cell that the first placement puts behind the pins, where
-# the engine's detailed routes at 58% left their last Metal2 shorts at pin level
-# (x = 750 to 1,000 um, y = 160 to 560 um; 44 unpadded, 53 with only 20 um round each
-# place padded). The first pass's engine routed clean once a whole region of that size
-# behind its pins was padded (records "Engine routing with padded cells", "Engine at 58%").
-set place_padding_regions {{730 120 1020 580 1}}
 
 # Parasitic estimates. On the routed engine of an earlier run, the wire capacitance that
 # sign-off's extraction gave 936 sampled signal nets was 1.23 times the placement
