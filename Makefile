@@ -250,11 +250,10 @@ signoff-top: signoff-engine
 	$(MAKE) --no-print-directory BLOCK=fbc_top ABSTRACT_SOURCE=6_final handoff
 	signoff run signoff/fbc_top.toml -j $(THREADS) --record --out build/signoff/fbc_top
 
+# Each own check runs as a step under its key, with the rows of signoff/pending as listed
+# misses (scripts/own_checks.sh).
 own-checks:
-	python3 tests/bank_latency/run_bank_latency.py
-	$(MAKE) --no-print-directory BLOCK=fbc_engine check-floorplan
-	$(MAKE) --no-print-directory BLOCK=fbc_top floorplan_check
-	$(MAKE) --no-print-directory reset-x scan-shift flat-timing clock-skew idle-power
+	scripts/own_checks.sh
 
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks

@@ -20,3 +20,4 @@ sta-checks-self-test:
 	python3 scripts/flat_timing.py --self-test --out $(STA_CHECKS_DIR)/flat_timing
 	python3 scripts/idle_power.py --self-test --out $(STA_CHECKS_DIR)/idle_power
 	python3 scripts/clock_skew.py --self-test --out $(STA_CHECKS_DIR)/clock_skew
+	python3 scripts/budgets.py --self-test --out $(STA_CHECKS_DIR)/budgets
