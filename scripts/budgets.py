@@ -19,7 +19,7 @@ TOOL = "budgets"
 ENGINES = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
 CORNER = "slow"
 
-# insertion budgets of the Specification, section "Clocking and scan"
+# insertion budgets of the Specification of feldspar-fbc, section "Clocking and scan"
 TRUNK_NS = 0.7
 ENGINE_TREE_NS = 2.4
 BALANCE_NS = 0.25

@@ -108,7 +108,7 @@ parasitics, and such figures are marked as estimates.
 | Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
 | Top setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, ideal clocks (estimate), on the 14.60 mm2 die with the engine's views written with its test inputs held | top58_v2 place, runs/fbc_top_clock_routed_balance.rst, section "Top rebuilt on the engine's new planning views" | 3d9e0c1 |
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.824 ns, the engine pins' mean arrival on the tree stage's global route of the current top (1.658 ns on top58_v3) (estimate, listed miss) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
-| Top registers against the engine registers' mean | within 0.25 ns | 11,819 of 12,078 sinks on the tree stage's global route of the current top (estimate) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
+| Top registers against the engine registers' mean | within 0.25 ns | 11,819 of 12,078 sinks on the tree stage's global route of the current top (estimate, listed miss under `top_trunk`) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
 | Top after the tree and global route | no limit | tree stage setup -0.938 ns (TNS -1.44 ns), hold +0.075 ns, global route setup -0.311 ns (TNS -8.48 ns), hold -0.181 ns, as the flow times them (estimates) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
 | Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.037 ns, hold +0.030 ns after the finish stage with the three-round eco stage and the clock slew split (top58_p2_eco3); +0.020 ns, +0.027 ns with two rounds, on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); -0.486 ns with the eco stage of ceec734 (top58_p2_final) | top58_p2_eco2, runs/fbc_top_58_route.rst, section "Top finished with the two-round eco stage" | 90bd1ad |
 | Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.037048 ns and hold +0.030345 ns in sign-off at every corner and mode, recovery and removal met, and clock slew 140.26 ps at most at the typical corner with port skew met, on top58_p2_eco3 with engine views from the engine's detailed route as it ended (a run with --only; listed until the routed engine's views) | top58_p2_eco3, sign-off run with --only slack,clocks (runs/fbc_top_58_route.rst, section "Top finished with the third eco round") | 7de751a |
@@ -130,27 +130,33 @@ allow 1.5 times 76,000 cells and the current synthesis gives 74,969.
 
 ## Open items
 
-Each row of `signoff/pending` is a listed miss. The CI step or sign-off
-item under a row still runs, and it fails the landing if it passes while
-its row stands. These are open:
+Each row of `signoff/pending` is a listed miss, and what it names still
+runs. A key with a check in it (`NAME:CHECK` or `NAME:CHECK:ITEM`) covers
+those sign-off items, which leave the run open while they fail, and
+sign-off fails once nothing fails under the row. Any other key is a step:
+`engine_unit` of `scripts/ci.sh`, and `flat_timing`, `engine_insertion`,
+`top_trunk`, `engine_route` and `top_route` of `make own-checks`. A listed
+step that fails counts as a listed miss, and one that passes fails
+`scripts/ci.sh` or `make own-checks` until its row is removed. These are
+open:
 
 | Key | Open item |
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the current top, with the engine from its detailed route as it ended, misses hold by 0.073 ns on one input port path at the fast corner; the final engine does not exist yet. |
-| `top_route` | The top rebuilt on the engine with its pins over 1,047 um passes sign-off's slack item and its gate-level runs on the engine views from the engine's detailed route as it ended (top58_p2_eco2); its GDS, whole sign-off run and flat timing wait for the routed engine. |
+| `top_route` | The top rebuilt on the engine with its pins over 1,047 um routes and finishes with 0 violations and passes sign-off's slack and clock items on the engine views from the engine's detailed route as it ended (top58_p2_eco3); the step fails until the top reaches its GDS on the engine's final views, and its whole sign-off run and flat timing wait for the routed engine. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
-| `fbc_engine:gatesim` | The routed engine fails the test-mode gate-level run, because it predates the `scan_en` test enable. |
+| `fbc_engine:gatesim:*/case=back_to_back,pace=sat,test_mode` | The engine's last whole run (the first pass's engine) failed the test-mode gate-level run on both netlists, because that engine predates the `scan_en` test enable. |
 | `fbc_engine:mutants:all` | The engine catches 25 of 30 mutants against 85%, and none of the five survivors changes an engine port. |
-| `fbc_engine:clocks` | The routed engine has clock slew up to 207.8 ps on 12 register pins against 150 ps. |
+| `fbc_engine:clocks:slew/*` | The engine's last whole run (the first pass's engine) had clock slew up to 207.82 ps on 12 register pins against 150 ps, in both modes. |
 | `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
 | `fbc_top:goals:die_area_um2` | The top routed at 58% measures 14.60 mm2 against 15.7 mm2, but the goals item takes its figure from a whole run, which waits for the routed engine. |
-| `fbc_top:macros` | The top routed at 58% was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
-| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um, and route_eco's 8 more passes leave 15, shorts at pin level in the area of the weight registers; padding that area ended at 61, buf_8 as the tree's root buffer at 95, and the eco stage's reroute on that database began at 3,662. |
-| `top_trunk` | The top's trunk reaches the engine pins at a mean of 1.824 ns against the 0.7 ns budget. |
-| `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget, because the root tree and each gate's own tree stand in series. |
+| `fbc_top:macros:lef/fbc_engine` | The last top judged on it (top58_v7) was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
+| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um, and route_eco's 8 more passes leave 15, shorts at pin level in the area of the weight registers; padding that area ended at 61, buf_8 as the tree's root buffer at 95, and the eco stage's reroute on that database began at 3,662. The step fails until the engine reaches its GDS with 0 violations. |
+| `top_trunk` | The top's trunk reaches the engine pins at a mean of 1.824 ns against the 0.7 ns budget, and 259 of 12,078 clock sinks lie more than 0.25 ns from the target (top58_p2_antenna, global route); the step judges both on the final databases. |
+| `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget at global route (engine58_f250), because the root tree and each gate's own tree stand in series; the step judges it on the final databases. |
 
 Not yet run at the 58% floorplans: the engine's antenna, eco and finish
 stages and its sign-off, the top's GDS, drc, lvs and a whole sign-off run,
@@ -203,7 +209,7 @@ OpenROAD stages (the recorded runs used 3 to 12).
 | `make BLOCK=fbc_engine abstract_plan` | the engine's planning views from its global route |
 | `make handoff` | hand-off views in build/handoff/BLOCK, with a checksum manifest |
 | `make handoff-check` | a check of the engine's Liberty arcs against its routed timing, the LEF pins against the database and the GDS layers against the kit (runs/handoff.rst) |
-| `make own-checks` | bank latency, floorplan checks, `reset-x`, `scan-shift`, `flat-timing`, `clock-skew`, `idle-power` |
+| `make own-checks` | each own check as a step under its key (`scripts/own_checks.sh`): bank latency, floorplan checks, `reset-x`, `scan-shift`, `flat-timing`, `clock-skew`, `idle-power`, then the clock insertion budgets (`engine_insertion`, `top_trunk`) and the routing state of both levels (`engine_route`, `top_route`) by `scripts/budgets.py` |
 | `make -k signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, then the own checks |
 
 The stages run from synthesis through floorplan, grid, placement, tree,
@@ -227,6 +233,16 @@ The hand-off views are GDS, LEF, Liberty at three corners, the netlist,
 SPEF at the slow and fast extremes and SDC by mode. The top's folder also
 holds the engine's netlist and SPEF. The SDC files source Tcl procedures
 of the `signoff` command, so you need that command to read them.
+
+`make own-checks` runs on the final databases of both levels, so CI does
+not run it. It runs every step even after a failure, and a step that can't
+find its database, netlist or report fails. `scripts/budgets.py` judges
+the insertion budgets of the Specification of feldspar-fbc (section
+"Clocking and scan") at the slow corner, and the routing state by the router report of the last stage
+that routed and by the stages' databases and logs. `make
+sta-checks-self-test` feeds each timing check bad inputs that it must
+refuse; the budget and routing judges refuse 19 and pass 5 good ones (run
+record "Own checks of the clock budgets and the routing state").
 
 ## Tools
 
