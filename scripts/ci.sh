@@ -73,7 +73,8 @@ lane_top_function() {
 }
 
 # Lane 3: engine flow through placement, checks and early sign-off, the engine views for
-# the top, then the top's synthesis and early sign-off on its netlist. The early runs
+# the top, then the top's synthesis and early sign-off on its netlist, and the top's
+# floorplan and grid against the floorplan rules. The early runs
 # write to build/signoff/NAME, which no other lane uses.
 lane_flow() {
   lane=3
@@ -83,6 +84,7 @@ lane_flow() {
   step engine_scan python3 tests/scan/run_scan_shift.py --level engine --engine build/fbc_engine/3_global_place.v
   step engine_abstract make --no-print-directory abstract BLOCK=fbc_engine ABSTRACT_SOURCE=3_global_place THREADS=$THREADS
   step top_early make --no-print-directory top-early-netlist THREADS=$THREADS
+  step top_floorplan make --no-print-directory top-check-pdn THREADS=$THREADS
 }
 
 start=$SECONDS

@@ -3,7 +3,7 @@
 TOP_MAKE := $(MAKE) --no-print-directory BLOCK=fbc_top
 TOP_DIR := build/fbc_top
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-global-route top-check top-pictures top-early top-early-netlist top
+.PHONY: top-synth top-floorplan top-pdn top-place top-global-route top-check top-check-pdn top-pictures top-early top-early-netlist top
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -22,6 +22,12 @@ top-global-route:
 
 top-check:
 	$(TOP_MAKE) floorplan_check
+
+# CI does not place the top, so it holds the top's floorplan and grid to the floorplan
+# rules on the engine's views from its global placement.
+top-check-pdn:
+	$(MAKE) --no-print-directory BLOCK=fbc_engine PLAN_SOURCE=3_global_place abstract_plan
+	$(TOP_MAKE) floorplan_check_pdn
 
 top-pictures:
 	$(TOP_MAKE) pictures
@@ -58,7 +64,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/top_place.sha256 | $(LOG_DIR)
 GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/4_place.odb flow/fbc_top/global_route.tcl $(SDC_FILES) $(SETUP_FILES)
 $(eval $(call stage_stamp,global_route,$(GLOBAL_ROUTE_INPUTS)))
 
-.PHONY: global_route floorplan_check pictures early
+.PHONY: global_route floorplan_check floorplan_check_pdn pictures early
 global_route: $(BUILD_DIR)/4_groute.odb
 
 $(BUILD_DIR)/4_groute.odb: $(STAMP_DIR)/global_route.sha256 | $(LOG_DIR)
@@ -69,6 +75,10 @@ $(BUILD_DIR)/4_groute.odb: $(STAMP_DIR)/global_route.sha256 | $(LOG_DIR)
 floorplan_check: $(BUILD_DIR)/4_place.odb
 	CHECK_DB=$(BUILD_DIR)/4_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl 2>&1 \
 	  | tee $(LOG_DIR)/floorplan_check.log | grep -v '^OpenROAD\|^Features\|license'
+
+floorplan_check_pdn: $(BUILD_DIR)/3_pdn.odb
+	CHECK_DB=$(BUILD_DIR)/3_pdn.odb openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl 2>&1 \
+	  | tee $(LOG_DIR)/floorplan_check_pdn.log | grep -v '^OpenROAD\|^Features\|license'
 
 pictures: $(BUILD_DIR)/4_groute.odb
 	python3 flow/fbc_top/pictures.py congestion $(BUILD_DIR)/reports/4_groute_congestion.csv \
