@@ -36,9 +36,11 @@ placements of the engine.
 
 The top gets 55% of the period (4.125 ns) outside the engine, and the engine
 keeps the other 3.375 ns. The engine side of a path is a register, a port
-buffer and the wire between the register and its pin. Inside a die side of
-1,075 um the longest such wire runs from the far corner to the pin edge,
-about 1.3 mm with repeaters, which takes about 1.5 ns at the slow corner.
+buffer and the wire between the register and its pin. The split was
+derived for a die side of 1,075 um, where the longest such wire runs from
+the far corner to the pin edge, about 1.3 mm with repeaters, which takes
+about 1.5 ns at the slow corner. On the engine's die of 1,343.04 um the
+engine's own sign-off holds its port paths to the 3.375 ns.
 The engine share must also carry the three nets with the largest fanout
 (``rst_n``, ``scan_en`` and ``test_mode``). Their buffer trees reach every
 register, and ``rst_n`` must meet recovery through them.
@@ -134,17 +136,19 @@ You find the figures of each run in the floorplan log and in
 (``scripts/check_floorplan.tcl``) reads them and fails unless the start is
 58% within one point.
 
-The first pass started at 48%, after one run at 58% whose RTL missed setup
-by 8.9 ns and grew 21,000 repair buffers (record "Engine first route
-attempt: global route congested"). That start was not the
-specification's, and the engine returns to 58%.
+At 58% (a die of 1,191.84 um) no detailed route of the engine ended clean:
+the best left 15 violations in the area of the weight registers (record
+"Engine at 58%"). The flow therefore holds the die at 1,343.04 um
+(``fixed_die_side``), the die on which the engine routed clean, and starts
+at 45.6%. The floorplan check fails this start, and the miss is listed
+(``engine_start`` in ``signoff/pending``).
 
-The 277 signal pins are on Metal3 at the east edge, five tracks apart or
-more. They are packed one interface after another from the south end
-upwards, and spread along the edge as far as the top's channel allows.
-Packed 0.84 um apart within 250 um, the wires to them overflowed Metal3
-beside the east edge at global route (record "Engine full pass on the
-restructured RTL"), and the first pass spread them over 600 um.
+The 277 signal pins are on Metal3 at the east edge, 2.1 um apart, from
+6.3 um to 585.9 um above the south edge. They are packed one interface
+after another from the south end upwards, within the pin span of 600 um
+that the top's floorplan rule and the port budgets assume. Packed 0.84 um
+apart within 250 um, the wires to them overflowed Metal3 beside the east
+edge at global route (record "Engine full pass on the restructured RTL").
 
 ===========================  =======================================================
 Interface                    Ports, south to north
@@ -162,10 +166,9 @@ Test                         ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out
 The bank buses are nearest the south end, which faces the crossbar in the
 centre band in every placement. Within a bus the bits rise from bit 0.
 
-Signals are routed on Metal1 to Metal4. Between the Metal1 rails and the
-Metal5 straps the only horizontal signal layer is Metal3, so the router
-also takes Metal1 for horizontal signals, within the layers that the
-routing rule allows. The supply grid has Metal1 rails, Metal4 straps
+Signals are routed on Metal2 to Metal4, within the layers that the
+routing rule (Metal1 to Metal4) allows. Between the Metal1 rails and the
+Metal5 straps the only horizontal signal layer is Metal3. The supply grid has Metal1 rails, Metal4 straps
 (1.6 um wide, 60 um apart) that join them, and Metal5 straps (2.2 um wide,
 40 um apart) that are the block's supply pins. The top joins the Metal5 straps from TopMetal1.
 

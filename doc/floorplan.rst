@@ -308,8 +308,9 @@ Status
 The floorplan with engines of 1,343.04 um was placed, routed and taken
 through sign-off in the first pass (records "Third routed top: engine with
 scan chains, memory pin buffers, planning views" and "Top sign-off on the
-third routed top"). The outline above was then placed around the engine
-started at 58%, on a die of 4,832.64 x 3,020.22 um (14.60 mm2), and taken
-through the clock tree of the insertion plan and global routing (record
-"Top clock tree built to the insertion plan", section "On the engine at
-58%"). Its detailed route, extraction and sign-off have not been run.
+third routed top"). It was then placed around the engine started at 58%,
+on a die of 4,832.64 x 3,020.22 um (14.60 mm2), and routed (record "Top
+routed around the engine at 58%"). Since no detailed route of the engine
+at 58% ended clean, the engine is back on its die of 1,343.04 um with its
+pins within 586 um of the channel, and the top on a die of 5,316.48 x
+3,322.62 um (17.66 mm2), which misses the 15.7 mm2 goal.
