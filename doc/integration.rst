@@ -514,9 +514,10 @@ The constraints drive the inputs with sg13g2_buf_4 and load the outputs
 with 15 fF.
 
 Both input streams carry 16-bit I and Q samples at 15.36 Msps, one sample
-per 8.68 cycles on average. When saturated, the block takes 18.7 Msps at
-6 taps and 16.9 Msps at 7. The output carries one residual sample for each
-RX sample, in blocks of eight, with status packets only between blocks.
+per 8.68 cycles on average. When saturated, the block takes at least
+17.7 Msps, and 18.7 Msps with first band 0 and no changes. The output
+carries one residual sample for each RX sample, in blocks of eight, with
+status packets only between blocks.
 With no band cancelled, output sample k reproduces RX sample k - 56.
 
 The end-to-end latency from an RX sample to its residual is specified at

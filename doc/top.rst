@@ -113,8 +113,13 @@ current frame keeps a queued residual of the next frame from being taken
 early. The engines take turns when several queues hold words, so a backlog
 drains evenly and no queue overruns when the next frame's first residuals
 arrive. Slots of consecutive frames therefore follow each other every 3·T
-cycles. When the output stalls, the synthesis keeps its start, and a third
-frame waits until the current one has started.
+cycles while the history of the next frame is written in time. With the
+input offered back to back and three or more active bands, an RX bin can
+wait for the copy of d of its band ("Frame schedule"), and slot 0 then
+starts up to 13 cycles after the slots of the frame before. At 15.36 Msps
+the wait adds nothing to the latency. When the output stalls, the
+synthesis keeps its start, and a third frame waits until the current one
+has started.
 
 Changes and packets
 -------------------
@@ -193,9 +198,17 @@ With the engine RTL in place of the stand-in, the sign-off bench now gives
 Those residuals come up to 66 cycles after slot 0, a few cycles later than
 the bound above, which the paced figures show.
 
-The saturated rate is the slot rate, 8 samples per 3·T cycles. Without the
-input bound, and with the feed waiting for ``start_ready``, the same
-back-to-back run gave 17.20 Msps and 718 cycles.
+The saturated rate of the workload is the slot rate, 8 samples per 3·T
+cycles. Without the input bound, and with the feed waiting for
+``start_ready``, the same back-to-back run gave 17.20 Msps and 718 cycles.
+
+The slot rate, 18.7 Msps, holds in every plan of one or two bands and in
+every plan with first = 0 while nothing changes. In the other plans slot 0
+can wait for its history ("Frame start"). Over 120 frames of each of the
+192 plans, with the input back to back and a STEP write every four frames,
+the slowest plan (first 2, count 12) takes 60.25 cycles a frame, so the
+saturated rate is at least 17.7 Msps for every plan (RTL of commit
+262c7d1).
 
 Flow control
 ------------
