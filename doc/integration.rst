@@ -581,7 +581,8 @@ while the residual is still computed. Squelch and freeze together are the
 idle state, for which the standard-cell power target is at most 15% of full
 load. A change of PLAN or of squelch acts at the frame F that the
 specification defines (section "Changes"). Frame F is a quiet frame with no
-update or write-back, so the change costs no time.
+update or write-back, so the change adds no latency at 15.36 Msps. At the
+saturated rate the frame after F can start up to 13 cycles late.
 
 Test interface
 --------------
