@@ -55,6 +55,18 @@ where K is the energy of one branch pair in integer units, so the scale is
 of the target, and the largest tap is 20095, so every tap fits 16 bits
 with room to spare.
 
+The rounded taps h[0] to h[31] are listed below, and h[p] = h[63 - p]
+gives the others. The output is specified bit for bit with these values.
+
+================  ======  ======  ======  ======  ======  ======  ======  ======
+Taps              +0      +1      +2      +3      +4      +5      +6      +7
+================  ======  ======  ======  ======  ======  ======  ======  ======
+h[0] to h[7]      15      -2      -45     -114    213     122     9       -107
+h[8] to h[15]     -221    -350    -495    -622    -1163   -1347   -1493   -1535
+h[16] to h[23]    -1415   -1101   -536    318     1543    3079    4873    6876
+h[24] to h[31]    9021    11225   13391   15417   17173   18593   19585   20095
+================  ======  ======  ======  ======  ======  ======  ======  ======
+
 Shifts
 ------
 
