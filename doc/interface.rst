@@ -18,7 +18,7 @@ Port               Dir    Width   Function
 ``rx_ready``       out    1       RX word accepted when valid and ready are both high
 ``rx_data``        in     32      sample (I in 31:16, Q in 15:0) or configuration word
 ``rx_tag``         in     1       1 for a configuration word
-``rx_last``        in     1       last word of a configuration packet
+``rx_last``        in     1       last word of a configuration packet, ignored when rx_tag is 0
 ``ref_valid``      in     1       reference sample valid
 ``ref_ready``      out    1       reference sample accepted
 ``ref_data``       in     32      reference sample (I in 31:16, Q in 15:0)
@@ -26,7 +26,7 @@ Port               Dir    Width   Function
 ``out_ready``      in     1       output word taken when valid and ready are both high
 ``out_data``       out    32      residual sample or status word
 ``out_tag``        out    1       1 for a status word
-``out_last``       out    1       last word of a status packet
+``out_last``       out    1       last word of a status packet, 0 on residual words
 ``scan_en``        in     1       scan shift enable
 ``test_mode``      in     1       test mode, root clock gates open, resets from the port
 ``scan_in``        in     12      scan chain inputs
