@@ -139,8 +139,8 @@ Two engines on one bank in one cycle                    cannot happen by the slo
                                                         lower engine would win and set ``bank_conflict``
 History port A and port B in one cycle                  different addresses by the circular buffer
 A configuration packet and samples                      packets and samples are in one ordered stream
-A status reply and residual samples                     the reply goes out between two output blocks,
-                                                        never inside a block
+A status reply and residual samples                     the reply goes out at a block boundary after the
+                                                        packet's last word, not at a fixed one
 A plan change or squelch against a frame in flight      taken at the packet's frame F, a quiet frame, with
                                                         the new values applied from F+1
 Output back-pressure                                    the pipeline holds, then ``rx_ready`` and
