@@ -37,7 +37,10 @@ The streams follow the usual valid and ready rules. A valid word and its
 side signals stay unchanged until the word is transferred, and ready does
 not depend combinationally on valid. ``rx_ready`` and ``ref_ready`` are driven
 straight from registers. While the reset or the memory clear is active,
-``rx_ready`` and ``ref_ready`` are low and ``out_valid`` is low.
+``rx_ready`` and ``ref_ready`` are low and ``out_valid`` is low. The block
+lowers the ready signals with ``rst_n`` and raises them on the 258th rising
+edge of ``clk`` after ``rst_n`` rises (two synchronizer edges and
+CLEAR_CYCLES), and on the 256th with ``test_mode`` high.
 
 Engine ports
 ------------
