@@ -600,7 +600,8 @@ shift   50 ns         1            1              scan shift
 resets straight from ``rst_n``, so hold ``rst_n`` high while you shift.
 ``scan_en`` opens the fine-grained clock gates that synthesis infers, so
 that every flop is clocked on each shift cycle while capture cycles keep
-their functional enables. The 12 chains are
+their functional enables. With ``test_mode`` 1 and ``scan_en`` 0 the block
+works as in func, with its resets straight from ``rst_n``. The 12 chains are
 stitched by placement.
 
 =========================================  ==========================
