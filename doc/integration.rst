@@ -572,7 +572,7 @@ residual. The output then carries zero samples, one block of eight for
 each eight RX and reference samples accepted, so keep both input streams
 running. The filterbanks, the history and the engines stop, and their
 clocks are gated. When you clear squelch, the output stays zero for 24
-frames (192 samples) from the frame that takes the change, while the
+frames (192 samples) after the frame that takes the change, while the
 filterbanks and history refill. Cancellation then resumes with the
 coefficients that were kept.
 
