@@ -513,9 +513,10 @@ The constraints drive the inputs with sg13g2_buf_4 and load the outputs
 with 15 fF.
 
 Both input streams carry 16-bit I and Q samples at 15.36 Msps, one sample
-per 8.68 cycles on average. When saturated, the block takes 18.7 Msps at
-6 taps and 16.9 Msps at 7. The output carries one residual sample for each
-RX sample, in blocks of eight, with status packets only between blocks.
+per 8.68 cycles on average. When saturated, the block takes at least
+17.7 Msps, and 18.7 Msps with first band 0 and no changes. The output
+carries one residual sample for each RX sample, in blocks of eight, with
+status packets only between blocks.
 With no band cancelled, output sample k reproduces RX sample k - 56.
 
 The end-to-end latency from an RX sample to its residual is specified at
@@ -570,7 +571,7 @@ residual. The output then carries zero samples, one block of eight for
 each eight RX and reference samples accepted, so keep both input streams
 running. The filterbanks, the history and the engines stop, and their
 clocks are gated. When you clear squelch, the output stays zero for 24
-frames (192 samples) from the frame that takes the change, while the
+frames (192 samples) after the frame that takes the change, while the
 filterbanks and history refill. Cancellation then resumes with the
 coefficients that were kept.
 
@@ -579,7 +580,8 @@ while the residual is still computed. Squelch and freeze together are the
 idle state, for which the standard-cell power target is at most 15% of full
 load. A change of PLAN or of squelch acts at the frame F that the
 specification defines (section "Changes"). Frame F is a quiet frame with no
-update or write-back, so the change costs no time.
+update or write-back, so the change adds no latency at 15.36 Msps. At the
+saturated rate the frame after F can start up to 13 cycles late.
 
 Test interface
 --------------
@@ -597,7 +599,8 @@ shift   50 ns         1            1              scan shift
 resets straight from ``rst_n``, so hold ``rst_n`` high while you shift.
 ``scan_en`` opens the fine-grained clock gates that synthesis infers, so
 that every flop is clocked on each shift cycle while capture cycles keep
-their functional enables. The 12 chains are
+their functional enables. With ``test_mode`` 1 and ``scan_en`` 0 the block
+works as in func, with its resets straight from ``rst_n``. The 12 chains are
 stitched by placement.
 
 =========================================  ==========================

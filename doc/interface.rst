@@ -18,7 +18,7 @@ Port               Dir    Width   Function
 ``rx_ready``       out    1       RX word accepted when valid and ready are both high
 ``rx_data``        in     32      sample (I in 31:16, Q in 15:0) or configuration word
 ``rx_tag``         in     1       1 for a configuration word
-``rx_last``        in     1       last word of a configuration packet
+``rx_last``        in     1       last word of a configuration packet, ignored when rx_tag is 0
 ``ref_valid``      in     1       reference sample valid
 ``ref_ready``      out    1       reference sample accepted
 ``ref_data``       in     32      reference sample (I in 31:16, Q in 15:0)
@@ -26,7 +26,7 @@ Port               Dir    Width   Function
 ``out_ready``      in     1       output word taken when valid and ready are both high
 ``out_data``       out    32      residual sample or status word
 ``out_tag``        out    1       1 for a status word
-``out_last``       out    1       last word of a status packet
+``out_last``       out    1       last word of a status packet, 0 on residual words
 ``scan_en``        in     1       scan shift enable
 ``test_mode``      in     1       test mode, root clock gates open, resets from the port
 ``scan_in``        in     12      scan chain inputs
@@ -37,7 +37,10 @@ The streams follow the usual valid and ready rules. A valid word and its
 side signals stay unchanged until the word is transferred, and ready does
 not depend combinationally on valid. ``rx_ready`` and ``ref_ready`` are driven
 straight from registers. While the reset or the memory clear is active,
-``rx_ready`` and ``ref_ready`` are low and ``out_valid`` is low.
+``rx_ready`` and ``ref_ready`` are low and ``out_valid`` is low. The block
+lowers the ready signals with ``rst_n`` and raises them on the 258th rising
+edge of ``clk`` after ``rst_n`` rises (two synchronizer edges and
+CLEAR_CYCLES), and on the 256th with ``test_mode`` high.
 
 Engine ports
 ------------
@@ -139,8 +142,8 @@ Two engines on one bank in one cycle                    cannot happen by the slo
                                                         lower engine would win and set ``bank_conflict``
 History port A and port B in one cycle                  different addresses by the circular buffer
 A configuration packet and samples                      packets and samples are in one ordered stream
-A status reply and residual samples                     the reply goes out between two output blocks,
-                                                        never inside a block
+A status reply and residual samples                     the reply goes out at a block boundary after the
+                                                        packet's last word, not at a fixed one
 A plan change or squelch against a frame in flight      taken at the packet's frame F, a quiet frame, with
                                                         the new values applied from F+1
 Output back-pressure                                    the pipeline holds, then ``rx_ready`` and
