@@ -13,9 +13,8 @@ mkdir -p build/ci
 results=build/ci/results
 rm -f "$results" build/ci/lane_*.tails
 
-listed() {
-  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
+prefix=ci
+source scripts/steps.sh
 
 # A step writes its log to build/ci/KEY.log and its result, a line of its own, to
 # build/ci/results; the lanes below run side by side, so a failed step's log tail is kept
@@ -25,26 +24,12 @@ step() {
   shift
   echo "ci: === $key: $*"
   local start=$SECONDS
-  local result
-  if "$@" > "build/ci/$key.log" 2>&1; then
-    if listed "$key"; then
-      echo "ci: $key passed but is listed in signoff/pending; remove its row"
-      result=failed
-    else
-      echo "ci: $key passed ($((SECONDS - start)) s)"
-      result=passed
-    fi
-  else
+  local status=0
+  "$@" > "build/ci/$key.log" 2>&1 || status=$?
+  if [ "$status" -ne 0 ]; then
     { echo "ci: --- last lines of build/ci/$key.log"; tail -n 25 "build/ci/$key.log"; } >> "build/ci/lane_$lane.tails"
-    if listed "$key"; then
-      echo "ci: $key failed, listed in signoff/pending ($((SECONDS - start)) s)"
-      result=missed
-    else
-      echo "ci: $key FAILED ($((SECONDS - start)) s)"
-      result=failed
-    fi
   fi
-  echo "$key $result" >> "$results"
+  record "$key" "$status" $((SECONDS - start))
 }
 
 # Lane 1: locked limits, model, unit tests, then the engine's testbench, coverage and
@@ -97,16 +82,4 @@ for tails in build/ci/lane_*.tails; do
 done
 
 # every step line of the lanes above must report
-expected=$(grep -c "^  step " "$self")
-passed=$(grep -c " passed$" "$results" || true)
-failed=$(grep -c " failed$" "$results" || true)
-missed=$(grep -c " missed$" "$results" || true)
-ran=$(wc -l < "$results")
-if [ "$ran" -ne "$expected" ]; then
-  echo "ci: $ran of $expected steps reported a result"
-  failed=$((failed + expected - ran))
-fi
-echo "ci: $missed listed misses"
-echo "ci: all lanes took $((SECONDS - start)) s"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summarize "$(grep -c "^  step " "$self")" $((SECONDS - start))

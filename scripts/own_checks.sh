@@ -14,9 +14,8 @@ results=$out/results
 rm -f "$results"
 chosen=" $* "
 
-listed() {
-  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
+prefix=own-checks
+source scripts/steps.sh
 
 # A step prints as it runs and keeps its output in build/checks/own/KEY.log.
 step() {
@@ -27,25 +26,9 @@ step() {
   fi
   echo "own-checks: === $key: $*"
   local start=$SECONDS
-  local result
-  if "$@" 2>&1 | tee "$out/$key.log"; then
-    if listed "$key"; then
-      echo "own-checks: $key passed but is listed in signoff/pending; remove its row"
-      result=failed
-    else
-      echo "own-checks: $key passed ($((SECONDS - start)) s)"
-      result=passed
-    fi
-  else
-    if listed "$key"; then
-      echo "own-checks: $key failed, listed in signoff/pending ($((SECONDS - start)) s)"
-      result=missed
-    else
-      echo "own-checks: $key FAILED ($((SECONDS - start)) s)"
-      result=failed
-    fi
-  fi
-  echo "$key $result" >> "$results"
+  local status=0
+  "$@" 2>&1 | tee "$out/$key.log" || status=$?
+  record "$key" "$status" $((SECONDS - start))
 }
 
 start=$SECONDS
@@ -71,16 +54,4 @@ if [ "$chosen" != "  " ]; then
 else
   expected=$(grep -c "^step " "$self")
 fi
-touch "$results"
-passed=$(grep -c " passed$" "$results" || true)
-failed=$(grep -c " failed$" "$results" || true)
-missed=$(grep -c " missed$" "$results" || true)
-ran=$(wc -l < "$results")
-if [ "$ran" -ne "$expected" ]; then
-  echo "own-checks: $ran of $expected steps reported a result"
-  failed=$((failed + expected - ran))
-fi
-echo "own-checks: $missed listed misses"
-echo "own-checks: all steps took $((SECONDS - start)) s"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summarize "$expected" $((SECONDS - start))
