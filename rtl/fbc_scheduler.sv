@@ -188,11 +188,11 @@ module fbc_scheduler
     end
   end
 
-  // Every band is fresh after the clear, after a quiet frame and after the
-  // refill. Member holds the bands whose coefficients are kept, and is left
-  // alone in the refill, so the zero flag compares with the plan before squelch.
-  // A squelched frame drops a pending fresh frame, because the first frame
-  // after squelch is a refill frame and only the end of the refill is fresh.
+  // Every band is fresh after the clear, after a quiet frame, after a
+  // squelched frame and after the refill. Member holds the bands of the last
+  // processed frame that was fresh or outside the refill, and the zero flag
+  // compares with it, so a band added during squelch restarts from zero in
+  // the first refill frame in which it runs.
   assign frame_refill = ~frame_squelch & (refill_left != '0);
   assign frame_fresh_all = fresh_next | ((refill_left == '0) & refill_fresh);
 
@@ -214,12 +214,15 @@ module fbc_scheduler
         if (frame_squelch) begin
           refill_left <= 5'(REFILL_FRAMES);
           refill_fresh <= 1'b0;
-          fresh_next <= 1'b0;
+          fresh_next <= 1'b1;
         end else begin
           fresh_next <= frame_quiet;
           if (refill_left != '0) begin
             refill_left <= refill_left - 1'b1;
             refill_fresh <= refill_left == 5'd1;
+            if (fresh_next) begin
+              member <= frame_active;
+            end
           end else begin
             refill_fresh <= 1'b0;
             member <= frame_active;
