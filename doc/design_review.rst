@@ -267,16 +267,20 @@ the top-level testbench (``tb/fbc_tb.sv``).
        in traffic.
    * - S8
      - Squelch is on, and the packet that clears it also adds bands that
-       were not active before. The scheduler keeps the fresh flag it set
-       for the quiet frame through the squelched frames, so those bands get
-       the zero flag in the first refill frame G, and their coefficients
-       restart from zero 24 frames early.
+       were not active before. Those bands run the 24 refill frames with the
+       coefficients they kept from an earlier plan, and the synthesis memory
+       passes the residuals of these stale coefficients into the first
+       output blocks after the refill.
      - medium
-     - A squelched frame clears the fresh flag. The new bands are fresh,
-       with the zero flag, at G+24 ("Squelch").
+     - A squelched frame announces a fresh frame, so the first refill frame
+       G is fresh, and a band that was not active in the last processed
+       frame before the squelch has the zero flag there. Fresh refill frames
+       also load the reference of the zero flag, so frame G+24 is fresh with
+       the coefficients kept ("Fresh slots", "Squelch", and Top of
+       feldspar-fbc, "Fresh and zero flags").
      - Own CI step ``refill_plan`` (case ``refill_plan`` at the
-       specification's pace), which failed at residual sample 568 before the
-       fix.
+       specification's pace), in which bands 6 to 11 join the plan with the
+       packet that clears the squelch.
    * - S9
      - Squelch is on. Each analysis filterbank still reads its delay line,
        multiplies and transforms every frame and then discards it, so both

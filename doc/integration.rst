@@ -573,7 +573,8 @@ running. The filterbanks, the history and the engines stop, and their
 clocks are gated. When you clear squelch, the output stays zero for 24
 frames (192 samples) from the frame that takes the change, while the
 filterbanks and history refill. Cancellation then resumes with the
-coefficients that were kept.
+coefficients that were kept, and a band that was not active before the
+squelch starts from zero.
 
 Freeze (CONTROL bit 1) stops the adaptation and keeps the coefficients,
 while the residual is still computed. Squelch and freeze together are the

@@ -143,14 +143,20 @@ Fresh and zero flags
 --------------------
 
 Every active band is fresh in frame 0, in the frame after a processed
-quiet frame and in the first frame after the refill. In those frames a
-band has the zero flag when it was not active in the last processed frame
-outside the refill. The refill frames do not change that reference, so
-after squelch the zero flag compares with the plan before the squelch.
-A squelched frame cancels a fresh frame that a quiet frame before it has
-announced, because the frame after the squelch is the first refill frame
-(G). A band that the packet clearing the squelch adds therefore gets its
-zero flag at G+24 and not at G.
+quiet frame, in the first refill frame G, which follows a squelched frame,
+and in the first frame after the refill (G+24). In a fresh frame a band
+has the zero flag when it is not in the reference set (``member``). The
+scheduler loads ``member`` with the active bands of every processed frame
+that is fresh or outside the refill, and a refill frame that is not fresh
+leaves it alone. ``member`` is empty after the reset, so every band has
+the zero flag in frame 0.
+
+The plan changes only from a fresh frame on, so at every fresh frame
+``member`` holds the bands of the last processed frame. A band that was
+not active in the last processed frame before the squelch has the zero
+flag in the first refill frame in which it runs. Frame G+24 is fresh for
+every active band, with the coefficients kept, unless a change taken at
+G+23 adds the band.
 
 Input bound
 -----------
