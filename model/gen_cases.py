@@ -254,12 +254,14 @@ def back_to_back():
 class DirectEcho(CaseBuilder):
     """RX is the reference times one complex gain, with no delay, plus the near-end noise."""
 
-    GAIN = (-29491, 11469)
+    def __init__(self, seed, gain=(-29491, 11469), **options):
+        super().__init__(seed, **options)
+        self.gain = gain
 
     def _echo(self):
         value = self.history[-1]
-        return (rs(self.GAIN[0] * value[0] - self.GAIN[1] * value[1], 14),
-                rs(self.GAIN[0] * value[1] + self.GAIN[1] * value[0], 14))
+        return (rs(self.gain[0] * value[0] - self.gain[1] * value[1], 14),
+                rs(self.gain[0] * value[1] + self.gain[1] * value[0], 14))
 
 
 class Pattern:
@@ -327,6 +329,44 @@ def refill_plan():
     return case
 
 
+def squelch_add():
+    case = DirectEcho(seed=1414, gain=(14746, 0), reference_level=-12.0, near_level=-60.0)
+    case.write(PLAN, [plan(4, 3), 0x4000])
+    case.frames(150)
+
+    # move the plan away, so bands 4 to 6 keep the coefficients of an echo gain of 0.9
+    case.write(PLAN, [plan(10, 3)])
+    case.gain = (819, 0)
+    case.frames(20)
+
+    # squelch, take bands 4 to 6 back at a squelched frame and clear the squelch four frames
+    # later, so G is frame 179 and G+24 is frame 203
+    case.write(CONTROL, [0x1])
+    case.frames(4)
+    case.write(PLAN, [plan(4, 3)])
+    case.frames(4)
+    case.write(CONTROL, [0x0])
+    case.frames(41)
+    return case
+
+
+def refill_quiet():
+    case = CaseBuilder(seed=1515, bands=(0, 12))
+    case.write(PLAN, [plan(0, 4), STEP_SIZE, REGULARIZATION])
+    case.frames(40)
+    case.write(PLAN, [plan(8, 4)])
+    case.frames(36)
+
+    # squelch frames 77 to 86, so G is frame 87, then take bands 0 to 3 back at refill frame 90
+    case.write(CONTROL, [0x1])
+    case.frames(10)
+    case.write(CONTROL, [0x0])
+    case.frames(4)
+    case.write(PLAN, [plan(0, 4)])
+    case.frames(40)
+    return case
+
+
 CASE_LIST = [
     ("workload", workload),
     ("narrow", narrow),
@@ -340,6 +380,8 @@ CASE_LIST = [
     ("back_to_back", back_to_back),
     ("loud_echo", loud_echo),
     ("refill_plan", refill_plan),
+    ("squelch_add", squelch_add),
+    ("refill_quiet", refill_quiet),
 ]
 
 

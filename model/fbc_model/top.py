@@ -65,8 +65,7 @@ class FbcTop:
         self.packet = None
         self.output = []
         self.records = []
-        self.last_active = set()
-        self.before_squelch = set()
+        self.reference_bands = set()
         self.zero_owed = [True] * 16
         self.fresh_next = True
         self.previous_squelch = False
@@ -137,20 +136,13 @@ class FbcTop:
         # with the old values and is quiet unless squelched.
         self.settings.values.update(taken)
 
-        # emit zeros while squelched
+        # emit zeros while squelched, and make the first refill frame fresh
         if settings.squelch:
             record = FrameRecord(f, settings, "squelch")
             record.block = [(0, 0)] * 8
             self._emit(record)
-            # A squelch inside a refill keeps the bands that missed the
-            # first squelch marked, because refill frames never restart them.
-            if not self.previous_squelch:
-                if self.refill_end is not None and f <= self.refill_end:
-                    self.before_squelch &= self.last_active
-                else:
-                    self.before_squelch = set(self.last_active)
             self.previous_squelch = True
-            self.fresh_next = False
+            self.fresh_next = True
             return
 
         # count the refill after squelch
@@ -162,16 +154,10 @@ class FbcTop:
 
         # mark the fresh bands and those that restart from zero
         members = [band for band, _, _ in active]
-        fresh = False
-        if self.fresh_next:
-            fresh = True
+        fresh = self.fresh_next or (self.refill_end is not None and f == self.refill_end)
+        if fresh:
             for band in members:
-                if band not in self.last_active:
-                    self.zero_owed[band] = True
-        if self.refill_end is not None and f == self.refill_end:
-            fresh = True
-            for band in members:
-                if band not in self.before_squelch:
+                if band not in self.reference_bands:
                     self.zero_owed[band] = True
         self.fresh_next = quiet
 
@@ -207,7 +193,10 @@ class FbcTop:
                 if solved is not None:
                     record.determinants.append(solved.determinant)
                 record.residuals[band] = error
-        self.last_active = set(members)
+
+        # update the reference set, except in a refill frame that is not fresh
+        if fresh or not refill:
+            self.reference_bands = set(members)
 
         # rebuild the output block
         bins = [record.residuals.get(band, d_bins[band]) for band in range(16)]
