@@ -48,11 +48,11 @@
     "seconds": 30,
     "plusargs": [
       "+case=workload +pace=sat",
-      "+case=workload +pace=spec",
+      "+case=workload +pace=spec +reads=A..B..C..",
       "+case=narrow +pace=spec",
       "+case=plan_change +pace=spec",
       "+case=packets +pace=spec",
-      "+case=squelch_freeze +pace=spec",
+      "+case=squelch_freeze +pace=spec +then=squelch_add,refill_plan,refill_quiet",
       "+case=burst +pace=spec",
       "+case=workload +pace=random +stall +seed=7",
       "+case=reset_a +pace=spec +reset_into=reset_b",

@@ -18,6 +18,12 @@ module fbc_tb;
   localparam real SPEC_MSPS = 15.36;
   localparam real LATENCY_LIMIT_NS = 5000.0;
   localparam logic [31:0] STATUS_READ = 32'h2004_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4642_4301;
+  localparam int REGISTERS = 6;
+  localparam int READ_EARLIEST = 28;
+  localparam int READ_LATEST = 4;
+  localparam int KINDS = 4;
+  localparam int FILL_BLOCKS = 4;
 
   // design ports
   logic        clk;
@@ -65,6 +71,11 @@ module fbc_tb;
   // run options
   string case_name;
   string second_case;
+  string then_list;
+  string options;
+  string then_cases [$];
+  string reads_pattern;
+  bit    reads_on;
   string cases_dir;
   string pace;
   bit    late_ref;
@@ -141,6 +152,40 @@ module fbc_tb;
   logic [33:0] held_word;
   int          worst_latency_cycles;
   bit          latency_seen;
+  int          run_worst_latency_cycles;
+  bit          run_latency_seen;
+  real         run_smallest_msps;
+  bit          run_rate_seen;
+
+  // read packets that the bench places in the RX stream
+  typedef struct {
+    int frame;
+    int target;
+    int due;
+  } block_read_t;
+  logic [35:0] bench_words [$];
+  int          bench_frame [$];
+  bit          rx_offer_bench;
+  logic [33:0] bench_replies [$];
+  block_read_t block_reads [$];
+  int          block_reads_planned;
+  logic [31:0] registers [REGISTERS];
+  bit          case_in_packet;
+  logic [31:0] case_header;
+  int          case_packet_words;
+  logic [31:0] case_values [8];
+  int          frames_complete;
+  int          smallest_processing [2];
+  int          last_frame_placed;
+  int          placements [KINDS];
+  int          missed_placements;
+  int          read_due [DEPTH / BLOCK];
+  int          read_accept [DEPTH / BLOCK];
+  int          predicted_leads [2];
+  int          actual_leads [2];
+  int          leads_seen;
+  int          actual_leads_seen;
+  int          worst_by_kind [KINDS];
 
   // report an error and count it
   task automatic fail(input string message);
@@ -216,6 +261,33 @@ module fbc_tb;
     latency_seen = 0;
     rx_frame_end_cycle = -1;
     ref_frame_end_cycle = -1;
+    bench_words.delete();
+    bench_frame.delete();
+    rx_offer_bench = 0;
+    bench_replies.delete();
+    block_reads.delete();
+    block_reads_planned = 0;
+    registers[0] = 32'h0000_0000;
+    registers[1] = 32'h0000_0C00;
+    registers[2] = 32'h0000_1000;
+    registers[3] = 32'h0000_0100;
+    registers[4] = 32'h0000_0000;
+    registers[5] = ID_VALUE;
+    case_in_packet = 0;
+    case_packet_words = 0;
+    frames_complete = 0;
+    smallest_processing = '{-1, -1};
+    last_frame_placed = -1;
+    missed_placements = 0;
+    leads_seen = 0;
+    actual_leads_seen = 0;
+    for (int k = 0; k < KINDS; k++) begin
+      placements[k] = 0;
+      worst_by_kind[k] = 0;
+    end
+    for (int i = 0; i < DEPTH / BLOCK; i++) begin
+      read_accept[i] = -1;
+    end
     last_progress = cycle;
     cycle_budget = cycle + 40 * rx_total + 30000;
   endtask
@@ -224,6 +296,9 @@ module fbc_tb;
   task automatic take_sample(input logic [33:0] word);
     int source;
     int latency;
+    int last;
+    int processing;
+    int kind;
     if (in_status_packet) begin
       fail($sformatf("residual sample %0d inside a status packet", samples_out));
     end
@@ -234,6 +309,19 @@ module fbc_tb;
     end
     if (samples_out % BLOCK == 0 && samples_out / BLOCK < DEPTH / BLOCK) begin
       block_out_cycle[samples_out / BLOCK] = cycle;
+      if (read_accept[samples_out / BLOCK] >= 0) begin
+        note_lead(actual_leads, actual_leads_seen, cycle - read_accept[samples_out / BLOCK]);
+      end
+    end
+
+    // Keep the shortest time from a frame's last sample to its first output word for
+    // each phase. The first blocks are skipped, because they leave a few cycles early.
+    last = samples_out + BLOCK - 1;
+    if (samples_out % BLOCK == 0 && samples_out >= FILL_BLOCKS * BLOCK && last < rx_samples_in && last < ref_samples_in) begin
+      processing = cycle - (rx_accept_cycle[last] > ref_accept_cycle[last] ? rx_accept_cycle[last] : ref_accept_cycle[last]);
+      if (smallest_processing[(samples_out / BLOCK) % 2] < 0 || processing < smallest_processing[(samples_out / BLOCK) % 2]) begin
+        smallest_processing[(samples_out / BLOCK) % 2] = processing;
+      end
     end
 
     // end-to-end latency from the RX accept of sample k - FB_DELAY
@@ -244,6 +332,10 @@ module fbc_tb;
         worst_latency_cycles = latency;
       end
       latency_seen = 1;
+      kind = block_kind(samples_out / BLOCK);
+      if (latency > worst_by_kind[kind]) begin
+        worst_by_kind[kind] = latency;
+      end
     end
     samples_out++;
     if (samples_out % REPORT_EVERY == 0) begin
@@ -253,10 +345,16 @@ module fbc_tb;
 
   // check one status word against the model or the closing STATUS read
   task automatic take_status(input logic [33:0] word);
+    logic [33:0] expected;
     if (samples_out % BLOCK != 0) begin
       fail($sformatf("status word %08h inside output block %0d", word[31:0], samples_out / BLOCK));
     end
-    if (status_out < status_total) begin
+    if (bench_replies.size() > 0) begin
+      expected = bench_replies.pop_front();
+      if (word !== expected) begin
+        fail($sformatf("reply to a bench read: got %09h, expected %09h", word, expected));
+      end
+    end else if (status_out < status_total) begin
       if (word !== expected_status[status_out]) begin
         fail($sformatf("status word %0d: got %09h, expected %09h", status_out, word, expected_status[status_out]));
       end
@@ -357,17 +455,31 @@ module fbc_tb;
 
   // record the input transfers of this edge
   task automatic account_inputs();
+    logic [35:0] word;
+    int frame;
     if (seen_rx_valid === 1'b1 && seen_rx_ready === 1'b1) begin
       last_progress = cycle;
-      if (!seen_rx_tag) begin
-        if (rx_samples_in % BLOCK == BLOCK - 1) begin
-          rx_frame_end_cycle = cycle;
+      if (rx_offer_bench) begin
+        word = bench_words.pop_front();
+        frame = bench_frame.pop_front();
+        expect_reply(word[31:0]);
+        if (frame >= 0) begin
+          read_accept[frame] = cycle;
+          note_lead(predicted_leads, leads_seen, read_due[frame] - cycle);
         end
-        rx_accept_cycle[rx_samples_in] = cycle;
-        rx_samples_in++;
-        pacing_on = 1;
+        rx_offer_bench = 0;
+      end else begin
+        track_case_word(rx_words[rx_index]);
+        if (!seen_rx_tag) begin
+          if (rx_samples_in % BLOCK == BLOCK - 1) begin
+            rx_frame_end_cycle = cycle;
+          end
+          rx_accept_cycle[rx_samples_in] = cycle;
+          rx_samples_in++;
+          pacing_on = 1;
+        end
+        rx_index++;
       end
-      rx_index++;
       rx_offer = 0;
     end
     if (seen_ref_valid === 1'b1 && seen_ref_ready === 1'b1) begin
@@ -380,6 +492,186 @@ module fbc_tb;
       ref_index++;
       ref_offer = 0;
     end
+    plan_block_reads();
+  endtask
+
+  // kind of bench reads for a frame: 0 none, 1 A, 2 B, 3 C
+  function automatic int read_kind(input int frame);
+    if (!reads_on) begin
+      return 0;
+    end
+    case (reads_pattern.getc(frame % reads_pattern.len()))
+      "A": return 1;
+      "B": return 2;
+      "C": return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  // kind of the reads that can delay a block, those of its frame or else of the frame before
+  function automatic int block_kind(input int block);
+    if (read_kind(block) != 0 || block == 0) begin
+      return read_kind(block);
+    end
+    return read_kind(block - 1);
+  endfunction
+
+  // follow the case's packets, so that the bench knows what a read returns
+  task automatic track_case_word(input logic [35:0] word);
+    if (!word[33]) begin
+      if (case_in_packet) begin
+        registers[4][1] = 1'b1;
+      end
+      case_in_packet = 0;
+      return;
+    end
+    if (!case_in_packet) begin
+      case_header = word[31:0];
+      case_packet_words = 0;
+    end else begin
+      if (case_packet_words < 8) begin
+        case_values[case_packet_words] = word[31:0];
+      end
+      case_packet_words++;
+    end
+    case_in_packet = !word[32];
+    if (word[32]) begin
+      close_case_packet();
+    end
+  endtask
+
+  // apply a complete packet of the case as the interface describes it
+  task automatic close_case_packet();
+    int command;
+    int address;
+    int count;
+    bit malformed;
+    command = int'(case_header[31:28]);
+    address = int'(case_header[23:16]);
+    count = int'(case_header[7:0]);
+    malformed = (command != 1 && command != 2) || count < 1 || count > 8 || address + count > REGISTERS;
+    if (command == 1) begin
+      malformed |= case_packet_words != count;
+    end else begin
+      malformed |= case_packet_words != 0;
+    end
+    if (!malformed && command == 1) begin
+      for (int i = 0; i < count; i++) begin
+        if (address + i == 5 || (address + i == 1 && (case_values[i][11:8] < 4'd1 || case_values[i][11:8] > 4'd12))) begin
+          malformed = 1;
+        end
+      end
+    end
+    if (malformed) begin
+      registers[4][1] = 1'b1;
+      return;
+    end
+    if (command == 1) begin
+      for (int i = 0; i < count; i++) begin
+        case (address + i)
+          0: registers[0] = case_values[i] & 32'h0000_0003;
+          1: registers[1] = case_values[i] & 32'h0000_0F0F;
+          2: registers[2] = case_values[i] & 32'h0000_FFFF;
+          3: registers[3] = case_values[i] & 32'h0000_FFFF;
+          default: registers[4] = registers[4] & ~case_values[i] & 32'h0000_0003;
+        endcase
+      end
+    end
+  endtask
+
+  // queue the reply words that a bench read must bring back
+  task automatic expect_reply(input logic [31:0] header);
+    int address;
+    int count;
+    address = int'(header[23:16]);
+    count = int'(header[7:0]);
+    bench_replies.push_back({1'b1, 1'b0, header});
+    for (int i = 0; i < count; i++) begin
+      bench_replies.push_back({1'b1, i == count - 1, registers[address + i]});
+    end
+  endtask
+
+  // keep the range of the leads of the reads ahead of a block
+  task automatic note_lead(inout int range [2], inout int seen, input int lead);
+    if (seen == 0 || lead < range[0]) begin
+      range[0] = lead;
+    end
+    if (seen == 0 || lead > range[1]) begin
+      range[1] = lead;
+    end
+    seen++;
+  endtask
+
+  // Plan a read ahead of the block of each completed frame of kind A. The lead over the
+  // predicted first word steps through 4 to 28 cycles from one placement to the next,
+  // because the reply delays the block most when it starts just before the block is ready.
+  task automatic plan_block_reads();
+    block_read_t entry;
+    int last;
+    int complete;
+    while (rx_samples_in >= BLOCK * (frames_complete + 1) && ref_samples_in >= BLOCK * (frames_complete + 1)) begin
+      if (read_kind(frames_complete) == 1 && smallest_processing[0] >= 0 && smallest_processing[1] >= 0) begin
+        last = BLOCK * frames_complete + BLOCK - 1;
+        complete = rx_accept_cycle[last] > ref_accept_cycle[last] ? rx_accept_cycle[last] : ref_accept_cycle[last];
+        entry.frame = frames_complete;
+        entry.due = complete + smallest_processing[frames_complete % 2];
+        entry.target = entry.due - READ_LATEST - block_reads_planned % (READ_EARLIEST - READ_LATEST + 1);
+        block_reads.push_back(entry);
+        block_reads_planned++;
+      end
+      frames_complete++;
+    end
+  endtask
+
+  // put bench reads into the RX stream between the case's packets
+  task automatic place_reads();
+    block_read_t entry;
+    int frame;
+    int kind;
+    int count;
+    int head_start;
+    if (!reads_on || case_in_packet || bench_words.size() > 0) begin
+      return;
+    end
+
+    // read every register ahead of a block, or count the window as missed
+    while (block_reads.size() > 0 && cycle + 1 > block_reads[0].due - READ_LATEST) begin
+      missed_placements++;
+      void'(block_reads.pop_front());
+    end
+    if (block_reads.size() > 0 && cycle + 1 >= block_reads[0].target) begin
+      entry = block_reads.pop_front();
+      bench_words.push_back({2'b00, 1'b1, 1'b1, 32'h2000_0006});
+      bench_frame.push_back(entry.frame);
+      read_due[entry.frame] = entry.due;
+      placements[1]++;
+      return;
+    end
+
+    // Send reads back to back ahead of the sample that completes a frame. They start
+    // from count to eight cycles before the sample is due, a cycle earlier at every
+    // other placement, because the sample waits longest when the first reply meets a
+    // block, and the blocks of the two phases leave at different times.
+    if (rx_index >= rx_total || rx_words[rx_index][33] || rx_samples_in % BLOCK != BLOCK - 1) begin
+      return;
+    end
+    frame = rx_samples_in / BLOCK;
+    kind = read_kind(frame);
+    count = kind == 2 ? 3 : 4;
+    head_start = count + placements[kind] / 2 % (BLOCK + 1 - count);
+    if (frame == last_frame_placed || kind < 2 || rx_allowance + real'(head_start) * samples_per_cycle < 1.0) begin
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (kind == 2) begin
+        bench_words.push_back({2'b00, 1'b1, 1'b1, 8'h20, 8'((count * placements[2] + i) % REGISTERS), 16'h0001});
+      end else begin
+        bench_words.push_back({2'b00, 1'b1, 1'b1, 32'h2000_0006});
+      end
+      bench_frame.push_back(-1);
+    end
+    placements[kind]++;
+    last_frame_placed = frame;
   endtask
 
   // decide whether the next word may be offered
@@ -400,7 +692,16 @@ module fbc_tb;
       rx_allowance += samples_per_cycle;
       ref_allowance += samples_per_cycle;
     end
-    if (!rx_offer && traffic_on && rx_index < rx_total) begin
+    if (!rx_offer && traffic_on) begin
+      place_reads();
+    end
+    if (!rx_offer && traffic_on && bench_words.size() > 0) begin
+      rx_offer = 1;
+      rx_offer_bench = 1;
+      rx_data = bench_words[0][31:0];
+      rx_tag = bench_words[0][33];
+      rx_last = bench_words[0][32];
+    end else if (!rx_offer && traffic_on && rx_index < rx_total) begin
       word = rx_words[rx_index];
       if (may_offer(!word[33], rx_allowance)) begin
         rx_offer = 1;
@@ -531,7 +832,8 @@ module fbc_tb;
 
   // all expected words are out and all stimulus is in
   function automatic bit case_done();
-    return rx_index >= rx_total && ref_index >= ref_total && samples_out >= sample_total && status_out >= status_total;
+    return rx_index >= rx_total && ref_index >= ref_total && samples_out >= sample_total && status_out >= status_total &&
+           bench_words.size() == 0 && bench_replies.size() == 0;
   endfunction
 
   // read STATUS at the end and check bank_conflict
@@ -560,8 +862,12 @@ module fbc_tb;
       return;
     end
     msps = real'(last - first) * 1000.0 / (real'(rx_accept_cycle[last] - rx_accept_cycle[first]) * period_ns);
-    $display("rate: rx samples %0d to %0d accepted in cycles %0d to %0d", first, last, rx_accept_cycle[first], rx_accept_cycle[last]);
-    $display("FIGURE rx_msps %0.3f", msps);
+    $display("rate: rx samples %0d to %0d accepted in cycles %0d to %0d, %0.3f Msps", first, last, rx_accept_cycle[first],
+             rx_accept_cycle[last], msps);
+    if (!run_rate_seen || msps < run_smallest_msps) begin
+      run_smallest_msps = msps;
+    end
+    run_rate_seen = 1;
     if (msps < SPEC_MSPS) begin
       fail($sformatf("saturated rx rate %0.3f Msps is below %0.2f Msps", msps, SPEC_MSPS));
     end
@@ -571,25 +877,80 @@ module fbc_tb;
   task automatic report_latency();
     real latency_ns;
     real limit_ns;
+    string names [KINDS];
     if (!latency_seen) begin
       fail("no output sample at or beyond FB_DELAY, so no latency");
       return;
     end
     latency_ns = real'(worst_latency_cycles) * period_ns;
     $display("latency: worst %0d cycles from rx accept to residual", worst_latency_cycles);
-    limit_ns = LATENCY_LIMIT_NS;
+    if (!run_latency_seen || worst_latency_cycles > run_worst_latency_cycles) begin
+      run_worst_latency_cycles = worst_latency_cycles;
+    end
+    run_latency_seen = 1;
+
+    // split the latency by the bench reads that can delay each block
+    if (reads_on) begin
+      names = '{"", "A", "B", "C"};
+      if (worst_by_kind[0] > 0) begin
+        $display("latency: worst %0d cycles (%0.1f ns) in blocks away from bench reads", worst_by_kind[0],
+                 real'(worst_by_kind[0]) * period_ns);
+      end
+      for (int k = 1; k < KINDS; k++) begin
+        if (worst_by_kind[k] > 0) begin
+          $display("latency: worst %0d cycles (%0.1f ns) in blocks at and after reads %s", worst_by_kind[k],
+                   real'(worst_by_kind[k]) * period_ns, names[k]);
+        end
+      end
+      $display("reads: A %0d times, %0d windows missed, B %0d times, C %0d times", placements[1], missed_placements, placements[2],
+               placements[3]);
+      if (leads_seen > 0 && actual_leads_seen > 0) begin
+        $display("reads: A accepted %0d to %0d cycles ahead of the predicted and %0d to %0d ahead of the actual first word of its block",
+                 predicted_leads[0], predicted_leads[1], actual_leads[0], actual_leads[1]);
+      end
+      for (int k = 1; k < KINDS; k++) begin
+        for (int i = 0; i < reads_pattern.len(); i++) begin
+          if (read_kind(i) == k && placements[k] == 0) begin
+            fail($sformatf("+reads=%s asks for reads %s, which were never placed", reads_pattern, names[k]));
+            break;
+          end
+        end
+      end
+    end
 
     // A late reference adds its own delay to the latency, so it has a figure and limit of its own.
+    limit_ns = LATENCY_LIMIT_NS;
     if (late_ref) begin
-      $display("FIGURE late_ref_rx_to_residual_ns %0.1f", latency_ns);
       limit_ns += 1000.0 / SPEC_MSPS;
-    end else begin
-      $display("FIGURE rx_to_residual_ns %0.1f", latency_ns);
     end
     if (pace == "spec" || pace == "sat") begin
       if (latency_ns > limit_ns) begin
         fail($sformatf("rx to residual latency %0.1f ns is above %0.1f ns", latency_ns, limit_ns));
       end
+    end
+  endtask
+
+  // print the figures of the whole run once
+  task automatic report_figures();
+    if (run_rate_seen) begin
+      $display("FIGURE rx_msps %0.3f", run_smallest_msps);
+    end
+    if (run_latency_seen && late_ref) begin
+      $display("FIGURE late_ref_rx_to_residual_ns %0.1f", real'(run_worst_latency_cycles) * period_ns);
+    end else if (run_latency_seen) begin
+      $display("FIGURE rx_to_residual_ns %0.1f", real'(run_worst_latency_cycles) * period_ns);
+    end
+  endtask
+
+  // check that the bench reads fit the case and the pace
+  task automatic check_reads_case();
+    if (!reads_on) begin
+      return;
+    end
+    if (pace != "spec" || status_total > 0) begin
+      $error("+reads needs +pace=spec and a case without read packets of its own");
+      $display("BENCH FAIL");
+      $finish;
     end
   endtask
 
@@ -600,6 +961,36 @@ module fbc_tb;
       tick();
     end
     $display("cycle %0d: all %0d residual samples and %0d status words checked", cycle, samples_out, status_out);
+  endtask
+
+  // run the current case, report it and read STATUS
+  task automatic run_and_report();
+    run_case();
+    if (pace == "sat") begin
+      report_rate();
+    end
+    if (!stall) begin
+      report_latency();
+    end else begin
+      $display("output stall reached the inputs: %s", stall_reached_input ? "yes" : "no");
+    end
+    read_status();
+  endtask
+
+  // reset for the minimum length and run the next case of +then from the start
+  task automatic run_next_case(input string name);
+    repeat (200) begin
+      tick();
+    end
+    traffic_on = 0;
+    load_case(name);
+    check_reads_case();
+    restart_case();
+    $display("cycle %0d: reset for %0d cycles before case %s", cycle, MIN_RESET_CYCLES, name);
+    pulse_reset(MIN_RESET_CYCLES);
+    wait_for_ready();
+    restart_case();
+    run_and_report();
   endtask
 
   // run reset_a up to an engine write-back, reset for the minimum length, then run the second case
@@ -690,6 +1081,8 @@ module fbc_tb;
     rx_total = 0;
     rx_bound_gap = 0;
     ref_bound_gap = 0;
+    run_latency_seen = 0;
+    run_rate_seen = 0;
     for (int i = 0; i < DEPTH / BLOCK; i++) begin
       block_out_cycle[i] = 0;
     end
@@ -723,6 +1116,31 @@ module fbc_tb;
     mid_reset = $value$plusargs("reset_into=%s", second_case);
     scan_test = $test$plusargs("test_mode");
     reset_offset_given = $value$plusargs("reset_offset=%d", reset_offset);
+    reads_on = $value$plusargs("reads=%s", reads_pattern);
+    for (int i = 0; reads_on && i < reads_pattern.len(); i++) begin
+      if (reads_pattern.getc(i) != "A" && reads_pattern.getc(i) != "B" && reads_pattern.getc(i) != "C" && reads_pattern.getc(i) != ".") begin
+        $error("+reads=%s has a letter other than A, B, C and a dot", reads_pattern);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    if (reads_on && reads_pattern.len() == 0) begin
+      reads_on = 0;
+    end
+
+    // split the comma-separated list of +then into case names
+    if ($value$plusargs("then=%s", then_list)) begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= then_list.len(); i++) begin
+        if (i == then_list.len() || then_list.getc(i) == ",") begin
+          if (i > start) begin
+            then_cases.push_back(then_list.substr(start, i - 1));
+          end
+          start = i + 1;
+        end
+      end
+    end
     samples_per_cycle = SPEC_MSPS * period_ns / 1000.0;
 
     // In test mode the reset port bypasses the synchronizer, so the clear starts at once.
@@ -730,9 +1148,26 @@ module fbc_tb;
     clear_edges = scan_test ? fbc_pkg::CLEAR_CYCLES : SYNC_EDGES + fbc_pkg::CLEAR_CYCLES;
 
     void'($urandom(seed));
-    $display("run: case %s, pace %s, period %0.3f ns, %0.5f samples a cycle%s%s%s%s", case_name, pace, period_ns, samples_per_cycle,
-             late_ref ? ", reference one sample late" : "", stall ? ", output stalls" : "", mid_reset ? {", reset into ", second_case} : "",
-             scan_test ? ", test mode" : "");
+    options = "";
+    if (late_ref) begin
+      options = {options, ", reference one sample late"};
+    end
+    if (stall) begin
+      options = {options, ", output stalls"};
+    end
+    if (mid_reset) begin
+      options = {options, ", reset into ", second_case};
+    end
+    if (scan_test) begin
+      options = {options, ", test mode"};
+    end
+    if (reads_on) begin
+      options = {options, ", bench reads ", reads_pattern};
+    end
+    if (then_cases.size() > 0) begin
+      options = {options, ", then ", then_list};
+    end
+    $display("run: case %s, pace %s, period %0.3f ns, %0.5f samples a cycle%s", case_name, pace, period_ns, samples_per_cycle, options);
 
     // start the clock
     fork
@@ -750,6 +1185,7 @@ module fbc_tb;
     rst_n = 1'b0;
 
     load_case(case_name);
+    check_reads_case();
     restart_case();
 
     // power-on reset, then the memory clear
@@ -764,16 +1200,11 @@ module fbc_tb;
     if (mid_reset) begin
       run_reset_case();
     end else begin
-      run_case();
-      if (pace == "sat") begin
-        report_rate();
+      run_and_report();
+      foreach (then_cases[i]) begin
+        run_next_case(then_cases[i]);
       end
-      if (!stall) begin
-        report_latency();
-      end else begin
-        $display("output stall reached the inputs: %s", stall_reached_input ? "yes" : "no");
-      end
-      read_status();
+      report_figures();
     end
 
     // watch for stray words after the end
