@@ -367,6 +367,29 @@ def refill_quiet():
     return case
 
 
+def refill_squelch():
+    case = CaseBuilder(seed=1616, bands=(0, 12))
+    case.write(PLAN, [plan(0, 4), STEP_SIZE, REGULARIZATION])
+    case.frames(40)
+
+    # squelch and move to bands 8 to 11 at a squelched frame, so G is frame 47
+    case.write(CONTROL, [0x1])
+    case.frames(4)
+    case.write(PLAN, [plan(8, 4)])
+    case.frames(2)
+    case.write(CONTROL, [0x0])
+    case.frames(6)
+
+    # squelch again inside the refill and take bands 0 to 3 back, so G is frame 59
+    case.write(CONTROL, [0x1])
+    case.frames(4)
+    case.write(PLAN, [plan(0, 4)])
+    case.frames(2)
+    case.write(CONTROL, [0x0])
+    case.frames(40)
+    return case
+
+
 CASE_LIST = [
     ("workload", workload),
     ("narrow", narrow),
@@ -382,6 +405,7 @@ CASE_LIST = [
     ("refill_plan", refill_plan),
     ("squelch_add", squelch_add),
     ("refill_quiet", refill_quiet),
+    ("refill_squelch", refill_squelch),
 ]
 
 
