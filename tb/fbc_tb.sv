@@ -630,7 +630,7 @@ module fbc_tb;
     int kind;
     int count;
     int head_start;
-    if (!reads_on || case_in_packet || bench_words.size() > 0) begin
+    if (!reads_on || status_read_sent || case_in_packet || bench_words.size() > 0) begin
       return;
     end
 
