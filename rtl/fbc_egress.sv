@@ -8,6 +8,7 @@ module fbc_egress
   input  logic                        clear,
 
   // synthesis blocks
+  input  logic                        block_start,
   input  logic                        block_valid,
   output logic                        block_ready,
   input  logic [COMPLEX_WIDTH-1:0]    block_data,
@@ -27,6 +28,7 @@ module fbc_egress
 );
 
   logic                        in_status;
+  logic                        block_coming;
   logic [2:0]                  block_position;
   logic                        take_status;
   logic                        take_block;
@@ -42,9 +44,14 @@ module fbc_egress
   logic                        spare_last;
 
   // A status packet may start only at a block boundary and then runs to its
-  // last word, so it never splits a block.
+  // last word, so it never splits a block. It also waits from a synthesis
+  // start until the block's first word, which follows a normal start by 13
+  // cycles, so a reply of at most seven words that started before the start
+  // has left by then. A muted block is ready a cycle after its start, 12
+  // cycles ahead of a computed one, so a reply in front of it costs no latency.
   assign push_ready = ~spare_valid & ~clear;
-  assign take_status = push_ready & status_valid & (in_status | (block_position == 3'd0));
+  assign take_status = push_ready & status_valid
+                     & (in_status | ((block_position == 3'd0) & ~block_valid & ~block_coming));
   assign take_block = push_ready & block_valid & ~in_status & ~take_status;
   assign status_ready = take_status;
   assign block_ready = take_block;
@@ -57,8 +64,10 @@ module fbc_egress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_status <= 1'b0;
+      block_coming <= 1'b0;
       block_position <= '0;
     end else begin
+      block_coming <= (block_coming | block_start) & ~block_valid & ~clear;
       if (take_status) begin
         in_status <= ~status_last;
       end

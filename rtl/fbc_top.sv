@@ -104,6 +104,7 @@ module fbc_top
   logic                                      start_valid;
   logic                                      start_ready;
   logic [1:0]                                start_mode;
+  logic                                      block_start;
   logic                                      block_valid;
   logic                                      block_ready;
   logic [COMPLEX_WIDTH-1:0]                  block_data;
@@ -509,10 +510,13 @@ module fbc_top
   );
 
   // output stream
+  assign block_start = start_valid & start_ready;
+
   fbc_egress u_egress (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clear       (clear),
+    .block_start (block_start),
     .block_valid (block_valid),
     .block_ready (block_ready),
     .block_data  (block_data),
