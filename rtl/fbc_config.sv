@@ -9,7 +9,8 @@ module fbc_config
   // packets from the RX ingress
   input  logic [7:0]    packet_frame,
   output logic          write_room,
-  output logic          reply_busy,
+  output logic          read_room,
+  output logic          reply_pending,
   input  logic          write_valid,
   input  logic [4:0]    write_mask,
   input  logic [1:0]    write_control,
@@ -20,7 +21,7 @@ module fbc_config
   input  logic [1:0]    write_status,
   input  logic          read_valid,
   input  logic [2:0]    read_address,
-  input  logic [3:0]    read_count,
+  input  logic [2:0]    read_count,
   input  logic          packet_error,
 
   // status events
@@ -50,6 +51,7 @@ module fbc_config
   localparam logic [3:0] RESET_COUNT = 4'd12;
   localparam logic [15:0] RESET_STEP = 16'h1000;
   localparam logic [15:0] RESET_REGULARIZATION = 16'h0100;
+  localparam int REPLIES = 4;
 
   typedef struct packed {
     logic          freeze;
@@ -81,10 +83,13 @@ module fbc_config
   logic                      frame_match;
   logic                      take_pending;
 
-  // reply state
-  logic [2:0]                reply_address;
-  logic [3:0]                reply_count;
-  logic [3:0]                reply_index;
+  // reply queue, entry 0 is the reply being sent
+  logic [REPLIES-1:0][2:0]   reply_address;
+  logic [REPLIES-1:0][2:0]   reply_count;
+  logic [2:0]                reply_waiting;
+  logic [2:0]                reply_index;
+  logic                      reply_done;
+  logic [2:0]                reply_slot;
   logic [2:0]                reply_register;
   logic [31:0]               reply_value;
 
@@ -198,27 +203,44 @@ module fbc_config
   assign frame_step = active.step;
   assign frame_regularization = active.regularization;
 
-  // status reply
+  // Queue the reads, with the reply being sent in entry 0. The ingress takes
+  // a read while the queue has room and holds every other header while a
+  // reply is pending, so a reply read out late still returns the values
+  // written before its read packet.
+  assign reply_done = (reply_waiting != 3'd0) & status_ready & status_last;
+  assign reply_slot = reply_waiting - {2'd0, reply_done};
+  assign read_room = (reply_waiting + {2'd0, read_valid}) < 3'(REPLIES);
+  assign reply_pending = (reply_waiting != 3'd0) | read_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reply_busy <= 1'b0;
       reply_address <= '0;
       reply_count <= '0;
+      reply_waiting <= '0;
       reply_index <= '0;
-    end else if (read_valid) begin
-      reply_busy <= 1'b1;
-      reply_address <= read_address;
-      reply_count <= read_count;
-      reply_index <= '0;
-    end else if (reply_busy && status_ready) begin
-      reply_index <= reply_index + 1'b1;
-      if (reply_index == reply_count) begin
-        reply_busy <= 1'b0;
+    end else begin
+      if (reply_done) begin
+        for (int entry = 0; entry < REPLIES - 1; entry++) begin
+          reply_address[entry] <= reply_address[entry + 1];
+          reply_count[entry] <= reply_count[entry + 1];
+        end
+      end
+      if (read_valid) begin
+        reply_address[reply_slot[1:0]] <= read_address;
+        reply_count[reply_slot[1:0]] <= read_count;
+      end
+      reply_waiting <= reply_slot + {2'd0, read_valid};
+
+      // step through the words of the reply in entry 0
+      if (reply_done) begin
+        reply_index <= '0;
+      end else if ((reply_waiting != 3'd0) && status_ready) begin
+        reply_index <= reply_index + 1'b1;
       end
     end
   end
 
-  assign reply_register = reply_address + reply_index[2:0] - 3'd1;
+  assign reply_register = reply_address[0] + reply_index - 3'd1;
 
   always_comb begin
     case (reply_register)
@@ -232,8 +254,16 @@ module fbc_config
     endcase
   end
 
-  assign status_valid = reply_busy;
-  assign status_last = reply_index == reply_count;
-  assign status_data = (reply_index == 4'd0) ? {4'd2, 4'd0, 5'd0, reply_address, 8'd0, 4'd0, reply_count} : reply_value;
+  // check the reply queue for overrun
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_valid && (reply_slot == 3'(REPLIES))))
+        else $error("a read overruns the reply queue");
+    end
+  end
+
+  assign status_valid = reply_waiting != 3'd0;
+  assign status_last = reply_index == reply_count[0];
+  assign status_data = (reply_index == 3'd0) ? {4'd2, 4'd0, 5'd0, reply_address[0], 8'd0, 5'd0, reply_count[0]} : reply_value;
 
 endmodule

@@ -27,7 +27,8 @@ module fbc_rx_ingress
   // packet room in the configuration unit
   output logic [7:0]                  packet_frame,
   input  logic                        write_room,
-  input  logic                        reply_busy,
+  input  logic                        read_room,
+  input  logic                        reply_pending,
 
   // complete write packet, one register field per address
   output logic                        write_valid,
@@ -42,7 +43,7 @@ module fbc_rx_ingress
   // complete read packet
   output logic                        read_valid,
   output logic [2:0]                  read_address,
-  output logic [3:0]                  read_count,
+  output logic [2:0]                  read_count,
 
   // malformed or truncated packet
   output logic                        packet_error
@@ -97,6 +98,7 @@ module fbc_rx_ingress
   logic                        header_is_read;
   logic                        header_malformed;
   logic                        header_queued;
+  logic                        header_read;
   logic                        header_stall;
 
   // body word checks
@@ -230,9 +232,15 @@ module fbc_rx_ingress
     end
   end
 
-  // Hold a header until the previous packet has reached the configuration
-  // unit, a status reply has left, and a write has room in the change queue.
-  assign header_stall = completion_pending | reply_busy | (header_queued & ~header_malformed & ~write_room);
+  // Hold a header until the previous write has reached the configuration
+  // unit. A read then waits only for room in the reply queue. Any other
+  // header waits until every reply has left, because a reply reads the
+  // registers as its words leave, and a write or a packet error behind the
+  // read must not change what it returns. A write also needs room in the
+  // change queue.
+  assign header_read = header_is_read & ~header_malformed & head_last;
+  assign header_stall = completion_pending | (header_read ? ~read_room : reply_pending)
+                      | (header_queued & ~header_malformed & ~write_room);
 
   // check a body word
   assign body_in_range = packet_write & (word_index < packet_count);
@@ -301,11 +309,10 @@ module fbc_rx_ingress
         register_index <= header_address[2:0];
         write_mask <= '0;
         if (head_last) begin
-          if (header_is_read && !header_malformed) begin
+          if (header_read) begin
             read_valid <= 1'b1;
             read_address <= header_address[2:0];
-            read_count <= header_count[3:0];
-            completion_pending <= 1'b1;
+            read_count <= header_count[2:0];
           end else begin
             packet_error <= 1'b1;
           end

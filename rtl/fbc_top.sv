@@ -43,7 +43,8 @@ module fbc_top
   logic [COMPLEX_WIDTH-1:0]                  rx_sample_data;
   logic [7:0]                                packet_frame;
   logic                                      write_room;
-  logic                                      reply_busy;
+  logic                                      read_room;
+  logic                                      reply_pending;
   logic                                      write_valid;
   logic [4:0]                                write_mask;
   logic [1:0]                                write_control;
@@ -54,7 +55,7 @@ module fbc_top
   logic [1:0]                                write_status;
   logic                                      read_valid;
   logic [2:0]                                read_address;
-  logic [3:0]                                read_count;
+  logic [2:0]                                read_count;
   logic                                      packet_error;
 
   // reference ingress
@@ -188,7 +189,8 @@ module fbc_top
     .sample_data         (rx_sample_data),
     .packet_frame        (packet_frame),
     .write_room          (write_room),
-    .reply_busy          (reply_busy),
+    .read_room           (read_room),
+    .reply_pending       (reply_pending),
     .write_valid         (write_valid),
     .write_mask          (write_mask),
     .write_control       (write_control),
@@ -224,7 +226,8 @@ module fbc_top
     .rst_n               (rst_sync_n),
     .packet_frame        (packet_frame),
     .write_room          (write_room),
-    .reply_busy          (reply_busy),
+    .read_room           (read_room),
+    .reply_pending       (reply_pending),
     .write_valid         (write_valid),
     .write_mask          (write_mask),
     .write_control       (write_control),
