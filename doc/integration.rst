@@ -526,6 +526,13 @@ The end-to-end latency from an RX sample to its residual is specified at
   no later than the RX sample that completes it. A later reference adds
   its delay to the latency.
 * ``out_ready`` must stay high. A stall of the output adds its length.
+* Configuration words must delay the RX sample that completes a frame by
+  at most six cycles. Each packet word takes the RX port for one cycle, and
+  a packet that waits at the port (section "Configuration") holds the
+  samples behind it. At 15.36 Msps this holds when that sample waits
+  behind at most six packet words, at most four read packets arrive in any
+  60 cycles, and no write or malformed packet follows a read packet within
+  60 cycles.
 
 When ``out_ready`` is low, the block holds its frames and then lowers
 ``rx_ready`` and ``ref_ready``, and no sample is lost. The same happens
@@ -555,9 +562,14 @@ RX sample follows the last word of the packet. That frame is a quiet frame
 active band restarts its Gram terms.
 
 Write packets can follow each other closely. Packets taken at the same
-frame are merged, and a packet waits at the RX port only when two earlier
-packets wait for two different frames. A read packet is not held. Its
-reply is a status packet with ``out_tag`` high on every word and ``out_last`` on the last.
+frame are merged, and a write packet waits at the RX port when two earlier
+packets wait for two different frames. The reply to a read packet is a
+status packet with ``out_tag`` high on every word and ``out_last`` on the
+last. The block queues up to four read packets and sends their replies in
+order between output blocks. A fifth read packet waits at the RX port until
+the first reply has left, and a write or malformed packet waits there until
+every earlier reply has left, so that each reply returns the values written
+before its read packet.
 
 Read STATUS after start-up. ``packet_error`` reports a malformed or
 truncated packet, which changed no register. ``bank_conflict`` must stay

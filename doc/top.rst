@@ -127,10 +127,19 @@ register set and its frame F. A packet with the F of the newest entry is
 merged into it. When the scheduler commands frame F, F runs as a quiet
 frame with the old values, and the entry becomes the set in use from F+1.
 
+A read packet (a well-formed header with ``rx_last``) goes into the reply
+queue of the configuration unit, which holds four reads, the one being
+sent among them, and sends the replies in order. A reply reads the
+registers as its words leave, so every other packet waits until the
+replies before it have left, and a reply therefore returns the values
+written before its read packet.
+
 The ingress holds a header word while any of the following is true:
 
-* the previous packet has not reached the configuration unit yet,
-* a status reply is waiting to be sent,
+* the previous packet is a write that has not reached the configuration
+  unit yet,
+* the packet is a read and four replies are waiting,
+* the packet is not a read and a reply is waiting or being sent,
 * the packet writes registers 0 to 3, both entries are full and the
   newest one has another F.
 
@@ -217,10 +226,21 @@ Output stream
 
 The egress counts the samples of each block. A status packet can start
 only when the count is at a block boundary, and then it runs to its last
-word before the next block continues. At a boundary a waiting status
-packet goes first. Status words have ``out_tag`` high on every word and
-``out_last`` on the last. The output port is driven from a register, and
-``out_ready`` goes only into the register enables.
+word before the next block continues. At a boundary a ready block word
+goes first, and a status packet also waits from each synthesis start
+until the first word of that block. That word comes 13 cycles after a
+normal start, and a reply has at most seven words, so while ``out_ready``
+is high a reply never delays a block. A muted block is ready one cycle
+after its start, but that is 12 cycles before a computed block would be,
+so a reply in front of it costs no latency.
+
+The eight words of a block leave within 30 cycles of its start, so a
+reply waits at most for one block and for the replies ahead of it. At
+15.36 Msps, with at most four read packets in any 60 cycles, every reply
+has left within 60 cycles of its read packet. Status words have
+``out_tag`` high on every word and ``out_last`` on the last. The output
+port is driven from a register, and ``out_ready`` goes only into the
+register enables.
 
 Reset and clear
 ---------------
