@@ -43,7 +43,8 @@ module fbc_top
   logic [COMPLEX_WIDTH-1:0]                  rx_sample_data;
   logic [7:0]                                packet_frame;
   logic                                      write_room;
-  logic                                      reply_busy;
+  logic                                      read_room;
+  logic                                      reply_pending;
   logic                                      write_valid;
   logic [4:0]                                write_mask;
   logic [1:0]                                write_control;
@@ -54,7 +55,7 @@ module fbc_top
   logic [1:0]                                write_status;
   logic                                      read_valid;
   logic [2:0]                                read_address;
-  logic [3:0]                                read_count;
+  logic [2:0]                                read_count;
   logic                                      packet_error;
 
   // reference ingress
@@ -104,6 +105,7 @@ module fbc_top
   logic                                      start_valid;
   logic                                      start_ready;
   logic [1:0]                                start_mode;
+  logic                                      block_start;
   logic                                      block_valid;
   logic                                      block_ready;
   logic [COMPLEX_WIDTH-1:0]                  block_data;
@@ -187,7 +189,8 @@ module fbc_top
     .sample_data         (rx_sample_data),
     .packet_frame        (packet_frame),
     .write_room          (write_room),
-    .reply_busy          (reply_busy),
+    .read_room           (read_room),
+    .reply_pending       (reply_pending),
     .write_valid         (write_valid),
     .write_mask          (write_mask),
     .write_control       (write_control),
@@ -223,7 +226,8 @@ module fbc_top
     .rst_n               (rst_sync_n),
     .packet_frame        (packet_frame),
     .write_room          (write_room),
-    .reply_busy          (reply_busy),
+    .read_room           (read_room),
+    .reply_pending       (reply_pending),
     .write_valid         (write_valid),
     .write_mask          (write_mask),
     .write_control       (write_control),
@@ -509,10 +513,13 @@ module fbc_top
   );
 
   // output stream
+  assign block_start = start_valid & start_ready;
+
   fbc_egress u_egress (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .clear       (clear),
+    .block_start (block_start),
     .block_valid (block_valid),
     .block_ready (block_ready),
     .block_data  (block_data),
