@@ -128,3 +128,9 @@ top58_rb8_antenna,fbc_top,6_antenna,0.788,0.00,-0.526,0,0,1881995,4832.64x3020.2
 engine58_rb8_route,fbc_engine,6_route,1.308,0.00,-0.065,,95,948498,1191.84x1191.84,fbc_engine_start58.rst,"engine58_rb8_grt routed: 37493 ... 112 112 112 112 95; 86 of the 95 at x 300-350 y 300-400 um (weight registers); stage figures without parasitics; 8 threads; root buffer back to buf_16 (commit 52d425e)"
 top58_eco_trial3,fbc_top,6_final,0.016,0.00,-0.004,,0,,4832.64x3020.22,fbc_top_58_route.rst,"scratch: top58_p2_antenna through the eco stage with the clock slew split (eco_clock_slew_ns 0.19, two rounds) and finish on the engine views from engine58_p2_route; 6 nets split; sign-off --only slack,clocks: hold -0.004221 ns at one SRAM input, clock slew 140.26 ps at most; 6 threads"
 top58_p2_eco3,fbc_top,6_final,0.037,0.00,0.030,,0,1892766,4832.64x3020.22,fbc_top_58_route.rst,"top58_p2_antenna through the eco stage with the clock slew split and three rounds (commit 7de751a) and finish, on the engine views from engine58_p2_route (20 violations); round 3 from +0.016 / -0.004; 11 threads"
+engine_v2_place,fbc_engine,4_place,0.064,0.00,0.075,,,879046,1343.04x1343.04,fbc_engine_return.rst,"current synthesis (commit 52a4cb6) on the 1,343.04 um die, pins over 586 um, density 0.53, region x 760-1040 y 160-640 um padded (3431 cells), Metal2 to Metal4, 40% of Metal2 held back; 8 threads"
+engine_v2_cts,fbc_engine,5_cts,-0.047,-0.05,0.098,,,967395,1343.04x1343.04,fbc_engine_return.rst,
+engine_v2_grt,fbc_engine,5_grt,-0.083,-0.11,0.017,0,,985343,1343.04x1343.04,fbc_engine_return.rst,"226 + 12 diodes at global route"
+top_v8_place,fbc_top,4_place,-0.279,-1.16,-0.790,,,1612203,5316.48x3322.62,fbc_engine_return.rst,"RTL with the refill zero flag and the reply changes, on engine_v2_grt's planning views; ideal clocks; 6 threads"
+top_v8_cts,fbc_top,5_cts,-1.969,-13.48,0.060,,,1852833,5316.48x3322.62,fbc_engine_return.rst,"engine pins at 1.837 ns, view insertion 2.955 ns, register target 4.792 ns; worst a clock gate's enable"
+top_v8_grt,fbc_top,5_grt,-1.468,-56.39,-0.064,3,,1897763,5316.48x3322.62,fbc_engine_return.rst,"worst 20 endpoints behind a chain of 30 rebuffer sg13g2_buf_1 (u_scheduler.d_band[1] to hist_data), which the top's global route stage leaves in"

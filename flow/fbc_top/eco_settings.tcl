@@ -15,3 +15,7 @@ set eco_clock_slew_ns 0.19
 # -0.004 ns hold at the fast corner, in sign-off too. A third round times the extraction
 # of that reroute, and it ends at once where setup keeps its margin and hold is met.
 set eco_rounds 3
+
+# Rebuffer chains: global route's setup repair on the top around the engine of
+# 1,343.04 um left a chain of 30 sg13g2_buf_1 that held 20 endpoints 1.47 ns late.
+set eco_remove_rebuffer_chains 1

@@ -41,6 +41,52 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 remove_fillers
+
+# Take out the chains of rebuffer cells that a setup repair left, where the setup sets
+# eco_remove_rebuffer_chains. The top's global route stage keeps them, because its
+# incremental route underflowed after a removal there (GRT-0229), and on the top around
+# the engine of 1,343.04 um one chain of 30 sg13g2_buf_1 held 20 endpoints 1.47 ns late.
+# The removal comes ahead of the incremental route, and the nets of the cells at each
+# chain's ends are rerouted with the first round's edits.
+set chain_ends {}
+if {[info exists eco_remove_rebuffer_chains] && $eco_remove_rebuffer_chains} {
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+    set feeds_chain [expr {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]}]
+    set input_net [[$inst findITerm A] getNet]
+    set fed_by_chain 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] && [llength [$input_net getITerms]] == 2} {
+        set fed_by_chain 1
+      }
+    }
+    if {$feeds_chain || $fed_by_chain} {
+      lappend chained $inst
+    }
+  }
+  set chained_names [lmap inst $chained {$inst getName}]
+  foreach inst $chained {
+    foreach name {A X} {
+      foreach iterm [[[$inst findITerm $name] getNet] getITerms] {
+        set other [[$iterm getInst] getName]
+        if {$other ni $chained_names && $other ni $chain_ends} {
+          lappend chain_ends $other
+        }
+      }
+    }
+  }
+  puts "eco: [llength $chained] rebuffer cells in chains removed, [llength $chain_ends] cells at their ends"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}[get_cells $chained_names]
+    report_worst_slack -max -digits 3
+  }
+}
+
 # Note each cell's master and place, and open the incremental global route, so that the
 # cells that a round of edits touches are found and their nets rerouted.
 proc start_edits {} {
@@ -576,6 +622,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {![dict exists $before $name]
         || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       lappend touched $inst
+    }
+  }
+  if {$round == 1} {
+    foreach name $chain_ends {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && $inst ni $touched} {
+        lappend touched $inst
+      }
     }
   }
   set changed [llength $touched]
