@@ -311,7 +311,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set pins [capacitance_violators]
   set sized {}
   foreach pin $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    # The report prints names as written, the database keeps brackets escaped.
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no instance for the pin $pin over its capacitance limit"
     }
