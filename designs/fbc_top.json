@@ -52,7 +52,7 @@
       "+case=narrow +pace=spec",
       "+case=plan_change +pace=spec",
       "+case=packets +pace=spec",
-      "+case=squelch_freeze +pace=spec +then=squelch_add,refill_plan,refill_quiet,refill_squelch",
+      "+case=squelch_freeze +pace=spec +reads=D +then=squelch_add,refill_plan,refill_quiet,refill_squelch",
       "+case=burst +pace=spec",
       "+case=workload +pace=random +stall +seed=7",
       "+case=reset_a +pace=spec +reset_into=reset_b",

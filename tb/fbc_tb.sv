@@ -22,8 +22,10 @@ module fbc_tb;
   localparam int REGISTERS = 6;
   localparam int READ_EARLIEST = 28;
   localparam int READ_LATEST = 4;
-  localparam int KINDS = 4;
+  localparam int KINDS = 5;
   localparam int FILL_BLOCKS = 4;
+  localparam int REPLY_LIMIT = 60;
+  localparam int REPLY_READS = 4;
 
   // design ports
   logic        clk;
@@ -179,6 +181,8 @@ module fbc_tb;
   int          last_frame_placed;
   int          placements [KINDS];
   int          missed_placements;
+  int          blocks_seen;
+  int          skipped_after;
   int          read_due [DEPTH / BLOCK];
   int          read_accept [DEPTH / BLOCK];
   int          predicted_leads [2];
@@ -186,6 +190,12 @@ module fbc_tb;
   int          leads_seen;
   int          actual_leads_seen;
   int          worst_by_kind [KINDS];
+
+  // reads whose replies are still to come, by accept cycle
+  int          reply_reads [$];
+  int          read_history [$];
+  bit          reads_spaced;
+  int          worst_reply_cycles;
 
   // report an error and count it
   task automatic fail(input string message);
@@ -279,8 +289,14 @@ module fbc_tb;
     smallest_processing = '{-1, -1};
     last_frame_placed = -1;
     missed_placements = 0;
+    blocks_seen = 0;
+    skipped_after = 0;
     leads_seen = 0;
     actual_leads_seen = 0;
+    reply_reads.delete();
+    read_history.delete();
+    reads_spaced = 1;
+    worst_reply_cycles = 0;
     for (int k = 0; k < KINDS; k++) begin
       placements[k] = 0;
       worst_by_kind[k] = 0;
@@ -343,11 +359,50 @@ module fbc_tb;
     end
   endtask
 
+  // Check how long the reply of the oldest read took. At 15.36 Msps, with out_ready high and
+  // at most four read packets in any 60 cycles, every reply has left within 60 cycles of its read.
+  task automatic check_reply_time();
+    int read_cycle;
+    if (reply_reads.size() == 0) begin
+      fail("status packet with no read packet before it");
+      return;
+    end
+    read_cycle = reply_reads.pop_front();
+    if (cycle - read_cycle > worst_reply_cycles) begin
+      worst_reply_cycles = cycle - read_cycle;
+    end
+    if (pace == "spec" && !stall && reads_spaced && cycle - read_cycle > REPLY_LIMIT) begin
+      fail($sformatf("reply to the read accepted at cycle %0d left %0d cycles after it", read_cycle, cycle - read_cycle));
+    end
+  endtask
+
+  // note a read packet and whether the reads so far keep to four in any 60 cycles
+  task automatic note_read();
+    int recent;
+    recent = 1;
+    foreach (read_history[i]) begin
+      if (cycle - read_history[i] < REPLY_LIMIT) begin
+        recent++;
+      end
+    end
+    if (recent > REPLY_READS) begin
+      reads_spaced = 0;
+    end
+    read_history.push_back(cycle);
+    while (read_history.size() > REPLY_READS) begin
+      void'(read_history.pop_front());
+    end
+    reply_reads.push_back(cycle);
+  endtask
+
   // check one status word against the model or the closing STATUS read
   task automatic take_status(input logic [33:0] word);
     logic [33:0] expected;
     if (samples_out % BLOCK != 0) begin
       fail($sformatf("status word %08h inside output block %0d", word[31:0], samples_out / BLOCK));
+    end
+    if (word[32]) begin
+      check_reply_time();
     end
     if (bench_replies.size() > 0) begin
       expected = bench_replies.pop_front();
@@ -463,6 +518,7 @@ module fbc_tb;
         word = bench_words.pop_front();
         frame = bench_frame.pop_front();
         expect_reply(word[31:0]);
+        note_read();
         if (frame >= 0) begin
           read_accept[frame] = cycle;
           note_lead(predicted_leads, leads_seen, read_due[frame] - cycle);
@@ -504,6 +560,7 @@ module fbc_tb;
       "A": return 1;
       "B": return 2;
       "C": return 3;
+      "D": return 4;
       default: return 0;
     endcase
   endfunction
@@ -566,6 +623,9 @@ module fbc_tb;
       registers[4][1] = 1'b1;
       return;
     end
+    if (command == 2) begin
+      note_read();
+    end
     if (command == 1) begin
       for (int i = 0; i < count; i++) begin
         case (address + i)
@@ -623,6 +683,16 @@ module fbc_tb;
     end
   endtask
 
+  // a packet word of the case within the next frame of RX words
+  function automatic bit case_packet_near();
+    for (int i = rx_index; i < rx_index + BLOCK && i < rx_total; i++) begin
+      if (rx_words[i][33]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // put bench reads into the RX stream between the case's packets
   task automatic place_reads();
     block_read_t entry;
@@ -648,6 +718,27 @@ module fbc_tb;
       return;
     end
 
+    // Send four reads right after the last word of a block, so that their replies start at
+    // a block boundary. Skip the block when the sample that completes a frame comes next
+    // or a case packet follows within a frame, because a packet waits until every earlier
+    // reply has left, and the samples behind it with it. Skip it too when a read came in the
+    // last 60 cycles, to keep to four reads in any 60 cycles.
+    if (samples_out / BLOCK > blocks_seen) begin
+      frame = samples_out / BLOCK - 1;
+      blocks_seen = samples_out / BLOCK;
+      if (read_kind(frame) == 4 && (rx_samples_in % BLOCK == BLOCK - 1 || case_packet_near() ||
+                                    (read_history.size() > 0 && cycle - read_history[$] < REPLY_LIMIT))) begin
+        skipped_after++;
+      end else if (read_kind(frame) == 4) begin
+        for (int i = 0; i < 4; i++) begin
+          bench_words.push_back({2'b00, 1'b1, 1'b1, 32'h2000_0006});
+          bench_frame.push_back(-1);
+        end
+        placements[4]++;
+        return;
+      end
+    end
+
     // Send reads back to back ahead of the sample that completes a frame. They start
     // from count to eight cycles before the sample is due, a cycle earlier at every
     // other placement, because the sample waits longest when the first reply meets a
@@ -659,7 +750,7 @@ module fbc_tb;
     kind = read_kind(frame);
     count = kind == 2 ? 3 : 4;
     head_start = count + placements[kind] / 2 % (BLOCK + 1 - count);
-    if (frame == last_frame_placed || kind < 2 || rx_allowance + real'(head_start) * samples_per_cycle < 1.0) begin
+    if (frame == last_frame_placed || kind < 2 || kind > 3 || rx_allowance + real'(head_start) * samples_per_cycle < 1.0) begin
       return;
     end
     for (int i = 0; i < count; i++) begin
@@ -848,6 +939,14 @@ module fbc_tb;
     while (reply_words < 2) begin
       tick();
     end
+    if (pace != "spec" || stall) begin
+      $display("replies: the slowest left %0d cycles after its read, not checked at this pace or with stalls", worst_reply_cycles);
+    end else if (reads_spaced) begin
+      $display("replies: the slowest left %0d cycles after its read", worst_reply_cycles);
+    end else begin
+      $display("replies: the slowest left %0d cycles after its read, not checked, since the reads came denser than %0d in %0d cycles",
+               worst_reply_cycles, REPLY_READS, REPLY_LIMIT);
+    end
   endtask
 
   // print the rate over the middle half of the accepted samples
@@ -891,7 +990,7 @@ module fbc_tb;
 
     // split the latency by the bench reads that can delay each block
     if (reads_on) begin
-      names = '{"", "A", "B", "C"};
+      names = '{"", "A", "B", "C", "D"};
       if (worst_by_kind[0] > 0) begin
         $display("latency: worst %0d cycles (%0.1f ns) in blocks away from bench reads", worst_by_kind[0],
                  real'(worst_by_kind[0]) * period_ns);
@@ -902,8 +1001,8 @@ module fbc_tb;
                    real'(worst_by_kind[k]) * period_ns, names[k]);
         end
       end
-      $display("reads: A %0d times, %0d windows missed, B %0d times, C %0d times", placements[1], missed_placements, placements[2],
-               placements[3]);
+      $display("reads: A %0d times, %0d windows missed, B %0d times, C %0d times, D %0d times, %0d blocks skipped", placements[1],
+               missed_placements, placements[2], placements[3], placements[4], skipped_after);
       if (leads_seen > 0 && actual_leads_seen > 0) begin
         $display("reads: A accepted %0d to %0d cycles ahead of the predicted and %0d to %0d ahead of the actual first word of its block",
                  predicted_leads[0], predicted_leads[1], actual_leads[0], actual_leads[1]);
@@ -1118,8 +1217,9 @@ module fbc_tb;
     reset_offset_given = $value$plusargs("reset_offset=%d", reset_offset);
     reads_on = $value$plusargs("reads=%s", reads_pattern);
     for (int i = 0; reads_on && i < reads_pattern.len(); i++) begin
-      if (reads_pattern.getc(i) != "A" && reads_pattern.getc(i) != "B" && reads_pattern.getc(i) != "C" && reads_pattern.getc(i) != ".") begin
-        $error("+reads=%s has a letter other than A, B, C and a dot", reads_pattern);
+      if (reads_pattern.getc(i) != "A" && reads_pattern.getc(i) != "B" && reads_pattern.getc(i) != "C" && reads_pattern.getc(i) != "D" &&
+          reads_pattern.getc(i) != ".") begin
+        $error("+reads=%s has a letter other than A, B, C, D and a dot", reads_pattern);
         $display("BENCH FAIL");
         $finish;
       end
