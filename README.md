@@ -96,7 +96,7 @@ parasitics, and such figures are marked as estimates.
 | RX sample to residual | <= 5000 ns | 4,972.5 ns worst over the paced runs, 4590 ns at saturation | sign-off bench (runs/fbc_top_place_registered.rst, runs/signoff.csv) | f0501ec |
 | Reference one sample late | 5000 ns plus its delay | 4,995.0 ns | sign-off bench, run late_ref (runs/fbc_top_place_registered.rst) | f0501ec |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | CI step bank_latency (document Bank latency) | 720935d |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control | runs/fbc_top_signoff.rst, section "One whole run" | eb70c06 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 4 proved equivalent, 17 of 20 in control (listed miss) | run mutants_check, runs/mutant_survivors.rst, section "Survivors after the queue of four reads" | 45b132e |
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
 | Line and branch coverage | >= 90% at each level | top 99.7% and 99.5%, engine 99.7% and 99.5% | CI steps signoff_top_function and signoff_engine_function (engine also run mut2, the top's figure in no run record) | ef03780, bba84a7 |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
