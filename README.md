@@ -96,7 +96,7 @@ parasitics, and such figures are marked as estimates.
 | RX sample to residual | <= 5000 ns | 4,972.5 ns worst over the paced runs, 4590 ns at saturation | sign-off bench (runs/fbc_top_place_registered.rst, runs/signoff.csv) | f0501ec |
 | Reference one sample late | 5000 ns plus its delay | 4,995.0 ns | sign-off bench, run late_ref (runs/fbc_top_place_registered.rst) | f0501ec |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | CI step bank_latency (document Bank latency) | 720935d |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control | runs/fbc_top_signoff.rst, section "One whole run" | eb70c06 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 4 proved equivalent, 17 of 20 in control (listed miss) | run mutants_check, runs/mutant_survivors.rst, section "Survivors after the queue of four reads" | 45b132e |
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
 | Line and branch coverage | >= 90% at each level | top 99.7% and 99.5%, engine 99.7% and 99.5% | CI steps signoff_top_function and signoff_engine_function (engine also run mut2, the top's figure in no run record) | ef03780, bba84a7 |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
@@ -150,6 +150,7 @@ open:
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
 | `fbc_engine:gatesim:*/case=back_to_back,pace=sat,test_mode` | The engine's last whole run (the first pass's engine) failed the test-mode gate-level run on both netlists, because that engine predates the `scan_en` test enable. |
 | `fbc_engine:mutants:all` | The engine catches 25 of 30 mutants against 85%, and none of the five survivors changes an engine port. |
+| `fbc_top:mutants:all` | The top catches 25 of 30 mutants against 85%; three survivors change no port, and two move a block or a header by one cycle with the same values, which no document fixes. |
 | `fbc_engine:clocks:slew/*` | The engine's last whole run (the first pass's engine) had clock slew up to 207.82 ps on 12 register pins against 150 ps, in both modes. |
 | `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
 | `fbc_top:goals:die_area_um2` | The top routed at 58% measures 14.60 mm2 against 15.7 mm2, but the goals item takes its figure from a whole run, which waits for the routed engine. |
