@@ -134,3 +134,7 @@ engine_v2_grt,fbc_engine,5_grt,-0.083,-0.11,0.017,0,,985343,1343.04x1343.04,fbc_
 top_v8_place,fbc_top,4_place,-0.279,-1.16,-0.790,,,1612203,5316.48x3322.62,fbc_engine_return.rst,"RTL with the refill zero flag and the reply changes, on engine_v2_grt's planning views; ideal clocks; 6 threads"
 top_v8_cts,fbc_top,5_cts,-1.969,-13.48,0.060,,,1852833,5316.48x3322.62,fbc_engine_return.rst,"engine pins at 1.837 ns, view insertion 2.955 ns, register target 4.792 ns; worst a clock gate's enable"
 top_v8_grt,fbc_top,5_grt,-1.468,-56.39,-0.064,3,,1897763,5316.48x3322.62,fbc_engine_return.rst,"worst 20 endpoints behind a chain of 30 rebuffer sg13g2_buf_1 (u_scheduler.d_band[1] to hist_data), which the top's global route stage leaves in"
+engine_v2_route,fbc_engine,6_route,1.194,0.00,-0.107,0,1059 after 24 passes,985343,1343.04x1343.04,fbc_engine_return.rst,"48864 ... 1986 1969 6654 2527 1803 1542 1377 1250 1247; 840 shorts and 219 spacing at x 700-1000 y 200-700 um (padded region behind the pins), 257 naming w_reg; stage figures without parasitics; 8 threads, about 3 h 5 min"
+engine_t1_grt,fbc_engine,5_grt,0.023,0.00,0.100,0,,,1343.04x1343.04,fbc_engine_return.rst,"trial T1: engine_v2 with the synthesis's generic step run whole, Yosys's memory pass included (49,261 cells without buffers); scratch build, not committed; 4 threads"
+top_v8_antenna,fbc_top,6_antenna,0.647,0.00,-0.567,3,0,1898089,5316.48x3322.62,fbc_engine_return.rst,"routed clean, 0 nets over the antenna ratio; stage figures without extraction"
+top_v8_final,fbc_top,6_final,0.004,0.00,0.031,,0,1904469,5316.48x3322.62,fbc_engine_return.rst,"eco stage with the rebuffer chains taken out (62 cells) and three rounds (-1.587 ns read at its start), on engine views from engine_v2's detailed route as it ended; flow's extraction; 7 threads"
