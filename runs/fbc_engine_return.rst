@@ -90,3 +90,19 @@ that the stage read with the chains out was an artifact of the merged nets'
 old parasitics: on round 1's extraction the worst path read -0.105 ns.
 Each round's reroute and antenna rounds ended at 0 violations and 0 nets
 over the ratio.
+
+Sign-off with ``--only slack,clocks -j 6`` on top_v8 (out folder
+``build/signoff/top_v8``)::
+
+  PASS  slack        42 of 42 items passed, 1004 s
+  FAIL  clocks       8 of 10 items passed, 1310 s
+        fail slew/func/typ_1p20V_25C: 193.64 ps (at most 150), u_bank2.clear_addr[2]$_DFF_PN0_/CLK; 1 of 12080 pins over
+        fail slew/shift/typ_1p20V_25C: 193.64 ps (at most 150), u_bank2.clear_addr[2]$_DFF_PN0_/CLK; 1 of 12080 pins over
+  figures: period_ns=7.5 setup_slack_ns=0.002731 hold_slack_ns=0.030964
+
+The eco stage's clock slew pass ran in its first round only, where it split
+13 nets and left every clock pin under 0.19 ns at the slow corner (0.185 ns
+at worst). Rounds 2 and 3 put in 18 hold cells and rerouted 111 nets, and
+why one pin then reads 193.64 ps at the typical corner was not looked into.
+The miss is listed. Not run on top_v8: the top's GDS, drc, lvs, gatesim,
+electrical and the other checks, flat timing and the own checks.

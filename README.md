@@ -10,79 +10,54 @@ The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
 memory banks and 11 SRAMs. The engine partition, `fbc_engine`, is
 hardened once and placed four times.
 
-![Top routed around the engine at 58% (run top58_p2_eco2, finish stage)](runs/fbc_top_58_routed.png)
+![Top routed around the engine on the 1,343.04 um die (run top_v8, finish stage)](runs/fbc_top_v8_routed.png)
 
 ## State of the design
 
-The design is **not signed off**. At the current floorplans the top is
-routed and finished, and the engine is routed but for 15 violations. Neither has had a
-sign-off run, and the last whole sign-off runs (on the first pass's
-databases) end in SIGNOFF OPEN at both levels.
+The design is **not signed off**. Neither level has a clean routed and
+finished database from the current flow, and the last whole sign-off runs
+(on the first pass's databases) end in SIGNOFF OPEN at both levels.
 
-The RTL passes all 12 runs of its testbench against the bit-exact model,
-the mutant and coverage bars at the top, and the four-state reset and scan
-shift simulations. The synthesized netlists of the current synthesis pass
-every gate-level run at both levels, the test-mode runs included.
-Synthesis joins the inferred clock gates' test enable to `scan_en` (the
-root gates keep `test_mode`), keeps register arrays as the RTL writes
-them, and maps with a fixed wire-load model.
+The RTL passes all 12 runs of its testbench against the bit-exact model
+and the four-state reset and scan shift simulations, and the top's
+coverage bar. The top's mutant figure is 25 of 30 against 85% (listed),
+since three of the five survivors change no port and two change only the
+cycle of an event that no document fixes. Since the freeze, the first
+refill frame after squelch is fresh, so a band that the squelch's last
+packet adds starts from zero there, and status replies and read packets
+no longer push RX sample to residual past 5.0 us (663 cycles with one to
+four reads a frame, 670 and up to 706 before; record "Refill zero flag and
+status replies").
 
-The engine starts at the specification's 58% on a die of 1,191.84 um
-(1.42 mm2). Its clock tree keeps the slew under 117 ps at the typical
-corner, but its insertion delay is over the 2.4 ns budget. With signals on
-Metal1 to Metal4 and 55% of Metal2 held back at global route, detailed
-routing with the pins over 580 um of the east edge ended its 24 passes at
-44 violations, Metal2 shorts at pin level in the logic behind the pins;
-padding that logic did not clear them. With the pins spread over 1,047 um
-it ends at 20 violations (run engine58_p2_route), now in the area of the
-weight registers, where its congestion map is densest, and route_eco's 8
-more passes leave 15 (engine58_p2_route_eco). Padding that area ended at 61
-(engine58_p3_route), padding the cells at the 15 made 445, and a lower
-routability target for the placer left the congestion map over that area
-nearly unchanged at global route (engine58_p4b_grt). Taking buf_8 in
-place of the 12 um buf_16 that the tree builder put at its last H-tree
-level, where 14 of the 15 had one close by, ended at 95, 86 of them in the
-same place (engine58_rb8_route), so the weight registers' wiring is the
-cause, not the cells among it. The eco
-stage's reroute of 29 nets on that database began at 3,662 violations and
-would need passes of about 30 minutes over the stubborn places, so the
-engine at 58% has no eco or finish stage yet; its extracted timing there
-was -0.043 ns setup and +0.048 ns hold before any repair. Until it routes
-clean, the routed engine of the first full pass (45.5% start, die
-1,343.04 um) stands in for the engine's sign-off. Its whole sign-off run
-after the eco stage passes 23 checks, drc and slack among them.
+No detailed route of the engine at the specification's 58% start ended
+clean (15 violations at best, record "Engine at 58%"), so the engine is
+back on the die of its first pass, 1,343.04 um at a 45.6% start (listed),
+with its pins within 586 um of the channel, as the top's floorplan rule
+and the port budgets assume. On it, detailed routing of the current
+synthesis stalled at 1,059 violations, in the padded region behind the
+pins and around the weight registers (run engine_v2). Every engine that
+failed to route came from the synthesis that collects register arrays
+without Yosys's memory pass, and the first pass's engine, which routed
+clean on this die, from the one before it. A trial with the memory pass
+follows the first pass's router counts within 2% over its first passes
+(record "Engine back on the first pass's die"). Until an engine routes
+clean, the first pass's routed engine stands in for the engine's sign-off;
+its whole run after the eco stage passes 23 checks, drc and slack among
+them.
 
-The top is routed around the engine at 58% on a die of 4,832.64 x
-3,020.22 um (14.60 mm2). Its tree is built to the insertion plan and
-balanced on a global route, and now splits every clock net over the
-fanout limit of 8 ahead of the balancing. On the engine views written
-from the engine's detailed route with the pins over 580 um (44 violations,
-no eco stage), the finish stage read +0.017 ns setup and +0.023 ns hold
-on the flow's extraction (run top58_v7), and sign-off timed it at every
-corner and mode with +0.0168 ns setup and +0.0228 ns hold and found no
-port skew over its limit; clock slew on 9 register pins, 8 loaded outputs
-and 10 clock buffers over the fanout limit were open. On the rebuilt top
-below, sign-off finds no output over its capacitance limit and no clock net
-over the fanout limit. The top is now
-rebuilt on the planning views of the engine with its pins over 1,047 um
-and routes clean (run top58_p2_antenna). Its eco stage upsizes drivers
-over their capacitance limit, sizes flip-flops too, buffers long wires
-that a cell can't drive, and runs a second round on the extracted wires
-of its own reroute. Finished on the views from that engine's detailed
-route as it ended (20 violations), it reads +0.020 ns setup and +0.027 ns
-hold (run top58_p2_eco2; -0.486 ns with the eco stage before). Sign-off
-with --only slack,clocks,electrical,gatesim on it: slack passes at every
-corner and mode (+0.0196 ns setup, +0.0272 ns hold), electrical and the
-24 gate-level runs pass, and clock slew is over 150 ps on 12 pins (worst
-292.79 ps). The eco stage now gives a clock driver at its largest size a
-buf_8 for its registers over the slew target, and the top runs three
-rounds: on the same engine views it finishes at +0.037 ns setup and
-+0.030 ns hold (run top58_p2_eco3), and sign-off with --only slack,clocks
-passes slack at every corner and mode (+0.037048 ns, +0.030345 ns) and
-every clock item, with the worst clock pin at 140.26 ps. The last top
-with a whole sign-off run is the third,
-built on the first pass's engine, which missed setup by 3.082 ns and hold
-by 0.551 ns.
+The top was rebuilt around this engine with the mended RTL on a die of
+5,316.48 x 3,322.62 um (17.66 mm2, listed against 15.7 mm2). All 43 rules
+of its floorplan check pass on the placed top, the engine pins among them,
+and CI now holds the top's floorplan and grid to those rules. It routes
+clean (run top_v8). Its eco stage now takes out the rebuffer chains that
+global route's setup repair leaves on the top, one of which held 20
+endpoints 1.47 ns late, and on the engine views written from engine_v2's
+detailed route as it ended the top finishes at +0.004 ns setup and +0.031
+ns hold on the flow's extraction. Sign-off with --only slack,clocks passes
+slack at every corner and mode (+0.002731 ns setup, +0.030964 ns hold), and
+8 of 10 clock items; one register clock pin reads 193.64 ps of slew at the
+typical corner against 150 ps (listed). The top's other checks were not run
+on top_v8.
 
 ## Targets and results
 
@@ -92,26 +67,26 @@ parasitics, and such figures are marked as estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Saturated RX rate | >= 15.36 Msps | 18.713 Msps | sign-off bench, run workload at saturated pace (runs/signoff.csv) | f0501ec |
-| RX sample to residual | <= 5000 ns | 4,972.5 ns worst over the paced runs, 4590 ns at saturation | sign-off bench (runs/fbc_top_place_registered.rst, runs/signoff.csv) | f0501ec |
+| Saturated RX rate | >= 15.36 Msps | 18.713 Msps with first = 0; 17.70 Msps at the slowest of the 192 plans (first 2, count 12) with a STEP write every 4 frames | sign-off bench, run workload at saturated pace (runs/signoff.csv); plan sweep with a driver outside the repository on the RTL of commit 262c7d1 (commit message of 3374afb) | f0501ec, 3374afb |
+| RX sample to residual | <= 5000 ns | 4,972.5 ns worst over the paced runs, with one to four read packets a frame as well, 4590 ns at saturation | sign-off bench, run workload with +reads=A..B..C.. (runs/fbc_top_refill_and_replies.rst, runs/signoff.csv) | f0501ec, 3af8ffb |
 | Reference one sample late | 5000 ns plus its delay | 4,995.0 ns | sign-off bench, run late_ref (runs/fbc_top_place_registered.rst) | f0501ec |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | CI step bank_latency (document Bank latency) | 720935d |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 4 proved equivalent, 17 of 20 in control (listed miss) | run mutants_check, runs/mutant_survivors.rst, section "Survivors after the queue of four reads" | 45b132e |
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
 | Line and branch coverage | >= 90% at each level | top 99.7% and 99.5%, engine 99.7% and 99.5% | CI steps signoff_top_function and signoff_engine_function (engine also run mut2, the top's figure in no run record) | ef03780, bba84a7 |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.002 ns, TNS 0, 58% start, with scan chains, ideal clocks (estimate) | attempt E, runs/fbc_engine_start58.rst | 69d6a65 |
-| Engine at global route, slow corner | no limit | -0.009 ns setup (TNS -0.01 ns), +0.099 ns hold, Metal1 to Metal4, 55% of Metal2 held back, no overflow (estimate) | engine58_grt055 (runs/fbc_engine_start58.rst, section "Metal2 held back at 55%") | 08742be |
-| Engine clock insertion, slow corner | <= 2.4 ns | 2.183, 2.521 and 2.751 ns (min, mean, max) at global route (estimate, listed miss) | engine58_f250, runs/fbc_engine_start58.rst, section "Clock insertion" | da144f0 |
-| Engine detailed route at 58% | 0 violations | 15 after route_eco's 8 more passes (20 after 24 passes) with the pins over 1,047 um; 61 with the weight registers padded; 95 with buf_8 as the tree's root buffer; 44 with the pins over 580 um (listed miss) | engine58_p2_route_eco, engine58_p2_route, engine58_p3_route, engine58_rb8_route, runs/fbc_engine_start58.rst, sections "Routing on from P2, and padding at the last violations" and "Padding the region behind the pins, and the wider pin span" | ceec734 |
-| Engine die area | <= 1.55 mm2 | 1.42 mm2 at 58% (not routed), 1.80 mm2 for the routed engine of the first pass (listed miss) | runs/fbc_engine_start58.rst | 69d6a65 |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.064 ns, TNS 0, 45.6% start on the 1,343.04 um die, with scan chains, ideal clocks (estimate) | engine_v2_place, runs/fbc_engine_return.rst | 7c76d02 |
+| Engine at global route, slow corner | no limit | -0.083 ns setup (TNS -0.11 ns), +0.017 ns hold, Metal2 to Metal4, 40% of Metal2 held back, no overflow (estimate) | engine_v2_grt, runs/fbc_engine_return.rst | 7c76d02 |
+| Engine clock insertion, slow corner | <= 2.4 ns | 1.11 to 2.38 ns at the tree stage of engine_v2 (placement estimate); 2.183, 2.521 and 2.751 ns (min, mean, max) at global route at 58% (engine58_f250); no routed engine to judge (listed miss) | runs/fbc_engine_return.rst, runs/fbc_engine_start58.rst, section "Clock insertion" | 7c76d02, da144f0 |
+| Engine detailed route | 0 violations | 1,059 after 24 passes on the 1,343.04 um die with the current synthesis (engine_v2); at 58%, 15 after route_eco (engine58_p2_route_eco) (listed miss) | engine_v2, runs/fbc_engine_return.rst; runs/fbc_engine_start58.rst | 7c76d02, ceec734 |
+| Engine die area | <= 1.55 mm2 | 1.80 mm2 (1,343.04 um), the die on which the engine routed clean; 1.42 mm2 at 58% has no clean route (listed miss) | runs/fbc_engine_return.rst | 7c76d02 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top die area | <= 15.7 mm2 | 14.60 mm2 for the top routed at 58% (sign-off's figure 1.4596e+07 um2 in a run with --only), 17.66 mm2 for the third routed top (listed miss until a whole run) | runs/fbc_top_58_route.rst, section "Sign-off of the other checks", and runs/signoff.csv | a473600, eb70c06 |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | +0.016 ns, TNS 0, ideal clocks (estimate), on the 14.60 mm2 die with the engine's views written with its test inputs held | top58_v2 place, runs/fbc_top_clock_routed_balance.rst, section "Top rebuilt on the engine's new planning views" | 3d9e0c1 |
-| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.824 ns, the engine pins' mean arrival on the tree stage's global route of the current top (1.658 ns on top58_v3) (estimate, listed miss) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
-| Top registers against the engine registers' mean | within 0.25 ns | 11,819 of 12,078 sinks on the tree stage's global route of the current top (estimate, listed miss under `top_trunk`) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
-| Top after the tree and global route | no limit | tree stage setup -0.938 ns (TNS -1.44 ns), hold +0.075 ns, global route setup -0.311 ns (TNS -8.48 ns), hold -0.181 ns, as the flow times them (estimates) | top58_p2_antenna, runs/fbc_top_58_route.rst, section "Top rebuilt on the engine with its pins over 1,047 um" | 0621760 |
-| Top routed at 58%, flow's extraction | WNS >= 0, hold >= 0 | setup +0.037 ns, hold +0.030 ns after the finish stage with the three-round eco stage and the clock slew split (top58_p2_eco3); +0.020 ns, +0.027 ns with two rounds, on the engine with its pins over 1,047 um (views from its detailed route, 20 violations, no eco stage); -0.486 ns with the eco stage of ceec734 (top58_p2_final) | top58_p2_eco2, runs/fbc_top_58_route.rst, section "Top finished with the two-round eco stage" | 90bd1ad |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.037048 ns and hold +0.030345 ns in sign-off at every corner and mode, recovery and removal met, and clock slew 140.26 ps at most at the typical corner with port skew met, on top58_p2_eco3 with engine views from the engine's detailed route as it ended (a run with --only; listed until the routed engine's views) | top58_p2_eco3, sign-off run with --only slack,clocks (runs/fbc_top_58_route.rst, section "Top finished with the third eco round") | 7de751a |
+| Top die area | <= 15.7 mm2 | 17.66 mm2 (5,316.48 x 3,322.62 um) around the engine of 1,343.04 um (listed miss); 14.60 mm2 around the engine at 58% | top_v8 floorplan, runs/fbc_engine_return.rst; runs/fbc_top_58_route.rst | 7c76d02, a473600 |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.279 ns, TNS -1.16 ns, ideal clocks (estimate), around the engine of 1,343.04 um | top_v8_place, runs/fbc_engine_return.rst | b33e609 |
+| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.837 ns, the engine pins' arrival at the tree stage of top_v8 (estimate, listed miss) | top_v8_cts, runs/fbc_engine_return.rst | b33e609 |
+| Top registers against the engine registers' mean | within 0.25 ns | 11,886 of 12,095 sinks of the tree stage of top_v8 (estimate, listed miss under top_trunk) | top_v8_cts, runs/fbc_engine_return.rst | b33e609 |
+| Top after the tree and global route | no limit | tree stage setup -1.969 ns (TNS -13.48 ns), hold +0.060 ns, global route setup -1.468 ns (TNS -56.39 ns), hold -0.064 ns, 3 overflows, as the flow times them (estimates) | top_v8_cts, top_v8_grt, runs/fbc_engine_return.rst | b33e609 |
+| Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup +0.004 ns, hold +0.031 ns after the finish stage around the engine of 1,343.04 um, with the rebuffer chains out and three eco rounds, on engine views from engine_v2's detailed route as it ended; +0.037 ns and +0.030 ns around the engine at 58% (top58_p2_eco3) | top_v8_final, runs/fbc_engine_return.rst | b33e609 |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.002731 ns and hold +0.030964 ns in sign-off at every corner and mode on top_v8, with engine views from engine_v2's detailed route as it ended; clock slew 193.64 ps on 1 of 12,080 pins at the typical corner (listed), the other clock items pass (a run with --only slack,clocks) | top_v8, runs/fbc_engine_return.rst, section "Top" | b33e609 |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
@@ -121,7 +96,7 @@ parasitics, and such figures are marked as estimates.
 | Scan shift | every chain intact | 14 of 14 chains intact on the second routed top with the placed engine of run 10d | runs/own_checks_routed.rst | a0b9166 |
 | Flat timing across the levels | met | not met: hold -0.073 ns at the fast corner (an input port path, rx_data[5]), setup +0.137 ns slow, with the engine from its detailed route as it ended; views and flat netlist agree within 0.19 ns at the engine boundary (1.6 and 2.7 ns on the third routed top) (listed miss) | top58_p2_eco2 and engine58_p2_route, runs/fbc_top_58_route.rst, section "Flat timing on the current databases" | 90bd1ad |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass (drc, slack, routing, LVS, antenna, IR drop, power 62.58 mW among them), open and listed: clocks (slew), rtl, gatesim, mutants | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top sign-off | SIGNOFF PASS | not run whole on the top routed at 58%; on top58_p2_eco3 slack and clocks pass in a run with --only slack,clocks (runs/fbc_top_58_route.rst, section "Top finished with the third eco round"); in runs with --only on top58_v7, slack, gatesim, size, equiv, rtl, structure, crossings, placement, antenna, grid, corners, power (419.88 mW), ir, sdc, constrained, exceptions and routing pass, clocks and electrical are open, macros fails; the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_top_58_route.rst, sections "Sign-off timing", "Gate-level simulation" and "Sign-off of the other checks"; runs/fbc_top_signoff.rst, section "One whole run" | a473600, eb70c06 |
+| Top sign-off | SIGNOFF PASS | not run whole on top_v8; slack passes and clocks fails on one pin's slew in a run with --only slack,clocks (runs/fbc_engine_return.rst); the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_engine_return.rst; runs/fbc_top_signoff.rst, section "One whole run" | b33e609, eb70c06 |
 
 The top in its sign-off run carries the engine after its antenna stage, not
 the engine after its eco stage, so its lvs and levels items speak of that
@@ -134,8 +109,9 @@ Each row of `signoff/pending` is a listed miss, and what it names still
 runs. A key with a check in it (`NAME:CHECK` or `NAME:CHECK:ITEM`) covers
 those sign-off items, which leave the run open while they fail, and
 sign-off fails once nothing fails under the row. Any other key is a step:
-`engine_unit` of `scripts/ci.sh`, and `flat_timing`, `engine_insertion`,
-`top_trunk`, `engine_route` and `top_route` of `make own-checks`. A listed
+`engine_unit` and `engine_start` of `scripts/ci.sh`, and `flat_timing`,
+`engine_insertion`, `top_trunk`, `engine_route`, `top_route` and
+`engine_start` of `make own-checks`. A listed
 step that fails counts as a listed miss, and one that passes fails
 `scripts/ci.sh` or `make own-checks` until its row is removed. These are
 open:
@@ -144,36 +120,45 @@ open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the current top, with the engine from its detailed route as it ended, misses hold by 0.073 ns on one input port path at the fast corner; the final engine does not exist yet. |
-| `top_route` | The top rebuilt on the engine with its pins over 1,047 um routes and finishes with 0 violations and passes sign-off's slack and clock items on the engine views from the engine's detailed route as it ended (top58_p2_eco3); the step fails until the top reaches its GDS on the engine's final views, and its whole sign-off run and flat timing wait for the routed engine. |
+| `top_route` | The top around the engine of 1,343.04 um (top_v8) routes clean and finishes at +0.004 ns setup and +0.031 ns hold on engine views from that engine's detailed route as it ended; the step fails until the top reaches its GDS on the engine's final views. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
 | `fbc_engine:gatesim:*/case=back_to_back,pace=sat,test_mode` | The engine's last whole run (the first pass's engine) failed the test-mode gate-level run on both netlists, because that engine predates the `scan_en` test enable. |
 | `fbc_engine:mutants:all` | The engine catches 25 of 30 mutants against 85%, and none of the five survivors changes an engine port. |
 | `fbc_top:mutants:all` | The top catches 25 of 30 mutants against 85%; three survivors change no port, and two move a block or a header by one cycle with the same values, which no document fixes. |
+| `fbc_top:clocks:slew/*` | One register clock pin of top_v8 reads 193.64 ps of slew at the typical corner against 150 ps; the eco stage's slew pass runs in its first round only, and the cause is not yet diagnosed. |
 | `fbc_engine:clocks:slew/*` | The engine's last whole run (the first pass's engine) had clock slew up to 207.82 ps on 12 register pins against 150 ps, in both modes. |
-| `fbc_engine:goals:die_area_um2` | The routed engine is still the first pass's, on 1.80 mm2 against 1.55 mm2. |
-| `fbc_top:goals:die_area_um2` | The top routed at 58% measures 14.60 mm2 against 15.7 mm2, but the goals item takes its figure from a whole run, which waits for the routed engine. |
+| `fbc_engine:goals:die_area_um2` | The engine's die is held at 1.80 mm2 against 1.55 mm2, the die on which its first pass routed clean. |
+| `fbc_top:goals:die_area_um2` | The top around that engine measures 17.66 mm2 against 15.7 mm2 (14.60 mm2 around the engine at 58%, which never routed clean). |
 | `fbc_top:macros:lef/fbc_engine` | The last top judged on it (top58_v7) was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
-| `engine_route` | The engine at 58% ends detailed routing at 20 violations with its pins over 1,047 um, and route_eco's 8 more passes leave 15, shorts at pin level in the area of the weight registers; padding that area ended at 61, buf_8 as the tree's root buffer at 95, and the eco stage's reroute on that database began at 3,662. The step fails until the engine reaches its GDS with 0 violations. |
-| `top_trunk` | The top's trunk reaches the engine pins at a mean of 1.824 ns against the 0.7 ns budget, and 259 of 12,078 clock sinks lie more than 0.25 ns from the target (top58_p2_antenna, global route); the step judges both on the final databases. |
-| `engine_insertion` | The engine's clock insertion reaches 2.751 ns against the 2.4 ns budget at global route (engine58_f250), because the root tree and each gate's own tree stand in series; the step judges it on the final databases. |
+| `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations, behind the pins and around the weight registers (engine_v2); at 58% the best was 15. The first pass's engine, synthesized with Yosys's memory pass, routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
+| `top_trunk` | The top's trunk reaches the engine pins at 1.837 ns against the 0.7 ns budget, and 209 of 12,095 clock sinks lie more than 0.25 ns from the target (top_v8, tree stage); the step judges both on the final databases. |
+| `engine_insertion` | The engine's registers sat 1.11 to 2.38 ns behind its clock pin at the tree stage of engine_v2 and up to 2.751 ns at global route at 58%, against 2.4 ns, because the root tree and each gate's own tree stand in series; the step judges it on the final databases, which do not exist yet. |
+| `engine_start` | The engine starts at 45.6% on its 1,343.04 um die against the specification's 58%, at which no detailed route ended clean. |
 
-Not yet run at the 58% floorplans: the engine's antenna, eco and finish
-stages and its sign-off, the top's GDS, drc, lvs and a whole sign-off run,
-flat timing and the own checks. The top's other sign-off checks ran in
-runs with --only, on engine views from the engine's detailed route.
+Not yet run on engine_v2 and top_v8: the engine's eco and finish stages,
+its sign-off and GDS, the top's GDS, drc, lvs and a whole sign-off run,
+flat timing and the own checks on the routed databases. The top's eco and
+finish stages read the engine views written from engine_v2's detailed
+route as it ended.
 
 ## RTL freeze
 
 The RTL is frozen at commit cecae8b. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. Two
+reason from a report, a review or a failing test, named in its commit. Five
 changes have been made since. Commit f0501ec registers `rx_ready`,
 `ref_ready` and the engines' residual ports at the top, for the placed
 top's setup misses (row S11 of the Design review of feldspar-fbc). Commit
 6638e86 arms the engine's simulation checks only once its reset has been
 seen, for the 11 gate-level runs of the routed top that failed from one
 random start.
+Commit 3324642 makes the first refill frame after squelch fresh, for a band
+that the squelch's last packet added and that ran the refill on stale
+coefficients (row S8). Commits e3e9e5c and 61132f8 let a block go ahead of
+a waiting status reply and queue four reads, for replies and read packets
+that pushed RX sample to residual to 670 and 706 cycles (record "Refill
+zero flag and status replies").
 
 ## Building and testing
 
@@ -181,17 +166,18 @@ Test command: `scripts/ci.sh`
 
 `scripts/ci.sh` runs the checks of every landing in three lanes side by
 side (unit tests then the engine's function sign-off; the top's function
-sign-off; the engine flow through placement, its views and the top's early
-sign-off) and reports each step as it ends, with the log tail of each failed
-step after all lanes have ended. A step whose key stands in
-`signoff/pending` counts as a listed miss, and a step that reports no result
-counts as failed: a copy of the driver in a scratch clone whose step
-top_early wrote no result ended with "16 of 17 steps reported a result" and
-exit status 1. A clean clone of commit 7de751a ran `.ci/run` with an empty HOME and
-`THREADS=4` in 17 min 33 s (16 passed, 0 failed, 1 listed miss) beside an
-11-thread eco stage (commit 89b63b6: 12 min 17 s on an otherwise idle
-machine); the serial driver before the lanes took 28 min
-21 s. The flow targets below build one level in build/BLOCK, with
+sign-off; the engine flow through placement with its floorplan rules and
+its start utilization as separate steps, its views, the top's early
+sign-off, and the top's floorplan and grid against the floorplan rules)
+and reports each step as it ends, with the log tail of each failed step
+after all lanes have ended. A step whose key stands in `signoff/pending`
+counts as a listed miss, and a step that reports no result counts as
+failed: a copy of the driver in a scratch clone whose step top_early wrote
+no result ended with "16 of 17 steps reported a result" and exit status 1.
+A clean clone of commit 11e5136 ran `.ci/run` with an empty HOME and
+`THREADS=4` in 22 min 55 s (17 passed, 0 failed, 2 listed misses) beside
+an 8-thread detailed route and a 7-thread eco stage (commit 89b63b6: 12 min
+17 s on an otherwise idle machine). The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
