@@ -42,11 +42,11 @@ then stalled: 6,654 2,527 1,803 1,542 1,377 1,250 1,247, and 1,059 left,
 840 shorts and 219 spacing violations, 711 on Metal2. All but a few lie at
 x = 700 to 1,000 um, y = 200 to 700 um, the padded region behind the pins,
 and 257 name a weight register (``w_reg``). At 58% the violations also
-gathered around the weight registers. Every engine that failed to route
-came from the synthesis of commit 52a4cb6, which collects register arrays
-without Yosys's memory pass (so that sign-off pairs registers by name), and
-the first pass's engine, which routed clean on this die, came from the one
-before it. Trial T1 (a scratch build, not committed) repeated engine_v2 with
+gathered around the weight registers. Besides the tree settings, the one
+change since the first pass's engine, which routed clean with these
+settings, is synthesis: every engine since, those at 58% included, came
+from the synthesis of commit 52a4cb6, which collects register arrays
+without Yosys's memory pass (so that sign-off pairs registers by name). Trial T1 (a scratch build, not committed) repeated engine_v2 with
 the synthesis's generic step run whole, memory pass included, and its first
 three passes follow V1 within 2%.
 

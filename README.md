@@ -19,8 +19,8 @@ finished database from the current flow, and the last whole sign-off runs
 (on the first pass's databases) end in SIGNOFF OPEN at both levels.
 
 The RTL passes all 12 runs of its testbench against the bit-exact model
-and the four-state reset and scan shift simulations, and the top's
-coverage bar. The top's mutant figure is 25 of 30 against 85% (listed),
+and the four-state reset and scan shift simulations, and the coverage
+bars at both levels. The top's mutant figure is 25 of 30 against 85% (listed),
 since three of the five survivors change no port and two change only the
 cycle of an event that no document fixes. Since the freeze, the first
 refill frame after squelch is fresh, so a band that the squelch's last
@@ -35,12 +35,13 @@ back on the die of its first pass, 1,343.04 um at a 45.6% start (listed),
 with its pins within 586 um of the channel, as the top's floorplan rule
 and the port budgets assume. On it, detailed routing of the current
 synthesis stalled at 1,059 violations, in the padded region behind the
-pins and around the weight registers (run engine_v2). Every engine that
-failed to route came from the synthesis that collects register arrays
-without Yosys's memory pass, and the first pass's engine, which routed
-clean on this die, from the one before it. A trial with the memory pass
-follows the first pass's router counts within 2% over its first passes
-(record "Engine back on the first pass's die"). Until an engine routes
+pins and around the weight registers (run engine_v2). With the same
+settings the first pass's engine routed clean, and the one difference of
+weight is synthesis: every engine since, those at 58% included, came from
+the synthesis that collects register arrays without Yosys's memory pass. A
+trial with the memory pass follows the first pass's router counts within 2%
+over its first three passes (record "Engine back on the first pass's
+die"). Until an engine routes
 clean, the first pass's routed engine stands in for the engine's sign-off;
 its whole run after the eco stage passes 23 checks, drc and slack among
 them.
