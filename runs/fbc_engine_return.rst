@@ -33,8 +33,8 @@ hold WNS at grt, ns          +0.017        +0.100        +0.096
 violations after pass 1      48,864        39,127        40,077
 violations after pass 2      31,357        23,420        23,721
 violations after pass 3      30,148        21,162        20,966
-violations after pass 4      13,650        TBD           4,384
-violations after 24 passes   1,059         TBD           6 (25 passes)
+violations after pass 4      13,650        5,747         4,384
+violations after 24 passes   1,059         102           6 (25 passes)
 ===========================  ============  ============  ============
 
 Detailed routing of engine_v2 fell from 48,864 to 1,969 in 16 passes and
@@ -49,6 +49,19 @@ from the synthesis of commit 52a4cb6, which collects register arrays
 without Yosys's memory pass (so that sign-off pairs registers by name). Trial T1 (a scratch build, not committed) repeated engine_v2 with
 the synthesis's generic step run whole, memory pass included, and its first
 three passes follow V1 within 2%.
+
+T1 was then routed whole (8 threads, about 2 h): 39,127 23,420 21,162 5,747
+3,503 2,661 2,316 1,983 1,880 1,479 969 646 557 428 363 333 272 1,133 327
+212 136 125 108 108, and 102 left (71 shorts, 31 spacing, 80 on Metal2),
+nearly all at x = 900 to 1,100 um, y = 100 to 300 um, beside the south end
+of the pins and the padded region's east side, 37 of them naming a weight
+register. Its global route read +0.023 ns setup and +0.100 ns hold against
+engine_v2's -0.083 and +0.017 ns. T1 leaves a tenth of engine_v2's
+violations, but not the first pass's 6, so synthesis is the larger part of
+the cause and the place of the padding likely the rest. T1's synthesis
+brings back the register names that sign-off pairs wrongly (row
+``fbc_engine:rtl:registers``). T1 has no route_eco, antenna, eco or finish
+stage, and its build is a scratch one.
 
 Top
 ---

@@ -138,3 +138,4 @@ engine_v2_route,fbc_engine,6_route,1.194,0.00,-0.107,0,1059 after 24 passes,9853
 engine_t1_grt,fbc_engine,5_grt,0.023,0.00,0.100,0,,,1343.04x1343.04,fbc_engine_return.rst,"trial T1: engine_v2 with the synthesis's generic step run whole, Yosys's memory pass included (49,261 cells without buffers); scratch build, not committed; 4 threads"
 top_v8_antenna,fbc_top,6_antenna,0.647,0.00,-0.567,3,0,1898089,5316.48x3322.62,fbc_engine_return.rst,"routed clean, 0 nets over the antenna ratio; stage figures without extraction"
 top_v8_final,fbc_top,6_final,0.004,0.00,0.031,,0,1904469,5316.48x3322.62,fbc_engine_return.rst,"eco stage with the rebuffer chains taken out (62 cells) and three rounds (-1.587 ns read at its start), on engine views from engine_v2's detailed route as it ended; flow's extraction; 7 threads"
+engine_t1_route,fbc_engine,6_route,1.165,0.00,-0.073,0,102 after 24 passes,981752,1343.04x1343.04,fbc_engine_return.rst,"trial T1 routed: 39127 23420 21162 5747 ... 136 125 108 108; 71 shorts and 31 spacing at x 900-1100 y 100-300 um, 37 naming w_reg; stage figures without parasitics; scratch build, not committed; 8 threads, about 2 h"

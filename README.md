@@ -40,8 +40,9 @@ settings the first pass's engine routed clean, and the one difference of
 weight is synthesis: every engine since, those at 58% included, came from
 the synthesis that collects register arrays without Yosys's memory pass. A
 trial with the memory pass follows the first pass's router counts within 2%
-over its first three passes (record "Engine back on the first pass's
-die"). Until an engine routes
+over its first three passes and ends at 102 violations, a tenth of
+engine_v2's, beside the south end of the pins (run engine_t1_route, a
+scratch build; record "Engine back on the first pass's die"). Until an engine routes
 clean, the first pass's routed engine stands in for the engine's sign-off;
 its whole run after the eco stage passes 23 checks, drc and slack among
 them.
@@ -175,10 +176,9 @@ after all lanes have ended. A step whose key stands in `signoff/pending`
 counts as a listed miss, and a step that reports no result counts as
 failed: a copy of the driver in a scratch clone whose step top_early wrote
 no result ended with "16 of 17 steps reported a result" and exit status 1.
-A clean clone of commit 11e5136 ran `.ci/run` with an empty HOME and
-`THREADS=4` in 22 min 55 s (17 passed, 0 failed, 2 listed misses) beside
-an 8-thread detailed route and a 7-thread eco stage (commit 89b63b6: 12 min
-17 s on an otherwise idle machine). The flow targets below build one level in build/BLOCK, with
+A clean clone of commit 8e9ec15 ran `.ci/run` with an empty HOME and
+`THREADS=4` in 11 min 45 s (17 passed, 0 failed, 2 listed misses) beside
+an 8-thread detailed route. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
