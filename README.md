@@ -134,7 +134,7 @@ open:
 | `fbc_engine:goals:die_area_um2` | The engine's die is held at 1.80 mm2 against 1.55 mm2, the die on which its first pass routed clean. |
 | `fbc_top:goals:die_area_um2` | The top around that engine measures 17.66 mm2 against 15.7 mm2 (14.60 mm2 around the engine at 58%, which never routed clean). |
 | `fbc_top:macros:lef/fbc_engine` | The last top judged on it (top58_v7) was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
-| `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations, behind the pins and around the weight registers (engine_v2); at 58% the best was 15. The first pass's engine, synthesized with Yosys's memory pass, routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
+| `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations, behind the pins and around the weight registers (engine_v2); at 58% the best was 15. The first pass's engine, synthesized with Yosys's memory pass, routed clean on this die, and a trial with that synthesis ended at 102 (engine_t1_route). The step fails until the engine reaches its GDS with 0 violations. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.837 ns against the 0.7 ns budget, and 209 of 12,095 clock sinks lie more than 0.25 ns from the target (top_v8, tree stage); the step judges both on the final databases. |
 | `engine_insertion` | The engine's registers sat 1.11 to 2.38 ns behind its clock pin at the tree stage of engine_v2 and up to 2.751 ns at global route at 58%, against 2.4 ns, because the root tree and each gate's own tree stand in series; the step judges it on the final databases, which do not exist yet. |
 | `engine_start` | The engine starts at 45.6% on its 1,343.04 um die against the specification's 58%, at which no detailed route ended clean. |
