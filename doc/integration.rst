@@ -530,9 +530,8 @@ The end-to-end latency from an RX sample to its residual is specified at
   at most six cycles. Each packet word takes the RX port for one cycle, and
   a packet that waits at the port (section "Configuration") holds the
   samples behind it. At 15.36 Msps this holds when that sample waits
-  behind at most six packet words, at most four read packets arrive in any
-  60 cycles, and no write or malformed packet follows a read packet within
-  60 cycles.
+  behind at most six packet words and at most four read packets arrive in
+  any 60 cycles.
 
 When ``out_ready`` is low, the block holds its frames and then lowers
 ``rx_ready`` and ``ref_ready``, and no sample is lost. The same happens
@@ -567,9 +566,9 @@ packets wait for two different frames. The reply to a read packet is a
 status packet with ``out_tag`` high on every word and ``out_last`` on the
 last. The block queues up to four read packets and sends their replies in
 order between output blocks. A fifth read packet waits at the RX port until
-the first reply has left, and a write or malformed packet waits there until
-every earlier reply has left, so that each reply returns the values written
-before its read packet.
+the first reply has left. Each reply returns the registers as they stood
+when its read packet was taken, so a write or a STATUS clear right after a
+read shows only in later replies.
 
 Read STATUS after start-up. ``packet_error`` reports a malformed or
 truncated packet, which changed no register. ``bank_conflict`` must stay

@@ -134,17 +134,17 @@ frame with the old values, and the entry becomes the set in use from F+1.
 
 A read packet (a well-formed header with ``rx_last``) goes into the reply
 queue of the configuration unit, which holds four reads, the one being
-sent among them, and sends the replies in order. A reply reads the
-registers as its words leave, so every other packet waits until the
-replies before it have left, and a reply therefore returns the values
-written before its read packet.
+sent among them, and sends the replies in order. Each queue entry keeps
+the registers, STATUS included, as they stand when its read packet is
+taken, so a reply returns the values written before its read packet, and
+a write, a STATUS clear or a packet error behind it shows only in later
+replies.
 
 The ingress holds a header word while any of the following is true:
 
 * the previous packet is a write that has not reached the configuration
   unit yet,
 * the packet is a read and four replies are waiting,
-* the packet is not a read and a reply is waiting or being sent,
 * the packet writes registers 0 to 3, both entries are full and the
   newest one has another F.
 
@@ -253,10 +253,16 @@ is high a reply never delays a block. A muted block is ready one cycle
 after its start, but that is 12 cycles before a computed block would be,
 so a reply in front of it costs no latency.
 
-The eight words of a block leave within 30 cycles of its start, so a
-reply waits at most for one block and for the replies ahead of it. At
-15.36 Msps, with at most four read packets in any 60 cycles, every reply
-has left within 60 cycles of its read packet. Status words have
+When a block goes first at a boundary while a reply waits, the waiting
+replies take the next boundary, even if another block is ready. A reply
+therefore waits at most for the rest of the block in progress, one more
+block and the replies ahead of it, whatever ``out_ready`` does. While
+``out_ready`` is high the eight words of a block leave within 30 cycles of
+its start, and at 15.36 Msps, with at most four read packets in any 60
+cycles, every reply has left within 60 cycles of its read packet. While
+the output stalls, the reply to a read packet that follows the last RX
+sample of frame f leaves ahead of output block f + 2, when no earlier
+reply waits. Status words have
 ``out_tag`` high on every word and ``out_last`` on the last. The output
 port is driven from a register, and ``out_ready`` goes only into the
 register enables.

@@ -10,7 +10,6 @@ module fbc_config
   input  logic [7:0]    packet_frame,
   output logic          write_room,
   output logic          read_room,
-  output logic          reply_pending,
   input  logic          write_valid,
   input  logic [4:0]    write_mask,
   input  logic [1:0]    write_control,
@@ -86,6 +85,8 @@ module fbc_config
   // reply queue, entry 0 is the reply being sent
   logic [REPLIES-1:0][2:0]   reply_address;
   logic [REPLIES-1:0][2:0]   reply_count;
+  values_t [REPLIES-1:0]     reply_written;
+  logic [REPLIES-1:0][1:0]   reply_sticky;
   logic [2:0]                reply_waiting;
   logic [2:0]                reply_index;
   logic                      reply_done;
@@ -203,19 +204,19 @@ module fbc_config
   assign frame_step = active.step;
   assign frame_regularization = active.regularization;
 
-  // Queue the reads, with the reply being sent in entry 0. The ingress takes
-  // a read while the queue has room and holds every other header while a
-  // reply is pending, so a reply read out late still returns the values
-  // written before its read packet.
+  // Queue the reads, with the reply being sent in entry 0. Each entry keeps
+  // the registers as they stand when its read packet is taken, so writes and
+  // packet errors behind the read need not wait for the reply.
   assign reply_done = (reply_waiting != 3'd0) & status_ready & status_last;
   assign reply_slot = reply_waiting - {2'd0, reply_done};
   assign read_room = (reply_waiting + {2'd0, read_valid}) < 3'(REPLIES);
-  assign reply_pending = (reply_waiting != 3'd0) | read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reply_address <= '0;
       reply_count <= '0;
+      reply_written <= '0;
+      reply_sticky <= '0;
       reply_waiting <= '0;
       reply_index <= '0;
     end else begin
@@ -223,11 +224,15 @@ module fbc_config
         for (int entry = 0; entry < REPLIES - 1; entry++) begin
           reply_address[entry] <= reply_address[entry + 1];
           reply_count[entry] <= reply_count[entry + 1];
+          reply_written[entry] <= reply_written[entry + 1];
+          reply_sticky[entry] <= reply_sticky[entry + 1];
         end
       end
       if (read_valid) begin
         reply_address[reply_slot[1:0]] <= read_address;
         reply_count[reply_slot[1:0]] <= read_count;
+        reply_written[reply_slot[1:0]] <= written;
+        reply_sticky[reply_slot[1:0]] <= sticky;
       end
       reply_waiting <= reply_slot + {2'd0, read_valid};
 
@@ -244,11 +249,11 @@ module fbc_config
 
   always_comb begin
     case (reply_register)
-      3'd0: reply_value = {30'd0, written.freeze, written.squelch};
-      3'd1: reply_value = {20'd0, written.count, 4'd0, written.first};
-      3'd2: reply_value = {16'd0, written.step};
-      3'd3: reply_value = {16'd0, written.regularization};
-      3'd4: reply_value = {30'd0, sticky};
+      3'd0: reply_value = {30'd0, reply_written[0].freeze, reply_written[0].squelch};
+      3'd1: reply_value = {20'd0, reply_written[0].count, 4'd0, reply_written[0].first};
+      3'd2: reply_value = {16'd0, reply_written[0].step};
+      3'd3: reply_value = {16'd0, reply_written[0].regularization};
+      3'd4: reply_value = {30'd0, reply_sticky[0]};
       3'd5: reply_value = IDENTIFICATION;
       default: reply_value = '0;
     endcase

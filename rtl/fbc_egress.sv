@@ -29,6 +29,7 @@ module fbc_egress
 
   logic                        in_status;
   logic                        block_coming;
+  logic                        status_owed;
   logic [2:0]                  block_position;
   logic                        take_status;
   logic                        take_block;
@@ -49,9 +50,11 @@ module fbc_egress
   // cycles, so a reply of at most seven words that started before the start
   // has left by then. A muted block is ready a cycle after its start, 12
   // cycles ahead of a computed one, so a reply in front of it costs no latency.
+  // Once a block has gone ahead of a waiting reply, the waiting replies take
+  // the next boundary, which bounds their wait while the output stalls.
   assign push_ready = ~spare_valid & ~clear;
   assign take_status = push_ready & status_valid
-                     & (in_status | ((block_position == 3'd0) & ~block_valid & ~block_coming));
+                     & (in_status | ((block_position == 3'd0) & (status_owed | (~block_valid & ~block_coming))));
   assign take_block = push_ready & block_valid & ~in_status & ~take_status;
   assign status_ready = take_status;
   assign block_ready = take_block;
@@ -65,9 +68,11 @@ module fbc_egress
     if (!rst_n) begin
       in_status <= 1'b0;
       block_coming <= 1'b0;
+      status_owed <= 1'b0;
       block_position <= '0;
     end else begin
       block_coming <= (block_coming | block_start) & ~block_valid & ~clear;
+      status_owed <= (status_owed | (take_block & (block_position == 3'd0) & status_valid)) & status_valid & ~clear;
       if (take_status) begin
         in_status <= ~status_last;
       end

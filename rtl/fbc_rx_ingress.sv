@@ -28,7 +28,6 @@ module fbc_rx_ingress
   output logic [7:0]                  packet_frame,
   input  logic                        write_room,
   input  logic                        read_room,
-  input  logic                        reply_pending,
 
   // complete write packet, one register field per address
   output logic                        write_valid,
@@ -233,13 +232,10 @@ module fbc_rx_ingress
   end
 
   // Hold a header until the previous write has reached the configuration
-  // unit. A read then waits only for room in the reply queue. Any other
-  // header waits until every reply has left, because a reply reads the
-  // registers as its words leave, and a write or a packet error behind the
-  // read must not change what it returns. A write also needs room in the
-  // change queue.
+  // unit, a read also for room in the reply queue, and a write of registers
+  // 0 to 3 for room in the change queue.
   assign header_read = header_is_read & ~header_malformed & head_last;
-  assign header_stall = completion_pending | (header_read ? ~read_room : reply_pending)
+  assign header_stall = completion_pending | (header_read & ~read_room)
                       | (header_queued & ~header_malformed & ~write_room);
 
   // check a body word

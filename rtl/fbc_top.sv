@@ -44,7 +44,6 @@ module fbc_top
   logic [7:0]                                packet_frame;
   logic                                      write_room;
   logic                                      read_room;
-  logic                                      reply_pending;
   logic                                      write_valid;
   logic [4:0]                                write_mask;
   logic [1:0]                                write_control;
@@ -190,7 +189,6 @@ module fbc_top
     .packet_frame        (packet_frame),
     .write_room          (write_room),
     .read_room           (read_room),
-    .reply_pending       (reply_pending),
     .write_valid         (write_valid),
     .write_mask          (write_mask),
     .write_control       (write_control),
@@ -227,7 +225,6 @@ module fbc_top
     .packet_frame        (packet_frame),
     .write_room          (write_room),
     .read_room           (read_room),
-    .reply_pending       (reply_pending),
     .write_valid         (write_valid),
     .write_mask          (write_mask),
     .write_control       (write_control),
