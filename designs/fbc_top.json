@@ -48,7 +48,7 @@
     "seconds": 30,
     "plusargs": [
       "+case=workload +pace=sat",
-      "+case=workload +pace=spec +reads=A..B..C..",
+      "+case=workload +pace=spec +reads=A..B.EC.W",
       "+case=narrow +pace=spec",
       "+case=plan_change +pace=spec",
       "+case=packets +pace=spec",

@@ -22,10 +22,13 @@ module fbc_tb;
   localparam int REGISTERS = 6;
   localparam int READ_EARLIEST = 28;
   localparam int READ_LATEST = 4;
-  localparam int KINDS = 5;
+  localparam int KINDS = 7;
   localparam int FILL_BLOCKS = 4;
   localparam int REPLY_LIMIT = 60;
   localparam int REPLY_READS = 4;
+  localparam logic [31:0] ALL_READ = 32'h2000_0006;
+  localparam logic [31:0] STATUS_WRITE = 32'h1004_0001;
+  localparam logic [31:0] BAD_READ = 32'h2006_0001;
 
   // design ports
   logic        clk;
@@ -159,7 +162,7 @@ module fbc_tb;
   real         run_smallest_msps;
   bit          run_rate_seen;
 
-  // read packets that the bench places in the RX stream
+  // packets that the bench places in the RX stream
   typedef struct {
     int frame;
     int target;
@@ -175,7 +178,11 @@ module fbc_tb;
   bit          case_in_packet;
   logic [31:0] case_header;
   int          case_packet_words;
-  logic [31:0] case_values [8];
+  logic [7:0][31:0] case_values;
+  bit          bench_in_packet;
+  logic [31:0] bench_header;
+  int          bench_packet_words;
+  logic [7:0][31:0] bench_values;
   int          frames_complete;
   int          smallest_processing [2];
   int          last_frame_placed;
@@ -285,6 +292,8 @@ module fbc_tb;
     registers[5] = ID_VALUE;
     case_in_packet = 0;
     case_packet_words = 0;
+    bench_in_packet = 0;
+    bench_packet_words = 0;
     frames_complete = 0;
     smallest_processing = '{-1, -1};
     last_frame_placed = -1;
@@ -517,8 +526,7 @@ module fbc_tb;
       if (rx_offer_bench) begin
         word = bench_words.pop_front();
         frame = bench_frame.pop_front();
-        expect_reply(word[31:0]);
-        note_read();
+        track_bench_word(word);
         if (frame >= 0) begin
           read_accept[frame] = cycle;
           note_lead(predicted_leads, leads_seen, read_due[frame] - cycle);
@@ -551,7 +559,7 @@ module fbc_tb;
     plan_block_reads();
   endtask
 
-  // kind of bench reads for a frame: 0 none, 1 A, 2 B, 3 C
+  // kind of bench reads for a frame: 0 none, 1 A, 2 B, 3 C, 4 D, 5 W, 6 E
   function automatic int read_kind(input int frame);
     if (!reads_on) begin
       return 0;
@@ -561,6 +569,8 @@ module fbc_tb;
       "B": return 2;
       "C": return 3;
       "D": return 4;
+      "W": return 5;
+      "E": return 6;
       default: return 0;
     endcase
   endfunction
@@ -593,28 +603,46 @@ module fbc_tb;
     end
     case_in_packet = !word[32];
     if (word[32]) begin
-      close_case_packet();
+      close_packet(case_header, case_packet_words, case_values, 0);
     end
   endtask
 
-  // apply a complete packet of the case as the interface describes it
-  task automatic close_case_packet();
+  // follow the packets of the bench, which never hold a sample
+  task automatic track_bench_word(input logic [35:0] word);
+    if (!bench_in_packet) begin
+      bench_header = word[31:0];
+      bench_packet_words = 0;
+    end else begin
+      if (bench_packet_words < 8) begin
+        bench_values[bench_packet_words] = word[31:0];
+      end
+      bench_packet_words++;
+    end
+    bench_in_packet = !word[32];
+    if (word[32]) begin
+      close_packet(bench_header, bench_packet_words, bench_values, 1);
+    end
+  endtask
+
+  // Apply a complete packet as the interface describes it. A bench read also
+  // queues its reply, with the registers as they stand at its last word.
+  task automatic close_packet(input logic [31:0] header, input int words, input logic [7:0][31:0] values, input bit bench);
     int command;
     int address;
     int count;
     bit malformed;
-    command = int'(case_header[31:28]);
-    address = int'(case_header[23:16]);
-    count = int'(case_header[7:0]);
+    command = int'(header[31:28]);
+    address = int'(header[23:16]);
+    count = int'(header[7:0]);
     malformed = (command != 1 && command != 2) || count < 1 || count > 8 || address + count > REGISTERS;
     if (command == 1) begin
-      malformed |= case_packet_words != count;
+      malformed |= words != count;
     end else begin
-      malformed |= case_packet_words != 0;
+      malformed |= words != 0;
     end
     if (!malformed && command == 1) begin
       for (int i = 0; i < count; i++) begin
-        if (address + i == 5 || (address + i == 1 && (case_values[i][11:8] < 4'd1 || case_values[i][11:8] > 4'd12))) begin
+        if (address + i == 5 || (address + i == 1 && (values[i][11:8] < 4'd1 || values[i][11:8] > 4'd12))) begin
           malformed = 1;
         end
       end
@@ -623,17 +651,20 @@ module fbc_tb;
       registers[4][1] = 1'b1;
       return;
     end
+    if (command == 2 && bench) begin
+      expect_reply(header);
+    end
     if (command == 2) begin
       note_read();
     end
     if (command == 1) begin
       for (int i = 0; i < count; i++) begin
         case (address + i)
-          0: registers[0] = case_values[i] & 32'h0000_0003;
-          1: registers[1] = case_values[i] & 32'h0000_0F0F;
-          2: registers[2] = case_values[i] & 32'h0000_FFFF;
-          3: registers[3] = case_values[i] & 32'h0000_FFFF;
-          default: registers[4] = registers[4] & ~case_values[i] & 32'h0000_0003;
+          0: registers[0] = values[i] & 32'h0000_0003;
+          1: registers[1] = values[i] & 32'h0000_0F0F;
+          2: registers[2] = values[i] & 32'h0000_FFFF;
+          3: registers[3] = values[i] & 32'h0000_FFFF;
+          default: registers[4] = registers[4] & ~values[i] & 32'h0000_0003;
         endcase
       end
     end
@@ -693,6 +724,12 @@ module fbc_tb;
     return 0;
   endfunction
 
+  // queue one packet word of the bench that belongs to no block read
+  task automatic push_bench_word(input logic [31:0] data, input bit last);
+    bench_words.push_back({2'b00, 1'b1, last, data});
+    bench_frame.push_back(-1);
+  endtask
+
   // put bench reads into the RX stream between the case's packets
   task automatic place_reads();
     block_read_t entry;
@@ -711,7 +748,7 @@ module fbc_tb;
     end
     if (block_reads.size() > 0 && cycle + 1 >= block_reads[0].target) begin
       entry = block_reads.pop_front();
-      bench_words.push_back({2'b00, 1'b1, 1'b1, 32'h2000_0006});
+      bench_words.push_back({2'b00, 1'b1, 1'b1, ALL_READ});
       bench_frame.push_back(entry.frame);
       read_due[entry.frame] = entry.due;
       placements[1]++;
@@ -731,8 +768,7 @@ module fbc_tb;
         skipped_after++;
       end else if (read_kind(frame) == 4) begin
         for (int i = 0; i < 4; i++) begin
-          bench_words.push_back({2'b00, 1'b1, 1'b1, 32'h2000_0006});
-          bench_frame.push_back(-1);
+          push_bench_word(ALL_READ, 1);
         end
         placements[4]++;
         return;
@@ -748,6 +784,33 @@ module fbc_tb;
     end
     frame = rx_samples_in / BLOCK;
     kind = read_kind(frame);
+
+    // Send reads with a write or a malformed packet right behind them as soon as the
+    // seventh sample of the frame is in, so that the eighth sample follows them. W reads
+    // every register and writes zero to STATUS, twice. It leaves STEP alone, because a
+    // write to registers 0 to 3 makes a quiet frame even with the value the register
+    // holds, and that changes the case's residual. E sets packet_error, reads STATUS,
+    // clears the bit, reads STATUS again and sets the bit once more, so the first reply
+    // must show the bit and the second must not.
+    if ((kind == 5 || kind == 6) && frame != last_frame_placed) begin
+      if (kind == 5) begin
+        for (int i = 0; i < 2; i++) begin
+          push_bench_word(ALL_READ, 1);
+          push_bench_word(STATUS_WRITE, 0);
+          push_bench_word(32'h0000_0000, 1);
+        end
+      end else begin
+        push_bench_word(BAD_READ, 1);
+        push_bench_word(STATUS_READ, 1);
+        push_bench_word(STATUS_WRITE, 0);
+        push_bench_word(32'h0000_0002, 1);
+        push_bench_word(STATUS_READ, 1);
+        push_bench_word(BAD_READ, 1);
+      end
+      placements[kind]++;
+      last_frame_placed = frame;
+      return;
+    end
     count = kind == 2 ? 3 : 4;
     head_start = count + placements[kind] / 2 % (BLOCK + 1 - count);
     if (frame == last_frame_placed || kind < 2 || kind > 3 || rx_allowance + real'(head_start) * samples_per_cycle < 1.0) begin
@@ -755,11 +818,10 @@ module fbc_tb;
     end
     for (int i = 0; i < count; i++) begin
       if (kind == 2) begin
-        bench_words.push_back({2'b00, 1'b1, 1'b1, 8'h20, 8'((count * placements[2] + i) % REGISTERS), 16'h0001});
+        push_bench_word({8'h20, 8'((count * placements[2] + i) % REGISTERS), 16'h0001}, 1);
       end else begin
-        bench_words.push_back({2'b00, 1'b1, 1'b1, 32'h2000_0006});
+        push_bench_word(ALL_READ, 1);
       end
-      bench_frame.push_back(-1);
     end
     placements[kind]++;
     last_frame_placed = frame;
@@ -990,7 +1052,7 @@ module fbc_tb;
 
     // split the latency by the bench reads that can delay each block
     if (reads_on) begin
-      names = '{"", "A", "B", "C", "D"};
+      names = '{"", "A", "B", "C", "D", "W", "E"};
       if (worst_by_kind[0] > 0) begin
         $display("latency: worst %0d cycles (%0.1f ns) in blocks away from bench reads", worst_by_kind[0],
                  real'(worst_by_kind[0]) * period_ns);
@@ -1001,8 +1063,8 @@ module fbc_tb;
                    real'(worst_by_kind[k]) * period_ns, names[k]);
         end
       end
-      $display("reads: A %0d times, %0d windows missed, B %0d times, C %0d times, D %0d times, %0d blocks skipped", placements[1],
-               missed_placements, placements[2], placements[3], placements[4], skipped_after);
+      $display("reads: A %0d times, %0d windows missed, B %0d times, C %0d times, D %0d times, %0d blocks skipped, W %0d times, E %0d times",
+               placements[1], missed_placements, placements[2], placements[3], placements[4], skipped_after, placements[5], placements[6]);
       if (leads_seen > 0 && actual_leads_seen > 0) begin
         $display("reads: A accepted %0d to %0d cycles ahead of the predicted and %0d to %0d ahead of the actual first word of its block",
                  predicted_leads[0], predicted_leads[1], actual_leads[0], actual_leads[1]);
@@ -1218,8 +1280,8 @@ module fbc_tb;
     reads_on = $value$plusargs("reads=%s", reads_pattern);
     for (int i = 0; reads_on && i < reads_pattern.len(); i++) begin
       if (reads_pattern.getc(i) != "A" && reads_pattern.getc(i) != "B" && reads_pattern.getc(i) != "C" && reads_pattern.getc(i) != "D" &&
-          reads_pattern.getc(i) != ".") begin
-        $error("+reads=%s has a letter other than A, B, C, D and a dot", reads_pattern);
+          reads_pattern.getc(i) != "W" && reads_pattern.getc(i) != "E" && reads_pattern.getc(i) != ".") begin
+        $error("+reads=%s has a letter other than A, B, C, D, W, E and a dot", reads_pattern);
         $display("BENCH FAIL");
         $finish;
       end
