@@ -47,7 +47,7 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+case=workload +pace=sat",
+      "+case=workload +pace=sat +out_every=8 +reply_frame=29",
       "+case=workload +pace=spec +reads=A..B.EC.W",
       "+case=narrow +pace=spec",
       "+case=plan_change +pace=spec",

@@ -90,6 +90,9 @@ module fbc_tb;
   int    clear_edges;
   int    seed;
   int    reset_offset;
+  int    out_every;
+  int    reply_frame;
+  bit    reply_run;
   bit    reset_offset_given;
   real   period_ns;
   real   samples_per_cycle;
@@ -197,6 +200,12 @@ module fbc_tb;
   int          leads_seen;
   int          actual_leads_seen;
   int          worst_by_kind [KINDS];
+
+  // read of the back-pressure run
+  bit          reply_phase;
+  bit          reply_read_placed;
+  int          reply_read_cycle;
+  int          reply_header_cycle;
 
   // reads whose replies are still to come, by accept cycle
   int          reply_reads [$];
@@ -306,6 +315,9 @@ module fbc_tb;
     read_history.delete();
     reads_spaced = 1;
     worst_reply_cycles = 0;
+    reply_read_placed = 0;
+    reply_read_cycle = -1;
+    reply_header_cycle = -1;
     for (int k = 0; k < KINDS; k++) begin
       placements[k] = 0;
       worst_by_kind[k] = 0;
@@ -331,6 +343,10 @@ module fbc_tb;
       fail($sformatf("unexpected residual sample %0d (%08h), the case has %0d", samples_out, word[31:0], sample_total));
     end else if (word !== expected_samples[samples_out]) begin
       fail($sformatf("residual sample %0d: got %09h, expected %09h", samples_out, word, expected_samples[samples_out]));
+    end
+    if (reply_phase && samples_out == BLOCK * (reply_frame + 2) && reply_header_cycle < 0) begin
+      fail($sformatf("block %0d started before the reply to the read after frame %0d, which was accepted at cycle %0d",
+                     reply_frame + 2, reply_frame, reply_read_cycle));
     end
     if (samples_out % BLOCK == 0 && samples_out / BLOCK < DEPTH / BLOCK) begin
       block_out_cycle[samples_out / BLOCK] = cycle;
@@ -407,6 +423,11 @@ module fbc_tb;
   // check one status word against the model or the closing STATUS read
   task automatic take_status(input logic [33:0] word);
     logic [33:0] expected;
+    if (reply_phase && !in_status_packet && reply_header_cycle < 0) begin
+      reply_header_cycle = cycle;
+      $display("cycle %0d: reply header out, %0d cycles after its read, %0d residual samples out", cycle, cycle - reply_read_cycle,
+               samples_out);
+    end
     if (samples_out % BLOCK != 0) begin
       fail($sformatf("status word %08h inside output block %0d", word[31:0], samples_out / BLOCK));
     end
@@ -527,6 +548,10 @@ module fbc_tb;
         word = bench_words.pop_front();
         frame = bench_frame.pop_front();
         track_bench_word(word);
+        if (reply_phase && reply_read_cycle < 0) begin
+          reply_read_cycle = cycle;
+          $display("cycle %0d: read after frame %0d accepted, %0d residual samples out", cycle, reply_frame, samples_out);
+        end
         if (frame >= 0) begin
           read_accept[frame] = cycle;
           note_lead(predicted_leads, leads_seen, read_due[frame] - cycle);
@@ -730,6 +755,15 @@ module fbc_tb;
     bench_frame.push_back(-1);
   endtask
 
+  // put the read of the back-pressure run right behind the last sample of its frame
+  task automatic place_reply_read();
+    if (!reply_phase || reply_read_placed || rx_samples_in != BLOCK * (reply_frame + 1) || case_in_packet) begin
+      return;
+    end
+    push_bench_word(ALL_READ, 1);
+    reply_read_placed = 1;
+  endtask
+
   // put bench reads into the RX stream between the case's packets
   task automatic place_reads();
     block_read_t entry;
@@ -737,7 +771,7 @@ module fbc_tb;
     int kind;
     int count;
     int head_start;
-    if (!reads_on || status_read_sent || case_in_packet || bench_words.size() > 0) begin
+    if (!reads_on || reply_phase || status_read_sent || case_in_packet || bench_words.size() > 0) begin
       return;
     end
 
@@ -846,6 +880,7 @@ module fbc_tb;
       ref_allowance += samples_per_cycle;
     end
     if (!rx_offer && traffic_on) begin
+      place_reply_read();
       place_reads();
     end
     if (!rx_offer && traffic_on && bench_words.size() > 0) begin
@@ -879,7 +914,9 @@ module fbc_tb;
 
   // drive out_ready, with random stalls and one long stall in the stall run
   task automatic drive_out_ready();
-    if (!stall) begin
+    if (reply_phase) begin
+      out_ready = cycle % out_every == 0;
+    end else if (!stall) begin
       out_ready = 1'b1;
     end else if (stall_left > 0) begin
       stall_left--;
@@ -1154,6 +1191,47 @@ module fbc_tb;
     run_and_report();
   endtask
 
+  // Run the case again after a reset, with out_ready high one cycle in out_every and a read
+  // right behind the last sample of frame reply_frame. Once a block has gone ahead of a
+  // waiting reply, the reply takes the next boundary, so it must leave before the first
+  // word of block reply_frame + 2. The input stops after block reply_frame + 4.
+  task automatic run_reply_phase();
+    int limit;
+    repeat (200) begin
+      tick();
+    end
+    traffic_on = 0;
+    load_case(case_name);
+    restart_case();
+    if (BLOCK * (reply_frame + 5) > sample_total) begin
+      fail($sformatf("+reply_frame=%0d needs %0d frames, case %s has %0d", reply_frame, reply_frame + 5, case_name, sample_total / BLOCK));
+      return;
+    end
+    $display("cycle %0d: reset for %0d cycles before case %s with out_ready high one cycle in %0d and a read after frame %0d",
+             cycle, MIN_RESET_CYCLES, case_name, out_every, reply_frame);
+    pulse_reset(MIN_RESET_CYCLES);
+    wait_for_ready();
+    restart_case();
+    reply_phase = 1;
+    traffic_on = 1;
+    while (samples_out < BLOCK * (reply_frame + 4)) begin
+      tick();
+    end
+    traffic_on = 0;
+
+    // wait for the whole reply, which can still be queued behind the last blocks
+    limit = cycle + IDLE_LIMIT;
+    while ((reply_header_cycle < 0 || bench_replies.size() > 0) && cycle < limit) begin
+      tick();
+    end
+    if (reply_header_cycle < 0 || bench_replies.size() > 0) begin
+      fail($sformatf("the reply to the read after frame %0d has not left %0d cycles after block %0d", reply_frame, IDLE_LIMIT,
+                     reply_frame + 4));
+    end
+    $display("cycle %0d: back-pressure run stopped after %0d residual samples, read accepted at cycle %0d, reply header out at cycle %0d, block %0d out at cycle %0d",
+             cycle, samples_out, reply_read_cycle, reply_header_cycle, reply_frame + 2, block_out_cycle[reply_frame + 2]);
+  endtask
+
   // run reset_a up to an engine write-back, reset for the minimum length, then run the second case
   task automatic run_reset_case();
     int probe_frame;
@@ -1244,6 +1322,7 @@ module fbc_tb;
     ref_bound_gap = 0;
     run_latency_seen = 0;
     run_rate_seen = 0;
+    reply_phase = 0;
     for (int i = 0; i < DEPTH / BLOCK; i++) begin
       block_out_cycle[i] = 0;
     end
@@ -1275,6 +1354,15 @@ module fbc_tb;
     late_ref = $test$plusargs("late_ref");
     stall = $test$plusargs("stall");
     mid_reset = $value$plusargs("reset_into=%s", second_case);
+    reply_run = $value$plusargs("reply_frame=%d", reply_frame);
+    if (!$value$plusargs("out_every=%d", out_every)) begin
+      out_every = 8;
+    end
+    if (reply_run && (reply_frame < 0 || out_every < 1)) begin
+      $error("+reply_frame=%0d and +out_every=%0d must be at least 0 and 1", reply_frame, out_every);
+      $display("BENCH FAIL");
+      $finish;
+    end
     scan_test = $test$plusargs("test_mode");
     reset_offset_given = $value$plusargs("reset_offset=%d", reset_offset);
     reads_on = $value$plusargs("reads=%s", reads_pattern);
@@ -1323,6 +1411,9 @@ module fbc_tb;
     if (scan_test) begin
       options = {options, ", test mode"};
     end
+    if (reply_run) begin
+      options = {options, $sformatf(", then a read after frame %0d with out_ready one cycle in %0d", reply_frame, out_every)};
+    end
     if (reads_on) begin
       options = {options, ", bench reads ", reads_pattern};
     end
@@ -1367,6 +1458,9 @@ module fbc_tb;
         run_next_case(then_cases[i]);
       end
       report_figures();
+      if (reply_run) begin
+        run_reply_phase();
+      end
     end
 
     // watch for stray words after the end
