@@ -151,6 +151,8 @@ module fbc_tb;
   // protocol and bookkeeping
   int          cycle;
   int          errors;
+  int          other_errors;
+  int          value_errors;
   int          last_progress;
   int          cycle_budget;
   bit          checks_on;
@@ -213,10 +215,21 @@ module fbc_tb;
   bit          reads_spaced;
   int          worst_reply_cycles;
 
-  // report an error and count it
+  // Report an error and count it. Wrong residual values have their own line limit,
+  // because the engine stand-in gets every one wrong and would hide the other errors.
   task automatic fail(input string message);
     errors++;
-    if (errors <= MAX_ERROR_LINES) begin
+    other_errors++;
+    if (other_errors <= MAX_ERROR_LINES) begin
+      $error("cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // report a wrong residual value and count it
+  task automatic fail_value(input string message);
+    errors++;
+    value_errors++;
+    if (value_errors <= MAX_ERROR_LINES) begin
       $error("cycle %0d: %s", cycle, message);
     end
   endtask
@@ -342,7 +355,7 @@ module fbc_tb;
     if (samples_out >= sample_total) begin
       fail($sformatf("unexpected residual sample %0d (%08h), the case has %0d", samples_out, word[31:0], sample_total));
     end else if (word !== expected_samples[samples_out]) begin
-      fail($sformatf("residual sample %0d: got %09h, expected %09h", samples_out, word, expected_samples[samples_out]));
+      fail_value($sformatf("residual sample %0d: got %09h, expected %09h", samples_out, word, expected_samples[samples_out]));
     end
     if (reply_phase && samples_out == BLOCK * (reply_frame + 2) && reply_header_cycle < 0) begin
       fail($sformatf("block %0d started before the reply to the read after frame %0d, which was accepted at cycle %0d",
@@ -1314,6 +1327,8 @@ module fbc_tb;
     scan_in = '0;
     cycle = 0;
     errors = 0;
+    other_errors = 0;
+    value_errors = 0;
     checks_on = 0;
     in_reset = 1;
     quiet_until = 0;
