@@ -208,6 +208,8 @@ module fbc_tb;
   bit          reply_read_placed;
   int          reply_read_cycle;
   int          reply_header_cycle;
+  int          reply_blocks_ahead;
+  int          reply_blocks_allowed;
 
   // reads whose replies are still to come, by accept cycle
   int          reply_reads [$];
@@ -331,6 +333,8 @@ module fbc_tb;
     reply_read_placed = 0;
     reply_read_cycle = -1;
     reply_header_cycle = -1;
+    reply_blocks_ahead = 0;
+    reply_blocks_allowed = 2;
     for (int k = 0; k < KINDS; k++) begin
       placements[k] = 0;
       worst_by_kind[k] = 0;
@@ -356,6 +360,9 @@ module fbc_tb;
       fail($sformatf("unexpected residual sample %0d (%08h), the case has %0d", samples_out, word[31:0], sample_total));
     end else if (word !== expected_samples[samples_out]) begin
       fail_value($sformatf("residual sample %0d: got %09h, expected %09h", samples_out, word, expected_samples[samples_out]));
+    end
+    if (reply_phase && samples_out % BLOCK == 0 && reply_read_cycle >= 0 && reply_header_cycle < 0) begin
+      reply_blocks_ahead++;
     end
     if (reply_phase && samples_out == BLOCK * (reply_frame + 2) && reply_header_cycle < 0) begin
       fail($sformatf("block %0d started before the reply to the read after frame %0d, which was accepted at cycle %0d",
@@ -436,10 +443,15 @@ module fbc_tb;
   // check one status word against the model or the closing STATUS read
   task automatic take_status(input logic [33:0] word);
     logic [33:0] expected;
+    // A waiting reply lets the rest of the block in progress and one more block go ahead
     if (reply_phase && !in_status_packet && reply_header_cycle < 0) begin
       reply_header_cycle = cycle;
-      $display("cycle %0d: reply header out, %0d cycles after its read, %0d residual samples out", cycle, cycle - reply_read_cycle,
-               samples_out);
+      $display("cycle %0d: reply header out, %0d cycles after its read, %0d residual samples out, %0d blocks started in between", cycle,
+               cycle - reply_read_cycle, samples_out, reply_blocks_ahead);
+      if (reply_blocks_ahead > reply_blocks_allowed) begin
+        fail($sformatf("%0d blocks started between the read after frame %0d and its reply, more than the %0d allowed",
+                       reply_blocks_ahead, reply_frame, reply_blocks_allowed));
+      end
     end
     if (samples_out % BLOCK != 0) begin
       fail($sformatf("status word %08h inside output block %0d", word[31:0], samples_out / BLOCK));
@@ -561,9 +573,17 @@ module fbc_tb;
         word = bench_words.pop_front();
         frame = bench_frame.pop_front();
         track_bench_word(word);
+        // The output register and its skid entry hold at most two words beyond those
+        // that have left, so a read accepted with one to four words of a block out is
+        // taken while that block is still in progress, and only one more block may start
+        // ahead of its reply. Otherwise the block in progress may still start at the port.
         if (reply_phase && reply_read_cycle < 0) begin
           reply_read_cycle = cycle;
-          $display("cycle %0d: read after frame %0d accepted, %0d residual samples out", cycle, reply_frame, samples_out);
+          if (samples_out % BLOCK >= 1 && samples_out % BLOCK <= BLOCK - 4) begin
+            reply_blocks_allowed = 1;
+          end
+          $display("cycle %0d: read after frame %0d accepted, %0d residual samples out, %0d block starts allowed before its reply", cycle,
+                   reply_frame, samples_out, reply_blocks_allowed);
         end
         if (frame >= 0) begin
           read_accept[frame] = cycle;
