@@ -824,9 +824,9 @@ module fbc_tb;
 
     // Send four reads right after the last word of a block, so that their replies start at
     // a block boundary. Skip the block when the sample that completes a frame comes next
-    // or a case packet follows within a frame, because a packet waits until every earlier
-    // reply has left, and the samples behind it with it. Skip it too when a read came in the
-    // last 60 cycles, to keep to four reads in any 60 cycles.
+    // or a case packet follows within a frame, so that the four reads hold no sample or case
+    // packet behind them. Skip it too when a read came in the last 60 cycles, to keep to four
+    // reads in any 60 cycles.
     if (samples_out / BLOCK > blocks_seen) begin
       frame = samples_out / BLOCK - 1;
       blocks_seen = samples_out / BLOCK;
