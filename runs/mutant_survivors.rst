@@ -134,3 +134,29 @@ no document gives the cycle of the first block after a refill or of a
 header behind a write, so a check of either would follow the RTL rather
 than the specification. The top's draw stays at 25 of 30, below its bar,
 and ``fbc_top:mutants:all`` is a listed miss.
+
+After the reply mends
+---------------------
+
+Commit 0e5cb37 keeps the registers in each reply queue entry when its read
+is taken and lets a reply take the boundary after one block has gone ahead
+of it. On the bench of commit 2e0cd38 (letters W and E of ``+reads`` and
+the run under back-pressure),
+``signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/top_function_s15``
+gave:
+
+=====================================  ==========================================
+Item                                   Result
+=====================================  ==========================================
+bench                                  15 of 15 items passed, 147 s
+coverage                               lines 99.847%, branches 99.694%
+mutants, all modules                   25 of 30 (83.3%, bar 85%), 4 others
+                                       proved equivalent
+mutants, control logic                 17 of 20
+=====================================  ==========================================
+
+The draw and the survivors are those of the section above (7, 20, 26, 30
+and 33). Mutant 30 still moves only the cycle of a header behind a write.
+A read taken that cycle sooner is kept in its queue entry a cycle later, and
+the write has reached the registers by then, so the reply holds the same
+values. The row ``fbc_top:mutants:all`` stays listed.
