@@ -1,0 +1,94 @@
+Writes behind reads and replies under back-pressure
+===================================================
+
+Two faults of the top's handling of read packets and status replies were
+mended together in commit 0e5cb37, ahead of one new layout of the top. The
+bench figures are from the top-level testbench (``tb/fbc_tb.sv``) with the
+engine RTL, as ``signoff run --only bench`` builds it.
+
+A write right behind a read
+---------------------------
+
+A reply read the registers as its words left, so the ingress held every
+header other than a read while a reply was waiting or being sent. A read
+of STATUS followed by a write is ordinary configuration traffic, and with
+the two ahead of a frame's last RX sample the write header stood at the RX
+port until the 7-word reply had left, and the sample with it. Each entry of
+the reply queue now keeps the written registers and STATUS as they stand
+when its read packet is taken (``reply_written`` and ``reply_sticky`` in
+``rtl/fbc_config.sv``), the reply reads its own entry, and the ingress holds
+a header only for a write still on its way, a full reply queue or a full
+change queue. A write, a STATUS clear or a packet error behind a read shows
+only in later replies.
+
+Letter W of ``+reads`` sends a read of registers 0 to 5 and a STATUS write
+of 0, twice, right after a frame's seventh RX sample, and letter E a
+malformed packet, a STATUS read, a clear of ``packet_error`` and a second
+STATUS read, with every reply checked against the registers as they stood
+at its read. Worst RX sample to residual at 15.36 Msps, reference on time,
+``out_ready`` high (run ``+case=workload +pace=spec +reads=A..B.EC.W``):
+
+==========================================  =====================  ==========
+Blocks                                      before                 after
+==========================================  =====================  ==========
+W: two reads of six registers, each with    675 cycles             663
+a STATUS write behind it                    (5,062.5 ns, fails)
+E: malformed packet, reads and a clear      passes (the clear      662
+                                            waited for the reply)
+A, B, C: the reads of the earlier mend      663                    663
+==========================================  =====================  ==========
+
+Part E passes on the RTL before the mend because the clear waited there. A
+copy of the RTL with the new ingress but replies still read from the live
+registers failed it 33 times (``reply to a bench read: got 300000002,
+expected 300000000``). The reply queue's copies add 176 flops and the
+egress flag below one, 12,272 clock sinks against top_v8's 12,095.
+
+A reply behind a stalled output
+-------------------------------
+
+A status packet took a block boundary only when no block word was ready
+and no block was coming. While the output is the bottleneck a block is
+ready at every boundary, so a reply waited for as long as blocks kept
+coming. The egress now sets ``status_owed`` when a block goes first while
+a reply waits, and the waiting replies take the next boundary even if
+another block is ready. The flag clears when no reply waits. While
+``out_ready`` is high, blocks come a frame apart, and the paced runs keep
+their latency (663 cycles).
+
+``+out_every=8 +reply_frame=29`` in the saturated workload run runs the case
+again with ``out_ready`` high one cycle in eight and a read packet after
+frame 29, and checks that its reply leaves ahead of output block 31 and
+that at most one block (two when the read comes at a boundary) starts
+between the read and its reply:
+
+===========================================  ==================================  ==================
+Check                                        before                              after
+===========================================  ==================================  ==================
+reply ahead of output block 31               fails: block 31 started at cycle    passes, block 31 at
+                                             20185, the reply left 687 cycles    cycle 20241
+                                             after its read, once input stopped
+blocks between the read and its reply        10                                  1 (reply 111 cycles
+                                                                                 after its read)
+===========================================  ==================================  ==================
+
+An egress that let two blocks pass a waiting reply still met the block 31
+limit in a scratch copy, and the block count failed it.
+
+Function sign-off on the mended RTL
+-----------------------------------
+
+``signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants -j 3``
+(run top_function_s15, bench of commit 2e0cd38): bench 15 of 15, coverage
+99.847% of lines and 99.694% of branches, mutants 25 of 30 with the same
+five survivors as before (record "Mutant survivors", section "After the
+reply mends"). ``signoff run --only lock,design,bench`` on commit 0e5cb37
+with the bench before these tests passed too, at 4,972.5 ns worst in the
+runs with reads.
+
+Weak points of the tests: the write behind a read is a STATUS write, since a
+write of registers 0 to 3 queues a change and a quiet frame even with the
+value a register holds, so a queued write behind a read is not run. The
+block 31 limit leaves about four blocks to spare, which is why the block
+count stands beside it. Part E leaves ``packet_error`` set, so most later
+replies and the closing STATUS read show it.

@@ -25,9 +25,14 @@ since three of the five survivors change no port and two change only the
 cycle of an event that no document fixes. Since the freeze, the first
 refill frame after squelch is fresh, so a band that the squelch's last
 packet adds starts from zero there, and status replies and read packets
-no longer push RX sample to residual past 5.0 us (663 cycles with one to
-four reads a frame, 670 and up to 706 before; record "Refill zero flag and
-status replies").
+no longer push RX sample to residual past 5.0 us. Each queued read keeps
+the registers as they stood at its packet, so a write or malformed packet
+right behind a read goes on without waiting for the reply, and 663 cycles
+is the worst with one to four reads a frame, with or without a write
+behind them (670 to 706 before). A reply lets at most one block go ahead
+of it, so it no longer waits for as long as blocks keep coming behind a
+stalled output (records "Refill zero flag and status replies" and "Writes
+behind reads and replies under back-pressure").
 
 No detailed route of the engine at the specification's 58% start ended
 clean (15 violations at best, record "Engine at 58%"), so the engine is
@@ -148,7 +153,7 @@ route as it ended.
 ## RTL freeze
 
 The RTL is frozen at commit cecae8b. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. Five
+reason from a report, a review or a failing test, named in its commit. Six
 changes have been made since. Commit f0501ec registers `rx_ready`,
 `ref_ready` and the engines' residual ports at the top, for the placed
 top's setup misses (row S11 of the Design review of feldspar-fbc). Commit
@@ -160,7 +165,12 @@ that the squelch's last packet added and that ran the refill on stale
 coefficients (row S8). Commits e3e9e5c and 61132f8 let a block go ahead of
 a waiting status reply and queue four reads, for replies and read packets
 that pushed RX sample to residual to 670 and 706 cycles (record "Refill
-zero flag and status replies").
+zero flag and status replies"). Commit 0e5cb37 keeps each read's registers
+in its reply queue entry and lets a waiting reply take the boundary after
+one block has gone ahead of it, for a write right behind a read that held
+the RX stream (675 cycles) and a reply that waited as long as blocks kept
+coming behind a stalled output (record "Writes behind reads and replies
+under back-pressure").
 
 ## Building and testing
 
