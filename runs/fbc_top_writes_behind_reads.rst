@@ -92,3 +92,52 @@ value a register holds, so a queued write behind a read is not run. The
 block 31 limit leaves about four blocks to spare, which is why the block
 count stands beside it. Part E leaves ``packet_error`` set, so most later
 replies and the closing STATUS read show it.
+
+Layout on the mended RTL (run top_v9)
+-------------------------------------
+
+The top was laid out again from synthesis with the settings of top_v8, on
+the same engine views (planning views from engine_v2's global route, final
+views from its detailed route as it ended), at 10 threads.
+
+============================  ==================  ==================
+Stage                         top_v8              top_v9
+============================  ==================  ==================
+placement, setup              -0.279 ns           -0.122 ns
+tree, sinks within 0.25 ns    11,886 of 12,095    9,038 of 12,272
+global route, setup           -1.468 ns           -0.890 ns (TNS -166.23)
+global route, overflow        3                   0
+detailed route, antennas      0, 0                0, 0
+eco stage, extracted, start   -1.587 ns           -2.420 ns
+finish, setup and hold        +0.004, +0.031 ns   -1.697, +0.028 ns
+============================  ==================  ==================
+
+Sign-off with ``--only slack,clocks,electrical -j 4`` on top_v9 (out folder
+``build/signoff/top_v9``)::
+
+  PASS  electrical   19 of 19 items passed, 1206 s
+  FAIL  slack        41 of 42 items passed, 1207 s
+        fail setup/func/slow_1p08V_125C: -1.697 ns (at least 0), u_rx_analysis.poly_acc_re[3][1]$_DFF_P_/Q to u_rx_analysis.poly_acc_re[5][27]$_DFF_P_/D; 180 of 26006 endpoints miss, by 132.8 ns in all
+  OPEN  clocks       8 of 10 items passed, 1652 s
+        fail slew/func/typ_1p20V_25C: 351.83 ps (at most 150), u_bank2.clear_addr[2]$_DFF_PN0_/CLK; 5 of 12257 pins over
+
+Of the 180 failing endpoints, 154 are the receive filterbank's polyphase
+accumulators (``poly_acc_re`` and ``poly_acc_im``), 25 the reference
+filterbank's multipliers and one a synthesis register. The worst path
+runs from one accumulator through the 8-to-1 select and the adder back
+into another. It takes 8.39 ns from the launching clock pin to D against
+6.71 ns of room. Its cells lie over 1 mm in x (2,118 to 3,139 um), and the
+filterbank's cells spread over 2.06 x 1.12 mm. The launching flop (size 1)
+drives 0.155 pF at 0.80 ns of slew. The eco stage's three rounds took the
+extracted setup from -2.420 ns to -1.679 ns, and round 3 gained nothing.
+The flow's own figures show the gap: -0.890 ns at global route on the
+kit's layer RC, +0.889 ns at the antenna stage without extraction, and
+-2.420 ns on the eco stage's extraction.
+
+The clock slew miss is one net of the eco stage's clock slew pass. The
+tree's last buffer under the clear counters' gate (``buf_16``) drove
+registers in two banks, and the pass put one ``buf_8`` at the centroid of
+the five registers over the target (``eco_clock_split_363077``). The
+registers lie 740 um apart in y, and routed, that buffer drove 0.402 pF at
+0.467 ns of slew at the slow corner. The pass's own second look had read
+0.188 ns, before the new net was routed.
