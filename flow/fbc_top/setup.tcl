@@ -112,6 +112,41 @@ set scan_avoid_at_end {u_reset_sync.stages?0?*}
 # sign-off times the design with the constraints as written.
 set flow_free_inputs {scan_en}
 
+# Parasitic estimates. The top routed around the engine of 1,343.04 um with the reply
+# queue's copies (run top_v9) read -0.890 ns setup on the global-route estimate and
+# -2.420 ns at the eco stage on its extraction, 154 of 180 failing endpoints on the
+# receive filterbank's accumulators, whose paths ran through size-1 cells driving up to
+# 0.155 pF. The engine met the same gap on the kit's layer RC (runs/fbc_engine_rc_calibration.rst),
+# so the top takes the engine's estimates: the kit's capacitances 1.2 times, the LEF's
+# resistance per um of minimum-width wire, and 20 ohms a cut for Via1 to Via4.
+set flow_wire_cap_scale 1.2
+set flow_via_resistance_kohm 0.020
+# kohm per um: sheet resistance over minimum width (technology LEF)
+set flow_layer_resistance {Metal1 0.000844 Metal2 0.000515 Metal3 0.000515 Metal4 0.000515 Metal5 0.000515}
+set flow_wire_resistance 0.000515
+proc read_kit_rc {} {
+  set handle [open $::kit_platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance [dict get $::flow_layer_resistance $layer] \
+        -capacitance [expr {$c * $::flow_wire_cap_scale}]
+    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+      set_wire_rc $kind -resistance $::flow_wire_resistance -capacitance [expr {$c * $::flow_wire_cap_scale}]
+    } elseif {[regexp {^set_layer_rc -via (Via[1-4]) -resistance} $line -> via]} {
+      set_layer_rc -via $via -resistance $::flow_via_resistance_kohm
+    } elseif {[regexp {^set_layer_rc } $line]} {
+      eval $line
+    } elseif {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    } else {
+      error "read_kit_rc: unparsed line in setRC.tcl: $line"
+    }
+  }
+  puts "kit: top RC: capacitances times $::flow_wire_cap_scale, LEF wire resistance, Via1 to Via4 at $::flow_via_resistance_kohm kohm"
+}
+
 # placement
 # At a density of 0.55 the placer packed the spine's logic into a column about 550 um
 # wide around the memories and left the rest of the 2,550 um spine empty, and global
