@@ -223,6 +223,46 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 set ::eco_clock_split_index 0
+set split_span [expr {[info exists eco_clock_split_span_um] ? $eco_clock_split_span_um : 100.0}]
+
+# center of a register in database units
+proc register_center {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Split a list of registers at the widest gap along the longer side of their spread,
+# until each group lies within span um.
+proc clock_split_groups {names span} {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    lassign [register_center $name] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {[llength $names] < 2 || max($width, $height) <= $span} {
+    return [list $names]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set order [lsort -real -index $axis [lmap name $names x $xs y $ys {list $name $x $y}]]
+  set cut 1
+  set widest -1.0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set gap [expr {[lindex $order $index $axis] - [lindex $order [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set first [lmap entry [lrange $order 0 [expr {$cut - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $order $cut end] {lindex $entry 0}]
+  return [concat [clock_split_groups $first $span] [clock_split_groups $second $span]]
+}
+
 for {set pass 1} {$slew_target > 0 && $pass <= 2} {incr pass} {
   sta::worst_slack_cmd max
   set drivers {}
@@ -261,26 +301,30 @@ for {set pass 1} {$slew_target > 0 && $pass <= 2} {incr pass} {
   # over 337 um, 292.79 ps at the typical corner): the registers over the target get a
   # buf_8 of their own at their centroid, once a net. Their clock then arrives one
   # buffer later, which the port-skew limit and the setup and hold passes below see.
+  # Registers of one net that lie far apart are split into groups within the span
+  # first: on run top_v9 one buf_8 at the centroid of five clear-counter registers in
+  # two banks drove 0.402 pF once routed, at 351.83 ps at the typical corner.
   set splits 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach net_name [dict keys $split] {
-    set names [lsort -unique [dict get $split $net_name]]
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach name $names {
-      lappend pins [get_pins $name/CLK]
-      set box [[$block findInst $name] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    foreach names [clock_split_groups [lsort -unique [dict get $split $net_name]] $split_span] {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $names {
+        lappend pins [get_pins $name/CLK]
+        lassign [register_center $name] center_x center_y
+        set sum_x [expr {$sum_x + $center_x}]
+        set sum_y [expr {$sum_y + $center_y}]
+      }
+      set x [expr {$sum_x / [llength $names] / $dbu}]
+      set y [expr {$sum_y / [llength $names] / $dbu}]
+      incr ::eco_clock_split_index
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clock_split_$::eco_clock_split_index \
+        -net_name eco_clock_split_net_$::eco_clock_split_index
+      incr splits
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$sum_x / [llength $names] / $dbu}]
-    set y [expr {$sum_y / [llength $names] / $dbu}]
-    incr ::eco_clock_split_index
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_split_$::eco_clock_split_index \
-      -net_name eco_clock_split_net_$::eco_clock_split_index
-    incr splits
   }
   puts "eco: clock slew pass $pass: $over clock pins over $slew_target ns (worst [format %.3f $worst_slew] ns), [llength $drivers] drivers upsized, $splits nets split"
   if {[llength $drivers] == 0 && $splits == 0} {
