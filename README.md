@@ -186,9 +186,9 @@ after all lanes have ended. A step whose key stands in `signoff/pending`
 counts as a listed miss, and a step that reports no result counts as
 failed: a copy of the driver in a scratch clone whose step top_early wrote
 no result ended with "16 of 17 steps reported a result" and exit status 1.
-A clean clone of commit 8e9ec15 ran `.ci/run` with an empty HOME and
-`THREADS=4` in 11 min 45 s (17 passed, 0 failed, 2 listed misses) beside
-an 8-thread detailed route. The flow targets below build one level in build/BLOCK, with
+A clean clone of commit 183c41b ran `.ci/run` with an empty HOME and
+`THREADS=4` in 16 min 31 s (17 passed, 0 failed, 2 listed misses) beside
+a 10-thread global route of the top. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
