@@ -139,3 +139,10 @@ engine_t1_grt,fbc_engine,5_grt,0.023,0.00,0.100,0,,,1343.04x1343.04,fbc_engine_r
 top_v8_antenna,fbc_top,6_antenna,0.647,0.00,-0.567,3,0,1898089,5316.48x3322.62,fbc_engine_return.rst,"routed clean, 0 nets over the antenna ratio; stage figures without extraction"
 top_v8_final,fbc_top,6_final,0.004,0.00,0.031,,0,1904469,5316.48x3322.62,fbc_engine_return.rst,"eco stage with the rebuffer chains taken out (62 cells) and three rounds (-1.587 ns read at its start), on engine views from engine_v2's detailed route as it ended; flow's extraction; 7 threads"
 engine_t1_route,fbc_engine,6_route,1.165,0.00,-0.073,0,102 after 24 passes,981752,1343.04x1343.04,fbc_engine_return.rst,"trial T1 routed: 39127 23420 21162 5747 ... 136 125 108 108; 71 shorts and 31 spacing at x 900-1100 y 100-300 um, 37 naming w_reg; stage figures without parasitics; scratch build, not committed; 8 threads, about 2 h"
+top_v9_place,fbc_top,4_place,-0.122,-2.11,-0.776,,,1633423,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"RTL with the reply mends of 0e5cb37, top_v8's settings, on engine_v2_grt's planning views; ideal clocks; 10 threads"
+top_v9_cts,fbc_top,5_cts,-1.537,-2.33,0.044,,,1873809,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"engine pins at 1.900 ns, register target 4.855 ns, 9,038 of 12,272 sinks within 0.25 ns; latest sinks in the receive filterbank at 5.40 ns"
+top_v9_grt,fbc_top,5_grt,-0.890,-166.23,-0.034,0,,1921190,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"-3.266 ns before repair; kit's layer RC"
+top_v9_antenna,fbc_top,6_antenna,0.889,0.00,-0.486,0,0,1921582,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"routed clean, 0 nets over the antenna ratio; stage figures without extraction"
+top_v9_final,fbc_top,6_final,-1.697,-132.78,0.028,,0,1932857,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"eco stage -2.420 ns extracted at its start, three rounds to -1.679 ns; 154 of 180 failing endpoints in the receive filterbank's accumulators; flow's extraction"
+top_v10_place,fbc_top,4_place,-1.107,-17.76,-0.789,,,1659672,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"top's estimates as the engine's calibration (capacitance 1.2 times, LEF wire resistance, 20 ohms a via); 10 threads"
+top_v10_cts,fbc_top,5_cts,-1.277,-22.70,0.058,,,1890411,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"engine pins at 1.855 ns, register target 4.809 ns, 10,851 of 12,272 sinks within 0.25 ns"

@@ -10,7 +10,7 @@ The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
 memory banks and 11 SRAMs. The engine partition, `fbc_engine`, is
 hardened once and placed four times.
 
-![Top routed around the engine on the 1,343.04 um die (run top_v8, finish stage)](runs/fbc_top_v8_routed.png)
+![Top routed around the engine on the 1,343.04 um die with the reply mends (run top_v9, finish stage)](runs/fbc_top_v9_routed.png)
 
 ## State of the design
 
@@ -52,19 +52,30 @@ clean, the first pass's routed engine stands in for the engine's sign-off;
 its whole run after the eco stage passes 23 checks, drc and slack among
 them.
 
-The top was rebuilt around this engine with the mended RTL on a die of
-5,316.48 x 3,322.62 um (17.66 mm2, listed against 15.7 mm2). All 43 rules
-of its floorplan check pass on the placed top, the engine pins among them,
-and CI now holds the top's floorplan and grid to those rules. It routes
-clean (run top_v8). Its eco stage now takes out the rebuffer chains that
-global route's setup repair leaves on the top, one of which held 20
-endpoints 1.47 ns late, and on the engine views written from engine_v2's
-detailed route as it ended the top finishes at +0.004 ns setup and +0.031
-ns hold on the flow's extraction. Sign-off with --only slack,clocks passes
-slack at every corner and mode (+0.002731 ns setup, +0.030964 ns hold), and
-8 of 10 clock items; one register clock pin reads 193.64 ps of slew at the
-typical corner against 150 ps (listed). The top's other checks were not run
-on top_v8.
+The top around this engine sits on a die of 5,316.48 x 3,322.62 um
+(17.66 mm2, listed against 15.7 mm2). All 43 rules of its floorplan check
+pass on the placed top, the engine pins among them, and CI holds the top's
+floorplan and grid to those rules. Laid out with the reply mends of commit
+0e5cb37 and the settings of run top_v8, which had finished at +0.004 ns,
+it routes clean but misses setup by 1.697 ns at the slow corner (run
+top_v9, listed). 154 of its 180 failing endpoints are the receive
+filterbank's accumulators, on paths whose cells lie over 1 mm apart and
+whose size-1 cells drive up to 0.155 pF. The flow's estimates read -0.890 ns
+at global route, and the eco stage's extraction -2.420 ns. Sign-off with
+--only slack,clocks,electrical passes hold (+0.028245 ns) and electrical,
+and 8 of 10 clock items; one net that the eco stage's clock slew pass put
+in drove registers in two banks at 351.83 ps at the typical corner
+(listed). The engine views the top reads are written from engine_v2's
+detailed route as it ended.
+
+Two flow changes followed from top_v9 and have no complete run yet. The
+top's parasitic estimates now follow the engine's calibration (capacitances
+1.2 times, the technology LEF's wire resistance, 20 ohms a via), so that
+placement and global route see the loaded cells that the extraction finds,
+and the eco stage's clock slew pass splits far-apart registers into groups
+within 100 um. Run top_v10, with both, was still in its global-route
+repair when this state was recorded (placement -1.107 ns and tree stage
+-1.277 ns on the new estimates).
 
 ## Targets and results
 
@@ -75,25 +86,25 @@ parasitics, and such figures are marked as estimates.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Saturated RX rate | >= 15.36 Msps | 18.713 Msps with first = 0; 17.70 Msps at the slowest of the 192 plans (first 2, count 12) with a STEP write every 4 frames | sign-off bench, run workload at saturated pace (runs/signoff.csv); plan sweep with a driver outside the repository on the RTL of commit 262c7d1 (commit message of 3374afb) | f0501ec, 3374afb |
-| RX sample to residual | <= 5000 ns | 4,972.5 ns worst over the paced runs, with one to four read packets a frame as well, 4590 ns at saturation | sign-off bench, run workload with +reads=A..B..C.. (runs/fbc_top_refill_and_replies.rst, runs/signoff.csv) | f0501ec, 3af8ffb |
+| RX sample to residual | <= 5000 ns | 4,972.5 ns worst over the paced runs, with one to four read packets a frame, and 4,972.5 ns in the blocks with a STATUS write right behind each of two reads; 4590 ns at saturation | sign-off bench, run workload with +reads=A..B.EC.W (runs/fbc_top_writes_behind_reads.rst, runs/signoff.csv) | f0501ec, 3ebd3bb |
 | Reference one sample late | 5000 ns plus its delay | 4,995.0 ns | sign-off bench, run late_ref (runs/fbc_top_place_registered.rst) | f0501ec |
 | Bank latency, all 16 pairs | equal, <= 7 cycles | 6 cycles on every pair | CI step bank_latency (document Bank latency) | 720935d |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 4 proved equivalent, 17 of 20 in control (listed miss) | run mutants_check, runs/mutant_survivors.rst, section "Survivors after the queue of four reads" | 45b132e |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 4 proved equivalent, 17 of 20 in control (listed miss) | run top_function_s15, runs/mutant_survivors.rst, section "After the reply mends" | d16ea99 |
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
-| Line and branch coverage | >= 90% at each level | top 99.7% and 99.5%, engine 99.7% and 99.5% | CI steps signoff_top_function and signoff_engine_function (engine also run mut2, the top's figure in no run record) | ef03780, bba84a7 |
+| Line and branch coverage | >= 90% at each level | top 99.8% and 99.7%, engine 99.7% and 99.5% | top: run top_function_s15 (runs/mutant_survivors.rst, section "After the reply mends"); engine: run mut2 and CI step signoff_engine_function | d16ea99, bba84a7 |
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.064 ns, TNS 0, 45.6% start on the 1,343.04 um die, with scan chains, ideal clocks (estimate) | engine_v2_place, runs/fbc_engine_return.rst | 7c76d02 |
 | Engine at global route, slow corner | no limit | -0.083 ns setup (TNS -0.11 ns), +0.017 ns hold, Metal2 to Metal4, 40% of Metal2 held back, no overflow (estimate) | engine_v2_grt, runs/fbc_engine_return.rst | 7c76d02 |
 | Engine clock insertion, slow corner | <= 2.4 ns | 1.11 to 2.38 ns at the tree stage of engine_v2 (placement estimate); 2.183, 2.521 and 2.751 ns (min, mean, max) at global route at 58% (engine58_f250); no routed engine to judge (listed miss) | runs/fbc_engine_return.rst, runs/fbc_engine_start58.rst, section "Clock insertion" | 7c76d02, da144f0 |
 | Engine detailed route | 0 violations | 1,059 after 24 passes on the 1,343.04 um die with the current synthesis (engine_v2); at 58%, 15 after route_eco (engine58_p2_route_eco) (listed miss) | engine_v2, runs/fbc_engine_return.rst; runs/fbc_engine_start58.rst | 7c76d02, ceec734 |
 | Engine die area | <= 1.55 mm2 | 1.80 mm2 (1,343.04 um), the die on which the engine routed clean; 1.42 mm2 at 58% has no clean route (listed miss) | runs/fbc_engine_return.rst | 7c76d02 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top die area | <= 15.7 mm2 | 17.66 mm2 (5,316.48 x 3,322.62 um) around the engine of 1,343.04 um (listed miss); 14.60 mm2 around the engine at 58% | top_v8 floorplan, runs/fbc_engine_return.rst; runs/fbc_top_58_route.rst | 7c76d02, a473600 |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.279 ns, TNS -1.16 ns, ideal clocks (estimate), around the engine of 1,343.04 um | top_v8_place, runs/fbc_engine_return.rst | b33e609 |
-| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.837 ns, the engine pins' arrival at the tree stage of top_v8 (estimate, listed miss) | top_v8_cts, runs/fbc_engine_return.rst | b33e609 |
-| Top registers against the engine registers' mean | within 0.25 ns | 11,886 of 12,095 sinks of the tree stage of top_v8 (estimate, listed miss under top_trunk) | top_v8_cts, runs/fbc_engine_return.rst | b33e609 |
-| Top after the tree and global route | no limit | tree stage setup -1.969 ns (TNS -13.48 ns), hold +0.060 ns, global route setup -1.468 ns (TNS -56.39 ns), hold -0.064 ns, 3 overflows, as the flow times them (estimates) | top_v8_cts, top_v8_grt, runs/fbc_engine_return.rst | b33e609 |
-| Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup +0.004 ns, hold +0.031 ns after the finish stage around the engine of 1,343.04 um, with the rebuffer chains out and three eco rounds, on engine views from engine_v2's detailed route as it ended; +0.037 ns and +0.030 ns around the engine at 58% (top58_p2_eco3) | top_v8_final, runs/fbc_engine_return.rst | b33e609 |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup +0.002731 ns and hold +0.030964 ns in sign-off at every corner and mode on top_v8, with engine views from engine_v2's detailed route as it ended; clock slew 193.64 ps on 1 of 12,080 pins at the typical corner (listed), the other clock items pass (a run with --only slack,clocks) | top_v8, runs/fbc_engine_return.rst, section "Top" | b33e609 |
+| Top die area | <= 15.7 mm2 | 17.66 mm2 (5,316.48 x 3,322.62 um) around the engine of 1,343.04 um (listed miss); 14.60 mm2 around the engine at 58% | top_v9 floorplan, runs/fbc_top_writes_behind_reads.rst; runs/fbc_top_58_route.rst | dac0d6f, a473600 |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.122 ns, TNS -2.11 ns, ideal clocks, on the kit's layer RC (estimate); -1.107 ns (TNS -17.76 ns) on the calibrated estimates of run top_v10, which was not carried through (estimate) | top_v9_place, top_v10_place, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.900 ns, the engine pins' arrival at the tree stage of top_v9 (estimate, listed miss) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top registers against the engine registers' mean | within 0.25 ns | 9,038 of 12,272 sinks at the tree stage of top_v9, against 11,886 of 12,095 on top_v8 (estimate, listed miss under top_trunk) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top after the tree and global route | no limit | tree stage setup -1.537 ns (TNS -2.33 ns), hold +0.044 ns, global route setup -0.890 ns (TNS -166.23 ns), hold -0.034 ns, no overflow, as the flow times them (estimates) | top_v9_cts, top_v9_grt, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup -1.697 ns (TNS -132.78 ns), hold +0.028 ns after the finish stage of top_v9, on engine views from engine_v2's detailed route as it ended (listed miss); top_v8 with the same settings and the RTL before the reply mends finished at +0.004 ns and +0.031 ns | top_v9_final, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -1.697 ns (180 of 26,006 endpoints), hold +0.028245 ns in sign-off on top_v9 (listed miss); clock slew 351.83 ps on 5 of 12,257 pins at the typical corner (listed); electrical 19 of 19 (a run with --only slack,clocks,electrical) | top_v9, runs/fbc_top_writes_behind_reads.rst, section "Layout on the mended RTL" | dac0d6f |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
@@ -103,7 +114,7 @@ parasitics, and such figures are marked as estimates.
 | Scan shift | every chain intact | 14 of 14 chains intact on the second routed top with the placed engine of run 10d | runs/own_checks_routed.rst | a0b9166 |
 | Flat timing across the levels | met | not met: hold -0.073 ns at the fast corner (an input port path, rx_data[5]), setup +0.137 ns slow, with the engine from its detailed route as it ended; views and flat netlist agree within 0.19 ns at the engine boundary (1.6 and 2.7 ns on the third routed top) (listed miss) | top58_p2_eco2 and engine58_p2_route, runs/fbc_top_58_route.rst, section "Flat timing on the current databases" | 90bd1ad |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass (drc, slack, routing, LVS, antenna, IR drop, power 62.58 mW among them), open and listed: clocks (slew), rtl, gatesim, mutants | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top sign-off | SIGNOFF PASS | not run whole on top_v8; slack passes and clocks fails on one pin's slew in a run with --only slack,clocks (runs/fbc_engine_return.rst); the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_engine_return.rst; runs/fbc_top_signoff.rst, section "One whole run" | b33e609, eb70c06 |
+| Top sign-off | SIGNOFF PASS | not run whole on top_v9; slack fails on setup, clocks on one net's slew, and electrical passes in a run with --only slack,clocks,electrical (runs/fbc_top_writes_behind_reads.rst); the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | runs/fbc_top_writes_behind_reads.rst; runs/fbc_top_signoff.rst, section "One whole run" | dac0d6f, eb70c06 |
 
 The top in its sign-off run carries the engine after its antenna stage, not
 the engine after its eco stage, so its lvs and levels items speak of that
@@ -127,7 +138,8 @@ open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the current top, with the engine from its detailed route as it ended, misses hold by 0.073 ns on one input port path at the fast corner; the final engine does not exist yet. |
-| `top_route` | The top around the engine of 1,343.04 um (top_v8) routes clean and finishes at +0.004 ns setup and +0.031 ns hold on engine views from that engine's detailed route as it ended; the step fails until the top reaches its GDS on the engine's final views. |
+| `top_route` | The top on the mended RTL (top_v9) routes clean but finishes 1.697 ns short of setup, on engine views from that engine's detailed route as it ended; the step fails until the top reaches its GDS on the engine's final views. |
+| `fbc_top:slack:setup/func/slow_1p08V_125C` | Setup misses by 1.697 ns at the slow corner on top_v9, 154 of 180 endpoints in the receive filterbank's accumulators, on paths spread over 1 mm; top_v8 with the same settings had passed. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
 | `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
@@ -140,14 +152,14 @@ open:
 | `fbc_top:goals:die_area_um2` | The top around that engine measures 17.66 mm2 against 15.7 mm2 (14.60 mm2 around the engine at 58%, which never routed clean). |
 | `fbc_top:macros:lef/fbc_engine` | The last top judged on it (top58_v7) was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
 | `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations, behind the pins and around the weight registers (engine_v2); at 58% the best was 15. The first pass's engine, synthesized with Yosys's memory pass, routed clean on this die, and a trial with that synthesis ended at 102 (engine_t1_route). The step fails until the engine reaches its GDS with 0 violations. |
-| `top_trunk` | The top's trunk reaches the engine pins at 1.837 ns against the 0.7 ns budget, and 209 of 12,095 clock sinks lie more than 0.25 ns from the target (top_v8, tree stage); the step judges both on the final databases. |
+| `top_trunk` | The top's trunk reaches the engine pins at 1.900 ns against the 0.7 ns budget, and 3,234 of 12,272 clock sinks lie more than 0.25 ns from the target (top_v9, tree stage); the step judges both on the final databases. |
 | `engine_insertion` | The engine's registers sat 1.11 to 2.38 ns behind its clock pin at the tree stage of engine_v2 and up to 2.751 ns at global route at 58%, against 2.4 ns, because the root tree and each gate's own tree stand in series; the step judges it on the final databases, which do not exist yet. |
 | `engine_start` | The engine starts at 45.6% on its 1,343.04 um die against the specification's 58%, at which no detailed route ended clean. |
 
-Not yet run on engine_v2 and top_v8: the engine's eco and finish stages,
-its sign-off and GDS, the top's GDS, drc, lvs and a whole sign-off run,
-flat timing and the own checks on the routed databases. The top's eco and
-finish stages read the engine views written from engine_v2's detailed
+Not yet run on engine_v2 and top_v9: the engine's eco and finish stages,
+its sign-off and GDS, the top's GDS, drc, lvs, gatesim and a whole sign-off
+run, flat timing and the own checks on the routed databases. The top's eco
+and finish stages read the engine views written from engine_v2's detailed
 route as it ended.
 
 ## RTL freeze
