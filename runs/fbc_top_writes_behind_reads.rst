@@ -141,3 +141,38 @@ the five registers over the target (``eco_clock_split_363077``). The
 registers lie 740 um apart in y, and routed, that buffer drove 0.402 pF at
 0.467 ns of slew at the slow corner. The pass's own second look had read
 0.188 ns, before the new net was routed.
+
+Flow changes after top_v9
+-------------------------
+
+Two changes to the flow followed from top_v9.
+
+* The top's parasitic estimates now follow the engine's calibration
+  (record "Engine parasitic estimates against extraction"): the kit's
+  capacitances 1.2 times, the technology LEF's resistance per um of
+  minimum-width wire, and 20 ohms a cut for Via1 to Via4. On the kit's
+  layer RC, top_v9 read -0.890 ns at global route and -2.420 ns on the eco
+  stage's extraction, on loaded size-1 cells that placement and global
+  route had not seen.
+* The eco stage's clock slew pass splits the registers over the target on
+  one net into groups that lie within 100 um, cut at the widest gaps along
+  the longer side, and gives each group its own ``buf_8`` at its centroid.
+
+Run top_v10 (10 threads) carries both from synthesis. Placement read
+-1.107 ns (TNS -17.76 ns) and the tree stage -1.277 ns with 10,851 of 12,272
+sinks within 0.25 ns of the target, on the new estimates. The global-route
+stage read -3.364 ns before repair, with 1,709 failing endpoints against
+top_v9's 1,496. Its setup repair ran about 90 minutes, where top_v9's took
+about ten, and reached -0.662 ns (TNS -105.2 ns) on the new estimates,
+against top_v9's -0.868 ns on the kit's. The legalization after hold repair
+then failed on four of the wire buffers that the repair had put in::
+
+  [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+  [INFO DPL-0035]  wire68943
+  [INFO DPL-0035]  wire68939
+  [INFO DPL-0035]  wire68938
+  [INFO DPL-0035]  wire68945
+  [ERROR DPL-0036] Detailed placement failed.
+
+The run ended there, so the new estimates are not judged after routing.
+Why those four buffers found no site was not looked into.

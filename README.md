@@ -73,9 +73,10 @@ top's parasitic estimates now follow the engine's calibration (capacitances
 1.2 times, the technology LEF's wire resistance, 20 ohms a via), so that
 placement and global route see the loaded cells that the extraction finds,
 and the eco stage's clock slew pass splits far-apart registers into groups
-within 100 um. Run top_v10, with both, was still in its global-route
-repair when this state was recorded (placement -1.107 ns and tree stage
--1.277 ns on the new estimates).
+within 100 um. Run top_v10, with both, stopped at the global-route
+stage. Its setup repair reached -0.662 ns on the new estimates after about
+90 minutes, and the legalization after it failed on four wire buffers
+(DPL-0036).
 
 ## Targets and results
 
