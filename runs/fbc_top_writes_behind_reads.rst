@@ -176,3 +176,28 @@ then failed on four of the wire buffers that the repair had put in::
 
 The run ended there, so the new estimates are not judged after routing.
 Why those four buffers found no site was not looked into.
+
+The eco stage again on top_v9 (run top_v9b)
+-------------------------------------------
+
+To judge the clock slew split alone, the eco and finish stages of commit
+183c41b were run by hand (``openroad flow/stages/eco.tcl`` and
+``flow/stages/finish.tcl``, 5 threads, build folder of their own) on
+top_v9's antenna database, which the flow of commit dac0d6f had built. The
+stage's estimates for the nets it adds are the calibrated ones of that
+commit, and its timing is on its own extraction.
+
+The clock slew pass split 11 nets where top_v9's split 8, in groups within
+100 um. The setup rounds read -2.420, -1.572 and -1.697 ns at their starts,
+and the finish stage read -1.711 ns (TNS -139.14 ns) and +0.030 ns of hold.
+Sign-off with ``--only slack,clocks,electrical -j 12`` on top_v9b (out
+folder ``build/signoff/top_v9b`` of its build)::
+
+  PASS  electrical   19 of 19 items passed, 1452 s
+  FAIL  slack        41 of 42 items passed, 1454 s
+        fail setup/func/slow_1p08V_125C: -1.7114 ns (at least 0), u_rx_analysis.poly_acc_re[3][1]$_DFF_P_/Q to u_rx_analysis.poly_acc_re[5][27]$_DFF_P_/D; 214 of 26006 endpoints miss, by 139.1 ns in all
+
+The clocks check had not ended after 31 minutes and was stopped at the
+landing, so the clock slew of the split nets is not judged, and the row
+``fbc_top:clocks:slew/*`` keeps top_v9's figure. Setup is no better than
+top_v9's, as the eco stage's rounds do not reach the accumulator paths.

@@ -147,3 +147,4 @@ top_v9_final,fbc_top,6_final,-1.697,-132.78,0.028,,0,1932857,5316.48x3322.62,fbc
 top_v10_place,fbc_top,4_place,-1.107,-17.76,-0.789,,,1659672,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"top's estimates as the engine's calibration (capacitance 1.2 times, LEF wire resistance, 20 ohms a via); 10 threads"
 top_v10_cts,fbc_top,5_cts,-1.277,-22.70,0.058,,,1890411,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"engine pins at 1.855 ns, register target 4.809 ns, 10,851 of 12,272 sinks within 0.25 ns"
 top_v10_grt,fbc_top,5_grt,-0.662,-105.2,,,,,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"failed: setup repair reached -0.662 ns (about 90 minutes), then legalization after hold repair failed on four wire buffers (DPL-0036); figures from the repair's last line"
+top_v9b_final,fbc_top,6_final,-1.711,-139.14,0.030,,0,1932840,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"eco and finish stages of 183c41b run by hand on top_v9's antenna database; clock slew pass split 11 nets by distance; sign-off slack -1.7114 ns (214 endpoints), electrical 19 of 19, clocks stopped unfinished"

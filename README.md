@@ -76,7 +76,9 @@ and the eco stage's clock slew pass splits far-apart registers into groups
 within 100 um. Run top_v10, with both, stopped at the global-route
 stage. Its setup repair reached -0.662 ns on the new estimates after about
 90 minutes, and the legalization after it failed on four wire buffers
-(DPL-0036).
+(DPL-0036). The eco and finish stages with the new split, run again on
+top_v9 (top_v9b), finished at -1.711 ns setup and +0.030 ns hold, and its
+clocks check had not ended at the landing.
 
 ## Targets and results
 
@@ -147,7 +149,7 @@ open:
 | `fbc_engine:gatesim:*/case=back_to_back,pace=sat,test_mode` | The engine's last whole run (the first pass's engine) failed the test-mode gate-level run on both netlists, because that engine predates the `scan_en` test enable. |
 | `fbc_engine:mutants:all` | The engine catches 25 of 30 mutants against 85%, and none of the five survivors changes an engine port. |
 | `fbc_top:mutants:all` | The top catches 25 of 30 mutants against 85%; three survivors change no port, and two move a block or a header by one cycle with the same values, which no document fixes. |
-| `fbc_top:clocks:slew/*` | One register clock pin of top_v8 reads 193.64 ps of slew at the typical corner against 150 ps; the eco stage's slew pass runs in its first round only, and the cause is not yet diagnosed. |
+| `fbc_top:clocks:slew/*` | Five register clock pins of top_v9 read up to 351.83 ps of slew at the typical corner against 150 ps, behind one buffer that the eco stage's slew pass put between registers 740 um apart; the pass now splits such registers by distance, and its rerun (top_v9b) was not judged by the clocks check. |
 | `fbc_engine:clocks:slew/*` | The engine's last whole run (the first pass's engine) had clock slew up to 207.82 ps on 12 register pins against 150 ps, in both modes. |
 | `fbc_engine:goals:die_area_um2` | The engine's die is held at 1.80 mm2 against 1.55 mm2, the die on which its first pass routed clean. |
 | `fbc_top:goals:die_area_um2` | The top around that engine measures 17.66 mm2 against 15.7 mm2 (14.60 mm2 around the engine at 58%, which never routed clean). |
