@@ -3,10 +3,15 @@
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/fbc_top/regions.tcl
 stage_begin place
 load_stage 3_pdn
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Keep each filterbank on its side of the bank stack while the global placer runs
+# (flow/fbc_top/regions.tcl), the first placement too, since the chains follow it.
+create_filterbank_regions
 
 # place once without the pins to stitch the chains by location
 global_placement -skip_io -density $place_density
@@ -57,6 +62,7 @@ puts "place: [dict get [cell_summary] cells] cells with port buffers"
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $place_density
+remove_filterbank_regions
 estimate_parasitics -placement
 
 # Buffer every signal pin of the memories beside the pin. Sign-off read the second routed
@@ -109,9 +115,10 @@ puts "place: $memory_buffers memory pins buffered"
 estimate_parasitics -placement
 
 # Repair and legalize. Port and repair buffers land where the nearest free row is beyond
-# the legalizer's reach, between memories and engines: give it the whole die.
+# the legalizer's reach, between memories and engines: give it the whole die
+# (detail_place_max_displacement in the settings).
 repair_design
-if {[catch {detailed_placement -max_displacement {4000 1500}} message]} {
+if {[catch {detailed_placement -max_displacement $detail_place_max_displacement} message]} {
   write_db $build_dir/4_place_failed.odb
   error "place: legalization failed, database in $build_dir/4_place_failed.odb: $message"
 }
@@ -121,7 +128,7 @@ report_tns -digits 3
 
 repair_setup
 source flow/$block/eco.tcl
-detailed_placement -max_displacement {4000 1500}
+detailed_placement -max_displacement $detail_place_max_displacement
 optimize_mirroring
 check_placement
 

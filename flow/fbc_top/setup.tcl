@@ -151,7 +151,12 @@ proc read_kit_rc {} {
 # At a density of 0.55 the placer packed the spine's logic into a column about 550 um
 # wide around the memories and left the rest of the 2,550 um spine empty, and global
 # routing overflowed there; at 0.35 the logic spreads over the spine.
-set place_density 0.35
+set place_density 0.5
+# The legalizer's reach in um, x and y: the whole die. Port and repair buffers land
+# between memories and engines, beyond the nearest free row at the default reach (500
+# sites and 100 rows, 240 and 378 um); in run top_v10 four wire buffers from setup repair
+# at global route found no site there (DPL-0036).
+set detail_place_max_displacement {4000 1500}
 
 # eco
 # Delay a clock gate whose registers arrive more than 0.45 ns before the mean, against

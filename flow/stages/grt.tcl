@@ -8,6 +8,11 @@ load_stage 5_cts
 set_flow_dont_use
 source flow/$block/clock.tcl
 
+# A block may widen the legalizer's reach (detail_place_max_displacement, um in x and y),
+# where repair buffers can land far from a free row.
+set detail_place_args [expr {[info exists detail_place_max_displacement]
+  ? [list -max_displacement $detail_place_max_displacement] : {}}]
+
 # Put a diode beside each hardened block input and each gate a block drives, because the
 # block's abstract has no antenna values and check_antennas cannot see those nets.
 if {[llength $hard_blocks] > 0} {
@@ -41,7 +46,7 @@ if {[llength $hard_blocks] > 0} {
   }
   puts "route: $diodes diodes at hardened block pins and the gates they drive"
   global_connect
-  detailed_placement
+  detailed_placement {*}$detail_place_args
   check_placement
 }
 
@@ -99,7 +104,7 @@ if {[info exists grt_congestion_iterations]} {
   }
   repair_hold $hold_margin
 }
-detailed_placement
+detailed_placement {*}$detail_place_args
 global_route -end_incremental {*}$end_args
 estimate_parasitics -global_routing
 
