@@ -3,15 +3,10 @@
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
-source flow/fbc_top/regions.tcl
 stage_begin place
 load_stage 3_pdn
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-
-# Keep each filterbank on its side of the bank stack while the global placer runs
-# (flow/fbc_top/regions.tcl), the first placement too, since the chains follow it.
-create_filterbank_regions
 
 # place once without the pins to stitch the chains by location
 global_placement -skip_io -density $place_density
@@ -62,7 +57,6 @@ puts "place: [dict get [cell_summary] cells] cells with port buffers"
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $place_density
-remove_filterbank_regions
 estimate_parasitics -placement
 
 # Buffer every signal pin of the memories beside the pin. Sign-off read the second routed

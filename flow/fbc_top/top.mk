@@ -54,7 +54,7 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/top_pdn.sha256 | $(LOG_DIR)
 
 # The top stitches its chains on bits 11 to 8 and bounds its timing repair, so it
 # runs its own placement script on the library's procedures.
-PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/fbc_top/place.tcl flow/fbc_top/regions.tcl flow/fbc_top/eco.tcl flow/fbc_engine/eco.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
+PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/fbc_top/place.tcl flow/fbc_top/eco.tcl flow/fbc_engine/eco.tcl $(SDC_FILES) $(SETUP_FILES) $(HARD_BLOCK_PLAN_VIEWS)
 $(eval $(call stage_stamp,top_place,$(PLACE_INPUTS)))
 
 $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/top_place.sha256 | $(LOG_DIR)
