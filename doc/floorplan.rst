@@ -137,7 +137,11 @@ gathered the spine's logic into a column about 550 um wide around the
 memories, and the route overflowed 4,808 times in the band and at the ends
 of the pin channels. Channels of 160 um, a band of 480 um and a density of
 0.35, which spreads the logic over the spine, left 2 overflows (record "Top
-floorplan for global routing").
+floorplan for global routing"). On those channels and that band the
+density is now 0.5: at 0.35 the filterbanks spread past the room on their
+side of the bank stack, and nets between their cells went round the bank
+memories; a trial global route at 0.5 had no overflow (record "Filterbanks
+on their side of the bank stack").
 
 Beside the 784.48 um coefficient memories the spine left 724.88 um on
 each side in the first pass. The memories block Metal1 to Metal3, so the north-south bank

@@ -148,9 +148,12 @@ proc read_kit_rc {} {
 }
 
 # placement
-# At a density of 0.55 the placer packed the spine's logic into a column about 550 um
-# wide around the memories and left the rest of the 2,550 um spine empty, and global
-# routing overflowed there; at 0.35 the logic spreads over the spine.
+# At 0.35 the filterbanks spread past the room on their side of the bank stack, and
+# their nets went round the bank memories, which no net crosses north to south: run
+# top_v9's worst setup path ran below and above bank 0's coefficient memory several
+# times. At 0.5 the trial global route of run top_v11a had no overflow (Metal2 24.74%,
+# Metal3 30.52%). The overflow once seen at 0.55 was on bank channels of 80 um and a
+# centre band of 360 um.
 set place_density 0.5
 # The legalizer's reach in um, x and y: the whole die. Port and repair buffers land
 # between memories and engines, beyond the nearest free row at the default reach (500
