@@ -148,3 +148,14 @@ top_v10_place,fbc_top,4_place,-1.107,-17.76,-0.789,,,1659672,5316.48x3322.62,fbc
 top_v10_cts,fbc_top,5_cts,-1.277,-22.70,0.058,,,1890411,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"engine pins at 1.855 ns, register target 4.809 ns, 10,851 of 12,272 sinks within 0.25 ns"
 top_v10_grt,fbc_top,5_grt,-0.662,-105.2,,,,,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"failed: setup repair reached -0.662 ns (about 90 minutes), then legalization after hold repair failed on four wire buffers (DPL-0036); figures from the repair's last line"
 top_v9b_final,fbc_top,6_final,-1.711,-139.14,0.030,,0,1932840,5316.48x3322.62,fbc_top_writes_behind_reads.rst,"eco and finish stages of 183c41b run by hand on top_v9's antenna database; clock slew pass split 11 nets by distance; sign-off slack -1.7114 ns (214 endpoints), electrical 19 of 19, clocks stopped unfinished"
+top_v11a_place,fbc_top,4_place,-0.444,-4.77,-0.738,,,1635569,5316.48x3322.62,fbc_top_filterbank_regions.rst,"placement density 0.5, no regions, calibrated estimates, RTL of 0e5cb37; 5 threads"
+top_v11a_groute,fbc_top,4_groute,-2.449,-504.36,,0,,1635569,5316.48x3322.62,fbc_top_filterbank_regions.rst,"trial global route of top_v11a_place (make top-global-route, 12 congestion iterations, 5 threads): Metal2 24.74%, Metal3 30.52%, ideal clocks"
+top_v11a_cts,fbc_top,5_cts,-0.903,-8.24,-0.077,,,1849588,5316.48x3322.62,fbc_top_filterbank_regions.rst,"engine pins at 1.863 ns, register target 4.818 ns, 11,746 of 12,272 sinks within 0.25 ns; 4 threads"
+top_v11a_grt,fbc_top,5_grt,-0.316,-25.0,,,,,5316.48x3322.62,fbc_top_filterbank_regions.rst,"failed: -2.238 ns (TNS -586.3 ns) before repair, setup repair to -0.316 ns, hold repair, then legalization at the default reach failed on one wire buffer (DPL-0036); figures from the setup repair's last line; 4 threads"
+top_v11b_place,fbc_top,4_place,-1.466,-225.85,-0.801,,,1823759,5316.48x3322.62,fbc_top_filterbank_regions.rst,"filterbank regions in global placement at density 0.35; 5 threads"
+top_v11c_place,fbc_top,4_place,-0.255,-1.40,-0.729,,,1791996,5316.48x3322.62,fbc_top_filterbank_regions.rst,"filterbank regions in global placement at density 0.5; 5 threads"
+top_v11c_cts,fbc_top,5_cts,-0.848,-39.38,0.074,,,2021962,5316.48x3322.62,fbc_top_filterbank_regions.rst,"engine pins at 1.950 ns, register target 4.904 ns, 9,467 of 12,272 sinks within 0.25 ns; 5 threads"
+top_v11c_grt,fbc_top,5_grt,-4.277,-950.0,,,,,5316.48x3322.62,fbc_top_filterbank_regions.rst,"stopped in setup repair; figures before repair; rx_bin_data registers in bank 0's pin channel, nets round the memory"
+top_v11d_place,fbc_top,4_place,-8.334,-3412.62,-0.768,,,1690801,5316.48x3322.62,fbc_top_filterbank_regions.rst,"receive filterbank's region alone at density 0.5; global placement reverted to its routability snapshot seven times; dropped"
+top_v11_grt,fbc_top,5_grt,-0.756,-36.94,-0.035,0,,1917403,5316.48x3322.62,fbc_top_filterbank_regions.rst,"global-route stage of commit 9bf8d40's flow run by hand on top_v11a's tree database, 5 threads: -2.238 ns before repair, setup repair to -0.316 ns, hold repair to -0.049 ns, legalization over the whole die; calibrated estimates"
+top_v11_final,fbc_top,6_final,-0.341,-2.70,0.030,,0,1920127,5316.48x3322.62,fbc_top_filterbank_regions.rst,"route (14 threads, 0 violations after 5 passes; 0.519 ns before extraction), route_eco, antenna, three-round eco stage (-0.339 ns, 9 clock nets split) and finish of 9bf8d40's flow by hand; flow's extraction; no sign-off run"

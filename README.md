@@ -12,6 +12,8 @@ hardened once and placed four times.
 
 ![Top routed around the engine on the 1,343.04 um die with the reply mends (run top_v9, finish stage)](runs/fbc_top_v9_routed.png)
 
+Run top_v11 (placement density 0.5) has no committed picture yet.
+
 ## State of the design
 
 The design is **not signed off**. Neither level has a clean routed and
@@ -57,28 +59,24 @@ The top around this engine sits on a die of 5,316.48 x 3,322.62 um
 pass on the placed top, the engine pins among them, and CI holds the top's
 floorplan and grid to those rules. Laid out with the reply mends of commit
 0e5cb37 and the settings of run top_v8, which had finished at +0.004 ns,
-it routes clean but misses setup by 1.697 ns at the slow corner (run
-top_v9, listed). 154 of its 180 failing endpoints are the receive
-filterbank's accumulators, on paths whose cells lie over 1 mm apart and
-whose size-1 cells drive up to 0.155 pF. The flow's estimates read -0.890 ns
-at global route, and the eco stage's extraction -2.420 ns. Sign-off with
---only slack,clocks,electrical passes hold (+0.028245 ns) and electrical,
-and 8 of 10 clock items; one net that the eco stage's clock slew pass put
-in drove registers in two banks at 351.83 ps at the typical corner
-(listed). The engine views the top reads are written from engine_v2's
-detailed route as it ended.
-
-Two flow changes followed from top_v9 and have no complete run yet. The
-top's parasitic estimates now follow the engine's calibration (capacitances
-1.2 times, the technology LEF's wire resistance, 20 ohms a via), so that
-placement and global route see the loaded cells that the extraction finds,
-and the eco stage's clock slew pass splits far-apart registers into groups
-within 100 um. Run top_v10, with both, stopped at the global-route
-stage. Its setup repair reached -0.662 ns on the new estimates after about
-90 minutes, and the legalization after it failed on four wire buffers
-(DPL-0036). The eco and finish stages with the new split, run again on
-top_v9 (top_v9b), finished at -1.711 ns setup and +0.030 ns hold, and its
-clocks check had not ended at the landing.
+it routed clean but missed setup by 1.697 ns at the slow corner (run
+top_v9). Its worst paths ran in the receive filterbank's accumulators,
+whose cells the placement density of 0.35 had spread past the room north
+of bank 0, so that their nets went round bank 0's coefficient memory, which
+no net crosses north to south (record "Filterbanks on their side of the
+bank stack"). The top now places at a density of 0.5, on parasitic
+estimates that follow the engine's calibration (capacitances 1.2 times,
+the technology LEF's wire resistance, 20 ohms a via), and its global-route
+stage legalizes with the whole die in reach, where two runs had failed on
+wire buffers beyond the default reach (DPL-0036). Regions that held each
+filterbank on its side of the stack in global placement were tried and
+dropped: they pushed the cells they left out, such as the registers the
+receive filterbank feeds, into bank 0's pin channel. Run top_v11 (this
+flow, 4 to 14 threads) routed clean with 0 violations and 0 nets over the
+antenna ratio, and its finish stage reads -0.341 ns setup (TNS -2.70 ns)
+and +0.030 ns hold on the flow's extraction, against top_v9's -1.697 ns
+(listed). Sign-off was not run on top_v11 before the landing, so no
+sign-off figure stands for it; the sign-off figures below are top_v9's.
 
 ## Targets and results
 
@@ -106,7 +104,7 @@ parasitics, and such figures are marked as estimates.
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.900 ns, the engine pins' arrival at the tree stage of top_v9 (estimate, listed miss) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
 | Top registers against the engine registers' mean | within 0.25 ns | 9,038 of 12,272 sinks at the tree stage of top_v9, against 11,886 of 12,095 on top_v8 (estimate, listed miss under top_trunk) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
 | Top after the tree and global route | no limit | tree stage setup -1.537 ns (TNS -2.33 ns), hold +0.044 ns, global route setup -0.890 ns (TNS -166.23 ns), hold -0.034 ns, no overflow, as the flow times them (estimates) | top_v9_cts, top_v9_grt, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
-| Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup -1.697 ns (TNS -132.78 ns), hold +0.028 ns after the finish stage of top_v9, on engine views from engine_v2's detailed route as it ended (listed miss); top_v8 with the same settings and the RTL before the reply mends finished at +0.004 ns and +0.031 ns | top_v9_final, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup -0.341 ns (TNS -2.70 ns), hold +0.030 ns after the finish stage of top_v11 (density 0.5, calibrated estimates), 0 routing violations, 0 antenna nets, on engine views from engine_v2's detailed route as it ended (listed miss); top_v9 -1.697 ns | top_v11_final, runs/fbc_top_filterbank_regions.rst | efa97f4 |
 | Top routed, extracted | WNS >= 0, hold >= 0 | setup -1.697 ns (180 of 26,006 endpoints), hold +0.028245 ns in sign-off on top_v9 (listed miss); clock slew 351.83 ps on 5 of 12,257 pins at the typical corner (listed); electrical 19 of 19 (a run with --only slack,clocks,electrical) | top_v9, runs/fbc_top_writes_behind_reads.rst, section "Layout on the mended RTL" | dac0d6f |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
@@ -201,9 +199,9 @@ after all lanes have ended. A step whose key stands in `signoff/pending`
 counts as a listed miss, and a step that reports no result counts as
 failed: a copy of the driver in a scratch clone whose step top_early wrote
 no result ended with "16 of 17 steps reported a result" and exit status 1.
-A clean clone of commit 183c41b ran `.ci/run` with an empty HOME and
-`THREADS=4` in 16 min 31 s (17 passed, 0 failed, 2 listed misses) beside
-a 10-thread global route of the top. The flow targets below build one level in build/BLOCK, with
+A clean clone of commit 9bf8d40 ran `.ci/run` with an empty HOME and
+`THREADS=4` in 14 min 38 s (17 passed, 0 failed, 2 listed misses) beside
+a 5-thread global route of the top. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
