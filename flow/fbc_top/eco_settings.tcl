@@ -19,3 +19,13 @@ set eco_rounds 3
 # Rebuffer chains: global route's setup repair on the top around the engine of
 # 1,343.04 um left a chain of 30 sg13g2_buf_1 that held 20 endpoints 1.47 ns late.
 set eco_remove_rebuffer_chains 1
+
+# Useful skew from the second round on, on the first round's extraction: run top_v11's
+# last 15 endpoints were registers that take the receive filterbank's bins across the
+# die, with 3.5 ns and more of setup slack behind them.
+set eco_useful_skew_round 2
+
+# Clock gates over 0.4 ns of output slew at the slow corner drive their output net
+# through a buffer beside them: on top_v11 the receive filterbank's gate drove its long
+# wire at 1.29 ns of slew, and one other gate at 0.618 ns; the next was at 0.273 ns.
+set eco_gate_drive_slew_ns 0.4

@@ -178,50 +178,96 @@ foreach inst [$block getInsts] {
     lappend flops [$inst getName]
   }
 }
-set delay_index 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  # the arrival query below does not bring the search up to date after an edit
+# Clock gate drive: the kit's one clock gate with a test enable is sg13g2_slgcp_1, and
+# where the tree builder leaves it driving a long wire to its subtree, its output slew
+# and delay grow with the wire: on top_v11, u_gate_rx_analysis drove 0.205 pF at 1.29 ns
+# of slew and 1.215 ns of delay at the slow corner, and the buffer it fed took 0.521 ns
+# more, so the receive filterbank's registers arrived 0.4 to 0.7 ns after the mean (the
+# launch of the worst setup paths, and two scan-chain ends 0.603 ns from the port
+# registers' mean in sign-off). Where the setup sets eco_gate_drive_slew_ns, a gate whose
+# output slew at the slow corner is over it gets a sg13g2_buf_16 beside it that drives
+# the gate's whole output net; the port skew pass below then delays the gates whose
+# registers now come early.
+set gate_drive_slew [expr {[info exists eco_gate_drive_slew_ns] ? $eco_gate_drive_slew_ns : 0}]
+if {$gate_drive_slew > 0} {
   sta::worst_slack_cmd max
-  set sum 0.0
-  foreach name $flops {
-    set clock_arrival($name) [clock_pin_arrival $name]
-    set sum [expr {$sum + $clock_arrival($name)}]
-  }
-  set mean [expr {$sum / [llength $flops]}]
-  set delayed 0
+  set driven 0
   foreach gate $gates {
-    set registers [gated_registers $gate]
-    if {[llength $registers] == 0} {
+    set slew [get_property [get_pins [$gate getName]/GCLK] slew_max]
+    if {$slew <= $gate_drive_slew} {
       continue
     }
-    set early 1e9
-    set late -1e9
-    foreach name $registers {
-      set early [expr {min($early, $clock_arrival($name))}]
-      set late [expr {max($late, $clock_arrival($name))}]
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
     }
-    if {$early >= $mean - $skew_target} {
+    if {[llength $loads] == 0} {
       continue
     }
-    if {$late > $mean + $skew_target - 0.05} {
-      puts [format "eco: gate %s: registers at %.3f to %.3f ns, mean %.3f: no room to delay" \
-        [$gate getName] $early $late $mean]
-      continue
-    }
-    lassign [$gate getLocation] x y
+    set box [[$gate findITerm GCLK] getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$gate getName]/CLK] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_clock_delay_[incr delay_index] -net_name eco_clock_delay_net_$delay_index
-    puts [format "eco: gate %s: %d registers at %.3f to %.3f ns, mean %.3f: clock delayed by a buffer" \
-      [$gate getName] [llength $registers] $early $late $mean]
-    incr delayed
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name eco_gate_drive_[incr driven] -net_name eco_gate_drive_net_$driven
+    puts [format "eco: gate %s: output slew %.3f ns, %d loads now driven by a buffer beside it" [$gate getName] $slew [llength $loads]]
   }
-  puts "eco: port skew pass $pass: mean arrival [format %.3f $mean] ns, $delayed gates delayed"
-  if {$delayed == 0} {
-    break
+  puts "eco: gate drive: $driven of [llength $gates] clock gates over $gate_drive_slew ns of output slew buffered"
+}
+
+set delay_index 0
+# One call makes up to three passes; the first round calls it here, on the antenna
+# stage's wires, and each later round again on its own extraction, since the gate drive
+# buffers and the reroute move the gated branches' arrivals (the new nets carry no
+# parasitics until they are extracted).
+proc port_skew_passes {} {
+  global flops gates skew_target block delay_index
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # the arrival query below does not bring the search up to date after an edit
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach name $flops {
+      set clock_arrival($name) [clock_pin_arrival $name]
+      set sum [expr {$sum + $clock_arrival($name)}]
+    }
+    set mean [expr {$sum / [llength $flops]}]
+    set delayed 0
+    foreach gate $gates {
+      set registers [gated_registers $gate]
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set early 1e9
+      set late -1e9
+      foreach name $registers {
+        set early [expr {min($early, $clock_arrival($name))}]
+        set late [expr {max($late, $clock_arrival($name))}]
+      }
+      if {$early >= $mean - $skew_target} {
+        continue
+      }
+      if {$late > $mean + $skew_target - 0.05} {
+        puts [format "eco: gate %s: registers at %.3f to %.3f ns, mean %.3f: no room to delay" \
+          [$gate getName] $early $late $mean]
+        continue
+      }
+      lassign [$gate getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_clock_delay_[incr delay_index] -net_name eco_clock_delay_net_$delay_index
+      puts [format "eco: gate %s: %d registers at %.3f to %.3f ns, mean %.3f: clock delayed by a buffer" \
+        [$gate getName] [llength $registers] $early $late $mean]
+      incr delayed
+    }
+    puts "eco: port skew pass $pass: mean arrival [format %.3f $mean] ns, $delayed gates delayed"
+    if {$delayed == 0} {
+      break
+    }
   }
 }
+port_skew_passes
 set ::eco_clock_split_index 0
 set split_span [expr {[info exists eco_clock_split_span_um] ? $eco_clock_split_span_um : 100.0}]
 
@@ -511,6 +557,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       break
     }
     start_edits
+    if {$gate_drive_slew > 0} {
+      # the gate drive buffers of the first round are timed on their own wires from here
+      port_skew_passes
+      report_worst_slack -max -digits 3
+      report_worst_slack -min -digits 3
+    }
   }
   set slew_only 0
   set passes [expr {$round == 1 ? 4 : $delay_passes}]
@@ -520,7 +572,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    set pass_start_wns [sta::worst_slack_cmd max]
     set sized {}
+    set old_masters {}
     set unsizable {}
     foreach path $paths {
       set worst ""
@@ -571,10 +625,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
       if {$worst_sizable && [$worst getName] ni $sized} {
         lappend sized [$worst getName]
+        lappend old_masters [$worst getName] [[$worst getMaster] getName]
         replace_cell [get_cells [$worst getName]] [next_size [[$worst getMaster] getName]]
       } elseif {!$worst_sizable && $worst_pin ni $unsizable} {
         lappend unsizable $worst_pin
       }
+    }
+    # A pass by delay whose sizes leave the worst slack lower is undone, and the passes
+    # end: a larger cell loads its driver more, and on top_v11's third round four passes took
+    # the extracted -0.210 ns to -0.339 ns.
+    if {!$slew_only && [llength $sized] > 0 && [sta::worst_slack_cmd max] < $pass_start_wns - 1e-12} {
+      set pass_end_wns [sta::worst_slack_cmd max]
+      foreach {name master} $old_masters {
+        replace_cell [get_cells $name] $master
+      }
+      puts [format "eco: setup pass %d took the worst slack from %.3f to %.3f ns, so its %d sizes are undone (%.3f ns)" \
+        $pass [expr {$pass_start_wns * 1e9}] [expr {$pass_end_wns * 1e9}] [llength $sized] [expr {[sta::worst_slack_cmd max] * 1e9}]]
+      break
     }
     set buffered 0
     foreach name $unsizable {
@@ -617,6 +684,104 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   report_worst_slack -max -digits 3
   report_tns -digits 3
+
+  # Useful skew, from round eco_useful_skew_round on (off unless the setup sets it): a
+  # flip-flop whose data input still misses setup after the sizing passes, while the
+  # paths from its output keep eco_useful_skew_out_ns (1.0 unless the setup says) and its
+  # data input keeps 0.25 ns of hold, gets its clock later through a
+  # sg13g2_dlygate4sd1_1 and a sg13g2_buf_2 put in front of its clock pin, once. About
+  # 0.45 ns at the slow corner and 0.2 ns at the fast one (the cells' tables at light
+  # load); groups of up to four pins within eco_clock_split_span_um keep the buf_2's
+  # load light, for the clock-pin slew limit of 150 ps at the typical corner. On top_v11 the last 15 endpoints
+  # (rx_bin_data[16] to [30], -0.341 ns) were such registers: their outputs kept 3.5 to
+  # 5.2 ns of setup slack and their data inputs 0.34 to 0.53 ns of hold at the fast
+  # corner, on data paths over 7 ns that cross the die from the receive filterbank. The
+  # scan input's hold, which the later clock shortens too, is left to the hold passes
+  # below, since a scan path from a neighbour's output has setup slack for a delay cell
+  # (five of those 15 registers kept 0.115 to 0.235 ns there).
+  if {[info exists eco_useful_skew_round] && $round >= $eco_useful_skew_round} {
+    set skew_out [expr {[info exists eco_useful_skew_out_ns] ? $eco_useful_skew_out_ns : 1.0}]
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set ends [lmap path $paths {get_full_name [get_property $path endpoint]}]
+    set by_net [dict create]
+    set refused 0
+    foreach name $ends {
+      set db_pin [sta::sta_to_db_pin [get_pins $name]]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      set inst [$db_pin getInst]
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$inst findITerm Q] eq "NULL" || [$inst findITerm CLK] eq "NULL"
+          || [[$db_pin getMTerm] getName] ni {D SCD}} {
+        continue
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      set driver ""
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      set inst_name [$inst getName]
+      set hold_room [get_property [get_pins $inst_name/D] slack_min]
+      if {![string is double -strict $hold_room]} {
+        set hold_room 1e9
+      }
+      set out_slack [get_property [get_pins $inst_name/Q] slack_max]
+      if {[string match eco_skew_* $driver] || ([string is double -strict $out_slack] && $out_slack < $skew_out)
+          || $hold_room < 0.25} {
+        puts [format "eco: useful skew: %s refused (clock driver %s, output slack %s ns, data hold slack %.3f ns)" \
+          $inst_name $driver $out_slack $hold_room]
+        incr refused
+        continue
+      }
+      dict lappend by_net [$clock_net getName] $inst_name
+    }
+    set skewed 0
+    set skew_groups 0
+    if {![info exists ::eco_skew_index]} {
+      set ::eco_skew_index 0
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach net_name [dict keys $by_net] {
+      foreach names [clock_split_groups [lsort -unique [dict get $by_net $net_name]] $split_span] {
+        while {[llength $names] > 0} {
+          set group [lrange $names 0 3]
+          set names [lrange $names 4 end]
+          set pins {}
+          set sum_x 0.0
+          set sum_y 0.0
+          foreach name $group {
+            lappend pins [get_pins $name/CLK]
+            lassign [register_center $name] center_x center_y
+            set sum_x [expr {$sum_x + $center_x}]
+            set sum_y [expr {$sum_y + $center_y}]
+          }
+          set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+          incr skew_groups
+          set index [incr ::eco_skew_index]
+          insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
+            -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+          # the buffer's name gets a number appended, so find it as the pins' new driver
+          set buffer_inst ""
+          foreach iterm [[[[$block findInst [lindex $group 0]] findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set buffer_inst [[$iterm getInst] getName]
+            }
+          }
+          if {![string match eco_skew_* $buffer_inst]} {
+            error "eco: useful skew: the clock pin of [lindex $group 0] is not driven by the new buffer"
+          }
+          insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $buffer_inst/A] \
+            -location $location -buffer_name eco_skew_delay_$index -net_name eco_skew_delay_net_$index
+          incr skewed [llength $group]
+        }
+      }
+    }
+    puts "eco: useful skew: [llength $ends] endpoints under 0 ns, $skewed registers clocked later in $skew_groups groups, $refused refused for their output or hold slack or an earlier skew"
+    report_worst_slack -max -digits 3
+  }
 
   for {set pass 1} {$pass <= 3} {incr pass} {
     set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
