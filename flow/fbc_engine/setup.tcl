@@ -20,6 +20,12 @@ set clock_period_ps 7500
 set clock_gate_min_flops 8
 # ABC's wire-load model, held at the one its mapped area (about 316,000 um2) selects
 set abc_wire_load 50k
+# Yosys's memory pass in the generic step. Without it (the default, which keeps register
+# names for sign-off's pairing), detailed routing of the engine on this die stalled at
+# 1,059 violations behind the pins and around the weight registers (run engine_v2); with
+# it, the same settings ended the router's 24 passes at 102 (run engine_t1_route), and
+# the first pass's engine, synthesized so, routed clean.
+set synth_memory_pass 1
 
 # floorplan
 # The die is held at 1,343.04 um (1.80 mm2, a start of about 45.5%), the die on which the

@@ -45,40 +45,46 @@ foreach name $hard_blocks {
   setattr -mod -set keep_hierarchy 1 $name
 }
 
-# generic synthesis up to the memory step
-synth -flatten -top $design -booth -run begin:coarse
-yosys proc
-check
-flatten
-opt_expr
-opt_clean
-check
-opt -nodffe -nosdff
-fsm
-opt
-wreduce
-peepopt
-opt_clean
-booth
-alumacc
-share
-opt
+if {[info exists synth_memory_pass] && $synth_memory_pass} {
+  # generic synthesis in one, Yosys's memory pass included (see synth_memory_pass in the
+  # block's setup)
+  synth -flatten -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+} else {
+  # generic synthesis up to the memory step
+  synth -flatten -top $design -booth -run begin:coarse
+  yosys proc
+  check
+  flatten
+  opt_expr
+  opt_clean
+  check
+  opt -nodffe -nosdff
+  fsm
+  opt
+  wreduce
+  peepopt
+  opt_clean
+  booth
+  alumacc
+  share
+  opt
 
-# Collect register arrays without widening them or dropping their constant bits. Yosys's
-# memory pass packs small arrays into wide rows and removes constant lanes, which renames
-# the registers, so that sign-off pairs RTL and netlist registers wrongly.
-opt_mem_priority
-opt_mem_feedback
-memory_bmux2rom
-memory_dff
-opt_clean
-memory_share -nowiden
-opt_clean
-memory_collect
-opt_clean
+  # Collect register arrays without widening them or dropping their constant bits. Yosys's
+  # memory pass packs small arrays into wide rows and removes constant lanes, which renames
+  # the registers, so that sign-off pairs RTL and netlist registers wrongly.
+  opt_mem_priority
+  opt_mem_feedback
+  memory_bmux2rom
+  memory_dff
+  opt_clean
+  memory_share -nowiden
+  opt_clean
+  memory_collect
+  opt_clean
 
-# generic synthesis from the memory map on
-synth -flatten -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:
+  # generic synthesis from the memory map on
+  synth -flatten -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:
+}
 opt_clean -purge
 
 # infer clock gates
