@@ -159,3 +159,4 @@ top_v11c_grt,fbc_top,5_grt,-4.277,-950.0,,,,,5316.48x3322.62,fbc_top_filterbank_
 top_v11d_place,fbc_top,4_place,-8.334,-3412.62,-0.768,,,1690801,5316.48x3322.62,fbc_top_filterbank_regions.rst,"receive filterbank's region alone at density 0.5; global placement reverted to its routability snapshot seven times; dropped"
 top_v11_grt,fbc_top,5_grt,-0.756,-36.94,-0.035,0,,1917403,5316.48x3322.62,fbc_top_filterbank_regions.rst,"global-route stage of commit 9bf8d40's flow run by hand on top_v11a's tree database, 5 threads: -2.238 ns before repair, setup repair to -0.316 ns, hold repair to -0.049 ns, legalization over the whole die; calibrated estimates"
 top_v11_final,fbc_top,6_final,-0.341,-2.70,0.030,,0,1920127,5316.48x3322.62,fbc_top_filterbank_regions.rst,"route (14 threads, 0 violations after 5 passes; 0.519 ns before extraction), route_eco, antenna, three-round eco stage (-0.339 ns, 9 clock nets split) and finish of 9bf8d40's flow by hand; flow's extraction; no sign-off run"
+top_v11_signoff,fbc_top,6_final,-0.341,-2.70,0.030,,0,1920127,5316.48x3322.62,fbc_top_gate_drive.rst,"signoff --only slack,clocks,electrical -j 4 on top_v11: setup -0.34136 ns (15 endpoints, TNS -2.703 ns), hold +0.030411 ns, electrical 19 of 19, clocks 9 of 11 (port skew 0.6031 ns against 0.5; clock-pin slew passes); SIGNOFF FAIL"
