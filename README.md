@@ -112,7 +112,7 @@ parasitics, and such figures are marked as estimates.
 | Top registers against the engine registers' mean | within 0.25 ns | 9,038 of 12,272 sinks at the tree stage of top_v9, against 11,886 of 12,095 on top_v8 (estimate, listed miss under top_trunk) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
 | Top after the tree and global route | no limit | tree stage setup -1.537 ns (TNS -2.33 ns), hold +0.044 ns, global route setup -0.890 ns (TNS -166.23 ns), hold -0.034 ns, no overflow, as the flow times them (estimates) | top_v9_cts, top_v9_grt, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
 | Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup -0.341 ns (TNS -2.70 ns), hold +0.030 ns after the finish stage of top_v11 (density 0.5, calibrated estimates), 0 routing violations, 0 antenna nets, on engine views from engine_v2's detailed route as it ended (listed miss); top_v9 -1.697 ns | top_v11_final, runs/fbc_top_filterbank_regions.rst | efa97f4 |
-| Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.34136 ns (15 of 26,006 endpoints, TNS -2.703 ns), hold +0.030411 ns in sign-off on top_v11 (listed miss); clock-pin slew passes; port skew 0.6031 ns against 0.5 ns at the slow corner (listed miss); electrical 19 of 19 (a run with --only slack,clocks,electrical) | top_v11_signoff, runs/fbc_top_gate_drive.rst, section "Sign-off of top_v11" | (this commit) |
+| Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.34136 ns (15 of 26,006 endpoints, TNS -2.703 ns), hold +0.030411 ns in sign-off on top_v11 (listed miss); clock-pin slew passes; port skew 0.6031 ns against 0.5 ns at the slow corner (listed miss); electrical 19 of 19 (a run with --only slack,clocks,electrical) | top_v11_signoff, runs/fbc_top_gate_drive.rst, section "Sign-off of top_v11" | f6daf9c |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
@@ -122,7 +122,7 @@ parasitics, and such figures are marked as estimates.
 | Scan shift | every chain intact | 14 of 14 chains intact on the second routed top with the placed engine of run 10d | runs/own_checks_routed.rst | a0b9166 |
 | Flat timing across the levels | met | not met: hold -0.073 ns at the fast corner (an input port path, rx_data[5]), setup +0.137 ns slow, with the engine from its detailed route as it ended; views and flat netlist agree within 0.19 ns at the engine boundary (1.6 and 2.7 ns on the third routed top) (listed miss) | top58_p2_eco2 and engine58_p2_route, runs/fbc_top_58_route.rst, section "Flat timing on the current databases" | 90bd1ad |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass (drc, slack, routing, LVS, antenna, IR drop, power 62.58 mW among them), open and listed: clocks (slew), rtl, gatesim, mutants | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
-| Top sign-off | SIGNOFF PASS | not run whole on top_v11; SIGNOFF FAIL in a run with --only slack,clocks,electrical: slack 41 of 42 items (setup), clocks 9 of 11 (port skew), electrical 19 of 19 (runs/fbc_top_gate_drive.rst); the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | top_v11_signoff; runs/fbc_top_signoff.rst, section "One whole run" | (this commit), eb70c06 |
+| Top sign-off | SIGNOFF PASS | not run whole on top_v11; SIGNOFF FAIL in a run with --only slack,clocks,electrical: slack 41 of 42 items (setup), clocks 9 of 11 (port skew), electrical 19 of 19 (runs/fbc_top_gate_drive.rst); the third routed top's whole run: SIGNOFF OPEN, 23 checks pass | top_v11_signoff; runs/fbc_top_signoff.rst, section "One whole run" | f6daf9c, eb70c06 |
 
 The top in its sign-off run carries the engine after its antenna stage, not
 the engine after its eco stage, so its lvs and levels items speak of that
