@@ -93,7 +93,11 @@ set place_density 0.53
 # spacing) between x = 800 and 1000 um and y = 200 and 600 um, west of the pins; pad the
 # cells there by one site a side, with a margin around the patch. (A placement blockage
 # of 45% there emptied the region instead and cost 0.68 ns after the tree.)
-set place_padding_regions {{760 160 1040 640 1}}
+# With Yosys's memory pass the router's 24 passes and route_eco left 101 violations, all
+# at x = 900 to 1,100 um and y = 150 to 300 um, the padded region's south-east corner
+# and the band east of it, where 50 um bins of the routed engine held 72 to 92% cell
+# area; the padding reaches there too.
+set place_padding_regions {{760 160 1040 640 1} {880 100 1120 330 1}}
 set max_placed_utilization 0.70
 
 # Parasitic estimates. On the routed engine of an earlier run, the wire capacitance that
