@@ -119,3 +119,58 @@ at worst). Rounds 2 and 3 put in 18 hold cells and rerouted 111 nets, and
 why one pin then reads 193.64 ps at the typical corner was not looked into.
 The miss is listed. Not run on top_v8: the top's GDS, drc, lvs, gatesim,
 electrical and the other checks, flat timing and the own checks.
+
+Memory pass and the second padding region
+-----------------------------------------
+
+The flow now synthesizes the engine with Yosys's memory pass (commit
+10625c5, the netlist of T1 to the byte) and pads the cells at the south
+end of the pins too (commit d629b54), where T1's violations lay. Run
+engine_v3 (8 threads) is that flow from synthesis:
+
+- synthesis: 49,261 cells without buffers, 6,975 flops, 97 inferred clock
+  gates;
+- placement: 1,330 cells padded in the new region, its density 0.479;
+  setup +0.011 ns, hold +0.088 ns (ideal clocks, estimate);
+- global route: setup +0.013 ns, hold +0.100 ns, utilization 0.553, no
+  overflow (estimate).
+
+Detailed routing, against T1's passes:
+
+=====  ==========  ==========
+pass   engine_v3   trial T1
+=====  ==========  ==========
+1      38,737      39,127
+2      23,018      23,420
+3      21,725      21,162
+4      6,268       5,747
+5      4,072       3,503
+6      2,713       2,661
+7      2,343       2,316
+8      2,025       1,983
+9      1,833       1,880
+10     1,619       1,479
+11     1,247       969
+12     1,018       646
+13     738         557
+14     544         428
+15     497         363
+16     450         333
+17     427         272
+18     1,229       1,133
+19     503         327
+20     366         212
+21     202         136
+22     170         125
+23     160         108
+24     160         108
+25     123         102
+=====  ==========  ==========
+
+The route ended after its 25 passes at 123 violations (98 shorts,
+25 spacing), against T1's 102: the padding did not cure the spot. 120 of
+them lie inside the second padding region, at x = 908 to 1,067 um and
+y = 168 to 410 um, 86 in the 100 um square from (1,000, 200) um. The stage
+read +1.166 ns setup and -0.073 ns hold without parasitics (T1: +1.165 and
+-0.073 ns). route_eco had just started when the run was stopped for the
+landing, so it and the later stages are not measured.

@@ -72,3 +72,36 @@ The eco stage's answer (commit 02f4d78)
 A first trial of the whole stage on top_v11's antenna database (6 threads)
 buffered both slow gates (1.290 and 0.616 ns) and split 9 clock nets; the
 machine was replaced before its first round ended, so it has no result.
+
+Rebuild on the memory-pass engine (run top_v12)
+-----------------------------------------------
+
+Run top_v12 is the top's flow of commit d629b54 from synthesis (7 threads),
+on the planning views of run engine_v3 (the engine with Yosys's memory pass,
+written from its global route), with the same RTL as top_v11.
+
+==============================  ===========  ===========  =========
+Stage (flow's estimates)        setup WNS    setup TNS    hold WNS
+==============================  ===========  ===========  =========
+placement (ideal clocks)        -0.022 ns    -0.03 ns     -0.559 ns
+tree                            -0.976 ns    -63.73 ns    +0.065 ns
+global route                    -1.057 ns    -264.56 ns   -0.270 ns
+==============================  ===========  ===========  =========
+
+- Tree: engine pins at 1.863 ns, the views' insertion 2.669 ns (top_v11a:
+  2.955 ns), register target 4.532 ns, 10,520 of 12,272 sinks within
+  0.25 ns of it (top_v11a: 11,746). Setup repair there started at
+  -5.387 ns on the enable of a clock gate, ``_303408_/GATE``, whose
+  enable comes from ``rx_sample_data`` through 18 cells (6.68 ns with ideal
+  clocks at placement).
+- Global route: -2.817 ns (TNS -781.9 ns) before repair, -1.599 ns after
+  the design repair, -0.880 ns after setup repair (top_v11: -0.316 ns), then
+  hold repair to -0.135 ns and -0.270 ns after the antenna repair and the
+  legalization. No overflow (Metal2 25.21%, Metal3 31.60%).
+- A probe on the global-route database (the router's parasitics) put the
+  receive filterbank's gate ``u_gate_rx_analysis.u_cell`` at 0.997 ns of
+  output slew at the slow corner, over the eco stage's 0.4 ns, and two
+  other gates at 0.364 and 0.324 ns, under it.
+
+Its detailed route (7 threads) ended at 0 violations after 5 passes (25,461 3,730 2,365 11 0; top_v11 took five). Antenna repair rounds started with 15, 1, 0 nets over the ratio; the router's passes after the diodes read 238 31 13 0 15 0, and the stage was stopped in its last antenna round for the landing. The eco stage with the gate drive and useful skew has therefore not
+yet run on a routed top, and top_v12 has no sign-off.

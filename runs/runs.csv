@@ -160,3 +160,10 @@ top_v11d_place,fbc_top,4_place,-8.334,-3412.62,-0.768,,,1690801,5316.48x3322.62,
 top_v11_grt,fbc_top,5_grt,-0.756,-36.94,-0.035,0,,1917403,5316.48x3322.62,fbc_top_filterbank_regions.rst,"global-route stage of commit 9bf8d40's flow run by hand on top_v11a's tree database, 5 threads: -2.238 ns before repair, setup repair to -0.316 ns, hold repair to -0.049 ns, legalization over the whole die; calibrated estimates"
 top_v11_final,fbc_top,6_final,-0.341,-2.70,0.030,,0,1920127,5316.48x3322.62,fbc_top_filterbank_regions.rst,"route (14 threads, 0 violations after 5 passes; 0.519 ns before extraction), route_eco, antenna, three-round eco stage (-0.339 ns, 9 clock nets split) and finish of 9bf8d40's flow by hand; flow's extraction; no sign-off run"
 top_v11_signoff,fbc_top,6_final,-0.341,-2.70,0.030,,0,1920127,5316.48x3322.62,fbc_top_gate_drive.rst,"signoff --only slack,clocks,electrical -j 4 on top_v11: setup -0.34136 ns (15 endpoints, TNS -2.703 ns), hold +0.030411 ns, electrical 19 of 19, clocks 9 of 11 (port skew 0.6031 ns against 0.5; clock-pin slew passes); SIGNOFF FAIL"
+engine_v3_place,fbc_engine,4_place,0.011,0.00,0.088,,,881332,1343.04x1343.04,fbc_engine_return.rst,"flow of commit d629b54: memory-pass synthesis (49,261 cells without buffers), second padding region x 880-1120 y 100-330 um (1,330 cells, density 0.479); 8 threads"
+engine_v3_grt,fbc_engine,5_grt,0.013,0.00,0.100,0,,981648,1343.04x1343.04,fbc_engine_return.rst,"utilization 0.553; 8 threads"
+engine_v3_route,fbc_engine,6_route,,,,,123 after 25 of 24 passes,981648,1343.04x1343.04,fbc_engine_return.rst,"stopped unfinished for the landing: 38737 23018 21725 6268 4072 2713 2343 2025 1833 1619 1247 1018 738 544 497 450 427 1229 503 366 202 170 160 160 123; 8 threads"
+top_v12_place,fbc_top,4_place,-0.022,-0.03,-0.559,,,1637148,5316.48x3322.62,fbc_top_gate_drive.rst,"flow of commit d629b54 from synthesis on engine_v3's planning views, calibrated estimates; 7 threads"
+top_v12_cts,fbc_top,5_cts,-0.976,-63.73,0.065,,,1853092,5316.48x3322.62,fbc_top_gate_drive.rst,"engine pins at 1.863 ns, view insertion 2.669 ns, register target 4.532 ns, 10,520 of 12,272 sinks within 0.25 ns; 7 threads"
+top_v12_grt,fbc_top,5_grt,-1.057,-264.56,-0.270,0,,1914299,5316.48x3322.62,fbc_top_gate_drive.rst,"-2.817 ns before repair, setup repair to -0.880 ns, hold repair to -0.135 ns; 7 threads"
+top_v12_route,fbc_top,6_route,,,,0,0 after 5 passes,,5316.48x3322.62,fbc_top_gate_drive.rst,"25461 3730 2365 11 0; antenna repair rounds from 15 and 1 nets, rerouted 238 31 13 0; stopped in the stage's last antenna round for the landing; 7 threads"

@@ -40,19 +40,19 @@ No detailed route of the engine at the specification's 58% start ended
 clean (15 violations at best, record "Engine at 58%"), so the engine is
 back on the die of its first pass, 1,343.04 um at a 45.6% start (listed),
 with its pins within 586 um of the channel, as the top's floorplan rule
-and the port budgets assume. On it, detailed routing of the current
-synthesis stalled at 1,059 violations, in the padded region behind the
-pins and around the weight registers (run engine_v2). With the same
-settings the first pass's engine routed clean, and the one difference of
-weight is synthesis: every engine since, those at 58% included, came from
-the synthesis that collects register arrays without Yosys's memory pass. A
-trial with the memory pass follows the first pass's router counts within 2%
-over its first three passes and ends at 102 violations, a tenth of
-engine_v2's, beside the south end of the pins (run engine_t1_route, a
-scratch build; record "Engine back on the first pass's die"). Until an engine routes
-clean, the first pass's routed engine stands in for the engine's sign-off;
-its whole run after the eco stage passes 23 checks, drc and slack among
-them.
+and the port budgets assume. On it, detailed routing of the synthesis that
+collects register arrays without Yosys's memory pass stalled at 1,059
+violations (run engine_v2), while the first pass's engine, synthesized with
+that pass, routed clean. The engine's synthesis therefore runs the memory
+pass again, which renames registers for sign-off's pairing (listed). With
+it a scratch trial ended at 102 violations and route_eco at 101, beside the
+south end of the pins, where the cells stood at up to 92% of the area (run
+engine_t1_route); with the cells there padded too, the detailed route of
+run engine_v3 ended at 123 violations after its 25 passes, 120 of them inside the padding, so
+that did not cure the spot (record "Engine back on the first pass's die"). Until an engine
+routes clean, the first pass's routed engine stands in for the engine's
+sign-off; its whole run after the eco stage passes 23 checks, drc and
+slack among them.
 
 The top around this engine sits on a die of 5,316.48 x 3,322.62 um
 (17.66 mm2, listed against 15.7 mm2). All 43 rules of its floorplan check
@@ -83,7 +83,7 @@ long output wire at 1.29 ns of slew, so that its registers are clocked 0.4
 to 0.7 ns late; the eco stage now buffers such a gate's output and gives
 useful skew to late flop inputs that have output slack (record "Slow
 clock-gate output and useful skew at the top"), and no top laid out with
-that stage has been signed off yet.
+that stage has been signed off yet. The flow was rebuilt from synthesis on the memory-pass engine's planning views (run top_v12): placement at -0.022 ns and global route at -1.057 ns setup and -0.270 ns hold, as the flow estimates them; its detailed route ended at 0 violations after 5 passes, and the run was stopped in the route stage's antenna repair for the landing, so no top has yet been laid out or signed off with the eco stage's gate drive and useful skew.
 
 ## Targets and results
 
@@ -100,20 +100,20 @@ parasitics, and such figures are marked as estimates.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 4 proved equivalent, 17 of 20 in control (listed miss) | run top_function_s15, runs/mutant_survivors.rst, section "After the reply mends" | d16ea99 |
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
 | Line and branch coverage | >= 90% at each level | top 99.8% and 99.7%, engine 99.7% and 99.5% | top: run top_function_s15 (runs/mutant_survivors.rst, section "After the reply mends"); engine: run mut2 and CI step signoff_engine_function | d16ea99, bba84a7 |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.064 ns, TNS 0, 45.6% start on the 1,343.04 um die, with scan chains, ideal clocks (estimate) | engine_v2_place, runs/fbc_engine_return.rst | 7c76d02 |
-| Engine at global route, slow corner | no limit | -0.083 ns setup (TNS -0.11 ns), +0.017 ns hold, Metal2 to Metal4, 40% of Metal2 held back, no overflow (estimate) | engine_v2_grt, runs/fbc_engine_return.rst | 7c76d02 |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.011 ns, TNS 0, 45.6% start on the 1,343.04 um die, memory-pass synthesis, two padding regions, with scan chains, ideal clocks (estimate) | engine_v3_place, runs/fbc_engine_return.rst, section "Memory pass and the second padding region" | d629b54 |
+| Engine at global route, slow corner | no limit | +0.013 ns setup (TNS 0), +0.100 ns hold, utilization 0.553, no overflow (estimate) | engine_v3_grt, runs/fbc_engine_return.rst, section "Memory pass and the second padding region" | d629b54 |
 | Engine clock insertion, slow corner | <= 2.4 ns | 1.11 to 2.38 ns at the tree stage of engine_v2 (placement estimate); 2.183, 2.521 and 2.751 ns (min, mean, max) at global route at 58% (engine58_f250); no routed engine to judge (listed miss) | runs/fbc_engine_return.rst, runs/fbc_engine_start58.rst, section "Clock insertion" | 7c76d02, da144f0 |
-| Engine detailed route | 0 violations | 1,059 after 24 passes on the 1,343.04 um die with the current synthesis (engine_v2); at 58%, 15 after route_eco (engine58_p2_route_eco) (listed miss) | engine_v2, runs/fbc_engine_return.rst; runs/fbc_engine_start58.rst | 7c76d02, ceec734 |
+| Engine detailed route | 0 violations | 123 violations after its 25 passes (engine_v3, second padding region; route_eco not run); 102 after 24 passes and 101 after route_eco with the memory pass alone (engine_t1_route); 1,059 without it (engine_v2) (listed miss) | engine_v3, runs/fbc_engine_return.rst | d629b54 |
 | Engine die area | <= 1.55 mm2 | 1.80 mm2 (1,343.04 um), the die on which the engine routed clean; 1.42 mm2 at 58% has no clean route (listed miss) | runs/fbc_engine_return.rst | 7c76d02 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 17.66 mm2 (5,316.48 x 3,322.62 um) around the engine of 1,343.04 um (listed miss); 14.60 mm2 around the engine at 58% | top_v9 floorplan, runs/fbc_top_writes_behind_reads.rst; runs/fbc_top_58_route.rst | dac0d6f, a473600 |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.122 ns, TNS -2.11 ns, ideal clocks, on the kit's layer RC (estimate); -1.107 ns (TNS -17.76 ns) on the calibrated estimates of run top_v10, which was not carried through (estimate) | top_v9_place, top_v10_place, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.022 ns, TNS -0.03 ns, ideal clocks, calibrated estimates, on the planning views of engine_v3 (estimate) | top_v12_place, runs/fbc_top_gate_drive.rst | d629b54 |
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.900 ns, the engine pins' arrival at the tree stage of top_v9 (estimate, listed miss) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
 | Top registers against the engine registers' mean | within 0.25 ns | 9,038 of 12,272 sinks at the tree stage of top_v9, against 11,886 of 12,095 on top_v8 (estimate, listed miss under top_trunk) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
-| Top after the tree and global route | no limit | tree stage setup -1.537 ns (TNS -2.33 ns), hold +0.044 ns, global route setup -0.890 ns (TNS -166.23 ns), hold -0.034 ns, no overflow, as the flow times them (estimates) | top_v9_cts, top_v9_grt, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
+| Top after the tree and global route | no limit | tree stage setup -0.976 ns (TNS -63.73 ns), hold +0.065 ns; global route -2.817 ns before repair, -0.880 ns after setup repair, no overflow, as the flow times them (estimates, top_v12) | top_v12_cts, top_v12_grt, runs/fbc_top_gate_drive.rst | d629b54 |
 | Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup -0.341 ns (TNS -2.70 ns), hold +0.030 ns after the finish stage of top_v11 (density 0.5, calibrated estimates), 0 routing violations, 0 antenna nets, on engine views from engine_v2's detailed route as it ended (listed miss); top_v9 -1.697 ns | top_v11_final, runs/fbc_top_filterbank_regions.rst | efa97f4 |
 | Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.34136 ns (15 of 26,006 endpoints, TNS -2.703 ns), hold +0.030411 ns in sign-off on top_v11 (listed miss); clock-pin slew passes; port skew 0.6031 ns against 0.5 ns at the slow corner (listed miss); electrical 19 of 19 (a run with --only slack,clocks,electrical) | top_v11_signoff, runs/fbc_top_gate_drive.rst, section "Sign-off of top_v11" | f6daf9c |
-| Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 48,536 without buffers (TAPS 6), 6,975 flops | synthesis of commit 52a4cb6 (runs/fbc_engine_start58.rst) | 52a4cb6 |
+| Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 49,261 without buffers (TAPS 6), 6,975 flops | synthesis of commit 10625c5 (run engine_v3) | d629b54 |
 | Top cells | 76,000 planned, sign-off size bar 1.5 times that | 74,969 logic cells (87,723 without buffers), engines excluded | synthesis of commit 52a4cb6 (no run record) | 52a4cb6 |
 | Engine last residual of a frame | <= 62 cycles after slot 0 | up to 68 cycles (listed miss) | CI step engine_unit | b661505 |
 | Idle power ratio | <= 15% | 8.85% on the second routed top with the routed engine of run 9, activity from the RTL (estimate), 5.08% on the synthesized netlists (estimate) | runs/own_checks_routed.rst, runs/own_checks.rst | a0b9166, 2dae843 |
@@ -146,29 +146,29 @@ open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the current top, with the engine from its detailed route as it ended, misses hold by 0.073 ns on one input port path at the fast corner; the final engine does not exist yet. |
-| `top_route` | The top on the mended RTL (top_v9) routes clean but finishes 1.697 ns short of setup, on engine views from that engine's detailed route as it ended; the step fails until the top reaches its GDS on the engine's final views. |
-| `fbc_top:slack:setup/func/slow_1p08V_125C` | Setup misses by 1.697 ns at the slow corner on top_v9, 154 of 180 endpoints in the receive filterbank's accumulators, on paths spread over 1 mm; top_v8 with the same settings had passed. |
+| `top_route` | The top on the mended RTL (top_v11) routes clean and finishes 0.341 ns short of setup, on engine views from a detailed route as it ended; the step fails until the top reaches its GDS on the engine's final views. |
+| `fbc_top:slack:setup/func/slow_1p08V_125C` | Setup misses by 0.341 ns at the slow corner on top_v11 (15 endpoints, the `rx_bin_data` registers), launched late by the receive filterbank's slow clock gate; the eco stage now buffers such a gate and gives useful skew to such registers, and no top laid out with it has been signed off. |
+| `fbc_top:clocks:port_skew/*` | Port skew at the slow corner is 0.603 ns against 0.5 ns on top_v11, two scan-chain ends behind the same slow clock gate. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
-| `fbc_engine:rtl:registers` | Sign-off pairs 710 of 7,534 engine registers by the wrong names, and a final engine netlist from the current synthesis is needed to clear it. |
+| `fbc_engine:rtl:registers` | The engine's synthesis runs Yosys's memory pass again, for a netlist that routes; that pass renames registers, so sign-off pairs 710 of 7,534 engine registers by the wrong names (run 10g), while the outputs check proves all 120 outputs equal. |
 | `fbc_engine:gatesim:*/case=back_to_back,pace=sat,test_mode` | The engine's last whole run (the first pass's engine) failed the test-mode gate-level run on both netlists, because that engine predates the `scan_en` test enable. |
 | `fbc_engine:mutants:all` | The engine catches 25 of 30 mutants against 85%, and none of the five survivors changes an engine port. |
 | `fbc_top:mutants:all` | The top catches 25 of 30 mutants against 85%; three survivors change no port, and two move a block or a header by one cycle with the same values, which no document fixes. |
-| `fbc_top:clocks:slew/*` | Five register clock pins of top_v9 read up to 351.83 ps of slew at the typical corner against 150 ps, behind one buffer that the eco stage's slew pass put between registers 740 um apart; the pass now splits such registers by distance, and its rerun (top_v9b) was not judged by the clocks check. |
 | `fbc_engine:clocks:slew/*` | The engine's last whole run (the first pass's engine) had clock slew up to 207.82 ps on 12 register pins against 150 ps, in both modes. |
 | `fbc_engine:goals:die_area_um2` | The engine's die is held at 1.80 mm2 against 1.55 mm2, the die on which its first pass routed clean. |
 | `fbc_top:goals:die_area_um2` | The top around that engine measures 17.66 mm2 against 15.7 mm2 (14.60 mm2 around the engine at 58%, which never routed clean). |
 | `fbc_top:macros:lef/fbc_engine` | The last top judged on it (top58_v7) was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
-| `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations, behind the pins and around the weight registers (engine_v2); at 58% the best was 15. The first pass's engine, synthesized with Yosys's memory pass, routed clean on this die, and a trial with that synthesis ended at 102 (engine_t1_route). The step fails until the engine reaches its GDS with 0 violations. |
+| `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations without Yosys's memory pass (engine_v2) and at 102 with it (engine_t1_route, route_eco 101), at the south end of the pins; with that spot padded too it ended at 123 violations after its 25 passes, 120 of them inside the padding (engine_v3). The first pass's engine routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.900 ns against the 0.7 ns budget, and 3,234 of 12,272 clock sinks lie more than 0.25 ns from the target (top_v9, tree stage); the step judges both on the final databases. |
 | `engine_insertion` | The engine's registers sat 1.11 to 2.38 ns behind its clock pin at the tree stage of engine_v2 and up to 2.751 ns at global route at 58%, against 2.4 ns, because the root tree and each gate's own tree stand in series; the step judges it on the final databases, which do not exist yet. |
 | `engine_start` | The engine starts at 45.6% on its 1,343.04 um die against the specification's 58%, at which no detailed route ended clean. |
 
-Not yet run on engine_v2 and top_v9: the engine's eco and finish stages,
-its sign-off and GDS, the top's GDS, drc, lvs, gatesim and a whole sign-off
-run, flat timing and the own checks on the routed databases. The top's eco
-and finish stages read the engine views written from engine_v2's detailed
-route as it ended.
+Not yet run on the current flow (runs engine_v3 and top_v12): the engine's
+route_eco and later stages, its sign-off and GDS; the end of the top's
+route stage (stopped in its antenna repair after a detailed route with 0
+violations), its eco and finish stages, GDS, drc, lvs, gatesim and a whole
+sign-off run, flat timing and the own checks on the routed databases.
 
 ## RTL freeze
 
