@@ -7,6 +7,7 @@ source flow/lib/report.tcl
 source flow/stages/drt_report.tcl
 source flow/stages/corner_spef.tcl
 source flow/stages/antenna_procs.tcl
+source flow/stages/port_skew.tcl
 stage_begin eco
 # Settings of this stage alone, kept out of the block's setup so that a change to them
 # reruns only this stage.
@@ -268,6 +269,12 @@ proc port_skew_passes {} {
   }
 }
 port_skew_passes
+# Port registers against their own mean, where the setup sets eco_port_register_skew_ns
+# (see flow/stages/port_skew.tcl), with the ports in eco_port_skew_skipped left out.
+if {[info exists eco_port_register_skew_ns]} {
+  set port_register_names [dict keys [port_registers $eco_port_skew_skipped]]
+  port_register_passes $port_register_names $eco_port_register_skew_ns
+}
 set ::eco_clock_split_index 0
 set split_span [expr {[info exists eco_clock_split_span_um] ? $eco_clock_split_span_um : 100.0}]
 
@@ -557,6 +564,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       break
     }
     start_edits
+    if {[info exists eco_port_register_skew_ns]} {
+      port_register_passes $port_register_names $eco_port_register_skew_ns
+    }
     if {$gate_drive_slew > 0} {
       # the gate drive buffers of the first round are timed on their own wires from here
       port_skew_passes
