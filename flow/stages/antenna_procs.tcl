@@ -94,7 +94,8 @@ proc split_antenna_net {net_name pin_name index} {
 # gates and no cell moves under its wires, takes the wires of the nets that gained a
 # diode off, and routes them again with every other wire kept. The repair inside
 # detailed routing (route stage) moved neighbouring cells instead, and its reroute rose
-# from 0 to 4,614 violations on the engine. Rounds stop once routing leaves a violation.
+# from 0 to 4,614 violations on the engine. Rounds stop once routing leaves more
+# violations than the caller allows.
 # A net that diodes beside its gate do not mend is split by a buffer halfway (see
 # split_antenna_net): on the engine, a 280 um Metal2 scan hop stayed at a ratio of 252
 # after three rounds, with its diodes joined to it only through Metal3.
@@ -166,13 +167,13 @@ proc reroute_edits {what end_iteration} {
 }
 
 # Repair the nets over the ratio in up to the given rounds of diodes, then split what
-# is left, as long as routing leaves no violation. Fillers must be out of the rows
-# (remove_fillers) when any net is over. Returns the routing violations and the nets
-# still over the ratio.
-proc repair_antenna_rounds {rounds violations end_iteration} {
+# is left, as long as routing leaves no more violations than allowed (none unless the
+# caller says). Fillers must be out of the rows (remove_fillers) when any net is over.
+# Returns the routing violations and the nets still over the ratio.
+proc repair_antenna_rounds {rounds violations end_iteration {allowed 0}} {
   set over [check_antennas]
   puts "$::stage: $over nets over the ratio"
-  for {set round 1} {$round <= $rounds && $over > 0 && $violations == 0} {incr round} {
+  for {set round 1} {$round <= $rounds && $over > 0 && $violations <= $allowed} {incr round} {
     lock_cells
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 \
       {*}[expr {[info exists ::grt_congestion_iterations] ? "-allow_congestion" : ""}]
@@ -180,7 +181,7 @@ proc repair_antenna_rounds {rounds violations end_iteration} {
     set over [check_antennas]
     puts "$::stage: antenna round $round left $violations routing violations and $over nets over the ratio"
   }
-  if {$over > 0 && $violations == 0} {
+  if {$over > 0 && $violations <= $allowed} {
     check_antennas -report_file $::build_dir/reports/6_$::stage.rounds.rpt
     lock_cells
     set index 0
