@@ -24,9 +24,7 @@ puts "antenna: routing left $violations violations"
 # Diode rounds with every placed cell locked, then splits (see repair_antenna_rounds).
 # The rows are emptied of fillers only when a net is over the ratio. The rounds go on
 # while routing leaves no more violations than it left before them, so that a few
-# violations elsewhere do not hold the repair back: where any was left, no round ran,
-# and sign-off of the engine built on commit ce6eaaf found 4 shorts and 60 nets over the
-# ratio.
+# violations elsewhere do not hold the repair back.
 set filled 0
 if {[check_antennas] > 0} {
   remove_fillers
