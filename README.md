@@ -159,6 +159,11 @@ open:
 | `fbc_engine:goals:die_area_um2` | The engine's die is held at 1.80 mm2 against 1.55 mm2, the die on which its first pass routed clean. |
 | `fbc_top:goals:die_area_um2` | The top around that engine measures 17.66 mm2 against 15.7 mm2 (14.60 mm2 around the engine at 58%, which never routed clean). |
 | `fbc_top:macros:lef/fbc_engine` | The last top judged on it (top58_v7) was laid out with the engine's planning LEF, whose obstructions end 2 um lower than the routed LEF's; the views now obstruct the whole die. |
+| `fbc_engine:routing:rules/Short/*`, `fbc_engine:routing:shorts` | Sign-off of the engine built from a clean checkout of commit ce6eaaf found 4 shorts (3 short items on Metal2, 2 on Metal4) at x = 1018 to 1048 um, y = 175 to 276 um, the south end of the pins, where the engine's detailed route does not end clean (row `engine_route`). |
+| `fbc_engine:lvs:shorts` | LVS of that build found the same 4 shorts. |
+| `fbc_engine:antenna:nets` | That build had 60 nets over the antenna ratio (worst 458.52 against 200), because the antenna stage ran no round while routing violations were left; the rounds now run while routing leaves no more violations than before them, and no engine laid out so has been signed off. |
+| `fbc_engine:electrical:fanout/*` | That build had 9 root buffers of gated branches at a fanout of 16 against 8, at every corner in the functional mode, and 3 more electrical items failed that its summary gives only as a count (taken to be the shift mode's fanout items; not checked); the tree stage now copies such a buffer, which leaves 0 fanout violations at the tree stage, and no engine laid out so has been signed off. |
+| `fbc_engine:clocks:port_skew/*` | That build's port skew was 0.37186 ns against 0.3 ns at the slow corner (res_data[19] early); the eco stage now gives early port registers a clock buffer of their own, not yet run on a routed engine; 16 bank request registers read 0.356 ns late at global route (estimate), which that pass does not move. |
 | `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations without Yosys's memory pass (engine_v2) and at 102 with it (engine_t1_route, route_eco 101), at the south end of the pins; with that spot padded too it ended at 123 violations after its 25 passes, 120 of them inside the padding (engine_v3). The first pass's engine routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.900 ns against the 0.7 ns budget, and 3,234 of 12,272 clock sinks lie more than 0.25 ns from the target (top_v9, tree stage); the step judges both on the final databases. |
 | `engine_insertion` | The engine's registers sat 1.11 to 2.38 ns behind its clock pin at the tree stage of engine_v2 and up to 2.751 ns at global route at 58%, against 2.4 ns, because the root tree and each gate's own tree stand in series; the step judges it on the final databases, which do not exist yet. |
@@ -217,10 +222,10 @@ OpenROAD stages (the recorded runs used 3 to 12).
 | `make synth` | netlist from Yosys (build/synth/BLOCK.v) |
 | `make floorplan`, `make pdn` | die, macros, pins and power grid |
 | `make global-place` | global placement alone, as CI uses it |
-| `make place`, `make cts`, `make grt` | placement, clock tree, global route with repair |
+| `make place`, `make cts`, `make grt` | placement, clock tree (a tree buffer over the kit's fanout limit of 8 is copied beside itself, its loads split by place), global route with repair |
 | `make route` | detailed route, with the database before antenna repair kept as `6_route_drt.odb` (antenna repair is skipped while violations are left) |
 | `make route_eco` | up to 8 more passes of the detailed router over the violations it left, with every wire kept |
-| `make antenna` | diodes and, where they do not mend a net, a buffer, with every placed cell locked |
+| `make antenna` | diodes and, where they do not mend a net, a buffer, with every placed cell locked, in rounds that go on while routing leaves no more violations than before them |
 | `make eco` | buffers ahead of early clock gates, upsized or buffered cells on missing paths, delay cells at flop and memory inputs under 0.03 ns of hold, and grown port pins on the extracted database, with only the touched nets rerouted, in two rounds (the second on the first round's extraction) |
 | `make finish`, `make gds` | final database, extraction and GDS |
 | `make abstract` | the routed block's LEF and Liberty at the slow, typical and fast corners |
@@ -238,7 +243,9 @@ its eco and finish stages, sign-off and hand-off read the routed engine's
 views, so the top can be placed and routed while the engine routes. The eco stage times the slow
 corner with the extracted capacitance times 1.12 and the fast corner with
 0.88, as sign-off does. It delays a clock gate whose registers arrive more
-than 0.25 ns (engine) or 0.45 ns (top) before the registers' mean, and
+than 0.25 ns (engine) or 0.45 ns (top) before the registers' mean, gives
+the engine's port registers that arrive more than 0.25 ns before the port
+registers' mean a clock buffer of their own on their leaf net, and
 upsizes the slowest cell of each path under 0.03 ns where the block misses
 by at most 0.3 ns (flip-flops included), or buffers its output where the
 cell has no larger size and its slew is over 0.4 ns. It then puts a delay
