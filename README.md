@@ -49,7 +49,19 @@ it a scratch trial ended at 102 violations and route_eco at 101, beside the
 south end of the pins, where the cells stood at up to 92% of the area (run
 engine_t1_route); with the cells there padded too, the detailed route of
 run engine_v3 ended at 123 violations after its 25 passes, 120 of them inside the padding, so
-that did not cure the spot (record "Engine back on the first pass's die"). Until an engine
+that did not cure the spot (record "Engine back on the first pass's die").
+The same settings with the tree's fanout split (run engine_v4, 14 threads
+from the tree stage on) ended at 34 violations, all at the same spot
+and route_eco's first 5 passes at 33, stopped in its sixth for the landing. Sign-off of the engine built from a clean checkout of
+commit ce6eaaf failed on 4 routing and LVS shorts at that spot, 60 nets
+over the antenna ratio, 9 tree root buffers at a fanout of 16 against 8 and
+port skew of 0.372 ns against 0.3 ns (listed). The tree stage now splits a
+tree buffer over the fanout limit (0 fanout violations at engine_v4's tree
+stage), the antenna stage's rounds run while routing leaves no more
+violations than before them, and the eco stage gives early port registers
+a clock buffer of their own; none of the three has been judged by sign-off,
+since engine_v4 has not gone past route_eco (record "Engine sign-off items
+of a clean-checkout build"). Until an engine
 routes clean, the first pass's routed engine stands in for the engine's
 sign-off; its whole run after the eco stage passes 23 checks, drc and
 slack among them.
@@ -103,7 +115,7 @@ parasitics, and such figures are marked as estimates.
 | Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.011 ns, TNS 0, 45.6% start on the 1,343.04 um die, memory-pass synthesis, two padding regions, with scan chains, ideal clocks (estimate) | engine_v3_place, runs/fbc_engine_return.rst, section "Memory pass and the second padding region" | d629b54 |
 | Engine at global route, slow corner | no limit | +0.013 ns setup (TNS 0), +0.100 ns hold, utilization 0.553, no overflow (estimate) | engine_v3_grt, runs/fbc_engine_return.rst, section "Memory pass and the second padding region" | d629b54 |
 | Engine clock insertion, slow corner | <= 2.4 ns | 1.11 to 2.38 ns at the tree stage of engine_v2 (placement estimate); 2.183, 2.521 and 2.751 ns (min, mean, max) at global route at 58% (engine58_f250); no routed engine to judge (listed miss) | runs/fbc_engine_return.rst, runs/fbc_engine_start58.rst, section "Clock insertion" | 7c76d02, da144f0 |
-| Engine detailed route | 0 violations | 123 violations after its 25 passes (engine_v3, second padding region; route_eco not run); 102 after 24 passes and 101 after route_eco with the memory pass alone (engine_t1_route); 1,059 without it (engine_v2) (listed miss) | engine_v3, runs/fbc_engine_return.rst | d629b54 |
+| Engine detailed route | 0 violations | 34 violations after its 25 passes (engine_v4, 14 threads, tree fanout split; route_eco 33 after 5 of its 8 passes, stopped); 123 after its 25 passes (engine_v3, second padding region, 8 threads; route_eco not run); 102 after 24 passes and 101 after route_eco with the memory pass alone (engine_t1_route); 1,059 without it (engine_v2) (listed miss) | engine_v4, runs/fbc_engine_signoff_items.rst; engine_v3, runs/fbc_engine_return.rst | 4aa43c2, d629b54 |
 | Engine die area | <= 1.55 mm2 | 1.80 mm2 (1,343.04 um), the die on which the engine routed clean; 1.42 mm2 at 58% has no clean route (listed miss) | runs/fbc_engine_return.rst | 7c76d02 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 17.66 mm2 (5,316.48 x 3,322.62 um) around the engine of 1,343.04 um (listed miss); 14.60 mm2 around the engine at 58% | top_v9 floorplan, runs/fbc_top_writes_behind_reads.rst; runs/fbc_top_58_route.rst | dac0d6f, a473600 |
@@ -164,13 +176,13 @@ open:
 | `fbc_engine:antenna:nets` | That build had 60 nets over the antenna ratio (worst 458.52 against 200), because the antenna stage ran no round while routing violations were left; the rounds now run while routing leaves no more violations than before them, and no engine laid out so has been signed off. |
 | `fbc_engine:electrical:fanout/*` | That build had 9 root buffers of gated branches at a fanout of 16 against 8, at every corner in the functional mode, and 3 more electrical items failed that its summary gives only as a count (taken to be the shift mode's fanout items; not checked); the tree stage now copies such a buffer, which leaves 0 fanout violations at the tree stage, and no engine laid out so has been signed off. |
 | `fbc_engine:clocks:port_skew/*` | That build's port skew was 0.37186 ns against 0.3 ns at the slow corner (res_data[19] early); the eco stage now gives early port registers a clock buffer of their own, not yet run on a routed engine; 16 bank request registers read 0.356 ns late at global route (estimate), which that pass does not move. |
-| `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations without Yosys's memory pass (engine_v2) and at 102 with it (engine_t1_route, route_eco 101), at the south end of the pins; with that spot padded too it ended at 123 violations after its 25 passes, 120 of them inside the padding (engine_v3). The first pass's engine routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
+| `engine_route` | On the 1,343.04 um die the engine's detailed route stalled at 1,059 violations without Yosys's memory pass (engine_v2) and at 102 with it (engine_t1_route, route_eco 101), at the south end of the pins; with that spot padded too it ended at 123 violations after its 25 passes, 120 of them inside the padding (engine_v3), and with the tree's fanout split at 34 (engine_v4, 14 threads), and route_eco's first 5 passes at 33, stopped in its sixth for the landing. The first pass's engine routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.900 ns against the 0.7 ns budget, and 3,234 of 12,272 clock sinks lie more than 0.25 ns from the target (top_v9, tree stage); the step judges both on the final databases. |
 | `engine_insertion` | The engine's registers sat 1.11 to 2.38 ns behind its clock pin at the tree stage of engine_v2 and up to 2.751 ns at global route at 58%, against 2.4 ns, because the root tree and each gate's own tree stand in series; the step judges it on the final databases, which do not exist yet. |
 | `engine_start` | The engine starts at 45.6% on its 1,343.04 um die against the specification's 58%, at which no detailed route ended clean. |
 
-Not yet run on the current flow (runs engine_v3 and top_v12): the engine's
-route_eco and later stages, its sign-off and GDS; the end of the top's
+Not yet run on the current flow (runs engine_v4 and top_v12): the engine's
+antenna and later stages, its sign-off and GDS; the end of the top's
 route stage (stopped in its antenna repair after a detailed route with 0
 violations), its eco and finish stages, GDS, drc, lvs, gatesim and a whole
 sign-off run, flat timing and the own checks on the routed databases.
