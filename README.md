@@ -223,9 +223,9 @@ after all lanes have ended. A step whose key stands in `signoff/pending`
 counts as a listed miss, and a step that reports no result counts as
 failed: a copy of the driver in a scratch clone whose step top_early wrote
 no result ended with "16 of 17 steps reported a result" and exit status 1.
-A clean clone of commit 9bf8d40 ran `.ci/run` with an empty HOME and
-`THREADS=4` in 14 min 38 s (17 passed, 0 failed, 2 listed misses) beside
-a 5-thread global route of the top. The flow targets below build one level in build/BLOCK, with
+A clean clone of commit c5dc917 ran `.ci/run` with an empty HOME and
+`THREADS=4` in 17 min 45 s (17 passed, 0 failed, 2 listed misses; the
+steps took 1,065 s) with nothing else running. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
