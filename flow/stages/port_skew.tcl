@@ -77,9 +77,69 @@ proc port_register_arrivals {names} {
   return [list $arrivals [expr {$sum / [llength $names]}]]
 }
 
-# Up to three passes; each gives the port registers that arrive more than target ns
+# The registers that a clock net reaches through buffers and clock gates.
+proc clock_cone_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[$master isSequential]} {
+        lappend registers [$inst getName]
+      } elseif {[string match sg13g2_buf_* [$master getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# Walking up from a register's clock pin through buffers and clock gates, the first
+# buffer that drives one load alone, or "" where there is none before the clock port.
+proc single_load_clock_buffer {register} {
+  set net [[[ord::get_db_block] findInst $register] findITerm CLK]
+  set net [$net getNet]
+  for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        return $driver
+      }
+      set net [[$driver findITerm A] getNet]
+    } elseif {[$driver findITerm GCLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Up to three passes. Each gives the port registers that arrive more than target ns
 # before the mean one sg13g2_buf_1 a leaf net, ahead of their clock pins, placed at
-# their centre. Returns the number of buffers put in.
+# their centre. A late port register is brought forward by taking out the nearest
+# buffer above it that drives one load alone, where every port register behind that
+# buffer is late: on the engine's build engine_v4, 16 bank request registers behind one
+# clock gate arrived 0.33 ns after the port registers' mean at the slow corner, and the
+# tree builder's delay buffer in front of that gate alone took 0.12 ns. Returns the
+# number of buffers put in and taken out.
 proc port_register_passes {names target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -98,7 +158,47 @@ proc port_register_passes {names target} {
     }
     puts [format "%s: port registers pass %d: %d registers, mean %.3f ns, %d more than %.2f ns early on %d leaf nets, %d late" \
       $::stage $pass [llength $names] $mean [llength [concat {*}[dict values $early]]] $target [dict size $early] $late]
-    if {[dict size $early] == 0} {
+    # late registers: the buffers to take out
+    set bypass {}
+    dict for {name arrival} $arrivals {
+      if {$arrival <= $mean + $target} {
+        continue
+      }
+      set buffer [single_load_clock_buffer $name]
+      if {$buffer eq "" || [$buffer getName] in $bypass} {
+        continue
+      }
+      set all_late 1
+      foreach register [clock_cone_registers [[$buffer findITerm X] getNet]] {
+        if {[dict exists $arrivals $register] && [dict get $arrivals $register] <= $mean + $target} {
+          set all_late 0
+        }
+      }
+      if {$all_late} {
+        lappend bypass [$buffer getName]
+      }
+    }
+    foreach name $bypass {
+      set buffer [$block findInst $name]
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm X] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm X] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      if {[$input_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input_net getWire]
+      }
+      incr added
+      puts "$::stage: port registers: clock buffer $name taken out ahead of late port registers"
+    }
+    if {[dict size $early] == 0 && [llength $bypass] == 0} {
       break
     }
     dict for {net_name registers} $early {
@@ -133,7 +233,7 @@ proc port_register_passes {names target} {
   dict for {name arrival} $arrivals {
     set spread [expr {max($spread, abs($arrival - $mean))}]
   }
-  puts [format "%s: port registers: %d clock buffers put in, the farthest register %.3f ns from the mean of %.3f ns" \
+  puts [format "%s: port registers: %d clock buffers put in or taken out, the farthest register %.3f ns from the mean of %.3f ns" \
     $::stage $added $spread $mean]
   return $added
 }
