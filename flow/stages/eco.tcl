@@ -428,6 +428,87 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     break
   }
 }
+# Fanout: the kit's Liberty allows 8 loads an output, and sign-off holds every net to
+# it. On engine_v4's global route, ten repair buffers of the placement stage (place25289
+# and nine more, sg13g2_buf_2) drove 9 to 14 loads. The loads farthest from such a
+# driver move to sg13g2_buf_4 cells at their centre, 8 at most a buffer, so that the
+# driver keeps 8 loads with the new buffers.
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9]+\s+[0-9]+\s+(-?[0-9]+\s+)?\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed fanout report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+set fanout_index 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set pins [fanout_violators]
+  set split 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin over its fanout limit"
+    }
+    set output [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    set net [$output getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: clock net [$net getName] over its fanout limit; the tree stage splits those"
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output || ![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set fanout [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    # the driver keeps 8 loads less one for each new buffer
+    set buffers 1
+    while {$fanout - (8 - $buffers) > 8 * $buffers} {
+      incr buffers
+    }
+    set moving [expr {$fanout - (8 - $buffers)}]
+    if {$moving <= 0 || $moving > [llength $loads]} {
+      error "eco: [$net getName] has $fanout loads, [llength $loads] of them cells, which the split cannot bring to 8"
+    }
+    set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {$moving - 1}]]
+    for {set first 0} {$first < [llength $far]} {incr first 8} {
+      set group [lrange $far $first [expr {$first + 7}]]
+      set load_pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load iterm distance x y
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+        -buffer_name eco_fanout_[incr fanout_index] -net_name eco_fanout_net_$fanout_index
+      incr split
+    }
+  }
+  puts "eco: fanout pass $pass: [llength $pins] outputs over their limit, $split buffers put in"
+  if {$split == 0} {
+    break
+  }
+}
 # the port delays count from the mean clock arrival, which the edits moved
 if {$delay_index > 0} {
   read_constraints $sdc_func
