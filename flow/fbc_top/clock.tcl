@@ -480,7 +480,7 @@ proc clock_load_groups {loads limit} {
 # 58%", section "Sign-off timing"). Each group of at most limit loads gets a buffer at
 # its centroid, and a net left with more groups than the limit is split again. This
 # runs ahead of the balancing, which then delays the other branches to match.
-proc split_clock_fanout {net limit} {
+proc split_fanout_below {net limit} {
   set nets [list $net]
   set added 0
   while {[llength $nets] > 0} {
@@ -570,7 +570,7 @@ proc balance_clock_branches {} {
     incr gates
   }
   puts [format "cts: %d gates moved to the roots of their trees, %.1f um on average" $gates [expr {$moved / max(1, $gates)}]]
-  set split [split_clock_fanout [[output_iterm [$register_root getInst]] getNet] $::clock_fanout_limit]
+  set split [split_fanout_below [[output_iterm [$register_root getInst]] getNet] $::clock_fanout_limit]
   puts "cts: $split buffers keep the tree's nets within $::clock_fanout_limit loads"
   detailed_placement
   route_for_balance
