@@ -619,8 +619,11 @@ proc balance_clock_branches {} {
   puts "cts: earliest sinks [lrange $sinks 0 4]"
   puts "cts: latest sinks [lrange $sinks end-4 end]"
 
-  # Return to placement estimates for the stage's repairs. On the global route's
-  # parasitics the tree builder's clock net repair stopped with EST-0104.
+  # Join the new cells to the supplies, and return to placement estimates for the
+  # stage's repairs. On the global route's parasitics the tree builder's clock net repair
+  # stopped with EST-0104, and so it did when the stage's own global_connect, after the
+  # tree's fanout split, came after the return and joined these cells.
+  global_connect
   estimate_parasitics -placement
 }
 
