@@ -619,6 +619,62 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Cells at the violations that a reroute leaves get room: every cell within 2 um of a
+# marker is padded by 2 sites on each side and legalized again, and the nets of the
+# cells that move are routed again with the violations' own nets. On engine_v4 the
+# route and route_eco stages left 14 violations at five places where cells stood at
+# about 100% of the area (20 cells on 405 um2 of a 20 by 20 um window, with 15 of the
+# 97 clock gates in one 50 um bin), and 34 passes of the router's own repair did not
+# clear them.
+proc pad_crowded_cells {report expected} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $report r]
+  set text [read $handle]
+  close $handle
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer \S+} $text]
+  if {[llength $boxes] / 5 != $expected} {
+    error "$::stage: [expr {[llength $boxes] / 5}] marker boxes read in $report against $expected violations"
+  }
+  set reach [expr {2.0 * $dbu}]
+  set padded {}
+  foreach {match x0 y0 x1 y1} $boxes {
+    set box_x0 [expr {$x0 * $dbu - $reach}]
+    set box_y0 [expr {$y0 * $dbu - $reach}]
+    set box_x1 [expr {$x1 * $dbu + $reach}]
+    set box_y1 [expr {$y1 * $dbu + $reach}]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] < $box_x0 || [$bbox xMin] > $box_x1 || [$bbox yMax] < $box_y0 || [$bbox yMin] > $box_y1} {
+        continue
+      }
+      if {[$inst getName] ni $padded} {
+        lappend padded [$inst getName]
+      }
+    }
+  }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  # one query a name, since a list of names would have its escapes doubled
+  set cells [lmap name $padded {get_cells $name}]
+  set_placement_padding -instances $cells -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+      lappend moved $inst
+    }
+  }
+  set nets [unroute_nets_of $moved]
+  puts "$::stage: [llength $padded] cells at the violations padded, [llength $moved] cells moved, [llength $nets] nets to route again"
+}
+
 # Edits run in rounds (eco_rounds, 2 unless the setup says). The first round times the
 # wires of the antenna stage, on which a buffer put in shows only its own delay, since
 # its driver keeps the whole wire until extraction: on the scratch top that read -0.252
@@ -951,6 +1007,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # (147 nets) stopped at 13 shorts on Metal2 and Metal3 after 64 passes.
     for {set attempt 1} {$attempt <= 2 && $violations > 0} {incr attempt} {
       global_route -start_incremental
+      pad_crowded_cells $build_dir/reports/6_eco.drc.rpt $violations
       foreach name $violation_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
