@@ -5,12 +5,21 @@ source flow/lib/report.tcl
 source flow/stages/drt_report.tcl
 source flow/stages/antenna_procs.tcl
 stage_begin antenna
+# the block's reroute settings, read before $block names the database block
+if {[file exists flow/$::block/reroute_settings.tcl]} {
+  source flow/$::block/reroute_settings.tcl
+}
 set ::clock_tree_built 1
 load_stage 6_route_eco
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+# Passes of each reroute: reroute_end_iteration where the block's reroute settings give
+# it, else the route stage's bound.
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
+if {[info exists reroute_end_iteration]} {
+  set end_iteration $reroute_end_iteration
+}
 set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
 
 # The violations that routing left: route_eco writes its report only when detailed

@@ -9,6 +9,10 @@ source flow/stages/corner_spef.tcl
 source flow/stages/antenna_procs.tcl
 source flow/stages/port_skew.tcl
 stage_begin eco
+# the block's reroute settings, read before $block names the database block
+if {[file exists flow/$::block/reroute_settings.tcl]} {
+  source flow/$::block/reroute_settings.tcl
+}
 # Settings of this stage alone, kept out of the block's setup so that a change to them
 # reruns only this stage.
 if {[file exists flow/$::block/eco_settings.tcl]} {
@@ -21,7 +25,12 @@ file delete -force $build_dir/reports/6_eco.drc.rpt
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
+# Passes of each reroute: reroute_end_iteration where the block's reroute settings give
+# it, else the route stage's bound.
 set end_iteration [expr {[info exists route_end_iteration] ? $route_end_iteration : 64}]
+if {[info exists reroute_end_iteration]} {
+  set end_iteration $reroute_end_iteration
+}
 set antenna_rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
 # Setup margin of the upsizing. When the antenna stage came after this one, a wider
 # margin did not buy its cost back: on the engine, 0.03 ns left +0.041 ns after this
