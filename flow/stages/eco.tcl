@@ -1005,7 +1005,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changed [llength $touched]
   set nets [unroute_nets_of $touched]
   puts "eco: $changed cells added, resized or moved, rerouting [llength $nets] nets"
-  global_route -end_incremental
+  # With congestion allowed, the incremental global route keeps the wires of the nets
+  # that it did not route again. Without it, on engine_v4, it took the wires off 872
+  # untouched nets through the crowded places besides the 151 of the edits (1,023 nets
+  # without a wire after it), and the reroute read 21,668 violations after its first
+  # pass and 10,777 after its third; with it, the same edits left 151.
+  global_route -end_incremental -allow_congestion
   set violations 0
   if {$changed > 0 || ($grown > 0 && $round == 1)} {
     detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
@@ -1026,7 +1031,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      global_route -end_incremental
+      global_route -end_incremental -allow_congestion
       file delete -force $build_dir/reports/6_eco.drc.rpt
       detailed_route -output_drc $build_dir/reports/6_eco.drc.rpt -droute_end_iter $end_iteration
       lassign [drt_report_nets $build_dir/reports/6_eco.drc.rpt] violations violation_nets
