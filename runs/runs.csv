@@ -167,3 +167,14 @@ top_v12_place,fbc_top,4_place,-0.022,-0.03,-0.559,,,1637148,5316.48x3322.62,fbc_
 top_v12_cts,fbc_top,5_cts,-0.976,-63.73,0.065,,,1853092,5316.48x3322.62,fbc_top_gate_drive.rst,"engine pins at 1.863 ns, view insertion 2.669 ns, register target 4.532 ns, 10,520 of 12,272 sinks within 0.25 ns; 7 threads"
 top_v12_grt,fbc_top,5_grt,-1.057,-264.56,-0.270,0,,1914299,5316.48x3322.62,fbc_top_gate_drive.rst,"-2.817 ns before repair, setup repair to -0.880 ns, hold repair to -0.135 ns; 7 threads"
 top_v12_route,fbc_top,6_route,,,,0,0 after 5 passes,,5316.48x3322.62,fbc_top_gate_drive.rst,"25461 3730 2365 11 0; antenna repair rounds from 15 and 1 nets, rerouted 238 31 13 0; stopped in the stage's last antenna round for the landing; 7 threads"
+engine_v4_route,fbc_engine,6_route,,,,,34 after 25 passes,981837,1343.04x1343.04,layout_current_rtl.rst,"memory-pass synthesis, tree fanout split; 8 threads to the first tree stage, 14 from the tree stage on"
+engine_v4_route_eco,fbc_engine,6_route_eco,,,,,14 after 9 passes,981837,1343.04x1343.04,layout_current_rtl.rst,"34 34 34 33 33 15 15 14 14 in 87 minutes; 12 shorts and 2 spacing at five places; 8 threads"
+engine_v4_antenna,fbc_engine,6_antenna,,,,,13 after 6 passes,982278,1343.04x1343.04,layout_current_rtl.rst,"65 nets over the ratio, round 1: 81 diodes, 0 nets over after it; reroute 1005 150 126 19 19 13; 8 threads"
+engine_v4_eco,fbc_engine,6_eco,,,,,,,1343.04x1343.04,layout_current_rtl.rst,"stopped in its first reroute: 21668 11677 10777; the incremental global route had taken the wires off 872 untouched nets; 8 threads"
+top_v13_place,fbc_top,4_place,-0.912,-14.75,-0.603,,,1636190,5316.48x3322.62,layout_current_rtl.rst,"current RTL and flow from synthesis, on the planning views of engine_v4's global route; 7 threads"
+top_v13_cts,fbc_top,5_cts,-1.107,-18.57,0.078,,,1850407,5316.48x3322.62,layout_current_rtl.rst,"engine pins at 1.868 ns, view insertion 2.668 ns, register target 4.536 ns, 10,244 of 12,272 sinks within 0.25 ns; 7 threads"
+top_v13_grt,fbc_top,5_grt,-0.332,-28.93,-0.004,0,,1912285,5316.48x3322.62,layout_current_rtl.rst,"-2.722 ns before repair; 7 threads"
+top_v13_route,fbc_top,6_route,,,,,0 after 7 passes,1912421,5316.48x3322.62,layout_current_rtl.rst,"11057 3423 2477 5 1 1 0; two antenna rounds rerouted to 0; route_eco and antenna stages: 0 violations, 0 nets over the ratio; stops before the eco stage, which needs the routed engine's views; 7 threads"
+engine_v4_place,fbc_engine,4_place,0.011,0.00,0.088,,,881332,1343.04x1343.04,layout_current_rtl.rst,"memory-pass synthesis, two padding regions, ideal clocks; 8 threads"
+engine_v4_cts,fbc_engine,5_cts,-0.015,-0.01,0.100,,,968855,1343.04x1343.04,fbc_engine_signoff_items.rst,"tree fanout split: 9 buffers copied, 0 fanout violations; 14 threads"
+engine_v4_grt,fbc_engine,5_grt,0.018,0.00,0.098,0,,981837,1343.04x1343.04,fbc_engine_signoff_items.rst,"14 threads"
