@@ -99,6 +99,13 @@ set place_density 0.53
 # area; the padding reaches there too.
 set place_padding_regions {{760 160 1040 640 1} {880 100 1120 330 1}}
 set max_placed_utilization 0.70
+# Pad the clock gates by two sites a side in placement, the tree and global route
+# (flow/stages/padding.tcl). On engine_v4 the router's passes left 12 shorts and 2
+# spacing violations at five places, three of them among the clock gates, where 15 of
+# the 97 gates stood in one 50 um bin packed to about 100% and the shorts joined their
+# test-enable nets and a leaf clock net (record "Both levels laid out on the current
+# RTL").
+set place_padding_masters {sg13g2_slgcp_1 2}
 
 # Parasitic estimates. On the routed engine of an earlier run, the wire capacitance that
 # sign-off's extraction gave 936 sampled signal nets was 1.23 times the placement

@@ -2,8 +2,10 @@
 
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/stages/padding.tcl
 stage_begin cts
 load_stage 4_place
+pad_masters
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/$block/clock.tcl

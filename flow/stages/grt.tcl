@@ -2,9 +2,11 @@
 
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/stages/padding.tcl
 stage_begin grt
 set ::clock_tree_built 1
 load_stage 5_cts
+pad_masters
 set_flow_dont_use
 source flow/$block/clock.tcl
 

@@ -3,6 +3,7 @@
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/stages/padding.tcl
 stage_begin place
 
 # Share of a region's area (um) taken by standard cells.
@@ -58,6 +59,9 @@ if {[info exists place_padding_regions]} {
     set_placement_padding -instances $padded -left $sites -right $sites
   }
 }
+
+# Padding by master, after the regions, so that it holds where the two overlap.
+pad_masters
 
 # stitch the chains by location
 set bits [expr {[info exists scan_bits] ? $scan_bits : [lsearch -all [lrepeat $scan_chains x] x]}]
