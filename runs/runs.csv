@@ -178,3 +178,12 @@ top_v13_route,fbc_top,6_route,,,,,0 after 7 passes,1912421,5316.48x3322.62,layou
 engine_v4_place,fbc_engine,4_place,0.011,0.00,0.088,,,881332,1343.04x1343.04,layout_current_rtl.rst,"memory-pass synthesis, two padding regions, ideal clocks; 8 threads"
 engine_v4_cts,fbc_engine,5_cts,-0.015,-0.01,0.100,,,968855,1343.04x1343.04,fbc_engine_signoff_items.rst,"tree fanout split: 9 buffers copied, 0 fanout violations; 14 threads"
 engine_v4_grt,fbc_engine,5_grt,0.018,0.00,0.098,0,,981837,1343.04x1343.04,fbc_engine_signoff_items.rst,"14 threads"
+engine_v5_place,fbc_engine,4_place,0.011,0.00,0.088,,,881332,1343.04x1343.04,layout_padded_gates.rst,"engine_v4's flow with the 97 clock gates padded by two sites a side; 8 threads"
+engine_v5_cts,fbc_engine,5_cts,-0.060,-0.06,0.100,,,968991,1343.04x1343.04,layout_padded_gates.rst,"gates padded again for the tree's legalization; 14 threads"
+engine_v5_grt,fbc_engine,5_grt,-0.051,-0.05,0.097,,,981919,1343.04x1343.04,layout_padded_gates.rst,"14 threads"
+engine_v5_route,fbc_engine,6_route,,,,,99 after 25 passes,981919,1343.04x1343.04,layout_padded_gates.rst,"81 of 99 at x = 1000 to 1050 um, y = 150 to 350 um; 16 with a clock gate within 3 um; 3 h 17 min at 8 threads"
+top_v14_place,fbc_top,4_place,-0.952,-13.12,-0.602,,,1638285,5316.48x3322.62,layout_padded_gates.rst,"current RTL and flow from synthesis, on the planning views of engine_v5's global route; 7 threads"
+top_v14_cts,fbc_top,5_cts,-1.040,-16.21,0.080,,,1851221,5316.48x3322.62,layout_padded_gates.rst,"engine pins at 1.846 ns, view insertion 2.667 ns, register target 4.513 ns, 10,201 of 12,272 sinks within 0.25 ns; 7 threads"
+top_v14_grt,fbc_top,5_grt,-0.716,-52.77,-0.118,,,1919974,5316.48x3322.62,layout_padded_gates.rst,"-2.694 ns before repair; the last incremental route ended with congestion (GRT-0115); 7 threads"
+engine_v5_route_eco,fbc_engine,6_route_eco,,,,,100 after 4 passes,,1343.04x1343.04,layout_padded_gates.rst,"stopped in its fifth pass, 45 minutes in, no database; 8 threads"
+top_v14_route,fbc_top,6_route,,,,,0 after 5 passes,1920225,5316.48x3322.62,layout_padded_gates.rst,"26186 3752 2462 19 0; two antenna rounds rerouted to 0; route_eco and antenna stages: 0 violations, 0 nets over the ratio; stops before the eco stage, which needs the routed engine's views; 7 threads"
