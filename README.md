@@ -10,14 +10,24 @@ The top, `fbc_top`, holds the filterbanks, scheduler, crossbar, four
 memory banks and 11 SRAMs. The engine partition, `fbc_engine`, is
 hardened once and placed four times.
 
-![Top around the engine on the 1,343.04 um die, routed on the current RTL through its antenna stage, the engines shown as their outlines (run top_v13, antenna stage)](runs/fbc_top_v13_routed.png)
+![Top around the engine on the 1,343.04 um die, routed on the current RTL through its antenna stage, the engines shown as their outlines (run top_v14, antenna stage)](runs/fbc_top_v14_routed.png)
 
 ## State of the design
 
 The design is **not signed off**. Neither level has a finished database
 or GDS from the current RTL and flow, and no sign-off has run on either
-since the status-reply mends of commit 0e5cb37. The last whole sign-off
-runs (on the first pass's databases) end in SIGNOFF OPEN at both levels.
+since the status-reply mends of commit 0e5cb37. The last finished layouts
+with a GDS: the engine's was built by `make signoff` from a clean checkout
+of commit ce6eaaf (the engine's RTL is unchanged since; the mends of
+0e5cb37 are in the top) and failed sign-off on the shorts, antenna,
+fanout and port-skew rows below. The top's last layout with a GDS and a
+whole sign-off run is the third routed top, built from the RTL and flow
+of the commits before eb70c06, which recorded that run, so it predates
+the mends of 0e5cb37; tops top_v9 and top_v11 reached their finish stage
+on the RTL of 0e5cb37, on views of an engine that had not routed clean,
+and were judged only in part. The last whole sign-off runs that end in
+SIGNOFF OPEN (the first pass's engine and the third routed top) predate
+the mends too.
 
 The RTL passes all 12 runs of its testbench against the bit-exact model,
 the four-state reset and scan shift simulations, and the coverage bars at
@@ -38,25 +48,24 @@ The engine sits on a die of 1,343.04 um at a 45.6% start (listed against
 the specification's 58%, at which no detailed route ended clean), with its
 pins within 586 um of the channel. Its synthesis runs Yosys's memory pass,
 which renames registers for sign-off's pairing (listed). The current
-engine (run engine_v4) ends its route_eco stage at 14 routing violations
-and its antenna stage at 13, with 0 nets over the antenna ratio, at five
-places packed to about 100% of the area, three of them among the clock
-gates. Its eco stage's first reroute did not converge, because the
-incremental global route took the wires off 872 nets that the stage had
-not touched; the stage now ends that route with congestion allowed and
-gives the cells at each leftover violation room, and neither change has
-run to the stage's end (record "Both levels laid out on the current
-RTL"). Until an engine routes clean, the first pass's routed engine stands
-in for the engine's sign-off; its whole run after the eco stage passes 23
-checks, drc and slack among them.
+engine (run engine_v5, with its clock gates padded by two sites a side)
+ends its detailed route at 99 violations after 25 passes, 81 of them in
+the multiplexer logic at x = 1,000 to 1,050 um, y = 150 to 350 um, west of
+the south end of the pins; its route_eco, antenna and eco stages have not
+run to their end (record "Both levels rebuilt with padded clock gates").
+The run before it (engine_v4, gates unpadded) ended route_eco at 14 and its
+antenna stage at 13 with 0 nets over the antenna ratio (record "Both
+levels laid out on the current RTL"). Until an engine routes clean, the
+first pass's routed engine stands in for the engine's sign-off; its whole
+run after the eco stage passes 23 checks, drc and slack among them.
 
 The top around this engine sits on a die of 5,316.48 x 3,322.62 um
 (17.66 mm2, listed against 15.7 mm2), placed at a density of 0.5, and all
 43 rules of its floorplan check pass on the placed top. The current top
-(run top_v13, on the planning views of engine_v4's global route) repairs
-global route to -0.332 ns setup and -0.004 ns hold (estimates, no
-overflow), routes with 0 violations and passes its antenna stage with 0
-nets over the ratio. It stops there: its eco stage, which buffers slow
+(run top_v14, on the planning views of engine_v5's global route) repairs
+global route to -0.716 ns setup and -0.118 ns hold (estimates),
+routes with 0 violations and passes its antenna stage with 0 nets over
+the ratio. It stops there: its eco stage, which buffers slow
 clock-gate outputs and gives useful skew, reads the routed engine's views,
 which do not exist. The last top signed off in part (run top_v11, before
 that eco stage) missed setup by 0.341 ns and port skew by 0.103 ns behind
@@ -77,17 +86,17 @@ parasitics, and such figures are marked as estimates.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%), 4 proved equivalent, 17 of 20 in control (listed miss) | run top_function_s15, runs/mutant_survivors.rst, section "After the reply mends" | d16ea99 |
 | Mutants caught, engine | 85% | 25 of 30 (83.3%) with the engine stream testbench, 24 of 30 by the design's bench alone, 4 proved equivalent, 16 of 20 in control (listed miss) | run mut2, runs/fbc_engine_mutant_survivors.rst, section "Stream testbench" | bba84a7 |
 | Line and branch coverage | >= 90% at each level | top 99.8% and 99.7%, engine 99.7% and 99.5% | top: run top_function_s15 (runs/mutant_survivors.rst, section "After the reply mends"); engine: run mut2 and CI step signoff_engine_function | d16ea99, bba84a7 |
-| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.011 ns, TNS 0, 45.6% start on the 1,343.04 um die, memory-pass synthesis, two padding regions, with scan chains, ideal clocks (estimate) | engine_v4_place (runs/runs.csv), runs/layout_current_rtl.rst | 4aa43c2 |
-| Engine at global route, slow corner | no limit | +0.018 ns setup (TNS 0), +0.098 ns hold, utilization 0.553, no overflow (estimate) | engine_v4_grt, runs/fbc_engine_signoff_items.rst | 4aa43c2 |
+| Engine setup after placement, slow corner | WNS >= -0.375 ns | +0.011 ns, TNS 0, 45.6% start on the 1,343.04 um die, memory-pass synthesis, two padding regions and padded clock gates, with scan chains, ideal clocks (estimate) | engine_v5_place (runs/runs.csv), runs/layout_padded_gates.rst | 74375e0 |
+| Engine at global route, slow corner | no limit | -0.051 ns setup (TNS -0.05 ns), +0.097 ns hold, utilization 0.553 (estimate); engine_v4 +0.018 ns and +0.098 ns | engine_v5_grt, runs/layout_padded_gates.rst | 74375e0 |
 | Engine clock insertion, slow corner | <= 2.4 ns | 1.11 to 2.38 ns at the tree stage of engine_v2 (placement estimate); 2.183, 2.521 and 2.751 ns (min, mean, max) at global route at 58% (engine58_f250); no routed engine to judge (listed miss) | runs/fbc_engine_return.rst, runs/fbc_engine_start58.rst, section "Clock insertion" | 7c76d02, da144f0 |
-| Engine detailed route | 0 violations | 14 violations after route_eco (34 after the route stage's 25 passes), 13 after the antenna stage, at five places packed to about 100% of the area; the eco stage's first reroute did not converge (10,777 after three passes, stopped) (engine_v4, listed miss) | engine_v4_route_eco, engine_v4_antenna, engine_v4_eco, runs/layout_current_rtl.rst | dc0ea7e |
+| Engine detailed route | 0 violations | 99 violations after the route stage's 25 passes, 81 of them at x = 1,000 to 1,050 um, y = 150 to 350 um; later stages not run (engine_v5, listed miss); engine_v4: 34 after the route stage, 14 after route_eco, 13 after the antenna stage | engine_v5_route, runs/layout_padded_gates.rst; engine_v4_route_eco, engine_v4_antenna, runs/layout_current_rtl.rst | 74375e0, dc0ea7e |
 | Engine die area | <= 1.55 mm2 | 1.80 mm2 (1,343.04 um), the die on which the engine routed clean; 1.42 mm2 at 58% has no clean route (listed miss) | runs/fbc_engine_return.rst | 7c76d02 |
 | Engine routed, slow corner, extracted | WNS >= 0, hold >= 0 | setup +0.0346 ns, hold +0.0323 ns, recovery met, 0 routing violations, 0 antenna nets on the first pass's engine after its eco stage (before it, setup -0.144 ns and recovery -0.098 ns) | runs/fbc_engine_signoff.rst, section "After the eco stage" | 54f06ee |
 | Top die area | <= 15.7 mm2 | 17.66 mm2 (5,316.48 x 3,322.62 um) around the engine of 1,343.04 um (listed miss); 14.60 mm2 around the engine at 58% | top_v9 floorplan, runs/fbc_top_writes_behind_reads.rst; runs/fbc_top_58_route.rst | dac0d6f, a473600 |
-| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.912 ns, TNS -14.75 ns, hold -0.603 ns, ideal clocks, calibrated estimates, on the planning views of engine_v4 (estimate; misses the limit, not investigated); top_v12 on engine_v3's views read -0.022 ns | top_v13_place, runs/layout_current_rtl.rst | 69a88dc |
+| Top setup after placement, slow corner | WNS >= -0.375 ns | -0.952 ns, TNS -13.12 ns, hold -0.602 ns, ideal clocks, calibrated estimates, on the planning views of engine_v5 (estimate; misses the limit, not investigated); top_v13 on engine_v4's views -0.912 ns, top_v12 on engine_v3's -0.022 ns | top_v14_place, runs/layout_padded_gates.rst | 74375e0 |
 | Top trunk, clock pin to engine clock pins | <= 0.7 ns | 1.900 ns, the engine pins' arrival at the tree stage of top_v9 (estimate, listed miss) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
 | Top registers against the engine registers' mean | within 0.25 ns | 9,038 of 12,272 sinks at the tree stage of top_v9, against 11,886 of 12,095 on top_v8 (estimate, listed miss under top_trunk) | top_v9_cts, runs/fbc_top_writes_behind_reads.rst | dac0d6f |
-| Top after the tree and global route | no limit | tree stage setup -1.107 ns (TNS -18.57 ns), hold +0.078 ns, 10,244 of 12,272 sinks within 0.25 ns; global route -2.722 ns before repair, -0.332 ns (TNS -28.93 ns) and hold -0.004 ns after it, no overflow (estimates, top_v13) | top_v13_cts, top_v13_grt, runs/layout_current_rtl.rst | 69a88dc |
+| Top after the tree and global route | no limit | tree stage setup -1.040 ns (TNS -16.21 ns), hold +0.080 ns, 10,201 of 12,272 sinks within 0.25 ns; global route -2.694 ns before repair, -0.716 ns (TNS -52.77 ns) and hold -0.118 ns after it, its last incremental route ending with congestion (estimates, top_v14); top_v13 -0.332 ns and -0.004 ns | top_v14_cts, top_v14_grt, runs/layout_padded_gates.rst | 74375e0 |
 | Top routed, flow's extraction | WNS >= 0, hold >= 0 | setup -0.341 ns (TNS -2.70 ns), hold +0.030 ns after the finish stage of top_v11 (density 0.5, calibrated estimates), 0 routing violations, 0 antenna nets, on engine views from engine_v2's detailed route as it ended (listed miss); top_v9 -1.697 ns | top_v11_final, runs/fbc_top_filterbank_regions.rst | efa97f4 |
 | Top routed, extracted | WNS >= 0, hold >= 0 | setup -0.34136 ns (15 of 26,006 endpoints, TNS -2.703 ns), hold +0.030411 ns in sign-off on top_v11 (listed miss); clock-pin slew passes; port skew 0.6031 ns against 0.5 ns at the slow corner (listed miss); electrical 19 of 19 (a run with --only slack,clocks,electrical) | top_v11_signoff, runs/fbc_top_gate_drive.rst, section "Sign-off of top_v11" | f6daf9c |
 | Engine cells | 49,000 planned, sign-off size bar 1.5 times that | 49,261 without buffers (TAPS 6), 6,975 flops | synthesis of commit 10625c5 (run engine_v3) | d629b54 |
@@ -123,8 +132,8 @@ open:
 |---|---|
 | `engine_unit` | The engine's last residual of a frame comes up to 68 cycles after slot 0 against 62, because an update slot needs 2·TAPS + 10 unit cycles against T = 2·TAPS + 7. |
 | `flat_timing` | Flat timing of the current top, with the engine from its detailed route as it ended, misses hold by 0.073 ns on one input port path at the fast corner; the final engine does not exist yet. |
-| `top_route` | The current top (top_v13) routes with 0 violations and 0 nets over the antenna ratio through its antenna stage and stops before its eco stage, which needs the routed engine's views; the step fails until the top reaches its GDS on them. |
-| `fbc_top:slack:setup/func/slow_1p08V_125C` | Setup misses by 0.341 ns at the slow corner on top_v11 (15 endpoints, the `rx_bin_data` registers), launched late by the receive filterbank's slow clock gate; the eco stage now buffers such a gate and gives useful skew to such registers, and no top laid out with it has been signed off (top_v13 stops before that stage). |
+| `top_route` | The current top (top_v14) routes with 0 violations and 0 nets over the antenna ratio through its antenna stage and stops before its eco stage, which needs the routed engine's views; the step fails until the top reaches its GDS on them. |
+| `fbc_top:slack:setup/func/slow_1p08V_125C` | Setup misses by 0.341 ns at the slow corner on top_v11 (15 endpoints, the `rx_bin_data` registers), launched late by the receive filterbank's slow clock gate; the eco stage now buffers such a gate and gives useful skew to such registers, and no top laid out with it has been signed off (top_v14 stops before that stage). |
 | `fbc_top:clocks:port_skew/*` | Port skew at the slow corner is 0.603 ns against 0.5 ns on top_v11, two scan-chain ends behind the same slow clock gate. |
 | `fbc_top:lvs:inside/fbc_engine` | The engine inside the top passes its own LVS, but its whole run is not signed off, so the top cannot take it as clean. |
 | `fbc_top:levels` | The engine inside the top fails its own whole sign-off run. |
@@ -141,15 +150,15 @@ open:
 | `fbc_engine:antenna:nets` | That build had 60 nets over the antenna ratio (worst 458.52 against 200), because the antenna stage ran no round while routing violations were left; the rounds now run while routing leaves no more violations than before them, and engine_v4's antenna stage took its 65 nets to 0 with 81 diodes; no engine laid out so has been signed off. |
 | `fbc_engine:electrical:fanout/*` | That build had 9 root buffers of gated branches at a fanout of 16 against 8, at every corner in the functional mode, and 3 more electrical items failed that its summary gives only as a count (taken to be the shift mode's fanout items; not checked); the tree stage now copies such a buffer (0 fanout violations at engine_v4's tree stage) and the eco stage splits data outputs over 8 (17 on engine_v4), and no engine laid out so has been signed off. |
 | `fbc_engine:clocks:port_skew/*` | That build's port skew was 0.37186 ns against 0.3 ns at the slow corner (res_data[19] early); the eco stage now gives early port registers a clock buffer of their own and takes out a single-load clock buffer above late ones, which left engine_v4's farthest port register 0.238 ns from the mean (estimate) in an eco stage that did not finish. |
-| `engine_route` | The current engine (engine_v4) ends route_eco at 14 violations and its antenna stage at 13, at five places packed to about 100% of the area, three among the clock gates; its eco stage's reroute did not converge, since the incremental global route took the wires off 872 untouched nets, which the stage now prevents (congestion allowed) while it pads the cells at leftover violations; neither has run to the stage's end. The first pass's engine routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
+| `engine_route` | The current engine (engine_v5, clock gates padded) ends its detailed route at 99 violations after 25 passes, 81 of them in the multiplexer logic at x = 1,000 to 1,050 um, y = 150 to 350 um (only 16 with a clock gate within 3 um), and its later stages have not run to their end; engine_v4 ended route_eco at 14 and its antenna stage at 13. The first pass's engine routed clean on this die. The step fails until the engine reaches its GDS with 0 violations. |
 | `top_trunk` | The top's trunk reaches the engine pins at 1.900 ns against the 0.7 ns budget, and 3,234 of 12,272 clock sinks lie more than 0.25 ns from the target (top_v9, tree stage); the step judges both on the final databases. |
 | `engine_insertion` | The engine's registers sat 1.11 to 2.38 ns behind its clock pin at the tree stage of engine_v2 and up to 2.751 ns at global route at 58%, against 2.4 ns, because the root tree and each gate's own tree stand in series; the step judges it on the final databases, which do not exist yet. |
 | `engine_start` | The engine starts at 45.6% on its 1,343.04 um die against the specification's 58%, at which no detailed route ended clean. |
 
-Not yet run on the current RTL and flow (runs engine_v4 and top_v13): the
-engine's eco stage to its end, both levels' finish stages, GDS, drc, lvs,
-gatesim and whole sign-off runs, flat timing and the own checks on routed
-databases.
+Not yet run on the current RTL and flow (runs engine_v5 and top_v14): the
+engine's route_eco, antenna and eco stages to their end, both levels'
+finish stages, GDS, drc, lvs, gatesim and whole sign-off runs, flat timing
+and the own checks on routed databases.
 
 ## RTL freeze
 
@@ -189,7 +198,8 @@ failed: a copy of the driver in a scratch clone whose step top_early wrote
 no result ended with "16 of 17 steps reported a result" and exit status 1.
 A clean clone of commit c5dc917 ran `.ci/run` with an empty HOME and
 `THREADS=4` in 17 min 45 s (17 passed, 0 failed, 2 listed misses; the
-steps took 1,065 s) with nothing else running. The flow targets below build one level in build/BLOCK, with
+steps took 1,065 s) with nothing else running; the landing run of commit
+0a7424c passed in 1,181 s. The flow targets below build one level in build/BLOCK, with
 `BLOCK=fbc_engine` (the default) or `BLOCK=fbc_top`. Set `THREADS` for the
 OpenROAD stages (the recorded runs used 3 to 12).
 
@@ -198,7 +208,7 @@ OpenROAD stages (the recorded runs used 3 to 12).
 | `make synth` | netlist from Yosys (build/synth/BLOCK.v) |
 | `make floorplan`, `make pdn` | die, macros, pins and power grid |
 | `make global-place` | global placement alone, as CI uses it |
-| `make place`, `make cts`, `make grt` | placement, clock tree (a tree buffer over the kit's fanout limit of 8 is copied beside itself, its loads split by place), global route with repair |
+| `make place`, `make cts`, `make grt` | placement, clock tree (a tree buffer over the kit's fanout limit of 8 is copied beside itself, its loads split by place), global route with repair; the cells of the masters that a block's setup names in `place_padding_masters` (the engine's clock gates) are padded in all three |
 | `make route` | detailed route, with the database before antenna repair kept as `6_route_drt.odb` (antenna repair is skipped while violations are left) |
 | `make route_eco` | up to 8 more passes of the detailed router over the violations it left, with every wire kept |
 | `make antenna` | diodes and, where they do not mend a net, a buffer, with every placed cell locked, in rounds that go on while routing leaves no more violations than before them; each reroute bounded by the block's `flow/BLOCK/reroute_settings.tcl` where it has one |
